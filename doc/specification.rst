@@ -281,7 +281,9 @@ chip phase rotation into these signs. Weight and code words are written as recei
 A block is rejected when its header has a wrong SYNC or nonzero reserved bits, when ``prm_tlast``
 comes before word N - 1, or when word N - 1 arrives without ``prm_tlast``. A rejected block
 raises the PRM_ERROR event. The loader then drops words up to and including the next word with
-``prm_tlast`` (unless that word was the one that ended the block) and waits for a new header.
+``prm_tlast`` (unless that word was the one that ended the block) and waits for a new header. A
+header word that carries ``prm_tlast`` is rejected, and the loader waits for a header from the
+next cycle without dropping words.
 The memories hold a mix of old and new data after a rejected block, which does no harm because
 a slot starts only with a complete block.
 
@@ -396,7 +398,8 @@ Parameter load and effective channels
 The loader accepts one word per cycle while ``prm_tvalid`` is high. The effective channels start
 in the cycle E0 after the last joint-channel word is accepted and end at E1 = E0 + 144G + 8. The
 load ends in the cycle L1 after the word with ``prm_tlast`` is accepted. The matched filter of
-field 1 starts at max(E1, L1).
+field 1 starts at max(E1, L1). The Gram words follow the joint channels, so with no long stall on
+``prm`` this is L1.
 
 Matched filter
 ~~~~~~~~~~~~~~
@@ -405,8 +408,12 @@ A field takes G sweeps, one per group in order. A sweep that starts in cycle S l
 coefficient register and the group's code words from ``u_wef`` (52 reads) and can accept its first
 beat from cycle S + 56. After a beat is accepted in cycle a, the next beat can be accepted from
 cycle a + C. After the 367th beat, accepted in cycle a366, the sweep ends and the next one starts
-in cycle a366 + 32. The matched filter of a field ends (M_f) when its last sweep ends, and that
-of field 2 starts at M_1.
+in cycle a366 + 32. The matched filter of a field ends at M_f = a366 + 32 of its last sweep, and
+that of field 2 starts at M_1.
+
+Beats that arrive while no sweep waits are held off by ``ant_tready`` low. A waiting sweep drops
+a beat of another sweep in one cycle (see :doc:`interface`), so each dropped beat delays the
+sweep by one cycle.
 
 With no stall a sweep takes 88 + 366C cycles.
 
@@ -423,9 +430,10 @@ of groups in H, a group pass takes::
 made of 16 cycles to load the in-symbol block, 11 pairs of symbols of cancelling (24 cycles per
 cancelled group) and feedforward (24 cycles), 22 symbols of solving (12 cycles each), and 8
 cycles to drain. The solve of the first group pass of a field (pass 1, group 0) starts 280 cycles
-into its group pass, but never before the packer has sent the last beat of the previous field,
-because it overwrites ``u_sd``. This is the only wait inside the decision feedback. The field
-ends at D_f, the cycle after its last group pass.
+into its group pass, but never before the cycle P after the transfer of the previous field's last
+beat, because it overwrites ``u_sd``. For field 1 the previous field is field 2 of the previous
+slot. The first slot after a core reset does not wait. This is the only wait inside the decision
+feedback. The field ends at D_f, the cycle after its last group pass.
 
 For G = 4 a field takes 4 x 552 + 264 x (0 + 1 + 2 + 3) + 4 x (552 + 792) = 9,168 cycles without
 the wait.
@@ -458,17 +466,17 @@ Cycle budget
      - 9,136
    * - decision feedback, field 1 (matched filter of field 2 overlapped)
      - 9,168
-   * - decision feedback, field 2, with the wait for the packer
-     - about 9,240
+   * - decision feedback, field 2, with a wait of 75 cycles for the packer
+     - 9,243
    * - output of field 2 (176 beats)
-     - 356
-   * - total
-     - about 30,030
+     - 355
+   * - total (the SLOT_CYCLES value)
+     - 30,031
 
 The locked goal holds a slot to 22,000 + 96,000 / LANES cycles (34,000 at 8 lanes, 38,000 at 6).
 For the other lane counts the matched filter sets the pace where it is longer than a field's
-decision feedback: at LANES = 6 a field's matched filter takes 12,064 cycles and the slot about
-35,800 cycles.
+decision feedback: at LANES = 6 a field's matched filter takes 12,064 cycles and the slot 35,780
+cycles.
 
 Clocks, resets and modes
 ------------------------
