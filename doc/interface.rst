@@ -195,7 +195,8 @@ Addresses are byte addresses. Bits [1:0] of an address are ignored. Reserved bit
      - RO
      - 0
      - [0] BUSY, a slot is in progress; [1] CORE_RESET, the core is in reset; [5:4] slot
-       identifier of the last accepted header
+       identifier of the last accepted header, also of a block rejected later; cleared by a
+       core reset
    * - 0x014
      - EVENTS
      - RW1C
@@ -280,7 +281,8 @@ of ``core_clk``. Both clocks run during a reset.
      - ``ant_tready`` and ``prm_tready`` fall and ``sym_tvalid`` falls at once; the slot in
        progress is lost, and counters, BUSY and the core's side of every event and command are
        cleared; STATUS.CORE_RESET reads 1 and writes to CMD get SLVERR from the third
-       ``cfg_clk`` rising edge after assertion
+       ``cfg_clk`` rising edge after assertion; a CMD write accepted before that edge gets OKAY,
+       and the reset clears the counters whether or not the core took the command
      - the loader waits for a header from the third ``core_clk`` rising edge; CORE_RESET reads 0
        and CMD writes are served from the third ``cfg_clk`` rising edge
    * - ``cfg_rst_n``
