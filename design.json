@@ -13,6 +13,7 @@
     "rtl/dfe_booth_encode.sv",
     "rtl/dfe_csa_tree.sv",
     "rtl/dfe_prefix_add.sv",
+    "rtl/dfe_clip.sv",
     "rtl/dfe_cmac.sv",
     "rtl/canceller.sv",
     "rtl/solver.sv",
@@ -24,16 +25,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "cfg_clk", "period_ns": 26.667, "target_ns": 26.667}
+    {
+      "port": "core_clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 26.667,
+      "target_ns": 26.667
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "corvo_jd_tb",
-    "files": ["tb/corvo_jd_tb.sv"],
+    "files": [
+      "tb/corvo_jd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -52,9 +75,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/corvo_jd_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/corvo_jd_func.sdc"]},
-  "goal": {"figure": "slot_cycles_over_line", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/corvo_jd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "slot_cycles_over_line",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

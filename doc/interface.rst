@@ -236,9 +236,11 @@ four ``cfg_clk`` cycles of its cause.
 AXI4-Lite behaviour
 -------------------
 
-A write is accepted in a cycle in which ``cfg_awvalid`` and ``cfg_wvalid`` are both high and no
-write response is pending; ``cfg_awready`` and ``cfg_wready`` are then high together for that one
-cycle. The response follows in the next cycle and is held until ``cfg_bready``. A read is accepted
+No AXI4-Lite output depends on an input in the same cycle, because the 13.3 ns budgets on both
+sides leave no time for such a path. A write is accepted in the cycle after ``cfg_awvalid`` and
+``cfg_wvalid`` are first seen high together with no write response pending, and
+``cfg_awready`` and ``cfg_wready`` are then high together for that one cycle. The response
+follows in the next cycle and is held until ``cfg_bready``. A read is accepted
 when ``cfg_arvalid`` is high and no read data is pending; the data follow in the next cycle and
 are held until ``cfg_rready``. ``cfg_wstrb`` selects the bytes written. A bit of CMD or EVENTS acts
 only if the strobe of its byte is set.
@@ -260,7 +262,8 @@ only if the strobe of its byte is set.
 Requests that meet on one register:
 
 * A read and a write accepted in the same cycle are both served. The read returns the value from
-  before the write.
+  before the write. A read and a write offered in the same cycle are accepted one cycle apart,
+  the read first.
 * An event raised in the same ``cfg_clk`` cycle as a write of 1 to its EVENTS bit stays set.
 * CLEAR_COUNTS in the same cycle as a counter increment leaves the counter at 0.
 * Commands are served in the order of their writes, one per write.

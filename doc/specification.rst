@@ -285,7 +285,9 @@ raises the PRM_ERROR event. The loader then drops words up to and including the 
 header word that carries ``prm_tlast`` is rejected, and the loader waits for a header from the
 next cycle without dropping words.
 The memories hold a mix of old and new data after a rejected block, which does no harm because
-a slot starts only with a complete block.
+a slot starts only with a complete block. Effective channels already started by a rejected block
+run to their end without memory access. If the next block's joint channels are complete before
+they end, its effective channels start when they end.
 
 Arithmetic
 ----------

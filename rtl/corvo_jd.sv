@@ -1,15 +1,12 @@
 // Corvo-JD joint detector
 
 module corvo_jd #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
-  // Each reset port clears its domain at once and also enters a two-flop chain as data
-  /* verilator lint_off SYNCASYNCNET */
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         cfg_clk,
   input  logic         cfg_rst_n,
-  /* verilator lint_on SYNCASYNCNET */
 
   input  logic [127:0] ant_tdata,
   input  logic         ant_tvalid,
