@@ -5,7 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/sram_512x32.sv",
     "rtl/sram_256x32.sv",
-    "rtl/round_saturate.sv",
+    "rtl/scale_saturate.sv",
     "rtl/complex_multiplier.sv",
     "rtl/prm_loader.sv",
     "rtl/mac_array.sv",

@@ -286,7 +286,8 @@ of ``core_clk``. Both clocks run during a reset.
        cleared; STATUS.CORE_RESET reads 1 and writes to CMD get SLVERR from the third
        ``cfg_clk`` rising edge after assertion; a CMD write accepted before that edge gets OKAY,
        and the reset clears the counters whether or not the core took the command
-     - the loader waits for a header from the third ``core_clk`` rising edge; CORE_RESET reads 0
+     - ``prm_tready`` is low at the first three ``core_clk`` rising edges, so a header offered from
+       the first cycle after release is transferred at the fourth; CORE_RESET reads 0
        and CMD writes are served from the third ``cfg_clk`` rising edge
    * - ``cfg_rst_n``
      - every AXI4-Lite ready and valid output falls at once and ``cfg_irq`` falls; CTRL,

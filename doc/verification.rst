@@ -47,9 +47,13 @@ Every run checks the following at the ports:
 * the slot length measured at the ports (from the header's transfer to the transfer of field 2's
   last beat, both counted) against ``SLOT_CYCLES``,
 * the counters, ``EVENTS`` and ``STATUS`` against ``meta.hex`` at the end of a case,
-* the ready and valid outputs of a domain low at once after its reset is asserted, at every edge
-  during the reset and at the first two edges after release, and an access offered from the
-  first cycle after release accepted at the third edge.
+* the ready and valid outputs of a domain low at once after its reset is asserted and at every
+  edge during the reset,
+* after a core reset, the stream outputs low at the first three ``core_clk`` edges and a prm beat
+  offered from the first cycle after release taken at the fourth edge, because the loader waits
+  for a header from the third edge,
+* after a cfg reset, the AXI4-Lite outputs low at the first two ``cfg_clk`` edges and a read and a
+  write offered from the first cycle after release accepted at the third edge.
 
 The STATUS and CMD checks around a core reset count ``cfg_clk`` rising edges from the assertion
 and from the release of ``core_rst_n``. A CMD write accepted at the third edge after assertion or
@@ -120,9 +124,9 @@ The runs below are listed in the bench section of the sign-off configuration. Ea
      - R5, cfg reset rules
    * - ``+test=both_reset +seed=3``
      - Both resets at a random point of the partial case, then a fresh slot. Then the core reset
-       alone, the cfg reset alone and both together are swept over every ``core_clk`` cycle of a
-       CMD write followed by a STATUS read, with a fresh slot after each core reset and after
-       each of the other two sweeps.
+       alone, the cfg reset alone and both together are swept over 14 ``core_clk`` cycles, from
+       before a CMD write is offered to after the STATUS read that follows it, with a fresh slot
+       after each core reset and after each of the other two sweeps.
      - R5, both resets, reset in each cycle of a transfer between clocks
 
 The slot identifiers of a fresh slot after a reset are changed by the testbench, in the header and

@@ -251,7 +251,7 @@ module canceller (
   logic       mac_restart;
   logic       mf_read;
   logic [8:0] mf_address;
-  logic       mf_target_b;
+  logic       mf_upper;
   logic [1:0] mf_word;
   logic       window_read;
   logic       window_zero;
@@ -279,7 +279,7 @@ module canceller (
     mac_restart = 1'b0;
     mf_read = 1'b0;
     mf_address = 9'd0;
-    mf_target_b = 1'b0;
+    mf_upper = 1'b0;
     mf_word = 2'd0;
     window_valid = 1'b0;
     window_pair = pair_q;
@@ -300,10 +300,10 @@ module canceller (
       if (tick_q == 5'd0) begin
         mac_op = MAC_CLEAR;
       end
-      // Matched-filter outputs of symbols 21 (B) and 20 (A)
+      // Matched-filter outputs of symbols 21 (upper) and 20 (lower)
       if (tick_q < 5'd8) begin
         mf_read = 1'b1;
-        mf_target_b = !tick_q[2];
+        mf_upper = !tick_q[2];
         mf_word = tick_q[1:0];
         mf_address = symbol_address(group_q, tick_q[2] ? 5'd20 : 5'd21, tick_q[1:0]);
       end
@@ -332,14 +332,15 @@ module canceller (
     end
 
     if (in_feedforward) begin
-      // Upper symbol 2q+1 from B, lower symbol 2q from A
-      if (tick_q == 5'd4) begin
+      // Start the upper symbol 2q+1 in tick 4 and the lower symbol 2q in tick 15
+      // (the start registers below are set a cycle ahead)
+      if (tick_q == 5'd3) begin
         init = 1'b1;
         init_upper = 1'b1;
         init_backward = 1'b1;
         init_symbol = {pair_q, 1'b1};
       end
-      if (tick_q == 5'd15) begin
+      if (tick_q == 5'd14) begin
         init = 1'b1;
         init_backward = 1'b1;
         init_symbol = {pair_q, 1'b0};
@@ -360,7 +361,7 @@ module canceller (
       // Matched-filter outputs of the next pair
       if (more_pairs && ((tick_q == 5'd9) || (tick_q == 5'd11) || (tick_q == 5'd13) || (tick_q == 5'd15))) begin
         mf_read = 1'b1;
-        mf_target_b = 1'b1;
+        mf_upper = 1'b1;
         mf_word = 2'(5'(tick_q - 5'd9) >> 1);
         mf_address = symbol_address(group_q, {pair_q, 1'b0} - 5'd1, mf_word);
       end
@@ -402,7 +403,7 @@ module canceller (
         mac_op = MAC_PROPAGATE;
         mac_restart = (tick_q == 5'd0);
       end
-      if (tick_q == 5'd1) begin
+      if (tick_q == 5'd0) begin
         init = 1'b1;
         init_symbol = symbol_q;
       end
@@ -446,7 +447,7 @@ module canceller (
   logic [2:0][6:0] column_tag_q;
   logic [2:0][1:0] offset_tag_q;
   logic [2:0]      mf_tag_q;
-  logic [2:0]      mf_b_tag_q;
+  logic [2:0]      mf_upper_tag_q;
   logic [2:0][1:0] mf_word_tag_q;
   logic [2:0]      window_tag_q;
   logic [2:0]      window_zero_tag_q;
@@ -462,7 +463,7 @@ module canceller (
       column_tag_q <= '0;
       offset_tag_q <= '0;
       mf_tag_q <= '0;
-      mf_b_tag_q <= '0;
+      mf_upper_tag_q <= '0;
       mf_word_tag_q <= '0;
       window_tag_q <= '0;
       window_zero_tag_q <= '0;
@@ -476,12 +477,32 @@ module canceller (
       column_tag_q <= {column_tag_q[1:0], gram_column};
       offset_tag_q <= {offset_tag_q[1:0], cancel_offset};
       mf_tag_q <= {mf_tag_q[1:0], mf_read};
-      mf_b_tag_q <= {mf_b_tag_q[1:0], mf_target_b};
+      mf_upper_tag_q <= {mf_upper_tag_q[1:0], mf_upper};
       mf_word_tag_q <= {mf_word_tag_q[1:0], mf_word};
       window_tag_q <= {window_tag_q[1:0], window_read | window_zero};
       window_zero_tag_q <= {window_zero_tag_q[1:0], window_zero};
       window_slot_tag_q <= {window_slot_tag_q[1:0], window_slot};
       window_symbol_tag_q <= {window_symbol_tag_q[1:0], window_symbol};
+    end
+  end
+
+  // Symbol starts, decided a cycle ahead
+  logic       init_q;
+  logic       init_upper_q;
+  logic       init_backward_q;
+  logic [4:0] init_symbol_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_q <= 1'b0;
+      init_upper_q <= 1'b0;
+      init_backward_q <= 1'b0;
+      init_symbol_q <= 5'd0;
+    end else begin
+      init_q <= init;
+      init_upper_q <= init_upper;
+      init_backward_q <= init_backward;
+      init_symbol_q <= init_symbol;
     end
   end
 
@@ -492,7 +513,8 @@ module canceller (
 
   // Window of the cancelled group's decisions: two column-pair slots of four
   // symbols (2q-1 to 2q+2) and two rows
-  logic [1:0][3:0][1:0][11:0] window_q;
+  // Entry 8 slot + 2 symbol + row of 12 bits
+  logic [191:0]               window_q;
   logic [1:0][11:0]           window_operand;
   logic [31:0]                mf_rdata;
 
@@ -502,74 +524,79 @@ module canceller (
 
   always_ff @(posedge clk) begin
     if (window_tag_q[2]) begin
-      window_q[window_slot_tag_q[2]][window_symbol_tag_q[2]] <= window_operand;
+      window_q[24 * {window_slot_tag_q[2], window_symbol_tag_q[2]} +: 24] <= window_operand;
     end
   end
 
   // Operands of the canceller multipliers, aligned with the Gram word
-  logic [7:0][15:0] coefficient_q;
-  logic [19:0]      operand_a_q;
-  logic [11:0]      operand_b_q;
-  logic [1:0]       mac_q;
-  logic             restart_q;
+  logic [7:0][15:0] coefficient;
+  logic [7:0][23:0] digits;
+  logic [7:0][23:0] digits_q;
+  logic [19:0]      operand_lower;
+  logic [11:0]      operand_upper;
   logic [19:0]      decision_prev_operand;
 
   assign decision_prev_operand = {solver_result_im, solver_result_re};
 
   // A cancel word 24 + 24j + 8o + c takes the window slot from bit 1 of c and the
   // row from bit 0 of c, which are bits 1 and 0 of the word number.
-  always_ff @(posedge clk) begin
+  always_comb begin
     logic        slot;
     logic        row;
     logic [1:0]  offset;
-    logic [11:0] near;
-    coefficient_q <= {gram3_rdata, gram2_rdata, gram1_rdata, gram0_rdata};
+    logic [11:0] entry;
     slot = column_tag_q[2][1];
     row = column_tag_q[2][0];
     offset = offset_tag_q[2];
-    near = window_q[slot][offset][row];
+    entry = window_q[12 * {slot, offset, row} +: 12];
     case (mac_tag_q[2])
-      MAC_CANCEL: operand_a_q <= {{4{near[11]}}, near[11:6], {4{near[5]}}, near[5:0]};
-      MAC_PROPAGATE: operand_a_q <= decision_prev_operand;
-      default: operand_a_q <= 20'd0;
+      MAC_CANCEL: operand_lower = {{4{entry[11]}}, entry[11:6], {4{entry[5]}}, entry[5:0]};
+      MAC_PROPAGATE: operand_lower = decision_prev_operand;
+      default: operand_lower = 20'd0;
     endcase
-    operand_b_q <= window_q[slot][2'(offset + 2'd1)][row];
+    operand_upper = window_q[12 * {slot, 2'(offset + 2'd1), row} +: 12];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mac_q <= MAC_NONE;
-      restart_q <= 1'b0;
-    end else begin
-      mac_q <= mac_tag_q[2];
-      restart_q <= restart_tag_q[2];
-    end
+  // Booth digits of the eight rows of the Gram word
+  assign coefficient = {gram3_rdata, gram2_rdata, gram1_rdata, gram0_rdata};
+
+  for (genvar r = 0; r < 8; r++) begin : g_encode
+    dfe_booth_encode u_encode (
+      .coefficient(coefficient[r]),
+      .digits(digits[r])
+    );
   end
 
-  // Accumulators: A (symbol 2q, and z in the solve), B (symbol 2q+1), N (next symbol)
-  logic [7:0][21:0] a_re_q;
-  logic [7:0][21:0] a_im_q;
-  logic [7:0][21:0] b_re_q;
-  logic [7:0][21:0] b_im_q;
-  logic [7:0][21:0] n_re_q;
-  logic [7:0][21:0] n_im_q;
+  always_ff @(posedge clk) begin
+    digits_q <= digits;
+  end
+
+  // Accumulators: lower (symbol 2q, and z in the solve), upper (symbol 2q+1) and
+  // next (terms of the following symbol)
+  logic [7:0][21:0] lower_re_q;
+  logic [7:0][21:0] lower_im_q;
+  logic [7:0][21:0] upper_re_q;
+  logic [7:0][21:0] upper_im_q;
+  logic [7:0][21:0] next_re_q;
+  logic [7:0][21:0] next_im_q;
 
   for (genvar r = 0; r < 8; r++) begin : g_row
-    logic [23:0] digits;
-    logic [21:0] a_addend_re;
-    logic [21:0] a_addend_im;
-    logic [21:0] a_sum_re;
-    logic [21:0] a_carry_re;
-    logic [21:0] a_sum_im;
-    logic [21:0] a_carry_im;
-    logic [21:0] a_result_re;
-    logic [21:0] a_result_im;
-    logic [21:0] b_sum_re;
-    logic [21:0] b_carry_re;
-    logic [21:0] b_sum_im;
-    logic [21:0] b_carry_im;
-    logic [21:0] b_result_re;
-    logic [21:0] b_result_im;
+    logic [19:0] operand_lower_q;
+    logic [11:0] operand_upper_q;
+    logic [21:0] lower_addend_re;
+    logic [21:0] lower_addend_im;
+    logic [21:0] lower_sum_re;
+    logic [21:0] lower_carry_re;
+    logic [21:0] lower_sum_im;
+    logic [21:0] lower_carry_im;
+    logic [21:0] lower_result_re;
+    logic [21:0] lower_result_im;
+    logic [21:0] upper_sum_re;
+    logic [21:0] upper_carry_re;
+    logic [21:0] upper_sum_im;
+    logic [21:0] upper_carry_im;
+    logic [21:0] upper_result_re;
+    logic [21:0] upper_result_im;
     logic [15:0] mf_half;
     logic        mf_load;
     logic [15:0] source_re;
@@ -577,24 +604,33 @@ module canceller (
     logic [15:0] start_re;
     logic [15:0] start_im;
 
-    dfe_booth_encode u_encode (
-      .coefficient(coefficient_q[r]),
-      .digits(digits)
-    );
+    logic        cancel_q;
+    logic        propagate_q;
+    logic        from_zero_q;
 
-    // A: cancel into A, or the next-symbol term into N (from zero on restart)
-    always_comb begin
-      if (mac_q == MAC_CANCEL) begin
-        a_addend_re = a_re_q[r];
-        a_addend_im = a_im_q[r];
-      end else if (restart_q || (mac_q == MAC_CLEAR)) begin
-        a_addend_re = 22'd0;
-        a_addend_im = 22'd0;
+    // Each row has its own operand and select registers, so no copy drives more
+    // than one multiplier; they must survive synthesis.
+    (* keep *) always_ff @(posedge clk) begin
+      operand_lower_q <= operand_lower;
+      operand_upper_q <= operand_upper;
+    end
+
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cancel_q <= 1'b0;
+        propagate_q <= 1'b0;
+        from_zero_q <= 1'b0;
       end else begin
-        a_addend_re = n_re_q[r];
-        a_addend_im = n_im_q[r];
+        cancel_q <= (mac_tag_q[2] == MAC_CANCEL);
+        propagate_q <= (mac_tag_q[2] == MAC_PROPAGATE) || (mac_tag_q[2] == MAC_CLEAR);
+        from_zero_q <= restart_tag_q[2] || (mac_tag_q[2] == MAC_CLEAR);
       end
     end
+
+    // Lower multiplier: cancel into lower, or a next-symbol term into next (from
+    // zero on restart)
+    assign lower_addend_re = cancel_q ? lower_re_q[r] : (from_zero_q ? 22'd0 : next_re_q[r]);
+    assign lower_addend_im = cancel_q ? lower_im_q[r] : (from_zero_q ? 22'd0 : next_im_q[r]);
 
     dfe_cmac #(
       .OPW(10),
@@ -603,35 +639,37 @@ module canceller (
       .SUBTRACT(1'b1),
       .BIAS(1'b1),
       .ROUND(1'b0)
-    ) u_a_mac (
-      .digits(digits),
-      .operand_re(operand_a_q[9:0]),
-      .operand_im(operand_a_q[19:10]),
-      .addend_re(a_addend_re),
-      .addend_im(a_addend_im),
-      .sum_re(a_sum_re),
-      .carry_re(a_carry_re),
-      .sum_im(a_sum_im),
-      .carry_im(a_carry_im)
+    ) u_lower_mac (
+      .digits(digits_q[r]),
+      .operand_re(operand_lower_q[9:0]),
+      .operand_im(operand_lower_q[19:10]),
+      .addend_re(lower_addend_re),
+      .addend_im(lower_addend_im),
+      .sum_re(lower_sum_re),
+      .carry_re(lower_carry_re),
+      .sum_im(lower_sum_im),
+      .carry_im(lower_carry_im)
     );
 
     dfe_prefix_add #(
-      .WIDTH(22)
-    ) u_a_add_re (
-      .a(a_sum_re),
-      .b(a_carry_re),
-      .sum(a_result_re)
+      .WIDTH(22),
+      .SPARSE(1'b0)
+    ) u_lower_add_re (
+      .a(lower_sum_re),
+      .b(lower_carry_re),
+      .sum(lower_result_re)
     );
 
     dfe_prefix_add #(
-      .WIDTH(22)
-    ) u_a_add_im (
-      .a(a_sum_im),
-      .b(a_carry_im),
-      .sum(a_result_im)
+      .WIDTH(22),
+      .SPARSE(1'b0)
+    ) u_lower_add_im (
+      .a(lower_sum_im),
+      .b(lower_carry_im),
+      .sum(lower_result_im)
     );
 
-    // B: cancel of symbol 2q+1 only
+    // Upper multiplier: cancel of symbol 2q+1 only
     dfe_cmac #(
       .OPW(6),
       .ACCW(22),
@@ -639,32 +677,34 @@ module canceller (
       .SUBTRACT(1'b1),
       .BIAS(1'b1),
       .ROUND(1'b0)
-    ) u_b_mac (
-      .digits(digits),
-      .operand_re(operand_b_q[5:0]),
-      .operand_im(operand_b_q[11:6]),
-      .addend_re(b_re_q[r]),
-      .addend_im(b_im_q[r]),
-      .sum_re(b_sum_re),
-      .carry_re(b_carry_re),
-      .sum_im(b_sum_im),
-      .carry_im(b_carry_im)
+    ) u_upper_mac (
+      .digits(digits_q[r]),
+      .operand_re(operand_upper_q[5:0]),
+      .operand_im(operand_upper_q[11:6]),
+      .addend_re(upper_re_q[r]),
+      .addend_im(upper_im_q[r]),
+      .sum_re(upper_sum_re),
+      .carry_re(upper_carry_re),
+      .sum_im(upper_sum_im),
+      .carry_im(upper_carry_im)
     );
 
     dfe_prefix_add #(
-      .WIDTH(22)
-    ) u_b_add_re (
-      .a(b_sum_re),
-      .b(b_carry_re),
-      .sum(b_result_re)
+      .WIDTH(22),
+      .SPARSE(1'b0)
+    ) u_upper_add_re (
+      .a(upper_sum_re),
+      .b(upper_carry_re),
+      .sum(upper_result_re)
     );
 
     dfe_prefix_add #(
-      .WIDTH(22)
-    ) u_b_add_im (
-      .a(b_sum_im),
-      .b(b_carry_im),
-      .sum(b_result_im)
+      .WIDTH(22),
+      .SPARSE(1'b0)
+    ) u_upper_add_im (
+      .a(upper_sum_im),
+      .b(upper_carry_im),
+      .sum(upper_result_im)
     );
 
     // Matched-filter or feedforward word of this row
@@ -672,52 +712,54 @@ module canceller (
     assign mf_load = mf_tag_q[2] && (mf_word_tag_q[2] == 2'(r / 2));
 
     always_ff @(posedge clk) begin
-      if (mf_load && !mf_b_tag_q[2]) begin
-        a_re_q[r] <= scaled(mf_half[7:0]);
-        a_im_q[r] <= scaled(mf_half[15:8]);
-      end else if (mac_q == MAC_CANCEL) begin
-        a_re_q[r] <= a_result_re;
-        a_im_q[r] <= a_result_im;
+      if (mf_load && !mf_upper_tag_q[2]) begin
+        lower_re_q[r] <= scaled(mf_half[7:0]);
+        lower_im_q[r] <= scaled(mf_half[15:8]);
+      end else if (cancel_q) begin
+        lower_re_q[r] <= lower_result_re;
+        lower_im_q[r] <= lower_result_im;
       end
-      if (mf_load && mf_b_tag_q[2]) begin
-        b_re_q[r] <= scaled(mf_half[7:0]);
-        b_im_q[r] <= scaled(mf_half[15:8]);
-      end else if (mac_q == MAC_CANCEL) begin
-        b_re_q[r] <= b_result_re;
-        b_im_q[r] <= b_result_im;
+      if (mf_load && mf_upper_tag_q[2]) begin
+        upper_re_q[r] <= scaled(mf_half[7:0]);
+        upper_im_q[r] <= scaled(mf_half[15:8]);
+      end else if (cancel_q) begin
+        upper_re_q[r] <= upper_result_re;
+        upper_im_q[r] <= upper_result_im;
       end
-      if ((mac_q == MAC_PROPAGATE) || (mac_q == MAC_CLEAR)) begin
-        n_re_q[r] <= a_result_re;
-        n_im_q[r] <= a_result_im;
+      if (propagate_q) begin
+        next_re_q[r] <= lower_result_re;
+        next_im_q[r] <= lower_result_im;
       end
     end
 
     // Start value of the row: 64 sat10(rnd(acc, 6)) + N
-    assign source_re = saturate10(init_upper ? b_re_q[r][21:6] : a_re_q[r][21:6]);
-    assign source_im = saturate10(init_upper ? b_im_q[r][21:6] : a_im_q[r][21:6]);
+    assign source_re = saturate10(init_upper_q ? upper_re_q[r][21:6] : lower_re_q[r][21:6]);
+    assign source_im = saturate10(init_upper_q ? upper_im_q[r][21:6] : lower_im_q[r][21:6]);
 
     dfe_prefix_add #(
-      .WIDTH(16)
+      .WIDTH(16),
+      .SPARSE(1'b0)
     ) u_start_add_re (
       .a(source_re),
-      .b(n_re_q[r][21:6]),
+      .b(next_re_q[r][21:6]),
       .sum(start_re)
     );
 
     dfe_prefix_add #(
-      .WIDTH(16)
+      .WIDTH(16),
+      .SPARSE(1'b0)
     ) u_start_add_im (
       .a(source_im),
-      .b(n_im_q[r][21:6]),
+      .b(next_im_q[r][21:6]),
       .sum(start_im)
     );
 
-    assign solver_init_re[r] = {start_re, n_re_q[r][5:0]};
-    assign solver_init_im[r] = {start_im, n_im_q[r][5:0]};
+    assign solver_init_re[r] = {start_re, next_re_q[r][5:0]};
+    assign solver_init_im[r] = {start_im, next_im_q[r][5:0]};
   end
 
-  assign solver_init = init;
-  assign solver_backward = init_backward;
+  assign solver_init = init_q;
+  assign solver_backward = init_backward_q;
   assign solver_active = active_q;
 
   // Writes of decisions (solve) and feedforward outputs (feedforward)
@@ -728,9 +770,9 @@ module canceller (
   logic [15:0] held_z_q;
 
   always_ff @(posedge clk) begin
-    if (init) begin
-      write_backward_q <= init_backward;
-      write_symbol_q <= init_symbol;
+    if (init_q) begin
+      write_backward_q <= init_backward_q;
+      write_symbol_q <= init_symbol_q;
       write_group_q <= group_q;
     end
     if (solver_result_valid) begin

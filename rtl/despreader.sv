@@ -42,8 +42,10 @@ module despreader (
   logic signed [16:0] accumulator_q [2][4];
   logic signed [16:0] summed_i [4];
   logic signed [16:0] summed_q [4];
-  logic signed [12:0] term_i [4];
-  logic signed [12:0] term_q [4];
+  logic signed [16:0] rounding;
+  logic        [3:0]  negate;
+  logic signed [16:0] term_i [4];
+  logic signed [16:0] term_q [4];
 
   logic [3:0]  write_phase;
   logic        write_final;
@@ -95,24 +97,31 @@ module despreader (
     end
   end
 
+  // start each sum from the rounding offset 2^(shift-1)
+  always_comb begin
+    rounding = '0;
+    if (shift_desp != 4'd0) begin
+      rounding[5'(shift_desp) - 5'd1] = 1'b1;
+    end
+  end
+
+  // A chip sign of -1 inverts the filter output and adds one, so that one adder does the sum.
   always_comb begin
     for (int code = 0; code < 4; code++) begin
-      if (codes[{filter_user, 2'(code)}][chip]) begin
-        term_i[code] = -13'(signed'(filter_i));
-        term_q[code] = -13'(signed'(filter_q));
-      end else begin
-        term_i[code] = 13'(signed'(filter_i));
-        term_q[code] = 13'(signed'(filter_q));
-      end
-      summed_i[code] = (chip == 4'd0 ? 17'sd0 : accumulator_i[filter_user][code]) + 17'(term_i[code]);
-      summed_q[code] = (chip == 4'd0 ? 17'sd0 : accumulator_q[filter_user][code]) + 17'(term_q[code]);
+      negate[code] = codes[{filter_user, 2'(code)}][chip];
+      term_i[code] = 17'(signed'(filter_i)) ^ {17{negate[code]}};
+      term_q[code] = 17'(signed'(filter_q)) ^ {17{negate[code]}};
+      summed_i[code] = (chip == 4'd0 ? rounding : accumulator_i[filter_user][code]) + term_i[code] + 17'(negate[code]);
+      summed_q[code] = (chip == 4'd0 ? rounding : accumulator_q[filter_user][code]) + term_q[code] + 17'(negate[code]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (filter_valid) begin
-      accumulator_i[filter_user] <= summed_i;
-      accumulator_q[filter_user] <= summed_q;
+      for (int code = 0; code < 4; code++) begin
+        accumulator_i[filter_user][code] <= summed_i[code];
+        accumulator_q[filter_user][code] <= summed_q[code];
+      end
     end
   end
 
@@ -150,22 +159,24 @@ module despreader (
     end
   end
 
-  for (genvar half = 0; half < 2; half++) begin : g_round
-    round_saturate #(
+  for (genvar half = 0; half < 2; half++) begin : g_scale
+    scale_saturate #(
       .IN_WIDTH  (17),
       .OUT_WIDTH (8)
-    ) u_round_i (
+    ) u_scale_i (
       .value  (selected_i[half]),
       .shift  (shift_desp),
+      .narrow (1'b0),
       .result (scaled_i[half])
     );
 
-    round_saturate #(
+    scale_saturate #(
       .IN_WIDTH  (17),
       .OUT_WIDTH (8)
-    ) u_round_q (
+    ) u_scale_q (
       .value  (selected_q[half]),
       .shift  (shift_desp),
+      .narrow (1'b0),
       .result (scaled_q[half])
     );
   end

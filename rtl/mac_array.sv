@@ -199,12 +199,17 @@ module mac_array #(
   logic signed [18:0] group_upper_q_next [LANE_GROUPS];
 
   logic         stage2_valid;
-  logic         stage2_effch;
-  logic [2:0]   stage2_step;
-  logic [1:0]   stage2_pair;
+  logic         stage1_first;
+  logic         stage1_closing;
+  logic [2:0]   stage1_kind;
+  logic [3:0]   stage1_shift;
   logic         stage2_first;
   logic         stage2_closing;
   logic [2:0]   stage2_kind;
+  logic [3:0]   stage2_shift;
+  logic [14:0]  stage1_rounding;
+  logic [14:0]  stage2_rounding;
+  logic signed [20:0] rounding;
   logic signed [20:0] lower_i;
   logic signed [20:0] lower_q;
   logic signed [20:0] upper_i;
@@ -219,8 +224,7 @@ module mac_array #(
   logic signed [20:0] out_i;
   logic signed [20:0] out_q;
   logic [3:0]   out_shift;
-  logic signed [11:0] rounded_i;
-  logic signed [11:0] rounded_q;
+  logic         out_narrow;
   logic signed [11:0] scaled_i;
   logic signed [11:0] scaled_q;
 
@@ -554,9 +558,11 @@ module mac_array #(
     stage1_effch <= multiply_effch;
     stage1_step <= multiply_step;
     stage1_pair <= multiply_pair;
-    stage2_effch <= stage1_effch;
-    stage2_step <= stage1_step;
-    stage2_pair <= stage1_pair;
+    stage2_first <= stage1_first;
+    stage2_closing <= stage1_closing;
+    stage2_kind <= stage1_kind;
+    stage2_shift <= stage1_shift;
+    stage2_rounding <= stage1_rounding;
   end
 
   // group sums, split where a step closes one output and opens the next
@@ -580,31 +586,51 @@ module mac_array #(
   end
 
   always_ff @(posedge clk) begin
-    group_lower_i <= group_lower_i_next;
-    group_lower_q <= group_lower_q_next;
-    group_upper_i <= group_upper_i_next;
-    group_upper_q <= group_upper_q_next;
+    for (int lane_group = 0; lane_group < LANE_GROUPS; lane_group++) begin
+      group_lower_i[lane_group] <= group_lower_i_next[lane_group];
+      group_lower_q[lane_group] <= group_lower_q_next[lane_group];
+      group_upper_i[lane_group] <= group_upper_i_next[lane_group];
+      group_upper_q[lane_group] <= group_upper_q_next[lane_group];
+    end
   end
 
-  // accumulate
+  // decode the accumulation of each step a stage early
   always_comb begin
-    stage2_first = 1'b0;
-    stage2_closing = 1'b0;
-    stage2_kind = '0;
-    if (stage2_effch) begin
-      stage2_first = stage2_pair == 2'd0;
-      stage2_closing = stage2_pair == 2'd3;
-      stage2_kind = KIND_HEFF;
+    stage1_first = 1'b0;
+    stage1_closing = 1'b0;
+    stage1_kind = '0;
+    if (stage1_effch) begin
+      stage1_first = stage1_pair == 2'd0;
+      stage1_closing = stage1_pair == 2'd3;
+      stage1_kind = KIND_HEFF;
     end else begin
-      stage2_first = stage2_step == 3'd0;
-      stage2_closing = CLOSING_STEPS[stage2_step];
+      stage1_first = stage1_step == 3'd0;
+      stage1_closing = CLOSING_STEPS[stage1_step];
       for (int step = 0; step < CHIP_CYCLES; step++) begin
-        if (stage2_step == 3'(step)) begin
-          stage2_kind = 3'(product_kind(step * LANES));
+        if (stage1_step == 3'(step)) begin
+          stage1_kind = 3'(product_kind(step * LANES));
         end
       end
     end
+    if (stage1_kind == KIND_HEFF) begin
+      stage1_shift = shift_eff;
+    end else if (stage1_kind[1]) begin
+      stage1_shift = shift_mf;
+    end else begin
+      stage1_shift = shift_comb;
+    end
   end
+
+  // rounding offset 2^(shift-1)
+  always_comb begin
+    stage1_rounding = '0;
+    if (stage1_shift != 4'd0) begin
+      stage1_rounding[stage1_shift - 4'd1] = 1'b1;
+    end
+  end
+
+  // accumulate, adding the rounding offset in the step that closes an output
+  assign rounding = {6'd0, stage2_rounding};
 
   always_comb begin
     lower_i = '0;
@@ -617,8 +643,8 @@ module mac_array #(
       upper_i = upper_i + 21'(group_upper_i[lane_group]);
       upper_q = upper_q + 21'(group_upper_q[lane_group]);
     end
-    sum_i = (stage2_first ? 21'sd0 : accumulator_i) + lower_i + (stage2_closing ? 21'sd0 : upper_i);
-    sum_q = (stage2_first ? 21'sd0 : accumulator_q) + lower_q + (stage2_closing ? 21'sd0 : upper_q);
+    sum_i = (stage2_first ? 21'sd0 : accumulator_i) + lower_i + (stage2_closing ? rounding : upper_i);
+    sum_q = (stage2_first ? 21'sd0 : accumulator_q) + lower_q + (stage2_closing ? rounding : upper_q);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -637,6 +663,7 @@ module mac_array #(
         out_i <= sum_i;
         out_q <= sum_q;
         out_kind <= stage2_kind;
+        out_shift <= stage2_shift;
       end else begin
         accumulator_i <= sum_i;
         accumulator_q <= sum_q;
@@ -644,45 +671,30 @@ module mac_array #(
     end
   end
 
-  // Rounding and saturation
-
-  always_comb begin
-    if (out_kind == KIND_HEFF) begin
-      out_shift = shift_eff;
-    end else if (out_kind[1]) begin
-      out_shift = shift_mf;
-    end else begin
-      out_shift = shift_comb;
-    end
-  end
-
-  round_saturate #(
-    .IN_WIDTH  (21),
-    .OUT_WIDTH (12)
-  ) u_round_i (
-    .value  (out_i),
-    .shift  (out_shift),
-    .result (rounded_i)
-  );
-
-  round_saturate #(
-    .IN_WIDTH  (21),
-    .OUT_WIDTH (12)
-  ) u_round_q (
-    .value  (out_q),
-    .shift  (out_shift),
-    .result (rounded_q)
-  );
+  // Scaling and saturation
 
   // combined samples and effective channels are 8 bits
-  always_comb begin
-    scaled_i = rounded_i;
-    scaled_q = rounded_q;
-    if (out_kind == KIND_HEFF || !out_kind[1]) begin
-      scaled_i = rounded_i > 12'sd127 ? 12'sd127 : rounded_i < -12'sd128 ? -12'sd128 : rounded_i;
-      scaled_q = rounded_q > 12'sd127 ? 12'sd127 : rounded_q < -12'sd128 ? -12'sd128 : rounded_q;
-    end
-  end
+  assign out_narrow = out_kind == KIND_HEFF || !out_kind[1];
+
+  scale_saturate #(
+    .IN_WIDTH  (21),
+    .OUT_WIDTH (12)
+  ) u_scale_i (
+    .value  (out_i),
+    .shift  (out_shift),
+    .narrow (out_narrow),
+    .result (scaled_i)
+  );
+
+  scale_saturate #(
+    .IN_WIDTH  (21),
+    .OUT_WIDTH (12)
+  ) u_scale_q (
+    .value  (out_q),
+    .shift  (out_shift),
+    .narrow (out_narrow),
+    .result (scaled_q)
+  );
 
   // delay lines of the combined streams
   always_ff @(posedge clk) begin

@@ -148,9 +148,9 @@ module prm_loader (
       case (state)
         LOADER_IDLE: begin
           count <= '0;
-          if (!header_good) begin
-            state <= prm_tlast ? LOADER_IDLE : LOADER_DROP;
-          end else if (!prm_tlast) begin
+          if (!header_good && !prm_tlast) begin
+            state <= LOADER_DROP;
+          end else if (header_good && !prm_tlast) begin
             state <= LOADER_CODES;
           end
         end
@@ -163,10 +163,10 @@ module prm_loader (
           if (section_last) begin
             count <= '0;
           end
-          if (state == LOADER_GRAM && section_last) begin
-            state <= prm_tlast ? LOADER_IDLE : LOADER_DROP;
-          end else if (prm_tlast) begin
+          if (prm_tlast) begin
             state <= LOADER_IDLE;
+          end else if (state == LOADER_GRAM && section_last) begin
+            state <= LOADER_DROP;
           end else if (section_last) begin
             state <= loader_state_t'(state + 3'd1);
           end

@@ -2,7 +2,10 @@
 
 module reset_sync (
   input  logic clk,
+  // The reset port clears the local chain at once and enters the registered chain as data
+  /* verilator lint_off SYNCASYNCNET */
   input  logic reset_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic test_mode,
   output logic local_reset_n,
   output logic registered_reset_n

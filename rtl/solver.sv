@@ -26,7 +26,7 @@ module solver (
   output logic             busy
 );
 
-  logic [7:0][15:0]  column_word;
+  logic [127:0]      column_word;
   logic              running_q;
   logic [2:0]        index_q;
   logic              backward_q;
@@ -76,14 +76,7 @@ module solver (
   logic [23:0]       dinv_digits;
 
   // Split the Gram column word into rows 0 to 7
-  assign column_word[0] = gram0_rdata[15:0];
-  assign column_word[1] = gram0_rdata[31:16];
-  assign column_word[2] = gram1_rdata[15:0];
-  assign column_word[3] = gram1_rdata[31:16];
-  assign column_word[4] = gram2_rdata[15:0];
-  assign column_word[5] = gram2_rdata[31:16];
-  assign column_word[6] = gram3_rdata[15:0];
-  assign column_word[7] = gram3_rdata[31:16];
+  assign column_word = {gram3_rdata, gram2_rdata, gram1_rdata, gram0_rdata};
 
   // Count the eight rows of a symbol
   always_ff @(posedge clk or negedge rst_n) begin
@@ -129,9 +122,9 @@ module solver (
 
     always_comb begin
       if (load_forward) begin
-        term_in = column_word[3'(load_column + 3'(d))];
+        term_in = column_word[16 * 3'(load_column + 3'(d)) +: 16];
       end else if (load_backward) begin
-        term_in = column_word[3'(load_column - 3'(d))];
+        term_in = column_word[16 * 3'(load_column - 3'(d)) +: 16];
       end else begin
         term_in = term_q[0];
       end
@@ -165,7 +158,7 @@ module solver (
       for (int i = 0; i < 7; i++) begin
         diagonal_q[i] <= diagonal_q[i+1];
       end
-      diagonal_q[7] <= load_backward ? column_word[load_column] : diagonal_q[0];
+      diagonal_q[7] <= load_backward ? column_word[16 * load_column +: 16] : diagonal_q[0];
     end
   end
 
@@ -353,20 +346,32 @@ module solver (
     end
   end
 
-  // Feedforward output z = sat8(rnd(Dinv w, 6))
+  // Feedforward output z = sat8(rnd(Dinv w, 6)). The bias row of the product
+  // (sign-bit terms and top-digit carry-ins) depends on Dinv alone and enters as
+  // the addend, which keeps the tree at nine rows.
+  logic [1:0]  scale_carry_re;
+  logic [1:0]  scale_carry_im;
+  logic [19:0] scale_bias_re;
+  logic [19:0] scale_bias_im;
+
+  assign scale_carry_re = 2'(dinv_q[11]) + 2'(!dinv_q[23]);
+  assign scale_carry_im = 2'(dinv_q[11]) + 2'(dinv_q[23]);
+  assign scale_bias_re = 20'(-(85 << 11)) | (20'(scale_carry_re) << 6);
+  assign scale_bias_im = 20'(-(85 << 11)) | (20'(scale_carry_im) << 6);
+
   dfe_cmac #(
     .OPW(10),
     .ACCW(20),
     .ADDENDS(1),
     .SUBTRACT(1'b0),
-    .BIAS(1'b1),
+    .BIAS(1'b0),
     .ROUND(1'b1)
   ) u_scale (
     .digits(dinv_q),
     .operand_re(decision_copy_q[6][9:0]),
     .operand_im(decision_copy_q[6][19:10]),
-    .addend_re(20'd0),
-    .addend_im(20'd0),
+    .addend_re(scale_bias_re),
+    .addend_im(scale_bias_im),
     .sum_re(scaled_sum_re),
     .carry_re(scaled_carry_re),
     .sum_im(scaled_sum_im),

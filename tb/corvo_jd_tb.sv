@@ -136,7 +136,7 @@ module corvo_jd_tb;
   logic [31:0] main_random;
   logic [31:0] core_random;
 
-  // Clocks: cfg_clk rises on every second core_clk rising edge, in the same time step
+  // Generate cfg_clk in the same time step as every second core_clk rising edge
   initial begin : clocks
     period = 13.333;
     void'($value$plusargs("period_ns=%f", period));
@@ -659,6 +659,7 @@ module corvo_jd_tb;
   int          cfg_release_edges;
   bit          cfg_abort;
   bit          write_due;
+  bit          write_waiting;
   bit          write_outstanding;
   bit          response_held;
   logic [1:0]  held_bresp;
@@ -687,6 +688,7 @@ module corvo_jd_tb;
                                cfg_release_edges));
       end
       write_due = 1'b0;
+      write_waiting = 1'b0;
       write_outstanding = 1'b0;
       response_held = 1'b0;
       read_due = 1'b0;
@@ -711,8 +713,11 @@ module corvo_jd_tb;
         protocol_error("write response not held until cfg_bready");
       if (address_taken && cfg_bvalid)
         protocol_error("write accepted while a write response is pending");
-      if (cfg_awvalid && cfg_wvalid && !cfg_bvalid && !write_outstanding && !address_taken)
-        protocol_error("write not accepted although no response is pending");
+      if (write_waiting && cfg_awvalid && cfg_wvalid && !address_taken)
+        protocol_error("write not accepted in the cycle after it was offered with no response pending");
+      if (address_taken && !write_waiting)
+        protocol_error("write accepted in the cycle in which it was first offered");
+      write_waiting = cfg_awvalid && cfg_wvalid && !cfg_bvalid && !write_outstanding && !address_taken;
       if (cfg_bvalid && cfg_bready)
         write_outstanding = 1'b0;
       if (address_taken)
@@ -1007,7 +1012,7 @@ module corvo_jd_tb;
     ant_pos = ant_end;
   endtask
 
-  // Point the sources and the sink at a case; call at a negedge or in a reset
+  // Point the sources and the sink at a case, at a negedge or during a reset
   task automatic point_streams(input int index, input logic [1:0] slot_xor, input bit stall);
     prm_case = index;
     prm_pos = prm_base[index];
@@ -1233,7 +1238,7 @@ module corvo_jd_tb;
     expect_register(IRQ_ENABLE_ADDR, 0, "IRQ_ENABLE after unmapped writes");
     expect_register(EVENTS_ADDR, 0, "EVENTS after unmapped writes");
 
-    // Reject five parameter blocks: bad SYNC, reserved bits, bad SYNC with words to drop, short, header with tlast
+    // Send five blocks to be rejected: bad SYNC, reserved bits, bad SYNC with words to drop, short, header with tlast
     phase = "registers: rejected parameter blocks";
     $display("%s", phase);
     @(negedge core_clk);
@@ -1333,7 +1338,7 @@ module corvo_jd_tb;
           axi_read(IRQ_ENABLE_ADDR, 0, value, read_response, read_edge);
         end
       join
-      if (delay == 0 && write_edge != read_edge)
+      if (delay == 0 && read_edge != write_edge - 1)
         flag_error($sformatf("read and write offered together were accepted at edges %0d and %0d", read_edge,
                              write_edge));
       if (write_edge == read_edge) begin
@@ -1473,7 +1478,7 @@ module corvo_jd_tb;
     load_case("r2", fresh_case);
     check_lanes(cut_case, 1'b0);
 
-    // One command before the traffic, so that a replayed command would clear a count later
+    // Serve one command before the traffic, so that a replayed command would clear a count later
     write_register(CMD_ADDR, 32'h1, 4'hF, OKAY);
 
     phase = "core_reset: traffic";
@@ -1487,7 +1492,7 @@ module corvo_jd_tb;
     cut_id = last_header_id;
     fresh_xor = slot_xor_avoiding(fresh_case, cut_id, 0);
 
-    // Assert the core reset 1.25 core cycles after a CMD write is accepted
+    // Assert the core reset 3.25 core cycles after a CMD write is offered
     phase = "core_reset: reset";
     $display("%s: core_rst_n for %0d core_clk cycles, CMD write in flight", phase, MIN_RESET_CYCLES);
     @(posedge cfg_clk);
@@ -1572,7 +1577,7 @@ module corvo_jd_tb;
     if (!cfg_irq)
       flag_error("cfg_irq low with SLOT_DONE set and enabled");
 
-    // A CMD write with no strobe is in flight; nothing may clear the count
+    // Keep a CMD write with no strobe in flight, which must clear nothing
     phase = "cfg_reset: first reset";
     $display("%s: cfg_rst_n for %0d core_clk cycles in slot 2, CMD write in flight", phase, MIN_RESET_CYCLES);
     @(posedge cfg_clk);
@@ -1611,7 +1616,7 @@ module corvo_jd_tb;
     wait_core(2000);
     expect_register(SLOT_COUNT_ADDR, 2, "SLOT_COUNT before the second cfg reset");
 
-    // A CLEAR_COUNTS write is in flight; it is either served or dropped
+    // Keep CLEAR_COUNTS in flight, which is either served or dropped
     phase = "cfg_reset: second reset";
     $display("%s: cfg_rst_n in slot 3, CLEAR_COUNTS in flight", phase);
     @(posedge cfg_clk);
@@ -1644,7 +1649,7 @@ module corvo_jd_tb;
       flag_error($sformatf("%0d slots completed, expected %0d", slots_done, case_meta[index][4]));
   endtask
 
-  // After a reset: a rejected one-word block, then a fresh slot
+  // Wait for the fresh slot after a reset and check the counters, given the blocks rejected ahead of it
   task automatic fresh_slot(input int index, input logic [1:0] slot_xor, input int rejected_before);
     phase = $sformatf("fresh slot, slot identifier %0d", case_first_id[index] ^ slot_xor);
     wait_case_done(index, longint'(case_meta[index][10]) + 20000);
@@ -1695,7 +1700,7 @@ module corvo_jd_tb;
     status_after_release("STATUS after both resets");
     fresh_slot(fresh_case, fresh_xor, 0);
 
-    // Sweep the core reset over every core_clk cycle of a CMD write and a STATUS read
+    // Sweep the core reset over every core_clk cycle around a CMD write and a STATUS read
     for (int offset = -6; offset <= 7; offset++) begin
       phase = $sformatf("both_reset: core reset %0d core_clk cycles from the CMD write's acceptance", offset);
       $display("%s", phase);
@@ -1725,7 +1730,7 @@ module corvo_jd_tb;
       fresh_slot(fresh_case, fresh_xor, 1);
     end
 
-    // Sweep the cfg reset alone, then both resets, over the same transfer; the CMD write has no strobe
+    // Sweep the cfg reset alone, then both resets, over the same transfer with a CMD write without strobes
     for (int both = 0; both < 2; both++) begin
       reset_name = (both == 1) ? "both resets" : "cfg reset";
       for (int offset = -6; offset <= 7; offset++) begin
