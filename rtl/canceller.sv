@@ -513,8 +513,7 @@ module canceller (
 
   // Window of the cancelled group's decisions: two column-pair slots of four
   // symbols (2q-1 to 2q+2) and two rows
-  // Entry 8 slot + 2 symbol + row of 12 bits
-  logic [191:0]               window_q;
+  logic [1:0][3:0][1:0][11:0] window_q;
   logic [1:0][11:0]           window_operand;
   logic [31:0]                mf_rdata;
 
@@ -522,9 +521,16 @@ module canceller (
   assign window_operand[0] = window_zero_tag_q[2] ? 12'd0 : {sd_rdata[13:8], sd_rdata[5:0]};
   assign window_operand[1] = window_zero_tag_q[2] ? 12'd0 : {sd_rdata[29:24], sd_rdata[21:16]};
 
+  // Decode the entry with constant indices. A variable part-select on the left
+  // side is written by Yosys as a select with a negative base, and a simulator
+  // can read that as zero.
   always_ff @(posedge clk) begin
-    if (window_tag_q[2]) begin
-      window_q[24 * {window_slot_tag_q[2], window_symbol_tag_q[2]} +: 24] <= window_operand;
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int symbol = 0; symbol < 4; symbol++) begin
+        if (window_tag_q[2] && (window_slot_tag_q[2] == 1'(slot)) && (window_symbol_tag_q[2] == 2'(symbol))) begin
+          window_q[slot][symbol] <= window_operand;
+        end
+      end
     end
   end
 
@@ -548,13 +554,13 @@ module canceller (
     slot = column_tag_q[2][1];
     row = column_tag_q[2][0];
     offset = offset_tag_q[2];
-    entry = window_q[12 * {slot, offset, row} +: 12];
+    entry = window_q[slot][offset][row];
     case (mac_tag_q[2])
       MAC_CANCEL: operand_lower = {{4{entry[11]}}, entry[11:6], {4{entry[5]}}, entry[5:0]};
       MAC_PROPAGATE: operand_lower = decision_prev_operand;
       default: operand_lower = 20'd0;
     endcase
-    operand_upper = window_q[12 * {slot, 2'(offset + 2'd1), row} +: 12];
+    operand_upper = window_q[slot][2'(offset + 2'd1)][row];
   end
 
   // Booth digits of the eight rows of the Gram word
