@@ -441,6 +441,7 @@ module corvo_jd_tb;
 
   // core reset tracking
   bit          core_reset_active;
+  bit          reset_settled;
   int          core_release_edges;
   bit          expect_prm_at_fourth;
 
@@ -466,7 +467,7 @@ module corvo_jd_tb;
                      ant_end, sym_pos, sym_end));
 
     // Check the stream ports around a core reset
-    if (core_reset_active) begin
+    if (core_reset_active && reset_settled) begin
       if (prm_tready || ant_tready || sym_tvalid)
         flag_error($sformatf("prm_tready %b, ant_tready %b, sym_tvalid %b during the core reset", prm_tready,
                              ant_tready, sym_tvalid));
@@ -571,7 +572,7 @@ module corvo_jd_tb;
     // Check a sym transfer against the case
     if (sym_tvalid && sym_tready) begin
       received = {sym_tlast, sym_tdata};
-      if (core_reset_active) begin
+      if (core_reset_active && reset_settled) begin
         flag_error("sym beat transferred during the core reset");
       end else if (sym_pos >= sym_end) begin
         flag_error($sformatf("unexpected sym beat %h (tlast %b)", sym_tdata, sym_tlast));
@@ -679,7 +680,7 @@ module corvo_jd_tb;
 
     if (cfg_reset_active || cfg_release_edges < 2) begin
       if (cfg_reset_active) begin
-        if (cfg_awready || cfg_wready || cfg_bvalid || cfg_arready || cfg_rvalid || cfg_irq)
+        if (reset_settled && (cfg_awready || cfg_wready || cfg_bvalid || cfg_arready || cfg_rvalid || cfg_irq))
           protocol_error("AXI4-Lite ready, valid or cfg_irq high during the cfg reset");
       end else begin
         cfg_release_edges++;
@@ -992,7 +993,11 @@ module corvo_jd_tb;
     cfg_rst_n = 1'b0;
     core_reset_active = 1'b1;
     cfg_reset_active = 1'b1;
-    repeat (MIN_RESET_CYCLES + 4) @(negedge core_clk);
+
+    // Judge the outputs only once the reset has met a clock edge, since the power-up state is random
+    repeat (2) @(negedge core_clk);
+    reset_settled = 1'b1;
+    repeat (MIN_RESET_CYCLES + 2) @(negedge core_clk);
     release_resets(1'b1, 1'b1);
     core_assert_mark = -1;
     wait_core(4);
