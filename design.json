@@ -63,6 +63,7 @@
       "+test=workload",
       "+test=partial",
       "+test=r2",
+      "+test=extremes",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=malformed",

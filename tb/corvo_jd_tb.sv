@@ -1409,6 +1409,22 @@ module corvo_jd_tb;
     write_register(IRQ_ENABLE_ADDR, 32'h0, 4'hF, OKAY);
     if (cfg_irq)
       flag_error("cfg_irq high with IRQ_ENABLE clear");
+
+    // Check that test_mode passes the inactive reset ports straight through
+    phase = "registers: test_mode with both resets inactive";
+    $display("%s", phase);
+    if (!prm_tready)
+      flag_error("prm_tready low before test_mode is set");
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    repeat (8) begin
+      @(posedge core_clk);
+      if (!prm_tready)
+        flag_error("prm_tready low in test_mode with core_rst_n high");
+    end
+    expect_register(ID_ADDR, ID_VALUE, "ID in test_mode");
+    @(negedge core_clk);
+    test_mode = 1'b0;
   endtask
 
   // The transfer that the resets cut: a CMD write and a STATUS read
@@ -1891,6 +1907,7 @@ module corvo_jd_tb;
       "workload":   test_workload();
       "partial":    run_plain_case("partial", 1'b0);
       "r2":         run_plain_case("r2", 1'b0);
+      "extremes":   run_plain_case("extremes", 1'b0);
       "stalls":     test_stalls();
       "malformed":  run_plain_case("malformed", 1'b0);
       "tuser":      run_plain_case("tuser", 1'b0);

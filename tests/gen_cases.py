@@ -344,6 +344,25 @@ def r2_slot(rng, slot_id):
     return SlotPlan(parameters, samples, sent, dict(samples=0, gram=0))
 
 
+# full-range parameters for the arithmetic's corners
+
+def extremes_slot(rng, slot_id, groups):
+    shifts = [int(value) for value in rng.integers(0, 16, 4)]
+    shifts[0] = int(rng.integers(6, 10))
+    header = model.Header(slot_id, groups, *shifts)
+    parameters = model.empty_parameters(header)
+
+    def full_range(shape):
+        return rng.integers(-128, 128, shape) + 1j * rng.integers(-128, 128, shape)
+
+    parameters.codes = group_codes(rng, groups)
+    parameters.weights = full_range(parameters.weights.shape)
+    parameters.channels = full_range(parameters.channels.shape)
+    parameters.gram = full_range(parameters.gram.shape)
+    samples = [full_range((model.SWEEP_BEATS, model.ANTENNAS)) for _ in range(2)]
+    return SlotPlan(parameters, samples, None, dict(samples=0, gram=0))
+
+
 # streams
 
 def prm_stream(parameters):
@@ -507,6 +526,21 @@ decisions equal the sent symbols.
     return result, matched
 
 
+def extremes_case(root, lanes, damp):
+    rng = np.random.default_rng(606)
+    plans = [extremes_slot(rng, slot_id, groups) for slot_id, groups in ((1, 4), (2, 2))]
+    stimulus = model.Stimulus(
+        prm=sum((prm_stream(plan.parameters) for plan in plans), []),
+        ant=sum((slot_sweeps(plan) for plan in plans), []),
+    )
+    description = """
+Arithmetic corners: two slots (four and two groups) whose weights, joint channels, Gram
+coefficients and antenna samples are uniform over the full 8-bit range, with random shifts, so
+that every Booth digit, rounding and saturation is reached. The decisions carry no meaning.
+"""
+    return run_case(root, "extremes", description, stimulus, lanes, damp)
+
+
 def malformed_case(root, lanes, damp):
     rng = np.random.default_rng(404)
     good = realistic_slot(rng, 0, 2)
@@ -566,13 +600,13 @@ slot 3 before field 2, and group 0's sweep of field 2 with tlast on beat 200 ins
 
 def main():
     parser = argparse.ArgumentParser(description="Write the Corvo-JD test cases.")
-    parser.add_argument("--lanes", type=int, default=8, choices=(6, 7, 8, 10, 12))
+    parser.add_argument("--lanes", type=int, default=6, choices=(6, 7, 8, 10, 12))
     parser.add_argument("--out", type=pathlib.Path, default=REPOSITORY / "tests" / "cases")
     parser.add_argument("--damp", action="store_true", help="compute the cases with damped feedback")
     arguments = parser.parse_args()
 
     arguments.out.mkdir(parents=True, exist_ok=True)
-    for case in (workload_case, partial_case, r2_case, malformed_case, tuser_case):
+    for case in (workload_case, partial_case, r2_case, extremes_case, malformed_case, tuser_case):
         case(arguments.out, arguments.lanes, arguments.damp)
     print(f"cases written to {arguments.out}")
 

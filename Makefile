@@ -1,0 +1,168 @@
+# Corvo-JD build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+
+BUILD_DIR ?= build/flow
+B := $(BUILD_DIR)
+PYTHON ?= python3
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+# RTL sources: design.json names them where it exists
+RTL_FILES ?= $(shell if [ -f design.json ]; then $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv; fi)
+
+export BUILD_DIR DESIGN RTL_FILES SYNTH_PARAMETERS DUPLICATE_REGISTERS SYNTH_DONT_USE SYNTH_LIB SRAM_LIB_SOURCES DONT_USE_CELLS SYNTH_FLOPS
+export ABC_DELAY_PS ABC_DRIVER_CELL ABC_LOAD_FF TIE_CELL PORT_BUFFER_CELL
+export PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB TYPICAL_LIB FAST_LIB SRAM_MACROS
+export UTILIZATION_L_PCT PLACED_CELL_AREA_UM2 OUTLINE_ASPECT NOTCH_WIDTH_FRACTION NOTCH_HEIGHT_FRACTION
+export CORE_MARGIN_UM DFE_CHANNEL_UM MACRO_HALO_UM MACRO_CHANNEL_UM PLACE_SITE TAP_CELL TAP_DISTANCE_UM
+export ROW_MIN_WIDTH_UM PIN_DEPTH_UM SCAN_CHAINS
+export RAIL_WIDTH_UM STRAP4_WIDTH_UM STRAP4_PITCH_UM STRAP5_WIDTH_UM STRAP5_PITCH_UM
+export PLACE_DENSITY LOOP_RESERVE_NS GP_REWEIGHT_OVERFLOW LOOP_REGISTER_PATTERN ROUTING_LAYERS CLOCK_ROUTING_LAYERS SIGNAL_TOP_LAYER SUPPLY_TOP_LAYER NUM_THREADS
+export TMPDIR := /tmp
+export PYTHON
+export FUNC_SDC := constraints/corvo_jd_func.sdc
+export SHIFT_SDC := constraints/corvo_jd_shift.sdc
+
+# Stamps hold a hash of each stage's inputs and change only with their content,
+# so a stage reruns when an input's content changes and never on a date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
+endef
+
+.PHONY: all synth floorplan pdn place place-gp flow-ci check-floorplan check-floorplan-bad picture clean
+.PHONY: cts route final views signoff FORCE
+
+all: place
+
+# kit views changed for the flow
+KIT := $(B)/kit
+SRAM_LEFS := $(foreach m,$(SRAM_MACROS),$(KIT)/$(m).lef)
+SRAM_LIBS := $(foreach m,$(SRAM_MACROS),$(KIT)/$(m)_TT_1p8V_25C.lib)
+export SRAM_LEFS SRAM_LIBS
+
+$(B)/stamps/kit.hash: FORCE
+	$(call stamp,$(SRAM_LEF_SOURCES) $(SRAM_LIB_SOURCES) flow/kit_views.py,$(SRAM_MACROS))
+
+$(KIT)/.done: $(B)/stamps/kit.hash
+	$(PYTHON) flow/kit_views.py $(KIT) $(SRAM_LEF_SOURCES) $(SRAM_LIB_SOURCES)
+	touch $@
+
+# synthesis
+$(B)/stamps/synth.hash: FORCE
+	$(call stamp,flow/synth.tcl $(RTL_FILES),$(SYNTH_PARAMETERS) $(DUPLICATE_REGISTERS) $(SYNTH_DONT_USE) $(SYNTH_LIB) $(ABC_DELAY_PS) $(ABC_DRIVER_CELL) $(ABC_LOAD_FF) $(SYNTH_FLOPS) $(DONT_USE_CELLS) $(TIE_CELL) $(PORT_BUFFER_CELL))
+
+$(B)/1_synth.v: $(B)/stamps/synth.hash
+	@mkdir -p $(B)/reports $(B)/logs
+	$(YOSYS) -c flow/synth.tcl -l $(B)/logs/1_synth.log > /dev/null
+	@awk '$$NF == "cells" {print "synthesized cells:", $$1}' $(B)/reports/synth_stat.txt
+
+synth: $(B)/1_synth.v
+
+# floorplan: outline, scan flops, macros, pins, taps
+$(B)/stamps/floorplan.hash: $(B)/1_synth.v $(KIT)/.done FORCE
+	$(call stamp,$(B)/1_synth.v $(SRAM_LEFS) $(SRAM_LIBS) $(FUNC_SDC) constraints/corvo_jd_common.sdc flow/load.tcl flow/floorplan.tcl flow/outline.py flow/floorplan.py flow/tapcell.tcl flow/scan.py flow/macro_place.py flow/pin_place.py,$(UTILIZATION_L_PCT) $(PLACED_CELL_AREA_UM2) $(OUTLINE_ASPECT) $(NOTCH_WIDTH_FRACTION) $(NOTCH_HEIGHT_FRACTION) $(CORE_MARGIN_UM) $(DFE_CHANNEL_UM) $(MACRO_HALO_UM) $(MACRO_CHANNEL_UM) $(TAP_CELL) $(TAP_DISTANCE_UM) $(ROW_MIN_WIDTH_UM) $(PIN_DEPTH_UM))
+
+$(B)/2_floorplan.odb: $(B)/stamps/floorplan.hash
+	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/floorplan.tcl 2>&1 | tee $(B)/logs/2_1_init.log
+	$(OPENROAD) -python -exit flow/floorplan.py $(B)/2_1_init.odb $(B)/2_2_notch.odb 2>&1 | tee $(B)/logs/2_2_notch.log
+	$(OPENROAD) -python -exit flow/scan.py replace $(B)/2_2_notch.odb $(B)/2_3_scan.odb 2>&1 | tee $(B)/logs/2_3_scan.log
+	$(OPENROAD) -python -exit flow/macro_place.py $(B)/2_3_scan.odb $(B)/2_4_macros.odb 2>&1 | tee $(B)/logs/2_4_macros.log
+	$(OPENROAD) -python -exit flow/pin_place.py $(B)/2_4_macros.odb $(B)/2_5_pins.odb 2>&1 | tee $(B)/logs/2_5_pins.log
+	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/tapcell.tcl 2>&1 | tee $(B)/logs/2_6_tapcell.log
+
+floorplan: $(B)/2_floorplan.odb
+
+# power grid
+$(B)/stamps/pdn.hash: $(B)/2_floorplan.odb FORCE
+	$(call stamp,$(B)/2_floorplan.odb flow/pdn.tcl flow/load.tcl,$(RAIL_WIDTH_UM) $(STRAP4_WIDTH_UM) $(STRAP4_PITCH_UM) $(STRAP5_WIDTH_UM) $(STRAP5_PITCH_UM))
+
+$(B)/3_pdn.odb: $(B)/stamps/pdn.hash
+	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/pdn.tcl 2>&1 | tee $(B)/logs/3_pdn.log
+
+pdn: $(B)/3_pdn.odb
+
+# global placement and scan stitching
+$(B)/stamps/place_gp.hash: $(B)/3_pdn.odb FORCE
+	$(call stamp,$(B)/3_pdn.odb flow/place_gp.tcl flow/load.tcl flow/loop_nets.py flow/scan.py $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(PLACE_DENSITY) $(LOOP_RESERVE_NS) $(GP_REWEIGHT_OVERFLOW) $(LOOP_REGISTER_PATTERN) $(SCAN_CHAINS) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS))
+
+$(B)/4_place_gp.odb: $(B)/stamps/place_gp.hash
+	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/place_gp.tcl 2>&1 | tee $(B)/logs/4_1_place_gp.log
+	$(OPENROAD) -python -exit flow/scan.py stitch $(B)/4_1_place_gp.odb $(B)/4_place_gp.odb 2>&1 | tee $(B)/logs/4_2_scan_stitch.log
+	$(OPENROAD) -python -exit flow/loop_nets.py $(B)/4_place_gp.odb 2>&1 | tee $(B)/logs/4_3_loop_nets.log
+
+place-gp: $(B)/4_place_gp.odb
+
+# repair and detailed placement
+$(B)/stamps/place_dp.hash: $(B)/4_place_gp.odb FORCE
+	$(call stamp,$(B)/4_place_gp.odb flow/place_dp.tcl flow/load.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(PLACE_DENSITY))
+
+$(B)/5_place_dp.odb: $(B)/stamps/place_dp.hash
+	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/place_dp.tcl 2>&1 | tee $(B)/logs/5_place_dp.log
+
+place: $(B)/5_place_dp.odb
+
+# floorplan and scan targets
+CHECK_DB ?= $(B)/4_place_gp.odb
+check-floorplan: $(CHECK_DB)
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(CHECK_DB) 2>&1 | tee $(B)/logs/check_floorplan.log
+
+# The check must fail on a copy of the settings with a signal layer above met4.
+check-floorplan-bad: $(CHECK_DB)
+	sed 's/^ROUTING_LAYERS = .*/ROUTING_LAYERS = met1-met5/' flow/config.mk > $(B)/config_bad_layer.mk
+	@if $(OPENROAD) -python -exit scripts/check_floorplan.py --settings $(B)/config_bad_layer.mk $(CHECK_DB) > $(B)/logs/check_floorplan_bad.log 2>&1; then \
+		echo "check_floorplan passed a bad input"; exit 1; \
+	else \
+		grep '^FAIL' $(B)/logs/check_floorplan_bad.log; echo "check_floorplan failed on the bad settings, as it must"; \
+	fi
+
+flow-ci: check-floorplan
+
+# layout picture of the placement
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+picture: $(B)/reports/5_place_dp.png
+
+$(B)/reports/5_place_dp.png: $(B)/5_place_dp.odb flow/picture.py
+	$(OPENROAD) -python -exit flow/picture.py dump $< $(B)/reports/5_place_dp.json > $(B)/logs/5_picture.log 2>&1
+	$(KLAYOUT_PYTHON) flow/picture.py draw $(B)/reports/5_place_dp.json $@
+
+# later stages
+cts route final views signoff:
+	@echo "make $@: not implemented yet"; exit 1
+
+clean:
+	rm -rf $(B)
+
+FORCE:
+
+# continuous integration: model, cases, bench, mutants, coverage, the flow through
+# global placement with its checks, and the early sign-off on the placed database
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/corvo_jd.toml
+LANES := $(shell sed -n 's/.*parameter int LANES = \([0-9]*\).*/\1/p' rtl/corvo_jd.sv)
+
+.PHONY: ci ci-model ci-cases ci-signoff ci-early
+
+ci: ci-model ci-cases ci-signoff flow-ci check-floorplan-bad ci-early
+
+ci-model:
+	$(PYTHON) model/test_model.py
+
+# Regenerate the committed cases and require them unchanged
+ci-cases:
+	rm -rf build/cases_check
+	$(PYTHON) tests/gen_cases.py --lanes $(LANES) --out build/cases_check > build/cases_check.log
+	diff -r tests/cases build/cases_check
+	@echo "cases: committed files equal the generator's output at LANES = $(LANES)"
+
+ci-signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out build/signoff/ci
+
+ci-early: $(B)/4_place_gp.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/4_place_gp.odb -j $(NUM_THREADS)
