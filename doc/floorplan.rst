@@ -1,0 +1,211 @@
+Floorplan
+=========
+
+Corvo-JD is an L-shaped block. Its die is drawn as the bounding rectangle, and the notch at the
+northeast corner, which belongs to the channel-estimation processor's memories, is blocked on
+every routing and cut layer, carries no placement row and is covered by a placement blockage. The
+nine SRAMs sit along the data flow: the MAC memories on the north edge above the MAC zone, the
+matched-filter pair in the middle of the west part, the Gram banks on both sides of the DFE
+channel below the inside corner, and the soft-decision memory on the south edge. The scripts in
+``flow/`` find every object by query, so the same floorplan follows any change of the outline.
+
+Outline
+-------
+
+Utilization is taken over the L: standard cells with taps, plus macros, divided by the L-shaped
+core area. The target is 45%. With a placed cell area A (scan flops, repair buffers and taps
+included) and the macro area M, the L needs
+
+.. math::
+
+   L = \frac{A + M}{0.45}
+
+The notch takes a third of the width and two fifths of the height, so the L is 13/15 of its
+bounding box. The box keeps the plan's aspect ratio of 1.335. The core is snapped to whole sites
+(0.46 um) and rows (2.72 um), the notch edges are snapped the same way, and a margin of 5.52 um in
+x and 5.44 um in y lies between the core and the die for the pins.
+
+``flow/outline.py`` makes this derivation, and every stage reads it, so only the settings
+``PLACED_CELL_AREA_UM2`` and ``UTILIZATION_L_PCT`` in ``flow/config.mk`` fix the outline. The
+plan's first estimate was A = 0.50 mm2. The first placement of the complete RTL measured 0.865
+mm2 of cells and taps in that outline, so A is now 0.88 mm2, with room for the larger die's
+extra taps.
+
+.. list-table:: Outline for A = 0.88 mm2 and M = 2.467 mm2
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - L area needed
+     - 7.438 mm2
+   * - Die (bounding box)
+     - 3,395.72 x 2,545.92 um
+   * - Core
+     - (5.52, 5.44) to (3,390.20, 2,540.48) um
+   * - Notch (blocked on every layer)
+     - (2,267.80, 1,531.36) to the die corner, 1,127.92 x 1,014.56 um
+   * - Notch keep-out for cells and rows
+     - (2,262.28, 1,525.92) to the die corner
+   * - L core area
+     - 7.436 mm2
+
+OpenROAD's utilization and the sign-off figure ``utilisation_pct`` divide by the core rectangle,
+so they read about 13% lower than the figure over the L. ``scripts/check_floorplan.py`` reports
+the figure over the L and fails when it is more than three points from the target. Set
+``PLACED_CELL_AREA_UM2`` from the cell and tap area that the check prints, then rerun from the
+floorplan, when the RTL changes size.
+
+Zones and macros
+----------------
+
+Port 0 of each SRAM has its pins on the south and west edges in R0. Port 1 is tied off and its
+pins are on the north and east edges. The orientation of each macro turns port 0 toward the logic
+that uses it.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+
+   * - Instance
+     - Zone
+     - Orientation
+     - Port 0 faces
+   * - ``u_jch``
+     - north edge of the west part, flush with the west and north core edges
+     - MY
+     - south (MAC zone) and east (address channel shared with ``u_wef``)
+   * - ``u_wef``
+     - north edge, 100 um east of ``u_jch``
+     - R0
+     - south and west
+   * - ``u_mf0``
+     - middle of the west part, lower of the pair
+     - MX
+     - north (pair channel) and west (despreader)
+   * - ``u_mf1``
+     - middle of the west part, upper of the pair
+     - R0
+     - south (pair channel) and west
+   * - ``u_sd``
+     - south edge, west of the Gram banks
+     - R180
+     - north (output logic) and east
+   * - ``u_gram0``
+     - west of the DFE channel, flush with the south edge
+     - R180
+     - north (pair channel) and east (DFE channel)
+   * - ``u_gram1``
+     - west of the DFE channel, above ``u_gram0``
+     - MY
+     - south and east
+   * - ``u_gram2``
+     - southeast leg, east of the DFE channel, flush with the south edge
+     - MX
+     - north and west (DFE channel)
+   * - ``u_gram3``
+     - southeast leg, above ``u_gram2``
+     - R0
+     - south and west
+
+The DFE channel is 200 um wide and centred on the x of the inside corner, south of the notch.
+The canceller and the solver are placed there, between the address sides of the two Gram pairs.
+East of ``u_gram2`` and ``u_gram3`` a strip of about 340 um holds the control logic, beside the
+cfg pins. The loader is placed at the inside corner, under the parameter pins.
+
+Each pair of facing SRAMs has a 100 um channel between its port 0 sides, more than the 60 um
+minimum, and every macro has a 10 um hard placement blockage as its halo. The channels inside
+the pairs carry soft placement blockages, because cells that fill them crowd the channel mouths
+where global routing overflows. Every macro lies on the manufacturing grid and on the site and
+row grid. Macros that are not flush with a core edge are set on the row nearest above the
+wanted spacing whose top edge lies close to 0.8 um above a multiple of 6.9 um, a position that
+routes cleanly on this kit. Flush macros stay within one row of the core edge, where no row fits,
+so no short row is left beside them.
+
+Pins
+----
+
+Pins lie on the routing tracks, on met3 on the east and west edges and on the notch's vertical
+inner edge, and on met2 on the south edge and the notch's horizontal inner edge.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Interface
+     - Side
+   * - ``ant_*`` (136 pins)
+     - west, from the lower MF macro's bottom to 40 um below ``u_jch``
+   * - ``prm_*`` (35 pins)
+     - the notch's two inner edges, half on each, next to the inside corner
+   * - ``sym_*`` (67 pins)
+     - south, at 3 um spacing, ending 20 um west of ``u_sd``
+   * - ``cfg_*``, ``cfg_clk``, ``cfg_rst_n`` (109 pins)
+     - east, below the notch
+   * - ``core_clk``, ``core_rst_n``
+     - south, in the channel between ``u_sd`` and ``u_gram0``
+   * - ``scan_*``, ``test_mode``, ``scan_en`` (34 pins)
+     - south, west of the ``sym`` pins
+
+Power grid
+----------
+
+The grid has met1 rails of 0.48 um along the rows, met4 straps of 1.6 um at a pitch of 108.8 um,
+and met5 straps of 3.2 um at a pitch of 54.4 um, each pitch counted between straps of one net.
+The met5 straps are the block's supply pins (``VPWR``, ``VGND``). The met4 straps stop at each
+macro's halo. The met5 straps cross the macros and connect to the SRAM's own met4 supply pins
+(``vccd1`` on ``VPWR``, ``vssd1`` on ``VGND``). No strap enters the notch.
+
+The static drop is held to 2.5% of the supply for each rail, 45 mV at the typical corner's
+1.80 V. The top level's grid also drops some of that budget, so the block's own grid is sized for
+about half of it. Each SRAM draws 8 mW. The standard cells were estimated at 53 mW by
+``report_power`` on the first placement of the complete RTL, with every net toggling in 10% of
+the cycles, and 60 mW is used here. This is an estimate, and the sign-off power check with the
+workload's activity replaces it.
+
+The derivation assumes that each met5 strap is fed only at the block's west and east edges, the
+worst case for the abutting top-level grid. The sheet resistances are those of the technology LEF
+(met1 0.125, met4 0.047 and met5 0.0285 ohm per square). A strap of length l that carries a
+current i per unit length and is fed at both ends drops i r l² / 8 at its middle, where r is its
+resistance per unit length.
+
+.. list-table:: Static drop of one rail
+   :header-rows: 1
+
+   * - Part
+     - Current
+     - Drop
+   * - met5 strap across ``u_sd``, ``u_gram0`` and ``u_gram2`` (3,396 um, 30.2 ohm)
+     - 2.2 mA (1.7 mA of SRAMs, 0.5 mA of cells)
+     - 8.4 mV
+   * - met4 strap between two met5 crossings (54.4 um), cells at 60% local density
+     - 0.13 mA
+     - under 0.1 mV
+   * - met1 rail between two met4 straps (108.8 um)
+     - 7 uA
+     - under 0.1 mV
+   * - Total
+     -
+     - about 9 mV (0.5%)
+
+The met5 pitch is what the budget sets. At 108.8 um the same strap would drop 17 mV, and cells
+that crowd into one band, such as the MAC zone, raise it further. At 54.4 um the block keeps
+most of the 45 mV for the top level and for such crowding. Where the sign-off check feeds the
+grid over the whole length of the met5 pins, it reads a lower figure than this table.
+
+Rows and taps
+-------------
+
+Rows are cut at the notch keep-out, and ``cut_rows`` removes rows under each macro and its halo
+and every row shorter than 14 um. Taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``) are placed every
+14 um along each row, so every cell lies within the kit's distance of a tap.
+
+Scan chains
+-----------
+
+After the floorplan, ``flow/scan.py`` swaps every flop for its scan twin under the same name
+(``dfxtp`` to ``sdfxtp``, ``dfrtp`` to ``sdfrtp``, ``dfstp`` to ``sdfstp``), with ``scan_en`` on
+SCE and the flop's own output on SCD. After global placement it stitches 16 chains by placement.
+The flops of each clock are ordered along a Hilbert curve over the die, and the ``core_clk`` flops
+are cut into chains 0 to 14 of equal length. Chain 15 holds the ``cfg_clk`` flops and is the
+shorter one. The two stages of each synchronizer stay next to each other in their chain, first
+stage first, so no chain ends on a first stage. ``scan_in[i]`` feeds chain i and its last flop
+drives ``scan_out[i]``. ``build/flow/reports/scan_chains.json`` lists the length, clock and end
+flops of each chain.

@@ -1,0 +1,66 @@
+# Flow settings by stage
+
+# Kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+KIT_LIB_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SLOW_LIB = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+TYPICAL_LIB = $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+FAST_LIB = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LEF_SOURCES = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+SRAM_LIB_SOURCES = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib)
+DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+
+# Synthesis
+DESIGN = corvo_jd
+CLOCK_PERIOD_NS = 13.333
+SYNTH_LIB = $(SLOW_LIB)
+ABC_DELAY_PS = 10000
+ABC_DRIVER_CELL = sky130_fd_sc_hd__buf_2
+ABC_LOAD_FF = 10
+TIE_CELL = sky130_fd_sc_hd__conb_1
+PORT_BUFFER_CELL = sky130_fd_sc_hd__buf_2
+# ABC underrates these three- and four-input cells at the slow corner, where
+# they take 0.9 to 2.5 ns; without them the solver loop gained 2 ns.
+SYNTH_DONT_USE = *__xor3_* *__xnor3_* *__maj3_* *__or4_* *__or4b_* *__and4b_*
+SYNTH_FLOPS = sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__dfstp_1
+SYNTH_PARAMETERS =
+DUPLICATE_REGISTERS = u_solver.decision_*
+
+# Floorplan
+UTILIZATION_L_PCT = 45
+PLACED_CELL_AREA_UM2 = 880000
+OUTLINE_ASPECT = 1.335
+NOTCH_WIDTH_FRACTION = 0.3333
+NOTCH_HEIGHT_FRACTION = 0.4
+CORE_MARGIN_UM = 5.52
+DFE_CHANNEL_UM = 200
+MACRO_HALO_UM = 10
+MACRO_CHANNEL_UM = 100
+PLACE_SITE = unithd
+TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
+TAP_DISTANCE_UM = 14
+ROW_MIN_WIDTH_UM = 14
+PIN_DEPTH_UM = 1.5
+SCAN_CHAINS = 16
+
+# Power grid
+RAIL_WIDTH_UM = 0.48
+STRAP4_WIDTH_UM = 1.6
+STRAP4_PITCH_UM = 108.8
+STRAP5_WIDTH_UM = 3.2
+STRAP5_PITCH_UM = 54.4
+
+# Placement
+PLACE_DENSITY = 0.55
+LOOP_RESERVE_NS = 2.5
+GP_REWEIGHT_OVERFLOW = 30
+LOOP_REGISTER_PATTERN = u_solver.decision_*
+ROUTING_LAYERS = met1-met4
+CLOCK_ROUTING_LAYERS = met3-met4
+SIGNAL_TOP_LAYER = met4
+SUPPLY_TOP_LAYER = met5
+NUM_THREADS ?= 8

@@ -1,0 +1,50 @@
+# Repair and detailed placement
+
+set stage_input $::env(BUILD_DIR)/4_place_gp.odb
+source flow/load.tcl
+set reports $::env(BUILD_DIR)/reports
+
+# check the constraints on the stitched netlist
+check_constraints $reports/5_check_setup.txt
+
+# signal and clock layers
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+estimate_parasitics -placement
+
+# buffer the ports and repair slew, capacitance and fanout
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
+repair_design -max_utilization 100
+
+# repair setup on the placed estimate
+repair_timing -setup -skip_last_gasp -max_utilization 100
+
+# legalize
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+estimate_parasitics -placement
+write_db $::env(BUILD_DIR)/5_place_dp.odb
+
+# timing at the slow corner on the placed estimate
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/5_setup.txt
+report_checks -path_delay max -through [get_pins $::env(LOOP_REGISTER_PATTERN)/Q] -group_path_count 5 -digits 3 > $reports/5_loop.txt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+puts "place: loop slack [lindex [exec grep -m1 slack $reports/5_loop.txt] 0] ns"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_electrical.txt
+
+# slew at the SRAM address and write mask pins
+set handle [open $reports/5_sram_pins.txt w]
+set worst 0
+foreach pin [get_pins {*.u_macro/addr0[*] *.u_macro/wmask0[*]}] {
+    set slew [get_property $pin slew_max]
+    puts $handle "[get_full_name $pin] $slew"
+    set worst [expr {max($worst, $slew)}]
+}
+close $handle
+puts "place: worst SRAM addr0/wmask0 slew $worst ns"
+
+# utilization and congestion
+report_design_area
+global_route -congestion_report_file $reports/5_congestion.rpt -allow_congestion -verbose
