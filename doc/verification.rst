@@ -41,17 +41,17 @@ Every run checks the following at the ports:
   transfer,
 * ``sym_tvalid``, ``sym_tdata`` and ``sym_tlast`` held while a beat waits for ``sym_tready``,
 * the AXI4-Lite handshakes of :doc:`interface`: ``cfg_awready`` and ``cfg_wready`` high together
-  and only with both valids, a write accepted whenever both valids are high and no response is
-  pending, a read accepted whenever ``cfg_arvalid`` is high and no data are pending, and the
-  response or data in the next cycle, held until taken,
+  and only with both valids, a write accepted in the cycle after both valids are first seen with
+  no response pending (never in that first cycle), a read accepted whenever ``cfg_arvalid`` is
+  high and no data are pending, and the response or data in the next cycle, held until taken,
 * the slot length measured at the ports (from the header's transfer to the transfer of field 2's
   last beat, both counted) against ``SLOT_CYCLES``,
 * the counters, ``EVENTS`` and ``STATUS`` against ``meta.hex`` at the end of a case,
 * the ready and valid outputs of a domain low at once after its reset is asserted and at every
-  edge during the reset,
+  edge during the reset, once the power-up reset has met a clock edge (the power-up state is
+  random in the gate-level runs),
 * after a core reset, the stream outputs low at the first three ``core_clk`` edges and a prm beat
-  offered from the first cycle after release taken at the fourth edge, because the loader waits
-  for a header from the third edge,
+  offered from the first cycle after release taken at the fourth edge,
 * after a cfg reset, the AXI4-Lite outputs low at the first two ``cfg_clk`` edges and a read and a
   write offered from the first cycle after release accepted at the third edge.
 
@@ -88,6 +88,11 @@ The runs below are listed in the bench section of the sign-off configuration. Ea
    * - ``+test=r2``
      - The noise-free pair, whose expected decisions are the sent symbols.
      - R2
+   * - ``+test=extremes``
+     - Two slots (four and two groups) whose weights, joint channels, Gram coefficients and
+       antenna samples are uniform over the full 8-bit range, with random shifts. Every beat and
+       its cycle. The decisions carry no meaning.
+     - rounding and saturation at every stage, every Booth digit
    * - ``+test=stalls +seed=1``
      - The workload case with random gaps on prm and ant and random back-pressure on sym. Data
        and order are checked, not cycles.
@@ -107,8 +112,8 @@ The runs below are listed in the bench section of the sign-off configuration. Ea
      - Reset values, reserved bits, byte strobes, writes to read-only registers, DECERR above
        0x028, rejected blocks sent by the testbench itself, EVENTS clear on write and
        ``cfg_irq``, CLEAR_COUNTS, a read and a write of one register in one cycle, address
-       before data and data before address, and responses held back by ``cfg_bready`` and
-       ``cfg_rready``.
+       before data and data before address, responses held back by ``cfg_bready`` and
+       ``cfg_rready``, and ``test_mode`` with both resets inactive.
      - AXI4-Lite behaviour, register table
    * - ``+test=core_reset``
      - ``core_rst_n`` alone for 16 cycles while the second slot of the partial case is being
@@ -140,7 +145,7 @@ Build and run from the repository root:
 .. code-block:: sh
 
    verilator --binary --timing -Wno-fatal --top-module corvo_jd_tb -DFUNCTIONAL -DUNIT_DELAY=#0 \
-     tb/*.sv rtl/*.sv \
+     tb/corvo_jd_tb.sv $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
      $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
      $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
      $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
@@ -158,9 +163,43 @@ These rules of :doc:`interface` are not checked by any run:
 * that ``ant_tready`` and ``prm_tready`` do not depend on the valid inputs in the same cycle,
 * counter saturation and the wrap of SLOT_COUNT, which need more slots or beats than a short run
   holds,
-* other LANES values, scan shift and ``test_mode``, which no run exercises,
+* other LANES values and scan shift, which no run exercises (``test_mode`` is exercised only with
+  both resets inactive),
 * the DAMP bit of the ECO revision, which the base revision reserves.
 
 The cycle of every sym beat is checked only in runs without stalls, and after a reset only for the
 fresh slot. A command replayed while the counters are already 0 cannot be seen at the ports, so
 the replay checks first make a counter nonzero.
+
+Results
+-------
+
+The figures below come from ``signoff run signoff/corvo_jd.toml --only lock,design,bench,mutants``
+and ``--only coverage`` on commit ca77b24, which ``make ci`` repeats on every landing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench, twelve runs
+     - PASS, about 31 s together; ``FIGURE slot_cycles 35780``, ``FIGURE lanes 6``
+   * - bench from random start states (Verilator ``--x-initial unique``, seeds 1 to 3)
+     - PASS, all runs
+   * - mutants
+     - PASS, one survivor
+   * - coverage (lines and branches)
+     - PASS (run on commit 47fe79e)
+
+The survivor is a stuck bit in the default input of the multiplexer that computes the next value
+of the canceller's phase register (``rtl/canceller.sv``, the pair phase). That input is taken
+only while the decision feedback is not running, and the phase register then always holds its
+load value, whose bit 0 is already 0, so no input sequence can show the change. The proof that
+would replace it did not finish on the full design, so it stays listed as a survivor.
+
+Two earlier survivors got better tests: an inverted term in a Booth encoder of the canceller,
+which the realistic cases never reach (now reached by ``+test=extremes``), and the ``test_mode``
+bypass of the core reset synchronizer (now checked in ``+test=registers``).
+
+``make ci-cases`` regenerates the cases and compares them with the committed files. It was seen to
+fail once on a committed ``sym.hex`` with one changed digit.
