@@ -1,0 +1,64 @@
+Placement of the full design: synthesis sets the loop
+======================================================
+
+Two placements of the full RTL (LANES = 6) were made with the project's flow, on the floorplan of
+:doc:`../doc/floorplan` (die 3,395.72 x 2,545.92 um, the notch blocked on every layer). Both
+were timed after detailed placement with placement parasitics at ss_100C_1v60, with scan flops,
+the five clock gates, 5% derates and 0.4 ns setup uncertainty, and with ideal clocks.
+
+Run P1 used the first synthesis script, in which ABC mapped for delay at 10 ns. Its worst paths
+were long carry chains, and the solver loop was built of fa-like three-input cells::
+
+   0.991    2.571 v _086174_/X (sky130_fd_sc_hd__xnor3_1)
+   0.968    3.539 v _086175_/X (sky130_fd_sc_hd__maj3_1)
+   0.909    4.447 v _086209_/X (sky130_fd_sc_hd__xor3_1)
+   1.592    7.599 v _086256_/X (sky130_fd_sc_hd__or4b_2)
+
+Each of these cells takes 0.9 to 1.6 ns at the slow corner, while ABC's estimate is far lower.
+Run P2 keeps them out of the logic mapping (``SYNTH_DONT_USE`` in ``flow/config.mk``), and the
+Booth encoding and compressor trees of the RTL then map to two-input cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P1
+     - P2
+   * - synthesized cells
+     - not recorded
+     - 72,724
+   * - cell area, um2 (synthesis)
+     - 559,121
+     - 543,465
+   * - WNS, ns (target -0.67 or better)
+     - -3.783
+     - -0.565
+   * - TNS, ns
+     - not recorded
+     - -17.78
+   * - slack through the decision register, ns (target +2.5)
+     - -1.466
+     - -0.438
+   * - global-route overflow
+     - not run
+     - 0
+   * - utilization over the L
+     - not run
+     - 44.1%
+
+P2 meets the 5% figure for WNS and misses the loop's reserve by 2.9 ns. Its worst loop path runs
+from ``u_solver.decision_q`` to a duplicated decision register through 6.5 ns of logic and then
+through a chain of twenty buf_2 cells (about 5 ns) that timing repair inserted on one long net::
+
+   0.306    6.652 v rebuffer31130/X (sky130_fd_sc_hd__buf_2)
+   ...
+   0.228   11.450 v rebuffer31107/X (sky130_fd_sc_hd__buf_2)
+   12.887   data arrival time
+
+So the loop's logic fits its budget, and the miss comes from where the loop's cells are placed.
+The next step is to place the solver's loop cells together (a region for the solver and its
+duplicated decision registers) and to stop repair from growing buffer chains on the loop's nets.
+
+Not checked in these runs: the clock tree, routing, the fast corner and hold. The SRAM address
+and mask pins see transitions up to 0.75 ns, so the strong drivers are not yet within 10 um of
+the pins (design review R8).
