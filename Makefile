@@ -122,7 +122,10 @@ check-floorplan-bad: $(CHECK_DB)
 		grep '^FAIL' $(B)/logs/check_floorplan_bad.log; echo "check_floorplan failed on the bad settings, as it must"; \
 	fi
 
-flow-ci: check-floorplan
+# CI holds the legalized placement to the floorplan targets, since global
+# placement alone leaves cells at illegal places (one in the notch, say)
+flow-ci:
+	$(MAKE) check-floorplan CHECK_DB=$(B)/5_place_dp.odb
 
 # layout picture of the placement
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -157,6 +160,7 @@ ci-model:
 # Regenerate the committed cases and require them unchanged
 ci-cases:
 	rm -rf build/cases_check
+	mkdir -p build
 	$(PYTHON) tests/gen_cases.py --lanes $(LANES) --out build/cases_check > build/cases_check.log
 	diff -r tests/cases build/cases_check
 	@echo "cases: committed files equal the generator's output at LANES = $(LANES)"
@@ -164,5 +168,5 @@ ci-cases:
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out build/signoff/ci
 
-ci-early: $(B)/4_place_gp.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/4_place_gp.odb -j $(NUM_THREADS)
+ci-early: $(B)/5_place_dp.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/5_place_dp.odb -j $(NUM_THREADS)
