@@ -78,7 +78,7 @@ or run that does not exist yet. Results are recorded with the runs, not in this 
      - The goal follows the line 22,000 + 96,000 / LANES cycles (34,000 at 8 lanes, 38,000 at
        6), and LANES takes only the values 6, 7, 8, 10 and 12.
      - * planned: goal slot_cycles_over_line in every sign-off run
-       * planned: trial-synthesis record in ``runs/`` (LANES choice)
+       * ``runs/trial_synthesis.rst`` (LANES = 6, slot 35,780 cycles against 38,000)
    * - R7
      - With fa_1 compressors (1.26 ns a level at ss), a decision flop driving 16 loads, a
        16-bit adder and the clip, the solver loop kept about 0.8 ns of slack. The ECO needs a
@@ -86,8 +86,9 @@ or run that does not exist yet. Results are recorded with the runs, not in this 
      - high
      - The loop has a stage budget (duplicated decision register, XOR and majority compressors,
        one parallel-prefix adder) that leaves about 2.9 ns. The reserve is 2.5 ns.
-     - planned: placed and routed timing at ss_100C_1v60 of every path through the solver's
-       decision register, recorded in ``runs/``
+     - placed timing of every path through the solver's decision register, in
+       ``runs/placement_first.rst``: -0.438 ns in run P2, so the reserve is not met yet (open);
+       routed timing planned
    * - R8
      - The macros' typical Liberty limits ``addr0`` and ``wmask0`` to a 40 ps transition. At ss
        a buf_12 gives 43 to 47 ps, and the address nets run up to 2 mm.
@@ -95,14 +96,16 @@ or run that does not exist yet. Results are recorded with the runs, not in this 
      - Each such pin is driven by a strong buffer within 10 um, inside the wrapper. A pin that
        still misses is listed under ``[[timing.macro_pin]]`` with its measured slew, and the SDC
        holds it to a stated maximum transition.
-     - planned: electrical items of the sign-off timing check on the macro pins
+     - placed slews in ``runs/placement_first.rst`` (up to 0.75 ns, so the drivers are not yet
+       near the pins; open); planned: electrical items of the sign-off timing check
    * - R9
      - Chains of about 400 flops cannot be balanced with the 250 flops of the ``cfg_clk``
        domain, and a chain may not mix clocks.
      - low
      - Only the ``core_clk`` chains are balanced, within 10%. The ``cfg_clk`` chain may be
        shorter.
-     - planned: ``scripts/check_floorplan.py`` (count, clock and length of each chain)
+     - ``scripts/check_floorplan.py`` in CI (16 chains, 15 of 453 flops on ``core_clk`` and one
+       of 41 on ``cfg_clk`` in run P2)
    * - R10
      - OpenROAD and the sign-off figure divide by the core's rectangle, which reads 38.9% for a
        design sized at 45% over the L.
@@ -110,7 +113,7 @@ or run that does not exist yet. Results are recorded with the runs, not in this 
      - No change. The notch belongs to the neighbour's memories and is blocked on every layer,
        so utilization is computed over the L by the project's own script. die_area_um2 stays the
        rectangle's area.
-     - planned: ``scripts/check_floorplan.py`` in CI after placement
+     - ``scripts/check_floorplan.py`` in CI after placement (44.4% over the L in run P2)
    * - R11
      - The locked cell figure of 76,000 is twice the planned 38,000 and lets synthesis hold up
        to 114,000 cells.
@@ -118,7 +121,8 @@ or run that does not exist yet. Results are recorded with the runs, not in this 
      - No change. The figure is a ceiling, because synthesis settings alone move the count by
        half. The planned size is held by the choice of LANES and reported against 38,000 in the
        README.
-     - planned: trial-synthesis record in ``runs/`` and the cell count in the README
+     - ``runs/trial_synthesis.rst`` and the cell count in the README (72,724 cells after
+       synthesis, above the plan; see the record)
    * - S1
      - A group's matrix is not Hermitian, because each user is matched-filtered in its own
        combined stream, so one triangular factor cannot represent it. With a flat channel of
