@@ -2,11 +2,19 @@ Runs
 ====
 
 Every run of the flow or of ``signoff`` that decided something gets a row in this table, and a
-record of its own next to this file, failed runs included. Rows are added as runs end, so the
-table holds only its column names until the first run. Timing figures are in ns, setup at
+record of its own next to this file, failed runs included. Timing figures are in ns, setup at
 ss_100C_1v60 and hold at ff_n40C_1v95. Overflow is the global router's, DRC is the count of
 violations, and area is the standard-cell area in um2.
 
-=====  =====  ======  =============  =====  =====  =====  ========  =====  =====  ======
-Run    Date   Commit  Stage reached  WNS    TNS    Hold   Overflow  DRC    Area   Record
-=====  =====  ======  =============  =====  =====  =====  ========  =====  =====  ======
+=====  ==========  =======  ==================  ======  =======  =====  ========  =====  =======  =======================
+Run    Date        Commit   Stage reached       WNS     TNS      Hold   Overflow  DRC    Area     Record
+=====  ==========  =======  ==================  ======  =======  =====  ========  =====  =======  =======================
+T1     2026-12-22  47fe79e  trial synthesis     n/a     n/a      n/a    n/a       n/a    n/a      trial_synthesis.rst
+P1     2026-12-22  47fe79e  detailed placement  -3.783  n/a      n/a    n/a       n/a    559,121  placement_first.rst
+P2     2026-12-22  abe5c95  detailed placement  -0.565  -17.78   n/a    0         n/a    543,465  placement_first.rst
+P3     2026-12-22  abe5c95  detailed placement  -0.649  -80.77   n/a    n/a       n/a    543,465  placement_first.rst
+P4     2026-12-22  abe5c95  detailed placement  -11.49  -324.2   n/a    n/a       n/a    543,465  placement_first.rst
+=====  ==========  =======  ==================  ======  =======  =====  ========  =====  =======  =======================
+
+Area is the synthesized standard-cell area. P3 and P4 are trials on P2's netlist whose changes
+did not land (see the record).

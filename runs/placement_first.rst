@@ -62,3 +62,21 @@ duplicated decision registers) and to stop repair from growing buffer chains on 
 Not checked in these runs: the clock tree, routing, the fast corner and hold. The SRAM address
 and mask pins see transitions up to 0.75 ns, so the strong drivers are not yet within 10 um of
 the pins (design review R8).
+
+Two trials after P2
+-------------------
+
+Both started from P2's synthesized netlist, and neither change landed.
+
+P3 repeated P2's detailed-placement stage on P2's global placement with timing repair barred
+from buffering (``repair_timing -skip_buffering``) and 10% slew and capacitance margins in
+``repair_design``. The buffer chain went away, but sizing alone left more paths failing: WNS
+-0.649 ns, TNS -80.8 ns, loop slack -0.577 ns.
+
+P4 fenced the solver and its decision registers into a region beside the Gram banks before
+global placement. The other units then spread around the fence, and WNS fell to -11.49 ns (TNS
+-324 ns, loop slack -1.496 ns). A fence for the loop needs room for the canceller's multipliers,
+which take the decisions too, and a channel for the repair buffers.
+
+The loop's reserve is therefore still open after P2. Its worst path shows where to act: the
+duplicated decision registers are placed with their loads, far from the register they copy.
