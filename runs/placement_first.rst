@@ -73,10 +73,14 @@ from buffering (``repair_timing -skip_buffering``) and 10% slew and capacitance 
 ``repair_design``. The buffer chain went away, but sizing alone left more paths failing: WNS
 -0.649 ns, TNS -80.8 ns, loop slack -0.577 ns.
 
-P4 fenced the solver and its decision registers into a region beside the Gram banks before
-global placement. The other units then spread around the fence, and WNS fell to -11.49 ns (TNS
--324 ns, loop slack -1.496 ns). A fence for the loop needs room for the canceller's multipliers,
-which take the decisions too, and a channel for the repair buffers.
+P4 put 1,684 cells of the solver's loop (14,232 um2) into a placement region of 180 x 667 um
+beside the Gram banks before global placement, which the log gives as::
+
+   loop_region: 1684 cells, 14232 um2 in (2172.46, 271.98) to (2352.10, 938.78), 12% of the region
+
+WNS fell to -11.49 ns (TNS -324 ns, loop slack -1.496 ns), and the region was withdrawn. The
+cells that the loop feeds, the canceller's multipliers among them, stayed outside it, so the
+region lengthened the nets that it was meant to shorten.
 
 The loop's reserve is therefore still open after P2. Its worst path shows where to act: the
 duplicated decision registers are placed with their loads, far from the register they copy.
