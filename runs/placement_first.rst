@@ -80,7 +80,7 @@ beside the Gram banks before global placement, which the log gives as::
 
 WNS fell to -11.49 ns (TNS -324 ns, loop slack -1.496 ns), and the region was withdrawn. The
 cells that the loop feeds, the canceller's multipliers among them, stayed outside it, so the
-region lengthened the nets that it was meant to shorten.
+region probably lengthened the nets that it was meant to shorten; this was not measured.
 
 The loop's reserve is therefore still open after P2. Its worst path shows where to act: the
 duplicated decision registers are placed with their loads, far from the register they copy.
