@@ -14,7 +14,9 @@ P1     2026-12-22  47fe79e  detailed placement  -3.783  n/a      n/a    n/a     
 P2     2026-12-22  abe5c95  detailed placement  -0.565  -17.78   n/a    0         n/a    543,465  placement_first.rst
 P3     2026-12-22  abe5c95  detailed placement  -0.649  -80.77   n/a    n/a       n/a    543,465  placement_first.rst
 P4     2026-12-22  abe5c95  detailed placement  -11.49  -324.2   n/a    n/a       n/a    543,465  placement_first.rst
+P5     2026-12-23  bcce460  detailed placement  -0.242  -2.95    n/a    n/a       n/a    n/a      placement_first.rst
 =====  ==========  =======  ==================  ======  =======  =====  ========  =====  =======  =======================
 
-Area is the synthesized standard-cell area. P3 and P4 are trials on P2's netlist whose changes
+Area is the synthesized standard-cell area. P5 is the CI run (``make ci``) on a clean checkout.
+P3 and P4 are trials on P2's netlist whose changes
 did not land (see the record).

@@ -84,3 +84,20 @@ region probably lengthened the nets that it was meant to shorten; this was not m
 
 The loop's reserve is therefore still open after P2. Its worst path shows where to act: the
 duplicated decision registers are placed with their loads, far from the register they copy.
+
+The CI run on a clean checkout
+------------------------------
+
+P5 is ``make ci`` on a clean checkout of commit bcce460, whose flow is P2's as committed, with 8
+threads. It took 36 minutes and passed. Its detailed placement reports::
+
+   worst slack max -0.242
+   tns max -2.950
+   place: loop slack -0.051 ns
+   place: worst SRAM addr0/wmask0 slew 0.706941 ns
+   PASS utilization_l: 44.3% over the L, target 45 +/- 3
+
+These figures are better than P2's, whose run used the flow's working files of that time rather
+than the committed ones. The difference was not looked into. Global placement left 12 cells in
+the notch, and detailed placement moved them out, as the floorplan check on the legalized
+database shows (56 passed, 0 failed). The loop's 2.5 ns reserve is still missed by 2.55 ns.

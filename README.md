@@ -10,14 +10,14 @@ The block is not signed off. The RTL, the testbench, the model and the flow thro
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| core_clk setup | 75 MHz (13.333 ns) at ss_100C_1v60 with 5% OCV, no negative slack | placed WNS -0.565 ns, TNS -17.8 ns (estimate; issue target for placement: -0.67 ns or better) | runs/placement_first.rst, P2 | abe5c95 |
-| Solver loop reserve | 2.5 ns of setup slack on every path through the decision register | -0.438 ns at placement, not met | runs/placement_first.rst, P2 | abe5c95 |
+| core_clk setup | 75 MHz (13.333 ns) at ss_100C_1v60 with 5% OCV, no negative slack | placed WNS -0.242 ns, TNS -2.95 ns (estimate; the target at placement is -0.67 ns or better) | runs/placement_first.rst, P5 (make ci) | bcce460 |
+| Solver loop reserve | 2.5 ns of setup slack on every path through the decision register | -0.051 ns at placement, not met | runs/placement_first.rst, P5 | bcce460 |
 | Hold | no negative slack at ss_100C_1v60 and ff_n40C_1v95 | not measured yet (no clock tree) | none | none |
 | cfg_clk | 37.5 MHz, core_clk divided by two, timed with core_clk | constrained; early sign-off of constraints passes | signoff --early on the placed database | abe5c95 |
 | Shift mode | 25 MHz on both clocks | constrained; early sign-off of constraints passes | signoff --early | abe5c95 |
 | Clock uncertainty | setup 0.4 ns, hold 50 ps | in both SDC files; sdc check passes | signoff --early | abe5c95 |
 | Port budgets | ant 6.0 ns, prm 4.7 ns, sym 5.3 ns, cfg 13.3 ns, buf_2 driver, 10 fF | in the SDC; sdc check passes; slack not measured after a clock tree | signoff --early | abe5c95 |
-| Utilization | 45% over the L (cells with taps, plus macros) | 44.1% after global placement | scripts/check_floorplan.py on P2 | abe5c95 |
+| Utilization | 45% over the L (cells with taps, plus macros) | 44.3% after detailed placement | scripts/check_floorplan.py in P5 | bcce460 |
 | Outline | an L, notch at the northeast of about a third of the width and two fifths of the height | die 3,395.72 x 2,545.92 um, notch blocked on every layer and cut from the rows | P2 | abe5c95 |
 | Pins | ant west, prm on the notch's inner edges, sym south, cfg east below the notch | placed by flow/pin_place.py, held by the floorplan check | P2 | abe5c95 |
 | Layers | signals on met1 to met4, grid on met4 and met5 | settings and grid held by the floorplan check; no routing yet | P2 | abe5c95 |
@@ -39,7 +39,7 @@ Run the checks that CI runs on every landing with:
 make ci
 ```
 
-It runs the model's tests, regenerates the test cases and compares them with the committed ones, runs `signoff run signoff/corvo_jd.toml --only lock,design,bench,mutants,coverage`, takes the flow through global placement with the floorplan and scan check (and its run on a bad settings copy, which must fail), and runs `signoff run --early` on the placed database. It takes about 45 minutes on 8 threads.
+It runs the model's tests, regenerates the test cases and compares them with the committed ones, runs `signoff run signoff/corvo_jd.toml --only lock,design,bench,mutants,coverage`, takes the flow through global placement with the floorplan and scan check (and its run on a bad settings copy, which must fail), and runs `signoff run --early` on the placed database. It took 37 minutes on 8 threads (run P5).
 
 Run the full build and sign-off with:
 
