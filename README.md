@@ -4,7 +4,7 @@ Corvo-JD is the joint detector of one carrier in a TD-SCDMA uplink base-station 
 
 ![Placed layout](doc/layout.png)
 
-Detailed placement of run P2 (runs/placement_first.rst): macros in grey, the notch hatched at the northeast, the MAC array in blue at the west edge, the canceller and solver in orange and red at the inside corner.
+Detailed placement of run P2 (runs/placement_first.rst): registers coloured by unit (MAC array blue, canceller orange, solver red), other cells grey, the SRAMs as grey blocks and the notch hatched at the northeast.
 
 The block is not signed off. The RTL, the testbench, the model and the flow through detailed placement are in; the clock tree, routing, GDS and a whole sign-off run are not done yet. Figures from placement use ideal clocks and placement parasitics and rest on the SRAMs' typical-only timing views, so they are estimates.
 
