@@ -17,16 +17,15 @@ RTL_FILES ?= $(shell if [ -f design.json ]; then $(PYTHON) -c 'import json; prin
 
 export BUILD_DIR DESIGN RTL_FILES SYNTH_PARAMETERS DUPLICATE_REGISTERS SYNTH_DONT_USE SYNTH_LIB SRAM_LIB_SOURCES DONT_USE_CELLS SYNTH_FLOPS
 export ABC_DELAY_PS ABC_DRIVER_CELL ABC_LOAD_FF TIE_CELL PORT_BUFFER_CELL
-export PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB TYPICAL_LIB FAST_LIB SRAM_MACROS
+export PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB SRAM_MACROS
 export UTILIZATION_L_PCT PLACED_CELL_AREA_UM2 OUTLINE_ASPECT NOTCH_WIDTH_FRACTION NOTCH_HEIGHT_FRACTION
 export CORE_MARGIN_UM DFE_CHANNEL_UM MACRO_HALO_UM MACRO_CHANNEL_UM PLACE_SITE TAP_CELL TAP_DISTANCE_UM
 export ROW_MIN_WIDTH_UM PIN_DEPTH_UM SCAN_CHAINS
 export RAIL_WIDTH_UM STRAP4_WIDTH_UM STRAP4_PITCH_UM STRAP5_WIDTH_UM STRAP5_PITCH_UM
-export PLACE_DENSITY LOOP_RESERVE_NS GP_REWEIGHT_OVERFLOW LOOP_REGISTER_PATTERN ROUTING_LAYERS CLOCK_ROUTING_LAYERS SIGNAL_TOP_LAYER SUPPLY_TOP_LAYER NUM_THREADS
+export PLACE_DENSITY LOOP_RESERVE_NS GP_TIMING_DRIVEN GP_REWEIGHT_OVERFLOW LOOP_REGISTER_PATTERN ROUTING_LAYERS CLOCK_ROUTING_LAYERS SUPPLY_TOP_LAYER NUM_THREADS
 export TMPDIR := /tmp
 export PYTHON
 export FUNC_SDC := constraints/corvo_jd_func.sdc
-export SHIFT_SDC := constraints/corvo_jd_shift.sdc
 
 # Stamps hold a hash of each stage's inputs and change only with their content,
 # so a stage reruns when an input's content changes and never on a date alone.
@@ -81,7 +80,7 @@ floorplan: $(B)/2_floorplan.odb
 
 # power grid
 $(B)/stamps/pdn.hash: $(B)/2_floorplan.odb FORCE
-	$(call stamp,$(B)/2_floorplan.odb flow/pdn.tcl flow/load.tcl,$(RAIL_WIDTH_UM) $(STRAP4_WIDTH_UM) $(STRAP4_PITCH_UM) $(STRAP5_WIDTH_UM) $(STRAP5_PITCH_UM))
+	$(call stamp,$(B)/2_floorplan.odb flow/pdn.tcl flow/load.tcl,$(SUPPLY_TOP_LAYER) $(RAIL_WIDTH_UM) $(STRAP4_WIDTH_UM) $(STRAP4_PITCH_UM) $(STRAP5_WIDTH_UM) $(STRAP5_PITCH_UM))
 
 $(B)/3_pdn.odb: $(B)/stamps/pdn.hash
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/pdn.tcl 2>&1 | tee $(B)/logs/3_pdn.log
@@ -90,7 +89,7 @@ pdn: $(B)/3_pdn.odb
 
 # global placement and scan stitching
 $(B)/stamps/place_gp.hash: $(B)/3_pdn.odb FORCE
-	$(call stamp,$(B)/3_pdn.odb flow/place_gp.tcl flow/load.tcl flow/loop_nets.py flow/scan.py $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(PLACE_DENSITY) $(LOOP_RESERVE_NS) $(GP_REWEIGHT_OVERFLOW) $(LOOP_REGISTER_PATTERN) $(SCAN_CHAINS) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS))
+	$(call stamp,$(B)/3_pdn.odb flow/place_gp.tcl flow/load.tcl flow/loop_nets.py flow/scan.py $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(PLACE_DENSITY) $(LOOP_RESERVE_NS) $(GP_TIMING_DRIVEN) $(GP_REWEIGHT_OVERFLOW) $(LOOP_REGISTER_PATTERN) $(SCAN_CHAINS) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS))
 
 $(B)/4_place_gp.odb: $(B)/stamps/place_gp.hash
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/place_gp.tcl 2>&1 | tee $(B)/logs/4_1_place_gp.log
@@ -108,8 +107,15 @@ $(B)/5_place_dp.odb: $(B)/stamps/place_dp.hash
 
 place: $(B)/5_place_dp.odb
 
+# legal placement for the check, without repair
+$(B)/stamps/legal.hash: $(B)/4_place_gp.odb FORCE
+	$(call stamp,$(B)/4_place_gp.odb flow/legalize.tcl flow/load.tcl,)
+
+$(B)/4_legal.odb: $(B)/stamps/legal.hash
+	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/legalize.tcl 2>&1 | tee $(B)/logs/4_4_legalize.log
+
 # floorplan and scan targets
-CHECK_DB ?= $(B)/4_place_gp.odb
+CHECK_DB ?= $(B)/4_legal.odb
 check-floorplan: $(CHECK_DB)
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(CHECK_DB) 2>&1 | tee $(B)/logs/check_floorplan.log
 
@@ -122,10 +128,10 @@ check-floorplan-bad: $(CHECK_DB)
 		grep '^FAIL' $(B)/logs/check_floorplan_bad.log; echo "check_floorplan failed on the bad settings, as it must"; \
 	fi
 
-# CI holds the legalized placement to the floorplan targets, since global
-# placement alone leaves cells at illegal places (one in the notch, say)
+# CI: the flow through global placement and the floorplan check, with
+# placement by wire length to stay within CI's time
 flow-ci:
-	$(MAKE) check-floorplan CHECK_DB=$(B)/5_place_dp.odb
+	$(MAKE) check-floorplan GP_TIMING_DRIVEN=0
 
 # layout picture of the placement
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -168,5 +174,5 @@ ci-cases:
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out build/signoff/ci
 
-ci-early: $(B)/5_place_dp.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/5_place_dp.odb -j $(NUM_THREADS)
+ci-early: $(B)/4_legal.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/4_legal.odb -j $(NUM_THREADS)

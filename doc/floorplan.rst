@@ -29,7 +29,8 @@ x and 5.44 um in y lies between the core and the die for the pins.
 ``PLACED_CELL_AREA_UM2`` and ``UTILIZATION_L_PCT`` in ``flow/config.mk`` fix the outline. The
 plan's first estimate was A = 0.50 mm2. The first placement of the complete RTL measured 0.865
 mm2 of cells and taps in that outline, so A is now 0.88 mm2, with room for the larger die's
-extra taps.
+extra taps. In the outline below, ``make place`` on the same RTL then measured 0.841 mm2 of cells
+and taps, 44.5% over the L, by ``scripts/check_floorplan.py`` on ``build/flow/5_place_dp.odb``.
 
 .. list-table:: Outline for A = 0.88 mm2 and M = 2.467 mm2
    :header-rows: 1
@@ -196,6 +197,23 @@ Rows and taps
 Rows are cut at the notch keep-out, and ``cut_rows`` removes rows under each macro and its halo
 and every row shorter than 14 um. Taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``) are placed every
 14 um along each row, so every cell lies within the kit's distance of a tap.
+
+Placement
+---------
+
+Global placement is timing-driven. The placer weights the nets of the worst paths by their slack
+(Timing-driven placement survey, section 3.1). While it runs, the paths from the solver's decision
+registers are held to the period less the loop's 2.5 ns reserve and the setup uncertainty, so that
+the loop's nets rank first. The target density is 0.55. The CI run places by wire length alone
+(``make flow-ci`` sets ``GP_TIMING_DRIVEN=0``), because the timing-driven mode takes about 20
+minutes at this size.
+
+After global placement the flow stitches the scan chains, buffers the ports, repairs slew,
+capacitance and fanout, repairs setup on the placement estimate and legalizes the cells. That
+session leaves ``scan_en`` free, so that its net, which reaches every flop, is buffered. The
+reports in ``build/flow/reports/`` give the setup paths, the paths from and into the decision
+registers, the electrical checks, the slew at each SRAM address and mask pin and the global
+routing congestion. ``make picture`` draws the placement with the registers coloured by unit.
 
 Scan chains
 -----------

@@ -7,8 +7,6 @@ SRAM_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 SLOW_LIB = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
-TYPICAL_LIB = $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
-FAST_LIB = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LEF_SOURCES = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
 SRAM_LIB_SOURCES = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib)
@@ -16,7 +14,6 @@ DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_f
 
 # Synthesis
 DESIGN = corvo_jd
-CLOCK_PERIOD_NS = 13.333
 SYNTH_LIB = $(SLOW_LIB)
 ABC_DELAY_PS = 10000
 ABC_DRIVER_CELL = sky130_fd_sc_hd__buf_2
@@ -57,10 +54,10 @@ STRAP5_PITCH_UM = 54.4
 # Placement
 PLACE_DENSITY = 0.55
 LOOP_RESERVE_NS = 2.5
+GP_TIMING_DRIVEN ?= 1
 GP_REWEIGHT_OVERFLOW = 30
 LOOP_REGISTER_PATTERN = u_solver.decision_*
 ROUTING_LAYERS = met1-met4
 CLOCK_ROUTING_LAYERS = met3-met4
-SIGNAL_TOP_LAYER = met4
 SUPPLY_TOP_LAYER = met5
 NUM_THREADS ?= 8

@@ -16,20 +16,20 @@ set_voltage_domain -name Core -power VPWR -ground VGND
 # rails and straps over the cells
 # The met5 straps are the block's supply pins. Their width and pitch, and the
 # met4 pitch, follow from the static drop budget.
-define_pdn_grid -name core -voltage_domains Core -pins met5
+define_pdn_grid -name core -voltage_domains Core -pins $::env(SUPPLY_TOP_LAYER)
 add_pdn_stripe -grid core -layer met1 -width $::env(RAIL_WIDTH_UM) -followpins
 add_pdn_stripe -grid core -layer met4 -width $::env(STRAP4_WIDTH_UM) -pitch $::env(STRAP4_PITCH_UM) \
     -offset [expr {$::env(STRAP4_PITCH_UM) / 2}]
-add_pdn_stripe -grid core -layer met5 -width $::env(STRAP5_WIDTH_UM) -pitch $::env(STRAP5_PITCH_UM) \
+add_pdn_stripe -grid core -layer $::env(SUPPLY_TOP_LAYER) -width $::env(STRAP5_WIDTH_UM) -pitch $::env(STRAP5_PITCH_UM) \
     -offset [expr {$::env(STRAP5_PITCH_UM) / 2}]
 add_pdn_connect -grid core -layers {met1 met4}
-add_pdn_connect -grid core -layers {met4 met5}
+add_pdn_connect -grid core -layers [list met4 $::env(SUPPLY_TOP_LAYER)]
 
 # SRAMs: met4 stops at the halo, met5 crosses to the macros' met4 pins
 set halo $::env(MACRO_HALO_UM)
 define_pdn_grid -name sram -macro -cells $::env(SRAM_MACROS) -voltage_domains Core \
     -halo [list $halo $halo $halo $halo] -grid_over_boundary
-add_pdn_connect -grid sram -layers {met4 met5}
+add_pdn_connect -grid sram -layers [list met4 $::env(SUPPLY_TOP_LAYER)]
 
 pdngen
 

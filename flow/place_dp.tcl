@@ -7,13 +7,24 @@ set reports $::env(BUILD_DIR)/reports
 # check the constraints on the stitched netlist
 check_constraints $reports/5_check_setup.txt
 
+# free the scan enable
+# Case analysis holds scan_en constant, and repair would then leave its net,
+# with a load on every flop, unbuffered. The flow times it as a signal, which
+# also times the shift paths; the sign-off modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
+
 # signal and clock layers
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 estimate_parasitics -placement
 
 # buffer the ports and repair slew, capacitance and fanout
+# test_mode is freed for this repair alone, so that its net to the reset
+# bypass multiplexers is buffered too. Left free for timing repair, it would
+# time every reset recovery check from its port.
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
-repair_design -max_utilization 100
+unset_case_analysis [get_ports test_mode]
+repair_design -max_utilization 100 -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 
 # repair setup on the placed estimate
 repair_timing -setup -skip_last_gasp -max_utilization 100
@@ -26,13 +37,18 @@ optimize_mirroring
 estimate_parasitics -placement
 write_db $::env(BUILD_DIR)/5_place_dp.odb
 
-# timing at the slow corner on the placed estimate
+# timing at the slow corner on the placed estimate, in functional mode
+set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/5_setup.txt
 report_checks -path_delay max -through [get_pins $::env(LOOP_REGISTER_PATTERN)/Q] -group_path_count 5 -digits 3 > $reports/5_loop.txt
+report_checks -path_delay max -to [get_pins $::env(LOOP_REGISTER_PATTERN)/D] -group_path_count 5 -digits 3 > $reports/5_loop_in.txt
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
-puts "place: loop slack [lindex [exec grep -m1 slack $reports/5_loop.txt] 0] ns"
+puts "place: loop slack [lindex [exec grep -m1 slack $reports/5_loop.txt] 0] ns from the decision registers, [lindex [exec grep -m1 slack $reports/5_loop_in.txt] 0] ns into them"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_electrical.txt
+set handle [open $reports/5_electrical.txt]
+puts "place: [regexp -all {VIOLATED} [read $handle]] slew, capacitance and fanout violations"
+close $handle
 
 # slew at the SRAM address and write mask pins
 set handle [open $reports/5_sram_pins.txt w]

@@ -23,7 +23,13 @@ set_max_delay $loop_budget -from $loop_registers
 puts "place: [llength $loop_registers] decision registers held to $loop_budget ns"
 
 # place for timing
-global_placement -timing_driven -density $::env(PLACE_DENSITY) \
-    -timing_driven_net_reweight_overflow $::env(GP_REWEIGHT_OVERFLOW)
+# The timing-driven mode rebuffers the netlist at each reweighting and takes
+# about 20 minutes at this size, so the CI run places by wire length alone.
+if {$::env(GP_TIMING_DRIVEN)} {
+    global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+        -timing_driven_net_reweight_overflow $::env(GP_REWEIGHT_OVERFLOW)
+} else {
+    global_placement -density $::env(PLACE_DENSITY)
+}
 
 write_db $::env(BUILD_DIR)/4_1_place_gp.odb

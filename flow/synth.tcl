@@ -71,9 +71,9 @@ abc -D $::env(ABC_DELAY_PS) -liberty $lib -constr $constraints {*}$logic_dont_us
 opt_clean -purge
 
 # tie constants and buffer feedthroughs
-hilomap -hicell {*}[list $::env(TIE_CELL) HI] -locell {*}[list $::env(TIE_CELL) LO]
+hilomap -hicell $::env(TIE_CELL) HI -locell $::env(TIE_CELL) LO
 setundef -zero
-insbuf -buf {*}[list $::env(PORT_BUFFER_CELL) A X]
+insbuf -buf $::env(PORT_BUFFER_CELL) A X
 opt_clean -purge
 check -assert
 

@@ -40,13 +40,11 @@ def name_of(item):
 def check_settings(settings):
     print("check_floorplan: settings", flush=True)
     layers = settings.get("ROUTING_LAYERS", "")
-    match = re.fullmatch(r"(met\d)-(met\d)", layers)
     wanted = f"{SIGNAL_LAYERS[0]}-{SIGNAL_LAYERS[-1]}"
     record(layers == wanted, "settings:signal_layers", f"ROUTING_LAYERS = {layers or 'missing'}, target {wanted}")
     clock_layers = settings.get("CLOCK_ROUTING_LAYERS", "")
     clock_match = re.fullmatch(r"(met\d)-(met\d)", clock_layers)
     record(bool(clock_match) and clock_match.group(2) in SIGNAL_LAYERS, "settings:clock_layers", f"CLOCK_ROUTING_LAYERS = {clock_layers or 'missing'}")
-    record(settings.get("SIGNAL_TOP_LAYER") == "met4" and bool(match), "settings:signal_top", f"SIGNAL_TOP_LAYER = {settings.get('SIGNAL_TOP_LAYER')}")
     record(settings.get("SUPPLY_TOP_LAYER") == "met5", "settings:supply_top", f"SUPPLY_TOP_LAYER = {settings.get('SUPPLY_TOP_LAYER')}")
     record(float(settings.get("UTILIZATION_L_PCT", 0)) == UTILIZATION_PCT, "settings:utilization", f"UTILIZATION_L_PCT = {settings.get('UTILIZATION_L_PCT')}")
     record(float(settings.get("MACRO_HALO_UM", 0)) >= HALO_UM, "settings:halo", f"MACRO_HALO_UM = {settings.get('MACRO_HALO_UM')}")
