@@ -160,6 +160,9 @@ LANES := $(shell sed -n 's/.*parameter int LANES = \([0-9]*\).*/\1/p' rtl/corvo_
 
 ci: ci-model ci-cases ci-signoff flow-ci check-floorplan-bad ci-early
 
+# CI places by wire length, in every target that reaches placement
+ci flow-ci check-floorplan-bad ci-early: GP_TIMING_DRIVEN = 0
+
 ci-model:
 	$(PYTHON) model/test_model.py
 
