@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include flow/config.mk
+include scripts/checks.mk
 
 BUILD_DIR ?= build/flow
 B := $(BUILD_DIR)
@@ -23,6 +24,7 @@ export CORE_MARGIN_UM DFE_CHANNEL_UM MACRO_HALO_UM MACRO_CHANNEL_UM PLACE_SITE T
 export ROW_MIN_WIDTH_UM PIN_DEPTH_UM SCAN_CHAINS
 export RAIL_WIDTH_UM STRAP4_WIDTH_UM STRAP4_PITCH_UM STRAP5_WIDTH_UM STRAP5_PITCH_UM
 export PLACE_DENSITY LOOP_RESERVE_NS GP_TIMING_DRIVEN GP_REWEIGHT_OVERFLOW LOOP_REGISTER_PATTERN ROUTING_LAYERS CLOCK_ROUTING_LAYERS SUPPLY_TOP_LAYER NUM_THREADS
+export KIT_LIB_DIR CORNERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_MATCH_NS HOLD_MARGIN_NS
 export TMPDIR := /tmp
 export PYTHON
 export FUNC_SDC := constraints/corvo_jd_func.sdc
@@ -141,8 +143,17 @@ $(B)/reports/5_place_dp.png: $(B)/5_place_dp.odb flow/picture.py
 	$(OPENROAD) -python -exit flow/picture.py dump $< $(B)/reports/5_place_dp.json > $(B)/logs/5_picture.log 2>&1
 	$(KLAYOUT_PYTHON) flow/picture.py draw $(B)/reports/5_place_dp.json $@
 
+# clock tree and repair at both corners
+$(B)/stamps/cts.hash: $(B)/5_place_dp.odb FORCE
+	$(call stamp,$(B)/5_place_dp.odb flow/cts.tcl flow/load_corners.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(CORNERS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_LEAF_BUFFER) $(CTS_DELAY_BUFFER) $(MACRO_HALO_UM) $(CTS_MATCH_NS) $(HOLD_MARGIN_NS) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS))
+
+$(B)/6_cts.odb: $(B)/stamps/cts.hash
+	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/cts.tcl 2>&1 | tee $(B)/logs/6_cts.log
+
+cts: $(B)/6_cts.odb
+
 # later stages
-cts route final views signoff:
+route final views signoff:
 	@echo "make $@: not implemented yet"; exit 1
 
 clean:
