@@ -203,3 +203,215 @@ bypass of the core reset synchronizer (now checked in ``+test=registers``).
 
 ``make ci-cases`` regenerates the cases and compares them with the committed files. It was seen to
 fail once on a committed ``sym.hex`` with one changed digit.
+
+Own checks
+----------
+
+The sign-off command does not shift the scan chains, simulate with unknown values, compare the
+insertion delays of the two clocks, measure utilization over the L or follow the SRAM read data.
+Five checks of the project's own cover these targets on the final database. Run them all with:
+
+.. code-block:: sh
+
+   make own-checks
+
+They read ``build/flow/6_final.odb`` unless you name another database with ``OWN_DB``, take the
+chain record from ``build/flow/reports/scan_chains.json`` and write their netlists, benches and
+logs into ``build/checks/``. Each script prints its progress and a ``PASS`` or ``FAIL`` line for
+every item. A script that cannot run (a missing tool, file or report section, an unparsed line,
+a crash or a time-out of 30 minutes) prints ``FAIL ... could not run`` and fails. ``make
+own-checks-bad`` runs each check on a broken input and passes only when every check fails on the
+item that was broken, not merely because it could not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Target
+     - Measured by
+     - Note
+   * - ``core_clk`` at 75 MHz at ss_100C_1v60 with OCV, hold also at ff_n40C_1v95
+     - ``signoff`` (slack, corners, sdc)
+     -
+   * - ``cfg_clk`` at 37.5 MHz, synchronous with ``core_clk``
+     - ``signoff`` (sdc) and ``make clock-report``
+     - the command checks the period, the script compares the clocks' mean arrivals
+   * - functional and shift modes, shift at 25 MHz
+     - ``signoff`` (slack, sdc)
+     -
+   * - full scan and clock gating
+     - ``make scan-shift``
+     - the command does not trace chains
+   * - uncertainty, port budgets, drivers and loads
+     - ``signoff`` (sdc, clocks)
+     -
+   * - outline, notch, pin sides, macro rules, layer settings
+     - ``make check-floorplan`` (CI)
+     -
+   * - utilization 45% over the L
+     - ``make check-utilization``
+     - the command's ``utilisation_pct`` divides by the rectangle
+   * - signals on met1 to met4, grid on met4 and met5
+     - ``signoff`` (routing) and ``make check-floorplan``
+     -
+   * - static IR drop of 2.5% per rail
+     - ``signoff`` (ir)
+     -
+   * - SRAM read data registered on arrival
+     - ``make sram-reads``
+     -
+   * - no unknown control output after a reset
+     - ``make xcheck``
+     - the command's gate simulation runs with two states
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Target of ``make``
+     - What it does
+     - Bad input (``make NAME-bad``)
+   * - ``scan-shift``
+     - ``scripts/scan_shift.py`` writes the gate netlist from the database, traces the 16 chains
+       in the database and holds their lengths, first and last flops and clocks to the stitching
+       record. It requires every flop to be a scan flop and five clock gates. An Icarus bench,
+       generated for the netlist, holds ``scan_en``, ``test_mode``, ``core_rst_n`` and
+       ``cfg_rst_n`` at 1 and runs both clocks in phase at 40 ns, as in
+       ``constraints/corvo_jd_shift.sdc``. It shifts an alternating pattern, a walking one, a
+       walking zero and a pseudo-random sequence through every chain. After every edge each flop
+       must hold its expected bit in chain order, and ``scan_out`` must give each bit exactly the
+       chain's length of edges after it entered. Each clock gate must pass every edge.
+     - a netlist copy with one flop's scan data tied low, and one with two neighbouring flops
+       swapped (``--break-link``, ``--swap-flops``)
+   * - ``xcheck``
+     - ``scripts/xcheck.py`` simulates the gate netlist from the database in Icarus with four
+       states, in functional mode and from unknown flops and memories. Both resets are held for 16
+       ``core_clk`` cycles from power-up, then ``core_rst_n`` alone, ``cfg_rst_n`` alone and both
+       together, each followed by a register write and read. From the first release to the end,
+       every ``_tvalid``, ``_tready`` and ``_tlast`` output, the AXI4-Lite valids, readies and
+       responses, and ``cfg_irq`` must be 0 or 1 a quarter period before each ``core_clk`` edge.
+     - a netlist copy in which the register behind ``cfg_bvalid`` has its reset tied inactive
+       (``--drop-reset cfg_bvalid``)
+   * - ``clock-report``
+     - ``scripts/clock_report.tcl`` gives the register clock latencies of both clocks at the slow
+       and fast corners (mean, minimum, maximum and skew), those of the registers on port paths
+       and those of the SRAM clock pins. The two clocks' means must lie within the
+       specification's limit for clock arrival at port registers, 3% of the period or 500 ps in a
+       block with macros, so 0.5 ns. It needs a database with a clock tree. Parasitics are
+       estimated from placement unless you give a SPEF with ``OWN_SPEF``.
+     - ``cfg_clk`` moved by 1.5 ns of source latency, three times the limit
+   * - ``check-utilization``
+     - runs ``scripts/check_floorplan.py`` on the final database, whose ``utilization_l`` line
+       must pass (45% over the L, within 3%)
+     - none of its own (``make check-floorplan-bad`` covers the script)
+   * - ``sram-reads``
+     - ``scripts/sram_reads.py`` requires that every used ``dout0`` bit of each SRAM reaches only
+       data pins of flops, through buffers and at most one cell that selects between the new and
+       the held word
+     - one read data bit also fed into a gate that drives logic, in memory (``--unregister``)
+
+These checks leave some things out:
+
+* The scan bench gives every flop and latch 1 ns from clock to output and every gate no delay,
+  so it tests the chains' connections and order, not their hold timing, which the command's
+  slack in shift mode covers. The chain order is taken from the same database, since the record
+  holds only each chain's length and end flops.
+* The four-state run keeps every stream idle. Its register accesses exercise only the AXI4-Lite
+  handshakes. The cell models' primitives can be more pessimistic about unknown values than the
+  silicon.
+* The port registers' distance from their clock's mean is printed but not judged, because the
+  command's clocks check judges it.
+* The read data check is structural and does not look at the clock of the capturing flop.
+* Icarus needs the SRAM models' memory declared before its first use, so the simulations use
+  run-time copies of the kit's models with that one line moved.
+
+Results of the own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No final database exists yet. The checks were run on two databases of one flow run in
+``build/flow``, the detailed placement (``5_place_dp.odb``, no clock tree) and the clock tree
+stage (``6_cts.odb``, with placement parasitics), with the chain record of that run. On each
+database ``make own-checks`` took about 4.5 minutes and ``make own-checks-bad`` about 8.5
+minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 30 28
+
+   * - Check
+     - 5_place_dp.odb
+     - 6_cts.odb
+     - Bad input, on 6_cts.odb
+   * - ``scan-shift``
+     - PASS
+     - PASS with 15 chains of 453 flops on ``core_clk`` and one of 41 on ``cfg_clk``, 2,269 shift
+       cycles and 5 clock gates, in 4 minutes
+     - FAIL on chain 7 in both copies. With the link broken 927 ``scan_out`` values were wrong.
+       With two flops swapped ``scan_out`` still matched and 785 cycles held a flop out of order.
+   * - ``xcheck``
+     - PASS
+     - PASS with 12 control outputs of 280 samples each, none unknown, in 20 s
+     - FAIL with ``cfg_bvalid`` unknown in 98 samples, ``cfg_awready`` and ``cfg_wready`` in 64
+   * - ``clock-report``
+     - FAIL, no clock tree
+     - PASS, see the table below
+     - FAIL with the means 1.699 ns apart at the slow corner and 1.418 ns at the fast one
+   * - ``check-utilization``
+     - PASS at 44.5% over the L
+     - PASS at 45.0% over the L
+     - none
+   * - ``sram-reads``
+     - PASS for 9 SRAMs of 32 bits each
+     - PASS for 9 SRAMs of 32 bits each
+     - FAIL on ``u_gram0.u_macro``
+
+On ``6_cts.odb`` the clock report gives these latencies in ns, with placement parasitics. Some
+leaf buffers also drive SRAM clock pins, whose loads come from typical-only views, so the figures
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and corner
+     - Registers
+     - Mean
+     - Minimum
+     - Maximum
+     - Port registers
+     - Farthest port register from the mean
+   * - ``core_clk``, ss_100C_1v60
+     - 6,795
+     - 4.808
+     - 4.202
+     - 5.136
+     - 396
+     - 0.348
+   * - ``cfg_clk``, ss_100C_1v60
+     - 41
+     - 5.007
+     - 4.999
+     - 5.016
+     - 35
+     - 0.009
+   * - ``core_clk``, ff_n40C_1v95
+     - 6,795
+     - 1.898
+     - 1.718
+     - 2.091
+     - 396
+     - 0.132
+   * - ``cfg_clk``, ff_n40C_1v95
+     - 41
+     - 1.816
+     - 1.811
+     - 1.821
+     - 35
+     - 0.005
+
+The ``cfg_clk`` mean lies 0.199 ns after the ``core_clk`` mean at the slow corner and 0.082 ns
+before it at the fast corner, within the limit of 0.5 ns.
+
+On ``6_cts.odb`` the chain trace of ``scripts/check_floorplan.py`` stops at the hold buffers
+(sky130_fd_sc_hd__dlygate4sd3_1) that the clock tree stage puts into scan paths, so 15 of its chain
+items fail there while the scan shift passes through every chain. ``check-utilization`` reads only
+the utilization line of that script.

@@ -292,7 +292,7 @@ def check_layers(block):
 
 
 def trace_next(net, scan_data):
-    """Scan inputs and scan outputs that a net reaches through buffers."""
+    """Scan inputs and scan outputs that a net reaches through buffers and delay cells."""
     found = []
     pending = [net]
     seen = set()
@@ -310,7 +310,7 @@ def trace_next(net, scan_data):
             inst = iterm.getInst()
             if iterm.getMTerm().getName() == "SCD" and inst.getId() in scan_data:
                 found.append(("flop", inst))
-            elif re.match(r"sky130_fd_sc_hd__(buf|clkbuf)_", inst.getMaster().getName()):
+            elif re.match(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_", inst.getMaster().getName()):
                 output = [other.getNet() for other in inst.getITerms() if other.isOutputSignal() and other.getNet()]
                 pending.extend(output)
     return found
