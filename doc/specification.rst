@@ -376,16 +376,27 @@ The solver loop
 Each clipped 6-bit decision x(g, n, r) is multiplied by Lin(r + 1, r), subtracted from row
 r + 1's accumulator, rounded and clipped in the next cycle. In the same cycle the decision updates
 the later rows of the symbol through the band update and, through Lprev, the accumulators of the
-next symbol. Groups are solved in order, so nothing can be interleaved into the loop. The RTL
-keeps the product in carry-save form, merges it with the subtraction, and decides the clip from
-the sign and overflow bits, so that one carry-propagate adder lies on the loop.
+next symbol. Groups are solved in order, so nothing can be interleaved into the loop.
 
-Stage budget of the loop at ss_100C_1v60: decision register, duplicated so that no copy drives
-more than 16 loads (1.0 ns); partial products (0.3 ns); four or five levels of XOR and majority
-compressors (about 0.85 ns each); one 16-bit parallel-prefix adder (2.2 ns); clip (1.4 ns). With
-5% OCV, scan-flop setup and 0.4 ns uncertainty this leaves about 2.9 ns. Every path through the
-decision register must keep at least 2.5 ns of setup slack in the base revision, because the ECO
-inserts its logic there.
+The solve and the feedforward have separate loops in the solver. The solve loop holds only the
+6-bit decision, in ``decision_q`` and its copies ``decision_copy_q``. ``decision_q`` feeds the real
+part of the loop's product and ``decision_copy_q[0]`` the imaginary part, each with its own copy
+of the nearest band term's Booth digits, so that no register drives more than eight multiplier
+loads. The head update resolves only the low seven bits of the next row. Its upper sum and carry
+bits go into the free upper bits of the loop's first product rows, so the loop's tree has nine
+rows and four levels of compressors. The clip is decided from the carry-save total without a
+full-width add: one prefix tree gives the carry into the value's sign bit and the total's sign,
+and constant-sum tests on the upper bits tell whether the value fits in six bits. The
+feedforward values (sat10) have their own register ``forward_q``, multiplier and clip, and the
+band update selects between the two registers by the mode of the symbol. Nets that the synthesis
+must keep hold the loop's tree, prefix trees and clip to their designed depth.
+
+Stage budget of the solve loop at ss_100C_1v60: decision register (0.8 ns); partial products
+(0.3 ns); four levels of XOR and majority compressors (about 0.85 ns each); a prefix tree for
+the carry into the sign bit and the fit tests (2.2 ns); clip select (0.6 ns). With 5% OCV,
+scan-flop setup and 0.4 ns uncertainty this leaves about 4 ns with ideal wires. Every path
+through the decision registers must keep at least 2.5 ns of setup slack in the base revision,
+because the ECO inserts its logic there. The feedforward loop needs only positive slack.
 
 Schedule
 --------

@@ -3,7 +3,8 @@
 module dfe_prefix_add #(
   parameter int WIDTH = 22,
   parameter bit SPARSE = 1'b0,
-  parameter int SKIP = 0
+  parameter int SKIP = 0,
+  parameter bit KEEP = 1'b0
 ) (
   input  logic [WIDTH-1:0]      a,
   input  logic [WIDTH-1:0]      b,
@@ -27,9 +28,18 @@ module dfe_prefix_add #(
     assign group_generate[0] = generate_bit;
     assign group_propagate[0] = propagate;
 
+    // Kept nodes stop the mapper from trading the prefix tree for a ripple chain.
+    // Nodes that take bit 0 and wires that only pass a bit on stay free, because a
+    // kept copy of another net becomes a buffer, and so does the top bit, which no
+    // sum bit uses.
     for (genvar l = 0; l < LEVELS; l++) begin : g_level
       for (genvar i = 0; i < WIDTH; i++) begin : g_bit
-        if (i >= (1 << l)) begin : g_node
+        if (i > (1 << l) && i < WIDTH - 1 && KEEP) begin : g_kept
+          (* keep *) logic kept_generate;
+
+          assign kept_generate = group_generate[l][i] | (group_propagate[l][i] & group_generate[l][i-(1<<l)]);
+          assign group_generate[l+1][i] = kept_generate;
+        end else if (i >= (1 << l)) begin : g_node
           assign group_generate[l+1][i] = group_generate[l][i] | (group_propagate[l][i] & group_generate[l][i-(1<<l)]);
         end else begin : g_wire
           assign group_generate[l+1][i] = group_generate[l][i];
