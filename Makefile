@@ -91,12 +91,13 @@ pdn: $(B)/3_pdn.odb
 
 # global placement and scan stitching
 $(B)/stamps/place_gp.hash: $(B)/3_pdn.odb FORCE
-	$(call stamp,$(B)/3_pdn.odb flow/place_gp.tcl flow/load.tcl flow/loop_nets.py flow/scan.py $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(PLACE_DENSITY) $(LOOP_RESERVE_NS) $(GP_TIMING_DRIVEN) $(GP_REWEIGHT_OVERFLOW) $(LOOP_REGISTER_PATTERN) $(SCAN_CHAINS) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS))
+	$(call stamp,$(B)/3_pdn.odb flow/place_gp.tcl flow/load.tcl flow/loop_nets.py flow/scan.py flow/sram_drivers.py $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(MACRO_HALO_UM) $(PLACE_DENSITY) $(LOOP_RESERVE_NS) $(GP_TIMING_DRIVEN) $(GP_REWEIGHT_OVERFLOW) $(LOOP_REGISTER_PATTERN) $(SCAN_CHAINS) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS))
 
 $(B)/4_place_gp.odb: $(B)/stamps/place_gp.hash
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/place_gp.tcl 2>&1 | tee $(B)/logs/4_1_place_gp.log
-	$(OPENROAD) -python -exit flow/scan.py stitch $(B)/4_1_place_gp.odb $(B)/4_place_gp.odb 2>&1 | tee $(B)/logs/4_2_scan_stitch.log
-	$(OPENROAD) -python -exit flow/loop_nets.py $(B)/4_place_gp.odb 2>&1 | tee $(B)/logs/4_3_loop_nets.log
+	$(OPENROAD) -python -exit flow/scan.py stitch $(B)/4_1_place_gp.odb $(B)/4_2_scan.odb 2>&1 | tee $(B)/logs/4_2_scan_stitch.log
+	$(OPENROAD) -python -exit flow/sram_drivers.py $(B)/4_2_scan.odb $(B)/4_place_gp.odb 2>&1 | tee $(B)/logs/4_3_sram_drivers.log
+	$(OPENROAD) -python -exit flow/loop_nets.py $(B)/4_place_gp.odb 2>&1 | tee $(B)/logs/4_4_loop_nets.log
 
 place-gp: $(B)/4_place_gp.odb
 
@@ -114,7 +115,7 @@ $(B)/stamps/legal.hash: $(B)/4_place_gp.odb FORCE
 	$(call stamp,$(B)/4_place_gp.odb flow/legalize.tcl flow/load.tcl,)
 
 $(B)/4_legal.odb: $(B)/stamps/legal.hash
-	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/legalize.tcl 2>&1 | tee $(B)/logs/4_4_legalize.log
+	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/legalize.tcl 2>&1 | tee $(B)/logs/4_5_legalize.log
 
 # floorplan and scan targets
 CHECK_DB ?= $(B)/4_legal.odb

@@ -202,11 +202,18 @@ Placement
 ---------
 
 Global placement is timing-driven. The placer weights the nets of the worst paths by their slack
-(Timing-driven placement survey, section 3.1). While it runs, the paths from the solver's decision
-registers are held to the period less the loop's 2.5 ns reserve and the setup uncertainty, so that
-the loop's nets rank first. The target density is 0.55. The CI run places by wire length alone
+(Timing-driven placement survey, section 3.1). While it runs, the paths from and into the solver's
+decision registers are held to the period less the loop's 2.5 ns reserve and the setup
+uncertainty, so that the loop's nets rank first. The target density is 0.55. The CI run places by wire length alone
 (``make flow-ci`` sets ``GP_TIMING_DRIVEN=0``), because the timing-driven mode takes about 20
 minutes at this size.
+
+The timing-driven placer removes buffers while it repairs, and it removes the wrappers' strong
+drivers of the SRAM address and mask pins with them. After global placement
+``flow/sram_drivers.py`` therefore puts a ``sky130_fd_sc_hd__buf_12`` in front of each of these
+116 pins again, under the wrapper's instance name, and places it just outside the macro's halo
+across from its pin. Legalization leaves each driver within about 18 um of its pin (cell centre
+to pin centre), because the 10 um halo lies between them.
 
 After global placement the flow stitches the scan chains, buffers the ports, repairs slew,
 capacitance and fanout, repairs setup on the placement estimate and legalizes the cells. That

@@ -15,7 +15,7 @@ DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_f
 # Synthesis
 DESIGN = corvo_jd
 SYNTH_LIB = $(SLOW_LIB)
-ABC_DELAY_PS = 10000
+ABC_DELAY_PS = 8000
 ABC_DRIVER_CELL = sky130_fd_sc_hd__buf_2
 ABC_LOAD_FF = 10
 TIE_CELL = sky130_fd_sc_hd__conb_1

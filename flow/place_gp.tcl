@@ -13,13 +13,14 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # weight the solver loop's nets
 # The placer weights each net by the slack of its worst path (Timing-driven
 # placement survey, section 3.1, static net weighting by slack). For this
-# session only, the paths from the decision registers are held to the period
-# less the loop's reserve and the setup uncertainty, so the loop's nets rank
-# first. The placer does not read weights stored on the nets themselves.
+# session only, the paths from and into the decision registers are held to the
+# period less the loop's reserve and the setup uncertainty, so the loop's nets
+# rank first. The placer does not read weights stored on the nets themselves.
 set loop_registers [get_cells $::env(LOOP_REGISTER_PATTERN)]
 set period [get_property [get_clocks core_clk] period]
 set loop_budget [expr {$period - $::env(LOOP_RESERVE_NS) - 0.4}]
 set_max_delay $loop_budget -from $loop_registers
+set_max_delay $loop_budget -to $loop_registers
 puts "place: [llength $loop_registers] decision registers held to $loop_budget ns"
 
 # place for timing
