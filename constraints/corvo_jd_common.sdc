@@ -87,8 +87,9 @@ set_output_delay {*}$cfg_outside -min 0 $ports
 set ports [get_ports core_rst_n]
 set_input_delay {*}$core_outside -max $test_delay(core_clk) $ports
 set_input_delay {*}$core_outside -min 0 $ports
-# core_rst_n is asynchronous: bound its wire to the synchronizer.
-set_max_delay 10.0 -ignore_clock_latency -from $ports
+# core_rst_n is asynchronous: bound it to one core_clk period from its outside
+# delay, which holds the clock's latency once the tree is built.
+set_max_delay $core_period -ignore_clock_latency -from $ports
 # core_rst_n is asynchronous: no hold relation exists at its synchronizer.
 set_false_path -hold -from $ports
 
@@ -97,8 +98,9 @@ set_false_path -hold -from $ports
 set ports [get_ports cfg_rst_n]
 set_input_delay {*}$cfg_outside -max $test_delay(cfg_clk) $ports
 set_input_delay {*}$cfg_outside -min 0 $ports
-# cfg_rst_n is asynchronous: bound its wire to the synchronizer.
-set_max_delay 10.0 -ignore_clock_latency -from $ports
+# cfg_rst_n is asynchronous: bound it to one cfg_clk period from its outside
+# delay, which holds the clock's latency once the tree is built.
+set_max_delay $cfg_period -ignore_clock_latency -from $ports
 # cfg_rst_n is asynchronous: no hold relation exists at its synchronizer.
 set_false_path -hold -from $ports
 
