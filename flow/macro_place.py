@@ -123,6 +123,49 @@ wef_width, wef_height = size("u_wef")
 place("u_jch", core_x0, on_rows(core_y1 - jch_height, below=True), "SE")
 place("u_wef", core_x0 + jch_width + channel, on_rows(core_y1 - wef_height, below=True), "SW")
 
+# align the pin edges with the global-routing grid
+# The SRAMs block met1 to met4, so a routing cell that the macro covers except
+# for a sliver has no capacity, and the pins on that edge overflow. Each edge
+# with port-0 pins is moved by a few sites or rows until the macro covers
+# about 0.8 um of the cell that holds the pins.
+GCELL = 6.9
+EDGE_COVER = 0.8
+PIN_EDGES = {"R0": ("west", "south"), "MX": ("west", "north"), "MY": ("east", "south"), "R180": ("east", "north")}
+
+
+def cover_miss(name, x, y, orient):
+    width, height = size(name)
+    covers = {
+        "west": -x % GCELL,
+        "east": (x + width) % GCELL,
+        "south": -y % GCELL,
+        "north": (y + height) % GCELL,
+    }
+    return sum(abs(covers[edge] - EDGE_COVER) for edge in PIN_EDGES[orient])
+
+
+def align(name, x, y, orient):
+    width, height = size(name)
+    best = None
+    for dx in range(-15, 16):
+        for dy in range(-5, 6):
+            new_x = x + dx * site
+            new_y = y + dy * row
+            if new_x < core_x0 - 1e-6 or new_x + width > core_x1 + 1e-6:
+                continue
+            if new_y < core_y0 - 1e-6 or new_y + height > core_y1 + 1e-6:
+                continue
+            cost = cover_miss(name, new_x, new_y, orient) + 0.02 * (abs(dx * site) + abs(dy * row))
+            if best is None or cost < best[0]:
+                best = (cost, new_x, new_y)
+    print(f"macro_place: {name:8s} pin edges {cover_miss(name, x, y, orient):.2f} um off, "
+          f"{cover_miss(name, best[1], best[2], orient):.2f} um after a move of ({best[1] - x:.2f}, {best[2] - y:.2f})")
+    return best[1], best[2]
+
+
+for name, (x, y, orient) in placements.items():
+    placements[name] = (*align(name, x, y, orient), orient)
+
 # place them
 for name, (x, y, orient) in placements.items():
     inst = macros[name]
