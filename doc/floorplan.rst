@@ -116,10 +116,16 @@ Each pair of facing SRAMs has a 100 um channel between its port 0 sides, more th
 minimum, and every macro has a 10 um hard placement blockage as its halo. The channels inside
 the pairs carry soft placement blockages, because cells that fill them crowd the channel mouths
 where global routing overflows. Every macro lies on the manufacturing grid and on the site and
-row grid. Macros that are not flush with a core edge are set on the row nearest above the
-wanted spacing whose top edge lies close to 0.8 um above a multiple of 6.9 um, a position that
-routes cleanly on this kit. Flush macros stay within one row of the core edge, where no row fits,
-so no short row is left beside them.
+row grid.
+
+The global router divides the die into cells of 6.9 um from the origin. An SRAM blocks met1 to
+met4, so a routing cell that the macro covers except for a sliver has no capacity, and every pin
+in it overflows. ``flow/macro_place.py`` therefore moves each macro from its zone position by up
+to 15 sites and 5 rows until each edge with port-0 pins covers about 0.8 um of the routing cell
+that holds the pins, a position that routes cleanly on this kit. In the first placement the
+edges of ``u_jch`` and ``u_wef`` covered 5 to 6 um of their cells, and global routing overflowed
+along them. A macro that moves off a core edge leaves a strip narrower than 14 um, which holds
+no row.
 
 Pins
 ----
