@@ -121,7 +121,7 @@ row grid.
 The global router divides the die into cells of 6.9 um from the origin. An SRAM blocks met1 to
 met4, so a routing cell that the macro covers except for a sliver has no capacity, and every pin
 in it overflows. ``flow/macro_place.py`` therefore moves each macro from its zone position by up
-to 15 sites and 5 rows until each edge with port-0 pins covers about 0.8 um of the routing cell
+to 15 sites and 12 rows until each edge with port-0 pins covers about 0.8 um of the routing cell
 that holds the pins, a position that routes cleanly on this kit. In the first placement the
 edges of ``u_jch`` and ``u_wef`` covered 5 to 6 um of their cells, and global routing overflowed
 along them. A macro that moves off a core edge leaves a strip narrower than 14 um, which holds

@@ -127,7 +127,9 @@ place("u_wef", core_x0 + jch_width + channel, on_rows(core_y1 - wef_height, belo
 # The SRAMs block met1 to met4, so a routing cell that the macro covers except
 # for a sliver has no capacity, and the pins on that edge overflow. Each edge
 # with port-0 pins is moved by a few sites or rows until the macro covers
-# about 0.8 um of the cell that holds the pins.
+# about 0.8 um of the cell that holds the pins. A side without pins stays
+# flush with the core edge, within one row, or leaves two halos to it, so
+# that no short row is left in a sliver beside the macro.
 GCELL = 6.9
 EDGE_COVER = 0.8
 PIN_EDGES = {"R0": ("west", "south"), "MX": ("west", "north"), "MY": ("east", "south"), "R180": ("east", "north")}
@@ -148,12 +150,18 @@ def align(name, x, y, orient):
     width, height = size(name)
     best = None
     for dx in range(-15, 16):
-        for dy in range(-5, 6):
+        for dy in range(-12, 13):
             new_x = x + dx * site
             new_y = y + dy * row
-            if new_x < core_x0 - 1e-6 or new_x + width > core_x1 + 1e-6:
+            gaps = {
+                "west": new_x - core_x0,
+                "east": core_x1 - new_x - width,
+                "south": new_y - core_y0,
+                "north": core_y1 - new_y - height,
+            }
+            if min(gaps.values()) < -1e-6:
                 continue
-            if new_y < core_y0 - 1e-6 or new_y + height > core_y1 + 1e-6:
+            if any(row - 1e-6 <= gap < 2 * halo for side, gap in gaps.items() if side not in PIN_EDGES[orient]):
                 continue
             cost = cover_miss(name, new_x, new_y, orient) + 0.02 * (abs(dx * site) + abs(dy * row))
             if best is None or cost < best[0]:
