@@ -24,6 +24,7 @@ export CORE_MARGIN_UM DFE_CHANNEL_UM MACRO_HALO_UM MACRO_CHANNEL_UM PLACE_SITE T
 export ROW_MIN_WIDTH_UM PIN_DEPTH_UM SCAN_CHAINS
 export RAIL_WIDTH_UM STRAP4_WIDTH_UM STRAP4_PITCH_UM STRAP5_WIDTH_UM STRAP5_PITCH_UM
 export PLACE_DENSITY LOOP_RESERVE_NS GP_TIMING_DRIVEN GP_REWEIGHT_OVERFLOW LOOP_REGISTER_PATTERN ROUTING_LAYERS CLOCK_ROUTING_LAYERS SUPPLY_TOP_LAYER NUM_THREADS
+export ROUTE_ADJUSTMENTS DETAIL_ROUTE_PASSES DIODE_CELL FILL_CELLS EXTRACTION_RULES
 export KIT_LIB_DIR CORNERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_MATCH_NS HOLD_MARGIN_NS
 export TMPDIR := /tmp
 export PYTHON
@@ -146,16 +147,69 @@ $(B)/reports/5_place_dp.png: $(B)/5_place_dp.odb flow/picture.py
 
 # clock tree and repair at both corners
 $(B)/stamps/cts.hash: $(B)/5_place_dp.odb FORCE
-	$(call stamp,$(B)/5_place_dp.odb flow/cts.tcl flow/load_corners.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(CORNERS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_LEAF_BUFFER) $(CTS_DELAY_BUFFER) $(MACRO_HALO_UM) $(CTS_MATCH_NS) $(HOLD_MARGIN_NS) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS))
+	$(call stamp,$(B)/5_place_dp.odb flow/cts.tcl flow/load_corners.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(CORNERS) $(LOOP_RESERVE_NS) $(LOOP_REGISTER_PATTERN) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_LEAF_BUFFER) $(CTS_DELAY_BUFFER) $(MACRO_HALO_UM) $(CTS_MATCH_NS) $(HOLD_MARGIN_NS) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS))
 
 $(B)/6_cts.odb: $(B)/stamps/cts.hash
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/cts.tcl 2>&1 | tee $(B)/logs/6_cts.log
 
 cts: $(B)/6_cts.odb
 
-# later stages
-route final views signoff:
-	@echo "make $@: not implemented yet"; exit 1
+# global route, repair on its parasitics and antenna repair
+$(B)/stamps/global_route.hash: $(B)/6_cts.odb FORCE
+	$(call stamp,$(B)/6_cts.odb flow/global_route.tcl flow/load_corners.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(CORNERS) $(ROUTE_ADJUSTMENTS) $(DIODE_CELL) $(HOLD_MARGIN_NS) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS))
+
+$(B)/7_global_route.odb: $(B)/stamps/global_route.hash
+	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/global_route.tcl 2>&1 | tee $(B)/logs/7_global_route.log
+
+# fill and detailed route
+$(B)/stamps/detail_route.hash: $(B)/7_global_route.odb FORCE
+	$(call stamp,$(B)/7_global_route.odb flow/detail_route.tcl flow/load_corners.tcl,$(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES))
+
+$(B)/8_route.odb: $(B)/stamps/detail_route.hash
+	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/detail_route.tcl 2>&1 | tee $(B)/logs/8_detail_route.log
+
+route: $(B)/8_route.odb
+
+# final database, netlists, parasitics and GDS
+$(B)/stamps/final.hash: $(B)/8_route.odb FORCE
+	$(call stamp,$(B)/8_route.odb flow/final.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py flow/load_corners.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES) $(KLAYOUT_TECH) $(CELL_GDS) $(SRAM_GDS),$(CORNERS))
+
+$(B)/9_final.gds: $(B)/stamps/final.hash
+	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/final.tcl 2>&1 | tee $(B)/logs/9_final.log
+	corners=($(CORNERS)); rules=($(EXTRACTION_RULES)); \
+	for index in $${!corners[@]}; do \
+		EXTRACT_CORNER=$${corners[$$index]} EXTRACT_RULES=$${rules[$$index]} \
+			$(OPENROAD) -threads $(NUM_THREADS) -exit flow/extract.tcl 2>&1 | tee $(B)/logs/9_extract_$${corners[$$index]}.log; \
+	done
+	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/final_timing.tcl 2>&1 | tee $(B)/logs/9_final_timing.log
+	$(KLAYOUT_PYTHON) flow/gds.py --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+		--gds $(CELL_GDS) $(SRAM_GDS) --top $(DESIGN) $(B)/9_final.def $@ 2>&1 | tee $(B)/logs/9_gds.log
+
+final: $(B)/9_final.gds
+
+# hand-off views: GDS, abstract, Liberty and SPEF per corner, netlists, SDC
+VIEWS := $(B)/views
+$(B)/stamps/views.hash: $(B)/9_final.gds FORCE
+	$(call stamp,$(B)/9_final.gds flow/views.tcl flow/abstract.tcl flow/abstract.py $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(CORNERS))
+
+$(VIEWS)/.done: $(B)/stamps/views.hash
+	@mkdir -p $(VIEWS)
+	for corner in $(CORNERS); do \
+		VIEW_CORNER=$$corner $(OPENROAD) -threads $(NUM_THREADS) -exit flow/views.tcl 2>&1 | tee $(B)/logs/10_views_$$corner.log; \
+		cp $(B)/9_final_$$corner.spef $(VIEWS)/$(DESIGN)_$$corner.spef; \
+	done
+	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/abstract.tcl 2>&1 | tee $(B)/logs/10_abstract.log
+	$(OPENROAD) -python -exit flow/abstract.py $(B)/9_final.odb $(VIEWS)/$(DESIGN)_raw.lef $(VIEWS)/$(DESIGN).lef 2>&1 | tee -a $(B)/logs/10_abstract.log
+	cp $(B)/9_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(B)/9_final.v $(VIEWS)/$(DESIGN).v
+	cp $(B)/9_final_power.v $(VIEWS)/$(DESIGN)_power.v
+	touch $@
+
+views: $(VIEWS)/.done
+
+# the whole sign-off run and the project's own checks
+signoff: $(B)/9_final.gds own-checks
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out build/signoff/full
 
 clean:
 	rm -rf $(B)

@@ -86,9 +86,11 @@ or run that does not exist yet. Results are recorded with the runs, not in this 
      - high
      - The loop has a stage budget (duplicated decision register, XOR and majority compressors,
        one parallel-prefix adder) that leaves about 2.9 ns. The reserve is 2.5 ns.
-     - placed timing of every path through the solver's decision register, in
-       ``runs/placement_first.rst``: -0.438 ns in run P2, so the reserve is not met yet (open);
-       routed timing planned
+     - placed timing of every path through the solver's decision registers: -0.051 ns in run
+       P5 with the first loop. The separate solve loop of the specification's section "The
+       solver loop" gave +3.88 ns at synthesis and +2.28 ns placed in run L2
+       (``runs/loop_restructure.rst``) and +2.18 ns placed in run P6, so the reserve is not met
+       yet (open)
    * - R8
      - The macros' typical Liberty limits ``addr0`` and ``wmask0`` to a 40 ps transition. At ss
        a buf_12 gives 43 to 47 ps, and the address nets run up to 2 mm.
@@ -96,8 +98,11 @@ or run that does not exist yet. Results are recorded with the runs, not in this 
      - Each such pin is driven by a strong buffer within 10 um, inside the wrapper. A pin that
        still misses is listed under ``[[timing.macro_pin]]`` with its measured slew, and the SDC
        holds it to a stated maximum transition.
-     - placed slews in ``runs/placement_first.rst`` (up to 0.75 ns, so the drivers are not yet
-       near the pins; open); planned: electrical items of the sign-off timing check
+     - placed slews up to 0.75 ns in run P5, where timing-driven placement had removed the
+       drivers. ``flow/sram_drivers.py`` puts them back beside their pins, about 18 um away
+       because the halo lies between, and the worst placed slew was 0.075 ns in run P6. The pins
+       are listed under ``[[timing.macro_pin]]``; the electrical items of the sign-off timing
+       check stay open until a whole run passes
    * - R9
      - Chains of about 400 flops cannot be balanced with the 250 flops of the ``cfg_clk``
        domain, and a chain may not mix clocks.

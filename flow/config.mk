@@ -7,6 +7,7 @@ SRAM_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 SLOW_LIB = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+CORNERS = ss_100C_1v60 ff_n40C_1v95
 SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LEF_SOURCES = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
 SRAM_LIB_SOURCES = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib)
@@ -61,3 +62,23 @@ ROUTING_LAYERS = met1-met4
 CLOCK_ROUTING_LAYERS = met3-met4
 SUPPLY_TOP_LAYER = met5
 NUM_THREADS ?= 8
+
+# Clock tree
+CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+CTS_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_8
+CTS_DELAY_BUFFER = sky130_fd_sc_hd__clkbuf_4
+CTS_MATCH_NS = 0.1
+HOLD_MARGIN_NS = 0.05
+
+# Routing
+ROUTE_ADJUSTMENTS = met1 0.5
+DETAIL_ROUTE_PASSES = 20
+DIODE_CELL = sky130_fd_sc_hd__diode_2
+FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+
+# Final views
+EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+KLAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)

@@ -8,8 +8,8 @@ related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/9_final.odb"
+gds = "build/flow/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -19,11 +19,18 @@ sdc = ["constraints/corvo_jd_func.sdc"]
 name = "shift"
 sdc = ["constraints/corvo_jd_shift.sdc"]
 
+# The flow's copies of the SRAM views state a gate area on each input pin
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["u_*.u_macro/addr0*", "u_*.u_macro/wmask0*"]
+reason = "the SRAMs' typical view limits addr0 and wmask0 to 0.04 ns, which no kit cell meets at the slow corner; the SDC holds them to its design limit of 0.75 ns"
 
 # Scan chains are stitched in the layout; functional mode holds the enables low
 [[inserted]]

@@ -1,0 +1,59 @@
+# Global route, repair on its parasitics and antenna repair
+
+set build $::env(BUILD_DIR)
+set reports $build/reports
+set stage_input $build/6_cts.odb
+source flow/load_corners.tcl
+source flow/reports.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
+
+# signal and clock layers
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+
+# reserve room on met1
+# Without an adjustment the router put most wires on met1 and met2, and
+# detailed routing began with 92,000 violations, 61,000 of them met1 shorts,
+# and cleared a tenth of them a pass. Adjustments on every layer round the one
+# or two tracks of gcells beside the macros and the die edge down to none,
+# and the router then detoured long nets and clock nets around them.
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# route
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -congestion_report_file $reports/7_congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_corners 7_global_route_before_repair
+
+# repair slew and capacitance on the routed estimate at both corners
+repair_design -max_utilization 100 -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+report_corners 7_global_route_repair_design
+
+# repair hold on the routed estimate
+# Setup is repaired after the tree only. On the routed estimate, setup repair
+# of 708 endpoints had not ended its first pass after 25 minutes.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_congestion_repair_timing.rpt
+
+# protect the gates from antennas
+# The margin covers the detours of detailed routing.
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30 -allow_congestion
+check_placement -verbose
+check_antennas -report_file $reports/7_antennas.txt
+
+# figures
+estimate_parasitics -global_routing
+write_db $build/7_global_route.odb
+report_corners 7_global_route
+report_clocks 7_global_route
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_electrical.txt
+report_design_area
