@@ -89,8 +89,8 @@ or run that does not exist yet. Results are recorded with the runs, not in this 
      - placed timing of every path through the solver's decision registers: -0.051 ns in run
        P5 with the first loop. The separate solve loop of the specification's section "The
        solver loop" gave +3.88 ns at synthesis and +2.28 ns placed in run L2
-       (``runs/loop_restructure.rst``) and +2.18 ns placed in run P6, so the reserve is not met
-       yet (open)
+       (``runs/loop_restructure.rst``), +2.18 ns placed in run P6 and +2.20 ns routed in run D6
+       (``runs/route_first.rst``), so the reserve is not met yet (open)
    * - R8
      - The macros' typical Liberty limits ``addr0`` and ``wmask0`` to a 40 ps transition. At ss
        a buf_12 gives 43 to 47 ps, and the address nets run up to 2 mm.

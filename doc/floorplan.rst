@@ -240,3 +240,99 @@ shorter one. The two stages of each synchronizer stay next to each other in thei
 stage first, so no chain ends on a first stage. ``scan_in[i]`` feeds chain i and its last flop
 drives ``scan_out[i]``. ``build/flow/reports/scan_chains.json`` lists the length, clock and end
 flops of each chain.
+
+Clock tree
+----------
+
+``make cts`` builds the trees of both clocks with the kit's ``clkbuf`` cells (``clkbuf_16`` at
+the roots, ``clkbuf_4`` to ``clkbuf_16`` below) and then adjusts three things that the tree
+builder leaves out of balance.
+
+The SRAM clock pins are taken off ``core_clk`` before the tree is built, because the builder
+would otherwise put the nine macros on a tree of their own, apart from the registers that take
+their read data. Afterwards each SRAM gets a ``clkbuf_8`` outside its halo in front of ``clk0``,
+driven by the net that feeds the leaf buffer of the nearest ungated register. ``clk1``, on the
+tied-off port, shares that buffer. The ``core_clk`` port gets a ``clkbuf_16`` at the pin, since
+the outside driver is a small buffer and the tree's root lies in the middle of the registers.
+
+The builder clocks the five gated branches about 0.45 ns (``canc``, ``solver``, ``mac``) and
+0.3 ns (``desp``, ``loader``) ahead of the ungated registers at the slow corner. The flow puts
+``clkbuf_4`` delay buffers in front of each gate's clock pin until the mean arrival of its
+registers is within 0.1 ns of the ungated registers' mean. This also gives each gate's enable
+the same extra time.
+
+``cfg_clk`` reaches 41 registers and ``core_clk`` about 6,800, so its tree is about 3.8 ns
+shorter. The two clocks are timed together, so a chain of ``clkbuf_4`` cells at the ``cfg_clk``
+pin delays it to the mean arrival of ``core_clk`` at the slow corner.
+
+The constraints are then read again with ``clock_tree_built`` set, so that the port budgets
+count from each clock's mean register arrival at each corner. Repair runs at both corners with
+``scan_en`` free, as at placement, so the shift paths get hold buffers too. The hold margin is
+0.05 ns. For the setup repair alone, the paths through the solver's decision registers are held
+to the period less the loop's reserve, as in global placement. That repair strung up to 19
+buffers in series on single nets, so every repair buffer that drives or is driven by another one
+is removed again before hold repair (``runs/route_first.rst``).
+
+The arrivals below were measured by ``make final`` on the extracted layout of run D6, macros
+and clock gates left out. The SRAM models are typical only, so the figures at the
+SRAM pins are estimates.
+
+.. list-table:: Register clock arrivals after routing
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean
+     - Earliest to latest
+   * - ``core_clk``
+     - ss_100C_1v60
+     - 4.455 ns
+     - 3.882 to 5.009 ns
+   * - ``cfg_clk``
+     - ss_100C_1v60
+     - 4.726 ns
+     - 4.718 to 4.744 ns
+   * - ``core_clk``
+     - ff_n40C_1v95
+     - 1.662 ns
+     - 1.462 to 1.878 ns
+   * - ``cfg_clk``
+     - ff_n40C_1v95
+     - 1.677 ns
+     - 1.673 to 1.685 ns
+
+The spread of ``core_clk`` lies mostly inside the ungated tree, whose registers sit beside the
+nine SRAMs and along the edges. Its SRAM leaves arrive after the registers' mean, and at the fast
+corner the hold check at ``u_sd``'s ``web0`` misses by 0.026 ns in run D6.
+
+Routing
+-------
+
+Signals route on met1 to met4 and the clock nets on met3 and met4. ``make route`` first routes
+globally with met1's capacity halved. Without any adjustment the global router put most wires
+on met1 and met2, and detailed routing then began with about 92,000 violations, mostly met1
+shorts. Adjustments on every layer rounded the few tracks of the gcells at the SRAMs' pin edges
+down to none. With the pin edges aligned to the gcells (section Zones and macros), the met1 adjustment
+alone gave no overflow in run D6. After global routing the flow repairs slew and capacitance on the routed
+parasitics at both corners, then hold, routes the changed nets again and places diodes
+(``sky130_fd_sc_hd__diode_2``) on the nets that break the antenna rules by a margin of 30%. Setup
+is repaired after the tree only, because setup repair on the routed parasitics had not finished
+its first pass over about 700 endpoints after 25 minutes. The SRAM views that the flow reads give
+each input pin a gate area, so the nets into the macros are checked too.
+
+Before detailed routing the empty sites are filled with decap cells and fill cells, so that the
+router keeps its wires clear of them. Nets that still break the antenna rules after detailed
+routing get diodes in place of fill and are routed again, for at most two rounds.
+
+``make final`` writes the routed database, DEF and netlists, extracts each corner with the kit's
+rules (maximum RC at the slow corner, minimum RC at the fast one) and reports timing on those
+parasitics. ``flow/gds.py`` then streams the DEF with KLayout, with the LEFs named on its
+command line, merges the kit's cell and SRAM layouts, and fails when a cell has no layout or a
+via of the DEF is missing from the result.
+
+``make views`` writes the hand-off views into ``build/flow/views/``: the GDS, the netlist with
+and without supply pins, the SPEF and a Liberty timing view at each corner, and the abstract.
+Each timing view is written in a session with only its own corner loaded and with the outside
+drivers left out, so that the view holds neither the other corner's clock-to-output nor the
+clock port's driving cell. The abstract obstructs every used layer over the L only, so the notch
+stays free for the neighbour's memories.

@@ -6,17 +6,28 @@ record of its own next to this file, failed runs included. Timing figures are in
 ss_100C_1v60 and hold at ff_n40C_1v95. Overflow is the global router's, DRC is the count of
 violations, and area is the standard-cell area in um2.
 
-=====  ==========  =======  ==================  ======  =======  =====  ========  =====  =======  =======================
-Run    Date        Commit   Stage reached       WNS     TNS      Hold   Overflow  DRC    Area     Record
-=====  ==========  =======  ==================  ======  =======  =====  ========  =====  =======  =======================
-T1     2026-12-22  47fe79e  trial synthesis     n/a     n/a      n/a    n/a       n/a    n/a      trial_synthesis.rst
-P1     2026-12-22  47fe79e  detailed placement  -3.783  n/a      n/a    n/a       n/a    559,121  placement_first.rst
-P2     2026-12-22  abe5c95  detailed placement  -0.565  -17.78   n/a    0         n/a    543,465  placement_first.rst
-P3     2026-12-22  abe5c95  detailed placement  -0.649  -80.77   n/a    n/a       n/a    543,465  placement_first.rst
-P4     2026-12-22  abe5c95  detailed placement  -11.49  -324.2   n/a    n/a       n/a    543,465  placement_first.rst
-P5     2026-12-23  bcce460  detailed placement  -0.242  -2.95    n/a    n/a       n/a    n/a      placement_first.rst
-=====  ==========  =======  ==================  ======  =======  =====  ========  =====  =======  =======================
+===  ==========  =======  ==================  ======  =======  ======  ========  ===  =======  ====================
+Run  Date        Commit   Stage reached       WNS     TNS      Hold    Overflow  DRC  Area     Record
+===  ==========  =======  ==================  ======  =======  ======  ========  ===  =======  ====================
+T1   2026-12-22  47fe79e  trial synthesis     n/a     n/a      n/a     n/a       n/a  n/a      trial_synthesis.rst
+P1   2026-12-22  47fe79e  detailed placement  -3.783  n/a      n/a     n/a       n/a  559,121  placement_first.rst
+P2   2026-12-22  abe5c95  detailed placement  -0.565  -17.78   n/a     0         n/a  543,465  placement_first.rst
+P3   2026-12-22  abe5c95  detailed placement  -0.649  -80.77   n/a     n/a       n/a  543,465  placement_first.rst
+P4   2026-12-22  abe5c95  detailed placement  -11.49  -324.2   n/a     n/a       n/a  543,465  placement_first.rst
+P5   2026-12-23  bcce460  detailed placement  -0.242  -2.95    n/a     n/a       n/a  n/a      placement_first.rst
+L1   2026-12-23  86d78bb  synthesis           +1.346  n/a      n/a     n/a       n/a  558,262  loop_restructure.rst
+L2   2026-12-23  86d78bb  detailed placement  -0.335  -14.85   n/a     n/a       n/a  558,262  loop_restructure.rst
+F1   2026-12-23  86d78bb  detailed route      -1.554  n/a      -0.009  142       66   543,465  route_first.rst
+P6   2026-12-23  840336d  detailed placement  -0.300  -9.74    n/a     n/a       n/a  558,594  route_first.rst
+C6   2026-12-23  840336d  clock tree          -0.688  -41.53   -0.039  n/a       n/a  558,594  route_first.rst
+G6   2026-12-23  840336d  global route        -1.892  -346.55  -0.026  0         n/a  558,594  route_first.rst
+D6   2026-12-23  840336d  detailed route      -1.255  -125.01  -0.025  0         0    558,594  route_first.rst
+===  ==========  =======  ==================  ======  =======  ======  ========  ===  =======  ====================
 
 Area is the synthesized standard-cell area. P5 is the CI run (``make ci``) on a clean checkout.
+L1 and L2 ran on commit 86d78bb with the RTL of commit 77793b9 in place. F1 is the first pass
+of the routing stages on P5's netlist and floorplan, with the stage scripts as they stood before
+commit 840336d; its WNS is the global-route estimate, since the routed database was not
+extracted. The hold column gives the worse of ss and ff.
 P3 and P4 are trials on P2's netlist whose changes
 did not land (see the record).

@@ -18,6 +18,8 @@ UTILIZATION_PCT = 45.0
 UTILIZATION_TOLERANCE_PCT = 3.0
 HALO_UM = 10.0
 CHANNEL_UM = 60.0
+# Decap and fill cells added after placement are not counted as cells.
+FILL_MASTER = re.compile(r"sky130_fd_sc_hd__(decap|fill)_")
 ORIENTATIONS = {"R0": "SW", "MX": "NW", "MY": "SE", "R180": "NE"}
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 GRID_LAYERS = {"met1": "FOLLOWPIN", "met4": "STRIPE", "met5": "STRIPE"}
@@ -113,7 +115,7 @@ def check_utilization(block, shape, units):
         area = master.getWidth() * master.getHeight() / units ** 2
         if master.isBlock():
             macros += area
-        elif master.getType() not in ("CORE_SPACER", "CORE_ANTENNACELL") and not master.isFiller():
+        elif master.getType() not in ("CORE_SPACER", "CORE_ANTENNACELL") and not master.isFiller() and not FILL_MASTER.match(master.getName()):
             cells += area
     core = block.getCoreArea()
     l_area = core.dx() * core.dy() / units ** 2 - (core.xMax() / units - shape["notch_keepout"][0]) * (core.yMax() / units - shape["notch_keepout"][1])
@@ -283,7 +285,7 @@ def check_layers(block):
             if opcode == odb.dbWireDecoder.END_DECODE:
                 break
             layer = decoder.getLayer()
-            if layer is not None and layer.getType() == "ROUTING" and layer.getName() not in SIGNAL_LAYERS:
+            if layer is not None and layer.getType() == "ROUTING" and layer.getName() not in SIGNAL_LAYERS + ["li1"]:
                 above.add(net.getName())
     if routed:
         record(not above, "signal_layers", f"{len(above)} of {routed} routed nets above met4")

@@ -44,3 +44,14 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, released through the two-flop chains of reset_sync in each domain"
+
+# Register bus bits that the map never uses
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_wdata[31]", "cfg_wdata[30]", "cfg_wdata[29]", "cfg_wdata[28]", "cfg_wdata[27]", "cfg_wdata[26]", "cfg_wdata[25]", "cfg_wdata[24]", "cfg_wdata[23]", "cfg_wdata[22]", "cfg_wdata[21]", "cfg_wdata[20]", "cfg_wdata[19]", "cfg_wdata[18]", "cfg_wdata[17]", "cfg_wdata[16]", "cfg_wdata[15]", "cfg_wdata[14]", "cfg_wdata[13]", "cfg_wdata[12]", "cfg_wdata[11]", "cfg_wdata[10]", "cfg_wdata[9]", "cfg_wdata[8]", "cfg_wdata[7]", "cfg_wdata[6]", "cfg_wdata[5]", "cfg_wdata[4]", "cfg_wstrb[1]", "cfg_wstrb[2]", "cfg_wstrb[3]"]
+reason = "registers are word-aligned and every writable field lies in bits 3 to 0, so the low address bits, the upper data bits and the strobes of bytes 1 to 3 are not read (doc/interface.rst, Registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[16]", "cfg_rdata[18]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[23]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[31]"]
+reason = "these bits read 0 in every register of the map, the ID value 0x434A0001 included (doc/interface.rst, Registers)"
