@@ -6,15 +6,16 @@ places three copies of it, one per carrier. Each copy takes the two clocks ``cor
 ``cfg_clk``, a reset for each, the antenna and parameter streams and the register bus, and sends
 soft decisions to the decoder. What is seen at its ports is specified in :doc:`interface`.
 
-The block is not signed off, and no routed database exists yet. None of the views below has been
-written, and none of the figures in this guide has been measured. They are the targets of the
-specification.
+The block is not signed off. It has been routed once (run D6 in ``runs/route_first.rst``), and
+``make views`` has written the views below from that layout, but setup, hold at the fast corner,
+the clock-pin slews and six antenna nets are not closed, so the views are previews. Figures that
+this guide gives without a run are the targets of the specification.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block, and the same views serve all three copies.
-The table lists them as that target will produce them.
+``make views`` writes the views of the routed block into ``build/flow/views/``, and the same
+views serve all three copies.
 
 .. list-table::
    :header-rows: 1
@@ -26,27 +27,27 @@ The table lists them as that target will produce them.
    * - Layout
      - ``corvo_jd.gds``
      - the full layout, SRAM macros included
-     - not written yet
+     - preview from run D6
    * - Abstract
      - ``corvo_jd.lef``
      - outline with the L shape, pins and obstructions
-     - not written yet
+     - preview from run D6
    * - Timing
-     - ``corvo_jd_ss_100C_1v60.lib``, ``corvo_jd_tt_025C_1v80.lib``, ``corvo_jd_ff_n40C_1v95.lib``
+     - ``corvo_jd_ss_100C_1v60.lib``, ``corvo_jd_ff_n40C_1v95.lib``
      - timing model of the ports, one file per corner
-     - not written yet
+     - preview from run D6
    * - Netlist
      - ``corvo_jd.v``
      - final netlist with the scan chains stitched, kit cells and macros as instances
-     - not written yet
+     - preview from run D6
    * - Parasitics
-     - ``corvo_jd.spef``
+     - ``corvo_jd_ss_100C_1v60.spef``, ``corvo_jd_ff_n40C_1v95.spef``
      - extracted from the routed layout
-     - not written yet
+     - preview from run D6
    * - Constraints
-     - ``corvo_jd_func.sdc``, ``corvo_jd_shift.sdc``
+     - ``corvo_jd_func.sdc``
      - the block's constraints for each mode, as used for its sign-off
-     - not written yet
+     - preview from run D6
 
 Any figure in these views that rests on the SRAM macros' Liberty is an estimate, because the kit
 gives those macros at the typical corner only.
@@ -104,8 +105,9 @@ In shift mode both ports run at 25 MHz and in phase, so the divider must be bypa
 ``test_mode`` is 1. The clocks of each mode are listed in :doc:`specification`, section Clocks,
 resets and modes.
 
-The block contains its own clock tree. Its insertion delay will be given in the timing views and
-is not measured yet.
+The block contains its own clock tree. In run D6 the mean register arrival of ``core_clk`` is
+4.455 ns at ss_100C_1v60 and 1.662 ns at ff_n40C_1v95, and that of ``cfg_clk`` 4.726 ns and
+1.677 ns. The port budgets count from these means.
 
 Resets
 ------
@@ -187,8 +189,8 @@ clock gates. The ``core_clk`` chains are balanced within 10%, and the ``cfg_clk`
 shorter.
 
 In the RTL ``scan_out`` is tied low, because the chains are stitched in the layout. Use the
-netlist view for a scan simulation. The chain lengths, and which chain is on ``cfg_clk``, are
-not known until the chains are stitched.
+netlist view for a scan simulation. In run D6 chains 0 to 14 hold 459 or 460 flops on
+``core_clk`` and chain 15 holds the 41 flops of ``cfg_clk``.
 
 ECO revision
 ------------
