@@ -5,6 +5,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include flow/config.mk
+
+# the own checks read the final database
+OWN_DB ?= build/flow/9_final.odb
 include scripts/checks.mk
 
 BUILD_DIR ?= build/flow
@@ -208,6 +211,8 @@ $(VIEWS)/.done: $(B)/stamps/views.hash
 views: $(VIEWS)/.done
 
 # the whole sign-off run and the project's own checks
+own-checks: $(B)/9_final.gds
+
 signoff: $(B)/9_final.gds own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out build/signoff/full
 

@@ -45,6 +45,12 @@ def main():
     options = tech.load_layout_options
     options.lefdef_config.read_lef_with_def = False
     options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
+
+    # leave out the DEF's blockages
+    # The technology file maps the blockage of mcon to the drawn mcon layer, so
+    # the notch's blockage would become one large contact.
+    options.lefdef_config.produce_blockages = False
+    options.lefdef_config.produce_placement_blockages = False
     layout = db.Layout()
     print(f"gds: reading {args.def_file}")
     layout.read(args.def_file, options)

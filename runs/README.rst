@@ -18,6 +18,7 @@ P5   2026-12-23  bcce460  detailed placement  -0.242  -2.95    n/a     n/a      
 L1   2026-12-23  86d78bb  synthesis           +1.346  n/a      n/a     n/a       n/a  558,262  loop_restructure.rst
 L2   2026-12-23  86d78bb  detailed placement  -0.335  -14.85   n/a     n/a       n/a  558,262  loop_restructure.rst
 F1   2026-12-23  86d78bb  detailed route      -1.554  n/a      -0.009  142       66   543,465  route_first.rst
+W1   2026-12-23  86d78bb  whole sign-off      -0.878  -98.1    +0.009  142       29   543,465  route_first.rst
 P6   2026-12-23  840336d  detailed placement  -0.300  -9.74    n/a     n/a       n/a  558,594  route_first.rst
 C6   2026-12-23  840336d  clock tree          -0.688  -41.53   -0.039  n/a       n/a  558,594  route_first.rst
 G6   2026-12-23  840336d  global route        -1.892  -346.55  -0.026  0         n/a  558,594  route_first.rst
@@ -28,6 +29,6 @@ Area is the synthesized standard-cell area. P5 is the CI run (``make ci``) on a 
 L1 and L2 ran on commit 86d78bb with the RTL of commit 77793b9 in place. F1 is the first pass
 of the routing stages on P5's netlist and floorplan, with the stage scripts as they stood before
 commit 840336d; its WNS is the global-route estimate, since the routed database was not
-extracted. The hold column gives the worse of ss and ff.
+extracted. W1 is the whole ``signoff run`` on F1's routed layout, which ended in ``SIGNOFF FAIL``; its WNS is that of ``core_clk`` (the reset bound of that SDC gave -2.384 ns) and its DRC column the deck's markers. The hold column gives the worse of ss and ff.
 P3 and P4 are trials on P2's netlist whose changes
 did not land (see the record).

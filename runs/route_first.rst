@@ -24,6 +24,18 @@ cell had no capacity. Without layer adjustments global routing then had no overf
 detailed routing began with 92,285 violations, 61,000 of them met1 shorts. With met1 at 0.5 it
 ended at 26 violations after 20 passes, while setup on the routed estimate was -1.55 ns.
 
+That first pass (F1) was finished nonetheless, to 66 router violations and 7 antenna nets after
+two diode rounds, and run W1 took ``signoff run`` whole over it, in about 45 minutes. It ended in
+``SIGNOFF FAIL``: gatesim, equiv, power (166 mW), ir and the layout checks other than routing and
+antenna (7 nets) passed; slack failed on the 10 ns reset bound (-2.384 ns, since replaced by one period) and on
+``core_clk`` (-0.878 ns); clocks on port skew (0.613 ns against 0.5 ns) and clock-pin slew;
+electrical on the SRAM leaf clock nets and on SRAM ``dout0`` loads up to 100.8 fF; routing,
+lvs and drc (m1.2, m1.7) on one tie net of ``u_jch``'s tied-off port, which faced the die edge
+5.5 um away; drc also on the notch's mcon blockage streamed as drawn mcon (ct.1_b, ct.4, m1.4)
+and on 3 npc.2 markers; rtl on 693 registers and 281 SRAM inputs that differ from the RTL while
+equiv passed, not diagnosed. Those rows that may still hold for D6 are kept in
+``signoff/pending``.
+
 ``flow/macro_place.py`` now moves each SRAM by a few sites and rows until its pin edges cover
 about 0.8 um of their routing cells (:doc:`../doc/floorplan`, section Zones and macros). With that, global
 routing of run G6 had no overflow at a met1 adjustment of 0.5, and detailed routing began with

@@ -29,8 +29,8 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
-name = ["u_*.u_macro/addr0*", "u_*.u_macro/wmask0*"]
-reason = "the SRAMs' typical view limits addr0 and wmask0 to 0.04 ns, which no kit cell meets at the slow corner; the SDC holds them to its design limit of 0.75 ns"
+name = ["u_*.u_macro/addr0*", "u_*.u_macro/wmask0*", "u_*.u_macro/addr1*"]
+reason = "the SRAMs' typical view limits addr0, wmask0 and addr1 to 0.04 ns, which no kit cell meets at the slow corner, nor the tie cells on the tied-off port's addr1 at any corner; the SDC holds them to its design limit of 0.75 ns"
 
 # Scan chains are stitched in the layout; functional mode holds the enables low
 [[inserted]]
