@@ -22,8 +22,9 @@ ABC_LOAD_FF = 10
 TIE_CELL = sky130_fd_sc_hd__conb_1
 PORT_BUFFER_CELL = sky130_fd_sc_hd__buf_2
 # ABC underrates these three- and four-input cells at the slow corner, where
-# they take 0.9 to 2.5 ns; without them the solver loop gained 2 ns.
-SYNTH_DONT_USE = *__xor3_* *__xnor3_* *__maj3_* *__or4_* *__or4b_* *__and4b_*
+# they take 0.8 to 2.5 ns; without them the solver loop gained 2 ns. The OR3
+# cells took 0.8 to 0.96 ns each, twice on the loop's worst path in run D6.
+SYNTH_DONT_USE = *__xor3_* *__xnor3_* *__maj3_* *__or4_* *__or4b_* *__and4b_* *__or3_* *__or3b_*
 SYNTH_FLOPS = sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__dfstp_1
 SYNTH_PARAMETERS =
 DUPLICATE_REGISTERS = u_solver.decision_*

@@ -27,7 +27,17 @@ repair_design -max_utilization 100 -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 
 # repair setup on the placed estimate
+# The decision registers need the loop's reserve for the ECO, more slack than
+# the SDC asks. For this repair only, paths from and into them are held to the
+# period less the reserve and the setup uncertainty, so that their gates are
+# sized up too (run D6 left two OR3_1 cells of 0.8 to 0.96 ns on the loop).
+set loop_registers [get_cells $::env(LOOP_REGISTER_PATTERN)]
+set loop_budget [expr {[get_property [get_clocks core_clk] period] - $::env(LOOP_RESERVE_NS) - 0.4}]
+set_max_delay $loop_budget -from $loop_registers
+set_max_delay $loop_budget -to $loop_registers
 repair_timing -setup -skip_last_gasp -max_utilization 100
+unset_path_exceptions -setup -from $loop_registers
+unset_path_exceptions -setup -to $loop_registers
 
 # legalize
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
