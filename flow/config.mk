@@ -11,7 +11,9 @@ CORNERS = ss_100C_1v60 ff_n40C_1v95
 SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LEF_SOURCES = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
 SRAM_LIB_SOURCES = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib)
-DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+# An AND2_0 that abuts an O21AI or a decap breaks the kit's npc.2 rule (four
+# markers in the whole run W2).
+DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0
 
 # Synthesis
 DESIGN = corvo_jd

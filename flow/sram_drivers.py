@@ -32,7 +32,9 @@ def insert_driver(database, block, iterm):
     match = DRIVEN_PIN.match(iterm.getMTerm().getName())
     signal, index = match.group(1), match.group(2)
     wrapper = iterm.getInst().getName().rsplit(".", 1)[0]
-    name = unique_name(block.findInst, f"{wrapper}.g_{signal}_buf[{index}].u_buf")
+    # escape the brackets as the synthesized flat names do, or read_spef
+    # cannot find the driver's pins in the SPEF that write_spef gives
+    name = unique_name(block.findInst, f"{wrapper}.g_{signal}_buf\\[{index}\\].u_buf")
     net_name = unique_name(block.findNet, f"{wrapper}.{signal}_buffered[{index}]")
 
     driver = odb.dbInst_create(block, database.findMaster(DRIVER), name)

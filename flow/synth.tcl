@@ -33,7 +33,13 @@ foreach pattern $::env(DUPLICATE_REGISTERS) {
     setattr -set keep 1 w:$pattern %ci1:+\$dff,\$adff,\$dffe,\$adffe\[Q\] t:*dff* %i
 }
 
-synth -top $::env(DESIGN) -flatten -booth -arith_tree -run coarse:fine
+# map memories to registers word by word, and keep the state encodings
+# Merged ports would pair the words of mac_array's coefficient register into
+# double-width words, a register merged into a constant table's read port
+# comes out after the table, and a recoded state machine gets new register
+# bits, so the netlist's registers would no longer match the RTL's.
+memory -nowiden -nordff
+synth -top $::env(DESIGN) -flatten -booth -arith_tree -nofsm -nordff -run coarse:fine
 opt -fast -full
 memory_map
 opt -full
