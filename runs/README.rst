@@ -23,6 +23,9 @@ P6   2026-12-23  840336d  detailed placement  -0.300  -9.74    n/a     n/a      
 C6   2026-12-23  840336d  clock tree          -0.688  -41.53   -0.039  n/a       n/a  558,594  route_first.rst
 G6   2026-12-23  840336d  global route        -1.892  -346.55  -0.026  0         n/a  558,594  route_first.rst
 D6   2026-12-23  840336d  detailed route      -1.255  -125.01  -0.025  0         0    558,594  route_first.rst
+W2   2026-12-23  840336d  whole sign-off      -1.251  -125.0   -0.026  0         4    558,594  signoff_whole.rst
+P7   2026-12-23  df257f6  detailed placement  -0.300  -9.74    n/a     n/a       n/a  558,594  signoff_whole.rst
+P8   2026-12-23  df257f6  detailed placement  -0.363  -8.91    n/a     n/a       n/a  n/a      signoff_whole.rst
 ===  ==========  =======  ==================  ======  =======  ======  ========  ===  =======  ====================
 
 Area is the synthesized standard-cell area. P5 is the CI run (``make ci``) on a clean checkout.
@@ -31,4 +34,6 @@ of the routing stages on P5's netlist and floorplan, with the stage scripts as t
 commit 840336d; its WNS is the global-route estimate, since the routed database was not
 extracted. W1 is the whole ``signoff run`` on F1's routed layout, which ended in ``SIGNOFF FAIL``; its WNS is that of ``core_clk`` (the reset bound of that SDC gave -2.384 ns) and its DRC column the deck's markers. The hold column gives the worse of ss and ff.
 P3 and P4 are trials on P2's netlist whose changes
-did not land (see the record).
+did not land (see the record). W2 is the whole ``signoff run`` on D6's layout; its DRC column
+gives the deck's markers. P7 repeats D6's detailed placement stage with the loop budget in the
+setup repair, on D6's global placement; P8 places the netlist synthesized without OR3 cells.
