@@ -245,25 +245,39 @@ Clock tree
 ----------
 
 ``make cts`` builds the trees of both clocks with the kit's ``clkbuf`` cells (``clkbuf_16`` at
-the roots, ``clkbuf_4`` to ``clkbuf_16`` below) and then adjusts three things that the tree
-builder leaves out of balance.
+the roots, ``clkbuf_4`` to ``clkbuf_16`` below) and without the builder's dummy loads. It then
+gives the SRAMs and a few registers leaf buffers of their own and balances every leaf at the slow
+corner.
 
 The SRAM clock pins are taken off ``core_clk`` before the tree is built, because the builder
 would otherwise put the nine macros on a tree of their own, apart from the registers that take
-their read data. Afterwards each SRAM gets a ``clkbuf_8`` outside its halo in front of ``clk0``,
-driven by the net that feeds the leaf buffer of the nearest ungated register. ``clk1``, on the
-tied-off port, shares that buffer. The ``core_clk`` port gets a ``clkbuf_16`` at the pin, since
-the outside driver is a small buffer and the tree's root lies in the middle of the registers.
+their read data. Afterwards each clock pin of each SRAM, ``clk1`` of the tied-off port included,
+gets a ``clkbuf_4`` just outside the halo beside the pin, so that its net is a few microns long.
+The buffer hangs on the net that feeds the nearest ungated leaf buffer. Where that leaf lies more
+than 150 um away (nine of the 18 pins in run C7, most of them ``clk1`` pins, which face away from
+the read registers), a ``clkbuf_16`` beside the driver of that net takes the long wire, fed from
+the net one level up.
 
-The builder clocks the five gated branches about 0.45 ns (``canc``, ``solver``, ``mac``) and
-0.3 ns (``desp``, ``loader``) ahead of the ungated registers at the slow corner. The flow puts
-``clkbuf_4`` delay buffers in front of each gate's clock pin until the mean arrival of its
-registers is within 0.1 ns of the ungated registers' mean. This also gives each gate's enable
-the same extra time.
+Two kinds of registers are left on long nets by the builder, and both broke the 150 ps
+clock-pin slew limit at the typical corner. A cluster of one register hangs on the net above the
+leaf buffers, and it gets a ``clkbuf_8`` of its own. The loader's branch gets no clusters, so its
+leaf nets run up to 1 mm. Each leaf net that spans more than 400 um is split in halves until every
+part fits, and each part gets a ``clkbuf_8``. The ``core_clk`` port gets a ``clkbuf_16`` at the
+pin, since the outside driver is a small buffer and the tree's root lies in the middle of the die.
 
-``cfg_clk`` reaches 41 registers and ``core_clk`` about 6,800, so its tree is about 3.8 ns
-shorter. The two clocks are timed together, so a chain of ``clkbuf_4`` cells at the ``cfg_clk``
-pin delays it to the mean arrival of ``core_clk`` at the slow corner.
+The nets that feed the leaf buffers span up to 2 mm and carry up to 1 ns of slew, so the
+builder's leaves arrive about 1 ns apart. Balancing at the slow corner takes four steps:
+
+#. ``clkbuf_4`` delay buffers ahead of each gate's clock pin bring the mean arrival of its branch
+   to that of the ungated registers. This also gives the gate's enable more time.
+#. The mean arrival of the registers on each ``core_clk`` leaf net is taken, and ``clkbuf_4``
+   delay buffers (about 0.2 ns each) ahead of its leaf buffer bring it to the arrival that all
+   but the latest 2% of the leaves reach. The SRAM buffers count as leaves.
+#. Those latest leaves are moved up onto the net above their own, and every leaf is padded once
+   more, since the first round changed the load on some parent nets.
+#. The tree is legalized, which spreads the stacked delay buffers, and the leaves are padded a
+   third time. A chain of ``clkbuf_4`` cells at the ``cfg_clk`` pin, which reaches 41 registers,
+   delays that clock to the mean arrival of ``core_clk``. The two clocks are timed together.
 
 The constraints are then read again with ``clock_tree_built`` set, so that the port budgets
 count from each clock's mean register arrival at each corner. Repair runs at both corners with
@@ -273,37 +287,45 @@ to the period less the loop's reserve, as in global placement. That repair strun
 buffers in series on single nets, so every repair buffer that drives or is driven by another one
 is removed again before hold repair (``runs/route_first.rst``).
 
-The arrivals below were measured by ``make final`` on the extracted layout of run D6, macros
-and clock gates left out. The SRAM models are typical only, so the figures at the
-SRAM pins are estimates.
+The stage prints the loop slack, the worst register clock-pin slew and each SRAM clock pin's
+arrival and slew. ``build/flow/reports/6_cts_clock_pins.txt`` lists the slew at every register
+clock pin and ``6_cts_sram_clocks.txt`` the SRAM pins. The figures below were measured at the
+end of ``make cts`` in run C7, on the placement estimate, macros and clock gates left out. The
+SRAM models are typical only, so the figures at the SRAM pins are estimates.
 
-.. list-table:: Register clock arrivals after routing
+.. list-table:: Clock figures after the tree stage, run C7
    :header-rows: 1
 
-   * - Clock
-     - Corner
-     - Mean
-     - Earliest to latest
-   * - ``core_clk``
+   * - Figure
      - ss_100C_1v60
-     - 4.455 ns
-     - 3.882 to 5.009 ns
-   * - ``cfg_clk``
-     - ss_100C_1v60
-     - 4.726 ns
-     - 4.718 to 4.744 ns
-   * - ``core_clk``
      - ff_n40C_1v95
-     - 1.662 ns
-     - 1.462 to 1.878 ns
-   * - ``cfg_clk``
-     - ff_n40C_1v95
-     - 1.677 ns
-     - 1.673 to 1.685 ns
+   * - ``core_clk`` register arrival, mean
+     - 5.051 ns
+     - 1.975 ns
+   * - ``core_clk`` register arrival, earliest to latest
+     - 4.952 to 5.198 ns
+     - 1.924 to 2.089 ns
+   * - ``cfg_clk`` register arrival, mean
+     - 5.010 ns
+     - 1.817 ns
+   * - SRAM ``clk0`` arrival, earliest to latest
+     - 4.991 to 5.137 ns
+     -
+   * - SRAM ``clk1`` arrival, earliest to latest
+     - 5.049 to 5.500 ns
+     -
+   * - Worst register clock-pin slew
+     - 0.149 ns
+     -
+   * - Worst SRAM clock-pin slew
+     - 0.132 ns
+     -
 
-The spread of ``core_clk`` lies mostly inside the ungated tree, whose registers sit beside the
-nine SRAMs and along the edges. Its SRAM leaves arrive after the registers' mean, and at the fast
-corner the hold check at ``u_sd``'s ``web0`` misses by 0.026 ns in run D6.
+The balancing costs about 1,740 delay buffers, and it raises the mean ``core_clk`` arrival at
+the slow corner from 4.7 ns, which the builder's ungated registers reach, to 5.05 ns. Only
+``clk1`` of ``u_wef``, fed over 1.1 mm, arrives well after the registers (0.45 ns). Port 1 of
+every SRAM is tied off, so no data is timed at that pin. These figures rest on the placement
+estimate, and the routed tree of run C7 has not been measured.
 
 Routing
 -------

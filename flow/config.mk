@@ -71,6 +71,10 @@ CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CTS_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_8
 CTS_DELAY_BUFFER = sky130_fd_sc_hd__clkbuf_4
+CTS_SRAM_BUFFER = sky130_fd_sc_hd__clkbuf_4
+CTS_SRAM_FEED_UM = 150
+CTS_LEAF_SPAN_UM = 400
+CTS_DELAY_STEP_NS = 0.2
 CTS_MATCH_NS = 0.1
 HOLD_MARGIN_NS = 0.05
 
