@@ -42,7 +42,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan pdn place place-gp flow-ci check-floorplan check-floorplan-bad picture clean
-.PHONY: cts route final views signoff FORCE
+.PHONY: cts route eco final views signoff FORCE
 
 all: place
 
@@ -173,15 +173,29 @@ $(B)/8_route.odb: $(B)/stamps/detail_route.hash
 
 route: $(B)/8_route.odb
 
+# repair on the extracted parasitics of the routed block, and route again
+$(B)/stamps/eco.hash: $(B)/8_route.odb FORCE
+	$(call stamp,$(B)/8_route.odb flow/eco.tcl flow/extract.tcl flow/load_corners.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES),$(CORNERS) $(LOOP_RESERVE_NS) $(LOOP_REGISTER_PATTERN) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES))
+
+$(B)/8_eco.odb: $(B)/stamps/eco.hash
+	corners=($(CORNERS)); rules=($(EXTRACTION_RULES)); \
+	for index in $${!corners[@]}; do \
+		EXTRACT_STAGE=8_route EXTRACT_CORNER=$${corners[$$index]} EXTRACT_RULES=$${rules[$$index]} \
+			$(OPENROAD) -threads $(NUM_THREADS) -exit flow/extract.tcl 2>&1 | tee $(B)/logs/8_eco_extract_$${corners[$$index]}.log; \
+	done
+	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/eco.tcl 2>&1 | tee $(B)/logs/8_eco.log
+
+eco: $(B)/8_eco.odb
+
 # final database, netlists, parasitics and GDS
-$(B)/stamps/final.hash: $(B)/8_route.odb FORCE
-	$(call stamp,$(B)/8_route.odb flow/final.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py flow/load_corners.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES) $(KLAYOUT_TECH) $(CELL_GDS) $(SRAM_GDS),$(CORNERS))
+$(B)/stamps/final.hash: $(B)/8_eco.odb FORCE
+	$(call stamp,$(B)/8_eco.odb flow/final.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py flow/load_corners.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES) $(KLAYOUT_TECH) $(CELL_GDS) $(SRAM_GDS),$(CORNERS))
 
 $(B)/9_final.gds: $(B)/stamps/final.hash
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/final.tcl 2>&1 | tee $(B)/logs/9_final.log
 	corners=($(CORNERS)); rules=($(EXTRACTION_RULES)); \
 	for index in $${!corners[@]}; do \
-		EXTRACT_CORNER=$${corners[$$index]} EXTRACT_RULES=$${rules[$$index]} \
+		EXTRACT_STAGE=9_final EXTRACT_CORNER=$${corners[$$index]} EXTRACT_RULES=$${rules[$$index]} \
 			$(OPENROAD) -threads $(NUM_THREADS) -exit flow/extract.tcl 2>&1 | tee $(B)/logs/9_extract_$${corners[$$index]}.log; \
 	done
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/final_timing.tcl 2>&1 | tee $(B)/logs/9_final_timing.log
@@ -213,8 +227,11 @@ views: $(VIEWS)/.done
 # the whole sign-off run and the project's own checks
 own-checks: $(B)/9_final.gds
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: $(B)/9_final.gds own-checks
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out build/signoff/full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full
 
 clean:
 	rm -rf $(B)
