@@ -174,6 +174,8 @@ $(B)/8_route.odb: $(B)/stamps/detail_route.hash
 route: $(B)/8_route.odb
 
 # repair on the extracted parasitics of the routed block, and route again
+# The stage is not yet part of the chain to the final database: on run D6 its
+# incremental route detoured some twenty nets and left setup worse.
 $(B)/stamps/eco.hash: $(B)/8_route.odb FORCE
 	$(call stamp,$(B)/8_route.odb flow/eco.tcl flow/extract.tcl flow/load_corners.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES),$(CORNERS) $(LOOP_RESERVE_NS) $(LOOP_REGISTER_PATTERN) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES))
 
@@ -188,8 +190,8 @@ $(B)/8_eco.odb: $(B)/stamps/eco.hash
 eco: $(B)/8_eco.odb
 
 # final database, netlists, parasitics and GDS
-$(B)/stamps/final.hash: $(B)/8_eco.odb FORCE
-	$(call stamp,$(B)/8_eco.odb flow/final.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py flow/load_corners.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES) $(KLAYOUT_TECH) $(CELL_GDS) $(SRAM_GDS),$(CORNERS))
+$(B)/stamps/final.hash: $(B)/8_route.odb FORCE
+	$(call stamp,$(B)/8_route.odb flow/final.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py flow/load_corners.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES) $(KLAYOUT_TECH) $(CELL_GDS) $(SRAM_GDS),$(CORNERS))
 
 $(B)/9_final.gds: $(B)/stamps/final.hash
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/final.tcl 2>&1 | tee $(B)/logs/9_final.log
