@@ -90,7 +90,10 @@ or run that does not exist yet. Results are recorded with the runs, not in this 
        P5 with the first loop. The separate solve loop of the specification's section "The
        solver loop" gave +3.88 ns at synthesis and +2.28 ns placed in run L2
        (``runs/loop_restructure.rst``), +2.18 ns placed in run P6 and +2.20 ns routed in run D6
-       (``runs/route_first.rst``), so the reserve is not met yet (open)
+       (``runs/route_first.rst``). With the loop's budget in the placed setup repair it is
+       +2.670 ns from and into the registers placed in run P9, but +1.966 ns routed in run D9
+       (``runs/signoff_whole.rst``), so the reserve is met at placement and not after routing
+       (open)
    * - R8
      - The macros' typical Liberty limits ``addr0`` and ``wmask0`` to a 40 ps transition. At ss
        a buf_12 gives 43 to 47 ps, and the address nets run up to 2 mm.

@@ -6,9 +6,10 @@ places three copies of it, one per carrier. Each copy takes the two clocks ``cor
 ``cfg_clk``, a reset for each, the antenna and parameter streams and the register bus, and sends
 soft decisions to the decoder. What is seen at its ports is specified in :doc:`interface`.
 
-The block is not signed off. It has been routed once (run D6 in ``runs/route_first.rst``), and
-``make views`` has written the views below from that layout, but setup, hold at the fast corner,
-the clock-pin slews and six antenna nets are not closed, so the views are previews. Figures that
+The block is not signed off. Its current netlist has been routed (run D9 in
+``runs/signoff_whole.rst``), and ``make views`` has written the views below from that layout, but
+setup at the slow corner, some slews and two antenna nets are not closed, so the views are
+previews. Figures that
 this guide gives without a run are the targets of the specification.
 
 Hand-off views
@@ -27,27 +28,27 @@ views serve all three copies.
    * - Layout
      - ``corvo_jd.gds``
      - the full layout, SRAM macros included
-     - preview from run D6
+     - preview from run D9
    * - Abstract
      - ``corvo_jd.lef``
      - outline with the L shape, pins and obstructions
-     - preview from run D6
+     - preview from run D9
    * - Timing
      - ``corvo_jd_ss_100C_1v60.lib``, ``corvo_jd_ff_n40C_1v95.lib``
      - timing model of the ports, one file per corner
-     - preview from run D6
+     - preview from run D9
    * - Netlist
      - ``corvo_jd.v``
      - final netlist with the scan chains stitched, kit cells and macros as instances
-     - preview from run D6
+     - preview from run D9
    * - Parasitics
      - ``corvo_jd_ss_100C_1v60.spef``, ``corvo_jd_ff_n40C_1v95.spef``
      - extracted from the routed layout
-     - preview from run D6
+     - preview from run D9
    * - Constraints
      - ``corvo_jd_func.sdc``
      - the block's constraints for each mode, as used for its sign-off
-     - preview from run D6
+     - preview from run D9
 
 Any figure in these views that rests on the SRAM macros' Liberty is an estimate, because the kit
 gives those macros at the typical corner only.
@@ -105,9 +106,9 @@ In shift mode both ports run at 25 MHz and in phase, so the divider must be bypa
 ``test_mode`` is 1. The clocks of each mode are listed in :doc:`specification`, section Clocks,
 resets and modes.
 
-The block contains its own clock tree. In run D6 the mean register arrival of ``core_clk`` is
-4.455 ns at ss_100C_1v60 and 1.662 ns at ff_n40C_1v95, and that of ``cfg_clk`` 4.726 ns and
-1.677 ns. The port budgets count from these means.
+The block contains its own clock tree. In run D9 the mean register arrival of ``core_clk`` is
+5.295 ns at ss_100C_1v60 and 2.068 ns at ff_n40C_1v95, and that of ``cfg_clk`` 5.238 ns and
+1.897 ns (``make clock-report`` on the final database). The port budgets count from these means.
 
 Resets
 ------
@@ -189,7 +190,7 @@ clock gates. The ``core_clk`` chains are balanced within 10%, and the ``cfg_clk`
 shorter.
 
 In the RTL ``scan_out`` is tied low, because the chains are stitched in the layout. Use the
-netlist view for a scan simulation. In run D6 chains 0 to 14 hold 459 or 460 flops on
+netlist view for a scan simulation. In run D9 chains 0 to 14 hold 459 or 460 flops on
 ``core_clk`` and chain 15 holds the 41 flops of ``cfg_clk``.
 
 ECO revision

@@ -26,6 +26,11 @@ D6   2026-12-23  840336d  detailed route      -1.255  -125.01  -0.025  0        
 W2   2026-12-23  840336d  whole sign-off      -1.251  -125.0   -0.026  0         4    558,594  signoff_whole.rst
 P7   2026-12-23  df257f6  detailed placement  -0.300  -9.74    n/a     n/a       n/a  558,594  signoff_whole.rst
 P8   2026-12-23  df257f6  detailed placement  -0.363  -8.91    n/a     n/a       n/a  n/a      signoff_whole.rst
+P9   2026-12-23  cf8b07f  detailed placement  -0.233  -5.43    n/a     n/a       n/a  558,493  signoff_whole.rst
+C9   2026-12-23  f739cb4  clock tree          -0.804  -47.10   +0.049  n/a       n/a  558,493  signoff_whole.rst
+G9   2026-12-23  f739cb4  global route        -1.935  -376.25  +0.039  0         n/a  558,493  signoff_whole.rst
+D9   2026-12-23  f739cb4  detailed route      -1.954  -136.32  +0.020  0         0    558,493  signoff_whole.rst
+W3   2026-12-23  97f056b  whole sign-off      -1.954  -136.3   +0.020  0         0    558,493  signoff_whole.rst
 ===  ==========  =======  ==================  ======  =======  ======  ========  ===  =======  ====================
 
 Area is the synthesized standard-cell area. P5 is the CI run (``make ci``) on a clean checkout.
@@ -37,3 +42,4 @@ P3 and P4 are trials on P2's netlist whose changes
 did not land (see the record). W2 is the whole ``signoff run`` on D6's layout; its DRC column
 gives the deck's markers. P7 repeats D6's detailed placement stage with the loop budget in the
 setup repair, on D6's global placement; P8 places the netlist synthesized without OR3 cells.
+W3 is the whole ``signoff run`` on D9's layout, made by ``make signoff``.
