@@ -488,19 +488,16 @@ module canceller (
 
   // Symbol starts, decided a cycle ahead
   logic       init_q;
-  logic       init_upper_q;
   logic       init_backward_q;
   logic [4:0] init_symbol_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       init_q <= 1'b0;
-      init_upper_q <= 1'b0;
       init_backward_q <= 1'b0;
       init_symbol_q <= 5'd0;
     end else begin
       init_q <= init;
-      init_upper_q <= init_upper;
       init_backward_q <= init_backward;
       init_symbol_q <= init_symbol;
     end
@@ -613,6 +610,7 @@ module canceller (
     logic        cancel_q;
     logic        propagate_q;
     logic        from_zero_q;
+    logic        init_upper_q;
 
     // Each row has its own operand and select registers, so no copy drives more
     // than one multiplier; they must survive synthesis.
@@ -626,10 +624,12 @@ module canceller (
         cancel_q <= 1'b0;
         propagate_q <= 1'b0;
         from_zero_q <= 1'b0;
+        init_upper_q <= 1'b0;
       end else begin
         cancel_q <= (mac_tag_q[2] == MAC_CANCEL);
         propagate_q <= (mac_tag_q[2] == MAC_PROPAGATE) || (mac_tag_q[2] == MAC_CLEAR);
         from_zero_q <= restart_tag_q[2] || (mac_tag_q[2] == MAC_CLEAR);
+        init_upper_q <= init_upper;
       end
     end
 

@@ -76,3 +76,8 @@ load_ff = 10
 figure = "slot_cycles_over_line"
 value = "bench_slot_cycles - (22000 + 96000 / bench_lanes)"
 max = 0
+
+# Outline at RTL freeze: the L over which cells, taps and macros fill 45%, drawn as its bounding rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 8650000
