@@ -95,7 +95,7 @@ pdn: $(B)/3_pdn.odb
 
 # global placement and scan stitching
 $(B)/stamps/place_gp.hash: $(B)/3_pdn.odb FORCE
-	$(call stamp,$(B)/3_pdn.odb flow/place_gp.tcl flow/load.tcl flow/loop_nets.py flow/scan.py flow/sram_drivers.py $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(MACRO_HALO_UM) $(PLACE_DENSITY) $(LOOP_RESERVE_NS) $(GP_TIMING_DRIVEN) $(GP_REWEIGHT_OVERFLOW) $(LOOP_REGISTER_PATTERN) $(SCAN_CHAINS) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS))
+	$(call stamp,$(B)/3_pdn.odb flow/place_gp.tcl flow/load.tcl flow/wire_rc.tcl flow/loop_nets.py flow/scan.py flow/sram_drivers.py $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(MACRO_HALO_UM) $(PLACE_DENSITY) $(LOOP_RESERVE_NS) $(GP_TIMING_DRIVEN) $(GP_REWEIGHT_OVERFLOW) $(LOOP_REGISTER_PATTERN) $(SCAN_CHAINS) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS))
 
 $(B)/4_place_gp.odb: $(B)/stamps/place_gp.hash
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/place_gp.tcl 2>&1 | tee $(B)/logs/4_1_place_gp.log
@@ -107,7 +107,7 @@ place-gp: $(B)/4_place_gp.odb
 
 # repair and detailed placement
 $(B)/stamps/place_dp.hash: $(B)/4_place_gp.odb FORCE
-	$(call stamp,$(B)/4_place_gp.odb flow/place_dp.tcl flow/load.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(PLACE_DENSITY))
+	$(call stamp,$(B)/4_place_gp.odb flow/place_dp.tcl flow/load.tcl flow/wire_rc.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(PLACE_DENSITY))
 
 $(B)/5_place_dp.odb: $(B)/stamps/place_dp.hash
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/place_dp.tcl 2>&1 | tee $(B)/logs/5_place_dp.log
@@ -116,7 +116,7 @@ place: $(B)/5_place_dp.odb
 
 # legal placement for the check, without repair
 $(B)/stamps/legal.hash: $(B)/4_place_gp.odb FORCE
-	$(call stamp,$(B)/4_place_gp.odb flow/legalize.tcl flow/load.tcl,)
+	$(call stamp,$(B)/4_place_gp.odb flow/legalize.tcl flow/load.tcl flow/wire_rc.tcl,)
 
 $(B)/4_legal.odb: $(B)/stamps/legal.hash
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/legalize.tcl 2>&1 | tee $(B)/logs/4_5_legalize.log
@@ -150,7 +150,7 @@ $(B)/reports/5_place_dp.png: $(B)/5_place_dp.odb flow/picture.py
 
 # clock tree and repair at both corners
 $(B)/stamps/cts.hash: $(B)/5_place_dp.odb FORCE
-	$(call stamp,$(B)/5_place_dp.odb flow/cts.tcl flow/load_corners.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(CORNERS) $(LOOP_RESERVE_NS) $(LOOP_REGISTER_PATTERN) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_LEAF_BUFFER) $(CTS_DELAY_BUFFER) $(CTS_SRAM_BUFFER) $(CTS_SRAM_FEED_UM) $(CTS_LEAF_SPAN_UM) $(CTS_DELAY_STEP_NS) $(MACRO_HALO_UM) $(CTS_MATCH_NS) $(HOLD_MARGIN_NS) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS))
+	$(call stamp,$(B)/5_place_dp.odb flow/cts.tcl flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(CORNERS) $(LOOP_RESERVE_NS) $(LOOP_REGISTER_PATTERN) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_LEAF_BUFFER) $(CTS_DELAY_BUFFER) $(CTS_SRAM_BUFFER) $(CTS_SRAM_FEED_UM) $(CTS_LEAF_SPAN_UM) $(CTS_DELAY_STEP_NS) $(MACRO_HALO_UM) $(CTS_MATCH_NS) $(HOLD_MARGIN_NS) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS))
 
 $(B)/6_cts.odb: $(B)/stamps/cts.hash
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/cts.tcl 2>&1 | tee $(B)/logs/6_cts.log
@@ -159,14 +159,14 @@ cts: $(B)/6_cts.odb
 
 # global route, repair on its parasitics and antenna repair
 $(B)/stamps/global_route.hash: $(B)/6_cts.odb FORCE
-	$(call stamp,$(B)/6_cts.odb flow/global_route.tcl flow/load_corners.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(CORNERS) $(ROUTE_ADJUSTMENTS) $(DIODE_CELL) $(HOLD_MARGIN_NS) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS))
+	$(call stamp,$(B)/6_cts.odb flow/global_route.tcl flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(CORNERS) $(ROUTE_ADJUSTMENTS) $(DIODE_CELL) $(HOLD_MARGIN_NS) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS))
 
 $(B)/7_global_route.odb: $(B)/stamps/global_route.hash
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/global_route.tcl 2>&1 | tee $(B)/logs/7_global_route.log
 
 # fill and detailed route
 $(B)/stamps/detail_route.hash: $(B)/7_global_route.odb FORCE
-	$(call stamp,$(B)/7_global_route.odb flow/detail_route.tcl flow/load_corners.tcl,$(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES))
+	$(call stamp,$(B)/7_global_route.odb flow/detail_route.tcl flow/load_corners.tcl flow/wire_rc.tcl,$(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES))
 
 $(B)/8_route.odb: $(B)/stamps/detail_route.hash
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/detail_route.tcl 2>&1 | tee $(B)/logs/8_detail_route.log
@@ -177,7 +177,7 @@ route: $(B)/8_route.odb
 # The stage is not yet part of the chain to the final database: on run D6 its
 # incremental route detoured some twenty nets and left setup worse.
 $(B)/stamps/eco.hash: $(B)/8_route.odb FORCE
-	$(call stamp,$(B)/8_route.odb flow/eco.tcl flow/extract.tcl flow/load_corners.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES),$(CORNERS) $(LOOP_RESERVE_NS) $(LOOP_REGISTER_PATTERN) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES))
+	$(call stamp,$(B)/8_route.odb flow/eco.tcl flow/extract.tcl flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES),$(CORNERS) $(LOOP_RESERVE_NS) $(LOOP_REGISTER_PATTERN) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES))
 
 $(B)/8_eco.odb: $(B)/stamps/eco.hash
 	corners=($(CORNERS)); rules=($(EXTRACTION_RULES)); \
@@ -191,7 +191,7 @@ eco: $(B)/8_eco.odb
 
 # final database, netlists, parasitics and GDS
 $(B)/stamps/final.hash: $(B)/8_route.odb FORCE
-	$(call stamp,$(B)/8_route.odb flow/final.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py flow/load_corners.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES) $(KLAYOUT_TECH) $(CELL_GDS) $(SRAM_GDS),$(CORNERS))
+	$(call stamp,$(B)/8_route.odb flow/final.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES) $(KLAYOUT_TECH) $(CELL_GDS) $(SRAM_GDS),$(CORNERS))
 
 $(B)/9_final.gds: $(B)/stamps/final.hash
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/final.tcl 2>&1 | tee $(B)/logs/9_final.log

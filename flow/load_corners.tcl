@@ -18,5 +18,5 @@ read_db $stage_input
 # keep the flow off cells that break routing or need other supplies
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 
-# wire parasitics of the platform
-source $::env(PLATFORM_DIR)/setRC.tcl
+# wire parasitics
+source flow/wire_rc.tcl

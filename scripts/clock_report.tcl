@@ -67,7 +67,7 @@ if {!$tree} {
 # constraints of the functional mode and parasitics
 set ::clock_tree_built $tree
 read_sdc constraints/corvo_jd_func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef -corner slow $::env(CLOCK_SPEF)
     read_spef -corner fast $::env(CLOCK_SPEF)
