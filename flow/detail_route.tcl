@@ -22,8 +22,14 @@ write_db $build/8_1_route.odb
 # repair antennas that routing left
 # Each round takes the fill out to make room for diodes and routes again.
 # remove_fillers leaves the decap cells, so the fill is removed by name.
+# A round can break nets that were clean. In run D9 the rounds routed
+# net22391 and net4756 again and left met2 ratios of 789 and 428 against
+# 400, where the first route had 19 and 26, so the rounds go on until the
+# check is clean. The 10% margin also takes the nearest of the rest, 376 on
+# met3 of net22391.
 set block [ord::get_db_block]
-for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+set rounds $::env(ANTENNA_ROUNDS)
+for {set round 1} {$round <= $rounds && [check_antennas] > 0} {incr round} {
     foreach inst [$block getInsts] {
         if {[string match FILLER_* [$inst getName]]} {
             odb::dbInst_destroy $inst
@@ -35,7 +41,15 @@ for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
     global_connect
     detailed_route {*}$route_options
 }
-check_antennas -report_file $reports/8_antennas.txt
+set violations [check_antennas -report_file $reports/8_antennas.txt]
+
+# stop on nets left over the limit
+# The routed block is kept under another name for inspection, so that no
+# later stage takes it.
+if {$violations > 0} {
+    write_db $build/8_2_antennas_left.odb
+    error "detail route: $violations nets over the antenna ratio after $rounds rounds, see $reports/8_antennas.txt"
+}
 
 write_db $build/8_route.odb
 report_design_area

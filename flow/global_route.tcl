@@ -45,7 +45,10 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_congestion_repair_timing.rpt
 
 # protect the gates from antennas
-# The margin covers the detours of detailed routing.
+# The margin covers the detours of detailed routing. It cannot cover a run
+# that detailed routing puts on another layer (net22391 of run D9 went from
+# 40 on met2 in the guides to 789 routed), which the detail route stage
+# repairs.
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $reports/7_antennas.txt
