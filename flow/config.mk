@@ -80,6 +80,8 @@ HOLD_MARGIN_NS = 0.05
 
 # Routing
 ROUTE_ADJUSTMENTS = met1 0.5
+ROUTE_SETUP_MARGIN_NS = 0.05
+ROUTE_SETUP_PASSES = 4
 DETAIL_ROUTE_PASSES = 20
 DIODE_CELL = sky130_fd_sc_hd__diode_2
 # The checks of run D9 found 141, 13 and 2 nets, and the two rounds then

@@ -36,9 +36,26 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 estimate_parasitics -global_routing
 report_corners 7_global_route_repair_design
 
+# repair setup on the routed estimate
+# The routed estimate of run D9 came within 0.03 ns of the extracted slack, so
+# the margin is small. The repair is bounded in passes, because on the
+# estimate of run G6 it had not ended its first pass over 708 endpoints after
+# 25 minutes. The loop's paths are held to their reserve, as at placement.
+set loop_registers [get_cells $::env(LOOP_REGISTER_PATTERN)]
+set loop_budget [expr {[get_property [get_clocks core_clk] period] - $::env(LOOP_RESERVE_NS) - 0.4}]
+set_max_delay $loop_budget -from $loop_registers
+set_max_delay $loop_budget -to $loop_registers
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_NS) -max_passes $::env(ROUTE_SETUP_PASSES) \
+    -skip_last_gasp -skip_buffer_removal -max_utilization 100
+unset_path_exceptions -setup -from $loop_registers
+unset_path_exceptions -setup -to $loop_registers
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_congestion_repair_setup.rpt
+estimate_parasitics -global_routing
+report_corners 7_global_route_repair_setup
+
 # repair hold on the routed estimate
-# Setup is repaired after the tree only. On the routed estimate, setup repair
-# of 708 endpoints had not ended its first pass after 25 minutes.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization 100
 global_route -start_incremental
 detailed_placement
