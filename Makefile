@@ -93,20 +93,22 @@ $(B)/3_pdn.odb: $(B)/stamps/pdn.hash
 
 pdn: $(B)/3_pdn.odb
 
-# global placement and scan stitching
+# global placement
 $(B)/stamps/place_gp.hash: $(B)/3_pdn.odb FORCE
-	$(call stamp,$(B)/3_pdn.odb flow/place_gp.tcl flow/load.tcl flow/wire_rc.tcl flow/scan.py $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(MACRO_HALO_UM) $(PLACE_DENSITY) $(LOOP_RESERVE_NS) $(GP_TIMING_DRIVEN) $(GP_REWEIGHT_OVERFLOW) $(LOOP_REGISTER_PATTERN) $(SCAN_CHAINS) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS))
+	$(call stamp,$(B)/3_pdn.odb flow/place_gp.tcl flow/load.tcl flow/wire_rc.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(MACRO_HALO_UM) $(PLACE_DENSITY) $(LOOP_RESERVE_NS) $(GP_TIMING_DRIVEN) $(GP_REWEIGHT_OVERFLOW) $(LOOP_REGISTER_PATTERN) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS))
 
-$(B)/4_2_scan.odb: $(B)/stamps/place_gp.hash
+$(B)/4_1_place_gp.odb: $(B)/stamps/place_gp.hash
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/place_gp.tcl 2>&1 | tee $(B)/logs/4_1_place_gp.log
-	$(OPENROAD) -python -exit flow/scan.py stitch $(B)/4_1_place_gp.odb $(B)/4_2_scan.odb 2>&1 | tee $(B)/logs/4_2_scan_stitch.log
 
-# SRAM pin drivers and the loop's nets
-$(B)/stamps/place_drivers.hash: $(B)/4_2_scan.odb FORCE
-	$(call stamp,$(B)/4_2_scan.odb flow/sram_drivers.py flow/loop_nets.py,$(LOOP_REGISTER_PATTERN))
+# SRAM registers and pin drivers, scan stitching and the loop's nets
+# Stitching orders the chains by location, so it comes after the SRAM
+# registers have moved beside their pins.
+$(B)/stamps/place_drivers.hash: $(B)/4_1_place_gp.odb FORCE
+	$(call stamp,$(B)/4_1_place_gp.odb flow/sram_drivers.py flow/scan.py flow/loop_nets.py,$(LOOP_REGISTER_PATTERN) $(SCAN_CHAINS))
 
 $(B)/4_place_gp.odb: $(B)/stamps/place_drivers.hash
-	$(OPENROAD) -python -exit flow/sram_drivers.py $(B)/4_2_scan.odb $(B)/4_place_gp.odb 2>&1 | tee $(B)/logs/4_3_sram_drivers.log
+	$(OPENROAD) -python -exit flow/sram_drivers.py $(B)/4_1_place_gp.odb $(B)/4_2_sram_drivers.odb 2>&1 | tee $(B)/logs/4_2_sram_drivers.log
+	$(OPENROAD) -python -exit flow/scan.py stitch $(B)/4_2_sram_drivers.odb $(B)/4_place_gp.odb 2>&1 | tee $(B)/logs/4_3_scan_stitch.log
 	$(OPENROAD) -python -exit flow/loop_nets.py $(B)/4_place_gp.odb 2>&1 | tee $(B)/logs/4_4_loop_nets.log
 
 place-gp: $(B)/4_place_gp.odb
