@@ -71,6 +71,16 @@ foreach pin [get_pins {*.u_macro/addr0[*] *.u_macro/wmask0[*]}] {
 close $handle
 puts "place: worst SRAM addr0/wmask0 slew $worst ns"
 
+# load on the SRAM read data pins
+set worst 0
+foreach pin [get_pins {*.u_macro/dout0[*]}] {
+    sta::redirect_string_begin
+    report_net -digits 5 [get_full_name [get_nets -of_objects $pin]]
+    regexp {Total capacitance: (?:[0-9.]+-)?([0-9.]+)} [sta::redirect_string_end] -> load
+    set worst [expr {max($worst, $load)}]
+}
+puts "place: worst SRAM dout0 load [format %.2f [expr {$worst * 1000}]] fF"
+
 # utilization and congestion
 report_design_area
 global_route -congestion_report_file $reports/5_congestion.rpt -allow_congestion -verbose
