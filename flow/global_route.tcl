@@ -67,6 +67,16 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # 40 on met2 in the guides to 789 routed), which the detail route stage
 # repairs.
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30 -allow_congestion
+
+# repair slew and capacitance again on the nets that took diodes
+# Each diode adds about 1 fF after the repair above, and the hold buffers come
+# after it too. In run D9, 178 of the 211 slew violations left at the end of
+# this stage were on diode pins, and the sign-off run found 149 of its 309.
+estimate_parasitics -global_routing
+repair_design -max_utilization 100 -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_congestion_repair_diodes.rpt
 check_placement -verbose
 check_antennas -report_file $reports/7_antennas.txt
 
