@@ -14,6 +14,7 @@ BUILD_DIR ?= build/flow
 B := $(BUILD_DIR)
 PYTHON ?= python3
 OPENROAD ?= openroad
+STA ?= sta
 YOSYS ?= yosys
 
 # RTL sources: design.json names them where it exists
@@ -28,6 +29,7 @@ export ROW_MIN_WIDTH_UM PIN_DEPTH_UM SCAN_CHAINS
 export RAIL_WIDTH_UM STRAP4_WIDTH_UM STRAP4_PITCH_UM STRAP5_WIDTH_UM STRAP5_PITCH_UM
 export PLACE_DENSITY LOOP_RESERVE_NS GP_TIMING_DRIVEN GP_REWEIGHT_OVERFLOW LOOP_REGISTER_PATTERN ROUTING_LAYERS CLOCK_ROUTING_LAYERS SUPPLY_TOP_LAYER NUM_THREADS
 export ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN_NS ROUTE_SETUP_PASSES DETAIL_ROUTE_PASSES ANTENNA_ROUNDS DIODE_CELL FILL_CELLS EXTRACTION_RULES
+export VIEW_CORNERS VIEW_MODES
 export KIT_LIB_DIR CORNERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_MATCH_NS HOLD_MARGIN_NS CTS_SRAM_BUFFER CTS_SRAM_FEED_UM CTS_LEAF_SPAN_UM CTS_DELAY_STEP_NS
 export TMPDIR := /tmp
 export PYTHON
@@ -199,11 +201,11 @@ eco: $(B)/8_eco.odb
 
 # final database, netlists, parasitics and GDS
 $(B)/stamps/final.hash: $(B)/8_route.odb FORCE
-	$(call stamp,$(B)/8_route.odb flow/final.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES) $(KLAYOUT_TECH) $(CELL_GDS) $(SRAM_GDS),$(CORNERS))
+	$(call stamp,$(B)/8_route.odb flow/final.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(VIEW_EXTRACTION_RULES) $(KLAYOUT_TECH) $(CELL_GDS) $(SRAM_GDS),$(CORNERS) $(VIEW_CORNERS))
 
 $(B)/9_final.gds: $(B)/stamps/final.hash
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/final.tcl 2>&1 | tee $(B)/logs/9_final.log
-	corners=($(CORNERS)); rules=($(EXTRACTION_RULES)); \
+	corners=($(VIEW_CORNERS)); rules=($(VIEW_EXTRACTION_RULES)); \
 	for index in $${!corners[@]}; do \
 		EXTRACT_STAGE=9_final EXTRACT_CORNER=$${corners[$$index]} EXTRACT_RULES=$${rules[$$index]} \
 			$(OPENROAD) -threads $(NUM_THREADS) -exit flow/extract.tcl 2>&1 | tee $(B)/logs/9_extract_$${corners[$$index]}.log; \
@@ -214,23 +216,49 @@ $(B)/9_final.gds: $(B)/stamps/final.hash
 
 final: $(B)/9_final.gds
 
-# hand-off views: GDS, abstract, Liberty and SPEF per corner, netlists, SDC
+# hand-off views: GDS, abstract, netlists, Liberty and SPEF per corner, SDC per mode
 VIEWS := $(B)/views
+MODE_SDCS := $(foreach mode,$(VIEW_MODES),constraints/$(DESIGN)_$(mode).sdc)
 $(B)/stamps/views.hash: $(B)/9_final.gds FORCE
-	$(call stamp,$(B)/9_final.gds flow/views.tcl flow/abstract.tcl flow/abstract.py $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(CORNERS))
+	$(call stamp,$(B)/9_final.gds flow/views.tcl flow/view_sdc.tcl flow/view_check.tcl flow/abstract.tcl flow/abstract.py $(MODE_SDCS) constraints/corvo_jd_common.sdc,$(VIEW_CORNERS) $(VIEW_MODES))
 
 $(VIEWS)/.done: $(B)/stamps/views.hash
 	@mkdir -p $(VIEWS)
-	for corner in $(CORNERS); do \
+	for corner in $(VIEW_CORNERS); do \
 		VIEW_CORNER=$$corner $(OPENROAD) -threads $(NUM_THREADS) -exit flow/views.tcl 2>&1 | tee $(B)/logs/10_views_$$corner.log; \
 		cp $(B)/9_final_$$corner.spef $(VIEWS)/$(DESIGN)_$$corner.spef; \
+	done
+	for mode in $(VIEW_MODES); do \
+		VIEW_MODE=$$mode $(OPENROAD) -threads $(NUM_THREADS) -exit flow/view_sdc.tcl 2>&1 | tee $(B)/logs/10_sdc_$$mode.log; \
 	done
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/abstract.tcl 2>&1 | tee $(B)/logs/10_abstract.log
 	$(OPENROAD) -python -exit flow/abstract.py $(B)/9_final.odb $(VIEWS)/$(DESIGN)_raw.lef $(VIEWS)/$(DESIGN).lef 2>&1 | tee -a $(B)/logs/10_abstract.log
 	cp $(B)/9_final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(B)/9_final.v $(VIEWS)/$(DESIGN).v
 	cp $(B)/9_final_power.v $(VIEWS)/$(DESIGN)_power.v
+	$(MAKE) --no-print-directory view-check
 	touch $@
+
+# Each mode's SDC must read alone, in an sta session with the kit's cell views
+# and the netlist, and must name no file, variable or procedure of this flow.
+# Fill and tap cells have no Liberty view, so their black boxes are the only
+# warnings let through.
+.PHONY: view-check
+view-check:
+	for mode in $(VIEW_MODES); do \
+		sdc=$(VIEWS)/$(DESIGN)_$$mode.sdc; \
+		if grep -nE '\$$|\<(source|proc|set|expr|file|info)\>|$(PDK_ROOT)|$(FLOW_HOME)|\.(tcl|lib|sdc|spef|lef)\>' $$sdc; then \
+			echo "view-check: $$sdc depends on the flow"; exit 1; \
+		fi; \
+		for corner in $(VIEW_CORNERS); do \
+			VIEW_CORNER=$$corner VIEW_MODE=$$mode $(STA) -no_init -no_splash -exit flow/view_check.tcl > $(B)/logs/10_check_$${mode}_$$corner.log 2>&1 || \
+				{ tail -5 $(B)/logs/10_check_$${mode}_$$corner.log; echo "view-check: $$sdc fails to read at $$corner"; exit 1; }; \
+			if grep -E '^(Warning|Error)' $(B)/logs/10_check_$${mode}_$$corner.log | grep -vE 'module sky130_fd_sc_hd__(fill_[0-9]+|tapvpwrvgnd_1) not found'; then \
+				echo "view-check: $$sdc gives warnings at $$corner"; exit 1; \
+			fi; \
+			grep '^view-check:' $(B)/logs/10_check_$${mode}_$$corner.log; \
+		done; \
+	done
 
 views: $(VIEWS)/.done
 

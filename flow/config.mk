@@ -94,3 +94,10 @@ EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.
 KLAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+# Hand-off views
+# The final stage extracts every view corner, each with the kit's rules in the
+# same place of the list, and the timing corners are among them.
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_EXTRACTION_RULES = $(foreach r,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(r).calibre)
+VIEW_MODES = func shift

@@ -1,4 +1,4 @@
-# Timing view and abstract of the routed block at one corner
+# Timing view of the routed block at one corner
 
 set build $::env(BUILD_DIR)
 set views $build/views
@@ -29,8 +29,3 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name corvo_jd_$corner -cell_name $::env(DESIGN) $views/$::env(DESIGN)_$corner.lib
 puts "views: $views/$::env(DESIGN)_$corner.lib"
 
-# write the functional constraints once, from the slow corner's session
-if {$corner eq [lindex $::env(CORNERS) 0]} {
-    write_sdc -no_timestamp $views/$::env(DESIGN)_func.sdc
-    puts "views: $views/$::env(DESIGN)_func.sdc"
-}
