@@ -31,6 +31,7 @@ C9   2026-12-23  f739cb4  clock tree          -0.804  -47.10   +0.049  n/a      
 G9   2026-12-23  f739cb4  global route        -1.935  -376.25  +0.039  0         n/a  558,493  signoff_whole.rst
 D9   2026-12-23  f739cb4  detailed route      -1.954  -136.32  +0.020  0         0    558,493  signoff_whole.rst
 W3   2026-12-23  97f056b  whole sign-off      -1.954  -136.3   +0.020  0         0    558,493  signoff_whole.rst
+V1   2026-12-23  9c575e4  hand-off views      -1.954  n/a      +0.020  n/a       n/a  558,493  views_first.rst
 ===  ==========  =======  ==================  ======  =======  ======  ========  ===  =======  ====================
 
 Area is the synthesized standard-cell area. P5 is the CI run (``make ci``) on a clean checkout.
@@ -43,3 +44,4 @@ did not land (see the record). W2 is the whole ``signoff run`` on D6's layout; i
 gives the deck's markers. P7 repeats D6's detailed placement stage with the loop budget in the
 setup repair, on D6's global placement; P8 places the netlist synthesized without OR3 cells.
 W3 is the whole ``signoff run`` on D9's layout, made by ``make signoff``.
+V1 writes the hand-off views of D9's layout; its slack is that of the written SDC read alone.
