@@ -67,15 +67,16 @@ SUPPLY_TOP_LAYER = met5
 NUM_THREADS ?= 8
 
 # Clock tree
-CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
-CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-CTS_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_8
+CTS_BUFFER = sky130_fd_sc_hd__clkbuf_16
+CTS_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_16
 CTS_DELAY_BUFFER = sky130_fd_sc_hd__clkbuf_4
 CTS_SRAM_BUFFER = sky130_fd_sc_hd__clkbuf_4
 CTS_SRAM_FEED_UM = 150
-CTS_LEAF_SPAN_UM = 400
-CTS_DELAY_STEP_NS = 0.2
+CTS_LEAF_SINKS = 24
+CTS_LEAF_SPAN_UM = 250
+CTS_FANOUT = 6
 CTS_MATCH_NS = 0.1
+CTS_SETUP_MARGIN_NS = 0.25
 HOLD_MARGIN_NS = 0.05
 
 # Routing

@@ -10,34 +10,12 @@ read_sdc $::env(FUNC_SDC)
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 estimate_parasitics -placement
 
-# take the SRAM clock pins off core_clk
-# The tree builder puts macros on a tree of their own, which clocks them apart
-# from the registers that take their read data. Each SRAM clock pin is taken
-# off here and gets a leaf buffer of its own on the register tree below.
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
-set root [$block findNet core_clk]
-set root_registers {}
-foreach iterm [$root getITerms] {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock] && ![string match *dlclkp* [[$inst getMaster] getName]]} {
-        lappend root_registers $iterm
-    }
-}
-set macro_pins {}
-foreach iterm [$root getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend macro_pins $iterm
-        $iterm disconnect
-    }
-}
-puts "cts: [llength $macro_pins] SRAM clock pins taken off core_clk"
-
-# build the trees
-# Dummy loads are left out, because the builder hung them on the nets that
-# feed the leaf buffers, which were already its slowest.
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    -sink_clustering_enable -dont_use_dummy_load -apply_ndr none
+set core [$block getCoreArea]
+set slow [lindex $::env(CORNERS) 0]
+set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
+set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
 
 # Return the kind of a load on a clock net: buffer, gate, macro or register.
 proc load_kind {iterm} {
@@ -53,136 +31,438 @@ proc load_kind {iterm} {
     return register
 }
 
-# Collect the nets of the clock trees from the ports, through buffers and gates.
-proc clock_nets {{ports {core_clk cfg_clk}}} {
-    set block [ord::get_db_block]
-    set found {}
-    set nets {}
-    foreach port $ports {
-        lappend nets [[$block findBTerm $port] getNet]
+# sort the sinks of core_clk
+# The SRAM clock pins are taken off and get buffers of their own once the
+# register tree stands.
+set root [$block findNet core_clk]
+set gates {}
+set ungated {}
+set macro_pins {}
+foreach iterm [$root getITerms] {
+    switch [load_kind $iterm] {
+        gate {lappend gates [$iterm getInst]}
+        macro {lappend macro_pins $iterm}
+        register {lappend ungated $iterm}
     }
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        lappend found $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [load_kind $iterm] ni {buffer gate}} {
+}
+foreach iterm $macro_pins {
+    $iterm disconnect
+}
+puts "cts: [llength $ungated] ungated registers, [llength $gates] clock gates, [llength $macro_pins] SRAM clock pins"
+
+# keep-outs for clock cells
+# Macros with their halo and the hard placement blockages (the notch) hold no
+# clock cell, since the legalizer would have to move it too far.
+set keepouts {}
+set halo [expr {int($::env(MACRO_HALO_UM) * $unit)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# Return the nearest spot to x y (lower left corner, dbu) where a cell of the
+# master fits in the core and outside every keep-out.
+proc free_spot {master x y} {
+    global keepouts core
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+    for {set round 0} {$round < 8} {incr round} {
+        set moved 0
+        foreach box $keepouts {
+            lassign $box x0 y0 x1 y1
+            if {$x + $width <= $x0 || $x >= $x1 || $y + $height <= $y0 || $y >= $y1} {
                 continue
             }
-            foreach output [[$iterm getInst] getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
+            set best ""
+            foreach option [list \
+                [list [expr {$x + $width - $x0}] [expr {$x0 - $width}] $y] \
+                [list [expr {$x1 - $x}] $x1 $y] \
+                [list [expr {$y + $height - $y0}] $x [expr {$y0 - $height}]] \
+                [list [expr {$y1 - $y}] $x $y1]] {
+                lassign $option distance ox oy
+                if {$ox < [$core xMin] || $ox + $width > [$core xMax] || $oy < [$core yMin] || $oy + $height > [$core yMax]} {
+                    continue
+                }
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best $option
                 }
             }
+            lassign $best distance x y
+            set moved 1
+        }
+        if {!$moved} {
+            break
         }
     }
-    return $found
+    return [list [expr {int($x)}] [expr {int($y)}]]
 }
 
-# give every register on an inner tree net a leaf buffer
-# The builder leaves a cluster of one register unbuffered on the net above the
-# leaf buffers, which is long, so that register's clock pin broke the 150 ps
-# slew limit at the typical corner. A leaf buffer beside it gives it the same
-# number of stages as its neighbours.
-set inner_registers {}
-foreach net [clock_nets] {
-    set buffers 0
-    set registers {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        switch [load_kind $iterm] {
-            buffer {incr buffers}
-            register {lappend registers $iterm}
-        }
-    }
-    if {$buffers > 0} {
-        lappend inner_registers {*}$registers
-    }
+# Place a clock buffer centred on x y, driven from a net, and return its
+# output net.
+proc add_buffer {master name input x y} {
+    set block [ord::get_db_block]
+    lassign [free_spot $master [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]] x y
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    return $net
 }
-foreach iterm $inner_registers {
-    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -net [[$iterm getNet] getName] -load_pins [list $pin] -buffer_cell $::env(CTS_LEAF_BUFFER) \
-        -buffer_name clkbuf_single -location [list [expr {$x / $unit}] [expr {$y / $unit + 3}]]
-    [$iterm getNet] setSigType CLOCK
-}
-puts "cts: [llength $inner_registers] registers on inner tree nets given a leaf buffer"
 
-# split long leaf nets
-# Branches of fewer than a few hundred registers (the loader's) get no sink
-# clusters, so their leaf nets ran up to 1 mm. The registers of each leaf net
-# that spans more than CTS_LEAF_SPAN_UM are split in halves along the longer
-# side until each part fits, and each part gets a leaf buffer at its centre.
-proc span {iterms} {
+# Return width, height and centre of a list of {x y iterm} sinks.
+proc extent {items} {
     set xs {}
     set ys {}
+    foreach item $items {
+        lappend xs [lindex $item 0]
+        lappend ys [lindex $item 1]
+    }
+    set count [llength $items]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] \
+        [expr {[tcl::mathop::+ {*}$xs] / $count}] [expr {[tcl::mathop::+ {*}$ys] / $count}]]
+}
+
+# Cut sinks into a number of parts of equal size, always across the longer
+# side of the part being cut.
+proc split_parts {items count} {
+    if {$count <= 1 || [llength $items] <= 1} {
+        return [list $items]
+    }
+    lassign [extent $items] width height
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    set first [expr {$count / 2}]
+    set cut [expr {int(round([llength $sorted] * double($first) / $count))}]
+    set cut [expr {min(max($cut, 1), [llength $sorted] - 1)}]
+    return [concat [split_parts [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+        [split_parts [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+# Group sinks around a number of centres by a few rounds of k-means, started
+# from the centres of equal parts, and return the groups that are not empty.
+proc cluster {items count} {
+    if {$count <= 1 || [llength $items] <= $count} {
+        return [split_parts $items $count]
+    }
+    set centres {}
+    foreach part [split_parts $items $count] {
+        lappend centres [lrange [extent $part] 2 3]
+    }
+    for {set round 0} {$round < 8} {incr round} {
+        set groups {}
+        foreach item $items {
+            lassign $item x y
+            set best 0
+            set nearest 1e18
+            set index 0
+            foreach centre $centres {
+                set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                    set best $index
+                }
+                incr index
+            }
+            dict lappend groups $best $item
+        }
+        set centres {}
+        set kept {}
+        dict for {index group} $groups {
+            lappend centres [lrange [extent $group] 2 3]
+            lappend kept $group
+        }
+    }
+    return $kept
+}
+
+# Return the sinks of a list of clock pins as {x y iterm}.
+proc sink_items {iterms} {
+    set items {}
     foreach iterm $iterms {
         lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
+        lappend items [list $x $y $iterm]
     }
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    return [list $width $height [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    return $items
 }
-set limit [expr {$::env(CTS_LEAF_SPAN_UM) * $unit}]
-set split_nets 0
-set split_buffers 0
-foreach net [clock_nets] {
-    set registers {}
-    set others 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            if {[load_kind $iterm] eq "register"} {
-                lappend registers $iterm
+
+# Build the levels of a tree below a net. Each level cuts its part into
+# enough parts for the sinks and for the span that the level below can reach,
+# and each part gets a buffer at its centre, so that every sink of a branch
+# sits at the same depth. With an anchor, the first level's buffers stand
+# there, beside the driver of the net, and each drives its own wire to the
+# part, which saves the level that a single buffer would take. Leaf parts wider than CTS_LEAF_SPAN_UM
+# are cut again and hang on the same net.
+proc grow {net items levels name {anchor {}}} {
+    global buffer_master leaf_master unit
+    if {$levels == 0} {
+        foreach item $items {
+            set iterm [lindex $item 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        return
+    }
+    set by_count [expr {int(ceil(pow([llength $items] / double($::env(CTS_LEAF_SINKS)), 1.0 / $levels) - 1e-6))}]
+    lassign [extent $items] width height
+    set reach [expr {$::env(CTS_LEAF_SPAN_UM) * $unit * pow(sqrt($::env(CTS_FANOUT)), $levels - 1)}]
+    set by_span [expr {int(ceil(pow(($width + $height) / $reach, 2) - 1e-6))}]
+    set count [expr {max(1, $by_count, min($::env(CTS_FANOUT), $by_span))}]
+    if {$levels == 1} {
+        set parts [split_parts $items $count]
+        set limit [expr {$::env(CTS_LEAF_SPAN_UM) * $unit}]
+        set done {}
+        while {[llength $parts]} {
+            set parts [lassign $parts part]
+            lassign [extent $part] width height
+            if {$width + $height > $limit && [llength $part] > 1} {
+                lappend parts {*}[split_parts $part 2]
             } else {
-                incr others
+                lappend done $part
             }
         }
+        set parts $done
+    } else {
+        set parts [cluster $items $count]
     }
-    if {$others > 0 || [llength $registers] < 2} {
-        continue
-    }
-    lassign [span $registers] width height
-    if {$width + $height <= $limit} {
-        continue
-    }
-    set parts [list $registers]
-    set done {}
-    while {[llength $parts]} {
-        set parts [lassign $parts part]
-        lassign [span $part] width height
-        if {$width + $height <= $limit || [llength $part] < 2} {
-            lappend done $part
-            continue
+    set master [expr {$levels == 1 ? $leaf_master : $buffer_master}]
+    set index 0
+    set built {}
+    foreach part $parts {
+        lassign [extent $part] width height x y
+        if {[llength $anchor]} {
+            lassign $anchor x y
         }
-        set axis [expr {$width >= $height ? 0 : 1}]
-        set keyed {}
-        foreach iterm $part {
-            lappend keyed [list [lindex [$iterm getAvgXY] [expr {$axis + 1}]] $iterm]
-        }
-        set sorted {}
-        foreach pair [lsort -integer -index 0 $keyed] {
-            lappend sorted [lindex $pair 1]
-        }
-        set half [expr {[llength $sorted] / 2}]
-        lappend parts [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+        set output [add_buffer $master ${name}_$index $net $x $y]
+        grow $output $part [expr {$levels - 1}] ${name}_$index
+        lappend built [list ${name}_$index $part]
+        incr index
     }
-    foreach part $done {
-        lassign [span $part] width height x y
-        set pins {}
-        foreach iterm $part {
-            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $::env(CTS_LEAF_BUFFER) \
-            -buffer_name clkbuf_part -location [list [expr {$x / $unit}] [expr {$y / $unit}]]
-        [[lindex $part 0] getNet] setSigType CLOCK
-        incr split_buffers
-    }
-    incr split_nets
+    return $built
 }
-puts "cts: $split_nets leaf nets over $::env(CTS_LEAF_SPAN_UM) um split behind $split_buffers leaf buffers"
+
+# Return the number of levels below a root for a list of sinks: enough for
+# leaves of CTS_LEAF_SINKS, and enough for parts that shrink by the square
+# root of the fanout at each level to reach the leaf span.
+proc levels {items} {
+    global unit
+    lassign [extent $items] width height
+    set leaves [expr {[llength $items] / double($::env(CTS_LEAF_SINKS))}]
+    set by_count [expr {log(max($leaves, 1.0)) / log($::env(CTS_FANOUT))}]
+    set span [expr {($width + $height) / ($::env(CTS_LEAF_SPAN_UM) * $unit)}]
+    set by_span [expr {log(max($span, 1.0)) / log(sqrt($::env(CTS_FANOUT)))}]
+    return [expr {max(1, int(ceil(max($by_count, $by_span) - 1e-6)))}]
+}
+
+# move each clock gate to the centre of its registers
+# The gate then drives its branch from the middle instead of through a long
+# first net from where the placer left it.
+set domains {}
+foreach gate $gates {
+    set output [$gate findITerm GCLK]
+    set net [$output getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    set items [sink_items $sinks]
+    lassign [extent $items] width height x y
+    lassign [free_spot [$gate getMaster] [expr {int($x)}] [expr {int($y)}]] gx gy
+    $gate setLocation $gx $gy
+    set name [string map {_clk {}} [$net getName]]
+    dict set domains $name [dict create sinks $sinks items $items root [$gate findITerm CLK] x $gx y $gy]
+    foreach iterm $sinks {
+        $iterm disconnect
+    }
+    set depth [expr {max(2, [levels $items])}]
+    dict set domains $name parts [grow $net $items $depth clkbuf_${name} [list $gx [expr {$gy + 2 * [[$gate getMaster] getHeight]}]]]
+    puts [format "cts: %s gate moved to %.0f %.0f um, %d registers over %.0f x %.0f um, %d levels" \
+        [$gate getName] [expr {$gx / double($unit)}] [expr {$gy / double($unit)}] [llength $sinks] \
+        [expr {$width / double($unit)}] [expr {$height / double($unit)}] $depth]
+}
+
+# group the ungated registers
+# They lie all over the die, so each group of them is a branch of its own.
+set index 0
+foreach group [cluster [sink_items $ungated] $::env(CTS_FANOUT)] {
+    lassign [extent $group] width height x y
+    set sinks {}
+    foreach item $group {
+        lappend sinks [lindex $item 2]
+    }
+    dict set domains core$index [dict create sinks $sinks items $group x $x y $y]
+    incr index
+}
+
+# take the gates and the ungated registers off the port net
+dict for {domain fields} $domains {
+    if {[dict exists $fields root]} {
+        [dict get $fields root] disconnect
+    }
+}
+foreach iterm $ungated {
+    $iterm disconnect
+}
+
+# build the trunk
+# A root buffer at the core_clk pin drives one wire to a hub amid the
+# branches' roots, where one branch driver for each gate and each group of
+# ungated registers stands.
+set pin_box [[$block findBTerm core_clk] getBBox]
+set trunk [add_buffer $buffer_master clkbuf_core_clk_root $root [$pin_box xMin] [expr {[$pin_box yMin] + 20 * $unit}]]
+set xs {}
+set ys {}
+dict for {domain fields} $domains {
+    lappend xs [dict get $fields x]
+    lappend ys [dict get $fields y]
+}
+set hub_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+set hub_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+puts [format "cts: trunk from the core_clk pin to the hub at %.0f %.0f um" [expr {$hub_x / $unit}] [expr {$hub_y / $unit}]]
+dict for {domain fields} $domains {
+    set branch [add_buffer $buffer_master clkbuf_${domain}_branch $trunk $hub_x $hub_y]
+    dict set domains $domain driver [$block findInst clkbuf_${domain}_branch]
+    if {[dict exists $fields root]} {
+        [dict get $fields root] connect $branch
+        continue
+    }
+
+    # build a branch of ungated registers
+    set items [dict get $fields items]
+    set top [add_buffer $buffer_master clkbuf_$domain $branch [dict get $fields x] [dict get $fields y]]
+    set depth [levels $items]
+    dict set domains $domain parts [grow $top $items $depth clkbuf_$domain]
+    lassign [extent $items] width height
+    puts [format "cts: %d ungated registers around %.0f %.0f um, over %.0f x %.0f um, %d levels" [llength $items] \
+        [expr {[dict get $fields x] / $unit}] [expr {[dict get $fields y] / $unit}] \
+        [expr {$width / double($unit)}] [expr {$height / double($unit)}] $depth]
+}
+
+# build the cfg_clk tree
+# cfg_clk reaches 41 registers beside its pin. A root buffer at the pin
+# drives their leaf buffers, and the delay that matches core_clk goes ahead
+# of the root, where every cfg_clk register shares it.
+set cfg_net [[$block findBTerm cfg_clk] getNet]
+set cfg_registers {}
+foreach iterm [$cfg_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend cfg_registers $iterm
+    }
+}
+set items [sink_items $cfg_registers]
+foreach iterm $cfg_registers {
+    $iterm disconnect
+}
+set pin_box [[$block findBTerm cfg_clk] getBBox]
+set cfg_top [add_buffer $buffer_master clkbuf_cfg_clk_root $cfg_net [expr {[$pin_box xMin] - 20 * $unit}] [$pin_box yMin]]
+grow $cfg_top $items [levels $items] clkbuf_cfg_clk
+set cfg_load [[$block findInst clkbuf_cfg_clk_root] findITerm A]
+
+# propagate the clocks
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clocks 6_cts_tree
+
+# Return the STA pins of a list of clock pins.
+proc sta_pins {iterms} {
+    set pins {}
+    foreach iterm $iterms {
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    return $pins
+}
+
+# Mean rising arrival of clock pins at the slow corner.
+proc mean_arrival {pins clock} {
+    sta::worst_slack_cmd max
+    set times {}
+    foreach pin $pins {
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $arrivals $clock $::slow]} {
+            lappend times [sta::time_sta_ui [dict get $arrivals $clock $::slow]]
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Put buffers ahead of a clock pin until the mean arrival of the registers
+# behind it is within the match of the target.
+proc delay_branch {load sinks clock target} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    set count 0
+    set step 0
+    while {[set gap [expr {$target - [mean_arrival $sinks $clock]}]] > $::env(CTS_MATCH_NS)} {
+        if {$count >= 40} {
+            error "cts: $pin still $gap ns early after $count buffers"
+        }
+        # after the first buffer, insert as many as its delay fits in the gap
+        set batch 1
+        if {$step > 0} {
+            set batch [expr {max(1, int(($gap - $::env(CTS_MATCH_NS)) / $step))}]
+        }
+        lassign [$load getAvgXY] found x y
+        for {set i 0} {$i < $batch} {incr i} {
+            insert_buffer -net [[$load getNet] getName] -load_pins [list $pin] -buffer_cell $::env(CTS_DELAY_BUFFER) \
+                -buffer_name clkdelay_$clock -location [list [expr {$x / $unit - 5}] [expr {$y / $unit}]]
+            [$load getNet] setSigType CLOCK
+        }
+        incr count $batch
+        estimate_parasitics -placement
+        set after [expr {$target - [mean_arrival $sinks $clock]}]
+        set step [expr {($gap - $after) / $batch}]
+        puts [format "cts: %s %.3f ns early, %d buffers" $pin $after $count]
+    }
+    puts [format "cts: %d delay buffers ahead of %s, mean arrival %.3f ns under the target" $count $pin $gap]
+}
+
+# Delay each core_clk branch to the latest one, ahead of its driver at the
+# hub, then each first-level part of a branch likewise, ahead of its buffer,
+# and cfg_clk to the mean of core_clk.
+proc balance {} {
+    global domains cfg_load cfg_registers slow block
+    estimate_parasitics -placement
+    set means {}
+    dict for {domain fields} $domains {
+        set pins [sta_pins [dict get $fields sinks]]
+        dict set domains $domain pins $pins
+        set mean [mean_arrival $pins core_clk]
+        dict set means $domain $mean
+        puts [format "cts: %s branch, %d registers, mean arrival %.3f ns" $domain [llength $pins] $mean]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    dict for {domain fields} $domains {
+        delay_branch [[dict get $fields driver] findITerm A] [dict get $fields pins] core_clk $target
+    }
+    dict for {domain fields} $domains {
+        foreach part [dict get $fields parts] {
+            lassign $part name items
+            set sinks {}
+            foreach item $items {
+                lappend sinks [lindex $item 2]
+            }
+            delay_branch [[$block findInst $name] findITerm A] [sta_pins $sinks] core_clk $target
+        }
+    }
+    delay_branch $cfg_load [sta_pins $cfg_registers] cfg_clk [mean_clock_arrival core_clk $slow]
+}
 
 # give each SRAM clock pin a leaf buffer
 # Each clock pin, clk1 of the tied-off port too, gets a buffer of its own just
@@ -190,7 +470,7 @@ puts "cts: $split_nets leaf nets over $::env(CTS_LEAF_SPAN_UM) um split behind $
 # buffer hangs on the net that feeds the ungated leaf buffer nearest to it,
 # so the pin is clocked one stage after that net, as the registers are.
 set ungated_leaves {}
-foreach register $root_registers {
+foreach register $ungated {
     set driver [[$register getNet] getFirstOutput]
     if {$driver ne "NULL" && [$driver getInst] ni $ungated_leaves} {
         lappend ungated_leaves [$driver getInst]
@@ -199,7 +479,7 @@ foreach register $root_registers {
 set core [$block getCoreArea]
 set reach [expr {int(($::env(MACRO_HALO_UM) + 2) * $unit)}]
 set sram_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
-set feed_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set feed_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
 foreach iterm $macro_pins {
     set inst [$iterm getInst]
     lassign [$iterm getAvgXY] found x y
@@ -267,221 +547,18 @@ foreach iterm $macro_pins {
 }
 global_connect
 
-# buffer the core_clk port
-# The port's outside driver is a small buffer, so the net from the port to the
-# tree's root, which is placed in the middle of the registers, gets a root
-# buffer at the pin.
-set pin_box [[$block findBTerm core_clk] getBBox]
-insert_buffer -net core_clk -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name core_clk_port_buffer \
-    -location [list [expr {[$pin_box xMin] / $unit}] [expr {[$pin_box yMin] / $unit + 20}]]
-set port_buffer [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
-puts "cts: [$port_buffer getName] at the core_clk pin"
-[[$port_buffer findITerm X] getNet] setSigType CLOCK
+# balance the branches
+balance
 
-repair_clock_nets
-
-# propagate the clocks
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set slow [lindex $::env(CORNERS) 0]
-report_clocks 6_cts_tree
-
-# Collect the register clock pins below a net, through the clock buffers.
-proc tree_sinks {net} {
-    set sinks {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[load_kind $iterm] eq "buffer"} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
-                    }
-                }
-            } elseif {![[$inst getMaster] isBlock]} {
-                lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-            }
-        }
-    }
-    return $sinks
-}
-
-# Mean rising arrival of clock pins at the slow corner.
-proc mean_arrival {pins clock} {
-    sta::worst_slack_cmd max
-    set times {}
-    foreach pin $pins {
-        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-        if {[dict exists $arrivals $clock $::slow]} {
-            lappend times [sta::time_sta_ui [dict get $arrivals $clock $::slow]]
-        }
-    }
-    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-# Put buffers ahead of a clock pin until the mean arrival of the registers
-# behind it is within the match of the target.
-proc delay_branch {load sinks clock target} {
-    set block [ord::get_db_block]
-    set unit [$block getDbUnitsPerMicron]
-    set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
-    set count 0
-    set step 0
-    while {[set gap [expr {$target - [mean_arrival $sinks $clock]}]] > $::env(CTS_MATCH_NS)} {
-        if {$count >= 40} {
-            error "cts: $pin still $gap ns early after $count buffers"
-        }
-        # after the first buffer, insert as many as its delay fits in the gap
-        set batch 1
-        if {$step > 0} {
-            set batch [expr {max(1, int(($gap - $::env(CTS_MATCH_NS)) / $step))}]
-        }
-        lassign [$load getAvgXY] found x y
-        for {set i 0} {$i < $batch} {incr i} {
-            insert_buffer -net [[$load getNet] getName] -load_pins [list $pin] -buffer_cell $::env(CTS_DELAY_BUFFER) \
-                -buffer_name clkdelay_$clock -location [list [expr {$x / $unit - 5}] [expr {$y / $unit}]]
-            [$load getNet] setSigType CLOCK
-        }
-        incr count $batch
-        estimate_parasitics -placement
-        set after [expr {$target - [mean_arrival $sinks $clock]}]
-        set step [expr {($gap - $after) / $batch}]
-        puts [format "cts: %s %.3f ns early, %d buffers" $pin $after $count]
-    }
-    puts [format "cts: %d delay buffers ahead of %s, mean arrival %.3f ns under the target" $count $pin $gap]
-}
-
-# balance the gated branches against the ungated registers
-# Buffers ahead of each gate's clock pin delay its branch to the ungated
-# registers' mean arrival at the slow corner, which also gives the gate's
-# enable more time.
-set gates {}
-set ungated {}
-foreach pin [tree_sinks [[$block findBTerm core_clk] getNet]] {
-    if {[string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend gates [get_cells -of_objects $pin]
-    } else {
-        lappend ungated $pin
-    }
-}
-set target [mean_arrival $ungated core_clk]
-puts [format "cts: %d ungated registers, mean arrival %.3f ns at %s" [llength $ungated] $target $slow]
-foreach gate $gates {
-    set inst [$block findInst [get_full_name $gate]]
-    set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
-    puts [format "cts: %s branch, %d registers, mean arrival %.3f ns" [$inst getName] [llength $sinks] [mean_arrival $sinks core_clk]]
-    delay_branch [$inst findITerm CLK] $sinks core_clk $target
-}
-
-# Return {arrival leaf} for each core_clk leaf buffer, with the mean rising
-# arrival of its sinks at the slow corner, earliest first.
-proc leaf_arrivals {} {
-    set leaves {}
-    foreach net [clock_nets core_clk] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [load_kind $driver] ne "buffer"} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                if {[load_kind $iterm] in {buffer gate}} {
-                    set pins {}
-                    break
-                }
-                lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            }
-        }
-        if {[llength $pins]} {
-            lappend leaves [list [mean_arrival $pins core_clk] [$driver getInst]]
-        }
-    }
-    return [lsort -real -index 0 $leaves]
-}
-
-# Put delay buffers ahead of each leaf buffer that is early on the target.
-proc pad_leaves {leaves target} {
-    set unit [[ord::get_db_block] getDbUnitsPerMicron]
-    set padded 0
-    set added 0
-    foreach leaf $leaves {
-        lassign $leaf arrival inst
-        set count [expr {int(round(($target - $arrival) / $::env(CTS_DELAY_STEP_NS)))}]
-        if {$count < 1} {
-            continue
-        }
-        set input [$inst findITerm A]
-        lassign [$inst getLocation] x y
-        for {set i 0} {$i < $count} {incr i} {
-            insert_buffer -net [[$input getNet] getName] -load_pins [list "[$inst getName]/A"] \
-                -buffer_cell $::env(CTS_DELAY_BUFFER) -buffer_name clkpad \
-                -location [list [expr {$x / $unit - 3}] [expr {$y / $unit}]]
-            [$input getNet] setSigType CLOCK
-        }
-        incr padded
-        incr added $count
-    }
-    estimate_parasitics -placement
-    puts [format "cts: %d of %d core_clk leaves padded to %.3f ns with %d delay buffers" $padded [llength $leaves] $target $added]
-}
-
-# balance the leaves
-# The leaves of one branch still arrive up to 1 ns apart, because the nets
-# that feed them differ in length and load. Delay buffers bring every leaf to
-# the arrival that all but the latest 2% reach. Those latest leaves are moved
-# up one level, onto the net above their own, and padded like the rest in a
-# second round, which also corrects the leaves whose parent nets the first
-# round changed. The SRAM clock pins are leaves of their own.
-set leaves [leaf_arrivals]
-set target [lindex $leaves [expr {int(0.98 * ([llength $leaves] - 1))}] 0]
-pad_leaves $leaves $target
-set raised 0
-foreach leaf $leaves {
-    lassign $leaf arrival inst
-    if {$arrival < $target + $::env(CTS_MATCH_NS)} {
-        continue
-    }
-    set input [$inst findITerm A]
-    set parent [$input getNet]
-    set driver [$parent getFirstOutput]
-    if {$driver eq "NULL" || [load_kind $driver] ne "buffer" || [llength [$parent getITerms]] < 3} {
-        continue
-    }
-    set upper_input [[$driver getInst] findITerm A]
-    $input disconnect
-    $input connect [$upper_input getNet]
-    incr raised
-}
-estimate_parasitics -placement
-puts "cts: $raised late leaves moved up one level"
-pad_leaves [leaf_arrivals] $target
-
-# delay cfg_clk to the arrival of core_clk
-# cfg_clk reaches 41 registers and core_clk about 6,800, so the cfg_clk tree
-# is far shorter. The two clocks are timed together.
-set core_mean [mean_clock_arrival core_clk $slow]
-set port_net [[$block findBTerm cfg_clk] getNet]
-set cfg_load [lindex [$port_net getITerms] 0]
-set cfg_sinks [tree_sinks $port_net]
-delay_branch $cfg_load $cfg_sinks cfg_clk $core_mean
-
-# legalize the tree and correct it
-# Legalizing spreads the stacked delay buffers, which had left cfg_clk 0.3 ns
-# after core_clk by the end of this stage. The tree is legalized here, the
-# leaves are padded once more, and cfg_clk is matched again, if need be by
-# taking delay buffers out of its chain.
+# legalize the tree and balance it again
+# Legalizing spreads the stacked delay buffers and moves the gates, which
+# shifts each branch a little. A cfg_clk chain that has become too long
+# loses delay buffers again.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
-pad_leaves [leaf_arrivals] $target
 set core_mean [mean_clock_arrival core_clk $slow]
-while {[mean_arrival $cfg_sinks cfg_clk] - $core_mean > $::env(CTS_MATCH_NS)} {
+while {[mean_arrival [sta_pins $cfg_registers] cfg_clk] - $core_mean > $::env(CTS_MATCH_NS)} {
     set driver [[[$cfg_load getNet] getFirstOutput] getInst]
     if {![string match clkdelay_cfg_clk* [$driver getName]]} {
         break
@@ -495,7 +572,9 @@ while {[mean_arrival $cfg_sinks cfg_clk] - $core_mean > $::env(CTS_MATCH_NS)} {
     estimate_parasitics -placement
     puts "cts: $name taken out of the cfg_clk chain"
 }
-delay_branch $cfg_load $cfg_sinks cfg_clk $core_mean
+balance
+detailed_placement
+estimate_parasitics -placement
 report_clocks 6_cts_balanced
 write_db $build/6_1_tree.odb
 
@@ -519,7 +598,9 @@ set loop_registers [get_cells $::env(LOOP_REGISTER_PATTERN)]
 set loop_budget [expr {[get_property [get_clocks core_clk] period] - $::env(LOOP_RESERVE_NS) - 0.4}]
 set_max_delay $loop_budget -from $loop_registers
 set_max_delay $loop_budget -to $loop_registers
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_utilization 100
+# The margin is the gap between this estimate and the extracted slack of run
+# D9 (-1.691 against -1.954 ns with the fitted wire values).
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_NS) -skip_last_gasp -skip_buffer_removal -max_utilization 100
 unset_path_exceptions -setup -from $loop_registers
 unset_path_exceptions -setup -to $loop_registers
 
