@@ -283,9 +283,9 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/corvo_jd.toml
 LANES := $(shell sed -n 's/.*parameter int LANES = \([0-9]*\).*/\1/p' rtl/corvo_jd.sv)
 
-.PHONY: ci ci-model ci-cases ci-signoff ci-early
+.PHONY: ci ci-model ci-cases ci-signoff ci-early prove-mutant prove-mutant-bad
 
-ci: ci-model ci-cases ci-signoff flow-ci check-floorplan-bad ci-early
+ci: ci-model ci-cases ci-signoff prove-mutant prove-mutant-bad flow-ci check-floorplan-bad ci-early
 
 # CI places by wire length, in every target that reaches placement
 ci flow-ci check-floorplan-bad ci-early: GP_TIMING_DRIVEN = 0
@@ -306,3 +306,21 @@ ci-signoff:
 
 ci-early: $(B)/4_legal.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/4_legal.odb -j $(NUM_THREADS)
+
+# proof that the surviving phase register mutant changes no state or output
+SBY ?= sby
+FORMAL_DIR := $(abspath build/formal)
+
+prove-mutant:
+	@mkdir -p $(FORMAL_DIR)
+	cd tests/formal && $(SBY) -f --prefix $(FORMAL_DIR)/phase_mutant phase_mutant.sby survivor
+	@echo "prove-mutant: PASS, the stuck bit never reaches phase_q"
+
+# Run the same proof on an observable mutation (bit 1 of the default input stuck
+# at 0). It must end in a counterexample to the check, and not in an error or a
+# time-out, which sby reports as other results.
+prove-mutant-bad:
+	@mkdir -p $(FORMAL_DIR)
+	cd tests/formal && $(SBY) -f --prefix $(FORMAL_DIR)/phase_mutant phase_mutant.sby observable
+	@grep -q 'failed assertion phase_mutant_check\.' $(FORMAL_DIR)/phase_mutant_observable/logfile.txt
+	@echo "prove-mutant-bad: the proof failed on the observable mutation, as it must"

@@ -191,11 +191,35 @@ and ``--only coverage`` on commit ca77b24, which ``make ci`` repeats on every la
    * - coverage (lines and branches)
      - PASS (run on commit 47fe79e)
 
-The survivor is a stuck bit in the default input of the multiplexer that computes the next value
-of the canceller's phase register (``rtl/canceller.sv``, the pair phase). That input is taken
-only while the decision feedback is not running, and the phase register then always holds its
-load value, whose bit 0 is already 0, so no input sequence can show the change. The proof that
-would replace it did not finish on the full design, so it stays listed as a survivor.
+The survivor is bit 0 of the default input of the case multiplexer that selects the next value
+of the canceller's phase register (``rtl/canceller.sv``, ``phase_q``; Yosys's ``$pmux``, pin A,
+stuck at 0). The mutants run on the RTL of commit 8b00538 leaves this mutant, and only this one,
+as a survivor, because its own proof on the whole block did not finish within its limit. The
+default input carries the value of the solve branch and reaches ``phase_q`` only when the phase
+is neither LOAD (0) nor PAIR (1). The solve branch holds the phase or loads LOAD, and ``phase_q``
+never takes the value 3, so bit 0 of that input is already 0 whenever it is selected.
+
+``make prove-mutant`` proves this with SymbiYosys (``tests/formal/phase_mutant.sby``, engine
+``abc pdr``). It reads the canceller alone with the Yosys steps of the mutants check, finds the
+case multiplexer in front of ``phase_q``, brings its select and default inputs out as ports and
+asserts that bit 0 of the default input is 0 in every cycle in which no case item is selected.
+Every input of the canceller is free in every cycle and only the first cycle is held in reset, so
+the proof covers every input sequence that the rest of the block can apply. The mutated
+multiplexer therefore gives the original value in every reachable state, and the mutant goes
+through the same states and drives the same outputs cycle for cycle. The proof passes in about
+26 s, most of it spent reading the RTL, and ``make ci`` runs it. A time-out (600 s), an error or
+an undecided result fails the target.
+
+``make prove-mutant-bad`` runs the same proof on bit 1 of the default input stuck at 0, an
+observable mutation that sends the schedule back to LOAD in the first cycle of the solve phase.
+The proof must end in a counterexample, which it finds at step 281, the first cycle of the solve
+phase, in about 28 s. A build of the testbench with this change written into ``canceller.sv``
+sends no soft symbol in ``+test=r2`` and stops on its watchdog (sym 0 of 88 beats).
+
+The proof does not cover the state before the first reset, nor the netlists. A direct miter of
+two whole canceller copies, with every output compared, was left undecided by ``abc pdr`` after
+30 minutes, most likely because the datapath registers of both copies enter it, so it is not
+used.
 
 Two earlier survivors got better tests: an inverted term in a Booth encoder of the canceller,
 which the realistic cases never reach (now reached by ``+test=extremes``), and the ``test_mode``
