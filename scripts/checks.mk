@@ -6,8 +6,8 @@ OWN_SPEF ?=
 CHECKS_DIR ?= build/checks
 CHECK_TIMEOUT ?= 1800
 
-OWN_CHECKS := scan-shift xcheck clock-report check-utilization sram-reads
-OWN_CHECKS_BAD := scan-shift-bad xcheck-bad clock-report-bad sram-reads-bad
+OWN_CHECKS := scan-shift xcheck clock-report check-utilization sram-reads loop-reserve
+OWN_CHECKS_BAD := scan-shift-bad xcheck-bad clock-report-bad sram-reads-bad loop-reserve-bad
 
 CLOCK_VIEWS = SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 	SRAM_TYPICAL_LIBS="$(SRAM_LIB_SOURCES)" PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_SPEF=$(OWN_SPEF)
@@ -89,3 +89,20 @@ sram-reads:
 
 sram-reads-bad:
 	$(call expect_failure,sram_reads_bad,timeout $(CHECK_TIMEOUT) $(OPENROAD) -python -exit scripts/sram_reads.py --unregister $(OWN_DB),sram:)
+
+# solver loop reserve on the routed parasitics at the slow corner
+LOOP_SPEF ?= $(if $(OWN_SPEF),$(OWN_SPEF),$(basename $(OWN_DB))_ss_100C_1v60.spef)
+LOOP_VIEWS = LOOP_DB=$(OWN_DB) LOOP_CORNER=ss_100C_1v60 LOOP_LIB=$(SLOW_LIB) LOOP_SRAM_LIBS="$(SRAM_LIB_SOURCES)"
+
+loop-reserve:
+	@mkdir -p $(CHECKS_DIR)
+	$(LOOP_VIEWS) LOOP_SPEF=$(LOOP_SPEF) LOOP_OUT=$(CHECKS_DIR)/loop_reserve \
+		timeout $(CHECK_TIMEOUT) $(OPENROAD) -threads 3 -exit scripts/loop_reserve.tcl 2>&1 | tee $(CHECKS_DIR)/loop_reserve.log
+
+# The decision registers' output nets carry 50 times their extracted
+# capacitance, so the loop multiplier's paths must fail whatever their slack.
+loop-reserve-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/spef_scale.py --pattern '$(LOOP_REGISTER_PATTERN)' --factor 50 $(LOOP_SPEF) $(CHECKS_DIR)/loop_reserve_bad.spef
+	$(call expect_failure,loop_reserve_bad,$(LOOP_VIEWS) LOOP_SPEF=$(CHECKS_DIR)/loop_reserve_bad.spef LOOP_OUT=$(CHECKS_DIR)/loop_reserve_bad timeout $(CHECK_TIMEOUT) $(OPENROAD) -threads 3 -exit scripts/loop_reserve.tcl,loop: loop multiplier)
+	@rm -f $(CHECKS_DIR)/loop_reserve_bad.spef
