@@ -293,13 +293,14 @@ ci flow-ci check-floorplan-bad ci-early: GP_TIMING_DRIVEN = 0
 ci-model:
 	$(PYTHON) model/test_model.py
 
-# Regenerate the committed cases and require them unchanged
-ci-cases:
+# Regenerate the committed cases, those of the ECO revision too, and require them unchanged
+ci-cases: eco-model
 	rm -rf build/cases_check
 	mkdir -p build
 	$(PYTHON) tests/gen_cases.py --lanes $(LANES) --out build/cases_check > build/cases_check.log
+	$(PYTHON) tests/gen_eco_cases.py --lanes $(LANES) --out build/cases_check >> build/cases_check.log
 	diff -r tests/cases build/cases_check
-	@echo "cases: committed files equal the generator's output at LANES = $(LANES)"
+	@echo "cases: committed files equal the generators' output at LANES = $(LANES)"
 
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out build/signoff/ci
@@ -324,3 +325,5 @@ prove-mutant-bad:
 	cd tests/formal && $(SBY) -f --prefix $(FORMAL_DIR)/phase_mutant phase_mutant.sby observable
 	@grep -q 'failed assertion phase_mutant_check\.' $(FORMAL_DIR)/phase_mutant_observable/logfile.txt
 	@echo "prove-mutant-bad: the proof failed on the observable mutation, as it must"
+
+include eco/eco.mk
