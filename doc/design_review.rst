@@ -59,7 +59,10 @@ or run that does not exist yet. Results are recorded with the runs, not in this 
        header is accepted. Every path through a damping point keeps 2.5 ns of setup slack in
        the base revision.
      - * ``test_damped_feedback`` in ``model/test_model.py`` (the model's damping)
-       * planned: ECO revision's bench run with DAMP set, against the model
+       * ``+test=damped`` of the ECO revision's bench (``signoff/corvo_jd_eco.toml``): every
+         beat and its cycle against the model with DAMP set, and DAMP cleared in mid-slot
+       * ``+test=workload`` of the ECO revision's bench: DAMP set in mid-slot changes nothing
+       * ``test_damp_mid_slot`` in the ECO revision's ``model/test_model.py``
        * planned: base revision's timing report through the damping points
    * - R5
      - A command toggle and its copy in the core are both 1. A core reset alone clears the copy,
@@ -170,7 +173,8 @@ or run that does not exist yet. Results are recorded with the runs, not in this 
      - A fourth damping point on the Lprev term, with the same 2.5 ns reserve
        (:doc:`specification`, section Damped feedback (ECO)).
      - * ``test_damped_feedback`` in ``model/test_model.py`` (Lprev term)
-       * planned: ECO revision's bench run with DAMP set
+       * ``+test=damped`` of the ECO revision's bench (``signoff/corvo_jd_eco.toml``), against
+         the model with the Lprev term damped
        * planned: base revision's timing report on that path
    * - S5
      - After a rejected parameter block, the next slot could run its matched filter on the

@@ -178,13 +178,14 @@ Addresses are byte addresses. Bits [1:0] of an address are ignored. Reserved bit
    * - 0x004
      - CONFIG
      - RO
-     - LANES
-     - [3:0] LANES, [8] damped feedback present (0 in the base revision)
+     - LANES, and 0x100 + LANES in the ECO revision
+     - [3:0] LANES, [8] damped feedback present (0 in the base revision, 1 in the ECO revision)
    * - 0x008
      - CTRL
      - RW
      - 0
-     - [0] DAMP, reserved in the base revision (reads 0, writes ignored)
+     - [0] DAMP, damped feedback of the slots whose header is accepted while it is set; reserved
+       in the base revision (reads 0, writes ignored)
    * - 0x00C
      - CMD
      - WO
@@ -232,6 +233,14 @@ Addresses are byte addresses. Bits [1:0] of an address are ignored. Reserved bit
 ``cfg_irq`` is high while any bit of EVENTS & IRQ_ENABLE is set. BUSY rises in the cycle after
 the header is accepted and falls after the last beat of field 2. An event is set in EVENTS within
 four ``cfg_clk`` cycles of its cause.
+
+In the ECO revision DAMP selects the damped feedback of :doc:`specification`, section Damped
+feedback (ECO). The core copies DAMP when it accepts a slot's header and uses the copy for the
+whole slot, so a write takes effect from the next header and never changes a slot in progress.
+The copy is the value that DAMP holds before the ``core_clk`` rising edge at which the header is
+transferred. A write changes DAMP at the ``cfg_clk`` edge at which it is accepted, so a header
+transferred at that edge still takes the old value. A header whose block is rejected later
+also takes a copy, which the next header replaces.
 
 AXI4-Lite behaviour
 -------------------
@@ -292,7 +301,7 @@ of ``core_clk``. Both clocks run during a reset.
    * - ``cfg_rst_n``
      - every AXI4-Lite ready and valid output falls at once and ``cfg_irq`` falls; CTRL,
        IRQ_ENABLE and EVENTS are cleared; a command written but not yet taken by the core is
-       dropped; slot processing goes on
+       dropped; slot processing goes on with the DAMP value that its header copied
      - the slave accepts a request from the third ``cfg_clk`` rising edge
    * - both
      - both of the above
@@ -300,3 +309,8 @@ of ``core_clk``. Both clocks run during a reset.
 
 Memories are not cleared by a reset. A slot cut by a reset is never resumed, and the next slot
 needs a complete parameter block.
+
+In the ECO revision DAMP is cleared at the third ``cfg_clk`` rising edge after ``cfg_rst_n`` is
+asserted, because the core samples it, so a header transferred at that edge or earlier takes
+the value from before the reset. A core reset alone leaves CTRL as it is, and the next slot
+copies DAMP again.

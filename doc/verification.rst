@@ -165,7 +165,8 @@ These rules of :doc:`interface` are not checked by any run:
   holds,
 * other LANES values and scan shift, which no run exercises (``test_mode`` is exercised only with
   both resets inactive),
-* the DAMP bit of the ECO revision, which the base revision reserves.
+* in the base revision, the DAMP bit, which that revision reserves (the ECO revision's runs are
+  described below).
 
 The cycle of every sym beat is checked only in runs without stalls, and after a reset only for the
 fresh slot. A command replayed while the counters are already 0 cannot be seen at the ports, so
@@ -227,6 +228,147 @@ bypass of the core reset synchronizer (now checked in ``+test=registers``).
 
 ``make ci-cases`` regenerates the cases and compares them with the committed files. It was seen to
 fail once on a committed ``sym.hex`` with one changed digit.
+
+Damped-feedback revision
+------------------------
+
+The ECO revision adds damped feedback (:doc:`specification`, section Damped feedback (ECO)).
+Its RTL, reference model and testbench are the base files with the patches ``eco/rtl.patch``,
+``eco/model.patch`` and ``eco/tb.patch`` applied, and the base files stay as they are, so that
+make still rebuilds the base revision. ``make eco-sources`` copies ``rtl/``, ``model/`` and
+``tb/`` to ``build/eco/`` and applies the patches, and it stops if a hunk does not apply.
+``designs/corvo_jd_eco.json`` names the patched copies, and ``signoff/corvo_jd_eco.toml`` judges
+them with the same locked limits as the base revision. Run the checks of this section with:
+
+.. code-block:: sh
+
+   make ci-eco NUM_THREADS=4            # model tests, then lock, design and bench
+   make ci-eco-function NUM_THREADS=4   # mutants and coverage
+
+The patched model takes CTRL.DAMP as a value or as a function of the cycle, and copies it when
+it accepts a header, as the core does. The patched ``model/test_model.py`` adds three tests:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Test
+     - What it checks
+   * - ``test_damp_rounding``
+     - rounding toward zero on both signs (-1 to 0, -3 to -2, -31 to -23, 31 to 23 and others),
+       and every six-bit value against the subtraction that the RTL's damping unit computes
+   * - ``test_damp_bit``
+     - with the bit clear the decisions are the base revision's, with it set the first pass
+       differs and the stored decisions stay six-bit values, and every slot keeps the bit that
+       was set at its header
+   * - ``test_damp_mid_slot``
+     - a write in mid-slot takes effect from the next header in both directions and moves no
+       beat, and the copy is taken in the cycle of the header's transfer
+
+``tests/gen_eco_cases.py`` writes the case ``tests/cases/damped`` with the patched model (run
+``make eco-model`` first). It holds the two slots of the workload case and slot 1 again as slot 3.
+DAMP is set before the first header and cleared 100 cycles after the last beat of the third
+field, while slot 2 runs the first pass of its second field, so slots 1 and 2 are damped and
+slot 3 is not. The generator checks that the write falls more than 1,000 cycles from every
+header, that every beat of slots 1 and 2 differs from the undamped slot and that slot 3 equals
+it. All 64 six-bit values occur among the first-pass decisions of the case. ``make ci-cases``
+regenerates this case with the base cases and compares them with the committed files.
+
+The ECO revision's bench has twelve runs. Those not listed below are the base runs unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Arguments
+     - What the run does in the ECO revision
+     - Covers
+   * - ``+test=workload``
+     - The base run with DAMP clear. DAMP is written 1 at the point of the damped case's write,
+       and slot 2 must still match the undamped case beat for beat and cycle for cycle. CTRL
+       reads 1 at the end. Prints ``FIGURE lanes`` and ``FIGURE slot_cycles``.
+     - R4 (a write in mid-slot), bit clear
+   * - ``+test=damped``
+     - The damped case with no stall, every beat and its cycle against the model. CTRL reads 0
+       at the end. Prints ``FIGURE lanes`` and ``FIGURE slot_cycles``.
+     - R4, S4, bit set, a write in mid-slot
+   * - ``+test=malformed,tuser``
+     - The base runs malformed and tuser one after the other in one simulation, each from its
+       own power-up reset, because a bench may have twelve runs at most.
+     - as the two base runs
+   * - ``+test=registers``
+     - As the base run, with CONFIG bit 8 read as 1, and DAMP written and read back with and
+       without the strobe of byte 0 and at byte address 0x00B.
+     - register table of the ECO revision
+   * - ``+test=cfg_reset``
+     - As the base run, with DAMP set in slot 2 before the first cfg reset. CTRL must read 0
+       after the reset, and slot 3, whose header follows the reset, must match the undamped
+       case.
+     - cfg reset clears DAMP
+
+Each damping point and rule was broken once in a copy of the patched RTL, and the bench run
+named in the table failed on it. The copies were run with ``signoff run --only bench`` on
+commit aadf164.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Change in the RTL copy
+     - Failing runs
+   * - solver damping off (loop multiplier and band update)
+     - damped, from beat 0
+   * - previous-symbol operand (Lprev) not damped
+     - damped, from beat 0
+   * - window operands not damped
+     - damped, from beat 0
+   * - band update of the last row from the undamped copy
+     - damped, from beat 0
+   * - rounding toward minus infinity instead of zero
+     - damped, from beat 0
+   * - second pass damped too
+     - damped, from beat 0
+   * - canceller reads DAMP directly instead of the header's copy
+     - workload and damped, the 176 beats of slot 2's second field
+   * - cfg reset leaves DAMP set
+     - cfg_reset, CTRL reads 1 after the reset
+
+These rules of the ECO revision are not checked by any run:
+
+* a write of DAMP accepted at the edge of a header's transfer, and the clear of DAMP at the
+  third ``cfg_clk`` edge of a cfg reset next to a header, because every write and reset of the
+  runs falls thousands of cycles from a header,
+* damped slots with stalls on the streams, a core reset or G below 4, because the damped case
+  has four groups and runs without stalls,
+* the gate-level simulation, equivalence, timing and layout of the ECO revision, which have no
+  netlist or database yet besides the synthesized netlist of ``make eco-synth``.
+
+Results of the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from ``make ci-eco`` (``signoff run signoff/corvo_jd_eco.toml --only
+lock,design,bench``) and ``signoff run signoff/corvo_jd_eco.toml --only mutants,coverage`` on
+commit aadf164.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - model tests, the base ones and the three above
+     - all 12 pass
+   * - bench, twelve runs
+     - PASS in 51 s; ``FIGURE slot_cycles 35780`` and ``FIGURE lanes 6`` in both the workload
+       run (DAMP clear) and the damped run (DAMP set), because damping does not change the
+       schedule
+   * - mutants
+     - PASS, 29 of 30 caught over all modules and 20 of 20 in control logic
+   * - coverage
+     - PASS, 99.5% of lines (1,232 of 1,238) and 99.1% of branches (562 of 567)
+
+One drawn mutant lay in a damping unit (the sign term of the solver's imaginary part), and the
+damped run caught it. The survivor is the stuck bit of the canceller's phase register that
+survives in the base revision too (see Results above).
 
 Own checks
 ----------

@@ -55,7 +55,7 @@ Run the full build and sign-off with:
 make signoff
 ```
 
-It rebuilds the base revision from a clean checkout to GDS (about two and a half hours on 8 threads, most of it in placement and detailed routing), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers) and then `signoff run signoff/corvo_jd.toml` whole. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv. `make views` writes the hand-off views into build/flow/views. `make eco` repairs the routed database on its extracted parasitics, but it is not yet in the chain to the final database, because its incremental route left setup worse (runs/signoff_whole.rst). The ECO revision is not built yet.
+It rebuilds the base revision from a clean checkout to GDS (about two and a half hours on 8 threads, most of it in placement and detailed routing), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers) and then `signoff run signoff/corvo_jd.toml` whole. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv. `make views` writes the hand-off views into build/flow/views. `make eco` repairs the routed database on its extracted parasitics, but it is not yet in the chain to the final database, because its incremental route left setup worse (runs/signoff_whole.rst). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout is not built yet.
 
 You need these tools:
 
@@ -82,4 +82,4 @@ The flow reads the sky130A kit from `$PDK_ROOT` and the sky130hd platform files 
 | signoff/ | sign-off configuration, locked limits and pending list |
 | doc/ | specification, interface, floorplan, integration, verification and design review |
 | runs/ | table of runs and a record of each run that decided something |
-| eco/ | patches of the damped-feedback revision (not started) |
+| eco/ | patches of the damped-feedback revision's RTL, model and testbench, applied by `make eco-sources` to copies in build/eco |
