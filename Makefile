@@ -285,7 +285,7 @@ LANES := $(shell sed -n 's/.*parameter int LANES = \([0-9]*\).*/\1/p' rtl/corvo_
 
 .PHONY: ci ci-model ci-cases ci-signoff ci-early prove-mutant prove-mutant-bad
 
-ci: ci-model ci-cases ci-signoff prove-mutant prove-mutant-bad flow-ci check-floorplan-bad ci-early
+ci: ci-model ci-cases ci-signoff ci-eco prove-mutant prove-mutant-bad flow-ci check-floorplan-bad ci-early
 
 # CI places by wire length, in every target that reaches placement
 ci flow-ci check-floorplan-bad ci-early: GP_TIMING_DRIVEN = 0
