@@ -244,40 +244,42 @@ flops of each chain.
 Clock tree
 ----------
 
-``make cts`` builds the trees of both clocks with the kit's ``clkbuf`` cells (``clkbuf_16`` at
-the roots, ``clkbuf_4`` to ``clkbuf_16`` below) and without the builder's dummy loads. It then
-gives the SRAMs and a few registers leaf buffers of their own and balances every leaf at the slow
-corner.
+``make cts`` builds both clock trees itself from ``clkbuf_16`` cells, without the tree builder.
+Every stage of ``clkbuf_16`` costs 0.3 to 0.6 ns at ss_100C_1v60, and with 5% derates every
+nanosecond of insertion that launch and capture do not share costs about 0.1 ns of setup, so the
+tree has as few levels as the sinks and the distances need, and delay for balancing is added as
+high in the tree as possible.
 
-The SRAM clock pins are taken off ``core_clk`` before the tree is built, because the builder
-would otherwise put the nine macros on a tree of their own, apart from the registers that take
-their read data. Afterwards each clock pin of each SRAM, ``clk1`` of the tied-off port included,
-gets a ``clkbuf_4`` just outside the halo beside the pin, so that its net is a few microns long.
-The buffer hangs on the net that feeds the nearest ungated leaf buffer. Where that leaf lies more
-than 150 um away (nine of the 18 pins in run C7, most of them ``clk1`` pins, which face away from
-the read registers), a ``clkbuf_16`` beside the driver of that net takes the long wire, fed from
-the net one level up.
+The ``core_clk`` tree has the following parts:
 
-Two kinds of registers are left on long nets by the builder, and both broke the 150 ps
-clock-pin slew limit at the typical corner. A cluster of one register hangs on the net above the
-leaf buffers, and it gets a ``clkbuf_8`` of its own. The loader's branch gets no clusters, so its
-leaf nets run up to 1 mm. Each leaf net that spans more than 400 um is split in halves until every
-part fits, and each part gets a ``clkbuf_8``. The ``core_clk`` port gets a ``clkbuf_16`` at the
-pin, since the outside driver is a small buffer and the tree's root lies in the middle of the die.
+#. A root buffer at the ``core_clk`` pin drives one wire to a hub at the mean of the branches'
+   roots. Beside the hub stands one branch driver for each clock gate and for each of six groups
+   of ungated registers. The groups are found by k-means, since the ungated registers lie all
+   over the die.
+#. Each ``sdlclkp`` gate is moved to the centre of its registers, and its branch driver's wire
+   runs to it. The gate drives the first-level buffers of its branch, which stand beside it, and
+   each of them drives its own wire to its part of the branch. A group of ungated registers is
+   built in the same way from the hub.
+#. Below the first level, each part is divided by k-means into up to ``CTS_FANOUT`` parts, each
+   with a buffer at its centre, until the leaves hold at most ``CTS_LEAF_SINKS`` registers and
+   span at most ``CTS_LEAF_SPAN_UM``. Every register of a branch sits at the same depth, and
+   every branch has at least two levels.
 
-The nets that feed the leaf buffers span up to 2 mm and carry up to 1 ns of slew, so the
-builder's leaves arrive about 1 ns apart. Balancing at the slow corner takes four steps:
+The SRAM clock pins are taken off ``core_clk`` first. Each clock pin, ``clk1`` of the tied-off
+port included, gets a ``clkbuf_4`` just outside the halo beside the pin, which hangs on the net
+that feeds the nearest ungated leaf buffer. Where that leaf lies more than 150 um away, a
+``clkbuf_16`` beside the driver of that net takes the long wire, fed from the net one level up.
 
-#. ``clkbuf_4`` delay buffers ahead of each gate's clock pin bring the mean arrival of its branch
-   to that of the ungated registers. This also gives the gate's enable more time.
-#. The mean arrival of the registers on each ``core_clk`` leaf net is taken, and ``clkbuf_4``
-   delay buffers (about 0.2 ns each) ahead of its leaf buffer bring it to the arrival that all
-   but the latest 2% of the leaves reach. The SRAM buffers count as leaves.
-#. Those latest leaves are moved up onto the net above their own, and every leaf is padded once
-   more, since the first round changed the load on some parent nets.
-#. The tree is legalized, which spreads the stacked delay buffers, and the leaves are padded a
-   third time. A chain of ``clkbuf_4`` cells at the ``cfg_clk`` pin, which reaches 41 registers,
-   delays that clock to the mean arrival of ``core_clk``. The two clocks are timed together.
+``cfg_clk`` reaches 41 registers beside its pin. A root buffer at the pin drives their leaf
+buffers, and the delay that aligns ``cfg_clk`` with ``core_clk`` goes ahead of that root, in the
+shorter tree, where every ``cfg_clk`` register shares it.
+
+Balancing is done at the slow corner with ``clkbuf_4`` delay buffers of about 0.2 ns. The latest
+branch mean sets the target. Each branch is delayed ahead of its driver at the hub, and then each
+first-level part ahead of its own buffer, until its mean is within ``CTS_MATCH_NS`` (0.1 ns) of
+the target. The tree is then legalized, which moves the gates and spreads the stacked buffers,
+and balanced once more against the same target. A branch or part that legalization made late
+loses delay buffers in that round. No delay buffer is placed ahead of a leaf buffer.
 
 The constraints are then read again with ``clock_tree_built`` set, so that the port budgets
 count from each clock's mean register arrival at each corner. Repair runs at both corners with
@@ -290,42 +292,49 @@ is removed again before hold repair (``runs/route_first.rst``).
 The stage prints the loop slack, the worst register clock-pin slew and each SRAM clock pin's
 arrival and slew. ``build/flow/reports/6_cts_clock_pins.txt`` lists the slew at every register
 clock pin and ``6_cts_sram_clocks.txt`` the SRAM pins. The figures below were measured at the
-end of ``make cts`` in run C7, on the placement estimate, macros and clock gates left out. The
-SRAM models are typical only, so the figures at the SRAM pins are estimates.
+end of ``make cts`` on the placement estimate, macros and clock gates left out, in run C9 (the
+stage with the tree builder and leaf padding) and in run C9f (this stage, on the same placement), both on the placement
+of run D9. The SRAM models are typical only, so the figures at the SRAM pins are estimates.
 
-.. list-table:: Clock figures after the tree stage, run C7
+.. list-table:: Clock figures after the tree stage at ss_100C_1v60
    :header-rows: 1
 
    * - Figure
-     - ss_100C_1v60
-     - ff_n40C_1v95
+     - Run C9
+     - Run C9f
    * - ``core_clk`` register arrival, mean
-     - 5.051 ns
-     - 1.975 ns
+     - 5.279 ns
+     - 3.173 ns
    * - ``core_clk`` register arrival, earliest to latest
-     - 4.952 to 5.198 ns
-     - 1.924 to 2.089 ns
+     - 5.145 to 5.655 ns
+     - 2.968 to 3.384 ns
    * - ``cfg_clk`` register arrival, mean
-     - 5.010 ns
-     - 1.817 ns
+     - 5.215 ns
+     - 3.244 ns
    * - SRAM ``clk0`` arrival, earliest to latest
-     - 4.991 to 5.137 ns
-     -
-   * - SRAM ``clk1`` arrival, earliest to latest
-     - 5.049 to 5.500 ns
-     -
+     - 5.226 to 5.353 ns
+     - 3.001 to 3.153 ns
+   * - Clock buffers
+     - 2,911
+     - 715
    * - Worst register clock-pin slew
-     - 0.149 ns
-     -
-   * - Worst SRAM clock-pin slew
-     - 0.132 ns
-     -
+     - 0.144 ns
+     - 0.174 ns
+   * - Setup WNS after repair
+     - -0.804 ns
+     - -0.353 ns
+   * - Hold WNS after repair, ff_n40C_1v95
+     - +0.049 ns
+     - +0.052 ns
 
-The balancing costs about 1,740 delay buffers, and it raises the mean ``core_clk`` arrival at
-the slow corner from 4.7 ns, which the builder's ungated registers reach, to 5.05 ns. Only
-``clk1`` of ``u_wef``, fed over 1.1 mm, arrives well after the registers (0.45 ns). Port 1 of
-every SRAM is tied off, so no data is timed at that pin. These figures rest on the placement
-estimate, and the routed tree of run C7 has not been measured.
+In run C9f the spread of ``core_clk`` arrivals (0.416 ns) is still above the 0.4 ns of the
+clock plan. The latest registers sit in small far parts of a branch, and the delay buffers
+balance each part only to within about 0.1 ns. The worst setup path runs from
+``u_canc.init_upper_q_reg``, which is clocked 3.42 ns late, to the solver, clocked 2.89 ns early,
+and the two share only the root buffer (0.06 ns of pessimism removed). The slews are those of the
+slow corner, and 316 register clock pins lie above 0.15 ns there, so the typical-corner limit
+has not been checked on this tree. These figures rest on the placement estimate, and the routed
+tree of run C9f has not been measured.
 
 Routing
 -------

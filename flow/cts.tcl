@@ -123,7 +123,8 @@ proc add_buffer {master name input x y} {
     return $net
 }
 
-# Return width, height and centre of a list of {x y iterm} sinks.
+# Return width, height, centre and lower left corner of a list of {x y iterm}
+# sinks.
 proc extent {items} {
     set xs {}
     set ys {}
@@ -134,7 +135,8 @@ proc extent {items} {
     set count [llength $items]
     return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
         [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] \
-        [expr {[tcl::mathop::+ {*}$xs] / $count}] [expr {[tcl::mathop::+ {*}$ys] / $count}]]
+        [expr {[tcl::mathop::+ {*}$xs] / $count}] [expr {[tcl::mathop::+ {*}$ys] / $count}] \
+        [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys]]
 }
 
 # Cut sinks into a number of parts of equal size, always across the longer
@@ -267,9 +269,12 @@ proc levels {items} {
     return [expr {max(1, int(ceil(max($by_count, $by_span) - 1e-6)))}]
 }
 
-# move each clock gate to the centre of its registers
+# move each clock gate to the centre of its registers' bounding box
 # The gate then drives its branch from the middle instead of through a long
-# first net from where the placer left it.
+# first net from where the placer left it. The centre of the box rather than
+# the mean keeps the few far registers of a branch (the loader's) from
+# arriving late. Each branch has at least two
+# levels, so that no delay for balancing goes ahead of a leaf buffer.
 set domains {}
 foreach gate $gates {
     set output [$gate findITerm GCLK]
@@ -281,8 +286,8 @@ foreach gate $gates {
         }
     }
     set items [sink_items $sinks]
-    lassign [extent $items] width height x y
-    lassign [free_spot [$gate getMaster] [expr {int($x)}] [expr {int($y)}]] gx gy
+    lassign [extent $items] width height mean_x mean_y x y
+    lassign [free_spot [$gate getMaster] [expr {int($x + $width / 2)}] [expr {int($y + $height / 2)}]] gx gy
     $gate setLocation $gx $gy
     set name [string map {_clk {}} [$net getName]]
     dict set domains $name [dict create sinks $sinks items $items root [$gate findITerm CLK] x $gx y $gy]
@@ -343,10 +348,12 @@ dict for {domain fields} $domains {
     }
 
     # build a branch of ungated registers
+    # Its first level stands at the hub, as a gated branch's stands at the
+    # gate, and it has at least two levels, so that no delay for balancing
+    # goes ahead of a leaf buffer.
     set items [dict get $fields items]
-    set top [add_buffer $buffer_master clkbuf_$domain $branch [dict get $fields x] [dict get $fields y]]
-    set depth [levels $items]
-    dict set domains $domain parts [grow $top $items $depth clkbuf_$domain]
+    set depth [expr {max(2, [levels $items])}]
+    dict set domains $domain parts [grow $branch $items $depth clkbuf_$domain [list $hub_x [expr {$hub_y + 4 * [$buffer_master getHeight]}]]]
     lassign [extent $items] width height
     puts [format "cts: %d ungated registers around %.0f %.0f um, over %.0f x %.0f um, %d levels" [llength $items] \
         [expr {[dict get $fields x] / $unit}] [expr {[dict get $fields y] / $unit}] \
@@ -433,10 +440,30 @@ proc delay_branch {load sinks clock target} {
     puts [format "cts: %d delay buffers ahead of %s, mean arrival %.3f ns under the target" $count $pin $gap]
 }
 
-# Delay each core_clk branch to the latest one, ahead of its driver at the
-# hub, then each first-level part of a branch likewise, ahead of its buffer,
-# and cfg_clk to the mean of core_clk.
-proc balance {} {
+# Take delay buffers out ahead of a clock pin while the mean arrival of the
+# registers behind it is later than the match past the target.
+proc undelay {load sinks clock target} {
+    set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    while {[mean_arrival $sinks $clock] - $target > $::env(CTS_MATCH_NS)} {
+        set driver [[[$load getNet] getFirstOutput] getInst]
+        if {![string match clkdelay_* [$driver getName]]} {
+            break
+        }
+        set removed [$load getNet]
+        $load disconnect
+        $load connect [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $removed
+        estimate_parasitics -placement
+        puts "cts: delay buffer taken out ahead of $pin"
+    }
+}
+
+# Delay each core_clk branch to the latest one, or to a given target, ahead
+# of its driver at the hub, then each first-level part of a branch likewise,
+# ahead of its buffer, and cfg_clk to the mean of core_clk. A branch or part
+# that has become late loses delay buffers first. Return the target.
+proc balance {{target {}}} {
     global domains cfg_load cfg_registers slow block
     estimate_parasitics -placement
     set means {}
@@ -447,9 +474,13 @@ proc balance {} {
         dict set means $domain $mean
         puts [format "cts: %s branch, %d registers, mean arrival %.3f ns" $domain [llength $pins] $mean]
     }
-    set target [tcl::mathfunc::max {*}[dict values $means]]
+    if {$target eq ""} {
+        set target [tcl::mathfunc::max {*}[dict values $means]]
+    }
     dict for {domain fields} $domains {
-        delay_branch [[dict get $fields driver] findITerm A] [dict get $fields pins] core_clk $target
+        set load [[dict get $fields driver] findITerm A]
+        undelay $load [dict get $fields pins] core_clk $target
+        delay_branch $load [dict get $fields pins] core_clk $target
     }
     dict for {domain fields} $domains {
         foreach part [dict get $fields parts] {
@@ -458,10 +489,15 @@ proc balance {} {
             foreach item $items {
                 lappend sinks [lindex $item 2]
             }
-            delay_branch [[$block findInst $name] findITerm A] [sta_pins $sinks] core_clk $target
+            set load [[$block findInst $name] findITerm A]
+            undelay $load [sta_pins $sinks] core_clk $target
+            delay_branch $load [sta_pins $sinks] core_clk $target
         }
     }
-    delay_branch $cfg_load [sta_pins $cfg_registers] cfg_clk [mean_clock_arrival core_clk $slow]
+    set core_mean [mean_clock_arrival core_clk $slow]
+    undelay $cfg_load [sta_pins $cfg_registers] cfg_clk $core_mean
+    delay_branch $cfg_load [sta_pins $cfg_registers] cfg_clk $core_mean
+    return $target
 }
 
 # give each SRAM clock pin a leaf buffer
@@ -548,31 +584,16 @@ foreach iterm $macro_pins {
 global_connect
 
 # balance the branches
-balance
+set target [balance]
 
 # legalize the tree and balance it again
 # Legalizing spreads the stacked delay buffers and moves the gates, which
-# shifts each branch a little. A cfg_clk chain that has become too long
-# loses delay buffers again.
+# shifts each branch a little. The second round keeps the first target, so
+# that one branch made late does not delay all the others.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
-set core_mean [mean_clock_arrival core_clk $slow]
-while {[mean_arrival [sta_pins $cfg_registers] cfg_clk] - $core_mean > $::env(CTS_MATCH_NS)} {
-    set driver [[[$cfg_load getNet] getFirstOutput] getInst]
-    if {![string match clkdelay_cfg_clk* [$driver getName]]} {
-        break
-    }
-    set name [$driver getName]
-    set removed [$cfg_load getNet]
-    $cfg_load disconnect
-    $cfg_load connect [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $removed
-    estimate_parasitics -placement
-    puts "cts: $name taken out of the cfg_clk chain"
-}
-balance
+balance $target
 detailed_placement
 estimate_parasitics -placement
 report_clocks 6_cts_balanced
