@@ -40,6 +40,8 @@ def dump(database_path, json_path):
         master = inst.getMaster()
         if master.isBlock():
             shapes["macros"].append(box_of(inst.getBBox()))
+        elif master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL") or "decap" in master.getName():
+            continue
         elif master.getType() != "CORE_WELLTAP" and inst.isPlaced():
             match = re.match(r"^(u_[a-z_]+?)(?:\d*)\.", inst.getName())
             unit = match.group(1) if match and match.group(1) in UNITS else "other"
