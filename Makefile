@@ -28,7 +28,7 @@ export CORE_MARGIN_UM DFE_CHANNEL_UM MACRO_HALO_UM MACRO_CHANNEL_UM PLACE_SITE T
 export ROW_MIN_WIDTH_UM PIN_DEPTH_UM SCAN_CHAINS
 export RAIL_WIDTH_UM STRAP4_WIDTH_UM STRAP4_PITCH_UM STRAP5_WIDTH_UM STRAP5_PITCH_UM
 export PLACE_DENSITY LOOP_RESERVE_NS GP_TIMING_DRIVEN GP_REWEIGHT_OVERFLOW LOOP_REGISTER_PATTERN ROUTING_LAYERS CLOCK_ROUTING_LAYERS SUPPLY_TOP_LAYER NUM_THREADS
-export ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN_NS ROUTE_SETUP_PASSES DETAIL_ROUTE_PASSES ANTENNA_ROUNDS DIODE_CELL FILL_CELLS EXTRACTION_RULES
+export ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN_NS ROUTE_SETUP_PASSES DETAIL_ROUTE_PASSES ANTENNA_ROUNDS DIODE_CELL FILL_CELLS EXTRACTION_RULES ECO_CELL_LIMIT
 export VIEW_CORNERS VIEW_MODES
 export CTS_SETUP_MARGIN_NS
 export KIT_LIB_DIR CORNERS CTS_BUFFER CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_MATCH_NS HOLD_MARGIN_NS CTS_SRAM_BUFFER CTS_SRAM_FEED_UM CTS_LEAF_SINKS CTS_LEAF_SPAN_UM CTS_FANOUT
@@ -42,6 +42,15 @@ define stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
+endef
+
+# parasitics of stage $(1) at each corner, logged as $(2)_CORNER.log
+define extract
+	corners=($(CORNERS)); rules=($(EXTRACTION_RULES)); \
+	for index in $${!corners[@]}; do \
+		EXTRACT_STAGE=$(1) EXTRACT_CORNER=$${corners[$$index]} EXTRACT_RULES=$${rules[$$index]} \
+			$(OPENROAD) -threads $(NUM_THREADS) -exit flow/extract.tcl 2>&1 | tee $(B)/logs/$(2)_$${corners[$$index]}.log; \
+	done
 endef
 
 .PHONY: all synth floorplan pdn place place-gp flow-ci check-floorplan check-floorplan-bad picture clean
@@ -185,18 +194,17 @@ $(B)/8_route.odb: $(B)/stamps/detail_route.hash
 route: $(B)/8_route.odb
 
 # repair on the extracted parasitics of the routed block, and route again
-# The stage is not yet part of the chain to the final database: on run D6 its
-# incremental route detoured some twenty nets and left setup worse.
+# The routed result of the ECO is extracted and compared with the routed
+# block's, and becomes 8_eco.odb only if no figure is worse.
 $(B)/stamps/eco.hash: $(B)/8_route.odb FORCE
-	$(call stamp,$(B)/8_route.odb flow/eco.tcl flow/extract.tcl flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES),$(CORNERS) $(LOOP_RESERVE_NS) $(LOOP_REGISTER_PATTERN) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES))
+	$(call stamp,$(B)/8_route.odb flow/eco.tcl flow/eco_check.tcl flow/extract.tcl flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES),$(CORNERS) $(LOOP_RESERVE_NS) $(LOOP_REGISTER_PATTERN) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES) $(ECO_CELL_LIMIT))
 
 $(B)/8_eco.odb: $(B)/stamps/eco.hash
-	corners=($(CORNERS)); rules=($(EXTRACTION_RULES)); \
-	for index in $${!corners[@]}; do \
-		EXTRACT_STAGE=8_route EXTRACT_CORNER=$${corners[$$index]} EXTRACT_RULES=$${rules[$$index]} \
-			$(OPENROAD) -threads $(NUM_THREADS) -exit flow/extract.tcl 2>&1 | tee $(B)/logs/8_eco_extract_$${corners[$$index]}.log; \
-	done
+	$(call extract,8_route,8_eco_extract)
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/eco.tcl 2>&1 | tee $(B)/logs/8_eco.log
+	$(call extract,8_eco_routed,8_eco_extract_routed)
+	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/eco_check.tcl 2>&1 | tee $(B)/logs/8_eco_check.log
+	mv $(B)/8_eco_routed.odb $@
 
 eco: $(B)/8_eco.odb
 

@@ -90,6 +90,10 @@ DIODE_CELL = sky130_fd_sc_hd__diode_2
 ANTENNA_ROUNDS = 4
 FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 
+# ECO on the routed block
+# The repair may add, resize, move or remove at most this many cells.
+ECO_CELL_LIMIT = 750
+
 # Final views
 EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 KLAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt

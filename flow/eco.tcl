@@ -35,7 +35,11 @@ report_corners 8_eco_before
 set_case_analysis 0 [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_eco_before_electrical.txt
 unset_case_analysis [get_ports scan_en]
-puts "eco: [check_antennas -report_file $reports/8_eco_before_antennas.txt] antenna nets before the repair"
+set before [timing_figures]
+dict set before "antenna nets" [check_antennas -report_file $reports/8_eco_before_antennas.txt]
+dict for {name value} $before {
+    puts "eco: before the repair, $name $value"
+}
 
 # free the scan enable, as at placement
 unset_case_analysis [get_ports scan_en]
@@ -49,9 +53,15 @@ foreach inst [$block getInsts] {
 }
 
 # record cells and connections as routed
+proc cell_state {inst} {
+    set nets [lmap iterm [$inst getITerms] {
+        expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getId]}
+    }]
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
 set cells {}
 foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set cells [$inst getName] [cell_state $inst]
 }
 set connections {}
 foreach net [$block getNets] {
@@ -59,6 +69,37 @@ foreach net [$block getNets] {
         continue
     }
     dict set connections [$net getName] [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
+}
+
+# Count the cells added, resized, moved, rewired and removed since the routed
+# database, print the counts and return the number changed. Rewired cells
+# have swapped pins only and are not counted as changed.
+proc count_changes {cells when} {
+    set counts {added 0 resized 0 moved 0 rewired 0 removed 0}
+    set instances 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match FILLER_* [$inst getName]]} {
+            continue
+        }
+        incr instances
+        set name [$inst getName]
+        if {![dict exists $cells $name]} {
+            dict incr counts added
+            continue
+        }
+        lassign [dict get $cells $name] master location orient nets
+        lassign [cell_state $inst] new_master new_location new_orient new_nets
+        if {$new_master ne $master} {
+            dict incr counts resized
+        } elseif {$new_location ne $location || $new_orient ne $orient} {
+            dict incr counts moved
+        } elseif {$new_nets ne $nets} {
+            dict incr counts rewired
+        }
+    }
+    dict set counts removed [expr {[dict size $cells] - ($instances - [dict get $counts added])}]
+    puts "eco: $when, [join [lmap {key value} $counts {list $value $key}] {, }] cells"
+    return [expr {[dict get $counts added] + [dict get $counts resized] + [dict get $counts moved] + [dict get $counts removed]}]
 }
 
 # keep the SRAM pin drivers and the clock tree
@@ -78,22 +119,30 @@ foreach inst [$block getInsts] {
     }
 }
 set drivers [expr {[llength $kept] / 2}]
+set clock_nets 0
+set clock_cells {}
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
         lappend kept $net
+        incr clock_nets
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set clock_cells [$iterm getInst] 1
+            }
+        }
     }
 }
+lappend kept {*}[dict keys $clock_cells]
 foreach object $kept {
     $object setDoNotTouch 1
 }
-puts "eco: $drivers SRAM pin drivers and [expr {[llength $kept] - 2 * $drivers}] clock nets held"
+puts "eco: $drivers SRAM pin drivers, $clock_nets clock nets and their [dict size $clock_cells] drivers held"
 
-# route changes as they are made
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
+# keep the registers' sizes
+# A resized register would move its clock pin and have its clock net routed
+# again. The registers themselves are not held, since a held load stops
+# buffering of its net (RSZ-3006).
+set_dont_use [get_lib_cells {sky130_fd_sc_hd__df* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dl[rx]* sky130_fd_sc_hd__*dlclkp*}]
 
 # estimate changed nets from placement
 # Nets that the repair makes or changes lose their extracted parasitics. Left
@@ -103,20 +152,34 @@ est::set_parasitics_src placement
 # repair slew and capacitance at both corners
 # The SRAMs' read data pins are held to their own capacitance limit of 27.6 fF
 # in the kit's view.
+set limit $::env(ECO_CELL_LIMIT)
 repair_design -max_utilization 100 -slew_margin 10 -cap_margin 10
+set changed [count_changes $cells "after the slew repair"]
 
 # repair setup, with the reserve on the decision registers
 # The decision registers keep the loop's reserve for the ECO, as after the
 # tree, so paths from and into them are held to the period less the reserve
-# and the setup uncertainty for the setup repair only. A second pass starts
-# again from the paths that the first one gave up on.
+# and the setup uncertainty for the setup repair only. The paths from them
+# end at register data pins, since the antenna diodes on their nets would
+# otherwise be endpoints without a capture clock, 4.3 ns short on D9.
 set loop_registers [get_cells $::env(LOOP_REGISTER_PATTERN)]
 set loop_budget [expr {[get_property [get_clocks core_clk] period] - $::env(LOOP_RESERVE_NS) - 0.4}]
-set_max_delay $loop_budget -from $loop_registers
+set_max_delay $loop_budget -from $loop_registers -to [all_registers -data_pins]
 set_max_delay $loop_budget -to $loop_registers
-repair_timing -setup -skip_buffer_removal -max_utilization 100
-repair_timing -setup -skip_buffer_removal -max_utilization 100
-unset_path_exceptions -setup -from $loop_registers
+
+# size the setup paths first, then buffer them, within the cell limit
+# The iteration caps scale the repair to what is left of the limit, less 50
+# cells kept for the slew and hold repairs after it. They do not bound the
+# cells changed: on D9 a cap of 217 ran 773 iterations and resized 275 cells,
+# so the count is checked after the hold repair.
+set reserve 50
+repair_timing -setup -sequence sizeup,swap -skip_buffer_removal -skip_last_gasp -max_utilization 100 \
+    -max_iterations [expr {max(1, ($limit - $reserve - $changed) / 2)}]
+set changed [count_changes $cells "after sizing for setup"]
+repair_timing -setup -sequence sizeup,swap,buffer -skip_buffer_removal -skip_last_gasp -max_utilization 100 \
+    -max_iterations [expr {max(1, ($limit - $reserve - $changed) / 3)}]
+set changed [count_changes $cells "after buffering for setup"]
+unset_path_exceptions -setup -from $loop_registers -to [all_registers -data_pins]
 unset_path_exceptions -setup -to $loop_registers
 
 # repair slew left by the setup repair
@@ -125,6 +188,10 @@ repair_design -max_utilization 100 -slew_margin 10 -cap_margin 10
 # repair hold at both corners
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization 100
 report_corners 8_eco_repair
+set changed [count_changes $cells "after the hold repair"]
+if {$changed > $limit} {
+    error "eco: the repair changed $changed cells, more than the limit of $limit"
+}
 
 # release the held objects
 # The database refuses new connections on a held net, and antenna repair
@@ -140,12 +207,46 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
-        && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        && [lrange [dict get $cells $name] 0 2] eq [lrange [cell_state $inst] 0 2]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# pad the tie cells that nothing abuts yet
+# The antenna repair of the route stage places its diodes without the tie
+# cells' padding (ANTENNA_3491 abuts _132771_ on D9), and the placer's own
+# check then fails on a cell that it may not move (DPL-0033). Those tie cells
+# are left unpadded.
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_cells {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set padded {}
+set abutted 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set free 1
+    foreach item [dict get $row_cells [$box yMin]] {
+        lassign $item low high other
+        if {$other ne $inst && $high > [$box xMin] - $site && $low < [$box xMax] + $site} {
+            set free 0
+            break
+        }
+    }
+    if {$free} {
+        lappend padded [$inst getName]
+    } else {
+        incr abutted
+    }
+}
+puts "eco: [llength $padded] tie cells padded, $abutted already abutted"
+set_placement_padding -instances [get_cells $padded] -left 1 -right 1
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -154,20 +255,19 @@ check_placement -verbose
 
 # The fill may abut the tie cells, as at detailed route, so the padding is
 # dropped before the fill goes in.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+set_placement_padding -instances [get_cells $padded] -left 0 -right 0
 
 # count the changed cells
-set added 0
-set changed 0
-set removed 0
+set changed [count_changes $cells "after legalization"]
+if {$changed > $limit} {
+    error "eco: legalization left $changed cells changed, more than the limit of $limit"
+}
+
+# unroute nets whose pins changed or moved
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $cells $name]} {
-        incr added
-    } elseif {[dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        incr changed
-    } else {
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -176,14 +276,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-dict for {name pins} $cells {
-    if {[$block findInst $name] eq "NULL"} {
-        incr removed
-    }
-}
-puts "eco: $added cells added, $changed resized or moved, $removed removed"
-
-# unroute nets whose pins changed or moved
+set old_lengths {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
@@ -196,11 +289,53 @@ foreach net [$block getNets] {
     }
     dict set touched $name 1
     if {[$net getWire] ne "NULL"} {
+        dict set old_lengths $name [[$net getWire] getLength]
         odb::dbWire_destroy [$net getWire]
     }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_eco_congestion.rpt
+
+# route the changed nets globally
+# The global router skips every net that keeps its wires and takes those
+# wires as obstructions, so that only the unrouted nets are routed, on the
+# capacity that the routed block leaves. The incremental mode is not used:
+# started before the repair, its grid also kept the old wires of the nets
+# that it was about to route again.
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -verbose -congestion_report_file $reports/8_eco_congestion.rpt
+
+# report guides that leave the box of their net's pins
+set outside_nets 0
+set worst 0
+set worst_net none
+dict for {name flag} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getGuides]] == 0} {
+        continue
+    }
+    set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
+    set x0 [tcl::mathfunc::min {*}[lmap box $pins {$box xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $pins {$box yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $pins {$box xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $pins {$box yMax}]]
+    set outside 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set outside [expr {max($outside, $x0 - [$box xMin], $y0 - [$box yMin], [$box xMax] - $x1, [$box yMax] - $y1)}]
+    }
+    if {$outside > 20000} {
+        incr outside_nets
+    }
+    if {$outside > $worst} {
+        set worst $outside
+        set worst_net $name
+    }
+}
+puts [format "eco: %d rerouted nets have guides over 20 um outside their pins' box, worst %.1f um (%s)" \
+    $outside_nets [expr {$worst / 1000.0}] $worst_net]
 
 # fill the rows
 filler_placement $::env(FILL_CELLS)
@@ -237,9 +372,35 @@ for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
     }
 }
 
-write_db $build/8_eco.odb
+# compare the rerouted wires with the routed ones
+set longer {}
+dict for {name length} $old_lengths {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        set new_length [[$net getWire] getLength]
+        if {$new_length > 3 * $length && $new_length - $length > 50000} {
+            lappend longer [list $name [expr {$length / 1000.0}] [expr {$new_length / 1000.0}]]
+        }
+    }
+}
+puts "eco: [llength $longer] rerouted nets more than three times and 50 um longer than before"
+foreach item [lrange [lsort -real -decreasing -index 2 $longer] 0 9] {
+    puts [format "eco:   %s %.1f um, was %.1f um" [lindex $item 0] [lindex $item 2] [lindex $item 1]]
+}
 
 # figures after routing
-puts "eco: [check_antennas -report_file $reports/8_eco_antennas.txt] antenna nets after routing"
-puts "eco: [drt::detailed_route_num_drvs] router violations after routing"
+set changed [count_changes $cells "after routing"]
+set violations [drt::detailed_route_num_drvs]
+set after [dict create "antenna nets" [check_antennas -report_file $reports/8_eco_antennas.txt] \
+    "router violations" $violations "changed cells" $changed]
+set file [open $reports/8_eco_route_figures.tcl w]
+puts $file [list set before $before]
+puts $file [list set routed $after]
+close $file
+write_db $build/8_eco_routed.odb
+puts "eco: [dict get $after {antenna nets}] antenna nets after routing"
+puts "eco: $violations router violations after routing"
 report_design_area
+if {$violations > 0} {
+    error "eco: $violations router violations left"
+}

@@ -41,3 +41,24 @@ proc report_clocks {stage} {
         report_clock_skew -scenes $corner -digits 3 >> $file
     }
 }
+
+# Return setup and hold WNS and TNS at each corner, in ns, and the counts of
+# slew, capacitance and fanout violations, all in functional mode.
+proc timing_figures {} {
+    set_case_analysis 0 [get_ports scan_en]
+    set figures {}
+    foreach corner $::env(CORNERS) {
+        set scene [sta::find_scene $corner]
+        foreach side {max min} check {setup hold} {
+            dict set figures "$corner $check WNS" \
+                [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
+            dict set figures "$corner $check TNS" \
+                [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+        }
+    }
+    dict set figures "slew violations" [sta::max_slew_violation_count]
+    dict set figures "capacitance violations" [sta::max_capacitance_violation_count]
+    dict set figures "fanout violations" [sta::max_fanout_violation_count]
+    unset_case_analysis [get_ports scan_en]
+    return $figures
+}
