@@ -40,6 +40,9 @@ dict set before "antenna nets" [check_antennas -report_file $reports/8_eco_befor
 dict for {name value} $before {
     puts "eco: before the repair, $name $value"
 }
+set file [open $reports/8_eco_before_figures.tcl w]
+puts $file [list set before $before]
+close $file
 
 # free the scan enable, as at placement
 unset_case_analysis [get_ports scan_en]
@@ -267,7 +270,7 @@ if {$changed > $limit} {
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst]} {
+    if {[dict exists $cells $name] && [lrange [dict get $cells $name] 0 2] eq [lrange [cell_state $inst] 0 2]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -276,7 +279,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set old_lengths {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
@@ -289,7 +291,6 @@ foreach net [$block getNets] {
     }
     dict set touched $name 1
     if {[$net getWire] ne "NULL"} {
-        dict set old_lengths $name [[$net getWire] getLength]
         odb::dbWire_destroy [$net getWire]
     }
 }
@@ -372,29 +373,12 @@ for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
     }
 }
 
-# compare the rerouted wires with the routed ones
-set longer {}
-dict for {name length} $old_lengths {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        set new_length [[$net getWire] getLength]
-        if {$new_length > 3 * $length && $new_length - $length > 50000} {
-            lappend longer [list $name [expr {$length / 1000.0}] [expr {$new_length / 1000.0}]]
-        }
-    }
-}
-puts "eco: [llength $longer] rerouted nets more than three times and 50 um longer than before"
-foreach item [lrange [lsort -real -decreasing -index 2 $longer] 0 9] {
-    puts [format "eco:   %s %.1f um, was %.1f um" [lindex $item 0] [lindex $item 2] [lindex $item 1]]
-}
-
 # figures after routing
 set changed [count_changes $cells "after routing"]
 set violations [drt::detailed_route_num_drvs]
 set after [dict create "antenna nets" [check_antennas -report_file $reports/8_eco_antennas.txt] \
     "router violations" $violations "changed cells" $changed]
 set file [open $reports/8_eco_route_figures.tcl w]
-puts $file [list set before $before]
 puts $file [list set routed $after]
 close $file
 write_db $build/8_eco_routed.odb

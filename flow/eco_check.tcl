@@ -17,6 +17,7 @@ report_corners 8_eco_after
 set_case_analysis 0 [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_eco_after_electrical.txt
 unset_case_analysis [get_ports scan_en]
+source $reports/8_eco_before_figures.tcl
 source $reports/8_eco_route_figures.tcl
 set after [dict merge [timing_figures] [dict filter $routed key "antenna nets"]]
 
