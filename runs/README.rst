@@ -31,7 +31,13 @@ C9   2026-12-23  f739cb4  clock tree          -0.804  -47.10   +0.049  n/a      
 G9   2026-12-23  f739cb4  global route        -1.935  -376.25  +0.039  0         n/a  558,493  signoff_whole.rst
 D9   2026-12-23  f739cb4  detailed route      -1.954  -136.32  +0.020  0         0    558,493  signoff_whole.rst
 W3   2026-12-23  97f056b  whole sign-off      -1.954  -136.3   +0.020  0         0    558,493  signoff_whole.rst
-V1   2026-12-23  9c575e4  hand-off views      -1.954  n/a      +0.020  n/a       n/a  558,493  views_first.rst
+V1   2026-12-23  8c9fd75  hand-off views      -1.954  n/a      +0.020  n/a       n/a  558,493  views_first.rst
+E9   2026-12-23  742b134  ECO on D9           -4.981  -291.41  +0.045  5         0    558,493  eco_stage.rst
+C9f  2026-12-23  4e27b0e  clock tree          -0.353  -1.47    +0.052  n/a       n/a  558,493  closure.rst
+P10  2026-12-23  2d72a02  detailed placement  -0.795  -69.32   n/a     n/a       n/a  560,440  closure.rst
+C10  2026-12-23  2d72a02  clock tree          -1.320  -163.60  +0.051  n/a       n/a  560,440  closure.rst
+G10  2026-12-23  2d72a02  global route        -3.477  -169.65  +0.043  22        n/a  560,440  closure.rst
+D10  2026-12-23  2d72a02  detailed route      -3.591  -91.46   -0.036  22        0    560,440  closure.rst
 ===  ==========  =======  ==================  ======  =======  ======  ========  ===  =======  ====================
 
 Area is the synthesized standard-cell area. P5 is the CI run (``make ci``) on a clean checkout.
@@ -45,3 +51,8 @@ gives the deck's markers. P7 repeats D6's detailed placement stage with the loop
 setup repair, on D6's global placement; P8 places the netlist synthesized without OR3 cells.
 W3 is the whole ``signoff run`` on D9's layout, made by ``make signoff``.
 V1 writes the hand-off views of D9's layout; its slack is that of the written SDC read alone.
+E9 is the ECO stage on D9's routed database; its figures are extracted, its overflow is that of the global route of the changed nets, and its check rejected it.
+C9f is the rebuilt tree stage on D9's placement, with the platform's wire values. P10 to D10 are
+the netlist with a select register for each canceller row, with the flow of commit 2d72a02 (the
+tree stage as first rebuilt, before C9f's changes) and the fitted wire values; D10's overflow
+is that of its global route.
