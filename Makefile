@@ -53,7 +53,7 @@ define extract
 	done
 endef
 
-.PHONY: all synth floorplan pdn place place-gp flow-ci check-floorplan check-floorplan-bad picture clean
+.PHONY: all synth floorplan pdn place place-gp flow-ci check-floorplan check-floorplan-bad picture picture-final clean
 .PHONY: cts route eco final views signoff FORCE
 
 all: place
@@ -167,6 +167,13 @@ picture: $(B)/reports/5_place_dp.png
 $(B)/reports/5_place_dp.png: $(B)/5_place_dp.odb flow/picture.py
 	$(OPENROAD) -python -exit flow/picture.py dump $< $(B)/reports/5_place_dp.json > $(B)/logs/5_picture.log 2>&1
 	$(KLAYOUT_PYTHON) flow/picture.py draw $(B)/reports/5_place_dp.json $@
+
+# the same picture of the final database, for doc/layout.png
+picture-final: $(B)/reports/9_final.png
+
+$(B)/reports/9_final.png: $(B)/9_final.odb flow/picture.py
+	$(OPENROAD) -python -exit flow/picture.py dump $< $(B)/reports/9_final.json > $(B)/logs/9_picture.log 2>&1
+	$(KLAYOUT_PYTHON) flow/picture.py draw $(B)/reports/9_final.json $@
 
 # clock tree and repair at both corners
 $(B)/stamps/cts.hash: $(B)/5_place_dp.odb FORCE
