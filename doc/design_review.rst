@@ -95,8 +95,14 @@ or run that does not exist yet. Results are recorded with the runs, not in this 
        (``runs/loop_restructure.rst``), +2.18 ns placed in run P6 and +2.20 ns routed in run D6
        (``runs/route_first.rst``). With the loop's budget in the placed setup repair it is
        +2.670 ns from and into the registers placed in run P9, but +1.966 ns routed in run D9
-       (``runs/signoff_whole.rst``), so the reserve is met at placement and not after routing
-       (open)
+       (``runs/signoff_whole.rst``), so the reserve is met at placement and not after routing.
+       ``make loop-reserve`` (``scripts/loop_reserve.tcl``, one of the own checks) reports the
+       worst setup slack at ss_100C_1v60 on the extracted parasitics of the final database, from
+       and into the decision registers and through the loop multiplier, the band update, the
+       window loaded from ``u_sd`` and the previous-symbol operand, and fails below 2.5 ns;
+       ``make loop-reserve-bad`` must fail on the SPEF with the decision registers' nets at 50
+       times their capacitance. It gives +1.966 ns on D9 and +2.422 ns on D10
+       (``runs/closure.rst``), so the reserve is still missed (open)
    * - R8
      - The macros' typical Liberty limits ``addr0`` and ``wmask0`` to a 40 ps transition. At ss
        a buf_12 gives 43 to 47 ps, and the address nets run up to 2 mm.
@@ -107,8 +113,10 @@ or run that does not exist yet. Results are recorded with the runs, not in this 
      - placed slews up to 0.75 ns in run P5, where timing-driven placement had removed the
        drivers. ``flow/sram_drivers.py`` puts them back beside their pins, about 18 um away
        because the halo lies between, and the worst placed slew was 0.075 ns in run P6. The pins
-       are listed under ``[[timing.macro_pin]]``; the electrical items of the sign-off timing
-       check stay open until a whole run passes
+       are listed under ``[[timing.macro_pin]]``. The placement is kept: the drivers stand
+       about 18 um from their pins, because the 10 um halo lies between, so the rule's 10 um is
+       missed. The worst placed slew on these pins was 0.0758 ns in run P10 against the macros'
+       0.04 ns, which no kit cell meets at ss; the SDC holds them to 0.75 ns (``runs/closure.rst``)
    * - R9
      - Chains of about 400 flops cannot be balanced with the 250 flops of the ``cfg_clk``
        domain, and a chain may not mix clocks.
@@ -175,7 +183,9 @@ or run that does not exist yet. Results are recorded with the runs, not in this 
      - * ``test_damped_feedback`` in ``model/test_model.py`` (Lprev term)
        * ``+test=damped`` of the ECO revision's bench (``signoff/corvo_jd_eco.toml``), against
          the model with the Lprev term damped
-       * planned: base revision's timing report on that path
+       * the previous-symbol figure of ``make loop-reserve``, from the decision registers
+         through ``operand_lower`` to each row's ``operand_lower_q``: +6.036 ns on D9 and
+         +4.150 ns on D10 (``runs/closure.rst``)
    * - S5
      - After a rejected parameter block, the next slot could run its matched filter on the
        antenna samples that were sent for the rejected slot.

@@ -38,6 +38,7 @@ P10  2026-12-23  2d72a02  detailed placement  -0.795  -69.32   n/a     n/a      
 C10  2026-12-23  2d72a02  clock tree          -1.320  -163.60  +0.051  n/a       n/a  560,440  closure.rst
 G10  2026-12-23  2d72a02  global route        -3.477  -169.65  +0.043  22        n/a  560,440  closure.rst
 D10  2026-12-23  2d72a02  detailed route      -3.591  -91.46   -0.036  22        0    560,440  closure.rst
+W4   2026-12-23  2d72a02  whole sign-off      -3.591  -91.45   -0.036  22        0    560,440  closure.rst
 ===  ==========  =======  ==================  ======  =======  ======  ========  ===  =======  ====================
 
 Area is the synthesized standard-cell area. P5 is the CI run (``make ci``) on a clean checkout.
@@ -55,4 +56,4 @@ E9 is the ECO stage on D9's routed database; its figures are extracted, its over
 C9f is the rebuilt tree stage on D9's placement, with the platform's wire values. P10 to D10 are
 the netlist with a select register for each canceller row, with the flow of commit 2d72a02 (the
 tree stage as first rebuilt, before C9f's changes) and the fitted wire values; D10's overflow
-is that of its global route.
+is that of its global route. W4 is the whole ``signoff run`` on D10's layout.

@@ -136,3 +136,110 @@ from -5.212 ns. The slew repair and four passes of setup repair brought it to -3
 G10's worst path (``u_canc.digits_q[23]`` to ``u_canc.next_re_q[21]``) loses 0.85 ns to the clock
 spread and carries a 132 fF wire buffer. The run was taken on to detailed routing and the whole
 sign-off run all the same, so that the other classes are measured on the new flow.
+
+Detailed route of the current netlist
+-------------------------------------
+
+Run D10 routed G10 to 0 violations in the first detailed route (about 40 minutes at 8 threads).
+The antenna check then found 157 nets, the first repair round left 8 and the second none, so
+the stage ended clean. Its figures after extraction (``make final``, ss_100C_1v60 with max
+rules and ff_n40C_1v95 with min rules)::
+
+   9_final: ss_100C_1v60 setup WNS -3.591 ns, TNS -91.457 ns
+   9_final: ss_100C_1v60 hold WNS -0.017 ns, TNS -0.031 ns
+   9_final: ff_n40C_1v95 setup WNS 4.619 ns, TNS 0.000 ns
+   9_final: ff_n40C_1v95 hold WNS -0.036 ns, TNS -0.071 ns
+   9_final: ss_100C_1v60 core_clk 6898 registers, arrival mean 3.589 ns, 3.065 to 4.107 ns, spread 1.042 ns
+   9_final: ss_100C_1v60 cfg_clk 41 registers, arrival mean 3.563 ns, 3.556 to 3.567 ns, spread 0.011 ns
+
+==============================  =================  =================
+Figure (extracted)              D9                 D10
+==============================  =================  =================
+setup WNS / TNS at ss           -1.954 / -136.3    -3.591 / -91.5
+hold WNS at ss / ff             +0.178 / +0.020    -0.017 / -0.036
+core_clk mean arrival at ss     5.295 ns           3.589 ns
+core_clk spread at ss           0.513 ns           1.042 ns
+loop reserve, worst figure      +1.966 ns          +2.422 ns
+antenna nets after routing      2                  0
+==============================  =================  =================
+
+D10 is worse than D9 in WNS and in hold, and better in TNS, in the loop's reserve and in
+antennas. Its worst path starts at ``u_canc.g_row[0].cancel_q`` and crosses net ``_096837_``,
+which the global router sent round the congested strip beside ``u_sd`` and which repair then
+split with six wire buffers; it also loses 0.37 ns to the clock spread (launch 3.657 ns,
+capture 3.284 ns). The hold misses at ff are two paths from ``u_seq`` into ``u_loader``'s
+gated branch, whose registers are clocked 0.26 ns after the launch registers (1.356 against
+1.098 ns). Both come from the tree as first rebuilt: its spread grew from 0.600 ns on the
+placement estimate to 1.042 ns routed. The tree stage of run C9f (commit 4e27b0e) keeps delay
+off single-level groups, which the first version did not, and has not yet been run on this
+netlist.
+
+The loop reserve, measured by ``make loop-reserve`` on the final database and its extracted
+SPEF, rose from +1.966 ns in D9 to +2.422 ns in D10, still short of 2.5 ns::
+
+   FAIL loop: from the registers:      +2.453 ns, u_solver.decision_q[4]_reg/Q to u_solver.decision_copy_q[37]_reg/D, below the 2.5 ns reserve
+   FAIL loop: into the registers:      +2.422 ns, u_solver.g_band[1].g_solve.g_part[0].coefficient_q[3]_reg/Q to u_solver.decision_copy_q[37]_reg/D, below the 2.5 ns reserve
+   FAIL loop: loop multiplier:         +2.453 ns, u_solver.decision_q[4]_reg/Q to u_solver.decision_copy_q[37]_reg/D, below the 2.5 ns reserve
+   loop: band update:             +2.815 ns, u_solver.decision_copy_q[41]_reg/Q to u_solver.row_sum_im_q[56]_reg/D
+   loop: window from u_sd:        +9.770 ns, u_sd.rdata[2]_reg/Q to u_canc.window_q[122]_reg/D
+   loop: previous-symbol operand: +4.150 ns, u_solver.decision_copy_q[57]_reg/Q to u_canc.g_row[6].operand_lower_q[13]_reg/D
+
+On D9 the check's bad input (D9's SPEF with the decision registers' output nets at 50 times
+their capacitance) failed on the loop multiplier at -11.234 ns, as it must. The loss between
+placement and routing in D9 was traced to capacitance on the long hops of the loop's nets,
+which the estimate put at the platform's met1 value; the fitted wire values now carry it into
+the placed repair, and no hold buffer lies on the loop's paths.
+
+Own checks on D10's final database: scan shift, the four-state reset check, the clock report,
+utilization over the L (45.8%) and the SRAM read registers pass; the loop reserve fails as
+above. The first ``make own-checks`` in the chain failed on three checks because the Makefile
+was being edited while its sub-makes read it (``Makefile:47: *** missing separator``); those
+three were run again by hand on the same database with ``make -o build/flow/9_final.gds``.
+
+Whole sign-off run W4
+---------------------
+
+Run W4 is ``signoff run signoff/corvo_jd.toml -j 8 --record --out build/signoff/full`` on D10's
+final database, started by hand after the own checks, as ``make signoff`` would have started it
+(the chain stopped at the own checks, see above). It took about 40 minutes, 2,331 s of it in
+drc. Its figures were written to ``runs/signoff.csv``::
+
+   SIGNOFF FAIL corvo_jd (not signed off): 26 passed; failed: clocks; open: slack, electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+==========  ===============================================================  ==========================
+Check       Result in W4                                                     Cause
+==========  ===============================================================  ==========================
+slack       setup -3.591 ns at ss in func mode, 121 of 14,307 endpoints,     detoured net, tree spread
+            91.45 ns in all; hold -0.036 ns at ff, -0.017 ns at ss,
+            -0.010 ns at tt, two paths ``u_seq`` to ``u_loader``, both modes
+electrical  68 slew pins at ss, worst ``clkbuf_canc_0_0/A`` 0.839 ns (a         canceller branch's wire
+            clock tree net); capacitance passes                              from its gate
+clocks      core_clk port registers spread over 0.524 ns at ss (at most      tree spread
+            0.5), ``u_seq.accept_header_reg`` early at 3.065 ns
+==========  ===============================================================  ==========================
+
+Every other check passes, among them antenna (W3 had 2 nets), rtl, equiv, lvs, drc (density not
+checked), gatesim, crossings, power (162.4 mW, estimate), ir (1.41 mV on VPWR and 1.47 mV on
+VGND, 0.08% each, estimate), goals (die_area_um2 8,645,200 um2 against at most 8,650,000) and
+bench, mutants and coverage. Slack and electrical were listed in ``signoff/pending``; the clocks
+item was not, and is listed now.
+
+Against W3, the fixes of this record closed the antenna nets, the SRAM output load and 241 of
+the 309 slew pins, and brought the loop's reserve to within 0.08 ns of its target. They left
+setup worse, because the tree as first rebuilt spreads its arrivals over 1.04 ns after routing
+and because the global route detoured nets through a congested strip beside ``u_sd``, and hold
+now misses on two paths into ``u_loader``.
+
+What was not done
+-----------------
+
+* The tree stage of C9f (commit 4e27b0e), which keeps delay off single-level groups, has not run
+  on the current netlist. Neither has the tree with inverters, which the same trials suggest
+  could bring the mean arrival to about 3.0 ns.
+* The congested strip beside ``u_sd`` was not given a soft blockage or a density limit.
+* ``u_mac.filter_user`` (35 failing endpoints in W3) still drives both accumulator banks' selects.
+* The ECO stage (eco_stage.rst) is not in the chain to the final database: on D9 its rerouted nets
+  still detoured and its own check rejected the result.
+* The loop's placement constraint (a region for the loop's cells) was not tried, and the
+  route margin for the loop's budget (+0.37 ns placed, -0.61 ns of WNS) was not taken.

@@ -2,42 +2,43 @@
 
 Corvo-JD is the joint detector of one carrier in a TD-SCDMA uplink base-station receiver. It separates up to four virtual-MIMO pairs of users from eight antenna streams by spatial MMSE combining and block decision-feedback joint detection, and sends 6-bit soft decisions for 32 code channels to the decoder. It is a hard block on sky130hd at 75 MHz with nine SRAM macros, placed three times on the uplink baseband chip.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-Detailed placement of run P9 (runs/signoff_whole.rst): registers coloured by unit (MAC array blue, canceller orange, solver red), other cells grey, the SRAMs as grey blocks and the notch hatched at the northeast.
+Final database of run D10 (runs/closure.rst), drawn by `make picture-final`: registers coloured by unit (MAC array blue, canceller orange, solver red), other logic cells grey, fill, decap and diode cells left out, the SRAMs as grey blocks and the notch hatched at the northeast. Wires are not drawn.
 
-The block is not signed off. The RTL, the testbench, the model and every stage of the flow from synthesis to GDS and the hand-off views are in, and the RTL is frozen (see below). The current netlist has been routed (run D9) and taken through a whole `signoff` run (W3, `SIGNOFF FAIL`: every check passes except slack, electrical and antenna). Setup at the slow corner, the solver loop's reserve after routing 309 slew pins, one SRAM output load and two antenna nets are not closed. Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
+The block is not signed off. The RTL, the testbench, the model, every stage of the flow from synthesis to GDS and the hand-off views are in. The base revision's current netlist, with a select register for each canceller row, has been routed (run D10) and taken through a whole `signoff` run (W4, `SIGNOFF FAIL`). Setup at the slow corner (-3.591 ns, worse than the -1.954 ns of the previous routed run D9), hold at every corner (-0.036 ns at ff), 68 slew pins, one clock-port skew item and the solver loop's reserve (+2.422 ns against 2.5 ns) are open. The antenna, capacitance and SRAM output load items of W3 are closed. The damped-feedback ECO revision exists as patches of the RTL, model and testbench that pass its bench, mutants and coverage, and its layout is not built. Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
 
 ## RTL freeze
 
-The RTL is frozen at commit 840336d (the files under rtl/ have not changed since). Any later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded in runs/. The routed runs point at one such change: a register of its own for each row's `init_upper_q` select in the canceller, whose single register starts the worst routed paths (runs/signoff_whole.rst).
+The RTL was frozen at commit 840336d. Any later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded in runs/. One such change has been made, at commit 8b00538: each canceller row has its own `init_upper_q` select register, because the single register started the worst paths of run W3 (runs/closure.rst).
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| core_clk setup | 75 MHz (13.333 ns) at ss_100C_1v60 with 5% OCV, no negative slack | sign-off WNS -1.954 ns, TNS -136.3 ns, 300 of 14,293 endpoints (W3 on D9), not met; worst paths from the canceller's `init_upper_q` select; placed WNS -0.233 ns (P9) | runs/signoff_whole.rst, W3 | 97f056b |
-| Solver loop reserve | 2.5 ns of setup slack on every path through the decision registers | +2.670 ns from and into the registers after placement (P9), met; +1.966 ns from them after routing (D9), not met | runs/signoff_whole.rst | 97f056b |
-| Hold | no negative slack at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | met in both modes at every corner in sign-off (W3); routed WNS +0.178 ns at ss, +0.020 ns at ff | runs/signoff_whole.rst, W3 | 97f056b |
-| cfg_clk | 37.5 MHz, core_clk divided by two, timed with core_clk | register arrival at ss 5.238 ns mean against core_clk's 5.295 ns (core_clk registers spread over 0.513 ns), `make clock-report` on D9; sign-off's clocks check passes (W3) | runs/signoff_whole.rst, W3 | 97f056b |
-| Shift mode | 25 MHz on both clocks, full scan | 16 chains (15 of 459 or 460 flops on core_clk, 41 on cfg_clk) shifted in a gate simulation by `make scan-shift` on the final database; sign-off's shift-mode timing passes (W3) | runs/signoff_whole.rst, W3 | 97f056b |
+| core_clk setup | 75 MHz (13.333 ns) at ss_100C_1v60 with 5% OCV, no negative slack | sign-off WNS -3.591 ns, TNS -91.45 ns, 121 of 14,307 endpoints (W4 on D10), not met; worst paths in the canceller's row 0 through a net detoured round a congested strip, and the clock spread; the previous routed run gave -1.954 ns (W3 on D9) | runs/closure.rst, W4 | 2d72a02 |
+| Solver loop reserve | 2.5 ns of setup slack on every path through the decision registers and the four damping points | +2.422 ns into the registers, +2.453 ns from them after routing (`make loop-reserve` on D10), not met; +1.966 ns on D9 | runs/closure.rst | 2d72a02 |
+| Hold | no negative slack at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | not met in W4: -0.036 ns at ff, -0.017 ns at ss, -0.010 ns at tt, on two paths from `u_seq` into `u_loader`'s gated branch; met in W3 | runs/closure.rst, W4 | 2d72a02 |
+| cfg_clk | 37.5 MHz, core_clk divided by two, timed with core_clk | register arrival at ss 3.563 ns mean against core_clk's 3.589 ns (D10, final stage); core_clk registers spread over 1.042 ns; sign-off's clocks check fails one item, the port registers' skew at ss (0.524 ns against 0.5) (W4) | runs/closure.rst, W4 | 2d72a02 |
+| Shift mode | 25 MHz on both clocks, full scan | 16 chains (15 of 459 or 460 flops on core_clk, 41 on cfg_clk) shifted in a gate simulation by `make scan-shift` on D10's final database; shift-mode setup passes in W4, shift-mode hold misses on the same two paths as func | runs/closure.rst, W4 | 2d72a02 |
 | Clock uncertainty | setup 0.4 ns, hold 50 ps | in both SDC files; the early sign-off's sdc check passes | make ci | 840336d |
 | Port budgets | ant 6.0 ns, prm 4.7 ns, sym 5.3 ns, cfg 13.3 ns, buf_2 driver, 10 fF | in the SDC, counted from the mean register arrival after the tree; sign-off's sdc, constrained and clocks checks pass (W3) | runs/signoff_whole.rst, W3 | 97f056b |
-| Utilization | 45% over the L (cells with taps, plus macros) | 44.7% after detailed placement (P9); 45.4% on the final database (D9) | runs/signoff_whole.rst | 97f056b |
-| Outline | an L, notch at the northeast of about a third of the width and two fifths of the height | die 3,395.72 x 2,545.92 um, notch blocked on every layer and cut from the rows | make ci | 840336d |
+| Utilization | 45% over the L (cells with taps, plus macros) | 45.8% on the final database (D10) | runs/closure.rst | 2d72a02 |
+| Outline | an L, notch at the northeast of about a third of the width and two fifths of the height; die_area_um2 at most 8,650,000 | die 3,395.72 x 2,545.92 um (8,645,200 um2), notch blocked on every layer and cut from the rows; sign-off's goals check passes (W4) | runs/closure.rst, W4 | 2d72a02 |
 | Pins | ant west, prm on the notch's inner edges, sym south, cfg east below the notch | placed by flow/pin_place.py, held by the floorplan check | make ci | 840336d |
-| Layers | signals on met1 to met4, grid on met4 and met5 | routed on met1 to met4, grid on met1, met4 and met5 | runs/signoff_whole.rst | 97f056b |
-| Static IR drop | 2.5% per rail, each SRAM at 8 mW | 0.08% on each rail (1.41 mV on VPWR, 1.47 mV on VGND); sign-off's ir check passes (W3), estimate | runs/signoff_whole.rst, W3 | 97f056b |
-| Power | no limit stated; 8 mW for each SRAM | 168.8 mW on the bench's workload, an estimate (W3) | runs/signoff_whole.rst, W3 | 97f056b |
-| SRAM read data | registered on arrival | in the wrappers, and `make sram-reads` on the final database (D9) | runs/signoff_whole.rst | 97f056b |
-| SRAM pin drivers (design review R8) | a strong driver near each address and mask pin | buf_12 about 18 um from each pin, worst placed slew 0.075 ns | runs/route_first.rst, P6 | 840336d |
+| Layers | signals on met1 to met4, grid on met4 and met5 | routed on met1 to met4, grid on met1, met4 and met5 (W4's routing check passes) | runs/closure.rst, W4 | 2d72a02 |
+| Static IR drop | 2.5% per rail, each SRAM at 8 mW | 0.08% on each rail (1.41 mV on VPWR, 1.47 mV on VGND) in W4; sign-off's ir check passes, estimate | runs/closure.rst, W4 | 2d72a02 |
+| Power | no limit stated; 8 mW for each SRAM | 162.4 mW on the bench's workload, an estimate (W4) | runs/closure.rst, W4 | 2d72a02 |
+| SRAM read data | registered on arrival | in the wrappers, each read-data register placed beside its dout pin (worst dout load 6.95 fF placed, P10); `make sram-reads` passes on D10 | runs/closure.rst | 2d72a02 |
+| SRAM pin drivers (design review R8) | a strong driver within 10 um of each address and mask pin | buf_12 about 18 um from each pin, the halo between (missed and kept), worst placed slew 0.0758 ns (P10) | runs/closure.rst, P10 | 2d72a02 |
 | Slot cycles | at most 22,000 + 96,000 / LANES (38,000 at 6 lanes) | 35,780 (bench_slot_cycles) | signoff --only bench | 840336d |
-| Cells | about 38,000 (ceiling 76,000) | 74,984 after synthesis; 60,221 in the trial synthesis at tt | runs/signoff_whole.rst, runs/trial_synthesis.rst | cf8b07f |
+| Cells | about 75,000 after synthesis (ceiling 76,000) | 74,987 after synthesis of the current netlist; 685 clock buffers after the tree (C10) | runs/closure.rst | 8b00538 |
 | LANES | 8 planned, one of 6, 7, 8, 10 and 12 | 6, nearest the planned size | runs/trial_synthesis.rst | 99ef58d |
-| Bench, mutants, coverage | bench passes; 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | PASS, 29 of 30 and 20 of 20 mutants caught, one survivor listed in doc/verification.rst | signoff --only bench,mutants,coverage | 840336d |
-| DRC | no violation | the kit's deck finds no violation in the GDS (W3); router 0 violations (D9) | runs/signoff_whole.rst, W3 | 97f056b |
-| LVS | clean | sign-off's lvs passes, the SRAMs as black boxes (W3) | runs/signoff_whole.rst, W3 | 97f056b |
-| Antenna | no violation | 2 signal nets on met2 break the rule (ratio 789 and 428 against 400); the SRAM clock nets are clean (W3) | runs/signoff_whole.rst, W3 | 97f056b |
+| Bench, mutants, coverage | bench passes; 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | PASS in W4, 29 of 30 and 20 of 20 mutants caught; the survivor is proved equivalent by `make prove-mutant` (doc/verification.rst) | runs/closure.rst, W4 | 2d72a02 |
+| DRC | no violation | the kit's deck finds no violation in the GDS (W4, density not checked); router 0 violations (D10) | runs/closure.rst, W4 | 2d72a02 |
+| LVS | clean | sign-off's lvs passes, the SRAMs as black boxes (W4) | runs/closure.rst, W4 | 2d72a02 |
+| Antenna | no violation | W4's antenna check passes; the routing stage repairs until its own check is clean | runs/closure.rst, W4 | 2d72a02 |
+| Electrical | 0.75 ns slew, the macros' pin capacitance | 68 pins over the slew limit at ss (worst clkbuf_canc_0_0/A, 0.839 ns, on a clock tree net); capacitance passes, SRAM dout loads included (W4) | runs/closure.rst, W4 | 2d72a02 |
 
 ## How to run
 
