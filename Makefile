@@ -202,7 +202,9 @@ route: $(B)/8_route.odb
 
 # repair on the extracted parasitics of the routed block, and route again
 # The routed result of the ECO is extracted and compared with the routed
-# block's, and becomes 8_eco.odb only if no figure is worse.
+# block's, and becomes 8_eco.odb only if no figure is worse. Otherwise the
+# routed database goes on to the final stage unchanged, and the check's log
+# says which figures were worse.
 $(B)/stamps/eco.hash: $(B)/8_route.odb FORCE
 	$(call stamp,$(B)/8_route.odb flow/eco.tcl flow/eco_check.tcl flow/extract.tcl flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES),$(CORNERS) $(LOOP_RESERVE_NS) $(LOOP_REGISTER_PATTERN) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES) $(ECO_CELL_LIMIT))
 
@@ -210,14 +212,19 @@ $(B)/8_eco.odb: $(B)/stamps/eco.hash
 	$(call extract,8_route,8_eco_extract)
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/eco.tcl 2>&1 | tee $(B)/logs/8_eco.log
 	$(call extract,8_eco_routed,8_eco_extract_routed)
+	rm -f $(B)/reports/8_eco_verdict.txt
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/eco_check.tcl 2>&1 | tee $(B)/logs/8_eco_check.log
-	mv $(B)/8_eco_routed.odb $@
+	@case "$$(cat $(B)/reports/8_eco_verdict.txt)" in \
+		accepted) mv $(B)/8_eco_routed.odb $@ ;; \
+		rejected) echo "eco: the final stage takes the routed database"; cp $(B)/8_route.odb $@ ;; \
+		*) echo "eco: no verdict from flow/eco_check.tcl"; exit 1 ;; \
+	esac
 
 eco: $(B)/8_eco.odb
 
 # final database, netlists, parasitics and GDS
-$(B)/stamps/final.hash: $(B)/8_route.odb FORCE
-	$(call stamp,$(B)/8_route.odb flow/final.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(VIEW_EXTRACTION_RULES) $(KLAYOUT_TECH) $(CELL_GDS) $(SRAM_GDS),$(CORNERS) $(VIEW_CORNERS))
+$(B)/stamps/final.hash: $(B)/8_eco.odb FORCE
+	$(call stamp,$(B)/8_eco.odb flow/final.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(VIEW_EXTRACTION_RULES) $(KLAYOUT_TECH) $(CELL_GDS) $(SRAM_GDS),$(CORNERS) $(VIEW_CORNERS))
 
 $(B)/9_final.gds: $(B)/stamps/final.hash
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/final.tcl 2>&1 | tee $(B)/logs/9_final.log

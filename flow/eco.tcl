@@ -297,16 +297,17 @@ foreach net [$block getNets] {
 puts "eco: [dict size $touched] nets to route again"
 
 # route the changed nets globally
-# The global router skips every net that keeps its wires and takes those
-# wires as obstructions, so that only the unrouted nets are routed, on the
-# capacity that the routed block leaves. The incremental mode is not used:
-# started before the repair, its grid also kept the old wires of the nets
-# that it was about to route again.
+# The global router skips every net that keeps its wires and routes only the
+# unrouted ones. The routed block's wires leave the canceller's gcells with no
+# capacity on that grid (24% less on met1 than at global route), so the
+# changed nets are routed with unlimited capacity to take their shortest
+# guides, and detailed routing settles the real conflicts. With the grid's
+# capacity, run E9's rerouted nets detoured up to seven times their length.
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -verbose -congestion_report_file $reports/8_eco_congestion.rpt
+global_route -infinite_cap -allow_congestion -verbose -congestion_report_file $reports/8_eco_congestion.rpt
 
 # report guides that leave the box of their net's pins
 set outside_nets 0

@@ -45,7 +45,13 @@ puts "eco: [dict get $routed {changed cells}] cells changed, [dict get $routed {
 if {[dict get $routed "router violations"] > 0} {
     lappend worse "router violations"
 }
+# write the verdict for the make rule
+set verdict [open $reports/8_eco_verdict.txt w]
 if {[llength $worse]} {
-    error "eco: the ECO left the block worse than it was routed: [join $worse {, }]"
+    puts $verdict rejected
+    puts "eco: rejected, the ECO left the block worse than it was routed: [join $worse {, }]"
+} else {
+    puts $verdict accepted
+    puts "eco: accepted, no figure worse than before the ECO"
 }
-puts "eco: no figure worse than before the ECO"
+close $verdict
