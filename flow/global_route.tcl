@@ -22,9 +22,17 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# route
+# route, with few rounds against overflow
+# The channel above u_sd is open at both ends, and its east mouth and the gcells
+# on the macro's pin edge overflow by one or two tracks. The stock 50 rounds
+# cleared most of that by sending nets out of the west end and round u_mf0 and
+# u_mf1, up to 4 mm out of their way, and the canceller's clock with them
+# (setup -12.94 ns and hold -0.304 ns before repair on the tree of run C11).
+# With 10 rounds the worst was -3.92 ns and +0.034 ns, and 58 gcells were left
+# one or two tracks over, for detailed routing to settle.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -congestion_report_file $reports/7_congestion.rpt -allow_congestion -verbose
+global_route -congestion_iterations $::env(ROUTE_CONGESTION_ROUNDS) \
+    -congestion_report_file $reports/7_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_corners 7_global_route_before_repair
 
@@ -32,7 +40,7 @@ report_corners 7_global_route_before_repair
 repair_design -max_utilization 100 -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_congestion_repair_design.rpt
+global_route -end_incremental -congestion_iterations $::env(ROUTE_CONGESTION_ROUNDS) -allow_congestion -congestion_report_file $reports/7_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 report_corners 7_global_route_repair_design
 
@@ -51,7 +59,7 @@ unset_path_exceptions -setup -from $loop_registers
 unset_path_exceptions -setup -to $loop_registers
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_congestion_repair_setup.rpt
+global_route -end_incremental -congestion_iterations $::env(ROUTE_CONGESTION_ROUNDS) -allow_congestion -congestion_report_file $reports/7_congestion_repair_setup.rpt
 estimate_parasitics -global_routing
 report_corners 7_global_route_repair_setup
 
@@ -59,7 +67,7 @@ report_corners 7_global_route_repair_setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization 100
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_congestion_repair_timing.rpt
+global_route -end_incremental -congestion_iterations $::env(ROUTE_CONGESTION_ROUNDS) -allow_congestion -congestion_report_file $reports/7_congestion_repair_timing.rpt
 
 # protect the gates from antennas
 # The margin covers the detours of detailed routing. It cannot cover a run
@@ -76,7 +84,7 @@ estimate_parasitics -global_routing
 repair_design -max_utilization 100 -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_congestion_repair_diodes.rpt
+global_route -end_incremental -congestion_iterations $::env(ROUTE_CONGESTION_ROUNDS) -allow_congestion -congestion_report_file $reports/7_congestion_repair_diodes.rpt
 check_placement -verbose
 check_antennas -report_file $reports/7_antennas.txt
 
