@@ -135,13 +135,28 @@ foreach net [$block getNets] {
         }
     }
 }
-lappend kept {*}[dict keys $clock_cells]
+
+# hold the tree's buffers, but not its gates
+# A gate's enable and scan enable are signal pins, and a held load stops the
+# buffering of its net (RSZ-3006 on the scan enable net of u_cg_canc in run
+# D11b). The gates keep their size by the list below.
+set gates 0
+foreach inst [dict keys $clock_cells] {
+    set signal_inputs [lmap iterm [$inst getITerms] {
+        expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"}
+    }]
+    if {1 in $signal_inputs} {
+        incr gates
+        continue
+    }
+    lappend kept $inst
+}
 foreach object $kept {
     $object setDoNotTouch 1
 }
-puts "eco: $drivers SRAM pin drivers, $clock_nets clock nets and their [dict size $clock_cells] drivers held"
+puts "eco: $drivers SRAM pin drivers, $clock_nets clock nets and [expr {[dict size $clock_cells] - $gates}] clock buffers held, $gates clock gates kept by size"
 
-# keep the registers' sizes
+# keep the registers' and clock gates' sizes
 # A resized register would move its clock pin and have its clock net routed
 # again. The registers themselves are not held, since a held load stops
 # buffering of its net (RSZ-3006).
