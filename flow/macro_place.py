@@ -202,7 +202,7 @@ def channel_between(lower, upper):
                       min(lower_box.xMax(), upper_box.xMax()) / units, upper_box.yMin() / units)
 
 
-for lower, upper in (("u_gram0", "u_gram1"), ("u_gram2", "u_gram3"), ("u_mf0", "u_mf1"), ("u_jch", "u_wef"), ("u_sd", "u_mf0")):
+for lower, upper in (("u_gram0", "u_gram1"), ("u_gram2", "u_gram3"), ("u_mf0", "u_mf1"), ("u_jch", "u_wef")):
     channel_between(lower, upper)
 
 # keep cells out of the halo round each SRAM
