@@ -101,8 +101,9 @@ or run that does not exist yet. Results are recorded with the runs, not in this 
        and into the decision registers and through the loop multiplier, the band update, the
        window loaded from ``u_sd`` and the previous-symbol operand, and fails below 2.5 ns;
        ``make loop-reserve-bad`` must fail on the SPEF with the decision registers' nets at 50
-       times their capacitance. It gives +1.966 ns on D9 and +2.422 ns on D10
-       (``runs/closure.rst``), so the reserve is still missed (open)
+       times their capacitance. It gives +1.966 ns on D9, +2.422 ns on D10
+       (``runs/closure.rst``) and +2.616 ns on D11b (``runs/closure_routing.rst``), so the
+       reserve is met on the current routed run
    * - R8
      - The macros' typical Liberty limits ``addr0`` and ``wmask0`` to a 40 ps transition. At ss
        a buf_12 gives 43 to 47 ps, and the address nets run up to 2 mm.
@@ -184,8 +185,9 @@ or run that does not exist yet. Results are recorded with the runs, not in this 
        * ``+test=damped`` of the ECO revision's bench (``signoff/corvo_jd_eco.toml``), against
          the model with the Lprev term damped
        * the previous-symbol figure of ``make loop-reserve``, from the decision registers
-         through ``operand_lower`` to each row's ``operand_lower_q``: +6.036 ns on D9 and
-         +4.150 ns on D10 (``runs/closure.rst``)
+         through ``operand_lower`` to each row's ``operand_lower_q``: +6.036 ns on D9,
+         +4.150 ns on D10 (``runs/closure.rst``) and +4.151 ns on D11b
+         (``runs/closure_routing.rst``)
    * - S5
      - After a rejected parameter block, the next slot could run its matched filter on the
        antenna samples that were sent for the rejected slot.

@@ -6,40 +6,51 @@ record of its own next to this file, failed runs included. Timing figures are in
 ss_100C_1v60 and hold at ff_n40C_1v95. Overflow is the global router's, DRC is the count of
 violations, and area is the standard-cell area in um2.
 
-===  ==========  =======  ==================  ======  =======  ======  ========  ===  =======  ====================
-Run  Date        Commit   Stage reached       WNS     TNS      Hold    Overflow  DRC  Area     Record
-===  ==========  =======  ==================  ======  =======  ======  ========  ===  =======  ====================
-T1   2026-12-22  47fe79e  trial synthesis     n/a     n/a      n/a     n/a       n/a  n/a      trial_synthesis.rst
-P1   2026-12-22  47fe79e  detailed placement  -3.783  n/a      n/a     n/a       n/a  559,121  placement_first.rst
-P2   2026-12-22  abe5c95  detailed placement  -0.565  -17.78   n/a     0         n/a  543,465  placement_first.rst
-P3   2026-12-22  abe5c95  detailed placement  -0.649  -80.77   n/a     n/a       n/a  543,465  placement_first.rst
-P4   2026-12-22  abe5c95  detailed placement  -11.49  -324.2   n/a     n/a       n/a  543,465  placement_first.rst
-P5   2026-12-23  bcce460  detailed placement  -0.242  -2.95    n/a     n/a       n/a  n/a      placement_first.rst
-L1   2026-12-23  86d78bb  synthesis           +1.346  n/a      n/a     n/a       n/a  558,262  loop_restructure.rst
-L2   2026-12-23  86d78bb  detailed placement  -0.335  -14.85   n/a     n/a       n/a  558,262  loop_restructure.rst
-F1   2026-12-23  86d78bb  detailed route      -1.554  n/a      -0.009  142       66   543,465  route_first.rst
-W1   2026-12-23  86d78bb  whole sign-off      -0.878  -98.1    +0.009  142       29   543,465  route_first.rst
-P6   2026-12-23  840336d  detailed placement  -0.300  -9.74    n/a     n/a       n/a  558,594  route_first.rst
-C6   2026-12-23  840336d  clock tree          -0.688  -41.53   -0.039  n/a       n/a  558,594  route_first.rst
-G6   2026-12-23  840336d  global route        -1.892  -346.55  -0.026  0         n/a  558,594  route_first.rst
-D6   2026-12-23  840336d  detailed route      -1.255  -125.01  -0.025  0         0    558,594  route_first.rst
-W2   2026-12-23  840336d  whole sign-off      -1.251  -125.0   -0.026  0         4    558,594  signoff_whole.rst
-P7   2026-12-23  df257f6  detailed placement  -0.300  -9.74    n/a     n/a       n/a  558,594  signoff_whole.rst
-P8   2026-12-23  df257f6  detailed placement  -0.363  -8.91    n/a     n/a       n/a  n/a      signoff_whole.rst
-P9   2026-12-23  cf8b07f  detailed placement  -0.233  -5.43    n/a     n/a       n/a  558,493  signoff_whole.rst
-C9   2026-12-23  f739cb4  clock tree          -0.804  -47.10   +0.049  n/a       n/a  558,493  signoff_whole.rst
-G9   2026-12-23  f739cb4  global route        -1.935  -376.25  +0.039  0         n/a  558,493  signoff_whole.rst
-D9   2026-12-23  f739cb4  detailed route      -1.954  -136.32  +0.020  0         0    558,493  signoff_whole.rst
-W3   2026-12-23  97f056b  whole sign-off      -1.954  -136.3   +0.020  0         0    558,493  signoff_whole.rst
-V1   2026-12-23  8c9fd75  hand-off views      -1.954  n/a      +0.020  n/a       n/a  558,493  views_first.rst
-E9   2026-12-23  742b134  ECO on D9           -4.981  -291.41  +0.045  5         0    558,493  eco_stage.rst
-C9f  2026-12-23  4e27b0e  clock tree          -0.353  -1.47    +0.052  n/a       n/a  558,493  closure.rst
-P10  2026-12-23  2d72a02  detailed placement  -0.795  -69.32   n/a     n/a       n/a  560,440  closure.rst
-C10  2026-12-23  2d72a02  clock tree          -1.320  -163.60  +0.051  n/a       n/a  560,440  closure.rst
-G10  2026-12-23  2d72a02  global route        -3.477  -169.65  +0.043  22        n/a  560,440  closure.rst
-D10  2026-12-23  2d72a02  detailed route      -3.591  -91.46   -0.036  22        0    560,440  closure.rst
-W4   2026-12-23  2d72a02  whole sign-off      -3.591  -91.45   -0.036  22        0    560,440  closure.rst
-===  ==========  =======  ==================  ======  =======  ======  ========  ===  =======  ====================
+====  ==========  =======  ==================  ======  =======  ======  ========  ===  =======  ====================
+Run   Date        Commit   Stage reached       WNS     TNS      Hold    Overflow  DRC  Area     Record
+====  ==========  =======  ==================  ======  =======  ======  ========  ===  =======  ====================
+T1    2026-12-22  47fe79e  trial synthesis     n/a     n/a      n/a     n/a       n/a  n/a      trial_synthesis.rst
+P1    2026-12-22  47fe79e  detailed placement  -3.783  n/a      n/a     n/a       n/a  559,121  placement_first.rst
+P2    2026-12-22  abe5c95  detailed placement  -0.565  -17.78   n/a     0         n/a  543,465  placement_first.rst
+P3    2026-12-22  abe5c95  detailed placement  -0.649  -80.77   n/a     n/a       n/a  543,465  placement_first.rst
+P4    2026-12-22  abe5c95  detailed placement  -11.49  -324.2   n/a     n/a       n/a  543,465  placement_first.rst
+P5    2026-12-23  bcce460  detailed placement  -0.242  -2.95    n/a     n/a       n/a  n/a      placement_first.rst
+L1    2026-12-23  86d78bb  synthesis           +1.346  n/a      n/a     n/a       n/a  558,262  loop_restructure.rst
+L2    2026-12-23  86d78bb  detailed placement  -0.335  -14.85   n/a     n/a       n/a  558,262  loop_restructure.rst
+F1    2026-12-23  86d78bb  detailed route      -1.554  n/a      -0.009  142       66   543,465  route_first.rst
+W1    2026-12-23  86d78bb  whole sign-off      -0.878  -98.1    +0.009  142       29   543,465  route_first.rst
+P6    2026-12-23  840336d  detailed placement  -0.300  -9.74    n/a     n/a       n/a  558,594  route_first.rst
+C6    2026-12-23  840336d  clock tree          -0.688  -41.53   -0.039  n/a       n/a  558,594  route_first.rst
+G6    2026-12-23  840336d  global route        -1.892  -346.55  -0.026  0         n/a  558,594  route_first.rst
+D6    2026-12-23  840336d  detailed route      -1.255  -125.01  -0.025  0         0    558,594  route_first.rst
+W2    2026-12-23  840336d  whole sign-off      -1.251  -125.0   -0.026  0         4    558,594  signoff_whole.rst
+P7    2026-12-23  df257f6  detailed placement  -0.300  -9.74    n/a     n/a       n/a  558,594  signoff_whole.rst
+P8    2026-12-23  df257f6  detailed placement  -0.363  -8.91    n/a     n/a       n/a  n/a      signoff_whole.rst
+P9    2026-12-23  cf8b07f  detailed placement  -0.233  -5.43    n/a     n/a       n/a  558,493  signoff_whole.rst
+C9    2026-12-23  f739cb4  clock tree          -0.804  -47.10   +0.049  n/a       n/a  558,493  signoff_whole.rst
+G9    2026-12-23  f739cb4  global route        -1.935  -376.25  +0.039  0         n/a  558,493  signoff_whole.rst
+D9    2026-12-23  f739cb4  detailed route      -1.954  -136.32  +0.020  0         0    558,493  signoff_whole.rst
+W3    2026-12-23  97f056b  whole sign-off      -1.954  -136.3   +0.020  0         0    558,493  signoff_whole.rst
+V1    2026-12-23  8c9fd75  hand-off views      -1.954  n/a      +0.020  n/a       n/a  558,493  views_first.rst
+E9    2026-12-23  742b134  ECO on D9           -4.981  -291.41  +0.045  5         0    558,493  eco_stage.rst
+C9f   2026-12-23  4e27b0e  clock tree          -0.353  -1.47    +0.052  n/a       n/a  558,493  closure.rst
+P10   2026-12-23  2d72a02  detailed placement  -0.795  -69.32   n/a     n/a       n/a  560,440  closure.rst
+C10   2026-12-23  2d72a02  clock tree          -1.320  -163.60  +0.051  n/a       n/a  560,440  closure.rst
+G10   2026-12-23  2d72a02  global route        -3.477  -169.65  +0.043  22        n/a  560,440  closure.rst
+D10   2026-12-23  2d72a02  detailed route      -3.591  -91.46   -0.036  22        0    560,440  closure.rst
+W4    2026-12-23  2d72a02  whole sign-off      -3.591  -91.45   -0.036  22        0    560,440  closure.rst
+P11   2026-12-23  8b00538  detailed placement  -0.795  -69.32   n/a     n/a       n/a  560,440  closure_routing.rst
+P11b  2026-12-23  558f936  detailed placement  -1.933  n/a      n/a     n/a       n/a  560,440  closure_routing.rst
+C11   2026-12-23  558f936  clock tree          -0.887  -75.40   +0.052  n/a       n/a  560,440  closure_routing.rst
+G11   2026-12-23  558f936  global route        -12.94  -638.0   -0.278  75        n/a  560,440  closure_routing.rst
+G11b  2026-12-23  e1650ec  global route        -1.416  -78.98   +0.037  120       n/a  560,440  closure_routing.rst
+D11b  2026-12-24  e1650ec  detailed route      -1.324  -14.71   +0.030  120       0    560,440  closure_routing.rst
+E11b  2026-12-24  6549a52  ECO on D11b         n/a     n/a      n/a     n/a       284  560,440  closure_routing.rst
+P11c  2026-12-23  26bbc20  detailed placement  -0.764  n/a      n/a     n/a       n/a  560,440  closure_routing.rst
+C11c  2026-12-23  26bbc20  clock tree          -0.674  -6.63    +0.051  n/a       n/a  560,440  closure_routing.rst
+G11c  2026-12-23  26bbc20  global route        -0.652  -20.48   +0.049  0         n/a  560,440  closure_routing.rst
+D11c  2026-12-24  26bbc20  detailed route      n/a     n/a      n/a     0         9    560,440  closure_routing.rst
+====  ==========  =======  ==================  ======  =======  ======  ========  ===  =======  ====================
 
 Area is the synthesized standard-cell area. P5 is the CI run (``make ci``) on a clean checkout.
 L1 and L2 ran on commit 86d78bb with the RTL of commit 77793b9 in place. F1 is the first pass
@@ -57,3 +68,10 @@ C9f is the rebuilt tree stage on D9's placement, with the platform's wire values
 the netlist with a select register for each canceller row, with the flow of commit 2d72a02 (the
 tree stage as first rebuilt, before C9f's changes) and the fitted wire values; D10's overflow
 is that of its global route. W4 is the whole ``signoff run`` on D10's layout.
+P11 to D11b and P11c to D11c ran on a new build machine with the tree stage of commit 4e27b0e.
+P11 reached placement at commit 558f936 and gave P10's figures exactly. P11b (soft blockages
+round ``u_sd``) and P11c (the channel's blockage alone) are trials. G11 is the global route with
+the stock 50 rounds against overflow, G11b the same tree routed with 10. D11b's figures are
+extracted (``make final``), and its overflow column is that of G11b. E11b is the ECO stage on
+D11b, stopped with 284 router violations after 17 passes. D11c was stopped with 9 met1 shorts
+after the first antenna round.

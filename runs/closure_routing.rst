@@ -164,3 +164,60 @@ still 284 after the seventeenth. The stage was stopped there, and the final stag
 routed database again (commit b86babe), so the ECO stage is not in the chain. It is the third
 way of routing the changed nets that has failed (the incremental route in D6, the route on the
 routed grid in E9, and this one).
+
+Final database and sign-off of D11b
+-----------------------------------
+
+``make final`` on D11b (commit b86babe) extracted the routed block at ss, tt and ff::
+
+   9_final: ss_100C_1v60 setup WNS -1.324 ns, TNS -14.714 ns
+   9_final: ss_100C_1v60 hold WNS 0.188 ns, TNS 0.000 ns
+   9_final: ff_n40C_1v95 hold WNS 0.030 ns, TNS 0.000 ns
+   9_final: ss_100C_1v60 core_clk 6898 registers, arrival mean 3.213 ns, 2.869 to 3.609 ns, spread 0.740 ns
+   9_final: ss_100C_1v60 cfg_clk 41 registers, arrival mean 3.138 ns, 3.130 to 3.148 ns, spread 0.018 ns
+
+Every own check passed on it (``make own-checks``): scan shift, the four-state reset check, the
+clock report, utilization over the L (45.9%), the SRAM read registers, and the loop reserve::
+
+   loop: from the registers:      +2.636 ns, u_solver.decision_q[1]_reg/Q to u_solver.decision_copy_q[37]_reg/D
+   loop: into the registers:      +2.616 ns, u_solver.g_band[1].g_solve.g_part[0].coefficient_q[6]_reg/Q to u_solver.decision_copy_q[37]_reg/D
+   loop: band update:             +3.004 ns, u_solver.decision_copy_q[37]_reg/Q to u_solver.row_sum_re_q[53]_reg/D
+   loop: window from u_sd:        +9.783 ns, u_sd.rdata[2]_reg/Q to u_canc.window_q[122]_reg/D
+   loop: previous-symbol operand: +4.151 ns, u_solver.decision_copy_q[57]_reg/Q to u_canc.g_row[6].operand_lower_q[13]_reg/D
+
+A ``signoff run --only clocks,slack,electrical,antenna`` on the final database showed that the
+clocks check now passes, so its pending row was taken out before the whole run. Run W5 is
+``signoff run signoff/corvo_jd.toml -j 8 --record --out build/signoff/full``, started by hand
+after the own checks, as ``make signoff`` would have started it. It took about 37 minutes,
+2,208 s of it in drc::
+
+   SIGNOFF OPEN corvo_jd (not signed off): 27 passed; open: slack, electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+==========  ==================================================  ==================================
+Check       W4 (D10)                                            W5 (D11b)
+==========  ==================================================  ==================================
+slack       setup -3.591 ns, 121 endpoints; hold -0.036 ns      setup -1.324 ns, 64 endpoints,
+                                                                TNS -14.71 ns; hold +0.031 ns
+electrical  68 slew pins, worst 0.839 ns                        124 slew pins, worst 1.163 ns
+clocks      port registers spread over 0.524 ns (fail)          pass
+power       162.4 mW                                            164.0 mW
+ir          0.08% on each rail                                  0.10% VPWR, 0.19% VGND
+==========  ==================================================  ==================================
+
+Every other check passes, as in W4 (drc with density not checked, lvs with the SRAMs as black
+boxes). Of the 124 slew pins, 64 are antenna diode pins that the detailed route stage's four
+rounds added after the global route stage's last slew repair, 8 are the inputs of the
+``clkbuf_core4_0_*`` buffers on one tree branch net (0.79 ns), and the worst is ``wire36038/A``
+(1.163 ns).
+
+What was not done
+-----------------
+
+* The setup miss was not closed. Its paths hold about 12.6 ns of logic, so the tree's spread
+  (0.740 ns routed, target 0.4) and the logic depth of the canceller's multiply-accumulate both
+  have to move. The post-route ECO, which was to repair what is left, is not in the chain.
+* The slew pins on the diodes were not repaired after the antenna rounds, and the branch net
+  of ``clkbuf_core4_0_*`` was not split.
+* The corridor beside ``u_mf0`` where D11c kept 9 shorts was not read, so the channel's
+  blockage, which gave the best global route so far, is not in the flow.

@@ -4,9 +4,9 @@ Corvo-JD is the joint detector of one carrier in a TD-SCDMA uplink base-station 
 
 ![Routed layout](doc/layout.png)
 
-Final database of run D10 (runs/closure.rst), drawn by `make picture-final`: registers coloured by unit (MAC array blue, canceller orange, solver red), other logic cells grey, fill, decap and diode cells left out, the SRAMs as grey blocks and the notch hatched at the northeast. Wires are not drawn.
+Final database of run D11b (runs/closure_routing.rst), drawn by `make picture-final`: registers coloured by unit (MAC array blue, canceller orange, solver red), other logic cells grey, fill, decap and diode cells left out, the SRAMs as grey blocks and the notch hatched at the northeast. Wires are not drawn.
 
-The block is not signed off. The RTL, the testbench, the model, every stage of the flow from synthesis to GDS and the hand-off views are in. The base revision's current netlist, with a select register for each canceller row, has been routed (run D10) and taken through a whole `signoff` run (W4, `SIGNOFF FAIL`). Setup at the slow corner (-3.591 ns, worse than the -1.954 ns of the previous routed run D9), hold at every corner (-0.036 ns at ff), 68 slew pins, one clock-port skew item and the solver loop's reserve (+2.422 ns against 2.5 ns) are open. The antenna, capacitance and SRAM output load items of W3 are closed. The damped-feedback ECO revision exists as patches of the RTL, model and testbench that pass its bench, mutants and coverage, and its layout is not built. Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
+The block is not signed off. The RTL, the testbench, the model, every stage of the flow from synthesis to GDS and the hand-off views are in. The base revision's current netlist has been routed again (run D11b, with the global router held to 10 rounds against overflow) and taken through a whole `signoff` run (W5, `SIGNOFF FAIL` only on the open slack and electrical items). Setup at the slow corner (-1.324 ns on 64 endpoints, against -3.591 ns in W4) and 124 slew pins are open. Hold, the clocks check and the solver loop's reserve (+2.616 ns) now pass. The damped-feedback ECO revision exists as patches of the RTL, model and testbench that pass its bench, mutants and coverage; its layout script is on a branch of its own and has not landed. Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
 
 ## RTL freeze
 
@@ -16,29 +16,29 @@ The RTL was frozen at commit 840336d. Any later change to the RTL needs a reason
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| core_clk setup | 75 MHz (13.333 ns) at ss_100C_1v60 with 5% OCV, no negative slack | sign-off WNS -3.591 ns, TNS -91.45 ns, 121 of 14,307 endpoints (W4 on D10), not met; worst paths in the canceller's row 0 through a net detoured round a congested strip, and the clock spread; the previous routed run gave -1.954 ns (W3 on D9) | runs/closure.rst, W4 | 2d72a02 |
-| Solver loop reserve | 2.5 ns of setup slack on every path through the decision registers and the four damping points | +2.422 ns into the registers, +2.453 ns from them after routing (`make loop-reserve` on D10), not met; +1.966 ns on D9 | runs/closure.rst | 2d72a02 |
-| Hold | no negative slack at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | not met in W4: -0.036 ns at ff, -0.017 ns at ss, -0.010 ns at tt, on two paths from `u_seq` into `u_loader`'s gated branch; met in W3 | runs/closure.rst, W4 | 2d72a02 |
-| cfg_clk | 37.5 MHz, core_clk divided by two, timed with core_clk | register arrival at ss 3.563 ns mean against core_clk's 3.589 ns (D10, final stage); core_clk registers spread over 1.042 ns; sign-off's clocks check fails one item, the port registers' skew at ss (0.524 ns against 0.5) (W4) | runs/closure.rst, W4 | 2d72a02 |
-| Shift mode | 25 MHz on both clocks, full scan | 16 chains (15 of 459 or 460 flops on core_clk, 41 on cfg_clk) shifted in a gate simulation by `make scan-shift` on D10's final database; shift-mode setup passes in W4, shift-mode hold misses on the same two paths as func | runs/closure.rst, W4 | 2d72a02 |
+| core_clk setup | 75 MHz (13.333 ns) at ss_100C_1v60 with 5% OCV, no negative slack | sign-off WNS -1.324 ns, TNS -14.71 ns, 64 of 14,307 endpoints (W5 on D11b), not met; worst paths on the canceller's multiply-accumulate (`u_canc.g_row[0].operand_lower_q` to `u_canc.lower_re_q`), about 12.6 ns of logic and 0.5 ns of clock spread; W4 on D10 gave -3.591 ns | runs/closure_routing.rst, W5 | b86babe |
+| Solver loop reserve | 2.5 ns of setup slack on every path through the decision registers and the four damping points | +2.616 ns into the registers, +2.636 ns from them, band update +3.004, window +9.783, previous-symbol operand +4.151 (`make loop-reserve` on D11b), met | runs/closure_routing.rst | b86babe |
+| Hold | no negative slack at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | met in W5 in both modes: +0.031 ns at ff, +0.188 ns at ss | runs/closure_routing.rst, W5 | b86babe |
+| cfg_clk | 37.5 MHz, core_clk divided by two, timed with core_clk | register arrival at ss 3.138 ns mean against core_clk's 3.213 ns (D11b, final stage); core_clk registers spread over 0.740 ns at ss (target 0.4, missed); sign-off's clocks check passes (W5) | runs/closure_routing.rst, W5 | b86babe |
+| Shift mode | 25 MHz on both clocks, full scan | 16 chains (15 of 459 or 460 flops on core_clk, 41 on cfg_clk) shifted in a gate simulation by `make scan-shift` on D11b's final database; shift-mode setup and hold pass in W5 | runs/closure_routing.rst, W5 | b86babe |
 | Clock uncertainty | setup 0.4 ns, hold 50 ps | in both SDC files; the early sign-off's sdc check passes | make ci | 840336d |
 | Port budgets | ant 6.0 ns, prm 4.7 ns, sym 5.3 ns, cfg 13.3 ns, buf_2 driver, 10 fF | in the SDC, counted from the mean register arrival after the tree; sign-off's sdc, constrained and clocks checks pass (W3) | runs/signoff_whole.rst, W3 | 97f056b |
-| Utilization | 45% over the L (cells with taps, plus macros) | 45.8% on the final database (D10) | runs/closure.rst | 2d72a02 |
-| Outline | an L, notch at the northeast of about a third of the width and two fifths of the height; die_area_um2 at most 8,650,000 | die 3,395.72 x 2,545.92 um (8,645,200 um2), notch blocked on every layer and cut from the rows; sign-off's goals check passes (W4) | runs/closure.rst, W4 | 2d72a02 |
+| Utilization | 45% over the L (cells with taps, plus macros) | 45.9% on the final database (D11b) | runs/closure_routing.rst | b86babe |
+| Outline | an L, notch at the northeast of about a third of the width and two fifths of the height; die_area_um2 at most 8,650,000 | die 3,395.72 x 2,545.92 um (8,645,200 um2), notch blocked on every layer and cut from the rows; sign-off's goals check passes (W5) | runs/closure_routing.rst, W5 | b86babe |
 | Pins | ant west, prm on the notch's inner edges, sym south, cfg east below the notch | placed by flow/pin_place.py, held by the floorplan check | make ci | 840336d |
-| Layers | signals on met1 to met4, grid on met4 and met5 | routed on met1 to met4, grid on met1, met4 and met5 (W4's routing check passes) | runs/closure.rst, W4 | 2d72a02 |
-| Static IR drop | 2.5% per rail, each SRAM at 8 mW | 0.08% on each rail (1.41 mV on VPWR, 1.47 mV on VGND) in W4; sign-off's ir check passes, estimate | runs/closure.rst, W4 | 2d72a02 |
-| Power | no limit stated; 8 mW for each SRAM | 162.4 mW on the bench's workload, an estimate (W4) | runs/closure.rst, W4 | 2d72a02 |
-| SRAM read data | registered on arrival | in the wrappers, each read-data register placed beside its dout pin (worst dout load 6.95 fF placed, P10); `make sram-reads` passes on D10 | runs/closure.rst | 2d72a02 |
+| Layers | signals on met1 to met4, grid on met4 and met5 | routed on met1 to met4, grid on met1, met4 and met5 (W5's routing check passes) | runs/closure_routing.rst, W5 | b86babe |
+| Static IR drop | 2.5% per rail, each SRAM at 8 mW | 0.10% on VPWR (1.82 mV) and 0.19% on VGND (3.39 mV) in W5; sign-off's ir check passes, estimate | runs/closure_routing.rst, W5 | b86babe |
+| Power | no limit stated; 8 mW for each SRAM | 164.0 mW on the bench's workload at tt_025C_1v80, an estimate (W5) | runs/closure_routing.rst, W5 | b86babe |
+| SRAM read data | registered on arrival | in the wrappers, each read-data register placed beside its dout pin (worst dout load 6.95 fF placed, P11); `make sram-reads` passes on D11b | runs/closure_routing.rst | b86babe |
 | SRAM pin drivers (design review R8) | a strong driver within 10 um of each address and mask pin | buf_12 about 18 um from each pin, the halo between (missed and kept), worst placed slew 0.0758 ns (P10) | runs/closure.rst, P10 | 2d72a02 |
 | Slot cycles | at most 22,000 + 96,000 / LANES (38,000 at 6 lanes) | 35,780 (bench_slot_cycles) | signoff --only bench | 840336d |
-| Cells | about 75,000 after synthesis (ceiling 76,000) | 74,987 after synthesis of the current netlist; 685 clock buffers after the tree (C10) | runs/closure.rst | 8b00538 |
+| Cells | about 75,000 after synthesis (ceiling 76,000) | 74,987 after synthesis of the current netlist; 768 clock buffers after the tree (C11), 1.0% of that count | runs/closure_routing.rst | b86babe |
 | LANES | 8 planned, one of 6, 7, 8, 10 and 12 | 6, nearest the planned size | runs/trial_synthesis.rst | 99ef58d |
-| Bench, mutants, coverage | bench passes; 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | PASS in W4, 29 of 30 and 20 of 20 mutants caught; the survivor is proved equivalent by `make prove-mutant` (doc/verification.rst) | runs/closure.rst, W4 | 2d72a02 |
-| DRC | no violation | the kit's deck finds no violation in the GDS (W4, density not checked); router 0 violations (D10) | runs/closure.rst, W4 | 2d72a02 |
-| LVS | clean | sign-off's lvs passes, the SRAMs as black boxes (W4) | runs/closure.rst, W4 | 2d72a02 |
-| Antenna | no violation | W4's antenna check passes; the routing stage repairs until its own check is clean | runs/closure.rst, W4 | 2d72a02 |
-| Electrical | 0.75 ns slew, the macros' pin capacitance | 68 pins over the slew limit at ss (worst clkbuf_canc_0_0/A, 0.839 ns, on a clock tree net); capacitance passes, SRAM dout loads included (W4) | runs/closure.rst, W4 | 2d72a02 |
+| Bench, mutants, coverage | bench passes; 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | PASS in W5, 29 of 30 and 20 of 20 mutants caught; the survivor is proved equivalent by `make prove-mutant` (doc/verification.rst) | runs/closure_routing.rst, W5 | b86babe |
+| DRC | no violation | the kit's deck finds no violation in the GDS (W5, density not checked); router 0 violations (D11b) | runs/closure_routing.rst, W5 | b86babe |
+| LVS | clean | sign-off's lvs passes, the SRAMs as black boxes (W5) | runs/closure_routing.rst, W5 | b86babe |
+| Antenna | no violation | W5's antenna check passes; the routing stage repairs until its own check is clean (four rounds on D11b) | runs/closure_routing.rst, W5 | b86babe |
+| Electrical | 0.75 ns slew, the macros' pin capacitance | 124 pins over the slew limit at ss (worst wire36038/A, 1.163 ns), 64 of them antenna diode pins added after the last slew repair, 8 on one tree branch net; capacitance passes, SRAM dout loads included (W5), not met | runs/closure_routing.rst, W5 | b86babe |
 
 ## How to run
 
@@ -48,7 +48,7 @@ Run the checks that CI runs on every landing with:
 make ci
 ```
 
-It runs the model's tests, regenerates the test cases and compares them with the committed ones, runs `signoff run signoff/corvo_jd.toml --only lock,design,bench,mutants,coverage`, proves that the surviving mutant changes no output (`make prove-mutant`, and `make prove-mutant-bad` on an observable mutation, which must fail, about 1 minute together), takes the flow through global placement by wire length and legalization with the floorplan and scan check (and its run on a bad settings copy, which must fail), runs the ECO revision's model tests, lock, design and bench (`make ci-eco`), and runs `signoff run --early` on the legalized database. It took 12 minutes on a clean checkout of 697d1ed.
+It runs the model's tests, regenerates the test cases and compares them with the committed ones, runs `signoff run signoff/corvo_jd.toml --only lock,design,bench,mutants,coverage`, proves that the surviving mutant changes no output (`make prove-mutant`, and `make prove-mutant-bad` on an observable mutation, which must fail, about 1 minute together), takes the flow through global placement by wire length and legalization with the floorplan and scan check (and its run on a bad settings copy, which must fail), runs the ECO revision's model tests, lock, design and bench (`make ci-eco`), and runs `signoff run --early` on the legalized database. It took 12 minutes on a clean checkout of ec8821e.
 
 Run the full build and sign-off with:
 
@@ -56,7 +56,7 @@ Run the full build and sign-off with:
 make signoff
 ```
 
-It rebuilds the base revision from a clean checkout to GDS (about two and a half hours on 8 threads, most of it in placement and detailed routing), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv. `make views` writes the hand-off views into build/flow/views. `make eco` repairs the routed database on its extracted parasitics, but it is not yet in the chain to the final database, because its incremental route left setup worse (runs/signoff_whole.rst). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout is not built yet.
+It rebuilds the base revision from a clean checkout to GDS (about two and a half hours on 8 threads, most of it in placement and detailed routing), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv. `make views` writes the hand-off views into build/flow/views. `make eco` repairs the routed database on its extracted parasitics, but it is not in the chain to the final database, because no way of routing its changed nets has yet converged (runs/closure_routing.rst, E11b). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout is not built yet.
 
 You need these tools:
 
