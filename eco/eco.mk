@@ -34,3 +34,47 @@ ci-eco: eco-model-test
 
 ci-eco-function: eco-sources
 	$(SIGNOFF) run $(ECO_CONFIG) --only mutants,coverage -j $(NUM_THREADS) --out build/signoff/ci_eco_function
+
+# cells of the ECO logic, mapped once
+ECO_LOGIC_DIR := $(ECO_DIR)/flow/logic
+export ECO_LOGIC_DIR
+
+$(ECO_LOGIC_DIR)/.done: eco/damp_logic.v eco/damp_synth.tcl flow/config.mk
+	$(YOSYS) -c eco/damp_synth.tcl -l $(ECO_DIR)/flow/logs/eco_logic.log > /dev/null
+	@grep -H 'cells$$' $(ECO_LOGIC_DIR)/*.stat
+	touch $@
+
+eco-logic: $(ECO_LOGIC_DIR)/.done
+
+# layout of the ECO revision on the base revision's final database
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_BASE := $(B)
+ECO_DAMP_LIMIT := 300
+ECO_DAMP_SCRIPTS := eco/damp_eco.py eco/damp_netlist.py flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py
+ECO_DAMP_ENV = BUILD_DIR=$(ECO_FLOW) ECO_BASE_DIR=$(ECO_BASE) ECO_DAMP_LIMIT=$(ECO_DAMP_LIMIT)
+
+.PHONY: eco-logic eco-layout eco-views eco-trial
+
+$(ECO_FLOW)/stamps/layout.hash: FORCE
+	$(call stamp,$(ECO_BASE)/9_final.odb $(foreach c,$(VIEW_CORNERS),$(ECO_BASE)/9_final_$(c).spef) $(ECO_BASE)/reports/scan_chains.json eco/damp_logic.v eco/damp_synth.tcl $(ECO_DAMP_SCRIPTS) $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(ECO_DAMP_LIMIT) $(CORNERS) $(VIEW_CORNERS) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES))
+
+$(ECO_FLOW)/9_final.gds: $(ECO_FLOW)/stamps/layout.hash $(ECO_LOGIC_DIR)/.done
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	$(ECO_DAMP_ENV) $(OPENROAD) -threads $(NUM_THREADS) -python -exit eco/damp_eco.py 2>&1 | tee $(ECO_FLOW)/logs/9_eco_damp.log
+	corners=($(VIEW_CORNERS)); rules=($(VIEW_EXTRACTION_RULES)); \
+	for index in $${!corners[@]}; do \
+		BUILD_DIR=$(ECO_FLOW) EXTRACT_STAGE=9_final EXTRACT_CORNER=$${corners[$$index]} EXTRACT_RULES=$${rules[$$index]} \
+			$(OPENROAD) -threads $(NUM_THREADS) -exit flow/extract.tcl 2>&1 | tee $(ECO_FLOW)/logs/9_extract_$${corners[$$index]}.log; \
+	done
+	BUILD_DIR=$(ECO_FLOW) $(OPENROAD) -threads $(NUM_THREADS) -exit flow/final_timing.tcl 2>&1 | tee $(ECO_FLOW)/logs/9_final_timing.log
+	$(KLAYOUT_PYTHON) flow/gds.py --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+		--gds $(CELL_GDS) $(SRAM_GDS) --top $(DESIGN) $(ECO_FLOW)/9_final.def $@ 2>&1 | tee $(ECO_FLOW)/logs/9_gds.log
+
+eco-layout: $(ECO_FLOW)/9_final.gds
+
+# the netlist change and legalization alone, on a placed database of the base
+ECO_TRIAL_DB ?= $(B)/5_place_dp.odb
+eco-trial: $(ECO_LOGIC_DIR)/.done
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	$(ECO_DAMP_ENV) ECO_BASE_DB=$(ECO_TRIAL_DB) ECO_DAMP_STOP=legalize \
+		$(OPENROAD) -threads $(NUM_THREADS) -python -exit eco/damp_eco.py 2>&1 | tee $(ECO_FLOW)/logs/9_eco_trial.log

@@ -1,0 +1,304 @@
+"""Damped-feedback ECO on the base revision's final database"""
+
+import json
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import damp_netlist  # noqa: E402
+
+build = os.environ["BUILD_DIR"]
+base = os.environ["ECO_BASE_DIR"]
+base_database = os.environ.get("ECO_BASE_DB", f"{base}/9_final.odb")
+stop_after = os.environ.get("ECO_DAMP_STOP", "")
+limit = int(os.environ["ECO_DAMP_LIMIT"])
+reports = os.path.join(build, "reports")
+os.makedirs(reports, exist_ok=True)
+tech = Tech()
+design = Design(tech)
+
+
+def tcl(command):
+    return design.evalTclString(command)
+
+
+def say(text):
+    print(f"eco_damp: {text}", flush=True)
+
+
+# views, the base layout and its parasitics
+tcl(f"set stage_input {base_database}")
+tcl("source flow/load_corners.tcl")
+tcl("source flow/reports.tcl")
+block = design.getBlock()
+database = block.getDataBase()
+
+# escape brackets in flat instance names for the SPEF reader
+# The SRAM pin drivers carry bare brackets. They are renamed for this session
+# and get their names back before the database is written.
+bare = {}
+for inst in block.getInsts():
+    name = inst.getName()
+    if re.search(r"(^|[^\\])[][]", name):
+        new_name = re.sub(r"\\?([][])", r"\\\1", name)
+        inst.rename(new_name)
+        bare[new_name] = name
+say(f"{len(bare)} instance names escaped for this session")
+for corner in os.environ["CORNERS"].split() if stop_after != "legalize" else []:
+    tcl(f"read_spef -corner {corner} {base}/9_final_{corner}.spef")
+tcl("report_parasitic_annotation")
+if stop_after != "legalize":
+    tcl("set ::clock_tree_built 1")
+tcl("read_sdc $::env(FUNC_SDC)")
+
+# figures before the change
+tcl("""
+proc report_corners_text {stage} {
+    set_case_analysis 0 [get_ports scan_en]
+    set lines {}
+    foreach corner $::env(CORNERS) {
+        set scene [sta::find_scene $corner]
+        foreach side {max min} check {setup hold} {
+            lappend lines [format "%s %s WNS %.3f ns, TNS %.3f ns" $corner $check \
+                [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+        }
+    }
+    unset_case_analysis [get_ports scan_en]
+    return [join $lines "; "]
+}
+""")
+tcl("report_corners 9_eco_before")
+tcl(f"report_check_types -max_slew -max_capacitance -max_fanout -violators > {reports}/9_eco_before_electrical.txt")
+before = tcl("report_corners_text 9_eco_before")
+
+
+# record cells and connections as the base has them
+def cell_state(inst):
+    nets = tuple(iterm.getNet().getId() if iterm.getNet() else None for iterm in inst.getITerms())
+    return inst.getMaster().getName(), tuple(inst.getLocation()), inst.getOrient(), nets
+
+
+def is_fill(inst):
+    return inst.getName().startswith("FILLER_")
+
+
+cells = {inst.getName(): cell_state(inst) for inst in block.getInsts() if not is_fill(inst)}
+connections = {net.getName(): sorted(iterm.getId() for iterm in net.getITerms()) for net in block.getNets() if not net.isSpecial()}
+
+
+def count_changes(when):
+    counts = {"added": 0, "resized": 0, "moved": 0, "rewired": 0, "removed": 0}
+    present = 0
+    for inst in block.getInsts():
+        if is_fill(inst):
+            continue
+        name = inst.getName()
+        if name not in cells:
+            counts["added"] += 1
+            continue
+        present += 1
+        master, location, orient, nets = cells[name]
+        state = cell_state(inst)
+        if state[0] != master:
+            counts["resized"] += 1
+        elif state[1] != location or state[2] != orient:
+            counts["moved"] += 1
+        elif state[3] != nets:
+            counts["rewired"] += 1
+    counts["removed"] = len(cells) - present
+    say(f"{when}, " + ", ".join(f"{value} {key}" for key, value in counts.items()) + " cells")
+    return counts, counts["added"] + counts["resized"] + counts["moved"]
+
+
+# set up the incremental global route on the routed block
+tcl("set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)")
+adjustments = os.environ["ROUTE_ADJUSTMENTS"].split()
+for layer, adjustment in zip(adjustments[0::2], adjustments[1::2]):
+    tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+if stop_after != "legalize":
+    tcl("global_route -start_incremental -allow_congestion")
+
+# add the damped-feedback logic and its three registers
+change = damp_netlist.apply(database, block, os.environ["ECO_LOGIC_DIR"])
+damp_netlist.place(change)
+with open(os.path.join(base, "reports", "scan_chains.json")) as handle:
+    chains = damp_netlist.hook_flops(change, json.load(handle))
+kinds = damp_netlist.summary(change)
+with open(os.path.join(reports, "scan_chains.json"), "w") as handle:
+    json.dump(chains, handle, indent=1)
+core_lengths = [entry["length"] for entry in chains if entry["clock"] == "core_clk"]
+say(f"core_clk chains {min(core_lengths)} to {max(core_lengths)} flops")
+if max(core_lengths) > 1.1 * min(core_lengths):
+    raise damp_netlist.EcoError("core_clk chains out of the 10% balance")
+
+# take out the fill beside the new cells
+# Only the fill within 10 um of a new cell goes, so that the rest of the
+# rows keep their fill cells and names.
+margin = 10000
+boxes = []
+for inst in change.added:
+    x, y = inst.getLocation()
+    boxes.append((x - margin, y - margin, x + margin, y + margin))
+fill_removed = 0
+for inst in list(block.getInsts()):
+    if not is_fill(inst):
+        continue
+    box = inst.getBBox()
+    if any(box.xMax() > x0 and box.xMin() < x1 and box.yMax() > y0 and box.yMin() < y1 for x0, y0, x1, y1 in boxes):
+        odb.dbInst_destroy(inst)
+        fill_removed += 1
+say(f"{fill_removed} fill cells taken out beside the new cells")
+count_changes("after the netlist change")
+
+# hold everything that the change does not touch
+# Repair may then buffer and size only the new and rewired nets and the cells
+# on them. Clock nets and their drivers stay held, and registers keep their
+# sizes so that no clock pin moves.
+changed_nets = set()
+for net in block.getNets():
+    if net.isSpecial():
+        continue
+    if net.getName() not in connections or connections[net.getName()] != sorted(iterm.getId() for iterm in net.getITerms()):
+        changed_nets.add(net.getId())
+free_cells = set()
+for net in block.getNets():
+    if net.getId() in changed_nets and net.getSigType() != "CLOCK":
+        free_cells.update(iterm.getInst().getId() for iterm in net.getITerms())
+held = []
+for net in block.getNets():
+    if net.getId() not in changed_nets or net.getSigType() == "CLOCK":
+        net.setDoNotTouch(True)
+        held.append(net)
+for inst in block.getInsts():
+    if inst.getId() not in free_cells:
+        inst.setDoNotTouch(True)
+        held.append(inst)
+say(f"{len(changed_nets)} new or rewired nets and {len(free_cells)} cells on them left free for repair")
+tcl("set_dont_use [get_lib_cells {sky130_fd_sc_hd__df* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dl[rx]* sky130_fd_sc_hd__*dlclkp*}]")
+tcl("est::set_parasitics_src placement")
+tcl("report_corners 9_eco_change")
+say(f"after the change, before repair: {tcl('report_corners_text 9_eco_change')}")
+
+# repair what the change needs, within the limit
+# The setup repair gets a few iterations only, and the count is checked after
+# each step.
+tcl("repair_design -max_utilization 100 -slew_margin 10 -cap_margin 10")
+counts, changed = count_changes("after the slew repair")
+room = limit - changed
+if room > 10:
+    tcl(f"repair_timing -setup -sequence sizeup,swap,buffer -skip_buffer_removal -skip_last_gasp -max_utilization 100 "
+        f"-max_iterations {max(1, (room - 10) // 2)}")
+    counts, changed = count_changes("after the setup repair")
+tcl(f"repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization 100 -max_buffer_percent 0.05")
+counts, changed = count_changes("after the hold repair")
+tcl("report_corners 9_eco_repair")
+if changed > limit:
+    raise damp_netlist.EcoError(f"the change and repair take {changed} cells, more than the limit of {limit}")
+for item in held:
+    item.setDoNotTouch(False)
+
+# legalize only new and resized cells
+locked = []
+for inst in block.getInsts():
+    name = inst.getName()
+    if inst.getPlacementStatus() == "PLACED" and name in cells and cell_state(inst)[:3] == cells[name][:3]:
+        inst.setPlacementStatus("LOCKED")
+        locked.append(inst)
+    elif inst.getPlacementStatus() == "PLACED" and is_fill(inst):
+        inst.setPlacementStatus("LOCKED")
+        locked.append(inst)
+tcl("set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1")
+tcl("detailed_placement")
+for inst in locked:
+    inst.setPlacementStatus("PLACED")
+tcl("set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0")
+tcl("check_placement -verbose")
+counts, changed = count_changes("after legalization")
+if changed > limit:
+    raise damp_netlist.EcoError(f"legalization leaves {changed} cells changed, more than the limit of {limit}")
+tcl("report_corners 9_eco_legal")
+say(f"after legalization: {tcl('report_corners_text 9_eco_legal')}")
+if stop_after == "legalize":
+    tcl(f"write_db {build}/9_eco_legal.odb")
+    sys.exit(0)
+
+# unroute nets whose pins changed or moved
+touched = set()
+for inst in block.getInsts():
+    name = inst.getName()
+    if is_fill(inst) or (name in cells and cell_state(inst)[:3] == cells[name][:3]):
+        continue
+    for iterm in inst.getITerms():
+        if iterm.getNet() is not None and not iterm.getNet().isSpecial():
+            touched.add(iterm.getNet().getName())
+for net in block.getNets():
+    if net.isSpecial():
+        continue
+    name = net.getName()
+    if name in connections and connections[name] == sorted(iterm.getId() for iterm in net.getITerms()) and name not in touched:
+        continue
+    touched.add(name)
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+say(f"{len(touched)} nets to route again")
+
+# route the changed nets
+tcl(f"global_route -end_incremental -congestion_report_file {reports}/9_eco_congestion.rpt")
+tcl("filler_placement $::env(FILL_CELLS)")
+tcl("global_connect")
+tcl("check_placement -verbose")
+route_options = (f"-output_drc {reports}/9_eco_drc.rpt -drc_report_iter_step 10 "
+                 "-droute_end_iter $::env(DETAIL_ROUTE_PASSES) -verbose 1")
+tcl(f"detailed_route {route_options}")
+
+# repair antennas that routing left
+antennas = int(tcl("check_antennas"))
+for round_index in range(3):
+    if antennas == 0:
+        break
+    tcl("""
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
+""")
+    tcl("repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 10 -allow_congestion")
+    tcl("check_placement -verbose")
+    tcl("filler_placement $::env(FILL_CELLS)")
+    tcl("global_connect")
+    tcl(f"detailed_route {route_options}")
+    previous = antennas
+    antennas = int(tcl("check_antennas"))
+    if antennas >= previous:
+        break
+
+# figures after routing
+counts, changed = count_changes("after routing")
+violations = int(tcl("drt::detailed_route_num_drvs"))
+say(f"{antennas} antenna nets after routing")
+say(f"{violations} router violations after routing")
+say(f"{changed} cells added, resized or moved, limit {limit}")
+figures = {"counts": counts, "changed": changed, "limit": limit, "router violations": violations,
+           "antenna nets": antennas, "added by kind": kinds, "removed buffers": change.removed,
+           "pins moved": len(change.rewired), "before": before}
+with open(os.path.join(reports, "9_eco_figures.json"), "w") as handle:
+    json.dump(figures, handle, indent=1)
+
+# give the drivers their names back and write the layout
+for inst in block.getInsts():
+    if inst.getName() in bare:
+        inst.rename(bare[inst.getName()])
+tcl(f"write_db {build}/9_final.odb")
+tcl(f"write_def {build}/9_final.def")
+tcl(f"write_verilog {build}/9_final.v")
+tcl(f"write_verilog -include_pwr_gnd {build}/9_final_power.v")
+tcl("report_design_area")
+if violations > 0:
+    raise damp_netlist.EcoError(f"{violations} router violations left")
+if changed > limit:
+    raise damp_netlist.EcoError(f"{changed} cells changed, more than the limit of {limit}")

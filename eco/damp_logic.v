@@ -1,0 +1,130 @@
+// Damped-feedback ECO logic
+
+// Three quarters of a six-bit decision, rounded toward zero
+module eco_damp (
+  input  wire       enable,
+  input  wire [5:0] value,
+  output wire [5:0] damped
+);
+
+  wire [5:0] quarter;
+  wire       borrow;
+
+  assign quarter = enable ? {{2{value[5]}}, value[5:2]} : 6'd0;
+  assign borrow = enable & ~value[5] & (value[1] | value[0]);
+  assign damped = value - quarter - {5'd0, borrow};
+
+endmodule
+
+// Solver: the next decision into decision_q and copies 0 to 3
+module eco_solver_damp (
+  input  wire       damp,
+  input  wire [5:0] next_re,
+  input  wire [5:0] next_im,
+  output wire [5:0] damped_re,
+  output wire [5:0] damped_im
+);
+
+  eco_damp u_re (.enable(damp), .value(next_re), .damped(damped_re));
+  eco_damp u_im (.enable(damp), .value(next_im), .damped(damped_im));
+
+endmodule
+
+// Canceller: the row operands in a cancel and in the solve
+module eco_operand_damp (
+  input  wire        damp_pass,
+  input  wire [1:0]  mac_tag,
+  input  wire [1:0]  phase,
+  input  wire [19:0] operand_lower,
+  input  wire [11:0] operand_upper,
+  output wire [19:0] damped_lower,
+  output wire [11:0] damped_upper
+);
+
+  wire       damp_operand;
+  wire [5:0] lower_re;
+  wire [5:0] lower_im;
+
+  // MAC_CANCEL is 1 and PHASE_SOLVE is 2
+  assign damp_operand = damp_pass & ((mac_tag == 2'd1) | (phase == 2'd2));
+
+  eco_damp u_lower_re (.enable(damp_operand), .value(operand_lower[5:0]), .damped(lower_re));
+  eco_damp u_lower_im (.enable(damp_operand), .value(operand_lower[15:10]), .damped(lower_im));
+  eco_damp u_upper_re (.enable(damp_operand), .value(operand_upper[5:0]), .damped(damped_upper[5:0]));
+  eco_damp u_upper_im (.enable(damp_operand), .value(operand_upper[11:6]), .damped(damped_upper[11:6]));
+
+  assign damped_lower[5:0] = lower_re;
+  assign damped_lower[9:6] = damp_operand ? {4{lower_re[5]}} : operand_lower[9:6];
+  assign damped_lower[15:10] = lower_im;
+  assign damped_lower[19:16] = damp_operand ? {4{lower_im[5]}} : operand_lower[19:16];
+
+endmodule
+
+// Canceller: damp the first pass only
+module eco_pass_damp (
+  input  wire hdr_damp,
+  input  wire second,
+  output wire next
+);
+
+  assign next = hdr_damp & ~second;
+
+endmodule
+
+// Loader: copy the control bit when a header is accepted
+module eco_header_damp (
+  input  wire header_accepted,
+  input  wire ctrl_damp,
+  input  wire hdr_damp,
+  output wire next
+);
+
+  assign next = header_accepted ? ctrl_damp : hdr_damp;
+
+endmodule
+
+// Registers: CTRL.DAMP, written with bit 0 under strobe 0
+module eco_ctrl_damp (
+  input  wire       write_ready,
+  input  wire       awvalid,
+  input  wire       wvalid,
+  input  wire [9:0] write_address,
+  input  wire       write_strobe,
+  input  wire       write_data,
+  input  wire       test_mode,
+  input  wire       reset_n,
+  input  wire       registered_chain,
+  input  wire       damp,
+  output wire       next
+);
+
+  wire write;
+  wire registered_reset_n;
+
+  assign write = write_ready & awvalid & wvalid & (write_address == 10'h002) & write_strobe;
+  assign registered_reset_n = test_mode ? reset_n : registered_chain;
+  assign next = registered_reset_n & (write ? write_data : damp);
+
+endmodule
+
+// Registers: read data of CTRL bit 0 and CONFIG bit 8, ORed into the read register's
+// input, which holds 0 in those bits for those addresses
+module eco_read_damp (
+  input  wire       rvalid,
+  input  wire       arvalid,
+  input  wire       local_reset_n,
+  input  wire [9:0] read_address,
+  input  wire       damp,
+  input  wire       data0,
+  input  wire       data8,
+  output wire       next0,
+  output wire       next8
+);
+
+  wire read;
+
+  assign read = ~rvalid & local_reset_n & arvalid;
+  assign next0 = data0 | (read & (read_address == 10'h002) & damp);
+  assign next8 = data8 | (read & (read_address == 10'h001));
+
+endmodule
