@@ -78,3 +78,40 @@ eco-trial: $(ECO_LOGIC_DIR)/.done
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
 	$(ECO_DAMP_ENV) ECO_BASE_DB=$(ECO_TRIAL_DB) ECO_DAMP_STOP=legalize \
 		$(OPENROAD) -threads $(NUM_THREADS) -python -exit eco/damp_eco.py 2>&1 | tee $(ECO_FLOW)/logs/9_eco_trial.log
+
+# hand-off views of the ECO revision, one corner a session, as for the base revision
+ECO_VIEWS := $(ECO_FLOW)/views
+
+$(ECO_FLOW)/stamps/views.hash: FORCE
+	$(call stamp,$(ECO_FLOW)/9_final.gds flow/views.tcl flow/view_sdc.tcl flow/view_check.tcl flow/abstract.tcl flow/abstract.py $(MODE_SDCS) constraints/corvo_jd_common.sdc,$(VIEW_CORNERS) $(VIEW_MODES))
+
+$(ECO_VIEWS)/.done: $(ECO_FLOW)/stamps/views.hash $(ECO_FLOW)/9_final.gds
+	@mkdir -p $(ECO_VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+		BUILD_DIR=$(ECO_FLOW) VIEW_CORNER=$$corner $(OPENROAD) -threads $(NUM_THREADS) -exit flow/views.tcl 2>&1 | tee $(ECO_FLOW)/logs/10_views_$$corner.log; \
+		cp $(ECO_FLOW)/9_final_$$corner.spef $(ECO_VIEWS)/$(DESIGN)_$$corner.spef; \
+	done
+	for mode in $(VIEW_MODES); do \
+		BUILD_DIR=$(ECO_FLOW) VIEW_MODE=$$mode $(OPENROAD) -threads $(NUM_THREADS) -exit flow/view_sdc.tcl 2>&1 | tee $(ECO_FLOW)/logs/10_sdc_$$mode.log; \
+	done
+	BUILD_DIR=$(ECO_FLOW) $(OPENROAD) -threads $(NUM_THREADS) -exit flow/abstract.tcl 2>&1 | tee $(ECO_FLOW)/logs/10_abstract.log
+	$(OPENROAD) -python -exit flow/abstract.py $(ECO_FLOW)/9_final.odb $(ECO_VIEWS)/$(DESIGN)_raw.lef $(ECO_VIEWS)/$(DESIGN).lef 2>&1 | tee -a $(ECO_FLOW)/logs/10_abstract.log
+	cp $(ECO_FLOW)/9_final.gds $(ECO_VIEWS)/$(DESIGN).gds
+	cp $(ECO_FLOW)/9_final.v $(ECO_VIEWS)/$(DESIGN).v
+	cp $(ECO_FLOW)/9_final_power.v $(ECO_VIEWS)/$(DESIGN)_power.v
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_FLOW) view-check
+	touch $@
+
+eco-views: $(ECO_VIEWS)/.done
+
+# own checks of the ECO layout: scan shift through its chains and the loop's slack
+# The ECO's damping uses the loop's reserve, so its loop check asks for a slack
+# of zero or more.
+ECO_CHECKS_DIR := build/eco/checks
+.PHONY: eco-scan-shift eco-loop-reserve
+
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift OWN_DB=$(ECO_FLOW)/9_final.odb OWN_CHAINS=$(ECO_FLOW)/reports/scan_chains.json CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+eco-loop-reserve:
+	$(MAKE) --no-print-directory loop-reserve OWN_DB=$(ECO_FLOW)/9_final.odb CHECKS_DIR=$(ECO_CHECKS_DIR) LOOP_RESERVE_NS=0
