@@ -51,7 +51,7 @@ say(f"{len(bare)} instance names escaped for this session")
 for corner in os.environ["CORNERS"].split() if stop_after != "legalize" else []:
     tcl(f"read_spef -corner {corner} {base}/9_final_{corner}.spef")
 tcl("report_parasitic_annotation")
-if stop_after != "legalize":
+if os.environ.get("ECO_IDEAL_CLOCKS", "0") != "1":
     tcl("set ::clock_tree_built 1")
 tcl("read_sdc $::env(FUNC_SDC)")
 
@@ -124,9 +124,11 @@ if stop_after != "legalize":
 
 # add the damped-feedback logic and its three registers
 change = damp_netlist.apply(database, block, os.environ["ECO_LOGIC_DIR"])
-damp_netlist.place(change)
+control = [block.findNet(name) for name in ("solver_damp", "hdr_damp", "ctrl_damp")]
+damp_netlist.place(change, control)
 with open(os.path.join(base, "reports", "scan_chains.json")) as handle:
     chains = damp_netlist.hook_flops(change, json.load(handle))
+damp_netlist.place(change, control, flops_placed=True)
 kinds = damp_netlist.summary(change)
 with open(os.path.join(reports, "scan_chains.json"), "w") as handle:
     json.dump(chains, handle, indent=1)
@@ -186,7 +188,8 @@ say(f"after the change, before repair: {tcl('report_corners_text 9_eco_change')}
 # repair what the change needs, within the limit
 # The setup repair gets a few iterations only, and the count is checked after
 # each step.
-tcl("repair_design -max_utilization 100 -slew_margin 10 -cap_margin 10")
+tcl(f"report_check_types -max_slew -max_capacitance -max_fanout -violators > {reports}/9_eco_change_electrical.txt")
+tcl(f"repair_design -max_utilization 100 -max_wire_length {os.environ.get('ECO_MAX_WIRE_UM', '10000')}")
 counts, changed = count_changes("after the slew repair")
 room = limit - changed
 if room > 10:

@@ -16,47 +16,33 @@ module eco_damp (
 
 endmodule
 
-// Solver: the next decision into decision_q and copies 0 to 3
-module eco_solver_damp (
-  input  wire       damp,
-  input  wire [5:0] next_re,
-  input  wire [5:0] next_im,
-  output wire [5:0] damped_re,
-  output wire [5:0] damped_im
+// Canceller: damp the row operands in a cancel and in the solve
+// MAC_CANCEL is 1 and PHASE_SOLVE is 2.
+module eco_operand_enable (
+  input  wire       damp_pass,
+  input  wire [1:0] mac_tag,
+  input  wire [1:0] phase,
+  output wire       damp_operand
 );
 
-  eco_damp u_re (.enable(damp), .value(next_re), .damped(damped_re));
-  eco_damp u_im (.enable(damp), .value(next_im), .damped(damped_im));
+  assign damp_operand = damp_pass & ((mac_tag == 2'd1) | (phase == 2'd2));
 
 endmodule
 
-// Canceller: the row operands in a cancel and in the solve
-module eco_operand_damp (
-  input  wire        damp_pass,
-  input  wire [1:0]  mac_tag,
-  input  wire [1:0]  phase,
-  input  wire [19:0] operand_lower,
-  input  wire [11:0] operand_upper,
-  output wire [19:0] damped_lower,
-  output wire [11:0] damped_upper
+// Canceller: the sign extension of the lower operand follows the damped value,
+// because a damped -1 is 0
+module eco_operand_sign (
+  input  wire       damp_operand,
+  input  wire       lower_re_sign,
+  input  wire       lower_im_sign,
+  input  wire [3:0] operand_re_upper,
+  input  wire [3:0] operand_im_upper,
+  output wire [3:0] damped_re_upper,
+  output wire [3:0] damped_im_upper
 );
 
-  wire       damp_operand;
-  wire [5:0] lower_re;
-  wire [5:0] lower_im;
-
-  // MAC_CANCEL is 1 and PHASE_SOLVE is 2
-  assign damp_operand = damp_pass & ((mac_tag == 2'd1) | (phase == 2'd2));
-
-  eco_damp u_lower_re (.enable(damp_operand), .value(operand_lower[5:0]), .damped(lower_re));
-  eco_damp u_lower_im (.enable(damp_operand), .value(operand_lower[15:10]), .damped(lower_im));
-  eco_damp u_upper_re (.enable(damp_operand), .value(operand_upper[5:0]), .damped(damped_upper[5:0]));
-  eco_damp u_upper_im (.enable(damp_operand), .value(operand_upper[11:6]), .damped(damped_upper[11:6]));
-
-  assign damped_lower[5:0] = lower_re;
-  assign damped_lower[9:6] = damp_operand ? {4{lower_re[5]}} : operand_lower[9:6];
-  assign damped_lower[15:10] = lower_im;
-  assign damped_lower[19:16] = damp_operand ? {4{lower_im[5]}} : operand_lower[19:16];
+  assign damped_re_upper = damp_operand ? {4{lower_re_sign}} : operand_re_upper;
+  assign damped_im_upper = damp_operand ? {4{lower_im_sign}} : operand_im_upper;
 
 endmodule
 

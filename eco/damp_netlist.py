@@ -184,6 +184,20 @@ class Change:
         self.say(f"{top}: {len(created)} cells")
         return created
 
+    def add_buffer(self, group, source, moved, beside, master="sky130_fd_sc_hd__buf_4"):
+        """Drive some loads of a net through a new buffer placed beside a given cell."""
+        self.count += 1
+        inst = odb.dbInst_create(self.block, self.database.findMaster(master), f"{PREFIX}_{group}_{self.count}")
+        net = create_net(self.block, f"{PREFIX}_{group}_net_{self.count}")
+        self.new_nets.append(net)
+        inst.findITerm("A").connect(source)
+        inst.findITerm("X").connect(net)
+        self.added.append(inst)
+        self.beside[inst.getId()] = beside
+        for iterm in moved:
+            self.move_load(iterm, net)
+        return inst
+
     def move_load(self, iterm, net):
         old = iterm.getNet()
         iterm.disconnect()
@@ -191,16 +205,15 @@ class Change:
         self.rewired.append(iterm.getInst().getName())
         drop_unloaded_buffers(self.block, old, self.removed)
 
-    def new_flop(self, name, master_name, group_pattern, data, output, reset=None):
+    def new_flop(self, name, master_name, group_pattern, data, output, terminals, reset=None):
         """A scan flop beside the nearest register of its group, on that register's clock leaf and scan chain."""
         master = self.database.findMaster(master_name)
         inst = odb.dbInst_create(self.block, master, escaped(name))
         inst.findITerm("D").connect(data)
         inst.findITerm("Q").connect(output)
-        if reset is not None:
-            inst.findITerm("RESET_B").connect(reset)
         self.added.append(inst)
         self.flops.append((inst, group_pattern))
+        self.terminals[inst.getId()] = terminals
         return inst
 
 
@@ -247,6 +260,10 @@ def apply(database, block, logic_dir):
     """Add the damped-feedback logic; return the change record."""
     change = Change(database, block, logic_dir)
     change.flops = []
+    change.terminals = {}
+    change.anchors = {}
+    change.beside = {}
+    change.group_inputs = {}
 
     # new register outputs
     solver_damp = create_net(block, "solver_damp")
@@ -275,9 +292,9 @@ def apply(database, block, logic_dir):
         change.new_nets += [connections[f"damped_re[{bit}]"], connections[f"damped_im[{bit}]"]]
 
     # decision_q and copies 0 to 3 take the damped decision, copy 4 keeps the undamped one
-    # The buffers that repair put between the clip and the registers stay. A
-    # buffer that also feeds copy 4 moves with the others, and copy 4 then
-    # takes the clip's output directly.
+    # The buffers that repair put between the clip and the registers move to
+    # the damped decision. Where one of them also fed copy 4, copy 4 gets a
+    # buffer of its own on the clip's output.
     for bit in range(12):
         damped = connections[f"damped_re[{bit}]"] if bit < 6 else connections[f"damped_im[{bit - 6}]"]
         source, flops = next_bits[bit]
@@ -285,15 +302,21 @@ def apply(database, block, logic_dir):
         undamped = flops[5].findITerm("D")
         if {iterm.getId() for iterm in sinks(source)} != targets | {undamped.getId()}:
             raise EcoError(f"decision bit {bit} also feeds other logic")
-        split = False
         for iterm in [iterm for iterm in loads(source) if iterm.getId() != undamped.getId()]:
-            terminals = {terminal.getId() for terminal in (sinks(buffer_output(iterm.getInst()).getNet()) if is_buffer(iterm.getInst()) else [iterm])}
-            if terminals & targets:
+            if not is_buffer(iterm.getInst()):
                 change.move_load(iterm, damped)
-                split = split or undamped.getId() in terminals
-        if split:
-            change.move_load(undamped, source)
-    change.instantiate("eco_solver_damp", "solver", connections)
+                continue
+            terminals = sinks(buffer_output(iterm.getInst()).getNet())
+            change.move_load(iterm, damped)
+            if undamped.getId() in {terminal.getId() for terminal in terminals}:
+                change.add_buffer("keep", source, [undamped], driver(source).getInst())
+    for part in ("re", "im"):
+        part_connections = {"enable": solver_damp}
+        for bit in range(6):
+            part_connections[f"value[{bit}]"] = connections[f"next_{part}[{bit}]"]
+            part_connections[f"damped[{bit}]"] = connections[f"damped_{part}[{bit}]"]
+        change.instantiate("eco_damp", f"solver_{part}", part_connections)
+        change.group_inputs[f"solver_{part}"] = [connections[f"next_{part}[{bit}]"] for bit in range(6)]
     change.say("decision_q and decision_copy_q copies 0 to 3 moved to the damped decision")
 
     # band update of the last row reads copy 3 in place of copy 4
@@ -302,6 +325,7 @@ def apply(database, block, logic_dir):
         copy4 = find_inst(block, f"u_solver.decision_copy_q[{48 + bit}]_reg")
         copy3 = find_inst(block, f"u_solver.decision_copy_q[{36 + bit}]_reg")
         target = pin_net(copy3, "Q")
+        band_loads = []
         for iterm in loads(pin_net(copy4, "Q")):
             if iterm.getMTerm().getName() == "SCD":
                 continue
@@ -317,8 +341,12 @@ def apply(database, block, logic_dir):
             if len(kinds) != 1:
                 raise EcoError(f"load {iterm.getInst().getName()} of copy 4 bit {bit} is shared")
             if kinds == {"band"}:
-                change.move_load(iterm, target)
-                moved += 1
+                band_loads.append(iterm)
+        # The last row's loads lie beside copy 4, some 400 um from copy 3,
+        # so a buffer beside copy 3 drives the long wire.
+        if band_loads:
+            change.add_buffer("band", target, band_loads, copy3)
+            moved += len(band_loads)
     if moved == 0:
         raise EcoError("no band-update load found on decision_copy_q copy 4")
     change.say(f"{moved} band-update loads moved from decision copy 4 to copy 3")
@@ -337,37 +365,47 @@ def apply(database, block, logic_dir):
             if found != expected:
                 raise EcoError(f"operand_{kind} bit {bit} also feeds other logic")
             operand[(kind, bit)] = source
-    connections = {
-        "damp_pass": solver_damp,
-        "mac_tag[0]": pin_net(find_inst(block, "u_canc.mac_tag_q[4]_reg"), "Q"),
-        "mac_tag[1]": pin_net(find_inst(block, "u_canc.mac_tag_q[5]_reg"), "Q"),
-        "phase[0]": pin_net(find_inst(block, "u_canc.phase_q[0]_reg"), "Q"),
-        "phase[1]": pin_net(find_inst(block, "u_canc.phase_q[1]_reg"), "Q"),
-    }
+    damp_operand = create_net(block, "u_canc.damp_operand")
+    change.new_nets.append(damp_operand)
     damped_operand = {}
-    for (kind, bit), source in operand.items():
-        connections[f"operand_{kind}[{bit}]"] = source
-        damped_operand[(kind, bit)] = create_net(block, f"u_canc.damped_{kind}[{bit}]")
-        connections[f"damped_{kind}[{bit}]"] = damped_operand[(kind, bit)]
-        change.new_nets.append(damped_operand[(kind, bit)])
+    for key in operand:
+        damped_operand[key] = create_net(block, f"u_canc.damped_{key[0]}[{key[1]}]")
+        change.new_nets.append(damped_operand[key])
 
     # move the operand loads before the new cells join the source nets
     for key, source in operand.items():
         for iterm in loads(source):
             change.move_load(iterm, damped_operand[key])
-    change.instantiate("eco_operand_damp", "canceller", connections)
+    change.instantiate("eco_operand_enable", "enable", {
+        "damp_pass": solver_damp,
+        "mac_tag[0]": pin_net(find_inst(block, "u_canc.mac_tag_q[4]_reg"), "Q"),
+        "mac_tag[1]": pin_net(find_inst(block, "u_canc.mac_tag_q[5]_reg"), "Q"),
+        "phase[0]": pin_net(find_inst(block, "u_canc.phase_q[0]_reg"), "Q"),
+        "phase[1]": pin_net(find_inst(block, "u_canc.phase_q[1]_reg"), "Q"),
+        "damp_operand": damp_operand,
+    })
+
+    # four damped parts: lower real bits 5:0, lower imaginary bits 15:10, upper real and imaginary
+    # The lower operand's sign bits 9:6 and 19:16 follow the damped sign.
+    sign = {}
+    for name, kind, low in (("lower_re", "lower", 0), ("lower_im", "lower", 10), ("upper_re", "upper", 0), ("upper_im", "upper", 6)):
+        part_connections = {"enable": damp_operand}
+        for bit in range(6):
+            part_connections[f"value[{bit}]"] = operand[(kind, low + bit)]
+            part_connections[f"damped[{bit}]"] = damped_operand[(kind, low + bit)]
+        change.instantiate("eco_damp", name, part_connections)
+        change.group_inputs[name] = [operand[(kind, low + bit)] for bit in range(6)]
+        sign[name] = damped_operand[(kind, low + 5)]
+    sign_connections = {"damp_operand": damp_operand, "lower_re_sign": sign["lower_re"], "lower_im_sign": sign["lower_im"]}
+    for bit in range(4):
+        sign_connections[f"operand_re_upper[{bit}]"] = operand[("lower", 6 + bit)]
+        sign_connections[f"operand_im_upper[{bit}]"] = operand[("lower", 16 + bit)]
+        sign_connections[f"damped_re_upper[{bit}]"] = damped_operand[("lower", 6 + bit)]
+        sign_connections[f"damped_im_upper[{bit}]"] = damped_operand[("lower", 16 + bit)]
+    change.instantiate("eco_operand_sign", "sign", sign_connections)
     change.say("canceller row operands moved to the damped operands")
 
-    # canceller: damp_pass_q
-    change.instantiate("eco_pass_damp", "pass", {
-        "hdr_damp": hdr_damp,
-        "second": pin_net(find_inst(block, "u_canc.second_q_reg"), "Q"),
-        "next": pass_next,
-    })
-    change.new_flop("u_canc.damp_pass_q_reg", "sky130_fd_sc_hd__sdfrtp_1", r"u_canc\.", pass_next, solver_damp,
-                    reset=pin_net(find_inst(block, "u_canc.second_q_reg"), "RESET_B"))
-
-    # loader: hdr_damp, copied with the header
+    # load enable of the header registers
     selects = set()
     for name in ("u_loader.hdr_groups[0]_reg", "u_loader.hdr_slot_id[0]_reg", "u_loader.hdr_groups[1]_reg"):
         source = driver(root(pin_net(find_inst(block, name), "D")))
@@ -377,32 +415,53 @@ def apply(database, block, logic_dir):
         header_accepted = root(pin_net(source.getInst(), "S"))
     if len(selects) != 1:
         raise EcoError(f"the header registers have {len(selects)} load enables")
+
+    # canceller: damp_pass_q
+    change.instantiate("eco_pass_damp", "pass", {
+        "hdr_damp": hdr_damp,
+        "second": pin_net(find_inst(block, "u_canc.second_q_reg"), "Q"),
+        "next": pass_next,
+    })
+    change.new_flop("u_canc.damp_pass_q_reg", "sky130_fd_sc_hd__sdfrtp_1", r"u_canc\.", pass_next, solver_damp,
+                    [("cell", "u_canc.second_q_reg"), ("group", "solver_re"), ("group", "solver_im"), ("group", "lower_re"), ("group", "upper_re"), ("driver", header_accepted)],
+                    reset=True)
+
+    # loader: hdr_damp, copied with the header
     change.instantiate("eco_header_damp", "loader", {
         "header_accepted": header_accepted,
         "ctrl_damp": ctrl_damp,
         "hdr_damp": hdr_damp,
         "next": header_next,
     })
-    loader_reset = pin_net(find_inst(block, "u_loader.hdr_groups[0]_reg"), "RESET_B")
-    change.new_flop("u_loader.hdr_damp_reg", "sky130_fd_sc_hd__sdfrtp_1", r"u_loader\.", header_next, hdr_damp, reset=loader_reset)
+    change.new_flop("u_loader.hdr_damp_reg", "sky130_fd_sc_hd__sdfrtp_1", r"u_loader\.", header_next, hdr_damp,
+                    [("driver", header_accepted), ("cell", "u_csr.event_ack[0]_reg"), ("cell", "u_canc.damp_pass_q_reg")], reset=True)
 
     # registers: CTRL.DAMP
+    # The test mode and reset inputs are taken from the reset synchronizer's
+    # own bypass multiplexer, which lies beside the registers, and not from
+    # the ports at the south edge.
+    chain = pin_net(find_inst(block, "u_cfg_rst.registered_chain[1]_reg"), "Q")
+    bypass = [iterm.getInst() for iterm in sinks(chain) if iterm.getMTerm().getName() == "A0"
+              and iterm.getInst().getMaster().getName().startswith("sky130_fd_sc_hd__mux2")]
+    if len(bypass) != 1:
+        raise EcoError(f"{len(bypass)} bypass multiplexers on the cfg_clk registered reset")
     connections = {
         "write_ready": pin_net(find_inst(block, "u_axil.write_ready_reg"), "Q"),
         "awvalid": port_net(block, "cfg_awvalid"),
         "wvalid": port_net(block, "cfg_wvalid"),
         "write_strobe": port_net(block, "cfg_wstrb[0]"),
         "write_data": port_net(block, "cfg_wdata[0]"),
-        "test_mode": port_net(block, "test_mode"),
-        "reset_n": port_net(block, "cfg_rst_n"),
-        "registered_chain": pin_net(find_inst(block, "u_cfg_rst.registered_chain[1]_reg"), "Q"),
+        "test_mode": pin_net(bypass[0], "S"),
+        "reset_n": pin_net(bypass[0], "A1"),
+        "registered_chain": chain,
         "damp": ctrl_damp,
         "next": ctrl_next,
     }
     for bit in range(10):
         connections[f"write_address[{bit}]"] = port_net(block, f"cfg_awaddr[{bit + 2}]")
     change.instantiate("eco_ctrl_damp", "ctrl", connections)
-    change.new_flop("u_csr.damp_reg", "sky130_fd_sc_hd__sdfxtp_1", r"u_(csr|axil)\.", ctrl_next, ctrl_damp)
+    change.new_flop("u_csr.damp_reg", "sky130_fd_sc_hd__sdfxtp_1", r"u_(csr|axil)\.", ctrl_next, ctrl_damp,
+                    [("group", "ctrl"), ("group", "read"), ("cell", "u_loader.hdr_damp_reg")])
 
     # registers: read data of CTRL and CONFIG
     rvalid = find_inst(block, "u_axil.rvalid_reg")
@@ -428,38 +487,129 @@ def apply(database, block, logic_dir):
     return change
 
 
-def place(change, fixed=(), iterations=20):
-    """Put each new cell at the mean of the pins it connects to, new cells settling over a few rounds."""
-    added = {inst.getId() for inst in change.added if inst.getId() not in fixed}
-    where = {}
-    for _ in range(iterations):
-        for inst in change.added:
-            if inst.getId() in fixed:
-                continue
-            points = []
+def group_of(inst):
+    match = re.match(rf"{PREFIX}_([a-z_]+?)_\d+$", inst.getName())
+    return match.group(1) if match else None
+
+
+def place(change, control=(), flops_placed=False):
+    """Put each group of new cells at the median of the old cells that it connects to.
+
+    The control nets (the damp bits) reach far across the die and are left out,
+    so that each group stays beside the data that it damps. The detailed
+    placer then spreads a group over the free sites around that point.
+    """
+    added = {inst.getId() for inst in change.added}
+    flop_ids = {inst.getId() for inst, _ in change.flops}
+    control_ids = {net.getId() for net in control}
+    groups = {}
+    for inst in change.added:
+        if inst.getId() in change.beside:
+            inst.setLocation(*change.beside[inst.getId()].getLocation())
+            inst.setPlacementStatus("PLACED")
+            continue
+        if inst.getId() in flop_ids:
+            continue
+        groups.setdefault(group_of(inst), []).append(inst)
+    ordered_groups = sorted(groups.items(), key=lambda item: (item[0] not in change.group_inputs, item[0] == "enable", item[0]))
+    for group, members in ordered_groups:
+        xs = []
+        ys = []
+        if group in change.group_inputs:
+            # a damped part sits beside the drivers of the bits that it takes
+            for net in change.group_inputs[group]:
+                x, y = centre(driver(net).getInst())
+                xs.append(x)
+                ys.append(y)
+        elif group == "enable":
+            # the operand enable sits among the four damped parts that it drives
+            for part in ("lower_re", "lower_im", "upper_re", "upper_im"):
+                xs.append(change.anchors[part][0])
+                ys.append(change.anchors[part][1])
+        for inst in members if not xs else []:
             for iterm in inst.getITerms():
                 net = iterm.getNet()
-                if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+                if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK") or net.getId() in control_ids:
                     continue
                 for other in net.getITerms():
                     other_inst = other.getInst()
-                    if other_inst.getId() == inst.getId():
+                    if other_inst.getId() in added and not (flops_placed and other_inst.getId() in flop_ids):
                         continue
-                    if other_inst.getId() in added:
-                        if other_inst.getId() in where:
-                            points.append(where[other_inst.getId()])
-                    else:
-                        points.append(centre(other_inst))
-            if points:
-                where[inst.getId()] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                    x, y = centre(other_inst)
+                    xs.append(x)
+                    ys.append(y)
+        if not xs:
+            raise EcoError(f"group {group} has no placed neighbour")
+        x = sorted(xs)[len(xs) // 2]
+        y = sorted(ys)[len(ys) // 2]
+        change.anchors[group] = (x, y)
+        for inst in members:
+            inst.setLocation(int(x), int(y))
+            inst.setPlacementStatus("PLACED")
+        change.say(f"group {group}: {len(members)} cells around ({x / 1000:.1f}, {y / 1000:.1f}) um")
+
+    # settle each cell at the median of its neighbours
+    # Nets of more than eight pins (the damping enables) do not pull, so that
+    # each cell stays beside the data bits that it takes.
+    where = {}
     for inst in change.added:
-        if inst.getId() in fixed:
-            continue
-        if inst.getId() not in where:
-            raise EcoError(f"{inst.getName()} has no placed neighbour")
-        x, y = where[inst.getId()]
-        inst.setLocation(int(x), int(y))
-        inst.setPlacementStatus("PLACED")
+        xs = []
+        ys = []
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if inst.getId() in flop_ids or net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK") or net.getId() in control_ids:
+                continue
+            for other in net.getITerms():
+                if other.getInst().getId() not in added and len(list(net.getITerms())) <= 9:
+                    x, y = centre(other.getInst())
+                    xs.append(x)
+                    ys.append(y)
+        where[inst.getId()] = (sorted(xs)[len(xs) // 2], sorted(ys)[len(ys) // 2]) if xs else centre(inst)
+    compact = {inst.getId() for inst in change.added if group_of(inst) in change.group_inputs or group_of(inst) == "enable"}
+    for _ in range(30):
+        for inst in change.added:
+            if inst.getId() in flop_ids or inst.getId() in change.beside or inst.getId() in compact:
+                continue
+            xs = []
+            ys = []
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK") or net.getId() in control_ids:
+                    continue
+                others = [other.getInst() for other in net.getITerms() if other.getInst().getId() != inst.getId()]
+                if len(others) > 8:
+                    continue
+                net_xs = []
+                net_ys = []
+                for other in others:
+                    if other.getId() in added and not (flops_placed or other.getId() not in flop_ids):
+                        continue
+                    x, y = where[other.getId()] if other.getId() in added else centre(other)
+                    net_xs.append(x)
+                    net_ys.append(y)
+                if net_xs:
+                    xs.append(sorted(net_xs)[len(net_xs) // 2])
+                    ys.append(sorted(net_ys)[len(net_ys) // 2])
+            if xs:
+                where[inst.getId()] = (sorted(xs)[len(xs) // 2], sorted(ys)[len(ys) // 2])
+    for inst in change.added:
+        if inst.getId() not in flop_ids and inst.getId() not in change.beside and inst.getId() not in compact:
+            inst.setLocation(int(where[inst.getId()][0]), int(where[inst.getId()][1]))
+
+    # the pass gate sits beside second_q, whose net is short and loaded, and
+    # the header multiplexer beside its flop
+    if flops_placed:
+        for inst in change.added:
+            if group_of(inst) == "pass":
+                inst.setLocation(*find_inst(change.block, "u_canc.second_q_reg").getLocation())
+            if group_of(inst) != "loader":
+                continue
+            for iterm in inst.getITerms():
+                if not iterm.isOutputSignal() or iterm.getNet() is None:
+                    continue
+                flops = [load.getInst() for load in loads(iterm.getNet()) if load.getInst().getId() in flop_ids]
+                if flops:
+                    inst.setLocation(*flops[0].getLocation())
 
 
 def hook_flops(change, chain_record):
@@ -469,14 +619,30 @@ def hook_flops(change, chain_record):
     flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
     new_ids = {inst.getId() for inst, _ in change.flops}
     for inst, pattern in change.flops:
-        x, y = centre(inst)
         group = [flop for flop in flops if flop.getId() not in new_ids and re.match(pattern, flop.getName())
                  and scan_successor(block, flop) is not None]
         if not group:
             raise EcoError(f"no register of {pattern} for {inst.getName()}")
-        reference = min(group, key=lambda flop: math.dist(centre(flop), (x, y)))
+        points = []
+        for kind, item in change.terminals[inst.getId()]:
+            if kind == "cell":
+                points.append(centre(find_inst(block, item)))
+            elif kind == "driver":
+                points.append(centre(driver(item).getInst()))
+            else:
+                points.append(change.anchors[item])
+
+        def wire(flop):
+            fx, fy = centre(flop)
+            return sum(abs(fx - px) + abs(fy - py) for px, py in points)
+
+        reference = min(group, key=wire)
         inst.setLocation(*reference.getLocation())
         inst.findITerm("CLK").connect(pin_net(reference, "CLK"))
+        if inst.findITerm("RESET_B") is not None:
+            resets = [flop for flop in group if flop.findITerm("RESET_B") is not None and flop.findITerm("RESET_B").getNet() is not None]
+            nearest = min(resets, key=lambda flop: math.dist(centre(flop), centre(reference)))
+            inst.findITerm("RESET_B").connect(pin_net(nearest, "RESET_B"))
         inst.findITerm("SCE").connect(pin_net(reference, "SCE"))
 
         # insert after the reference register
@@ -487,10 +653,8 @@ def hook_flops(change, chain_record):
         successor.connect(pin_net(inst, "Q"))
         records[index]["length"] += 1
         change.say(f"{inst.getName()} on clock net {pin_net(reference, 'CLK').getName()} and chain {index} "
-                   f"after {reference.getName()}, {math.dist(centre(reference), (x, y)) / 1000:.1f} um from its pins' mean")
+                   f"after {reference.getName()}, {wire(reference) / 1000:.0f} um to its logic")
 
-    # settle the logic around the flops
-    place(change, fixed={inst.getId() for inst, _ in change.flops})
     return [records[index] for index in sorted(records)]
 
 

@@ -17,9 +17,9 @@ close $handle
 
 # map each top module alone
 # The loop's damping sits on the solver's one-cycle path, so ABC maps for a
-# 2 ns target here. At the flow's 8 ns target the same 59 cells of the solver
-# part took 3.4 ns at the slow corner, and 2.45 ns at 2 ns.
-foreach top {eco_solver_damp eco_operand_damp eco_pass_damp eco_header_damp eco_ctrl_damp eco_read_damp} {
+# 2 ns target here. At the flow's 8 ns target the 58 cells of the solver's two
+# damped parts took 3.4 ns at the slow corner, and 2.45 ns at 2 ns.
+foreach top {eco_damp eco_operand_enable eco_operand_sign eco_pass_damp eco_header_damp eco_ctrl_damp eco_read_damp} {
     design -reset
     read_liberty -lib $lib
     read_verilog eco/damp_logic.v
