@@ -23,7 +23,12 @@ design = Design(tech)
 
 
 def tcl(command):
-    return design.evalTclString(command)
+    """Run a Tcl command and stop on its error, which evalTclString only prints."""
+    status = design.evalTclString(f"catch {{{command}}} ::eco_result")
+    result = design.evalTclString("set ::eco_result")
+    if status != "0":
+        raise damp_netlist.EcoError(f"{command.strip().splitlines()[0]}: {result}")
+    return result
 
 
 def say(text):
@@ -48,7 +53,7 @@ for inst in block.getInsts():
         inst.rename(new_name)
         bare[new_name] = name
 say(f"{len(bare)} instance names escaped for this session")
-for corner in os.environ["CORNERS"].split() if stop_after != "legalize" else []:
+for corner in os.environ["CORNERS"].split() if os.environ.get("ECO_NO_SPEF", "0") != "1" else []:
     tcl(f"read_spef -corner {corner} {base}/9_final_{corner}.spef")
 tcl("report_parasitic_annotation")
 if os.environ.get("ECO_IDEAL_CLOCKS", "0") != "1":
@@ -121,6 +126,7 @@ for layer, adjustment in zip(adjustments[0::2], adjustments[1::2]):
     tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
 if stop_after != "legalize":
     tcl("global_route -start_incremental -allow_congestion")
+    say("incremental global route started")
 
 # add the damped-feedback logic and its three registers
 change = damp_netlist.apply(database, block, os.environ["ECO_LOGIC_DIR"])
@@ -138,9 +144,9 @@ if max(core_lengths) > 1.1 * min(core_lengths):
     raise damp_netlist.EcoError("core_clk chains out of the 10% balance")
 
 # take out the fill beside the new cells
-# Only the fill within 10 um of a new cell goes, so that the rest of the
+# Only the fill within 25 um of a new cell goes, so that the rest of the
 # rows keep their fill cells and names.
-margin = 10000
+margin = 25000
 boxes = []
 for inst in change.added:
     x, y = inst.getLocation()
@@ -200,6 +206,7 @@ tcl(f"repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization 1
 counts, changed = count_changes("after the hold repair")
 tcl("report_corners 9_eco_repair")
 if changed > limit:
+    tcl(f"write_db {build}/9_eco_over_limit.odb")
     raise damp_netlist.EcoError(f"the change and repair take {changed} cells, more than the limit of {limit}")
 for item in held:
     item.setDoNotTouch(False)
@@ -214,11 +221,30 @@ for inst in block.getInsts():
     elif inst.getPlacementStatus() == "PLACED" and is_fill(inst):
         inst.setPlacementStatus("LOCKED")
         locked.append(inst)
-tcl("set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1")
+# pad the tie cells that nothing abuts yet
+# The route stage's antenna diodes abut some tie cells without padding, and
+# the placer's own check would fail on such a locked pair (DPL-0033).
+site = block.getRows()[0].getSite().getWidth()
+row_cells = {}
+for inst in block.getInsts():
+    box = inst.getBBox()
+    row_cells.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst.getId()))
+padded = []
+for inst in block.getInsts():
+    if inst.getMaster().getName() != "sky130_fd_sc_hd__conb_1":
+        continue
+    box = inst.getBBox()
+    if not any(other != inst.getId() and high > box.xMin() - site and low < box.xMax() + site
+               for low, high, other in row_cells[box.yMin()]):
+        padded.append(inst.getName())
+say(f"{len(padded)} tie cells padded")
+if padded:
+    tcl("set_placement_padding -instances [get_cells {" + " ".join("{" + name + "}" for name in padded) + "}] -left 1 -right 1")
 tcl("detailed_placement")
 for inst in locked:
     inst.setPlacementStatus("PLACED")
-tcl("set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0")
+if padded:
+    tcl("set_placement_padding -instances [get_cells {" + " ".join("{" + name + "}" for name in padded) + "}] -left 0 -right 0")
 tcl("check_placement -verbose")
 counts, changed = count_changes("after legalization")
 if changed > limit:
@@ -254,6 +280,9 @@ tcl(f"global_route -end_incremental -congestion_report_file {reports}/9_eco_cong
 tcl("filler_placement $::env(FILL_CELLS)")
 tcl("global_connect")
 tcl("check_placement -verbose")
+if stop_after == "groute":
+    tcl(f"write_db {build}/9_eco_groute.odb")
+    sys.exit(0)
 route_options = (f"-output_drc {reports}/9_eco_drc.rpt -drc_report_iter_step 10 "
                  "-droute_end_iter $::env(DETAIL_ROUTE_PASSES) -verbose 1")
 tcl(f"detailed_route {route_options}")

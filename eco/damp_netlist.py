@@ -10,6 +10,7 @@ import odb
 BUFFER = re.compile(r"sky130_fd_sc_hd__(clk)?(buf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
 FLOP = re.compile(r"sky130_fd_sc_hd__s?e?df")
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__sdf")
+DIODE = re.compile(r"sky130_fd_sc_hd__diode")
 PREFIX = "eco_damp"
 
 
@@ -67,7 +68,8 @@ def root(net):
 
 
 def loads(net):
-    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    """Signal loads of a net; antenna diodes stay where they are and do not count."""
+    return [iterm for iterm in net.getITerms() if iterm.isInputSignal() and not DIODE.match(iterm.getInst().getMaster().getName())]
 
 
 def sinks(net):
@@ -396,7 +398,19 @@ def apply(database, block, logic_dir):
         change.instantiate("eco_damp", name, part_connections)
         change.group_inputs[name] = [operand[(kind, low + bit)] for bit in range(6)]
         sign[name] = damped_operand[(kind, low + 5)]
-    sign_connections = {"damp_operand": damp_operand, "lower_re_sign": sign["lower_re"], "lower_im_sign": sign["lower_im"]}
+    # The sign bits' sources lie some 800 um from the damped parts, so one
+    # buffer each drives the damped signs and the enable there.
+    far = {}
+    for name, net in (("lower_re", sign["lower_re"]), ("lower_im", sign["lower_im"]), ("enable", damp_operand)):
+        far[name] = create_net(block, f"u_canc.{name}_far")
+        change.new_nets.append(far[name])
+        change.count += 1
+        buffer = odb.dbInst_create(block, database.findMaster("sky130_fd_sc_hd__buf_8"), f"{PREFIX}_far_{change.count}")
+        buffer.findITerm("A").connect(net)
+        buffer.findITerm("X").connect(far[name])
+        change.added.append(buffer)
+        change.beside[buffer.getId()] = driver(operand[("lower", 5 if name != "lower_im" else 15)]).getInst()
+    sign_connections = {"damp_operand": far["enable"], "lower_re_sign": far["lower_re"], "lower_im_sign": far["lower_im"]}
     for bit in range(4):
         sign_connections[f"operand_re_upper[{bit}]"] = operand[("lower", 6 + bit)]
         sign_connections[f"operand_im_upper[{bit}]"] = operand[("lower", 16 + bit)]
@@ -417,12 +431,23 @@ def apply(database, block, logic_dir):
         raise EcoError(f"the header registers have {len(selects)} load enables")
 
     # canceller: damp_pass_q
-    change.instantiate("eco_pass_damp", "pass", {
+    # second_q lies with the canceller's control, far from the damped parts,
+    # so a buffer beside it drives the pass gate
+    second = find_inst(block, "u_canc.second_q_reg")
+    second_far = create_net(block, "u_canc.second_q_far")
+    change.new_nets.append(second_far)
+    pass_gate = change.instantiate("eco_pass_damp", "pass", {
         "hdr_damp": hdr_damp,
-        "second": pin_net(find_inst(block, "u_canc.second_q_reg"), "Q"),
+        "second": second_far,
         "next": pass_next,
     })
-    change.new_flop("u_canc.damp_pass_q_reg", "sky130_fd_sc_hd__sdfrtp_1", r"u_canc\.", pass_next, solver_damp,
+    change.count += 1
+    second_buffer = odb.dbInst_create(block, database.findMaster("sky130_fd_sc_hd__buf_8"), f"{PREFIX}_second_{change.count}")
+    second_buffer.findITerm("A").connect(pin_net(second, "Q"))
+    second_buffer.findITerm("X").connect(second_far)
+    change.added.append(second_buffer)
+    change.beside[second_buffer.getId()] = second
+    change.new_flop("u_canc.damp_pass_q_reg", "sky130_fd_sc_hd__sdfrtp_4", r"u_canc\.", pass_next, solver_damp,
                     [("cell", "u_canc.second_q_reg"), ("group", "solver_re"), ("group", "solver_im"), ("group", "lower_re"), ("group", "upper_re"), ("driver", header_accepted)],
                     reset=True)
 
@@ -433,7 +458,7 @@ def apply(database, block, logic_dir):
         "hdr_damp": hdr_damp,
         "next": header_next,
     })
-    change.new_flop("u_loader.hdr_damp_reg", "sky130_fd_sc_hd__sdfrtp_1", r"u_loader\.", header_next, hdr_damp,
+    change.new_flop("u_loader.hdr_damp_reg", "sky130_fd_sc_hd__sdfrtp_4", r"u_loader\.", header_next, hdr_damp,
                     [("driver", header_accepted), ("cell", "u_csr.event_ack[0]_reg"), ("cell", "u_canc.damp_pass_q_reg")], reset=True)
 
     # registers: CTRL.DAMP
@@ -460,7 +485,7 @@ def apply(database, block, logic_dir):
     for bit in range(10):
         connections[f"write_address[{bit}]"] = port_net(block, f"cfg_awaddr[{bit + 2}]")
     change.instantiate("eco_ctrl_damp", "ctrl", connections)
-    change.new_flop("u_csr.damp_reg", "sky130_fd_sc_hd__sdfxtp_1", r"u_(csr|axil)\.", ctrl_next, ctrl_damp,
+    change.new_flop("u_csr.damp_reg", "sky130_fd_sc_hd__sdfxtp_4", r"u_(csr|axil)\.", ctrl_next, ctrl_damp,
                     [("group", "ctrl"), ("group", "read"), ("cell", "u_loader.hdr_damp_reg")])
 
     # registers: read data of CTRL and CONFIG
@@ -538,6 +563,8 @@ def place(change, control=(), flops_placed=False):
                     x, y = centre(other_inst)
                     xs.append(x)
                     ys.append(y)
+        if not xs and group in ("pass", "loader"):
+            continue
         if not xs:
             raise EcoError(f"group {group} has no placed neighbour")
         x = sorted(xs)[len(xs) // 2]
@@ -596,13 +623,10 @@ def place(change, control=(), flops_placed=False):
         if inst.getId() not in flop_ids and inst.getId() not in change.beside and inst.getId() not in compact:
             inst.setLocation(int(where[inst.getId()][0]), int(where[inst.getId()][1]))
 
-    # the pass gate sits beside second_q, whose net is short and loaded, and
-    # the header multiplexer beside its flop
+    # the pass gate and the header multiplexer sit beside their flops
     if flops_placed:
         for inst in change.added:
-            if group_of(inst) == "pass":
-                inst.setLocation(*find_inst(change.block, "u_canc.second_q_reg").getLocation())
-            if group_of(inst) != "loader":
+            if group_of(inst) not in ("pass", "loader"):
                 continue
             for iterm in inst.getITerms():
                 if not iterm.isOutputSignal() or iterm.getNet() is None:
@@ -638,6 +662,7 @@ def hook_flops(change, chain_record):
 
         reference = min(group, key=wire)
         inst.setLocation(*reference.getLocation())
+        inst.setPlacementStatus("PLACED")
         inst.findITerm("CLK").connect(pin_net(reference, "CLK"))
         if inst.findITerm("RESET_B") is not None:
             resets = [flop for flop in group if flop.findITerm("RESET_B") is not None and flop.findITerm("RESET_B").getNet() is not None]

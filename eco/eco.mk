@@ -75,9 +75,10 @@ eco-layout: $(ECO_FLOW)/9_final.gds
 # the netlist change and legalization alone, on a placed database of the base
 ECO_TRIAL_DB ?= $(B)/5_place_dp.odb
 ECO_TRIAL_IDEAL ?= 1
+ECO_TRIAL_STOP ?= legalize
 eco-trial: $(ECO_LOGIC_DIR)/.done
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
-	$(ECO_DAMP_ENV) ECO_BASE_DB=$(ECO_TRIAL_DB) ECO_DAMP_STOP=legalize ECO_IDEAL_CLOCKS=$(ECO_TRIAL_IDEAL) \
+	$(ECO_DAMP_ENV) ECO_BASE_DB=$(ECO_TRIAL_DB) ECO_DAMP_STOP=$(ECO_TRIAL_STOP) ECO_NO_SPEF=1 ECO_IDEAL_CLOCKS=$(ECO_TRIAL_IDEAL) \
 		$(OPENROAD) -threads $(NUM_THREADS) -python -exit eco/damp_eco.py 2>&1 | tee $(ECO_FLOW)/logs/9_eco_trial.log
 
 # hand-off views of the ECO revision, one corner a session, as for the base revision
