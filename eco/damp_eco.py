@@ -197,11 +197,14 @@ say(f"after the change, before repair: {tcl('report_corners_text 9_eco_change')}
 tcl(f"report_check_types -max_slew -max_capacitance -max_fanout -violators > {reports}/9_eco_change_electrical.txt")
 tcl(f"repair_design -max_utilization 100 -max_wire_length {os.environ.get('ECO_MAX_WIRE_UM', '10000')}")
 counts, changed = count_changes("after the slew repair")
+# size the new cells and those on changed nets for setup
+# Resizing a new cell costs nothing against the limit, and the iterations are
+# capped by what is left of it, less 10 cells kept for the hold repair.
 room = limit - changed
 if room > 10:
-    tcl(f"repair_timing -setup -sequence sizeup,swap,buffer -skip_buffer_removal -skip_last_gasp -max_utilization 100 "
-        f"-max_iterations {max(1, (room - 10) // 2)}")
-    counts, changed = count_changes("after the setup repair")
+    tcl(f"repair_timing -setup -sequence sizeup,swap -skip_buffer_removal -skip_last_gasp -max_utilization 100 "
+        f"-max_iterations {room - 10}")
+    counts, changed = count_changes("after sizing for setup")
 tcl(f"repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization 100 -max_buffer_percent 0.05")
 counts, changed = count_changes("after the hold repair")
 tcl("report_corners 9_eco_repair")
