@@ -291,26 +291,45 @@ route_options = (f"-output_drc {reports}/9_eco_drc.rpt -drc_report_iter_step 10 
 tcl(f"detailed_route {route_options}")
 
 # repair antennas that routing left
-antennas = int(tcl("check_antennas"))
-for round_index in range(3):
-    if antennas == 0:
+# Diodes count against the cell limit, and only the fill beside the
+# violating nets' pins is taken out, so that the rest keeps its names.
+def antenna_nets(path):
+    count = int(tcl(f"check_antennas -report_file {path}"))
+    names = set()
+    with open(path) as handle:
+        for line in handle:
+            for token in re.findall(r"Net:?\s+(\S+)", line):
+                if block.findNet(token) is not None:
+                    names.add(token)
+    if len(names) != count:
+        raise damp_netlist.EcoError(f"check_antennas counts {count} nets, {len(names)} read from {path}")
+    return names
+
+
+violating = antenna_nets(f"{reports}/9_eco_antennas_0.txt")
+for round_index in range(1, 3):
+    counts, changed = count_changes("before antenna repair")
+    if not violating or changed + len(violating) > limit:
         break
-    tcl("""
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match FILLER_* [$inst getName]]} {
-        odb::dbInst_destroy $inst
-    }
-}
-""")
+    pins = []
+    for name in violating:
+        pins += [iterm.getInst().getBBox() for iterm in block.findNet(name).getITerms()]
+    for inst in list(block.getInsts()):
+        if is_fill(inst):
+            box = inst.getBBox()
+            if any(box.xMax() > pin.xMin() - margin and box.xMin() < pin.xMax() + margin
+                   and box.yMax() > pin.yMin() - margin and box.yMin() < pin.yMax() + margin for pin in pins):
+                odb.dbInst_destroy(inst)
     tcl("repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 10 -allow_congestion")
     tcl("check_placement -verbose")
     tcl("filler_placement $::env(FILL_CELLS)")
     tcl("global_connect")
     tcl(f"detailed_route {route_options}")
-    previous = antennas
-    antennas = int(tcl("check_antennas"))
-    if antennas >= previous:
+    previous = violating
+    violating = antenna_nets(f"{reports}/9_eco_antennas_{round_index}.txt")
+    if len(violating) >= len(previous):
         break
+antennas = len(violating)
 
 # figures after routing
 counts, changed = count_changes("after routing")
