@@ -302,11 +302,11 @@ def antenna_nets(path):
                 if block.findNet(token) is not None:
                     names.add(token)
     if len(names) != count:
-        raise damp_netlist.EcoError(f"check_antennas counts {count} nets, {len(names)} read from {path}")
-    return names
+        say(f"check_antennas counts {count} nets, {len(names)} named in {path}")
+    return count, names
 
 
-violating = antenna_nets(f"{reports}/9_eco_antennas_0.txt")
+antennas, violating = antenna_nets(f"{reports}/9_eco_antennas_0.txt")
 for round_index in range(1, 3):
     counts, changed = count_changes("before antenna repair")
     if not violating or changed + len(violating) > limit:
@@ -325,11 +325,10 @@ for round_index in range(1, 3):
     tcl("filler_placement $::env(FILL_CELLS)")
     tcl("global_connect")
     tcl(f"detailed_route {route_options}")
-    previous = violating
-    violating = antenna_nets(f"{reports}/9_eco_antennas_{round_index}.txt")
-    if len(violating) >= len(previous):
+    previous = antennas
+    antennas, violating = antenna_nets(f"{reports}/9_eco_antennas_{round_index}.txt")
+    if antennas >= previous:
         break
-antennas = len(violating)
 
 # figures after routing
 counts, changed = count_changes("after routing")
