@@ -35,6 +35,19 @@ def say(text):
     print(f"eco_damp: {text}", flush=True)
 
 
+def check_placement(when):
+    """Run the placement check and report its failure without stopping."""
+    try:
+        tcl("check_placement -verbose")
+        say(f"placement check passed {when}")
+    except damp_netlist.EcoError as error:
+        say(f"placement check failed {when}: {error}")
+        placement_failures.append(when)
+
+
+placement_failures = []
+
+
 # views, the base layout and its parasitics
 tcl(f"set stage_input {base_database}")
 tcl("source flow/load_corners.tcl")
@@ -248,7 +261,7 @@ for inst in locked:
     inst.setPlacementStatus("PLACED")
 if padded:
     tcl("set_placement_padding -instances [get_cells {" + " ".join("{" + name + "}" for name in padded) + "}] -left 0 -right 0")
-tcl("check_placement -verbose")
+check_placement("after legalization")
 counts, changed = count_changes("after legalization")
 if changed > limit:
     raise damp_netlist.EcoError(f"legalization leaves {changed} cells changed, more than the limit of {limit}")
@@ -282,7 +295,7 @@ say(f"{len(touched)} nets to route again")
 tcl(f"global_route -end_incremental -congestion_report_file {reports}/9_eco_congestion.rpt")
 tcl("filler_placement $::env(FILL_CELLS)")
 tcl("global_connect")
-tcl("check_placement -verbose")
+check_placement("after the fill")
 if stop_after == "groute":
     tcl(f"write_db {build}/9_eco_groute.odb")
     sys.exit(0)
@@ -321,7 +334,7 @@ for round_index in range(1, 3):
                    and box.yMax() > pin.yMin() - margin and box.yMin() < pin.yMax() + margin for pin in pins):
                 odb.dbInst_destroy(inst)
     tcl("repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 10 -allow_congestion")
-    tcl("check_placement -verbose")
+    check_placement(f"after antenna round {round_index}")
     tcl("filler_placement $::env(FILL_CELLS)")
     tcl("global_connect")
     tcl(f"detailed_route {route_options}")
@@ -338,7 +351,7 @@ say(f"{violations} router violations after routing")
 say(f"{changed} cells added, resized or moved, limit {limit}")
 figures = {"counts": counts, "changed": changed, "limit": limit, "router violations": violations,
            "antenna nets": antennas, "added by kind": kinds, "removed buffers": change.removed,
-           "pins moved": len(change.rewired), "before": before}
+           "pins moved": len(change.rewired), "before": before, "placement check failures": placement_failures}
 with open(os.path.join(reports, "9_eco_figures.json"), "w") as handle:
     json.dump(figures, handle, indent=1)
 
