@@ -156,23 +156,6 @@ say(f"core_clk chains {min(core_lengths)} to {max(core_lengths)} flops")
 if max(core_lengths) > 1.1 * min(core_lengths):
     raise damp_netlist.EcoError("core_clk chains out of the 10% balance")
 
-# take out the fill beside the new cells
-# Only the fill within 25 um of a new cell goes, so that the rest of the
-# rows keep their fill cells and names.
-margin = 25000
-boxes = []
-for inst in change.added:
-    x, y = inst.getLocation()
-    boxes.append((x - margin, y - margin, x + margin, y + margin))
-fill_removed = 0
-for inst in list(block.getInsts()):
-    if not is_fill(inst):
-        continue
-    box = inst.getBBox()
-    if any(box.xMax() > x0 and box.xMin() < x1 and box.yMax() > y0 and box.yMin() < y1 for x0, y0, x1, y1 in boxes):
-        odb.dbInst_destroy(inst)
-        fill_removed += 1
-say(f"{fill_removed} fill cells taken out beside the new cells")
 count_changes("after the netlist change")
 
 # hold everything that the change does not touch
@@ -226,6 +209,33 @@ if changed > limit:
     raise damp_netlist.EcoError(f"the change and repair take {changed} cells, more than the limit of {limit}")
 for item in held:
     item.setDoNotTouch(False)
+
+# take out the fill beside the new and resized cells
+# Only the fill within 25 um of such a cell goes, so that the rest of the
+# rows keep their fill cells and names.
+margin = 25000
+boxes = []
+for inst in block.getInsts():
+    if is_fill(inst) or (inst.getName() in cells and cell_state(inst)[0] == cells[inst.getName()][0]):
+        continue
+    x, y = inst.getLocation()
+    boxes.append((x - margin, y - margin, x + margin, y + margin))
+tile = 2 * margin
+tiles = {}
+for box in boxes:
+    for tile_x in range(box[0] // tile, box[2] // tile + 1):
+        for tile_y in range(box[1] // tile, box[3] // tile + 1):
+            tiles.setdefault((tile_x, tile_y), []).append(box)
+fill_removed = 0
+for inst in list(block.getInsts()):
+    if not is_fill(inst):
+        continue
+    box = inst.getBBox()
+    near = tiles.get((box.xMin() // tile, box.yMin() // tile), [])
+    if any(box.xMax() > x0 and box.xMin() < x1 and box.yMax() > y0 and box.yMin() < y1 for x0, y0, x1, y1 in near):
+        odb.dbInst_destroy(inst)
+        fill_removed += 1
+say(f"{fill_removed} fill cells taken out beside {len(boxes)} new and resized cells")
 
 # legalize only new and resized cells
 locked = []
