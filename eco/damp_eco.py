@@ -210,6 +210,21 @@ if changed > limit:
 for item in held:
     item.setDoNotTouch(False)
 
+# bring new cells that repair put over a macro or the notch into the nearest row
+rows = [row.getBBox() for row in block.getRows()]
+snapped = 0
+for inst in block.getInsts():
+    if is_fill(inst) or inst.getName() in cells:
+        continue
+    x, y = inst.getLocation()
+    if any(row.xMin() <= x < row.xMax() and row.yMin() <= y < row.yMax() for row in rows):
+        continue
+    nearest = min(rows, key=lambda row: abs(min(max(x, row.xMin()), row.xMax()) - x) + abs(min(max(y, row.yMin()), row.yMax()) - y))
+    width = inst.getMaster().getWidth()
+    inst.setLocation(min(max(x, nearest.xMin()), nearest.xMax() - width), nearest.yMin())
+    snapped += 1
+say(f"{snapped} new cells moved into the nearest row")
+
 # take out the fill beside the new and resized cells
 # Only the fill within 25 um of such a cell goes, so that the rest of the
 # rows keep their fill cells and names.
