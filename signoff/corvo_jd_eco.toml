@@ -18,7 +18,8 @@ gds = "build/eco/flow/9_final.gds"
 [frozen]
 start = "build/flow/9_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the ECO changes cells of the solver and canceller on the signed-off layout of the base revision, whose macros, pins, power grid and clock tree are frozen"
+except = ["u_canc.damp_pass_q_reg", "u_csr.damp_reg", "u_loader.hdr_damp_reg"]
+reason = "the ECO changes cells of the solver and canceller on the signed-off layout of the base revision, whose macros, pins, power grid and clock tree are frozen; the three new registers of the ECO (CTRL.DAMP, hdr_damp, damp_pass_q) join existing clock leaves as new sinks, which clock_tree counts as added"
 
 # At most 300 cells may be added, resized or moved
 [[goal]]
