@@ -39,7 +39,7 @@ C10  2026-12-23  2d72a02  clock tree          -1.320  -163.60  +0.051  n/a      
 G10  2026-12-23  2d72a02  global route        -3.477  -169.65  +0.043  22        n/a  560,440  closure.rst
 D10  2026-12-23  2d72a02  detailed route      -3.591  -91.46   -0.036  22        0    560,440  closure.rst
 W4   2026-12-23  2d72a02  whole sign-off      -3.591  -91.45   -0.036  22        0    560,440  closure.rst
-DF1  2026-12-24  4a82713  ECO detailed route  -1.324  -14.71   +0.030  n/a       0    n/a      eco_layout.rst
+DF1  2026-12-24  4a82713  ECO detailed route  -1.350  -34.16   n/a     n/a       0    n/a      eco_layout.rst
 ===  ==========  =======  ==================  ======  =======  ======  ========  ===  =======  ====================
 
 Area is the synthesized standard-cell area. P5 is the CI run (``make ci``) on a clean checkout.
@@ -58,5 +58,5 @@ C9f is the rebuilt tree stage on D9's placement, with the platform's wire values
 the netlist with a select register for each canceller row, with the flow of commit 2d72a02 (the
 tree stage as first rebuilt, before C9f's changes) and the fitted wire values; D10's overflow
 is that of its global route. W4 is the whole ``signoff run`` on D10's layout.
-DF1 is the damped-feedback ECO on the routed database of the rebuild of 2026-12-23; its slack is
-the estimate after legalization, before extraction.
+DF1 is the damped-feedback ECO on the routed database of the rebuild of 2026-12-23; its WNS and
+TNS are sign-off's (build/signoff/eco_df1) and its DRC column the router's violations.

@@ -66,11 +66,50 @@ The stage's own lines, with the base's figures before the change::
    9_eco_legal: ss_100C_1v60 setup WNS -1.324 ns, TNS -14.714 ns
    eco_damp: 398 nets to route again
    [INFO ANT-0002] Found 19 net violations.
+   [INFO GRT-0015] Inserted 104 diodes.
+   eco_damp: 2 antenna nets after routing
+   eco_damp: 0 router violations after routing
+   eco_damp: 372 cells added, resized or moved, limit 300
+
+The stage's own count takes in the 104 antenna diodes of its antenna round, so it stopped the
+make rule after writing the database and before extraction and GDS. Sign-off does not count the
+diodes: its frozen check gives 268 cells added, 0 resized, 0 moved, 0 removed and 783 nets
+rerouted, so the goal ``eco_cells_changed`` (at most 300) passes.
 
 Of the 268 added cells, 241 come from the netlist change (the six damped parts of 30 cells
 each, the enable, sign, pass, header, CTRL write and read-data logic, the three flops and the
 stage's own buffers for long wires) and 27 are repair buffers. No cell of the base was resized or
 moved.
+
+Checks on the ECO database (``signoff run signoff/corvo_jd_eco.toml --only
+frozen,equiv,rtl,slack,goals -j 2 --out build/signoff/eco_df1``)::
+
+   FAIL  frozen       4 of 5 items passed, 118 s
+           fail clock_tree: 3 changes: u_canc.damp_pass_q_reg (added), u_csr.damp_reg (added), u_loader.hdr_damp_reg (added)
+   PASS  equiv        6 of 6 items passed, 220 s
+   FAIL  slack        41 of 42 items passed, 291 s
+           fail setup/func/ss_100C_1v60: -1.3495 ns (at least 0), u_canc.g_row[0].operand_lower_q[11]_reg/Q to u_canc.lower_re_q[21]_reg/D; 122 of 14314 endpoints miss, by 34.16 ns in all
+   PASS  rtl          7 of 7 items passed, 477 s
+   ERROR goals        1 of 3 items passed, 0 s
+
+The clock_tree failure lists only the three new registers as new sinks, and they are now under
+``except`` in signoff/corvo_jd_eco.toml (commit a8479ab), which has not been run again. The two
+goals in error need the bench and the die area, which this run left out. The worst setup path is
+a canceller multiply-accumulate path of the base (the base's own STA gave -1.324 ns before the
+change), and every hold item passed.
+
+The loop reserve check (``make eco-loop-reserve``, a reserve of 0 ns, on the ECO database with an
+own extraction at ss_100C_1v60) fails::
+
+   FAIL loop: loop multiplier:         -0.687 ns, u_solver.decision_copy_q[10]_reg/Q to u_solver.decision_copy_q[46]_reg/D, below the 0 ns reserve
+   loop: band update:             +1.033 ns, u_solver.decision_copy_q[53]_reg/Q to u_canc.g_row[5].operand_lower_q[7]_reg/D
+   loop: window from u_sd:        +9.790 ns, u_sd.rdata[2]_reg/Q to u_canc.window_q[122]_reg/D
+   loop: previous-symbol operand: +1.033 ns, u_solver.decision_copy_q[53]_reg/Q to u_canc.g_row[5].operand_lower_q[7]_reg/D
+
+The solver's loop misses by 0.687 ns with the damping in it, so the ECO does not yet keep the
+loop in one cycle at the slow corner. The damped part takes about 2 ns there, and the loop's
+reserve in this base is smaller than the plan's 2.5 ns. ``make eco-scan-shift`` passed all 16
+chains (40 passed, 0 failed).
 
 ========================  ===========  ============================
 Figure                    Base         DF1
@@ -78,9 +117,11 @@ Figure                    Base         DF1
 setup WNS at ss (ns)      -1.324       -1.324 after legalization
 setup TNS at ss (ns)      -14.714      -14.714 after legalization
 hold WNS at ff (ns)       +0.030       +0.030 after legalization
-cells added + resized     n/a          268 + 0 (limit 300)
-router violations         n/a          0 after detailed route
-antenna nets              0            19 after detailed route
+cells added + resized     n/a          268 + 0 by frozen (limit 300)
+router violations         n/a          0
+antenna nets              0            2 after one antenna round
+loop multiplier slack     n/a          -0.687 (extracted, ss)
+setup WNS, sign-off       n/a          -1.350 (ss, func)
 ========================  ===========  ============================
 
 The slack figures after legalization are STA on the base's SPEF with placement estimates for the
@@ -90,8 +131,12 @@ worst ones, so the ECO's loop paths have more than -1.324 ns at that estimate.
 What was not run or is open
 ---------------------------
 
-The run was still in its first antenna round at the time of this record, so the extracted
-figures after routing, the GDS, the loop reserve check, the scan shift simulation and
-``signoff run --only frozen,equiv,rtl,slack,goals`` on the final ECO database were not run yet.
-``make eco-views`` was not run. Whether the [frozen] keep ``clock_tree`` needs the three new
-flops under ``except`` is not known until frozen runs.
+- The stage stopped on its own cell count, which includes the antenna diodes, so the
+  extraction at tt and ff, ``flow/final_timing.tcl`` and the GDS of the ECO were not made, and
+  ``make eco-layout`` does not finish as committed. The count should leave out the diodes, as
+  sign-off does, and the antenna round should stop on the diodes that it adds.
+- Two antenna nets are left, and the antenna, drc, lvs and electrical checks were not run.
+- The loop misses by 0.687 ns and sign-off setup misses by 1.350 ns at ss.
+- ``make eco-views`` was not run, and the frozen check with the new exceptions was not run again.
+- The base database was ``8_route.odb`` of the rebuild, with the base's extraction of it, and not
+  the base's ``9_final.odb``, which did not exist when the run started.
