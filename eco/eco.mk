@@ -34,3 +34,86 @@ ci-eco: eco-model-test
 
 ci-eco-function: eco-sources
 	$(SIGNOFF) run $(ECO_CONFIG) --only mutants,coverage -j $(NUM_THREADS) --out build/signoff/ci_eco_function
+
+# cells of the ECO logic, mapped once
+ECO_LOGIC_DIR := $(ECO_DIR)/flow/logic
+export ECO_LOGIC_DIR
+
+$(ECO_LOGIC_DIR)/.done: eco/damp_logic.v eco/damp_synth.tcl flow/config.mk
+	$(YOSYS) -c eco/damp_synth.tcl -l $(ECO_DIR)/flow/logs/eco_logic.log > /dev/null
+	@grep -H 'cells$$' $(ECO_LOGIC_DIR)/*.stat
+	touch $@
+
+eco-logic: $(ECO_LOGIC_DIR)/.done
+
+# layout of the ECO revision on the base revision's final database
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_BASE := $(B)
+ECO_DAMP_LIMIT := 300
+ECO_DAMP_SCRIPTS := eco/damp_eco.py eco/damp_netlist.py flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py
+ECO_DAMP_ENV = BUILD_DIR=$(ECO_FLOW) ECO_BASE_DIR=$(ECO_BASE) ECO_DAMP_LIMIT=$(ECO_DAMP_LIMIT)
+
+.PHONY: eco-logic eco-layout eco-views eco-trial
+
+$(ECO_FLOW)/stamps/layout.hash: FORCE
+	$(call stamp,$(ECO_BASE)/9_final.odb $(foreach c,$(CORNERS),$(ECO_BASE)/9_final_$(c).spef) $(ECO_BASE)/reports/scan_chains.json eco/damp_logic.v eco/damp_synth.tcl $(ECO_DAMP_SCRIPTS) $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(ECO_DAMP_LIMIT) $(CORNERS) $(VIEW_CORNERS) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES))
+
+$(ECO_FLOW)/9_final.gds: $(ECO_FLOW)/stamps/layout.hash $(ECO_LOGIC_DIR)/.done
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	$(ECO_DAMP_ENV) $(OPENROAD) -threads $(NUM_THREADS) -python -exit eco/damp_eco.py 2>&1 | tee $(ECO_FLOW)/logs/9_eco_damp.log
+	corners=($(VIEW_CORNERS)); rules=($(VIEW_EXTRACTION_RULES)); \
+	for index in $${!corners[@]}; do \
+		BUILD_DIR=$(ECO_FLOW) EXTRACT_STAGE=9_final EXTRACT_CORNER=$${corners[$$index]} EXTRACT_RULES=$${rules[$$index]} \
+			$(OPENROAD) -threads $(NUM_THREADS) -exit flow/extract.tcl 2>&1 | tee $(ECO_FLOW)/logs/9_extract_$${corners[$$index]}.log; \
+	done
+	BUILD_DIR=$(ECO_FLOW) $(OPENROAD) -threads $(NUM_THREADS) -exit flow/final_timing.tcl 2>&1 | tee $(ECO_FLOW)/logs/9_final_timing.log
+	$(KLAYOUT_PYTHON) flow/gds.py --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+		--gds $(CELL_GDS) $(SRAM_GDS) --top $(DESIGN) $(ECO_FLOW)/9_final.def $@ 2>&1 | tee $(ECO_FLOW)/logs/9_gds.log
+
+eco-layout: $(ECO_FLOW)/9_final.gds
+
+# the netlist change and legalization alone, on a placed database of the base
+ECO_TRIAL_DB ?= $(B)/5_place_dp.odb
+ECO_TRIAL_IDEAL ?= 1
+ECO_TRIAL_STOP ?= legalize
+eco-trial: $(ECO_LOGIC_DIR)/.done
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	$(ECO_DAMP_ENV) ECO_BASE_DB=$(ECO_TRIAL_DB) ECO_DAMP_STOP=$(ECO_TRIAL_STOP) ECO_NO_SPEF=1 ECO_IDEAL_CLOCKS=$(ECO_TRIAL_IDEAL) \
+		$(OPENROAD) -threads $(NUM_THREADS) -python -exit eco/damp_eco.py 2>&1 | tee $(ECO_FLOW)/logs/9_eco_trial.log
+
+# hand-off views of the ECO revision, one corner a session, as for the base revision
+ECO_VIEWS := $(ECO_FLOW)/views
+
+$(ECO_FLOW)/stamps/views.hash: FORCE
+	$(call stamp,$(ECO_FLOW)/9_final.gds flow/views.tcl flow/view_sdc.tcl flow/view_check.tcl flow/abstract.tcl flow/abstract.py $(MODE_SDCS) constraints/corvo_jd_common.sdc,$(VIEW_CORNERS) $(VIEW_MODES))
+
+$(ECO_VIEWS)/.done: $(ECO_FLOW)/stamps/views.hash $(ECO_FLOW)/9_final.gds
+	@mkdir -p $(ECO_VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+		BUILD_DIR=$(ECO_FLOW) VIEW_CORNER=$$corner $(OPENROAD) -threads $(NUM_THREADS) -exit flow/views.tcl 2>&1 | tee $(ECO_FLOW)/logs/10_views_$$corner.log; \
+		cp $(ECO_FLOW)/9_final_$$corner.spef $(ECO_VIEWS)/$(DESIGN)_$$corner.spef; \
+	done
+	for mode in $(VIEW_MODES); do \
+		BUILD_DIR=$(ECO_FLOW) VIEW_MODE=$$mode $(OPENROAD) -threads $(NUM_THREADS) -exit flow/view_sdc.tcl 2>&1 | tee $(ECO_FLOW)/logs/10_sdc_$$mode.log; \
+	done
+	BUILD_DIR=$(ECO_FLOW) $(OPENROAD) -threads $(NUM_THREADS) -exit flow/abstract.tcl 2>&1 | tee $(ECO_FLOW)/logs/10_abstract.log
+	$(OPENROAD) -python -exit flow/abstract.py $(ECO_FLOW)/9_final.odb $(ECO_VIEWS)/$(DESIGN)_raw.lef $(ECO_VIEWS)/$(DESIGN).lef 2>&1 | tee -a $(ECO_FLOW)/logs/10_abstract.log
+	cp $(ECO_FLOW)/9_final.gds $(ECO_VIEWS)/$(DESIGN).gds
+	cp $(ECO_FLOW)/9_final.v $(ECO_VIEWS)/$(DESIGN).v
+	cp $(ECO_FLOW)/9_final_power.v $(ECO_VIEWS)/$(DESIGN)_power.v
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_FLOW) view-check
+	touch $@
+
+eco-views: $(ECO_VIEWS)/.done
+
+# own checks of the ECO layout: scan shift through its chains and the loop's slack
+# The ECO's damping uses the loop's reserve, so its loop check asks for a slack
+# of zero or more.
+ECO_CHECKS_DIR := build/eco/checks
+.PHONY: eco-scan-shift eco-loop-reserve
+
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift OWN_DB=$(ECO_FLOW)/9_final.odb OWN_CHAINS=$(ECO_FLOW)/reports/scan_chains.json CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+eco-loop-reserve:
+	$(MAKE) --no-print-directory loop-reserve OWN_DB=$(ECO_FLOW)/9_final.odb CHECKS_DIR=$(ECO_CHECKS_DIR) LOOP_RESERVE_NS=0

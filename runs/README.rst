@@ -46,6 +46,7 @@ G11   2026-12-23  558f936  global route        -12.94  -638.0   -0.278  75      
 G11b  2026-12-23  e1650ec  global route        -1.416  -78.98   +0.037  120       n/a  560,440  closure_routing.rst
 D11b  2026-12-24  e1650ec  detailed route      -1.324  -14.71   +0.030  120       0    560,440  closure_routing.rst
 E11b  2026-12-24  6549a52  ECO on D11b         n/a     n/a      n/a     n/a       284  560,440  closure_routing.rst
+DF1   2026-12-24  4a82713  ECO detailed route  -1.350  -34.16   n/a     n/a       0    n/a      eco_layout.rst
 P11c  2026-12-23  26bbc20  detailed placement  -0.764  n/a      n/a     n/a       n/a  560,440  closure_routing.rst
 C11c  2026-12-23  26bbc20  clock tree          -0.674  -6.63    +0.051  n/a       n/a  560,440  closure_routing.rst
 G11c  2026-12-23  26bbc20  global route        -0.652  -20.48   +0.049  0         n/a  560,440  closure_routing.rst
@@ -75,3 +76,6 @@ the stock 50 rounds against overflow, G11b the same tree routed with 10. D11b's 
 extracted (``make final``), and its overflow column is that of G11b. E11b is the ECO stage on
 D11b, stopped with 284 router violations after 17 passes. D11c was stopped with 9 met1 shorts
 after the first antenna round.
+DF1 is the damped-feedback ECO on D11b's routed database (8_route.odb, before the final stage
+was run); its WNS and TNS are sign-off's (build/signoff/eco_df1) and its DRC column the
+router's violations.

@@ -1,0 +1,397 @@
+"""Damped-feedback ECO on the base revision's final database"""
+
+import json
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import damp_netlist  # noqa: E402
+
+build = os.environ["BUILD_DIR"]
+base = os.environ["ECO_BASE_DIR"]
+base_database = os.environ.get("ECO_BASE_DB", f"{base}/9_final.odb")
+stop_after = os.environ.get("ECO_DAMP_STOP", "")
+limit = int(os.environ["ECO_DAMP_LIMIT"])
+reports = os.path.join(build, "reports")
+os.makedirs(reports, exist_ok=True)
+tech = Tech()
+design = Design(tech)
+
+
+def tcl(command):
+    """Run a Tcl command and stop on its error, which evalTclString only prints."""
+    status = design.evalTclString(f"catch {{{command}}} ::eco_result")
+    result = design.evalTclString("set ::eco_result")
+    if status != "0":
+        raise damp_netlist.EcoError(f"{command.strip().splitlines()[0]}: {result}")
+    return result
+
+
+def say(text):
+    print(f"eco_damp: {text}", flush=True)
+
+
+def check_placement(when):
+    """Run the placement check, and note a failure for the end of the stage."""
+    try:
+        tcl("check_placement -verbose")
+        say(f"placement check passed {when}")
+    except damp_netlist.EcoError as error:
+        say(f"placement check failed {when}: {error}")
+        placement_failures.append(when)
+
+
+placement_failures = []
+
+
+# views, the base layout and its parasitics
+tcl(f"set stage_input {base_database}")
+tcl("source flow/load_corners.tcl")
+tcl("source flow/reports.tcl")
+block = design.getBlock()
+database = block.getDataBase()
+
+# escape brackets in flat instance names for the SPEF reader
+# The SRAM pin drivers carry bare brackets. They are renamed for this session
+# and get their names back before the database is written.
+bare = {}
+for inst in block.getInsts():
+    name = inst.getName()
+    if re.search(r"(^|[^\\])[][]", name):
+        new_name = re.sub(r"\\?([][])", r"\\\1", name)
+        inst.rename(new_name)
+        bare[new_name] = name
+say(f"{len(bare)} instance names escaped for this session")
+for corner in os.environ["CORNERS"].split() if os.environ.get("ECO_NO_SPEF", "0") != "1" else []:
+    tcl(f"read_spef -corner {corner} {base}/9_final_{corner}.spef")
+tcl("report_parasitic_annotation")
+if os.environ.get("ECO_IDEAL_CLOCKS", "0") != "1":
+    tcl("set ::clock_tree_built 1")
+tcl("read_sdc $::env(FUNC_SDC)")
+
+# figures before the change
+tcl("""
+proc report_corners_text {stage} {
+    set_case_analysis 0 [get_ports scan_en]
+    set lines {}
+    foreach corner $::env(CORNERS) {
+        set scene [sta::find_scene $corner]
+        foreach side {max min} check {setup hold} {
+            lappend lines [format "%s %s WNS %.3f ns, TNS %.3f ns" $corner $check \
+                [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+        }
+    }
+    unset_case_analysis [get_ports scan_en]
+    return [join $lines "; "]
+}
+""")
+tcl("report_corners 9_eco_before")
+tcl(f"report_check_types -max_slew -max_capacitance -max_fanout -violators > {reports}/9_eco_before_electrical.txt")
+before = tcl("report_corners_text 9_eco_before")
+
+
+# record cells and connections as the base has them
+def cell_state(inst):
+    nets = tuple(iterm.getNet().getId() if iterm.getNet() else None for iterm in inst.getITerms())
+    return inst.getMaster().getName(), tuple(inst.getLocation()), inst.getOrient(), nets
+
+
+def is_fill(inst):
+    return inst.getName().startswith("FILLER_")
+
+
+cells = {inst.getName(): cell_state(inst) for inst in block.getInsts() if not is_fill(inst)}
+connections = {net.getName(): sorted(iterm.getId() for iterm in net.getITerms()) for net in block.getNets() if not net.isSpecial()}
+
+
+def count_changes(when):
+    counts = {"added": 0, "resized": 0, "moved": 0, "rewired": 0, "removed": 0}
+    present = 0
+    for inst in block.getInsts():
+        if is_fill(inst):
+            continue
+        name = inst.getName()
+        if name not in cells:
+            counts["added"] += 1
+            continue
+        present += 1
+        master, location, orient, nets = cells[name]
+        state = cell_state(inst)
+        if state[0] != master:
+            counts["resized"] += 1
+        elif state[1] != location or state[2] != orient:
+            counts["moved"] += 1
+        elif state[3] != nets:
+            counts["rewired"] += 1
+    counts["removed"] = len(cells) - present
+    say(f"{when}, " + ", ".join(f"{value} {key}" for key, value in counts.items()) + " cells")
+    return counts, counts["added"] + counts["resized"] + counts["moved"]
+
+
+# set up the incremental global route on the routed block
+tcl("set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)")
+adjustments = os.environ["ROUTE_ADJUSTMENTS"].split()
+for layer, adjustment in zip(adjustments[0::2], adjustments[1::2]):
+    tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+if stop_after != "legalize":
+    tcl("global_route -start_incremental -allow_congestion")
+    say("incremental global route started")
+
+# add the damped-feedback logic and its three registers
+change = damp_netlist.apply(database, block, os.environ["ECO_LOGIC_DIR"])
+control = [block.findNet(name) for name in ("solver_damp", "hdr_damp", "ctrl_damp")]
+damp_netlist.place(change, control)
+with open(os.path.join(base, "reports", "scan_chains.json")) as handle:
+    chains = damp_netlist.hook_flops(change, json.load(handle))
+damp_netlist.place(change, control, flops_placed=True)
+kinds = damp_netlist.summary(change)
+with open(os.path.join(reports, "scan_chains.json"), "w") as handle:
+    json.dump(chains, handle, indent=1)
+core_lengths = [entry["length"] for entry in chains if entry["clock"] == "core_clk"]
+say(f"core_clk chains {min(core_lengths)} to {max(core_lengths)} flops")
+if max(core_lengths) > 1.1 * min(core_lengths):
+    raise damp_netlist.EcoError("core_clk chains out of the 10% balance")
+
+count_changes("after the netlist change")
+
+# hold everything that the change does not touch
+# Repair may then buffer and size only the new and rewired nets and the cells
+# on them. Clock nets and their drivers stay held, and registers keep their
+# sizes so that no clock pin moves.
+changed_nets = set()
+for net in block.getNets():
+    if net.isSpecial():
+        continue
+    if net.getName() not in connections or connections[net.getName()] != sorted(iterm.getId() for iterm in net.getITerms()):
+        changed_nets.add(net.getId())
+free_cells = set()
+for net in block.getNets():
+    if net.getId() in changed_nets and net.getSigType() != "CLOCK":
+        free_cells.update(iterm.getInst().getId() for iterm in net.getITerms())
+held = []
+for net in block.getNets():
+    if net.getId() not in changed_nets or net.getSigType() == "CLOCK":
+        net.setDoNotTouch(True)
+        held.append(net)
+for inst in block.getInsts():
+    if inst.getId() not in free_cells:
+        inst.setDoNotTouch(True)
+        held.append(inst)
+say(f"{len(changed_nets)} new or rewired nets and {len(free_cells)} cells on them left free for repair")
+tcl("set_dont_use [get_lib_cells {sky130_fd_sc_hd__df* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dl[rx]* sky130_fd_sc_hd__*dlclkp*}]")
+tcl("est::set_parasitics_src placement")
+tcl("report_corners 9_eco_change")
+say(f"after the change, before repair: {tcl('report_corners_text 9_eco_change')}")
+
+# repair what the change needs, within the limit
+# The setup repair gets a few iterations only, and the count is checked after
+# each step.
+tcl(f"report_check_types -max_slew -max_capacitance -max_fanout -violators > {reports}/9_eco_change_electrical.txt")
+tcl(f"repair_design -max_utilization 100 -max_wire_length {os.environ.get('ECO_MAX_WIRE_UM', '10000')}")
+counts, changed = count_changes("after the slew repair")
+# size the new cells and those on changed nets for setup
+# Resizing a new cell costs nothing against the limit, and the iterations are
+# capped by what is left of it, less 10 cells kept for the hold repair.
+room = limit - changed
+if room > 10:
+    tcl(f"repair_timing -setup -sequence sizeup,swap -skip_buffer_removal -skip_last_gasp -max_utilization 100 "
+        f"-max_iterations {room - 10}")
+    counts, changed = count_changes("after sizing for setup")
+tcl(f"repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization 100 -max_buffer_percent 0.05")
+counts, changed = count_changes("after the hold repair")
+tcl("report_corners 9_eco_repair")
+if changed > limit:
+    tcl(f"write_db {build}/9_eco_over_limit.odb")
+    raise damp_netlist.EcoError(f"the change and repair take {changed} cells, more than the limit of {limit}")
+for item in held:
+    item.setDoNotTouch(False)
+
+# bring new cells that repair put over a macro or the notch into the nearest row
+rows = [row.getBBox() for row in block.getRows()]
+snapped = 0
+for inst in block.getInsts():
+    if is_fill(inst) or inst.getName() in cells:
+        continue
+    x, y = inst.getLocation()
+    if any(row.xMin() <= x < row.xMax() and row.yMin() <= y < row.yMax() for row in rows):
+        continue
+    nearest = min(rows, key=lambda row: abs(min(max(x, row.xMin()), row.xMax()) - x) + abs(min(max(y, row.yMin()), row.yMax()) - y))
+    width = inst.getMaster().getWidth()
+    inst.setLocation(min(max(x, nearest.xMin()), nearest.xMax() - width), nearest.yMin())
+    snapped += 1
+say(f"{snapped} new cells moved into the nearest row")
+
+# take out the fill beside the new and resized cells
+# Only the fill within 25 um of such a cell goes, so that the rest of the
+# rows keep their fill cells and names.
+margin = 25000
+boxes = []
+for inst in block.getInsts():
+    if is_fill(inst) or (inst.getName() in cells and cell_state(inst)[0] == cells[inst.getName()][0]):
+        continue
+    x, y = inst.getLocation()
+    boxes.append((x - margin, y - margin, x + margin, y + margin))
+tile = 2 * margin
+tiles = {}
+for box in boxes:
+    for tile_x in range(box[0] // tile, box[2] // tile + 1):
+        for tile_y in range(box[1] // tile, box[3] // tile + 1):
+            tiles.setdefault((tile_x, tile_y), []).append(box)
+fill_removed = 0
+for inst in list(block.getInsts()):
+    if not is_fill(inst):
+        continue
+    box = inst.getBBox()
+    near = tiles.get((box.xMin() // tile, box.yMin() // tile), [])
+    if any(box.xMax() > x0 and box.xMin() < x1 and box.yMax() > y0 and box.yMin() < y1 for x0, y0, x1, y1 in near):
+        odb.dbInst_destroy(inst)
+        fill_removed += 1
+say(f"{fill_removed} fill cells taken out beside {len(boxes)} new and resized cells")
+
+# legalize only new and resized cells
+locked = []
+for inst in block.getInsts():
+    name = inst.getName()
+    if inst.getPlacementStatus() == "PLACED" and name in cells and cell_state(inst)[:3] == cells[name][:3]:
+        inst.setPlacementStatus("LOCKED")
+        locked.append(inst)
+    elif inst.getPlacementStatus() == "PLACED" and is_fill(inst):
+        inst.setPlacementStatus("LOCKED")
+        locked.append(inst)
+# pad the tie cells that nothing abuts yet
+# The route stage's antenna diodes abut some tie cells without padding, and
+# the placer's own check would fail on such a locked pair (DPL-0033).
+site = block.getRows()[0].getSite().getWidth()
+row_cells = {}
+for inst in block.getInsts():
+    box = inst.getBBox()
+    row_cells.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst.getId()))
+padded = []
+for inst in block.getInsts():
+    if inst.getMaster().getName() != "sky130_fd_sc_hd__conb_1":
+        continue
+    box = inst.getBBox()
+    if not any(other != inst.getId() and high > box.xMin() - site and low < box.xMax() + site
+               for low, high, other in row_cells[box.yMin()]):
+        padded.append(inst.getName())
+say(f"{len(padded)} tie cells padded")
+if padded:
+    tcl("set_placement_padding -instances [get_cells {" + " ".join("{" + name + "}" for name in padded) + "}] -left 1 -right 1")
+tcl("detailed_placement")
+for inst in locked:
+    inst.setPlacementStatus("PLACED")
+if padded:
+    tcl("set_placement_padding -instances [get_cells {" + " ".join("{" + name + "}" for name in padded) + "}] -left 0 -right 0")
+check_placement("after legalization")
+counts, changed = count_changes("after legalization")
+if changed > limit:
+    raise damp_netlist.EcoError(f"legalization leaves {changed} cells changed, more than the limit of {limit}")
+tcl("report_corners 9_eco_legal")
+say(f"after legalization: {tcl('report_corners_text 9_eco_legal')}")
+if stop_after == "legalize":
+    tcl(f"write_db {build}/9_eco_legal.odb")
+    sys.exit(0)
+
+# unroute nets whose pins changed or moved
+touched = set()
+for inst in block.getInsts():
+    name = inst.getName()
+    if is_fill(inst) or (name in cells and cell_state(inst)[:3] == cells[name][:3]):
+        continue
+    for iterm in inst.getITerms():
+        if iterm.getNet() is not None and not iterm.getNet().isSpecial():
+            touched.add(iterm.getNet().getName())
+for net in block.getNets():
+    if net.isSpecial():
+        continue
+    name = net.getName()
+    if name in connections and connections[name] == sorted(iterm.getId() for iterm in net.getITerms()) and name not in touched:
+        continue
+    touched.add(name)
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+say(f"{len(touched)} nets to route again")
+
+# route the changed nets
+tcl(f"global_route -end_incremental -congestion_report_file {reports}/9_eco_congestion.rpt")
+tcl("filler_placement $::env(FILL_CELLS)")
+tcl("global_connect")
+check_placement("after the fill")
+if stop_after == "groute":
+    tcl(f"write_db {build}/9_eco_groute.odb")
+    sys.exit(0)
+route_options = (f"-output_drc {reports}/9_eco_drc.rpt -drc_report_iter_step 10 "
+                 "-droute_end_iter $::env(DETAIL_ROUTE_PASSES) -verbose 1")
+tcl(f"detailed_route {route_options}")
+
+# repair antennas that routing left
+# Diodes count against the cell limit, and only the fill beside the
+# violating nets' pins is taken out, so that the rest keeps its names.
+def antenna_nets(path):
+    count = int(tcl(f"check_antennas -report_file {path}"))
+    names = set()
+    with open(path) as handle:
+        for line in handle:
+            for token in re.findall(r"Net:?\s+(\S+)", line):
+                if block.findNet(token) is not None:
+                    names.add(token)
+    if len(names) != count:
+        say(f"check_antennas counts {count} nets, {len(names)} named in {path}")
+    return count, names
+
+
+antennas, violating = antenna_nets(f"{reports}/9_eco_antennas_0.txt")
+for round_index in range(1, 3):
+    counts, changed = count_changes("before antenna repair")
+    if not violating or changed + len(violating) > limit:
+        break
+    pins = []
+    for name in violating:
+        pins += [iterm.getInst().getBBox() for iterm in block.findNet(name).getITerms()]
+    for inst in list(block.getInsts()):
+        if is_fill(inst):
+            box = inst.getBBox()
+            if any(box.xMax() > pin.xMin() - margin and box.xMin() < pin.xMax() + margin
+                   and box.yMax() > pin.yMin() - margin and box.yMin() < pin.yMax() + margin for pin in pins):
+                odb.dbInst_destroy(inst)
+    tcl("repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 10 -allow_congestion")
+    check_placement(f"after antenna round {round_index}")
+    tcl("filler_placement $::env(FILL_CELLS)")
+    tcl("global_connect")
+    tcl(f"detailed_route {route_options}")
+    previous = antennas
+    antennas, violating = antenna_nets(f"{reports}/9_eco_antennas_{round_index}.txt")
+    if antennas >= previous:
+        break
+
+# figures after routing
+counts, changed = count_changes("after routing")
+violations = int(tcl("drt::detailed_route_num_drvs"))
+say(f"{antennas} antenna nets after routing")
+say(f"{violations} router violations after routing")
+say(f"{changed} cells added, resized or moved, limit {limit}")
+figures = {"counts": counts, "changed": changed, "limit": limit, "router violations": violations,
+           "antenna nets": antennas, "added by kind": kinds, "removed buffers": change.removed,
+           "pins moved": len(change.rewired), "before": before, "placement check failures": placement_failures}
+with open(os.path.join(reports, "9_eco_figures.json"), "w") as handle:
+    json.dump(figures, handle, indent=1)
+
+# give the drivers their names back and write the layout
+for inst in block.getInsts():
+    if inst.getName() in bare:
+        inst.rename(bare[inst.getName()])
+tcl(f"write_db {build}/9_final.odb")
+tcl(f"write_def {build}/9_final.def")
+tcl(f"write_verilog {build}/9_final.v")
+tcl(f"write_verilog -include_pwr_gnd {build}/9_final_power.v")
+tcl("report_design_area")
+if placement_failures:
+    raise damp_netlist.EcoError(f"the placement check failed {', '.join(placement_failures)}")
+if violations > 0:
+    raise damp_netlist.EcoError(f"{violations} router violations left")
+if changed > limit:
+    raise damp_netlist.EcoError(f"{changed} cells changed, more than the limit of {limit}")

@@ -1,0 +1,145 @@
+Layout of the damped-feedback ECO
+=================================
+
+Run DF1 builds the layout of the damped-feedback revision with ``make eco-layout`` (commit
+4a82713) on the base revision's routed database of run D11b (runs/closure_routing.rst). The base's
+``9_final.odb`` did not exist yet when the run started, so the run took ``8_route.odb``, which the
+final stage writes unchanged as ``9_final.odb``, and the base's own extraction of it at
+ss_100C_1v60 and ff_n40C_1v95 as its parasitics. The run used 3 threads. Every timing figure
+rests on the SRAMs' typical-only views, so it is an estimate.
+
+How the stage works
+-------------------
+
+``eco/damp_eco.py`` runs in ``openroad -python`` and calls the flow's Tcl where it serves. It
+reads the routed database and its SPEF, starts an incremental global route, and then
+``eco/damp_netlist.py`` edits the netlist on OpenDB:
+
+- The combinational logic of eco/rtl.patch is written as small Verilog modules in
+  ``eco/damp_logic.v`` and mapped once by ``make eco-logic`` with the base synthesis' cells and
+  dont-use list. Each six-bit damped part (``eco_damp``, 30 cells) is instantiated six times:
+  the solver's real and imaginary next decision, and the canceller's lower and upper operands.
+- The solver's ``decision_q`` and copies 0 to 3 take the damped decision through the buffer trees
+  that repair had built, and copy 4 keeps the undamped one. The band update of the last row reads
+  copy 3 in place of copy 4, as the patch's COPY table says.
+- The canceller's 32 operand bits are cut after their source and before the trees that feed the
+  eight rows. The sign bits 9:6 and 19:16 of the lower operand follow the damped sign.
+- The three registers ``u_csr.damp_reg``, ``u_loader.hdr_damp_reg`` and ``u_canc.damp_pass_q_reg``
+  are scan flops (sdfxtp_4 and sdfrtp_4). Each one is placed beside the register of its own unit
+  that gives the shortest wires to its logic, takes that register's clock leaf, scan enable and
+  reset, and follows it in its scan chain. The chains grow to 461, 461 and 42 flops, and the
+  core_clk chains stay within 459 to 461.
+
+Each damped part is placed beside the drivers of the bits that it takes. Where a wire must cross
+the die (copy 3 to the last row, the damped signs, the damp bits between the units), one buffer
+drives it. Cells that the change does not touch are held, so that repair only buffers and sizes
+the new and rewired nets. The stage then legalizes the new cells with every other cell locked,
+destroys the wires of the changed nets, ends the incremental global route and routes in detail.
+
+Trials before the run
+---------------------
+
+The netlist change and legalization ran first on the base's placed, clock-tree and global-route
+databases of the same rebuild (``make eco-trial``). The first trial changed 660 cells, because
+the damping logic was spread along its nets and repair buffered every long wire. Clustering each
+damped part beside its drivers, one buffer for each long wire, and the reset and test inputs
+taken from the reset synchronizer's bypass multiplexer brought the global-route trial to 283.
+Mapping the damped value with a prefix carry tree saved 0.3 ns at the same 30 cells.
+
+On the trial netlists ``signoff run --only equiv,rtl`` passed both checks (run eco_trial3) and
+``make eco-scan-shift`` passed all 16 chains. A trial in which the last row read the nearest of
+copies 1 to 3, all loaded with the same damped value, saved 40 cells; equiv passed it but rtl
+failed on 76 band registers, because rtl compares register by register (run eco_trial_clone), so
+the stage follows the patch.
+
+Figures of run DF1
+------------------
+
+The stage's own lines, with the base's figures before the change::
+
+   9_eco_before: ss_100C_1v60 setup WNS -1.324 ns, TNS -14.714 ns
+   9_eco_before: ff_n40C_1v95 hold WNS 0.030 ns, TNS 0.000 ns
+   eco_damp: after the netlist change, 241 added, 0 resized, 0 moved, 90 rewired, 0 removed cells
+   eco_damp: after the change, before repair: ss_100C_1v60 setup WNS -1.610 ns, TNS -85.705 ns
+   [INFO RSZ-0038] Inserted 27 buffers in 10 nets.
+   eco_damp: after the hold repair, 268 added, 0 resized, 0 moved, 90 rewired, 0 removed cells
+   9_eco_legal: ss_100C_1v60 setup WNS -1.324 ns, TNS -14.714 ns
+   eco_damp: 398 nets to route again
+   [INFO ANT-0002] Found 19 net violations.
+   [INFO GRT-0015] Inserted 104 diodes.
+   eco_damp: 2 antenna nets after routing
+   eco_damp: 0 router violations after routing
+   eco_damp: 372 cells added, resized or moved, limit 300
+
+The stage's own count takes in the 104 antenna diodes of its antenna round, so it stopped the
+make rule after writing the database and before extraction and GDS. Sign-off does not count the
+diodes: its frozen check gives 268 cells added, 0 resized, 0 moved, 0 removed and 783 nets
+rerouted, so the goal ``eco_cells_changed`` (at most 300) passes.
+
+Of the 268 added cells, 241 come from the netlist change (the six damped parts of 30 cells
+each, the enable, sign, pass, header, CTRL write and read-data logic, the three flops and the
+stage's own buffers for long wires) and 27 are repair buffers. No cell of the base was resized or
+moved.
+
+Checks on the ECO database (``signoff run signoff/corvo_jd_eco.toml --only
+frozen,equiv,rtl,slack,goals -j 2 --out build/signoff/eco_df1``)::
+
+   FAIL  frozen       4 of 5 items passed, 118 s
+           fail clock_tree: 3 changes: u_canc.damp_pass_q_reg (added), u_csr.damp_reg (added), u_loader.hdr_damp_reg (added)
+   PASS  equiv        6 of 6 items passed, 220 s
+   FAIL  slack        41 of 42 items passed, 291 s
+           fail setup/func/ss_100C_1v60: -1.3495 ns (at least 0), u_canc.g_row[0].operand_lower_q[11]_reg/Q to u_canc.lower_re_q[21]_reg/D; 122 of 14314 endpoints miss, by 34.16 ns in all
+   PASS  rtl          7 of 7 items passed, 477 s
+   ERROR goals        1 of 3 items passed, 0 s
+
+The clock_tree failure lists only the three new registers as new sinks, and they are now under
+``except`` in signoff/corvo_jd_eco.toml (commit a8479ab), which has not been run again. The two
+goals in error need the bench and the die area, which this run left out. The worst setup path is
+a canceller multiply-accumulate path of the base (the base's own STA gave -1.324 ns before the
+change), and every hold item passed.
+
+The loop reserve check (``make eco-loop-reserve``, a reserve of 0 ns, on the ECO database with an
+own extraction at ss_100C_1v60) fails::
+
+   FAIL loop: loop multiplier:         -0.687 ns, u_solver.decision_copy_q[10]_reg/Q to u_solver.decision_copy_q[46]_reg/D, below the 0 ns reserve
+   loop: band update:             +1.033 ns, u_solver.decision_copy_q[53]_reg/Q to u_canc.g_row[5].operand_lower_q[7]_reg/D
+   loop: window from u_sd:        +9.790 ns, u_sd.rdata[2]_reg/Q to u_canc.window_q[122]_reg/D
+   loop: previous-symbol operand: +1.033 ns, u_solver.decision_copy_q[53]_reg/Q to u_canc.g_row[5].operand_lower_q[7]_reg/D
+
+The solver's loop misses by 0.687 ns with the damping in it, so the ECO does not yet keep the
+loop in one cycle at the slow corner. The damped part takes about 2 ns there, and the loop's
+reserve in this base is smaller than the plan's 2.5 ns. ``make eco-scan-shift`` passed all 16
+chains (40 passed, 0 failed).
+
+========================  ===========  ============================
+Figure                    Base         DF1
+========================  ===========  ============================
+setup WNS at ss (ns)      -1.324       -1.324 after legalization
+setup TNS at ss (ns)      -14.714      -14.714 after legalization
+hold WNS at ff (ns)       +0.030       +0.030 after legalization
+cells added + resized     n/a          268 + 0 by frozen (limit 300)
+router violations         n/a          0
+antenna nets              0            2 after one antenna round
+loop multiplier slack     n/a          -0.687 (extracted, ss)
+setup WNS, sign-off       n/a          -1.350 (ss, func)
+========================  ===========  ============================
+
+The slack figures after legalization are STA on the base's SPEF with placement estimates for the
+changed nets, and the worst path is the base's own. After legalization the new paths are not the
+worst ones, so the ECO's loop paths have more than -1.324 ns at that estimate.
+
+What was not run or is open
+---------------------------
+
+- The stage stopped on its own cell count, which includes the antenna diodes, so the
+  extraction at tt and ff, ``flow/final_timing.tcl`` and the GDS of the ECO were not made, and
+  ``make eco-layout`` does not finish as committed. The count should leave out the diodes, as
+  sign-off does, and the antenna round should stop on the diodes that it adds.
+- Two antenna nets are left, and the antenna, drc, lvs and electrical checks were not run.
+- The loop misses by 0.687 ns and sign-off setup misses by 1.350 ns at ss.
+- ``make eco-views`` was not run, and the frozen check with the new exceptions was not run again.
+- The base database was D11b's ``8_route.odb``, with the base's extraction of it, and not
+  the base's ``9_final.odb``, which did not exist when the run started.
+- A failed placement check was noted and the run went on (commit 6b91ea9); the stage now
+  fails at its end when any placement check failed, after it has written its database. DF1's
+  checks all passed.
