@@ -6,7 +6,7 @@ Corvo-JD is the joint detector of one carrier in a TD-SCDMA uplink base-station 
 
 Final database of run D11b (runs/closure_routing.rst), drawn by `make picture-final`: registers coloured by unit (MAC array blue, canceller orange, solver red), other logic cells grey, fill, decap and diode cells left out, the SRAMs as grey blocks and the notch hatched at the northeast. Wires are not drawn.
 
-The block is not signed off. The RTL, the testbench, the model, every stage of the flow from synthesis to GDS and the hand-off views are in. The base revision's current netlist has been routed again (run D11b, with the global router held to 10 rounds against overflow) and taken through a whole `signoff` run (W5, `SIGNOFF FAIL` only on the open slack and electrical items). Setup at the slow corner (-1.324 ns on 64 endpoints, against -3.591 ns in W4) and 124 slew pins are open. Hold, the clocks check and the solver loop's reserve (+2.616 ns) now pass. The damped-feedback ECO revision exists as patches of the RTL, model and testbench that pass its bench, mutants and coverage; its layout script is on a branch of its own and has not landed. Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
+The block is not signed off. The RTL, the testbench, the model, every stage of the flow from synthesis to GDS and the hand-off views are in. The base revision's current netlist has been routed again (run D11b, with the global router held to 10 rounds against overflow) and taken through a whole `signoff` run (W5, `SIGNOFF FAIL` only on the open slack and electrical items). Setup at the slow corner (-1.324 ns on 64 endpoints, against -3.591 ns in W4) and 124 slew pins are open. Hold, the clocks check and the solver loop's reserve (+2.616 ns) now pass. The damped-feedback ECO revision exists as patches of the RTL, model and testbench that pass its bench, mutants and coverage; its layout stage (`make eco-layout`, run DF1 on D11b) adds 268 cells and passes sign-off's equiv and rtl checks, but misses the loop by 0.687 ns and stops before its GDS (runs/eco_layout.rst). Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
 
 ## RTL freeze
 
@@ -56,7 +56,7 @@ Run the full build and sign-off with:
 make signoff
 ```
 
-It rebuilds the base revision from a clean checkout to GDS (about two and a half hours on 8 threads, most of it in placement and detailed routing), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv. `make views` writes the hand-off views into build/flow/views. `make eco` repairs the routed database on its extracted parasitics, but it is not in the chain to the final database, because no way of routing its changed nets has yet converged (runs/closure_routing.rst, E11b). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout is not built yet.
+It rebuilds the base revision from a clean checkout to GDS (about two and a half hours on 8 threads, most of it in placement and detailed routing), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv. `make views` writes the hand-off views into build/flow/views. `make eco` repairs the routed database on its extracted parasitics, but it is not in the chain to the final database, because no way of routing its changed nets has yet converged (runs/closure_routing.rst, E11b). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout is written by `make eco-layout` from the base's routed database, which does not yet reach its GDS (runs/eco_layout.rst).
 
 You need these tools:
 
@@ -83,4 +83,4 @@ The flow reads the sky130A kit from `$PDK_ROOT` and the sky130hd platform files 
 | signoff/ | sign-off configuration, locked limits and pending list |
 | doc/ | specification, interface, floorplan, integration, verification and design review |
 | runs/ | table of runs and a record of each run that decided something |
-| eco/ | patches of the damped-feedback revision's RTL, model and testbench, applied by `make eco-sources` to copies in build/eco |
+| eco/ | patches of the damped-feedback revision's RTL, model and testbench, applied by `make eco-sources` to copies in build/eco, and its layout stage on the base's routed database (`make eco-layout`) |
