@@ -94,6 +94,9 @@ FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd_
 # ECO on the routed block
 # The repair may add, resize, move or remove at most this many cells.
 ECO_CELL_LIMIT = 750
+# A branch of the tree is clocked a level earlier only if every register on it
+# keeps this much setup slack at its D pin, about twice a buffer's delay.
+ECO_SKEW_SLACK_NS = 1.0
 
 # Final views
 EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre

@@ -105,6 +105,117 @@ proc count_changes {cells when} {
     return [expr {[dict get $counts added] + [dict get $counts resized] + [dict get $counts moved] + [dict get $counts removed]}]
 }
 
+# estimate changed nets from placement
+# Nets that the tree's edits and the repair make or changes lose their extracted parasitics. Left
+# at the default source, a new net is timed with no wire at all.
+est::set_parasitics_src placement
+
+# clock early the registers that launch the worst paths
+# The worst paths of run D11b start at the canceller's operand registers,
+# clocked at 3.63 ns, and end at its result registers, clocked at 3.33 ns,
+# while the operand registers' own inputs have 3.9 ns or more to spare. Each
+# branch of the tree whose registers all have ECO_SKEW_SLACK_NS of setup
+# slack at their D pins, and of which one launches a failing path, is hung
+# one level higher in the tree, so that its registers are clocked one buffer
+# delay earlier. A branch below a clock gate or with an SRAM or a gate among
+# its sinks is left where it is, and so is a branch whose driver's own input
+# comes from a gate. The hold repair below takes up what this costs the
+# paths from those registers.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc is_clock_buffer {inst} {
+    return [string match sky130_fd_sc_hd__clk*buf* [[$inst getMaster] getName]]
+}
+proc clock_output {inst} {
+    foreach name {X GCLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+proc branch_figures {net} {
+    global branch_memo
+    set name [$net getName]
+    if {[info exists branch_memo($name)]} {
+        return $branch_memo($name)
+    }
+    set d_slack 1e9
+    set q_slack 1e9
+    set plain 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [clock_output $inst]
+        if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+            lassign [branch_figures $output] below_plain below_d below_q
+            set plain [expr {$plain && $below_plain && [is_clock_buffer $inst]}]
+            set d_slack [expr {min($d_slack, $below_d)}]
+            set q_slack [expr {min($q_slack, $below_q)}]
+            continue
+        }
+        set d_pin [get_pins -quiet "[$inst getName]/D"]
+        set q_pin [get_pins -quiet "[$inst getName]/Q"]
+        if {[$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK" || $d_pin eq "" || $q_pin eq ""} {
+            set plain 0
+            continue
+        }
+        foreach {pin variable} [list $d_pin d_slack $q_pin q_slack] {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack ne "INF" && $slack < [set $variable]} {
+                set $variable $slack
+            }
+        }
+    }
+    set branch_memo($name) [list $plain $d_slack $q_slack]
+    return $branch_memo($name)
+}
+proc advance_branches {net} {
+    global advanced
+    lassign [branch_figures $net] plain d_slack q_slack
+    if {$q_slack >= 0} {
+        return
+    }
+    set driver [clock_driver $net]
+    if {$plain && $d_slack >= $::env(ECO_SKEW_SLACK_NS) && $driver ne "NULL" && [is_clock_buffer [$driver getInst]]} {
+        set input [[$driver getInst] findITerm A]
+        set parent_driver [clock_driver [$input getNet]]
+        if {$parent_driver ne "NULL" && [is_clock_buffer [$parent_driver getInst]]} {
+            set grandparent [[[$parent_driver getInst] findITerm A] getNet]
+            $input disconnect
+            $input connect $grandparent
+            lappend advanced [list [[$driver getInst] getName] [$grandparent getName] $d_slack $q_slack]
+            return
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set output [clock_output [$iterm getInst]]
+        if {![$iterm isOutputSignal] && $output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+            advance_branches $output
+        }
+    }
+}
+set advanced {}
+array unset branch_memo
+foreach clock_port {core_clk cfg_clk} {
+    advance_branches [[$block findBTerm $clock_port] getNet]
+}
+foreach item $advanced {
+    lassign $item buffer grandparent d_slack q_slack
+    puts [format "eco: %s moved up to %s, D slack at least %.3f ns, Q slack %.3f ns" $buffer $grandparent $d_slack $q_slack]
+}
+puts "eco: [llength $advanced] branches clocked one level earlier"
+report_checks -path_delay max -scenes [lindex $::env(CORNERS) 0] -digits 3 -format end -group_path_count 10 -endpoint_path_count 1
+
 # keep the SRAM pin drivers and the clock tree
 # The drivers and their pin nets are held, so that no repair buffer comes
 # between a driver and its pin, and every clock net is held.
@@ -162,11 +273,6 @@ puts "eco: $drivers SRAM pin drivers, $clock_nets clock nets and [expr {[dict si
 # buffering of its net (RSZ-3006).
 set_dont_use [get_lib_cells {sky130_fd_sc_hd__df* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dl[rx]* sky130_fd_sc_hd__*dlclkp*}]
 
-# estimate changed nets from placement
-# Nets that the repair makes or changes lose their extracted parasitics. Left
-# at the default source, a new net is timed with no wire at all.
-est::set_parasitics_src placement
-
 # repair slew and capacitance at both corners
 # The SRAMs' read data pins are held to their own capacitance limit of 27.6 fF
 # in the kit's view.
@@ -179,11 +285,16 @@ set changed [count_changes $cells "after the slew repair"]
 # tree, so paths from and into them are held to the period less the reserve
 # and the setup uncertainty for the setup repair only. The paths from them
 # end at register data pins, since the antenna diodes on their nets would
-# otherwise be endpoints without a capture clock, 4.3 ns short on D9.
+# otherwise be endpoints without a capture clock, 4.3 ns short on D9. The
+# paths into them end at their D pins only. Held to all their pins, the scan
+# enable tree to their SCE pins became the repair's worst path (-0.952 ns in
+# run E11b) and took its iterations, while scan_en is held at 0 in functional
+# mode and its shift-mode paths have the whole period.
 set loop_registers [get_cells $::env(LOOP_REGISTER_PATTERN)]
+set loop_data_pins [get_pins $::env(LOOP_REGISTER_PATTERN)/D]
 set loop_budget [expr {[get_property [get_clocks core_clk] period] - $::env(LOOP_RESERVE_NS) - 0.4}]
 set_max_delay $loop_budget -from $loop_registers -to [all_registers -data_pins]
-set_max_delay $loop_budget -to $loop_registers
+set_max_delay $loop_budget -to $loop_data_pins
 
 # size the setup paths first, then buffer them, within the cell limit
 # The iteration caps scale the repair to what is left of the limit, less 50
@@ -198,7 +309,7 @@ repair_timing -setup -sequence sizeup,swap,buffer -skip_buffer_removal -skip_las
     -max_iterations [expr {max(1, ($limit - $reserve - $changed) / 3)}]
 set changed [count_changes $cells "after buffering for setup"]
 unset_path_exceptions -setup -from $loop_registers -to [all_registers -data_pins]
-unset_path_exceptions -setup -to $loop_registers
+unset_path_exceptions -setup -to $loop_data_pins
 
 # repair slew left by the setup repair
 repair_design -max_utilization 100 -slew_margin 10 -cap_margin 10
@@ -359,19 +470,31 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# route
+# take up every wire and route the block again from its guides
+# Detailed routing of the changed nets among the routed block's wires did not
+# settle in run E11b (284 violations after 17 passes), because the wires of
+# the other nets stood in the way. Every net keeps its guides from global
+# routing, so the whole block is routed again from them, as in the detail
+# route stage, whose first route of run D11b converged in 12 passes.
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+}
+puts "eco: $unrouted nets to be routed again from their guides"
 set route_options [list -output_drc $reports/8_eco_drc.rpt -drc_report_iter_step 10 \
     -droute_end_iter $::env(DETAIL_ROUTE_PASSES) -verbose 1]
 detailed_route {*}$route_options
 write_db $build/8_eco_1_route.odb
 
 # repair antennas that routing left
-# Each round takes the fill out to make room for diodes and routes again.
-# The rounds stop once a round leaves as many nets as before. Without
+# As in the detail route stage, each round takes the fill out to make room
+# for diodes and routes again, until the check is clean. Without
 # -allow_congestion the diode nets' guides are marked congested, and the
 # router then stops (DRT-0352).
-set antennas [check_antennas]
-for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas] > 0} {incr round} {
     foreach inst [$block getInsts] {
         if {[string match FILLER_* [$inst getName]]} {
             odb::dbInst_destroy $inst
@@ -382,11 +505,6 @@ for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
     filler_placement $::env(FILL_CELLS)
     global_connect
     detailed_route {*}$route_options
-    set previous $antennas
-    set antennas [check_antennas]
-    if {$antennas >= $previous} {
-        break
-    }
 }
 
 # figures after routing
