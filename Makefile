@@ -204,8 +204,7 @@ route: $(B)/8_route.odb
 # The routed result of the ECO is extracted and compared with the routed
 # block's, and becomes 8_eco.odb only if no figure is worse. Otherwise 8_eco.odb
 # is a copy of the routed database, and the check's log says which figures were
-# worse. The final stage reads 8_route.odb, since the ECO's detailed route of run
-# E11b did not converge (runs/closure_routing.rst).
+# worse. The final stage reads 8_eco.odb.
 $(B)/stamps/eco.hash: $(B)/8_route.odb FORCE
 	$(call stamp,$(B)/8_route.odb flow/eco.tcl flow/eco_check.tcl flow/extract.tcl flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES),$(CORNERS) $(LOOP_RESERVE_NS) $(LOOP_REGISTER_PATTERN) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES) $(ANTENNA_ROUNDS) $(ECO_CELL_LIMIT) $(ECO_SKEW_SLACK_NS))
 
@@ -224,8 +223,8 @@ $(B)/8_eco.odb: $(B)/stamps/eco.hash
 eco: $(B)/8_eco.odb
 
 # final database, netlists, parasitics and GDS
-$(B)/stamps/final.hash: $(B)/8_route.odb FORCE
-	$(call stamp,$(B)/8_route.odb flow/final.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(VIEW_EXTRACTION_RULES) $(KLAYOUT_TECH) $(CELL_GDS) $(SRAM_GDS),$(CORNERS) $(VIEW_CORNERS))
+$(B)/stamps/final.hash: $(B)/8_eco.odb FORCE
+	$(call stamp,$(B)/8_eco.odb flow/final.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(VIEW_EXTRACTION_RULES) $(KLAYOUT_TECH) $(CELL_GDS) $(SRAM_GDS),$(CORNERS) $(VIEW_CORNERS))
 
 $(B)/9_final.gds: $(B)/stamps/final.hash
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/final.tcl 2>&1 | tee $(B)/logs/9_final.log

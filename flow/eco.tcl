@@ -267,11 +267,10 @@ foreach object $kept {
 }
 puts "eco: $drivers SRAM pin drivers, $clock_nets clock nets and [expr {[dict size $clock_cells] - $gates}] clock buffers held, $gates clock gates kept by size"
 
-# keep the registers' and clock gates' sizes
-# A resized register would move its clock pin and have its clock net routed
-# again. The registers themselves are not held, since a held load stops
-# buffering of its net (RSZ-3006).
-set_dont_use [get_lib_cells {sky130_fd_sc_hd__df* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dl[rx]* sky130_fd_sc_hd__*dlclkp*}]
+# keep the latches' and clock gates' sizes
+# Registers may be resized, since every net is routed again below. The gates
+# are not held, since a held load stops buffering of its net (RSZ-3006).
+set_dont_use [get_lib_cells {sky130_fd_sc_hd__dl[rx]* sky130_fd_sc_hd__*dlclkp*}]
 
 # repair slew and capacitance at both corners
 # The SRAMs' read data pins are held to their own capacitance limit of 27.6 fF
@@ -296,6 +295,13 @@ set loop_budget [expr {[get_property [get_clocks core_clk] period] - $::env(LOOP
 set_max_delay $loop_budget -from $loop_registers -to [all_registers -data_pins]
 set_max_delay $loop_budget -to $loop_data_pins
 
+# hold scan enable low for the setup repair
+# With scan_en free, the scan enable tree to the clock gates' SCE pins was the
+# setup repair's worst path after the tree's edits (u_cg_loader.u_icg/SCE,
+# -0.661 ns in run E12). In functional mode scan_en is held at 0, and the
+# shift mode's paths have the whole period.
+set_case_analysis 0 [get_ports scan_en]
+
 # size the setup paths first, then buffer them, within the cell limit
 # The iteration caps scale the repair to what is left of the limit, less 50
 # cells kept for the slew and hold repairs after it. They do not bound the
@@ -306,10 +312,11 @@ repair_timing -setup -sequence sizeup,swap -skip_buffer_removal -skip_last_gasp 
     -max_iterations [expr {max(1, ($limit - $reserve - $changed) / 2)}]
 set changed [count_changes $cells "after sizing for setup"]
 repair_timing -setup -sequence sizeup,swap,buffer -skip_buffer_removal -skip_last_gasp -max_utilization 100 \
-    -max_iterations [expr {max(1, ($limit - $reserve - $changed) / 3)}]
+    -max_iterations [expr {max(1, ($limit - $reserve - $changed) / 2)}]
 set changed [count_changes $cells "after buffering for setup"]
 unset_path_exceptions -setup -from $loop_registers -to [all_registers -data_pins]
 unset_path_exceptions -setup -to $loop_data_pins
+unset_case_analysis [get_ports scan_en]
 
 # repair slew left by the setup repair
 repair_design -max_utilization 100 -slew_margin 10 -cap_margin 10
