@@ -55,6 +55,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+# start the incremental global route from the routed block's guides
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
 # record cells and connections as routed
 proc cell_state {inst} {
     set nets [lmap iterm [$inst getITerms] {
@@ -430,17 +437,13 @@ foreach net [$block getNets] {
 puts "eco: [dict size $touched] nets to route again"
 
 # route the changed nets globally
-# The global router skips every net that keeps its wires and routes only the
-# unrouted ones. The routed block's wires leave the canceller's gcells with no
-# capacity on that grid (24% less on met1 than at global route), so the
-# changed nets are routed with unlimited capacity to take their shortest
-# guides, and detailed routing settles the real conflicts. With the grid's
-# capacity, run E9's rerouted nets detoured up to seven times their length.
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -infinite_cap -allow_congestion -verbose -congestion_report_file $reports/8_eco_congestion.rpt
+# The changed nets are routed on the global route's own grid, with the same
+# few rounds against overflow as in the global route stage, and every other
+# net keeps its guides. Routed with unlimited capacity instead (run E12),
+# guides crossed the SRAMs on met1 to met3, and detailed routing left 334
+# shorts after 12 passes, most of them to u_mf0 and u_mf1.
+global_route -end_incremental -congestion_iterations $::env(ROUTE_CONGESTION_ROUNDS) -allow_congestion \
+    -congestion_report_file $reports/8_eco_congestion.rpt
 
 # report guides that leave the box of their net's pins
 set outside_nets 0
