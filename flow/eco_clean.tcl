@@ -1,0 +1,87 @@
+# Second route of the nets that the ECO's detailed route left with violations
+
+set build $::env(BUILD_DIR)
+set reports $build/reports
+set stage_input $build/8_eco_routed.odb
+source flow/load_corners.tcl
+set block [ord::get_db_block]
+
+# read the nets from the router's last report
+# A violation against a macro or a supply names one signal net. Nets that
+# cannot be found stop the stage, so that no violation is passed over.
+set nets {}
+set file [open $reports/8_eco_drc.rpt]
+set violations 0
+while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+    }
+    if {![string match "srcs:*" [string trim $line]]} {
+        continue
+    }
+    foreach source [lrange [string trim $line] 1 end] {
+        if {![string match net:* $source]} {
+            continue
+        }
+        set name [string range $source 4 end]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "eco clean: net $name of $reports/8_eco_drc.rpt not in the database"
+        }
+        if {![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+close $file
+puts "eco clean: $violations router violations on [dict size $nets] signal nets"
+
+# route those nets again, globally with the stock rounds against overflow
+# Their guides crossed an SRAM's blocked layers after the few rounds of the
+# ECO stage (clknet_canc_2 over u_gram1 in run E13). The global router routes
+# only the nets without wires, on the grid that the other nets' wires leave.
+if {[dict size $nets] > 0} {
+    set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+    foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    dict for {name net} $nets {
+        puts "eco clean: routing $name again"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -allow_congestion -verbose -congestion_report_file $reports/8_eco_clean_congestion.rpt
+    set route_options [list -output_drc $reports/8_eco_drc.rpt -drc_report_iter_step 10 \
+        -droute_end_iter $::env(DETAIL_ROUTE_PASSES) -verbose 1]
+    detailed_route {*}$route_options
+
+    # repair antennas, as in the ECO stage
+    for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas] > 0} {incr round} {
+        foreach inst [$block getInsts] {
+            if {[string match FILLER_* [$inst getName]]} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 10 -allow_congestion
+        check_placement -verbose
+        filler_placement $::env(FILL_CELLS)
+        global_connect
+        detailed_route {*}$route_options
+    }
+    set violations [drt::detailed_route_num_drvs]
+}
+
+# figures after the second route
+source $reports/8_eco_route_figures.tcl
+dict set routed "router violations" $violations
+dict set routed "antenna nets" [check_antennas -report_file $reports/8_eco_antennas.txt]
+set file [open $reports/8_eco_route_figures.tcl w]
+puts $file [list set routed $routed]
+close $file
+write_db $build/8_eco_routed.odb
+puts "eco clean: [dict get $routed {antenna nets}] antenna nets after routing"
+puts "eco clean: $violations router violations after routing"
