@@ -499,33 +499,13 @@ set route_options [list -output_drc $reports/8_eco_drc.rpt -drc_report_iter_step
 detailed_route {*}$route_options
 write_db $build/8_eco_1_route.odb
 
-# repair antennas that routing left
-# As in the detail route stage, each round takes the fill out to make room
-# for diodes and routes again, until the check is clean. Without
-# -allow_congestion the diode nets' guides are marked congested, and the
-# router then stops (DRT-0352).
-for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas] > 0} {incr round} {
-    foreach inst [$block getInsts] {
-        if {[string match FILLER_* [$inst getName]]} {
-            odb::dbInst_destroy $inst
-        }
-    }
-    repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 10 -allow_congestion
-    check_placement -verbose
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    detailed_route {*}$route_options
-}
-
 # figures after routing
+# The nets left with violations are routed again and the antennas repaired
+# by flow/eco_clean.tcl, which completes these figures.
 set changed [count_changes $cells "after routing"]
 set violations [drt::detailed_route_num_drvs]
-set after [dict create "antenna nets" [check_antennas -report_file $reports/8_eco_antennas.txt] \
-    "router violations" $violations "changed cells" $changed]
 set file [open $reports/8_eco_route_figures.tcl w]
-puts $file [list set routed $after]
+puts $file [list set routed [dict create "router violations" $violations "changed cells" $changed]]
 close $file
-write_db $build/8_eco_routed.odb
-puts "eco: [dict get $after {antenna nets}] antenna nets after routing"
-puts "eco: $violations router violations after routing, for flow/eco_clean.tcl to route again"
+puts "eco: $violations router violations after routing"
 report_design_area

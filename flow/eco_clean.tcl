@@ -1,8 +1,8 @@
-# Second route of the nets that the ECO's detailed route left with violations
+# Second route of the nets that the ECO's detailed route left, and antenna repair
 
 set build $::env(BUILD_DIR)
 set reports $build/reports
-set stage_input $build/8_eco_routed.odb
+set stage_input $build/8_eco_1_route.odb
 source flow/load_corners.tcl
 set block [ord::get_db_block]
 
@@ -39,6 +39,9 @@ while {[gets $file line] >= 0} {
 close $file
 puts "eco clean: $violations router violations on [dict size $nets] signal nets"
 
+set route_options [list -output_drc $reports/8_eco_drc.rpt -drc_report_iter_step 10 \
+    -droute_end_iter $::env(DETAIL_ROUTE_PASSES) -verbose 1]
+
 # route those nets again, globally with the stock rounds against overflow
 # Their guides crossed an SRAM's blocked layers after the few rounds of the
 # ECO stage (clknet_canc_2 over u_gram1 in run E13). The global router routes
@@ -55,23 +58,26 @@ if {[dict size $nets] > 0} {
         }
     }
     global_route -allow_congestion -verbose -congestion_report_file $reports/8_eco_clean_congestion.rpt
-    set route_options [list -output_drc $reports/8_eco_drc.rpt -drc_report_iter_step 10 \
-        -droute_end_iter $::env(DETAIL_ROUTE_PASSES) -verbose 1]
     detailed_route {*}$route_options
+    set violations [drt::detailed_route_num_drvs]
+}
 
-    # repair antennas, as in the ECO stage
-    for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas] > 0} {incr round} {
-        foreach inst [$block getInsts] {
-            if {[string match FILLER_* [$inst getName]]} {
-                odb::dbInst_destroy $inst
-            }
+# repair antennas that routing left
+# As in the detail route stage, each round takes the fill out to make room
+# for diodes and routes again, until the check is clean. Without
+# -allow_congestion the diode nets' guides are marked congested, and the
+# router then stops (DRT-0352).
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas] > 0} {incr round} {
+    foreach inst [$block getInsts] {
+        if {[string match FILLER_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
         }
-        repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 10 -allow_congestion
-        check_placement -verbose
-        filler_placement $::env(FILL_CELLS)
-        global_connect
-        detailed_route {*}$route_options
     }
+    repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 10 -allow_congestion
+    check_placement -verbose
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route {*}$route_options
     set violations [drt::detailed_route_num_drvs]
 }
 
