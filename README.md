@@ -48,7 +48,7 @@ Run the checks that CI runs on every landing with:
 make ci
 ```
 
-It runs the model's tests, regenerates the test cases and compares them with the committed ones, runs `signoff run signoff/corvo_jd.toml --only lock,design,bench,mutants,coverage`, proves that the surviving mutant changes no output (`make prove-mutant`, and `make prove-mutant-bad` on an observable mutation, which must fail, about 1 minute together), takes the flow through global placement by wire length and legalization with the floorplan and scan check (and its run on a bad settings copy, which must fail), runs the ECO revision's model tests, lock, design and bench (`make ci-eco`), and runs `signoff run --early` on the legalized database. It took 12 minutes on a clean checkout of 9a47466.
+It runs the model's tests, regenerates the test cases and compares them with the committed ones, runs `signoff run signoff/corvo_jd.toml --only lock,design,bench,mutants,coverage`, proves that the surviving mutant changes no output (`make prove-mutant`, and `make prove-mutant-bad` on an observable mutation, which must fail, about 1 minute together), takes the flow through global placement by wire length and legalization with the floorplan and scan check (and its run on a bad settings copy, which must fail), runs the ECO revision's model tests, lock, design and bench (`make ci-eco`), and runs `signoff run --early` on the legalized database. It took 12.5 minutes on a clean checkout of 717a371.
 
 Run the full build and sign-off with:
 
@@ -56,7 +56,7 @@ Run the full build and sign-off with:
 make signoff
 ```
 
-It rebuilds the base revision from a clean checkout to GDS (about two and a half hours on 8 threads, most of it in placement and detailed routing), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv. `make views` writes the hand-off views into build/flow/views. `make eco` repairs the routed database on its extracted parasitics, but it is not in the chain to the final database, because no way of routing its changed nets has yet converged (runs/closure_routing.rst, E11b). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout is written by `make eco-layout` from the base's routed database, which does not yet reach its GDS (runs/eco_layout.rst).
+It rebuilds the base revision from a clean checkout to GDS (about two and a half hours on 8 threads, most of it in placement and detailed routing), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv. `make views` writes the hand-off views into build/flow/views. `make eco` is in the chain to the final database: it repairs the routed database on its own extraction at ss_100C_1v60 and ff_n40C_1v95, clocks earlier the tree branches that launch failing paths, routes the whole block again from its guides, routes again on their own the nets that the route leaves with violations (flow/eco_clean.tcl), and repairs antennas. Its result is extracted and compared with the routed database's, and the final stage takes it only if no figure is worse; otherwise the final stage takes the routed database (runs/closure_eco.rst). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout is written by `make eco-layout` from the base's routed database, which does not yet reach its GDS (runs/eco_layout.rst).
 
 You need these tools:
 
