@@ -207,7 +207,7 @@ route: $(B)/8_route.odb
 # is a copy of the routed database, and the check's log says which figures were
 # worse. The final stage reads 8_eco.odb.
 $(B)/stamps/eco.hash: $(B)/8_route.odb FORCE
-	$(call stamp,$(B)/8_route.odb flow/eco.tcl flow/eco_clean.tcl flow/eco_check.tcl flow/extract.tcl flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES),$(CORNERS) $(LOOP_RESERVE_NS) $(LOOP_REGISTER_PATTERN) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES) $(ANTENNA_ROUNDS) $(ROUTE_CONGESTION_ROUNDS) $(ECO_CELL_LIMIT) $(ECO_SKEW_SLACK_NS))
+	$(call stamp,$(B)/8_route.odb flow/eco.tcl flow/eco_clean.tcl flow/eco_check.tcl flow/extract.tcl flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES),$(CORNERS) $(LOOP_RESERVE_NS) $(LOOP_REGISTER_PATTERN) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES) $(ANTENNA_ROUNDS) $(ROUTE_CONGESTION_ROUNDS) $(ECO_CELL_LIMIT) $(ECO_SKEW_SLACK_NS) $(CTS_DELAY_BUFFER))
 
 $(B)/8_eco.odb: $(B)/stamps/eco.hash
 	$(call extract,8_route,8_eco_extract)

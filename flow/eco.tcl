@@ -117,6 +117,23 @@ proc count_changes {cells when} {
 # at the default source, a new net is timed with no wire at all.
 est::set_parasitics_src placement
 
+# hold the loop's paths to its reserve
+# The decision registers keep the loop's reserve for the ECO, as after the
+# tree, so paths from and into them are held to the period less the reserve
+# and the setup uncertainty, for the clock moves and the setup repair only.
+# The paths from them end at register data pins, since the antenna diodes on
+# their nets would otherwise be endpoints without a capture clock, 4.3 ns
+# short on D9. The paths into them end at their D pins only. Held to all
+# their pins, the scan enable tree to their SCE pins became the repair's
+# worst path (-0.952 ns in run E11b) and took its iterations, while scan_en
+# is held at 0 in functional mode and its shift-mode paths have the whole
+# period.
+set loop_registers [get_cells $::env(LOOP_REGISTER_PATTERN)]
+set loop_data_pins [get_pins $::env(LOOP_REGISTER_PATTERN)/D]
+set loop_budget [expr {[get_property [get_clocks core_clk] period] - $::env(LOOP_RESERVE_NS) - 0.4}]
+set_max_delay $loop_budget -from $loop_registers -to [all_registers -data_pins]
+set_max_delay $loop_budget -to $loop_data_pins
+
 # clock early the registers that launch the worst paths
 # The worst paths of run D11b start at the canceller's operand registers,
 # clocked at 3.63 ns, and end at its result registers, clocked at 3.33 ns,
@@ -221,6 +238,50 @@ foreach item $advanced {
     puts [format "eco: %s moved up to %s, D slack at least %.3f ns, Q slack %.3f ns" $buffer $grandparent $d_slack $q_slack]
 }
 puts "eco: [llength $advanced] branches clocked one level earlier"
+
+# clock late the registers that capture the worst paths
+# The result registers that capture the paths left failing keep far more
+# slack on the paths that they launch (lower_re_q[21]: 1.4 ns at its D pin
+# and 3.4 ns at its Q pin on G11b's placement estimate). Each branch whose
+# registers all have ECO_SKEW_SLACK_NS of setup slack at their Q pins, and of
+# which one captures a failing path, gets one delay buffer ahead of its own
+# buffer. The same branches as above are left where they are, and cfg_clk's
+# tree too, whose mean arrival is matched to core_clk's.
+proc delay_branches {net} {
+    global delayed
+    lassign [branch_figures $net] plain d_slack q_slack
+    if {$d_slack >= 0} {
+        return
+    }
+    set driver [clock_driver $net]
+    if {$plain && $q_slack >= $::env(ECO_SKEW_SLACK_NS) && $driver ne "NULL" && [is_clock_buffer [$driver getInst]]} {
+        set inst [$driver getInst]
+        set index [llength $delayed]
+        set box [$inst getBBox]
+        set units [[ord::get_db_tech] getDbUnitsPerMicron]
+        insert_buffer -load_pins [get_pins [$inst getName]/A] -buffer_cell $::env(CTS_DELAY_BUFFER) \
+            -buffer_name eco_clock_delay_$index -net_name eco_clock_delay_net_$index \
+            -location [list [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}]]
+        set new_net [[$inst findITerm A] getNet]
+        $new_net setSigType CLOCK
+        lappend delayed [list [$inst getName] [$new_net getName] $d_slack $q_slack]
+        return
+    }
+    foreach iterm [$net getITerms] {
+        set output [clock_output [$iterm getInst]]
+        if {![$iterm isOutputSignal] && $output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+            delay_branches $output
+        }
+    }
+}
+set delayed {}
+array unset branch_memo
+delay_branches [[$block findBTerm core_clk] getNet]
+foreach item $delayed {
+    lassign $item buffer new_net d_slack q_slack
+    puts [format "eco: %s delayed on %s, D slack %.3f ns, Q slack at least %.3f ns" $buffer $new_net $d_slack $q_slack]
+}
+puts "eco: [llength $delayed] branches clocked one buffer later"
 report_checks -path_delay max -scenes [lindex $::env(CORNERS) 0] -digits 3 -format end -group_path_count 10 -endpoint_path_count 1
 
 # keep the SRAM pin drivers and the clock tree
@@ -287,20 +348,6 @@ repair_design -max_utilization 100 -slew_margin 10 -cap_margin 10
 set changed [count_changes $cells "after the slew repair"]
 
 # repair setup, with the reserve on the decision registers
-# The decision registers keep the loop's reserve for the ECO, as after the
-# tree, so paths from and into them are held to the period less the reserve
-# and the setup uncertainty for the setup repair only. The paths from them
-# end at register data pins, since the antenna diodes on their nets would
-# otherwise be endpoints without a capture clock, 4.3 ns short on D9. The
-# paths into them end at their D pins only. Held to all their pins, the scan
-# enable tree to their SCE pins became the repair's worst path (-0.952 ns in
-# run E11b) and took its iterations, while scan_en is held at 0 in functional
-# mode and its shift-mode paths have the whole period.
-set loop_registers [get_cells $::env(LOOP_REGISTER_PATTERN)]
-set loop_data_pins [get_pins $::env(LOOP_REGISTER_PATTERN)/D]
-set loop_budget [expr {[get_property [get_clocks core_clk] period] - $::env(LOOP_RESERVE_NS) - 0.4}]
-set_max_delay $loop_budget -from $loop_registers -to [all_registers -data_pins]
-set_max_delay $loop_budget -to $loop_data_pins
 
 # hold scan enable low for the setup repair
 # With scan_en free, the scan enable tree to the clock gates' SCE pins was the
