@@ -104,7 +104,20 @@ def is_fill(inst):
     return inst.getName().startswith("FILLER_")
 
 
-cells = {inst.getName(): cell_state(inst) for inst in block.getInsts() if not is_fill(inst)}
+# Antenna diodes, fill and taps are left out of the count, as sign-off's frozen
+# check leaves them out.
+PHYSICAL = re.compile(r"sky130_fd_sc_hd__(diode|fill|decap|tapvpwrvgnd)_\d+$")
+
+
+def is_physical(inst):
+    return is_fill(inst) or PHYSICAL.match(inst.getMaster().getName()) is not None
+
+
+def diode_count():
+    return sum(1 for inst in block.getInsts() if inst.getMaster().getName() == os.environ["DIODE_CELL"])
+
+
+cells = {inst.getName(): cell_state(inst) for inst in block.getInsts() if not is_physical(inst)}
 connections = {net.getName(): sorted(iterm.getId() for iterm in net.getITerms()) for net in block.getNets() if not net.isSpecial()}
 
 
@@ -112,7 +125,7 @@ def count_changes(when):
     counts = {"added": 0, "resized": 0, "moved": 0, "rewired": 0, "removed": 0}
     present = 0
     for inst in block.getInsts():
-        if is_fill(inst):
+        if is_physical(inst):
             continue
         name = inst.getName()
         if name not in cells:
@@ -214,7 +227,7 @@ for item in held:
 rows = [row.getBBox() for row in block.getRows()]
 snapped = 0
 for inst in block.getInsts():
-    if is_fill(inst) or inst.getName() in cells:
+    if is_physical(inst) or inst.getName() in cells:
         continue
     x, y = inst.getLocation()
     if any(row.xMin() <= x < row.xMax() and row.yMin() <= y < row.yMax() for row in rows):
@@ -231,7 +244,7 @@ say(f"{snapped} new cells moved into the nearest row")
 margin = 25000
 boxes = []
 for inst in block.getInsts():
-    if is_fill(inst) or (inst.getName() in cells and cell_state(inst)[0] == cells[inst.getName()][0]):
+    if is_physical(inst) or (inst.getName() in cells and cell_state(inst)[0] == cells[inst.getName()][0]):
         continue
     x, y = inst.getLocation()
     boxes.append((x - margin, y - margin, x + margin, y + margin))
@@ -259,7 +272,7 @@ for inst in block.getInsts():
     if inst.getPlacementStatus() == "PLACED" and name in cells and cell_state(inst)[:3] == cells[name][:3]:
         inst.setPlacementStatus("LOCKED")
         locked.append(inst)
-    elif inst.getPlacementStatus() == "PLACED" and is_fill(inst):
+    elif inst.getPlacementStatus() == "PLACED" and is_physical(inst):
         inst.setPlacementStatus("LOCKED")
         locked.append(inst)
 # pad the tie cells that nothing abuts yet
@@ -300,7 +313,7 @@ if stop_after == "legalize":
 touched = set()
 for inst in block.getInsts():
     name = inst.getName()
-    if is_fill(inst) or (name in cells and cell_state(inst)[:3] == cells[name][:3]):
+    if is_physical(inst) or (name in cells and cell_state(inst)[:3] == cells[name][:3]):
         continue
     for iterm in inst.getITerms():
         if iterm.getNet() is not None and not iterm.getNet().isSpecial():
@@ -329,8 +342,9 @@ route_options = (f"-output_drc {reports}/9_eco_drc.rpt -drc_report_iter_step 10 
 tcl(f"detailed_route {route_options}")
 
 # repair antennas that routing left
-# Diodes count against the cell limit, and only the fill beside the
-# violating nets' pins is taken out, so that the rest keeps its names.
+# Diodes do not count against the cell limit. A round that adds no diode, or
+# leaves no fewer nets over the ratio, ends the repair. Only the fill beside
+# the violating nets' pins is taken out, so that the rest keeps its names.
 def antenna_nets(path):
     count = int(tcl(f"check_antennas -report_file {path}"))
     names = set()
@@ -345,9 +359,9 @@ def antenna_nets(path):
 
 
 antennas, violating = antenna_nets(f"{reports}/9_eco_antennas_0.txt")
+diodes_added = 0
 for round_index in range(1, 3):
-    counts, changed = count_changes("before antenna repair")
-    if not violating or changed + len(violating) > limit:
+    if not violating:
         break
     pins = []
     for name in violating:
@@ -358,10 +372,16 @@ for round_index in range(1, 3):
             if any(box.xMax() > pin.xMin() - margin and box.xMin() < pin.xMax() + margin
                    and box.yMax() > pin.yMin() - margin and box.yMin() < pin.yMax() + margin for pin in pins):
                 odb.dbInst_destroy(inst)
+    diodes_before = diode_count()
     tcl("repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 10 -allow_congestion")
-    check_placement(f"after antenna round {round_index}")
+    added = diode_count() - diodes_before
+    diodes_added += added
+    say(f"antenna round {round_index}: {added} diodes added for {len(violating)} nets")
     tcl("filler_placement $::env(FILL_CELLS)")
     tcl("global_connect")
+    if added == 0:
+        break
+    check_placement(f"after antenna round {round_index}")
     tcl(f"detailed_route {route_options}")
     previous = antennas
     antennas, violating = antenna_nets(f"{reports}/9_eco_antennas_{round_index}.txt")
@@ -371,11 +391,11 @@ for round_index in range(1, 3):
 # figures after routing
 counts, changed = count_changes("after routing")
 violations = int(tcl("drt::detailed_route_num_drvs"))
-say(f"{antennas} antenna nets after routing")
+say(f"{antennas} antenna nets after routing, {diodes_added} diodes added")
 say(f"{violations} router violations after routing")
 say(f"{changed} cells added, resized or moved, limit {limit}")
 figures = {"counts": counts, "changed": changed, "limit": limit, "router violations": violations,
-           "antenna nets": antennas, "added by kind": kinds, "removed buffers": change.removed,
+           "antenna nets": antennas, "diodes added": diodes_added, "added by kind": kinds, "removed buffers": change.removed,
            "pins moved": len(change.rewired), "before": before, "placement check failures": placement_failures}
 with open(os.path.join(reports, "9_eco_figures.json"), "w") as handle:
     json.dump(figures, handle, indent=1)

@@ -40,6 +40,7 @@ ECO_LOGIC_DIR := $(ECO_DIR)/flow/logic
 export ECO_LOGIC_DIR
 
 $(ECO_LOGIC_DIR)/.done: eco/damp_logic.v eco/damp_synth.tcl flow/config.mk
+	@mkdir -p $(ECO_DIR)/flow/logs
 	$(YOSYS) -c eco/damp_synth.tcl -l $(ECO_DIR)/flow/logs/eco_logic.log > /dev/null
 	@grep -H 'cells$$' $(ECO_LOGIC_DIR)/*.stat
 	touch $@
