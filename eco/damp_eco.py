@@ -10,6 +10,7 @@ from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import damp_netlist  # noqa: E402
+from damp_netlist import driver  # noqa: E402
 
 build = os.environ["BUILD_DIR"]
 base = os.environ["ECO_BASE_DIR"]
@@ -72,6 +73,11 @@ tcl("report_parasitic_annotation")
 if os.environ.get("ECO_IDEAL_CLOCKS", "0") != "1":
     tcl("set ::clock_tree_built 1")
 tcl("read_sdc $::env(FUNC_SDC)")
+# estimate every net from placement in a trial, which reads no SPEF
+# Without it the trial's nets have no wire load, and its slack is too
+# good by the loop's whole miss.
+if os.environ.get("ECO_NO_SPEF", "0") == "1":
+    tcl("estimate_parasitics -placement")
 
 # figures before the change
 tcl("""
@@ -197,6 +203,8 @@ for inst in block.getInsts():
 say(f"{len(changed_nets)} new or rewired nets and {len(free_cells)} cells on them left free for repair")
 tcl("set_dont_use [get_lib_cells {sky130_fd_sc_hd__df* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dl[rx]* sky130_fd_sc_hd__*dlclkp*}]")
 tcl("est::set_parasitics_src placement")
+if os.environ.get("ECO_NO_SPEF", "0") == "1":
+    tcl("estimate_parasitics -placement")
 tcl("report_corners 9_eco_change")
 say(f"after the change, before repair: {tcl('report_corners_text 9_eco_change')}")
 
@@ -206,12 +214,93 @@ say(f"after the change, before repair: {tcl('report_corners_text 9_eco_change')}
 tcl(f"report_check_types -max_slew -max_capacitance -max_fanout -violators > {reports}/9_eco_change_electrical.txt")
 tcl(f"repair_design -max_utilization 100 -max_wire_length {os.environ.get('ECO_MAX_WIRE_UM', '10000')}")
 counts, changed = count_changes("after the slew repair")
+
+# size the loop's cells for setup
+# Setup repair takes the worst endpoints first, and the base's own failing
+# paths, which are held, come before the loop's, so it never reached the
+# damped parts in run DF1. Here every cell is held but the new ones, the clip
+# outputs that drive the damped parts, and a few base cells on the worst loop
+# paths, and the repair only sizes them up. A resized base cell counts
+# against the limit, so their number is capped.
+tcl("""
+proc eco_loop_cells {count} {
+    set names {}
+    foreach path [find_timing_paths -path_delay max -to [get_pins {u_solver.decision_*_reg/D}] \\
+            -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output"} {
+                lappend names [get_full_name [$pin instance]]
+            }
+        }
+    }
+    return $names
+}
+# Set or take out false paths to every other endpoint for setup, so that
+# the repair sees the loop's endpoints alone.
+proc eco_loop_only {action} {
+    set loop [dict create]
+    foreach pin [get_pins {u_solver.decision_*_reg/D}] {
+        dict set loop [get_full_name $pin] 1
+    }
+    set others {}
+    foreach pin [all_registers -data_pins] {
+        if {![dict exists $loop [get_full_name $pin]]} {
+            lappend others $pin
+        }
+    }
+    if {$action eq "set"} {
+        set_false_path -setup -to $others
+        set_false_path -setup -to [all_outputs]
+    } else {
+        sta::unset_path_exceptions -setup -to $others
+        sta::unset_path_exceptions -setup -to [all_outputs]
+    }
+}
+proc eco_worst_loop {} {
+    set path [lindex [find_timing_paths -path_delay max -to [get_pins {u_solver.decision_*_reg/D}] -group_path_count 1] 0]
+    return [format %.3f [get_property $path slack]]
+}
+""")
+
+
+def size_loop(when):
+    budget = int(os.environ["ECO_LOOP_BASE_CELLS"])
+    free = {driver(source).getInst().getName() for source in change.loop_sources}
+    for name in tcl("eco_loop_cells 20").split():
+        name = name.strip("{}")
+        inst = block.findInst(name)
+        if inst is None or FLOP.match(inst.getMaster().getName()) or name in free or name not in cells:
+            continue
+        if len(free) < budget:
+            free.add(name)
+    touched = []
+    for inst in block.getInsts():
+        new = inst.getName() not in cells and not is_physical(inst)
+        if not new and inst.getName() not in free and not inst.isDoNotTouch():
+            inst.setDoNotTouch(True)
+            touched.append(inst)
+    before_slack = tcl("eco_worst_loop")
+    tcl("eco_loop_only set")
+    tcl("repair_timing -setup -sequence sizeup -setup_margin $::env(ECO_LOOP_MARGIN_NS) -skip_pin_swap -skip_gate_cloning "
+        "-skip_buffering -skip_buffer_removal -skip_last_gasp -max_utilization 100")
+    tcl("eco_loop_only unset")
+    for inst in touched:
+        inst.setDoNotTouch(False)
+    say(f"loop sizing {when}: worst loop slack {before_slack} to {tcl('eco_worst_loop')} ns, "
+        f"{len(free)} base cells free")
+
+
+FLOP = damp_netlist.FLOP
+size_loop("before legalization")
+counts, changed = count_changes("after sizing the loop")
 # size the new cells and those on changed nets for setup
 # Resizing a new cell costs nothing against the limit, and the iterations are
-# capped by what is left of it, less 10 cells kept for the hold repair.
+# capped by what is left of it, less 10 cells kept for the hold repair. Pin
+# swaps are left out: one stopped on a held net (ODB-0372).
 room = limit - changed
 if room > 10:
-    tcl(f"repair_timing -setup -sequence sizeup,swap -skip_buffer_removal -skip_last_gasp -max_utilization 100 "
+    tcl(f"repair_timing -setup -sequence sizeup -skip_buffer_removal -skip_last_gasp -max_utilization 100 "
         f"-max_iterations {room - 10}")
     counts, changed = count_changes("after sizing for setup")
 tcl(f"repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization 100 -max_buffer_percent 0.05")
@@ -266,15 +355,6 @@ for inst in list(block.getInsts()):
 say(f"{fill_removed} fill cells taken out beside {len(boxes)} new and resized cells")
 
 # legalize only new and resized cells
-locked = []
-for inst in block.getInsts():
-    name = inst.getName()
-    if inst.getPlacementStatus() == "PLACED" and name in cells and cell_state(inst)[:3] == cells[name][:3]:
-        inst.setPlacementStatus("LOCKED")
-        locked.append(inst)
-    elif inst.getPlacementStatus() == "PLACED" and is_physical(inst):
-        inst.setPlacementStatus("LOCKED")
-        locked.append(inst)
 # pad the tie cells that nothing abuts yet
 # The route stage's antenna diodes abut some tie cells without padding, and
 # the placer's own check would fail on such a locked pair (DPL-0033).
@@ -292,13 +372,45 @@ for inst in block.getInsts():
                for low, high, other in row_cells[box.yMin()]):
         padded.append(inst.getName())
 say(f"{len(padded)} tie cells padded")
-if padded:
-    tcl("set_placement_padding -instances [get_cells {" + " ".join("{" + name + "}" for name in padded) + "}] -left 1 -right 1")
-tcl("detailed_placement")
-for inst in locked:
-    inst.setPlacementStatus("PLACED")
-if padded:
-    tcl("set_placement_padding -instances [get_cells {" + " ".join("{" + name + "}" for name in padded) + "}] -left 0 -right 0")
+
+
+def legalize(command, movable=None):
+    """Run a placer command with every cell locked but the new and resized ones, or those named."""
+    locked = []
+    for inst in block.getInsts():
+        name = inst.getName()
+        if inst.getPlacementStatus() != "PLACED":
+            continue
+        if (name in cells and cell_state(inst)[:3] == cells[name][:3]) or is_physical(inst) or (
+                movable is not None and not movable(inst)):
+            inst.setPlacementStatus("LOCKED")
+            locked.append(inst)
+    if padded:
+        tcl("set_placement_padding -instances [get_cells {" + " ".join("{" + name + "}" for name in padded) + "}] -left 1 -right 1")
+    tcl(command)
+    for inst in locked:
+        inst.setPlacementStatus("PLACED")
+    if padded:
+        tcl("set_placement_padding -instances [get_cells {" + " ".join("{" + name + "}" for name in padded) + "}] -left 0 -right 0")
+
+
+legalize("detailed_placement")
+
+# compact the solver's damped parts and size the loop again
+# The legalizer spreads each damped part round its anchor in no logical
+# order, which cost the loop 0.6 ns of wire in a trial on the global route.
+# The improvement pass moves the cells of those two parts alone, so that the
+# buffers beside the clip outputs stay there. The cells that the sizing
+# widens are legalized once more.
+try:
+    legalize("improve_placement", lambda inst: damp_netlist.group_of(inst) in ("solver_re", "solver_im"))
+except damp_netlist.EcoError as error:
+    say(f"improve_placement left the solver's damped parts as legalized: {error}")
+legalize("detailed_placement")
+if os.environ.get("ECO_NO_SPEF", "0") == "1":
+    tcl("estimate_parasitics -placement")
+size_loop("after legalization")
+legalize("detailed_placement")
 check_placement("after legalization")
 counts, changed = count_changes("after legalization")
 if changed > limit:

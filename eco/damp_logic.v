@@ -1,10 +1,25 @@
 // Damped-feedback ECO logic
 
 // Three quarters of a six-bit decision, rounded toward zero
-// The sum value - quarter - borrow is formed as value + ~quarter + ~borrow with
-// a prefix carry tree, which mapped 0.3 ns faster at the slow corner than the
-// subtraction left to synthesis, for the same 30 cells.
 module eco_damp (
+  input  wire       enable,
+  input  wire [5:0] value,
+  output wire [5:0] damped
+);
+
+  wire [5:0] quarter;
+  wire       borrow;
+
+  assign quarter = enable ? {{2{value[5]}}, value[5:2]} : 6'd0;
+  assign borrow = enable & ~value[5] & (value[1] | value[0]);
+  assign damped = value - quarter - {5'd0, borrow};
+
+endmodule
+
+// The same damped decision on the solver's one-cycle loop
+// The sum value - quarter - borrow is formed as value + ~quarter + ~borrow with
+// a prefix carry tree, which maps faster than the subtraction at the slow corner.
+module eco_damp_loop (
   input  wire       enable,
   input  wire [5:0] value,
   output wire [5:0] damped
@@ -58,6 +73,20 @@ module eco_operand_enable (
 );
 
   assign damp_operand = damp_pass & ((mac_tag == 2'd1) | (phase == 2'd2));
+
+endmodule
+
+// Canceller: the damped sign alone, for the sign extension of the lower operand
+// Three quarters of a value keeps its sign, except that a damped -1 is 0. The
+// extension bits lie some 700 um from the damped parts, and this takes two
+// levels where the damped part takes eight.
+module eco_damped_sign (
+  input  wire       enable,
+  input  wire [5:0] value,
+  output wire       sign
+);
+
+  assign sign = value[5] & ~(enable & (&value[4:0]));
 
 endmodule
 

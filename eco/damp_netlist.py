@@ -317,8 +317,9 @@ def apply(database, block, logic_dir):
         for bit in range(6):
             part_connections[f"value[{bit}]"] = connections[f"next_{part}[{bit}]"]
             part_connections[f"damped[{bit}]"] = connections[f"damped_{part}[{bit}]"]
-        change.instantiate("eco_damp", f"solver_{part}", part_connections)
+        change.instantiate("eco_damp_loop", f"solver_{part}", part_connections)
         change.group_inputs[f"solver_{part}"] = [connections[f"next_{part}[{bit}]"] for bit in range(6)]
+    change.loop_sources = [source for source, _ in next_bits]
     change.say("decision_q and decision_copy_q copies 0 to 3 moved to the damped decision")
 
     # band update of the last row reads copy 3 in place of copy 4
@@ -397,7 +398,15 @@ def apply(database, block, logic_dir):
             part_connections[f"damped[{bit}]"] = damped_operand[(kind, low + bit)]
         change.instantiate("eco_damp", name, part_connections)
         change.group_inputs[name] = [operand[(kind, low + bit)] for bit in range(6)]
-        sign[name] = damped_operand[(kind, low + 5)]
+        if kind == "lower":
+            # the sign extension takes the damped sign from its own two levels
+            # of gates, which join the damped part, and not from its eight
+            sign[name] = create_net(block, f"u_canc.damped_sign_{name}")
+            change.new_nets.append(sign[name])
+            sign_connections = {"enable": damp_operand, "sign": sign[name]}
+            for bit in range(6):
+                sign_connections[f"value[{bit}]"] = operand[(kind, low + bit)]
+            change.instantiate("eco_damped_sign", name, sign_connections)
     # The sign bits' sources lie some 800 um from the damped parts, so one
     # buffer each drives the damped signs and the enable there.
     far = {}
@@ -546,11 +555,22 @@ def place(change, control=(), flops_placed=False):
                 x, y = centre(driver(net).getInst())
                 xs.append(x)
                 ys.append(y)
-        elif group == "enable":
-            # the operand enable sits among the four damped parts that it drives
-            for part in ("lower_re", "lower_im", "upper_re", "upper_im"):
-                xs.append(change.anchors[part][0])
-                ys.append(change.anchors[part][1])
+        elif group in ("enable", "sign"):
+            # the operand enable sits beside the canceller's tag and phase
+            # registers that it decodes, so that only its output crosses the
+            # 400 um to the four damped parts, and the sign multiplexers sit
+            # beside the sources of the operand bits that they pass, whose
+            # buffer trees to the eight rows they now drive
+            for inst in members:
+                for iterm in inst.getITerms():
+                    net = iterm.getNet()
+                    if not iterm.isInputSignal() or net is None or net.getId() in control_ids:
+                        continue
+                    source = driver(net)
+                    if source is not None and source.getInst().getId() not in added:
+                        x, y = centre(source.getInst())
+                        xs.append(x)
+                        ys.append(y)
         for inst in members if not xs else []:
             for iterm in inst.getITerms():
                 net = iterm.getNet()
