@@ -47,6 +47,7 @@ G11b  2026-12-23  e1650ec  global route        -1.416  -78.98   +0.037  120     
 D11b  2026-12-24  e1650ec  detailed route      -1.324  -14.71   +0.030  120       0    560,440  closure_routing.rst
 E11b  2026-12-24  6549a52  ECO on D11b         n/a     n/a      n/a     n/a       284  560,440  closure_routing.rst
 DF1   2026-12-24  4a82713  ECO detailed route  -1.350  -34.16   n/a     n/a       0    n/a      eco_layout.rst
+DF2   2026-12-24  d244b8b  ECO sign-off        -1.346  -39.86   +0.027  n/a       0    n/a      eco_layout.rst
 P11c  2026-12-23  26bbc20  detailed placement  -0.764  n/a      n/a     n/a       n/a  560,440  closure_routing.rst
 C11c  2026-12-23  26bbc20  clock tree          -0.674  -6.63    +0.051  n/a       n/a  560,440  closure_routing.rst
 G11c  2026-12-23  26bbc20  global route        -0.652  -20.48   +0.049  0         n/a  560,440  closure_routing.rst
@@ -79,3 +80,7 @@ after the first antenna round.
 DF1 is the damped-feedback ECO on D11b's routed database (8_route.odb, before the final stage
 was run); its WNS and TNS are sign-off's (build/signoff/eco_df1) and its DRC column the
 router's violations.
+
+DF2 is the same ECO at commit d244b8b on a rebuilt routed database that reproduced D11b; its
+WNS, TNS and hold are sign-off's (build/signoff/eco_df2), its DRC column the router's
+violations, and its loop slack -0.144 ns.

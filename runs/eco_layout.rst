@@ -143,3 +143,129 @@ What was not run or is open
 - A failed placement check was noted and the run went on (commit 6b91ea9); the stage now
   fails at its end when any placement check failed, after it has written its database. DF1's
   checks all passed.
+
+Run DF2
+-------
+
+Run DF2 builds the layout again with ``make eco-layout NUM_THREADS=4`` (commit d244b8b) on a
+fresh routed database of the base revision (main at 717a371, rebuilt from synthesis). As for
+DF1, the base's ``9_final.odb`` did not exist yet, so the base folder holds its ``8_route.odb``
+as ``9_final.odb`` and the base stage's own extraction of it at ss_100C_1v60 and ff_n40C_1v95.
+The rebuild reproduced D11b: the stage read setup WNS -1.324 ns and TNS -14.714 ns before the
+change, as DF1 did. Every timing figure rests on the SRAMs' typical-only views, so it is an
+estimate.
+
+Cause
+~~~~~
+
+Trials with ``make eco-trial`` on the base's placed and global-route databases, with DF1's
+scripts, put the loop 3.2 ns behind the base (-1.04 ns against +2.14 ns at placement). Reading
+the loop paths gave three causes:
+
+- The damped part took 2.9 ns in place against 2.26 ns alone. ABC's default mapper gave the
+  30-cell part seven levels with weak last stages (mux2i_1 at 0.73 ns, xnor2_1), however low
+  the delay target.
+- Nothing sized it. Setup repair takes the worst endpoints first, and the base's held failing
+  endpoints came before the loop's, so DF1's capped repair never reached the loop.
+- A trial read no wire load at all, so its own figures could not show the miss.
+
+Two further ECO paths appeared in the trials. The lower operand's sign extension took the
+damped sign through the whole damped part and some 1.4 mm of wire (-1.34 ns, worse than the
+base), and the operand enable and sign multiplexers sat far from the registers and sources they
+read, which cost repair buffers.
+
+Fix
+~~~
+
+Commit d244b8b maps the solver's damped parts (``eco_damp_loop``) with ABC's tree mapper,
+36 cells and 1.76 ns alone, and the canceller's for area, 28 cells. A loop sizing step holds
+every cell but the new ones, the clip outputs and a few base cells on the worst loop paths, sets
+every other endpoint false for setup, sizes up, and takes the false paths out again. It runs
+before and after legalization, with ``improve_placement`` on the solver's two parts between. The
+lower operand's damped sign comes from two levels of its own gates (``eco_damped_sign``). The
+operand enable sits beside the tag and phase registers and the sign multiplexers beside their
+sources. A trial estimates every net from placement. On the global-route trial this gave a loop
+slack of -0.11 ns after legalization and left setup WNS at the base's -1.089 ns.
+
+Commit 7deb8f0 leaves diodes, fill and taps out of the stage's own count and ends the antenna
+rounds on a round that adds no diode, so the make rule now runs to the GDS.
+
+Figures
+~~~~~~~
+
+The stage's own lines::
+
+   9_eco_before: ss_100C_1v60 setup WNS -1.324 ns, TNS -14.714 ns
+   eco_damp: after the netlist change, 251 added, 0 resized, 0 moved, 90 rewired, 0 removed cells
+   [INFO RSZ-0038] Inserted 26 buffers in 9 nets.
+   eco_damp: loop sizing before legalization: worst loop slack 0.385 to 0.385 ns, 16 base cells free
+   eco_damp: loop sizing after legalization: worst loop slack 0.385 to 0.385 ns, 16 base cells free
+   eco_damp: 407 nets to route again
+   eco_damp: antenna round 1: 94 diodes added for 19 nets
+   eco_damp: antenna round 2: 13 diodes added for 2 nets
+   eco_damp: 1 antenna nets after routing, 107 diodes added
+   eco_damp: 0 router violations after routing
+   eco_damp: 277 cells added, resized or moved, limit 300
+   9_final: ss_100C_1v60 setup WNS -1.346 ns, TNS -39.857 ns
+   9_final: ff_n40C_1v95 hold WNS 0.026 ns, TNS 0.000 ns
+
+``make eco-layout`` finished: extraction at the three view corners, ``flow/final_timing.tcl``
+and the GDS. ``signoff run signoff/corvo_jd_eco.toml --only frozen,equiv,rtl,slack,goals -j 4
+--out build/signoff/eco_df2``::
+
+   PASS  frozen       6 of 6 items passed, 205 s
+   PASS  equiv        6 of 6 items passed, 220 s
+   FAIL  slack        41 of 42 items passed, 274 s
+           fail setup/func/ss_100C_1v60: -1.3462 ns (at least 0), u_canc.g_row[0].operand_lower_q[11]_reg/Q to u_canc.lower_re_q[21]_reg/D; 104 of 14314 endpoints miss, by 39.86 ns in all
+   PASS  rtl          7 of 7 items passed, 462 s
+   ERROR goals        1 of 3 items passed, 0 s
+   figures: period_ns=13.333 setup_slack_ns=-1.3462 hold_slack_ns=0.026656 eco_cells_changed=277
+
+Frozen counts 277 cells added, 0 resized, 0 moved, 0 removed and 959 nets rerouted, and its
+clock tree item passes with the three new registers under ``except``. The worst setup path is
+the base's own canceller path. The two goals in error need the bench and the die area, which
+this run left out. ``make eco-scan-shift`` passed all 16 chains (40 passed, 0 failed).
+``make eco-loop-reserve``::
+
+   FAIL loop: into the registers:      -0.144 ns, u_solver.decision_copy_q[10]_reg/Q to u_solver.decision_copy_q[46]_reg/D, below the 0 ns reserve
+   FAIL loop: loop multiplier:         -0.144 ns, u_solver.decision_copy_q[10]_reg/Q to u_solver.decision_copy_q[46]_reg/D, below the 0 ns reserve
+   loop: band update:             +0.821 ns, u_solver.decision_copy_q[53]_reg/Q to u_canc.g_row[7].operand_lower_q[5]_reg/D
+   loop: window from u_sd:        +9.775 ns, u_sd.rdata[2]_reg/Q to u_canc.window_q[122]_reg/D
+   loop: previous-symbol operand: +0.821 ns, u_solver.decision_copy_q[53]_reg/Q to u_canc.g_row[7].operand_lower_q[5]_reg/D
+
+========================  ===================  ===================
+Figure                    DF1                  DF2
+========================  ===================  ===================
+loop multiplier slack     -0.687 ns            -0.144 ns
+band update slack         +1.033 ns            +0.821 ns
+setup WNS, sign-off       -1.350 ns            -1.346 ns
+setup TNS, sign-off       -34.16 ns            -39.86 ns
+hold WNS at ff            +0.030 ns (stage)    +0.027 ns (sign-off)
+cells added + resized     268 + 0              277 + 0
+stage's own count         372, stopped         277
+router violations         0                    0
+antenna nets              2                    1
+extraction, GDS           not made             made
+frozen check              fail (clock tree)    pass
+========================  ===================  ===================
+
+The loop still misses by 0.144 ns, so the ECO does not yet keep the loop in one cycle at the
+slow corner. The loop sizing did nothing in DF2: in the routed session the new nets carry no
+wire parasitics until repair estimates them, so the stage read the loop at +0.385 ns, above its
+0.3 ns margin. A second run on the same base with a margin of 1.5 ns (the same commit, with
+``ECO_LOOP_MARGIN_NS=1.5`` and ``ECO_DIR=build/eco2``) sized the loop and reached -0.085 ns into
+the decision registers and -0.033 ns from them, with 278 cells and one antenna net, but its
+setup WNS fell to -1.537 ns on another path, so it did not land and sign-off was not run on it.
+
+What was not run or is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The loop misses by 0.144 ns at ss. Its sizing needs the new nets estimated in the routed
+  session before it acts, and each damped part still spreads over about 40 um when legalized.
+- The ECO adds failing canceller endpoints through its damped parts: sign-off TNS went from the
+  base's -14.71 ns (the stage's figure) to -39.86 ns, with the worst path still the base's.
+- One antenna net is left after two rounds. The antenna, drc, lvs, electrical, placement and
+  routing checks were not run, nor ``make eco-views``.
+- The goals check errs on the bench and die-area figures, which the run's ``--only`` list
+  leaves out.
+- The base database was ``8_route.odb`` with the base stage's extraction, not ``9_final.odb``.
