@@ -10,6 +10,7 @@ from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import damp_netlist  # noqa: E402
+from damp_netlist import driver  # noqa: E402
 
 build = os.environ["BUILD_DIR"]
 base = os.environ["ECO_BASE_DIR"]
@@ -72,6 +73,11 @@ tcl("report_parasitic_annotation")
 if os.environ.get("ECO_IDEAL_CLOCKS", "0") != "1":
     tcl("set ::clock_tree_built 1")
 tcl("read_sdc $::env(FUNC_SDC)")
+# estimate every net from placement in a trial, which reads no SPEF
+# Without it the trial's nets have no wire load, and its slack is too
+# good by the loop's whole miss.
+if os.environ.get("ECO_NO_SPEF", "0") == "1":
+    tcl("estimate_parasitics -placement")
 
 # figures before the change
 tcl("""
@@ -104,7 +110,20 @@ def is_fill(inst):
     return inst.getName().startswith("FILLER_")
 
 
-cells = {inst.getName(): cell_state(inst) for inst in block.getInsts() if not is_fill(inst)}
+# Antenna diodes, fill and taps are left out of the count, as sign-off's frozen
+# check leaves them out.
+PHYSICAL = re.compile(r"sky130_fd_sc_hd__(diode|fill|decap|tapvpwrvgnd)_\d+$")
+
+
+def is_physical(inst):
+    return is_fill(inst) or PHYSICAL.match(inst.getMaster().getName()) is not None
+
+
+def diode_count():
+    return sum(1 for inst in block.getInsts() if inst.getMaster().getName() == os.environ["DIODE_CELL"])
+
+
+cells = {inst.getName(): cell_state(inst) for inst in block.getInsts() if not is_physical(inst)}
 connections = {net.getName(): sorted(iterm.getId() for iterm in net.getITerms()) for net in block.getNets() if not net.isSpecial()}
 
 
@@ -112,7 +131,7 @@ def count_changes(when):
     counts = {"added": 0, "resized": 0, "moved": 0, "rewired": 0, "removed": 0}
     present = 0
     for inst in block.getInsts():
-        if is_fill(inst):
+        if is_physical(inst):
             continue
         name = inst.getName()
         if name not in cells:
@@ -184,6 +203,8 @@ for inst in block.getInsts():
 say(f"{len(changed_nets)} new or rewired nets and {len(free_cells)} cells on them left free for repair")
 tcl("set_dont_use [get_lib_cells {sky130_fd_sc_hd__df* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dl[rx]* sky130_fd_sc_hd__*dlclkp*}]")
 tcl("est::set_parasitics_src placement")
+if os.environ.get("ECO_NO_SPEF", "0") == "1":
+    tcl("estimate_parasitics -placement")
 tcl("report_corners 9_eco_change")
 say(f"after the change, before repair: {tcl('report_corners_text 9_eco_change')}")
 
@@ -193,12 +214,93 @@ say(f"after the change, before repair: {tcl('report_corners_text 9_eco_change')}
 tcl(f"report_check_types -max_slew -max_capacitance -max_fanout -violators > {reports}/9_eco_change_electrical.txt")
 tcl(f"repair_design -max_utilization 100 -max_wire_length {os.environ.get('ECO_MAX_WIRE_UM', '10000')}")
 counts, changed = count_changes("after the slew repair")
+
+# size the loop's cells for setup
+# Setup repair takes the worst endpoints first, and the base's own failing
+# paths, which are held, come before the loop's, so it never reached the
+# damped parts in run DF1. Here every cell is held but the new ones, the clip
+# outputs that drive the damped parts, and a few base cells on the worst loop
+# paths, and the repair only sizes them up. A resized base cell counts
+# against the limit, so their number is capped.
+tcl("""
+proc eco_loop_cells {count} {
+    set names {}
+    foreach path [find_timing_paths -path_delay max -to [get_pins {u_solver.decision_*_reg/D}] \\
+            -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output"} {
+                lappend names [get_full_name [$pin instance]]
+            }
+        }
+    }
+    return $names
+}
+# Set or take out false paths to every other endpoint for setup, so that
+# the repair sees the loop's endpoints alone.
+proc eco_loop_only {action} {
+    set loop [dict create]
+    foreach pin [get_pins {u_solver.decision_*_reg/D}] {
+        dict set loop [get_full_name $pin] 1
+    }
+    set others {}
+    foreach pin [all_registers -data_pins] {
+        if {![dict exists $loop [get_full_name $pin]]} {
+            lappend others $pin
+        }
+    }
+    if {$action eq "set"} {
+        set_false_path -setup -to $others
+        set_false_path -setup -to [all_outputs]
+    } else {
+        sta::unset_path_exceptions -setup -to $others
+        sta::unset_path_exceptions -setup -to [all_outputs]
+    }
+}
+proc eco_worst_loop {} {
+    set path [lindex [find_timing_paths -path_delay max -to [get_pins {u_solver.decision_*_reg/D}] -group_path_count 1] 0]
+    return [format %.3f [get_property $path slack]]
+}
+""")
+
+
+def size_loop(when):
+    budget = int(os.environ["ECO_LOOP_BASE_CELLS"])
+    free = {driver(source).getInst().getName() for source in change.loop_sources}
+    for name in tcl("eco_loop_cells 20").split():
+        name = name.strip("{}")
+        inst = block.findInst(name)
+        if inst is None or FLOP.match(inst.getMaster().getName()) or name in free or name not in cells:
+            continue
+        if len(free) < budget:
+            free.add(name)
+    touched = []
+    for inst in block.getInsts():
+        new = inst.getName() not in cells and not is_physical(inst)
+        if not new and inst.getName() not in free and not inst.isDoNotTouch():
+            inst.setDoNotTouch(True)
+            touched.append(inst)
+    before_slack = tcl("eco_worst_loop")
+    tcl("eco_loop_only set")
+    tcl("repair_timing -setup -sequence sizeup -setup_margin $::env(ECO_LOOP_MARGIN_NS) -skip_pin_swap -skip_gate_cloning "
+        "-skip_buffering -skip_buffer_removal -skip_last_gasp -max_utilization 100")
+    tcl("eco_loop_only unset")
+    for inst in touched:
+        inst.setDoNotTouch(False)
+    say(f"loop sizing {when}: worst loop slack {before_slack} to {tcl('eco_worst_loop')} ns, "
+        f"{len(free)} base cells free")
+
+
+FLOP = damp_netlist.FLOP
+size_loop("before legalization")
+counts, changed = count_changes("after sizing the loop")
 # size the new cells and those on changed nets for setup
 # Resizing a new cell costs nothing against the limit, and the iterations are
-# capped by what is left of it, less 10 cells kept for the hold repair.
+# capped by what is left of it, less 10 cells kept for the hold repair. Pin
+# swaps are left out: one stopped on a held net (ODB-0372).
 room = limit - changed
 if room > 10:
-    tcl(f"repair_timing -setup -sequence sizeup,swap -skip_buffer_removal -skip_last_gasp -max_utilization 100 "
+    tcl(f"repair_timing -setup -sequence sizeup -skip_buffer_removal -skip_last_gasp -max_utilization 100 "
         f"-max_iterations {room - 10}")
     counts, changed = count_changes("after sizing for setup")
 tcl(f"repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_utilization 100 -max_buffer_percent 0.05")
@@ -214,7 +316,7 @@ for item in held:
 rows = [row.getBBox() for row in block.getRows()]
 snapped = 0
 for inst in block.getInsts():
-    if is_fill(inst) or inst.getName() in cells:
+    if is_physical(inst) or inst.getName() in cells:
         continue
     x, y = inst.getLocation()
     if any(row.xMin() <= x < row.xMax() and row.yMin() <= y < row.yMax() for row in rows):
@@ -231,7 +333,7 @@ say(f"{snapped} new cells moved into the nearest row")
 margin = 25000
 boxes = []
 for inst in block.getInsts():
-    if is_fill(inst) or (inst.getName() in cells and cell_state(inst)[0] == cells[inst.getName()][0]):
+    if is_physical(inst) or (inst.getName() in cells and cell_state(inst)[0] == cells[inst.getName()][0]):
         continue
     x, y = inst.getLocation()
     boxes.append((x - margin, y - margin, x + margin, y + margin))
@@ -253,15 +355,6 @@ for inst in list(block.getInsts()):
 say(f"{fill_removed} fill cells taken out beside {len(boxes)} new and resized cells")
 
 # legalize only new and resized cells
-locked = []
-for inst in block.getInsts():
-    name = inst.getName()
-    if inst.getPlacementStatus() == "PLACED" and name in cells and cell_state(inst)[:3] == cells[name][:3]:
-        inst.setPlacementStatus("LOCKED")
-        locked.append(inst)
-    elif inst.getPlacementStatus() == "PLACED" and is_fill(inst):
-        inst.setPlacementStatus("LOCKED")
-        locked.append(inst)
 # pad the tie cells that nothing abuts yet
 # The route stage's antenna diodes abut some tie cells without padding, and
 # the placer's own check would fail on such a locked pair (DPL-0033).
@@ -279,13 +372,45 @@ for inst in block.getInsts():
                for low, high, other in row_cells[box.yMin()]):
         padded.append(inst.getName())
 say(f"{len(padded)} tie cells padded")
-if padded:
-    tcl("set_placement_padding -instances [get_cells {" + " ".join("{" + name + "}" for name in padded) + "}] -left 1 -right 1")
-tcl("detailed_placement")
-for inst in locked:
-    inst.setPlacementStatus("PLACED")
-if padded:
-    tcl("set_placement_padding -instances [get_cells {" + " ".join("{" + name + "}" for name in padded) + "}] -left 0 -right 0")
+
+
+def legalize(command, movable=None):
+    """Run a placer command with every cell locked but the new and resized ones, or those named."""
+    locked = []
+    for inst in block.getInsts():
+        name = inst.getName()
+        if inst.getPlacementStatus() != "PLACED":
+            continue
+        if (name in cells and cell_state(inst)[:3] == cells[name][:3]) or is_physical(inst) or (
+                movable is not None and not movable(inst)):
+            inst.setPlacementStatus("LOCKED")
+            locked.append(inst)
+    if padded:
+        tcl("set_placement_padding -instances [get_cells {" + " ".join("{" + name + "}" for name in padded) + "}] -left 1 -right 1")
+    tcl(command)
+    for inst in locked:
+        inst.setPlacementStatus("PLACED")
+    if padded:
+        tcl("set_placement_padding -instances [get_cells {" + " ".join("{" + name + "}" for name in padded) + "}] -left 0 -right 0")
+
+
+legalize("detailed_placement")
+
+# compact the solver's damped parts and size the loop again
+# The legalizer spreads each damped part round its anchor in no logical
+# order, which cost the loop 0.6 ns of wire in a trial on the global route.
+# The improvement pass moves the cells of those two parts alone, so that the
+# buffers beside the clip outputs stay there. The cells that the sizing
+# widens are legalized once more.
+try:
+    legalize("improve_placement", lambda inst: damp_netlist.group_of(inst) in ("solver_re", "solver_im"))
+except damp_netlist.EcoError as error:
+    say(f"improve_placement left the solver's damped parts as legalized: {error}")
+legalize("detailed_placement")
+if os.environ.get("ECO_NO_SPEF", "0") == "1":
+    tcl("estimate_parasitics -placement")
+size_loop("after legalization")
+legalize("detailed_placement")
 check_placement("after legalization")
 counts, changed = count_changes("after legalization")
 if changed > limit:
@@ -300,7 +425,7 @@ if stop_after == "legalize":
 touched = set()
 for inst in block.getInsts():
     name = inst.getName()
-    if is_fill(inst) or (name in cells and cell_state(inst)[:3] == cells[name][:3]):
+    if is_physical(inst) or (name in cells and cell_state(inst)[:3] == cells[name][:3]):
         continue
     for iterm in inst.getITerms():
         if iterm.getNet() is not None and not iterm.getNet().isSpecial():
@@ -329,8 +454,9 @@ route_options = (f"-output_drc {reports}/9_eco_drc.rpt -drc_report_iter_step 10 
 tcl(f"detailed_route {route_options}")
 
 # repair antennas that routing left
-# Diodes count against the cell limit, and only the fill beside the
-# violating nets' pins is taken out, so that the rest keeps its names.
+# Diodes do not count against the cell limit. A round that adds no diode, or
+# leaves no fewer nets over the ratio, ends the repair. Only the fill beside
+# the violating nets' pins is taken out, so that the rest keeps its names.
 def antenna_nets(path):
     count = int(tcl(f"check_antennas -report_file {path}"))
     names = set()
@@ -345,9 +471,9 @@ def antenna_nets(path):
 
 
 antennas, violating = antenna_nets(f"{reports}/9_eco_antennas_0.txt")
+diodes_added = 0
 for round_index in range(1, 3):
-    counts, changed = count_changes("before antenna repair")
-    if not violating or changed + len(violating) > limit:
+    if not violating:
         break
     pins = []
     for name in violating:
@@ -358,10 +484,16 @@ for round_index in range(1, 3):
             if any(box.xMax() > pin.xMin() - margin and box.xMin() < pin.xMax() + margin
                    and box.yMax() > pin.yMin() - margin and box.yMin() < pin.yMax() + margin for pin in pins):
                 odb.dbInst_destroy(inst)
+    diodes_before = diode_count()
     tcl("repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 10 -allow_congestion")
-    check_placement(f"after antenna round {round_index}")
+    added = diode_count() - diodes_before
+    diodes_added += added
+    say(f"antenna round {round_index}: {added} diodes added for {len(violating)} nets")
     tcl("filler_placement $::env(FILL_CELLS)")
     tcl("global_connect")
+    if added == 0:
+        break
+    check_placement(f"after antenna round {round_index}")
     tcl(f"detailed_route {route_options}")
     previous = antennas
     antennas, violating = antenna_nets(f"{reports}/9_eco_antennas_{round_index}.txt")
@@ -371,11 +503,11 @@ for round_index in range(1, 3):
 # figures after routing
 counts, changed = count_changes("after routing")
 violations = int(tcl("drt::detailed_route_num_drvs"))
-say(f"{antennas} antenna nets after routing")
+say(f"{antennas} antenna nets after routing, {diodes_added} diodes added")
 say(f"{violations} router violations after routing")
 say(f"{changed} cells added, resized or moved, limit {limit}")
 figures = {"counts": counts, "changed": changed, "limit": limit, "router violations": violations,
-           "antenna nets": antennas, "added by kind": kinds, "removed buffers": change.removed,
+           "antenna nets": antennas, "diodes added": diodes_added, "added by kind": kinds, "removed buffers": change.removed,
            "pins moved": len(change.rewired), "before": before, "placement check failures": placement_failures}
 with open(os.path.join(reports, "9_eco_figures.json"), "w") as handle:
     json.dump(figures, handle, indent=1)
