@@ -99,3 +99,94 @@ E13's clean route then went on to the antenna rounds: the first found 77 nets, a
 diodes and routed to 0 violations, leaving 6 nets; the second had added 8 diodes when the
 build machine was replaced and every run on it ended. No extracted figure of E13's routed
 result exists. The whole chain was started again from synthesis on the new machine.
+
+Run E14
+-------
+
+E14 (commit a8c25a2) is the whole chain again from synthesis on the new build machine. Every
+stage up to the routed database repeated the earlier machine's figures exactly (placement loop
+slack +2.147 / +2.144 ns as P11, tree figures as C11, global route -1.416 / -78.975 ns as
+G11b, the detailed route's antenna rounds 143, 16, 1, 1 and none nets as D11b), so the ECO
+stage starts from D11b's own database.
+
+Two changes came into the ECO stage before it. The loop's budget on the decision registers is
+now set before the clock moves, so that no branch with a decision register is clocked earlier
+or later at the cost of the loop's reserve, which D11b holds with only 0.116 ns to spare on the
+paths into the registers. And the stage now also clocks later, by one delay buffer
+(``CTS_DELAY_BUFFER``) ahead of its own buffer, each core_clk branch that captures a failing
+path where all of its registers keep ``ECO_SKEW_SLACK_NS`` at their Q pins::
+
+   eco: 12 branches clocked one level earlier
+   eco: clkbuf_canc_2_0_1_0 delayed on eco_clock_delay_net_338010, D slack -0.439 ns, Q slack at least 1.699 ns
+   eco: 7 branches clocked one buffer later
+   eco: after the slew repair, 21 added, 86 resized, 0 moved, 93 rewired, 0 removed cells
+   eco: after buffering for setup, 47 added, 140 resized, 0 moved, 185 rewired, 0 removed cells
+   8_eco_repair: ss_100C_1v60 setup WNS -0.193 ns, TNS -0.303 ns
+   8_eco_repair: ff_n40C_1v95 hold WNS 0.051 ns, TNS 0.000 ns
+   eco: after the hold repair, 136 added, 140 resized, 0 moved, 267 rewired, 0 removed cells
+
+The repair ended at E13's figures. The worst endpoints after the clock moves were those of
+E13 (``u_canc.lower_re_q[21]`` -0.877 ns, ``next_re_q[21]`` -0.794 ns), and their branch
+(``clknet_canc_1_1_2_1``, 14 registers) was not delayed, because ``lower_re_q[21]`` itself
+launches a path with 0.344 ns to spare (to ``u_solver.head_sum_re_q[20]``, on D11b's
+extraction), as do ``lower_re_q[16]`` (0.439 ns) and ``lower_re_q[15]`` (0.541 ns).
+``next_re_q[21]`` launches with 8.125 ns to spare.
+
+The full route went from 43,267 violations to 52 after its 20 passes, on three signal nets
+(``net16957``, ``net38027`` and ``clknet_canc_3``). ``flow/eco_clean.tcl`` routed them again
+to 0 violations, and its antenna rounds found 78, 5, 1 and no nets (128, 6 and a few diodes)
+and ended with 0 router violations. The stage took 1 hour 36 minutes. Its check then compared
+the extracted figures and rejected the result::
+
+   eco: figure                            before      after
+   eco: ss_100C_1v60 setup WNS            -1.324     -3.141
+   eco: ss_100C_1v60 setup TNS           -14.714   -310.354
+   eco: ss_100C_1v60 hold WNS              0.188     -3.067
+   eco: ff_n40C_1v95 hold WNS              0.030     -0.956
+   eco: slew violations                      124        138
+   eco: capacitance violations                 0          2
+   eco: 276 cells changed, 0 router violations
+   eco: rejected, the ECO left the block worse than it was routed: ...
+
+The final stage therefore took the routed database, and the final figures are D11b's.
+
+Why the clock moves failed
+--------------------------
+
+The extracted clock path to a canceller register behind the canceller's clock gate shows the
+cost of the moves. The gate's output net ``canc_clk`` now carries 0.486 pF at a slew of
+2.179 ns, and the delay buffer that feeds ``clknet_canc_2`` carries 0.337 pF, so the gate's
+registers are clocked at about 6.4 ns against 3.2 ns before::
+
+   5    0.486    2.179    1.805    2.842 ^ u_cg_canc.u_icg/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+   2    0.337    1.533    2.036    4.879 ^ clkdelay_core_clk36557/X (sky130_fd_sc_hd__clkbuf_4)
+
+A buffer that is hung one level higher keeps its place, so the higher net must reach it:
+``clkbuf_canc_0_1`` stands at (1326, 463) um and the gate at (1466, 850) um, about 530 um
+apart. The repair never saw that wire. On D11b's database with its extraction, moving
+``clkbuf_canc_0_1`` onto ``canc_clk`` as the stage does left the net's wire capacitance at
+0.003 pF (0.011 pF before the move) and the gate's output slew and arrival unchanged, while the
+moved branch gained 0.945 ns. The estimate that the stage sets for changed nets does not
+replace the extracted parasitics of a net that only gains a load. The early-clock gains of
+E12, E13 and E14 were therefore figures of the repair's timing only, and the hold repair
+balanced paths against clock arrivals that the route did not give.
+
+The next run must time each clock move with the wire that it adds: estimate the changed clock
+nets again from placement after the moves, and move a branch only where its buffer lies within
+a short distance of the higher net's other pins, or put a new buffer there instead. Per
+register, the late clock can still serve ``next_re_q[21]`` (8.125 ns to spare at its Q pin);
+``lower_re_q[21]`` has 0.344 ns, so its own input path must be made faster.
+
+=============================  ============  ============================
+Figure                         D11b          E14 (rejected)
+=============================  ============  ============================
+setup WNS / TNS at ss (ns)     -1.324 / -14.71  -3.141 / -310.4
+hold WNS at ss / ff (ns)       +0.188 / +0.030  -3.067 / -0.956
+slew / capacitance violations  124 / 0       138 / 2
+cells changed                  n/a           276 (limit 750)
+router violations              0             0
+antenna nets                   0             0
+=============================  ============  ============================
+
+Both columns are extracted at ss_100C_1v60 and ff_n40C_1v95 by the stage's own STA. They rest
+on the SRAMs' typical-only views, so they are estimates.
