@@ -48,6 +48,12 @@ D11b  2026-12-24  e1650ec  detailed route      -1.324  -14.71   +0.030  120     
 E11b  2026-12-24  6549a52  ECO on D11b         n/a     n/a      n/a     n/a       284  560,440  closure_routing.rst
 DF1   2026-12-24  4a82713  ECO detailed route  -1.350  -34.16   n/a     n/a       0    n/a      eco_layout.rst
 DF2   2026-12-24  d244b8b  ECO sign-off        -1.346  -39.86   +0.027  n/a       0    n/a      eco_layout.rst
+W5    2026-12-24  b86babe  whole sign-off      -1.324  -14.71   +0.030  120       0    560,440  closure_routing.rst
+E12   2026-12-24  9c4521d  ECO on D11b         n/a     n/a      n/a     n/a       334  560,440  closure_eco.rst
+E13   2026-12-24  d67c0db  ECO on D11b         n/a     n/a      n/a     n/a       0    560,440  closure_eco.rst
+D14   2026-12-24  717a371  detailed route      -1.324  -14.71   +0.030  120       0    560,440  closure_eco.rst
+E14   2026-12-24  a8c25a2  ECO on D14          -3.141  -310.4   -3.067  n/a       0    560,440  closure_eco.rst
+W6    2026-12-24  a8c25a2  whole sign-off      -1.324  -14.71   +0.030  120       0    560,440  closure_eco.rst
 P11c  2026-12-23  26bbc20  detailed placement  -0.764  n/a      n/a     n/a       n/a  560,440  closure_routing.rst
 C11c  2026-12-23  26bbc20  clock tree          -0.674  -6.63    +0.051  n/a       n/a  560,440  closure_routing.rst
 G11c  2026-12-23  26bbc20  global route        -0.652  -20.48   +0.049  0         n/a  560,440  closure_routing.rst
@@ -84,3 +90,10 @@ router's violations.
 DF2 is the same ECO at commit d244b8b on a rebuilt routed database that reproduced D11b; its
 WNS, TNS and hold are sign-off's (build/signoff/eco_df2), its DRC column the router's
 violations, and its loop slack -0.144 ns.
+
+E12 was stopped in its full route with 334 router violations. E13's clean route reached 0
+violations, and it ended in its second antenna round, when its build machine was replaced, so
+it has no extracted figures. D14 is the whole chain rebuilt from synthesis on the new machine
+(commit 717a371 carries D11b's stage scripts), with figures equal to D11b's at every stage.
+E14 is the ECO stage on D14; its figures are extracted (hold -0.956 ns at ff), and its check rejected it, so the final database is D14's routed one. W6 is the
+whole ``signoff run`` that ``make signoff SIGNOFF_FLAGS=--record`` started on it.

@@ -190,3 +190,20 @@ antenna nets                   0             0
 
 Both columns are extracted at ss_100C_1v60 and ff_n40C_1v95 by the stage's own STA. They rest
 on the SRAMs' typical-only views, so they are estimates.
+
+Sign-off of D14: run W6
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` went on from the rejected ECO to the final stage, the
+own checks and the whole sign-off run. Every own check passed on D14's final database (scan
+shift 40 of 40, the four-state reset check, the clock report, utilization over the L, the SRAM
+read registers), and the loop reserve gave D11b's figures (+2.636 ns from the registers,
++2.616 ns into them). The sign-off run took 45 minutes, 2,636 s of it in drc::
+
+   OPEN  electrical   15 of 19 items passed, 397 s
+           fail slew/func/ss_100C_1v60: 124 pins over; worst wire36038/A 1.163 ns (at most 0.75)
+   OPEN  slack        41 of 42 items passed, 400 s
+           fail setup/func/ss_100C_1v60: -1.3239 ns (at least 0), u_canc.g_row[0].operand_lower_q[11]_reg/Q to u_canc.lower_re_q[21]_reg/D; 64 of 14307 endpoints miss, by 14.71 ns in all
+   SIGNOFF OPEN corvo_jd (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+These are W5's results on the same layout.

@@ -4,9 +4,9 @@ Corvo-JD is the joint detector of one carrier in a TD-SCDMA uplink base-station 
 
 ![Routed layout](doc/layout.png)
 
-Final database of run D11b (runs/closure_routing.rst), drawn by `make picture-final`: registers coloured by unit (MAC array blue, canceller orange, solver red), other logic cells grey, fill, decap and diode cells left out, the SRAMs as grey blocks and the notch hatched at the northeast. Wires are not drawn.
+Final database of run D11b (runs/closure_routing.rst), which run D14 rebuilt unchanged, drawn by `make picture-final`: registers coloured by unit (MAC array blue, canceller orange, solver red), other logic cells grey, fill, decap and diode cells left out, the SRAMs as grey blocks and the notch hatched at the northeast. Wires are not drawn.
 
-The block is not signed off. The RTL, the testbench, the model, every stage of the flow from synthesis to GDS and the hand-off views are in. The base revision's current netlist has been routed again (run D11b, with the global router held to 10 rounds against overflow) and taken through a whole `signoff` run (W5, `SIGNOFF FAIL` only on the open slack and electrical items). Setup at the slow corner (-1.324 ns on 64 endpoints, against -3.591 ns in W4) and 124 slew pins are open. Hold, the clocks check and the solver loop's reserve (+2.616 ns) now pass. The damped-feedback ECO revision exists as patches of the RTL, model and testbench that pass its bench, mutants and coverage; its layout stage (`make eco-layout`, run DF1 on D11b) adds 268 cells and passes sign-off's equiv and rtl checks, but misses the loop by 0.687 ns and stops before its GDS (runs/eco_layout.rst). Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
+The block is not signed off. The RTL, the testbench, the model, every stage of the flow from synthesis to GDS and the hand-off views are in. `make signoff` rebuilt the base revision from synthesis on a new build machine (run D14, equal to D11b at every stage) in about 5 hours with its sign-off run, and the whole `signoff` run on it (W6) ends in `SIGNOFF OPEN` on slack and electrical alone. Setup at the slow corner (-1.324 ns on 64 endpoints) and 124 slew pins are open. Hold, the clocks check and the solver loop's reserve (+2.616 ns) pass. The ECO stage is in the chain, but its check rejected its result (run E14): its clock moves added wire that its repair did not time, so the final database is the routed one (runs/closure_eco.rst). The damped-feedback ECO revision exists as patches of the RTL, model and testbench that pass its bench, mutants and coverage; its layout stage (`make eco-layout`, run DF2) reaches its GDS, adds 277 cells and passes sign-off's frozen, equiv and rtl checks, but misses the loop by 0.144 ns (runs/eco_layout.rst). Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
 
 ## RTL freeze
 
@@ -16,29 +16,29 @@ The RTL was frozen at commit 840336d. Any later change to the RTL needs a reason
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| core_clk setup | 75 MHz (13.333 ns) at ss_100C_1v60 with 5% OCV, no negative slack | sign-off WNS -1.324 ns, TNS -14.71 ns, 64 of 14,307 endpoints (W5 on D11b), not met; worst paths on the canceller's multiply-accumulate (`u_canc.g_row[0].operand_lower_q` to `u_canc.lower_re_q`), about 12.6 ns of logic and 0.5 ns of clock spread; W4 on D10 gave -3.591 ns | runs/closure_routing.rst, W5 | b86babe |
-| Solver loop reserve | 2.5 ns of setup slack on every path through the decision registers and the four damping points | +2.616 ns into the registers, +2.636 ns from them, band update +3.004, window +9.783, previous-symbol operand +4.151 (`make loop-reserve` on D11b), met | runs/closure_routing.rst | b86babe |
-| Hold | no negative slack at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | met in W5 in both modes: +0.031 ns at ff, +0.188 ns at ss | runs/closure_routing.rst, W5 | b86babe |
-| cfg_clk | 37.5 MHz, core_clk divided by two, timed with core_clk | register arrival at ss 3.138 ns mean against core_clk's 3.213 ns (D11b, final stage); core_clk registers spread over 0.740 ns at ss (target 0.4, missed); sign-off's clocks check passes (W5) | runs/closure_routing.rst, W5 | b86babe |
-| Shift mode | 25 MHz on both clocks, full scan | 16 chains (15 of 459 or 460 flops on core_clk, 41 on cfg_clk) shifted in a gate simulation by `make scan-shift` on D11b's final database; shift-mode setup and hold pass in W5 | runs/closure_routing.rst, W5 | b86babe |
+| core_clk setup | 75 MHz (13.333 ns) at ss_100C_1v60 with 5% OCV, no negative slack | sign-off WNS -1.324 ns, TNS -14.71 ns, 64 of 14,307 endpoints (W6 on D14, equal to W6 on D11b), not met; worst paths on the canceller's multiply-accumulate (`u_canc.g_row[0].operand_lower_q` to `u_canc.lower_re_q`), about 12.6 ns of logic and 0.5 ns of clock spread; W4 on D10 gave -3.591 ns | runs/closure_eco.rst, W6 | a8c25a2 |
+| Solver loop reserve | 2.5 ns of setup slack on every path through the decision registers and the four damping points | +2.616 ns into the registers, +2.636 ns from them, band update +3.004, window +9.783, previous-symbol operand +4.151 (`make loop-reserve` on D14's final database), met | runs/closure_eco.rst | a8c25a2 |
+| Hold | no negative slack at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | met in W6 in both modes: +0.031 ns at ff, +0.188 ns at ss | runs/closure_eco.rst, W6 | a8c25a2 |
+| cfg_clk | 37.5 MHz, core_clk divided by two, timed with core_clk | register arrival at ss 3.138 ns mean against core_clk's 3.213 ns (D11b, final stage); core_clk registers spread over 0.740 ns at ss (target 0.4, missed); sign-off's clocks check passes (W6) | runs/closure_eco.rst, W6 | a8c25a2 |
+| Shift mode | 25 MHz on both clocks, full scan | 16 chains (15 of 459 or 460 flops on core_clk, 41 on cfg_clk) shifted in a gate simulation by `make scan-shift` on D14's final database; shift-mode setup and hold pass in W6 | runs/closure_eco.rst, W6 | a8c25a2 |
 | Clock uncertainty | setup 0.4 ns, hold 50 ps | in both SDC files; the early sign-off's sdc check passes | make ci | 840336d |
 | Port budgets | ant 6.0 ns, prm 4.7 ns, sym 5.3 ns, cfg 13.3 ns, buf_2 driver, 10 fF | in the SDC, counted from the mean register arrival after the tree; sign-off's sdc, constrained and clocks checks pass (W3) | runs/signoff_whole.rst, W3 | 97f056b |
-| Utilization | 45% over the L (cells with taps, plus macros) | 45.9% on the final database (D11b) | runs/closure_routing.rst | b86babe |
-| Outline | an L, notch at the northeast of about a third of the width and two fifths of the height; die_area_um2 at most 8,650,000 | die 3,395.72 x 2,545.92 um (8,645,200 um2), notch blocked on every layer and cut from the rows; sign-off's goals check passes (W5) | runs/closure_routing.rst, W5 | b86babe |
+| Utilization | 45% over the L (cells with taps, plus macros) | 45.9% on the final database (D11b) | runs/closure_eco.rst | a8c25a2 |
+| Outline | an L, notch at the northeast of about a third of the width and two fifths of the height; die_area_um2 at most 8,650,000 | die 3,395.72 x 2,545.92 um (8,645,200 um2), notch blocked on every layer and cut from the rows; sign-off's goals check passes (W6) | runs/closure_eco.rst, W6 | a8c25a2 |
 | Pins | ant west, prm on the notch's inner edges, sym south, cfg east below the notch | placed by flow/pin_place.py, held by the floorplan check | make ci | 840336d |
-| Layers | signals on met1 to met4, grid on met4 and met5 | routed on met1 to met4, grid on met1, met4 and met5 (W5's routing check passes) | runs/closure_routing.rst, W5 | b86babe |
-| Static IR drop | 2.5% per rail, each SRAM at 8 mW | 0.10% on VPWR (1.82 mV) and 0.19% on VGND (3.39 mV) in W5; sign-off's ir check passes, estimate | runs/closure_routing.rst, W5 | b86babe |
-| Power | no limit stated; 8 mW for each SRAM | 164.0 mW on the bench's workload at tt_025C_1v80, an estimate (W5) | runs/closure_routing.rst, W5 | b86babe |
-| SRAM read data | registered on arrival | in the wrappers, each read-data register placed beside its dout pin (worst dout load 6.95 fF placed, P11); `make sram-reads` passes on D11b | runs/closure_routing.rst | b86babe |
+| Layers | signals on met1 to met4, grid on met4 and met5 | routed on met1 to met4, grid on met1, met4 and met5 (W6's routing check passes) | runs/closure_eco.rst, W6 | a8c25a2 |
+| Static IR drop | 2.5% per rail, each SRAM at 8 mW | 0.10% on VPWR (1.82 mV) and 0.19% on VGND (3.39 mV) in W6; sign-off's ir check passes, estimate | runs/closure_eco.rst, W6 | a8c25a2 |
+| Power | no limit stated; 8 mW for each SRAM | 164.0 mW on the bench's workload at tt_025C_1v80, an estimate (W6) | runs/closure_eco.rst, W6 | a8c25a2 |
+| SRAM read data | registered on arrival | in the wrappers, each read-data register placed beside its dout pin (worst dout load 6.95 fF placed, P11); `make sram-reads` passes on D14 | runs/closure_eco.rst | a8c25a2 |
 | SRAM pin drivers (design review R8) | a strong driver within 10 um of each address and mask pin | buf_12 about 18 um from each pin, the halo between (missed and kept), worst placed slew 0.0758 ns (P10) | runs/closure.rst, P10 | 2d72a02 |
 | Slot cycles | at most 22,000 + 96,000 / LANES (38,000 at 6 lanes) | 35,780 (bench_slot_cycles) | signoff --only bench | 840336d |
-| Cells | about 75,000 after synthesis (ceiling 76,000) | 74,987 after synthesis of the current netlist; 768 clock buffers after the tree (C11), 1.0% of that count | runs/closure_routing.rst | b86babe |
+| Cells | about 75,000 after synthesis (ceiling 76,000) | 74,987 after synthesis of the current netlist; 768 clock buffers after the tree (C11), 1.0% of that count | runs/closure_eco.rst | a8c25a2 |
 | LANES | 8 planned, one of 6, 7, 8, 10 and 12 | 6, nearest the planned size | runs/trial_synthesis.rst | 99ef58d |
-| Bench, mutants, coverage | bench passes; 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | PASS in W5, 29 of 30 and 20 of 20 mutants caught; the survivor is proved equivalent by `make prove-mutant` (doc/verification.rst) | runs/closure_routing.rst, W5 | b86babe |
-| DRC | no violation | the kit's deck finds no violation in the GDS (W5, density not checked); router 0 violations (D11b) | runs/closure_routing.rst, W5 | b86babe |
-| LVS | clean | sign-off's lvs passes, the SRAMs as black boxes (W5) | runs/closure_routing.rst, W5 | b86babe |
-| Antenna | no violation | W5's antenna check passes; the routing stage repairs until its own check is clean (four rounds on D11b) | runs/closure_routing.rst, W5 | b86babe |
-| Electrical | 0.75 ns slew, the macros' pin capacitance | 124 pins over the slew limit at ss (worst wire36038/A, 1.163 ns), 64 of them antenna diode pins added after the last slew repair, 8 on one tree branch net; capacitance passes, SRAM dout loads included (W5), not met | runs/closure_routing.rst, W5 | b86babe |
+| Bench, mutants, coverage | bench passes; 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | PASS in W6, 29 of 30 and 20 of 20 mutants caught; the survivor is proved equivalent by `make prove-mutant` (doc/verification.rst) | runs/closure_eco.rst, W6 | a8c25a2 |
+| DRC | no violation | the kit's deck finds no violation in the GDS (W6, density not checked); router 0 violations (D11b) | runs/closure_eco.rst, W6 | a8c25a2 |
+| LVS | clean | sign-off's lvs passes, the SRAMs as black boxes (W6) | runs/closure_eco.rst, W6 | a8c25a2 |
+| Antenna | no violation | W6's antenna check passes; the routing stage repairs until its own check is clean (four rounds on D11b) | runs/closure_eco.rst, W6 | a8c25a2 |
+| Electrical | 0.75 ns slew, the macros' pin capacitance | 124 pins over the slew limit at ss (worst wire36038/A, 1.163 ns), 64 of them antenna diode pins added after the last slew repair, 8 on one tree branch net; capacitance passes, SRAM dout loads included (W6), not met | runs/closure_eco.rst, W6 | a8c25a2 |
 
 ## How to run
 
@@ -56,7 +56,7 @@ Run the full build and sign-off with:
 make signoff
 ```
 
-It rebuilds the base revision from a clean checkout to GDS (about two and a half hours on 8 threads, most of it in placement and detailed routing), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv. `make views` writes the hand-off views into build/flow/views. `make eco` is in the chain to the final database: it repairs the routed database on its own extraction at ss_100C_1v60 and ff_n40C_1v95, clocks earlier the tree branches that launch failing paths, routes the whole block again from its guides, routes again on their own the nets that the route leaves with violations (flow/eco_clean.tcl), and repairs antennas. Its result is extracted and compared with the routed database's, and the final stage takes it only if no figure is worse; otherwise the final stage takes the routed database (runs/closure_eco.rst). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout is written by `make eco-layout` from the base's routed database, which does not yet reach its GDS (runs/eco_layout.rst).
+It rebuilds the base revision from a clean checkout to GDS (about 5 hours on 8 threads in run D14 to W6: 2 hours 20 minutes to the routed database, 1 hour 37 minutes in the ECO stage, and 57 minutes for the final stage, the own checks and `signoff run`), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv. `make views` writes the hand-off views into build/flow/views. `make eco` is in the chain to the final database: it repairs the routed database on its own extraction at ss_100C_1v60 and ff_n40C_1v95, clocks earlier the tree branches that launch failing paths and later those that capture them, routes the whole block again from its guides, routes again on their own the nets that the route leaves with violations (flow/eco_clean.tcl), and repairs antennas. Its result is extracted and compared with the routed database's, and the final stage takes it only if no figure is worse; otherwise the final stage takes the routed database (runs/closure_eco.rst). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout, extraction and GDS are written by `make eco-layout` from the base's final database (runs/eco_layout.rst).
 
 You need these tools:
 
