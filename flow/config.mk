@@ -94,9 +94,16 @@ FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd_
 # ECO on the routed block
 # The repair may add, resize, move or remove at most this many cells.
 ECO_CELL_LIMIT = 750
-# A branch of the tree is clocked a level earlier only if every register on it
-# keeps this much setup slack at its D pin, about twice a buffer's delay.
-ECO_SKEW_SLACK_NS = 1.0
+# A register is clocked earlier or later only if it keeps this much setup
+# slack at its other pin, which covers the stub that the extraction has not
+# seen. It joins the input net of its leaf buffer only within the reach and
+# below the slew, which keeps its clock pin under the 0.15 ns limit at tt.
+# A delay cell adds at most ECO_SKEW_DELAY_NS at ss (0.15 to 0.21 ns on D14).
+ECO_SKEW_SLACK_NS = 0.3
+ECO_SKEW_REACH_UM = 40
+ECO_SKEW_SLEW_NS = 0.2
+ECO_SKEW_DELAY_CELL = sky130_fd_sc_hd__clkbuf_1
+ECO_SKEW_DELAY_NS = 0.22
 
 # Final views
 EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
