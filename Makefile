@@ -202,17 +202,19 @@ route: $(B)/8_route.odb
 
 # repair on the extracted parasitics of the routed block, and route again
 # Nets that the ECO's detailed route leaves with violations are routed again by
-# flow/eco_clean.tcl. The routed result of the ECO is extracted and compared with the routed
-# block's, and becomes 8_eco.odb only if no figure is worse. Otherwise 8_eco.odb
-# is a copy of the routed database, and the check's log says which figures were
-# worse. The final stage reads 8_eco.odb.
+# flow/eco_clean.tcl, and the nets of the cells round any violation left after
+# its antenna rounds by flow/eco_clear.tcl. The routed result of the ECO is
+# extracted and compared with the routed block's, and becomes 8_eco.odb only if
+# no figure is worse. Otherwise 8_eco.odb is a copy of the routed database, and
+# the check's log says which figures were worse. The final stage reads 8_eco.odb.
 $(B)/stamps/eco.hash: $(B)/8_route.odb FORCE
-	$(call stamp,$(B)/8_route.odb flow/eco.tcl flow/eco_skew.tcl flow/eco_clean.tcl flow/eco_check.tcl flow/extract.tcl flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES),$(CORNERS) $(LOOP_RESERVE_NS) $(LOOP_REGISTER_PATTERN) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES) $(ANTENNA_ROUNDS) $(ROUTE_CONGESTION_ROUNDS) $(ECO_CELL_LIMIT) $(ECO_SKEW_SLACK_NS) $(ECO_SKEW_REACH_UM) $(ECO_SKEW_SLEW_NS) $(ECO_SKEW_DELAY_CELL) $(ECO_SKEW_DELAY_NS))
+	$(call stamp,$(B)/8_route.odb flow/eco.tcl flow/eco_skew.tcl flow/eco_clean.tcl flow/eco_clear.tcl flow/eco_check.tcl flow/extract.tcl flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES),$(CORNERS) $(LOOP_RESERVE_NS) $(LOOP_REGISTER_PATTERN) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES) $(ANTENNA_ROUNDS) $(ROUTE_CONGESTION_ROUNDS) $(ECO_CELL_LIMIT) $(ECO_SKEW_SLACK_NS) $(ECO_SKEW_REACH_UM) $(ECO_SKEW_SLEW_NS) $(ECO_SKEW_DELAY_CELL) $(ECO_SKEW_DELAY_NS))
 
 $(B)/8_eco.odb: $(B)/stamps/eco.hash
 	$(call extract,8_route,8_eco_extract)
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/eco.tcl 2>&1 | tee $(B)/logs/8_eco.log
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/eco_clean.tcl 2>&1 | tee $(B)/logs/8_eco_clean.log
+	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/eco_clear.tcl 2>&1 | tee $(B)/logs/8_eco_clear.log
 	$(call extract,8_eco_routed,8_eco_extract_routed)
 	rm -f $(B)/reports/8_eco_verdict.txt
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/eco_check.tcl 2>&1 | tee $(B)/logs/8_eco_check.log
