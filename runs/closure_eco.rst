@@ -207,3 +207,84 @@ read registers), and the loop reserve gave D11b's figures (+2.636 ns from the re
    SIGNOFF OPEN corvo_jd (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 These are W5's results on the same layout.
+
+Useful skew on single registers: run E15
+----------------------------------------
+
+E14 showed that a clock net is timed with no wire once it changes: after the extraction is
+read, ``est::estimate_parasitic_net`` on ``canc_clk`` gave 0 fF of wire, against 0.011 pF
+extracted. The stage therefore no longer moves whole branches. ``flow/eco_skew.tcl`` moves
+single registers by short stubs, so that every net they join keeps parasitics close to its
+extracted ones:
+
+* A register that launches a failing path, and keeps ``ECO_SKEW_SLACK_NS`` (0.3 ns) at its D
+  pin after the move, is moved onto the input net of its own leaf buffer, when a pin of that
+  net lies within ``ECO_SKEW_REACH_UM`` (40 um) and has a slew of at most ``ECO_SKEW_SLEW_NS``
+  (0.2 ns at ss, which keeps the clock pin under the 0.15 ns limit at tt). It is then clocked
+  one leaf buffer earlier, about 0.3 ns at ss. Registers behind a clock gate stay behind it.
+* A register that captures a failing path, and keeps 0.3 ns at its Q pin after a delay of up
+  to ``ECO_SKEW_DELAY_NS`` (0.22 ns), gets a ``sky130_fd_sc_hd__clkbuf_1`` ahead of its clock
+  pin (0.15 to 0.21 ns at ss). Where its own paths leave too little slack, the registers that
+  capture those paths are delayed first. At most six cells stand ahead of one register, and
+  the step runs eight rounds.
+
+On D14's extraction the step took the worst slack from -1.324 ns to -0.647 ns in eight rounds
+(the printed figure of a round can come before a full timing update, so round 2 printed
+-9.941 ns), with 193 registers clocked earlier and 109 later behind 201 delay cells. The
+setup repair then reached +0.001 ns on the stage's own figures::
+
+   eco: 193 registers clocked earlier, 109 clocked later
+   8_eco_repair: ss_100C_1v60 setup WNS 0.001 ns, TNS 0.000 ns
+   8_eco_repair: ff_n40C_1v95 hold WNS 0.051 ns, TNS 0.000 ns
+
+The full route left one violation, and ``flow/eco_clean.tcl`` left five after its four antenna
+rounds (116, 11, 2 and 1 nets), all one met1 short of ``net16957`` to the VGND rail at
+(1440.42, 674.32) um. The same net had failed in E14. Routed alone, that two-pin net kept
+crossing the rail, because its neighbours' wires stood in its way. The check rejected the run
+on the router's violations alone.
+
+``flow/eco_clear.tcl`` now follows ``flow/eco_clean.tcl``. It takes the wires off every signal
+net of the cells within 5 um of each violation left (26 nets here) and routes them again, and
+it stops the stage when the report has violations but no box. On E15's routed database it
+ended with 0 violations and 0 antenna nets. The new step ran once, by hand, on that database,
+followed by the recipe's extraction and check, and the stage's stamp was then written from the
+committed scripts. ``make`` runs the same steps in that order.
+
+=============================  ================  ================
+Figure                         D14               E15 (accepted)
+=============================  ================  ================
+setup WNS / TNS at ss (ns)     -1.324 / -14.71   -0.388 / -2.585
+hold WNS at ss / ff (ns)       +0.188 / +0.030   +0.273 / +0.045
+slew / capacitance violations  124 / 0           122 / 0
+cells changed                  n/a               351 (limit 750)
+router violations              0                 0
+antenna nets                   0                 0
+=============================  ================  ================
+
+Both columns are extracted at ss_100C_1v60 and ff_n40C_1v95 by the stage's own STA and rest
+on the SRAMs' typical-only views, so they are estimates. The 351 changed cells count the delay
+cells and the repair's cells; the 193 registers moved to another clock net are counted as
+rewired, not changed.
+
+What the extraction shows
+-------------------------
+
+The worst path is still ``operand_lower_q[11]`` to ``lower_re_q[21]``. Its launch clock came
+to 3.460 ns (3.633 ns in D14, 3.336 ns in the stage's estimate), so the move gained 0.17 ns
+where 0.30 ns was estimated, and the moved register's clock pin has a slew of 0.346 ns at ss.
+The stub was timed with no wire, as foreseen, and its own wire was longer than the 19 um to the
+nearest pin. The capture clock came to 3.874 ns (3.013 ns before), and the data path lost
+about 0.1 ns against the estimate.
+
+Of the 122 slew pins, 82 are antenna diodes, 8 are on the tree branch that feeds
+``clkbuf_core4_0_*``, and the worst are on nets that the ECO's own slew repair made. For
+example ``net38218``, driven by the new ``wire38236`` (buf_16), got a global route 744 um
+outside its pins' box and reaches ``place26325/A`` at 1.55 ns. ``net38215`` and ``net38211``,
+driven by new buffers too, carry 11 diodes each and reach 1.23 ns and 0.98 ns. The incremental
+global route thus still detours new nets (57 nets over 20 um outside their box), and the
+antenna rounds then hang diodes on the long wires. Those nets must be estimated from their
+global routes and repaired before the detailed route, or their buffers placed where the grid
+has room.
+
+Not done in E15: the move's limit on slew is read at the nearest existing pin of the net, not at
+the register, so a moved register's clock pin can exceed ``ECO_SKEW_SLEW_NS`` once routed.
