@@ -104,6 +104,9 @@ ECO_SKEW_REACH_UM = 40
 ECO_SKEW_SLEW_NS = 0.2
 ECO_SKEW_DELAY_CELL = sky130_fd_sc_hd__clkbuf_1
 ECO_SKEW_DELAY_NS = 0.22
+# The ECO is rejected if a register clock pin passes this slew at ss, the tt
+# limit of 0.15 ns scaled by the ss to tt ratio of 1.45 seen in run W7.
+ECO_CLOCK_PIN_SLEW_NS = 0.217
 
 # Final views
 EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre

@@ -42,6 +42,32 @@ dict for {name value} $before {
     }
 }
 puts "eco: [dict get $routed {changed cells}] cells changed, [dict get $routed {router violations}] router violations"
+
+# hold register clock pins under the slew bar
+# The ECO's skew step moves registers onto other clock nets. In run E15 the
+# routed stubs left 40 register clock pins over the specification's 0.15 ns
+# at tt (up to 0.227 ns), which only these corners' slew shows here. The bar
+# at ss is that limit times 1.45, the ratio of ss to tt slew on those pins.
+set over 0
+set worst_pin none
+set worst_slew 0.0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew eq "INF"} {
+        continue
+    }
+    if {$slew > $::env(ECO_CLOCK_PIN_SLEW_NS)} {
+        incr over
+    }
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+puts [format "eco: %d register clock pins over %.3f ns at %s, worst %s %.3f ns" $over $::env(ECO_CLOCK_PIN_SLEW_NS) [lindex $::env(CORNERS) 0] $worst_pin $worst_slew]
+if {$over > 0} {
+    lappend worse "clock pin slew"
+}
 if {[dict get $routed "router violations"] > 0} {
     lappend worse "router violations"
 }
