@@ -288,3 +288,39 @@ has room.
 
 Not done in E15: the move's limit on slew is read at the nearest existing pin of the net, not at
 the register, so a moved register's clock pin can exceed ``ECO_SKEW_SLEW_NS`` once routed.
+
+Sign-off of E15: run W7
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` (commit 74a4afa) took E15 through the final stage, the
+own checks and the whole sign-off run. Every own check passed, and the loop reserve rose to
++2.887 ns from and into the decision registers (band update +3.145 ns, window +9.758 ns,
+previous-symbol operand +3.929 ns). Sign-off confirmed the stage's extracted setup figure and
+found a new failure in the clock check::
+
+   OPEN  slack        41 of 42 items passed
+           fail setup/func/ss_100C_1v60: -0.38849 ns (at least 0), u_canc.g_row[0].operand_lower_q[11]_reg/Q to u_canc.lower_re_q[21]_reg/D; 18 of 14307 endpoints miss, by 2.585 ns in all
+   OPEN  electrical   15 of 19 items passed
+           fail slew/func/ss_100C_1v60: 122 pins over; worst place26325/A 1.547 ns (at most 0.75)
+           fail slew/func/tt_025C_1v80: 15 pins over; worst place26325/A 1.069 ns (at most 0.75)
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/tt_025C_1v80: 227.36 ps (at most 150), u_canc.g_row[0].operand_lower_q[2]_reg/CLK; 40 of 6939 pins over
+
+The run took 52 minutes, 2,604 s of it in drc, and ended::
+
+   SIGNOFF FAIL corvo_jd (not signed off): 26 passed; failed: clocks; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+All 40 pins belong to registers that the skew step moved onto a leaf buffer's input net. The
+step read the slew at the net's nearest existing pin (0.152 ns at ss for
+``clknet_canc_0_1_1``), but the routed stub and the extra load gave up to 0.349 ns at ss on the
+moved clock pins. The ECO check therefore now counts register clock pins over 0.217 ns at ss,
+the tt limit times the ss to tt ratio of 1.45 seen on those pins (``ECO_CLOCK_PIN_SLEW_NS``),
+and rejects an ECO that has any. Run again on E15's extraction, it counted 52 and rejected E15.
+On D14's extraction it counts none (worst ``u_canc.sd_wdata_q[12]_reg/CLK``, 0.182 ns). The
+final database is thus D14's routed one again, whose sign-off is W6.
+
+The useful skew step must choose its moves with the clock pin's own slew. A move onto a
+leaf's input net should be timed with the stub's wire (for example by a ``set_load`` on the
+net for the stub's capacitance), or the register should get its own early buffer on that net.
+Hanging registers on nets that drive only buffers also loads the trunk of the tree, which a
+limit per net must bound.

@@ -6,7 +6,7 @@ Corvo-JD is the joint detector of one carrier in a TD-SCDMA uplink base-station 
 
 Final database of run D11b (runs/closure_routing.rst), which run D14 rebuilt unchanged, drawn by `make picture-final`: registers coloured by unit (MAC array blue, canceller orange, solver red), other logic cells grey, fill, decap and diode cells left out, the SRAMs as grey blocks and the notch hatched at the northeast. Wires are not drawn.
 
-The block is not signed off. The RTL, the testbench, the model, every stage of the flow from synthesis to GDS and the hand-off views are in. `make signoff` rebuilt the base revision from synthesis on a new build machine (run D14, equal to D11b at every stage) in about 5 hours with its sign-off run, and the whole `signoff` run on it (W6) ends in `SIGNOFF OPEN` on slack and electrical alone. Setup at the slow corner (-1.324 ns on 64 endpoints) and 124 slew pins are open. Hold, the clocks check and the solver loop's reserve (+2.616 ns) pass. The ECO stage is in the chain, but its check rejected its result (run E14): its clock moves added wire that its repair did not time, so the final database is the routed one (runs/closure_eco.rst). The damped-feedback ECO revision exists as patches of the RTL, model and testbench that pass its bench, mutants and coverage; its layout stage (`make eco-layout`, run DF2) reaches its GDS, adds 277 cells and passes sign-off's frozen, equiv and rtl checks, but misses the loop by 0.144 ns (runs/eco_layout.rst). Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
+The block is not signed off. The RTL, the testbench, the model, every stage of the flow from synthesis to GDS and the hand-off views are in. `make signoff` rebuilt the base revision from synthesis on a new build machine (run D14, equal to D11b at every stage) in about 5 hours with its sign-off run, and the whole `signoff` run on it (W6) ends in `SIGNOFF OPEN` on slack and electrical alone. Setup at the slow corner (-1.324 ns on 64 endpoints) and 124 slew pins are open. Hold, the clocks check and the solver loop's reserve (+2.616 ns) pass. The ECO stage is in the chain. Its useful skew on single registers took setup to -0.388 ns on 18 endpoints in its own run (E15) and in sign-off (W7), but left 40 register clock pins over the 0.15 ns clock slew limit at tt, so its check now rejects that result and the final database is the routed one (runs/closure_eco.rst). The damped-feedback ECO revision exists as patches of the RTL, model and testbench that pass its bench, mutants and coverage; its layout stage (`make eco-layout`, run DF2) reaches its GDS, adds 277 cells and passes sign-off's frozen, equiv and rtl checks, but misses the loop by 0.144 ns (runs/eco_layout.rst). Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
 
 ## RTL freeze
 
@@ -16,7 +16,7 @@ The RTL was frozen at commit 840336d. Any later change to the RTL needs a reason
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| core_clk setup | 75 MHz (13.333 ns) at ss_100C_1v60 with 5% OCV, no negative slack | sign-off WNS -1.324 ns, TNS -14.71 ns, 64 of 14,307 endpoints (W6 on D14, equal to W6 on D11b), not met; worst paths on the canceller's multiply-accumulate (`u_canc.g_row[0].operand_lower_q` to `u_canc.lower_re_q`), about 12.6 ns of logic and 0.5 ns of clock spread; W4 on D10 gave -3.591 ns | runs/closure_eco.rst, W6 | a8c25a2 |
+| core_clk setup | 75 MHz (13.333 ns) at ss_100C_1v60 with 5% OCV, no negative slack | sign-off WNS -1.324 ns, TNS -14.71 ns, 64 of 14,307 endpoints (W6 on D14, equal to W6 on D11b), not met; best -0.388 ns on 18 endpoints after the ECO stage's useful skew (E15, sign-off W7 at commit 74a4afa), which broke the clock slew limit and is rejected; worst paths on the canceller's multiply-accumulate (`u_canc.g_row[0].operand_lower_q` to `u_canc.lower_re_q`), about 12.6 ns of logic and 0.5 ns of clock spread; W4 on D10 gave -3.591 ns | runs/closure_eco.rst, W6 | a8c25a2 |
 | Solver loop reserve | 2.5 ns of setup slack on every path through the decision registers and the four damping points | +2.616 ns into the registers, +2.636 ns from them, band update +3.004, window +9.783, previous-symbol operand +4.151 (`make loop-reserve` on D14's final database), met | runs/closure_eco.rst | a8c25a2 |
 | Hold | no negative slack at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | met in W6 in both modes: +0.031 ns at ff, +0.188 ns at ss | runs/closure_eco.rst, W6 | a8c25a2 |
 | cfg_clk | 37.5 MHz, core_clk divided by two, timed with core_clk | register arrival at ss 3.138 ns mean against core_clk's 3.213 ns (D11b, final stage); core_clk registers spread over 0.740 ns at ss (target 0.4, missed); sign-off's clocks check passes (W6) | runs/closure_eco.rst, W6 | a8c25a2 |
