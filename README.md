@@ -56,7 +56,7 @@ Run the full build and sign-off with:
 make signoff
 ```
 
-It rebuilds the base revision from a clean checkout to GDS (about 5 hours on 8 threads in run D14 to W6: 2 hours 20 minutes to the routed database, 1 hour 37 minutes in the ECO stage, and 57 minutes for the final stage, the own checks and `signoff run`), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv. `make views` writes the hand-off views into build/flow/views. `make eco` is in the chain to the final database: it repairs the routed database on its own extraction at ss_100C_1v60 and ff_n40C_1v95, clocks earlier the tree branches that launch failing paths and later those that capture them, routes the whole block again from its guides, routes again on their own the nets that the route leaves with violations (flow/eco_clean.tcl), and repairs antennas. Its result is extracted and compared with the routed database's, and the final stage takes it only if no figure is worse; otherwise the final stage takes the routed database (runs/closure_eco.rst). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout, extraction and GDS are written by `make eco-layout` from the base's final database (runs/eco_layout.rst).
+It rebuilds the base revision from a clean checkout to GDS (about 5 and a half hours on 8 threads: 2 hours 20 minutes to the routed database in run D14, about 2 hours 30 minutes in the ECO stage in run E15, and 57 minutes for the final stage, the own checks and `signoff run` in W6), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv. `make views` writes the hand-off views into build/flow/views. `make eco` is in the chain to the final database: it repairs the routed database on its own extraction at ss_100C_1v60 and ff_n40C_1v95, clocks earlier the tree branches that launch failing paths and later those that capture them, routes the whole block again from its guides, routes again on their own the nets that the route leaves with violations (flow/eco_clean.tcl), and repairs antennas. Its result is extracted and compared with the routed database's, and the final stage takes it only if no figure is worse; otherwise the final stage takes the routed database (runs/closure_eco.rst). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout, extraction and GDS are written by `make eco-layout` from the base's final database (runs/eco_layout.rst).
 
 You need these tools:
 
