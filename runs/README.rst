@@ -56,6 +56,7 @@ E14   2026-12-24  a8c25a2  ECO on D14          -3.141  -310.4   -3.067  n/a     
 W6    2026-12-24  a8c25a2  whole sign-off      -1.324  -14.71   +0.030  120       0    560,440  closure_eco.rst
 E15   2026-12-24  74a4afa  ECO on D14          -0.388  -2.585   +0.045  n/a       0    560,440  closure_eco.rst
 W7    2026-12-24  74a4afa  whole sign-off      -0.388  -2.585   +0.045  n/a       0    560,440  closure_eco.rst
+DF3   2026-12-24  c226017  ECO sign-off        -1.346  -39.86   +0.027  n/a       0    n/a      eco_layout.rst
 P11c  2026-12-23  26bbc20  detailed placement  -0.764  n/a      n/a     n/a       n/a  560,440  closure_routing.rst
 C11c  2026-12-23  26bbc20  clock tree          -0.674  -6.63    +0.051  n/a       n/a  560,440  closure_routing.rst
 G11c  2026-12-23  26bbc20  global route        -0.652  -20.48   +0.049  0         n/a  560,440  closure_routing.rst
@@ -105,3 +106,6 @@ clearing step of commit 74a4afa, which ran by hand on E15's routed database befo
 its figures are extracted and its check accepted it. W7 is the whole ``signoff run`` on E15,
 whose clocks check failed on 40 register clock pins; the check of commit e8e5de4 rejects E15
 for that, so the final database is D14's routed one again, signed off as W6.
+
+DF3 is the damped-feedback ECO on D14's final database, with its views; its WNS, TNS and hold
+are sign-off's (build/signoff/eco) and its DRC column the router's violations.

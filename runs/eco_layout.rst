@@ -269,3 +269,34 @@ What was not run or is open
 - The goals check errs on the bench and die-area figures, which the run's ``--only`` list
   leaves out.
 - The base database was ``8_route.odb`` with the base stage's extraction, not ``9_final.odb``.
+
+Run DF3: the ECO on D14's final database, with its views
+--------------------------------------------------------
+
+Run DF3 is ``make eco-layout eco-views NUM_THREADS=6`` at commit c226017 (the ECO scripts of
+DF2), with ``ECO_BASE`` set to a copy of D14's final database and ``ECO_DIR`` to a scratch
+folder, so that the base's own ECO stage could run beside it. Its results were copied to
+build/eco/flow once the base's final database was D14's again, and ``make eco-scan-shift``,
+``make eco-loop-reserve`` and ``signoff run signoff/corvo_jd_eco.toml -j 8`` ran on them.
+
+The layout equals DF2's: 277 cells added, 107 diodes, 0 router violations, one antenna net
+left, setup -1.346 ns and TNS -39.86 ns at ss in sign-off. ``make eco-views`` wrote the GDS, the
+LEF abstract, Liberty at the three corners (one corner a session), the netlists, SPEF and the
+SDC of both modes, and its view check read each SDC alone at each corner::
+
+   view-check: func at ss_100C_1v60, 2 clocks, setup -1.346 ns, hold 0.179 ns
+   view-check: func at ff_n40C_1v95, 2 clocks, setup 4.996 ns, hold 0.027 ns
+   view-check: shift at ff_n40C_1v95, cfg_clk to core_clk, min slack 0.291 ns
+
+``make eco-scan-shift`` passed all 16 chains. ``make eco-loop-reserve`` failed at -0.144 ns on
+the loop multiplier (``decision_copy_q[10]`` to ``decision_copy_q[46]``), as in DF2. The sign-off
+run passed frozen, equiv, rtl, bench, coverage, mutants, gatesim, clocks, routing, placement,
+ir and power, and failed three checks::
+
+   FAIL  antenna      fail nets: 1 nets break an antenna rule: eco_damp_keep_net_11 on met3 at u_solver.decision_copy_q[58]_reg/D (ratio 4116.48, at most 3991.04)
+   FAIL  electrical   fail slew/func/ss_100C_1v60: 159 pins over; worst wire36038/A 1.163 ns (at most 0.75), eco_damp_loader_231/S 1.116 ns
+   FAIL  slack        fail setup/func/ss_100C_1v60: -1.3462 ns (at least 0), u_canc.g_row[0].operand_lower_q[11]_reg/Q to u_canc.lower_re_q[21]_reg/D; 104 of 14314 endpoints miss
+
+The antenna net is the one that DF2's two antenna rounds left. The ECO adds 35 slew pins to the
+base's 124, on the damped parts' nets, and its setup misses are the base's paths plus those
+through the damped parts.
