@@ -291,7 +291,9 @@ SDC of both modes, and its view check read each SDC alone at each corner::
 ``make eco-scan-shift`` passed all 16 chains. ``make eco-loop-reserve`` failed at -0.144 ns on
 the loop multiplier (``decision_copy_q[10]`` to ``decision_copy_q[46]``), as in DF2. The sign-off
 run passed frozen, equiv, rtl, bench, coverage, mutants, gatesim, clocks, routing, placement,
-ir and power, and failed three checks::
+ir, power, goals (277 cells against 300), lvs and drc (the SRAMs as black boxes, density not
+checked). It failed three checks, and its record check erred because runs/signoff.csv has no
+row for the ECO revision yet, since it ran without ``--record``::
 
    FAIL  antenna      fail nets: 1 nets break an antenna rule: eco_damp_keep_net_11 on met3 at u_solver.decision_copy_q[58]_reg/D (ratio 4116.48, at most 3991.04)
    FAIL  electrical   fail slew/func/ss_100C_1v60: 159 pins over; worst wire36038/A 1.163 ns (at most 0.75), eco_damp_loader_231/S 1.116 ns
@@ -300,3 +302,7 @@ ir and power, and failed three checks::
 The antenna net is the one that DF2's two antenna rounds left. The ECO adds 35 slew pins to the
 base's 124, on the damped parts' nets, and its setup misses are the base's paths plus those
 through the damped parts.
+
+The run took 44 minutes and ended::
+
+   SIGNOFF FAIL corvo_jd_eco (not signed off): 27 passed; failed: antenna, slack, electrical, record; not applicable: rebuilt, levels, faults
