@@ -99,9 +99,14 @@ ECO_CELL_LIMIT = 750
 # seen. It joins the input net of its leaf buffer only within the reach and
 # below the slew, which keeps its clock pin under the 0.15 ns limit at tt.
 # A delay cell adds at most ECO_SKEW_DELAY_NS at ss (0.15 to 0.21 ns on D14).
+# A moved register's clock pin keeps at most ECO_SKEW_SLEW_NS at ss, with its
+# net's extracted wire and the stubs as a lumped load, and at most
+# ECO_SKEW_NET_MOVES registers join one net (40 on one net in run E15 gave
+# 0.227 ns at tt; 12 on another gave 0.148 ns).
 ECO_SKEW_SLACK_NS = 0.3
 ECO_SKEW_REACH_UM = 40
 ECO_SKEW_SLEW_NS = 0.2
+ECO_SKEW_NET_MOVES = 10
 ECO_SKEW_DELAY_CELL = sky130_fd_sc_hd__clkbuf_1
 ECO_SKEW_DELAY_NS = 0.22
 # The ECO is rejected if a register clock pin passes this slew at ss, the tt

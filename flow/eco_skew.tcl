@@ -12,6 +12,17 @@
 # pin after the delay gets a delay cell of its own ahead of its clock pin.
 # Registers behind a clock gate stay behind it, since the leaf buffer's input
 # net is taken only when the leaf is driven by a clock buffer.
+#
+# A net whose pins change loses its extracted parasitics and is then timed
+# with no wire. In run E15, 40 registers joined clknet_canc_0_1_1, whose
+# nearest pin had shown 0.152 ns of slew at ss, and their clock pins reached
+# 0.349 ns at ss once routed (0.227 ns at tt, against 0.15). Each changed
+# clock net therefore keeps its extracted wire capacitance, plus the stubs'
+# wire at the tree's per-length value, as a load of its own (set_load), and a
+# move stands only while the moved register's own clock pin keeps its slew
+# at ss at most ECO_SKEW_SLEW_NS. At most ECO_SKEW_NET_MOVES registers join
+# one net, which bounds the load on the tree's trunk where the lumped load
+# misses the wire's resistance.
 
 set skew_corner [lindex $::env(CORNERS) 0]
 set skew_units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -57,6 +68,42 @@ proc skew_register {name} {
         return NULL
     }
     return $inst
+}
+
+# The extracted wire capacitance of each clock net that the step changes, and
+# the stubs' length added to it, by net name.
+set skew_wire {}
+set skew_stub_pf_per_um 1.818e-4
+
+# Record a net's extracted wire capacitance, before its pins change.
+proc skew_record_wire {net} {
+    global skew_wire
+    set name [$net getName]
+    if {[dict exists $skew_wire $name]} {
+        return
+    }
+    sta::redirect_string_begin
+    set failed [catch {report_net -digits 6 $name} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+        error "eco: report_net on $name failed: $message"
+    }
+    if {![regexp {Wire capacitance: ([0-9.]+)(-([0-9.]+))?} $text -> low dash high]
+        || ![string is double -strict $low]} {
+        error "eco: no wire capacitance in the report of net $name"
+    }
+    set cap [expr {$high eq "" ? $low : $high}]
+    dict set skew_wire $name [list $cap 0.0]
+}
+
+# Add a stub's length to a recorded net and load the net with its wire.
+proc skew_load_wire {net stub_um} {
+    global skew_wire skew_stub_pf_per_um
+    set name [$net getName]
+    lassign [dict get $skew_wire $name] cap stubs
+    set stubs [expr {$stubs + $stub_um}]
+    dict set skew_wire $name [list $cap $stubs]
+    set_load [expr {$cap + $stubs * $skew_stub_pf_per_um}] [get_nets $name]
 }
 
 # the nearest pin on the input net of the register's leaf buffer
@@ -127,14 +174,19 @@ proc skew_may_delay {name} {
 set skew_chain 6
 set skew_advanced {}
 set skew_delayed {}
+set skew_refused {}
+set skew_joined {}
 set skew_rounds 8
 for {set round 1} {$round <= $skew_rounds} {incr round} {
     lassign [skew_failing] starts ends
     set moves 0
 
     # clock early the registers that launch failing paths
-    foreach name $starts {
-        if {[dict exists $skew_advanced $name]} {
+    # worst launch slack first, since a net takes only so many registers
+    set starts [lsort -real -index 1 [lmap name $starts {list $name [skew_pin_slack $name/Q]}]]
+    foreach item $starts {
+        set name [lindex $item 0]
+        if {[dict exists $skew_advanced $name] || [dict exists $skew_refused $name]} {
             continue
         }
         set inst [skew_register $name]
@@ -150,11 +202,30 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
         if {$gain <= 0 || $d_slack - $gain < $::env(ECO_SKEW_SLACK_NS)} {
             continue
         }
+        set upper_name [$upper getName]
+        if {[dict exists $skew_joined $upper_name] && [dict get $skew_joined $upper_name] >= $::env(ECO_SKEW_NET_MOVES)} {
+            continue
+        }
         set clock_pin [$inst findITerm CLK]
-        set leaf [[$clock_pin getNet] getName]
+        set leaf_net [$clock_pin getNet]
+        set leaf [$leaf_net getName]
+        skew_record_wire $upper
+        skew_record_wire $leaf_net
         $clock_pin disconnect
         $clock_pin connect $upper
-        dict set skew_advanced $name [list $leaf [$upper getName] $gain $distance $d_slack]
+        skew_load_wire $upper $distance
+        skew_load_wire $leaf_net 0
+        set slew [get_property [get_pins $name/CLK] slew_max]
+        if {$slew > $::env(ECO_SKEW_SLEW_NS)} {
+            # undo the move
+            $clock_pin disconnect
+            $clock_pin connect $leaf_net
+            skew_load_wire $upper [expr {-$distance}]
+            dict set skew_refused $name $slew
+            continue
+        }
+        dict incr skew_joined $upper_name
+        dict set skew_advanced $name [list $leaf $upper_name $gain $distance $d_slack $slew]
         incr moves
     }
 
@@ -186,10 +257,13 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
         set inst [skew_register $name]
         set before [get_property [get_pins $name/CLK] arrival_max_rise]
         lassign [skew_pin_location [$inst findITerm CLK]] x y
+        skew_record_wire [[$inst findITerm CLK] getNet]
+        set leaf_net [[$inst findITerm CLK] getNet]
         insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell $::env(ECO_SKEW_DELAY_CELL) \
             -buffer_name eco_skew_delay_${round}_$moves -net_name eco_skew_clock_${round}_$moves \
             -location [list [expr {$x / $skew_units}] [expr {$y / $skew_units}]]
         [[$inst findITerm CLK] getNet] setSigType CLOCK
+        skew_load_wire $leaf_net 0
         set delay [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $before}]
         dict lappend skew_delayed $name [list $delay $q_slack]
         incr moves
@@ -201,9 +275,26 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
 }
 
 dict for {name item} $skew_advanced {
-    lassign $item leaf upper gain distance d_slack
-    puts [format "eco: %s moved from %s to %s, %.3f ns earlier, stub %.0f um, D slack %.3f ns before" $name $leaf $upper $gain $distance $d_slack]
+    lassign $item leaf upper gain distance d_slack slew
+    puts [format "eco: %s moved from %s to %s, %.3f ns earlier, stub %.0f um, D slack %.3f ns before, clock slew %.3f ns" $name $leaf $upper $gain $distance $d_slack $slew]
 }
+dict for {name slew} $skew_refused {
+    puts [format "eco: %s not moved, its clock pin would have had %.3f ns of slew" $name $slew]
+}
+dict for {name item} $skew_wire {
+    lassign $item cap stubs
+    puts [format "eco: clock net %s loaded with %.4f pF of extracted wire and %.0f um of stubs, %d registers joined" \
+        $name $cap $stubs [expr {[dict exists $skew_joined $name] ? [dict get $skew_joined $name] : 0}]]
+}
+set worst_slew 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew ne "INF" && $slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+puts [format "eco: worst register clock pin slew after the step %.3f ns (%s)" $worst_slew $worst_pin]
 dict for {name items} $skew_delayed {
     foreach item $items {
         lassign $item delay q_slack
