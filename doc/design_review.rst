@@ -6,8 +6,8 @@ errors and mode changes, and against its budgets, by working concrete cases thro
 by step. Each row below gives such a case with its severity, the fix now in
 :doc:`specification` (or the reason for none) and the test or run that covers it. Rows R1 to R11
 come from the review of the first plan, and rows S1 to S5 from a second review of the plan after
-those fixes. R10 and R11 needed no change of the plan. An entry marked "planned:" names a test
-or run that does not exist yet. Results are recorded with the runs, not in this table.
+those fixes. R10 and R11 needed no change of the plan. Results are recorded with the runs; a
+row names a run's figure only where that figure decides the row.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +63,12 @@ or run that does not exist yet. Results are recorded with the runs, not in this 
          beat and its cycle against the model with DAMP set, and DAMP cleared in mid-slot
        * ``+test=workload`` of the ECO revision's bench: DAMP set in mid-slot changes nothing
        * ``test_damp_mid_slot`` in the ECO revision's ``model/test_model.py``
-       * planned: base revision's timing report through the damping points
+       * ``make loop-reserve`` on the routed base (``scripts/loop_reserve.tcl``): the worst
+         setup slack at ss through each damping point, against the 2.5 ns reserve. On D14
+         (run W6, ``runs/closure_eco.rst``): +2.616 ns into the decision registers, and the
+         band update, window and previous-symbol figures above it
+       * ``make eco-loop-reserve`` on the ECO revision, which asks for 0 ns or more
+         (``runs/eco_layout.rst``)
    * - R5
      - A command toggle and its copy in the core are both 1. A core reset alone clears the copy,
        so after release the two differ and the sequencer runs a command that was never written.
@@ -80,7 +85,8 @@ or run that does not exist yet. Results are recorded with the runs, not in this 
      - medium
      - The goal follows the line 22,000 + 96,000 / LANES cycles (34,000 at 8 lanes, 38,000 at
        6), and LANES takes only the values 6, 7, 8, 10 and 12.
-     - * planned: goal slot_cycles_over_line in every sign-off run
+     - * goal ``slot_cycles_over_line`` in ``signoff/corvo_jd.limits.toml``, judged in every
+         whole sign-off run: -2,220 cycles in run W6 (``runs/signoff.csv``)
        * ``runs/trial_synthesis.rst`` (LANES = 6, slot 35,780 cycles against 38,000)
    * - R7
      - With fa_1 compressors (1.26 ns a level at ss), a decision flop driving 16 loads, a
@@ -174,7 +180,8 @@ or run that does not exist yet. Results are recorded with the runs, not in this 
        own clock. Only that form crosses, and it clears the crossing flops synchronously.
        Command toggles are compared only while neither reset is active.
      - * ``+test=core_reset``, ``+test=cfg_reset``, ``+test=both_reset``
-       * planned: sign-off crossings check
+       * sign-off's crossings check, with the reset crossings listed in the sign-off
+         configuration: passed in runs W6 and W7 (6 crossings of ``core_rst_n``)
    * - S4
      - The damped feedback left the group's own decisions of the previous symbol (the Lprev
        term) undamped, so the ECO revision would differ from the model.
