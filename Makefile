@@ -295,8 +295,16 @@ own-checks: $(B)/9_final.gds
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: $(B)/9_final.gds own-checks
+signoff-base: $(B)/9_final.gds own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full
+
+# both revisions, the ECO revision on the base's final database
+.PHONY: signoff signoff-base
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(B)

@@ -191,6 +191,22 @@ free_cells = set()
 for net in block.getNets():
     if net.getId() in changed_nets and net.getSigType() != "CLOCK":
         free_cells.update(iterm.getInst().getId() for iterm in net.getITerms())
+
+
+# estimate every net from placement
+# Nets that the netlist change makes or rewires by OpenDB keep no wire, or the
+# base's extracted wire for another driver, until repair touches them. Run DF3
+# read the loop at +0.385 ns before routing and -0.144 ns once extracted: its
+# last new gate drives a base buffer 0.49 ns away through such a net. A net
+# estimated alone (est::estimate_parasitic_net) stopped the next repair with
+# EST-0104, and reading the base's extraction after the estimate took the
+# estimates off the new nets again. Every net is therefore estimated, as in
+# the trial. The estimate put that path at -0.366 ns.
+def estimate_all(when):
+    tcl("estimate_parasitics -placement")
+    say(f"every net estimated from placement {when}")
+
+
 held = []
 for net in block.getNets():
     if net.getId() not in changed_nets or net.getSigType() == "CLOCK":
@@ -203,8 +219,7 @@ for inst in block.getInsts():
 say(f"{len(changed_nets)} new or rewired nets and {len(free_cells)} cells on them left free for repair")
 tcl("set_dont_use [get_lib_cells {sky130_fd_sc_hd__df* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dl[rx]* sky130_fd_sc_hd__*dlclkp*}]")
 tcl("est::set_parasitics_src placement")
-if os.environ.get("ECO_NO_SPEF", "0") == "1":
-    tcl("estimate_parasitics -placement")
+estimate_all("after the change")
 tcl("report_corners 9_eco_change")
 say(f"after the change, before repair: {tcl('report_corners_text 9_eco_change')}")
 
@@ -257,9 +272,18 @@ proc eco_loop_only {action} {
         sta::unset_path_exceptions -setup -to [all_outputs]
     }
 }
+# The first path of find_timing_paths belongs to the first path group, not
+# the worst one: runs DF2 and DF3 read +0.385 ns there, before and after
+# sizing, against -0.144 ns extracted. The worst slack of the pins is taken.
 proc eco_worst_loop {} {
-    set path [lindex [find_timing_paths -path_delay max -to [get_pins {u_solver.decision_*_reg/D}] -group_path_count 1] 0]
-    return [format %.3f [get_property $path slack]]
+    set worst 1e9
+    foreach pin [get_pins {u_solver.decision_*_reg/D}] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return [format %.3f $worst]
 }
 """)
 
@@ -407,8 +431,7 @@ try:
 except damp_netlist.EcoError as error:
     say(f"improve_placement left the solver's damped parts as legalized: {error}")
 legalize("detailed_placement")
-if os.environ.get("ECO_NO_SPEF", "0") == "1":
-    tcl("estimate_parasitics -placement")
+estimate_all("after legalization")
 size_loop("after legalization")
 legalize("detailed_placement")
 check_placement("after legalization")
@@ -470,9 +493,11 @@ def antenna_nets(path):
     return count, names
 
 
+# Run DF3 left one net after two rounds (22, 5 and 1 nets), so up to four
+# rounds run.
 antennas, violating = antenna_nets(f"{reports}/9_eco_antennas_0.txt")
 diodes_added = 0
-for round_index in range(1, 3):
+for round_index in range(1, 5):
     if not violating:
         break
     pins = []

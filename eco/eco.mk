@@ -122,3 +122,18 @@ eco-scan-shift:
 
 eco-loop-reserve:
 	$(MAKE) --no-print-directory loop-reserve OWN_DB=$(ECO_FLOW)/9_final.odb CHECKS_DIR=$(ECO_CHECKS_DIR) LOOP_RESERVE_NS=0
+
+# every own check on the ECO layout, with the loop held to zero slack
+.PHONY: eco-own-checks signoff-eco
+eco-own-checks: $(ECO_FLOW)/9_final.gds
+	$(MAKE) --no-print-directory own-checks OWN_DB=$(ECO_FLOW)/9_final.odb OWN_CHAINS=$(ECO_FLOW)/reports/scan_chains.json \
+		CHECKS_DIR=$(ECO_CHECKS_DIR) LOOP_RESERVE_NS=0
+
+# The ECO revision's sign-off run goes ahead when an own check fails, so that
+# both revisions are judged in one make signoff, and the failure is reported
+# at the end.
+signoff-eco: eco-sources eco-synth eco-views
+	@status=0; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
+	exit $$status
