@@ -465,7 +465,11 @@ for net in block.getNets():
 say(f"{len(touched)} nets to route again")
 
 # route the changed nets
-tcl(f"global_route -end_incremental -congestion_report_file {reports}/9_eco_congestion.rpt")
+# Run DF4 stopped here with GRT-0232 on the grid that the base left congested,
+# so the changed nets get the base stage's rounds against overflow and the
+# detailed route settles what is left, as in the base's ECO stage.
+tcl(f"global_route -end_incremental -congestion_iterations $::env(ROUTE_CONGESTION_ROUNDS) -allow_congestion "
+    f"-congestion_report_file {reports}/9_eco_congestion.rpt")
 tcl("filler_placement $::env(FILL_CELLS)")
 tcl("global_connect")
 check_placement("after the fill")

@@ -61,7 +61,7 @@ ECO_DAMP_ENV = BUILD_DIR=$(ECO_FLOW) ECO_BASE_DIR=$(ECO_BASE) ECO_DAMP_LIMIT=$(E
 .PHONY: eco-logic eco-layout eco-views eco-trial
 
 $(ECO_FLOW)/stamps/layout.hash: FORCE
-	$(call stamp,$(ECO_BASE)/9_final.odb $(foreach c,$(CORNERS),$(ECO_BASE)/9_final_$(c).spef) $(ECO_BASE)/reports/scan_chains.json eco/damp_logic.v eco/damp_synth.tcl $(ECO_DAMP_SCRIPTS) $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(ECO_DAMP_LIMIT) $(ECO_LOOP_MARGIN_NS) $(ECO_LOOP_BASE_CELLS) $(CORNERS) $(VIEW_CORNERS) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES))
+	$(call stamp,$(ECO_BASE)/9_final.odb $(foreach c,$(CORNERS),$(ECO_BASE)/9_final_$(c).spef) $(ECO_BASE)/reports/scan_chains.json eco/damp_logic.v eco/damp_synth.tcl $(ECO_DAMP_SCRIPTS) $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(ECO_DAMP_LIMIT) $(ECO_LOOP_MARGIN_NS) $(ECO_LOOP_BASE_CELLS) $(CORNERS) $(VIEW_CORNERS) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES) $(ROUTE_CONGESTION_ROUNDS))
 
 $(ECO_FLOW)/9_final.gds: $(ECO_FLOW)/stamps/layout.hash $(ECO_LOGIC_DIR)/.done
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
