@@ -55,12 +55,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# start the incremental global route from the routed block's guides
+# routing layers and adjustments of the route stage
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
 
 # record cells and connections as routed
 proc cell_state {inst} {
@@ -337,14 +336,18 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $touched] nets to route again"
 
-# route the changed nets globally
-# The changed nets are routed on the global route's own grid, with the same
-# few rounds against overflow as in the global route stage, and every other
-# net keeps its guides. Routed with unlimited capacity instead (run E12),
+# route every net globally again
+# The incremental global route of the changed nets, on a grid that the routed
+# block fills, detoured them: in run E16, 86 changed nets got guides over
+# 20 um outside their pins' box (871 um for _035088_), and the detailed route
+# followed, so that _096749_/A saw 16.8 ns of slew and setup fell to
+# -17.95 ns. Every net is routed again from scratch, as in the global route
+# stage, with its rounds against overflow, and the detailed route below takes
+# up every wire anyway. Routed with unlimited capacity instead (run E12),
 # guides crossed the SRAMs on met1 to met3, and detailed routing left 334
 # shorts after 12 passes, most of them to u_mf0 and u_mf1.
-global_route -end_incremental -congestion_iterations $::env(ROUTE_CONGESTION_ROUNDS) -allow_congestion \
-    -congestion_report_file $reports/8_eco_congestion.rpt
+global_route -congestion_iterations $::env(ROUTE_CONGESTION_ROUNDS) -allow_congestion \
+    -congestion_report_file $reports/8_eco_congestion.rpt -verbose
 
 # report guides that leave the box of their net's pins
 set outside_nets 0
