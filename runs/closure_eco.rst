@@ -324,3 +324,53 @@ leaf's input net should be timed with the stub's wire (for example by a ``set_lo
 net for the stub's capacitance), or the register should get its own early buffer on that net.
 Hanging registers on nets that drive only buffers also loads the trunk of the tree, which a
 limit per net must bound.
+
+Clock pin slew of the moved registers: run E16
+----------------------------------------------
+
+W7 showed that all 40 clock pins over the limit hung on one net, ``clknet_canc_0_1_1``, which
+had taken 40 moved registers. Nets that took 12 to 19 stayed at or below 0.148 ns at tt. The
+skew step of commit c80a022 therefore keeps, as a load of its own (``set_load``), the extracted
+wire capacitance of each clock net that it changes, plus the stubs at the tree's per-length
+value, and it undoes a move whose register clock pin then passes ``ECO_SKEW_SLEW_NS`` (0.2 ns)
+at ss. At most ``ECO_SKEW_NET_MOVES`` (10) registers join one net, and the worst launch slack
+goes first. On D14's extraction, the same step without the two limits put
+``u_canc.digits_q[0]_reg/CLK`` at 0.412 ns (0.349 ns routed in E15), so the lumped load sees
+the effect.
+
+E16 is ``make signoff SIGNOFF_FLAGS=--record`` at commit c80a022, stopped after the ECO stage's
+check. The skew step moved 110 registers earlier and delayed 125, refused 45 moves on slew, and
+ended with the worst register clock pin at 0.198 ns at ss. The repair then read -0.141 ns on
+its estimate. Once routed and extracted, the check found no clock pin over 0.217 ns at ss
+(worst ``coefficient_q[3]`` of ``u_solver``, 0.192 ns), so the clock fix holds. Setup, though,
+fell to -17.95 ns::
+
+   eco: 86 rerouted nets have guides over 20 um outside their pins' box, worst 870.9 um (_035088_)
+   eco: ss_100C_1v60 setup WNS            -1.324    -17.950
+   eco: slew violations                      124        119
+   eco: capacitance violations                 0          5
+   eco: 0 register clock pins over 0.217 ns at ss_100C_1v60, worst u_solver.g_band[1].g_solve.g_part[1].coefficient_q[3]_reg/CLK 0.192 ns
+   eco: rejected, the ECO left the block worse than it was routed: ss_100C_1v60 setup WNS, ss_100C_1v60 setup TNS, capacitance violations
+
+The worst path runs from ``u_canc.g_row[0].operand_lower_q[13]`` to ``lower_re_q[21]``, as in
+D14, but its register now drives 0.827 pF and the next gate, ``_096748_`` (a22oi_2), 0.882 pF,
+which takes 10.9 ns and leaves 16.8 ns of slew at ``_096749_/A``. Nets of that load are
+millimetres of wire. The incremental global route of the 960 changed nets detoured 86 of them
+round the congested grid, as in E15 (57 nets) but further, and the detailed route followed the
+guides. The stage's check rejected E16, and the final
+database stayed D14's.
+
+=============================  ================  ================  ================
+Figure                         D14               E15               E16 (rejected)
+=============================  ================  ================  ================
+setup WNS at ss (ns)           -1.324            -0.388            -17.95
+repair's own estimate (ns)     n/a               +0.001            -0.141
+clock pins over 0.217 ns, ss   0                 52                0
+slew / capacitance violations  124 / 0           122 / 0           119 / 5
+changed nets detoured > 20 um  n/a               57                86
+cells changed                  n/a               351               444
+=============================  ================  ================  ================
+
+The figures are the stage's own extracted STA and rest on the SRAMs' typical-only views, so
+they are estimates. Commit e13c5af routes every net globally again after the repair, as the
+global route stage does, in place of the incremental route.
