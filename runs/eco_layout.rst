@@ -306,3 +306,57 @@ through the damped parts.
 The run took 44 minutes and ended::
 
    SIGNOFF FAIL corvo_jd_eco (not signed off): 27 passed; failed: antenna, slack, electrical, record; not applicable: rebuilt, levels, faults
+
+Run DF4: the ECO on D14's final database with every net estimated
+-----------------------------------------------------------------
+
+DF3 read the loop at +0.385 ns in the stage and -0.144 ns once extracted. Two faults lay behind
+that. ``eco_worst_loop`` took the first path that ``find_timing_paths`` returned, which belongs
+to the first path group and not to the worst, so it printed +0.385 ns before and after sizing.
+And the nets that the netlist change makes or rewires by OpenDB carried no wire in the routed
+session, or the base's extracted wire for another driver: the last new gate of the worst loop
+path drives a base buffer through such a net. A probe that estimated every net of DF3's
+legalized database from placement put that path at -0.366 ns. Estimating the changed nets one
+by one (``est::estimate_parasitic_net``) stopped the next repair with EST-0104, and reading the
+base's extraction after a full estimate took the estimates off the new nets again.
+
+Commit ba82f25 therefore estimates every net from placement after the change and again after
+legalization, takes the worst slack over the decision registers' D pins, and runs up to four
+antenna rounds. Its first run stopped in the incremental global route with GRT-0232 (routing
+congestion too high), so commit 922173d gives that route the route stage's ten
+rounds against overflow and lets the detailed route settle what is left. DF4 is
+``make eco-layout eco-views NUM_THREADS=6`` with ``ECO_BASE`` set to a copy of D14's final
+database and ``ECO_DIR=build/df4``, at that commit::
+
+   eco_damp: after the slew repair, 291 added, 4 resized, 0 moved, 90 rewired, 0 removed cells
+   eco_damp: loop sizing after legalization: worst loop slack -0.350 to -0.039 ns, 16 base cells free
+   eco_damp: antenna round 1: 95 diodes added for 16 nets
+   eco_damp: antenna round 2: 3 diodes added for 2 nets
+   eco_damp: 0 antenna nets after routing, 98 diodes added
+   eco_damp: 295 cells added, resized or moved, limit 300
+   9_final: ss_100C_1v60 setup WNS -3.010 ns, TNS -65.828 ns
+
+With the new nets estimated, the slew repair added 40 buffers where DF3's added 26, and the
+sizing now acted on the loop. The loop multiplier rose to +0.145 ns (``make loop-reserve`` with
+a reserve of 0 on DF4's database), and the antenna rounds left no net. But the band update and
+the previous-symbol operand fell to -0.743 ns, on the path from ``decision_copy_q[59]`` through
+the damped part of ``operand_lower`` to ``u_canc.g_row[7].operand_lower_q[15]``: the repair's
+buffer ``wire38028`` (buf_6) drives 0.454 pF there and takes 0.90 ns, with 1.52 ns in the base
+buffer after it. That is about 2 mm of wire, which the global route's overflow rounds made, and
+the stage's sizing looks only at the paths into the decision registers, so it never saw this
+one. The worst setup path of the block, -3.010 ns, is the same path.
+
+=========================  ==========  ==========
+Figure                     DF3         DF4
+=========================  ==========  ==========
+loop multiplier slack      -0.144 ns   +0.145 ns
+band update slack          +0.821 ns   -0.743 ns
+setup WNS, stage's STA     -1.346 ns   -3.010 ns
+cells added + resized      277 + 0     291 + 4
+antenna nets               1           0
+router violations          0           0
+=========================  ==========  ==========
+
+The figures are extracted and rest on the SRAMs' typical-only views, so they are estimates.
+The stage's sizing must also take the paths into ``u_canc.g_row[*].operand_lower_q``, and the
+changed nets need a global route that neither overflows nor detours them.

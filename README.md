@@ -56,7 +56,9 @@ Run the full build and sign-off with:
 make signoff
 ```
 
-It rebuilds the base revision from a clean checkout to GDS (about 5 and a half hours on 8 threads: 2 hours 20 minutes to the routed database in run D14, about 2 hours 30 minutes in the ECO stage in run E15, and 57 minutes for the final stage, the own checks and `signoff run` in W6), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv. `make views` writes the hand-off views into build/flow/views. `make eco` is in the chain to the final database: it repairs the routed database on its own extraction at ss_100C_1v60 and ff_n40C_1v95, clocks earlier the tree branches that launch failing paths and later those that capture them, routes the whole block again from its guides, routes again on their own the nets that the route leaves with violations (flow/eco_clean.tcl), and repairs antennas. Its result is extracted and compared with the routed database's, and the final stage takes it only if no figure is worse; otherwise the final stage takes the routed database (runs/closure_eco.rst). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout, extraction and GDS are written by `make eco-layout` from the base's final database (runs/eco_layout.rst).
+It rebuilds the base revision from a clean checkout to GDS (`make signoff-base`: about 5 and a half hours on 8 threads, 2 hours 20 minutes to the routed database in run D14, about 2 hours in the ECO stage in runs E15 and E16, and 57 minutes for the final stage, the own checks and `signoff run` in W6), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. It then builds the damped-feedback ECO revision on the base's final database (`make signoff-eco`: `make eco-layout eco-views`, about an hour in run DF3), runs the same own checks on it with the loop held to zero slack (`make eco-own-checks`) and `signoff run signoff/corvo_jd_eco.toml` whole. A failure in the base revision does not stop the ECO revision; `make signoff` fails if either does. `make signoff SIGNOFF_FLAGS=--record` also writes both runs' figures to runs/signoff.csv. `make views` writes the base's hand-off views into build/flow/views.
+
+`make eco` is in the chain to the final database. It repairs the routed database on its own extraction at ss_100C_1v60 and ff_n40C_1v95: it clocks single registers earlier or later for useful skew (flow/eco_skew.tcl), repairs slew, setup and hold within a cell limit, routes every net globally and then in detail again, routes again on their own the nets that the route leaves with violations (flow/eco_clean.tcl, flow/eco_clear.tcl), and repairs antennas. Its result is extracted and compared with the routed database's, and the final stage takes it only if no figure is worse and no register clock pin is over the slew limit; otherwise the final stage takes the routed database (runs/closure_eco.rst). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout, extraction and GDS are written by `make eco-layout` from the base's final database (runs/eco_layout.rst).
 
 You need these tools:
 
