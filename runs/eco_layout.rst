@@ -360,3 +360,21 @@ router violations          0           0
 The figures are extracted and rest on the SRAMs' typical-only views, so they are estimates.
 The stage's sizing must also take the paths into ``u_canc.g_row[*].operand_lower_q``, and the
 changed nets need a global route that neither overflows nor detours them.
+
+DF4's results were copied to build/eco/flow, where the sign-off configuration reads them, and
+the own checks ran on them one by one (``OWN_DB=build/eco/flow/9_final.odb``, the loop held to
+zero slack): scan shift, the four-state reset check, the clock report, utilization and the SRAM
+read registers passed, and the loop reserve failed as above. ``signoff run
+signoff/corvo_jd_eco.toml -j 6 --record`` took 51 minutes (drc 2,854 s) and passed antenna, drc,
+lvs, frozen, equiv, rtl, bench, coverage, mutants, gatesim, clocks, routing, ir, power and goals
+(295 cells against 300)::
+
+   FAIL  electrical   13 of 19 items passed
+           fail slew/func/ss_100C_1v60: 162 pins over; worst eco_damp_far_219/A 2.281 ns (at most 0.75), load_slew35053/A 1.79 ns (at most 0.75)
+           fail slew/func/tt_025C_1v80: 10 pins over; worst eco_damp_far_219/A 1.506 ns (at most 0.75), place18653/A 1.169 ns (at most 0.75)
+   FAIL  slack        41 of 42 items passed
+           fail setup/func/ss_100C_1v60: -3.0103 ns (at least 0), u_canc.column_tag_q[15]_reg/Q to u_canc.g_row[7].operand_lower_q[15]_reg/D; 117 of 14314 endpoints miss, by 65.83 ns in all
+   SIGNOFF FAIL corvo_jd_eco (not signed off): 28 passed; failed: slack, electrical; not applicable: rebuilt, levels, faults, record
+
+The run wrote the ECO revision's figures to runs/signoff.csv for the first time. Slack and
+electrical stand in signoff/pending with these figures.
