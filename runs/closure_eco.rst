@@ -374,3 +374,47 @@ cells changed                  n/a               351               444
 The figures are the stage's own extracted STA and rest on the SRAMs' typical-only views, so
 they are estimates. Commit e13c5af routes every net globally again after the repair, as the
 global route stage does, in place of the incremental route.
+
+Every net routed globally again: run E17
+----------------------------------------
+
+Commit e13c5af drops the incremental global route of the ECO stage. After the repair, every net
+is routed globally from scratch with the route stage's layer adjustments and its ten rounds
+against overflow, as in the global route stage, and the detailed route then takes up every wire
+and routes the block from the new guides, as before. E17 is ``make signoff
+SIGNOFF_FLAGS=--record`` at that commit. Its skew step and repair repeat E16's exactly (110
+registers earlier, 125 later, 45 moves refused, 444 cells changed, -0.141 ns on the repair's
+estimate), so the route alone differs::
+
+   eco: 61 rerouted nets have guides over 20 um outside their pins' box, worst 377.9 um (net38264)
+   eco: 0 router violations after routing
+   eco clean: 0 antenna nets after routing
+
+The check accepted the result, and the final stage took it::
+
+   eco: figure                            before      after
+   eco: ss_100C_1v60 setup WNS            -1.324     -0.364
+   eco: ss_100C_1v60 setup TNS           -14.714     -1.037
+   eco: ss_100C_1v60 hold WNS              0.188      0.208
+   eco: ff_n40C_1v95 hold WNS              0.030      0.035
+   eco: slew violations                      124         97
+   eco: capacitance violations                 0          0
+   eco: antenna nets                           0          0
+   eco: 444 cells changed, 0 router violations
+   eco: 0 register clock pins over 0.217 ns at ss_100C_1v60, worst u_canc.digits_q[0]_reg/CLK 0.192 ns
+   eco: accepted, no figure worse than before the ECO
+
+=============================  ================  ================  ================
+Figure                         D14               E16 (rejected)    E17 (accepted)
+=============================  ================  ================  ================
+setup WNS / TNS at ss (ns)     -1.324 / -14.71   -17.95 / -645.1   -0.364 / -1.037
+hold WNS at ss / ff (ns)       +0.188 / +0.030   +0.193 / +0.029   +0.208 / +0.035
+clock pins over 0.217 ns, ss   0                 0                 0
+slew / capacitance violations  124 / 0           119 / 5           97 / 0
+changed nets detoured > 20 um  n/a               86 (871 um)       61 (378 um)
+router violations              0                 0                 0
+=============================  ================  ================  ================
+
+The figures are the stage's own extracted STA and rest on the SRAMs' typical-only views, so
+they are estimates. The extracted setup came out 0.22 ns below the repair's estimate, where
+E15's came out 0.39 ns below it.
