@@ -4,7 +4,7 @@ Corvo-JD is the joint detector of one carrier in a TD-SCDMA uplink base-station 
 
 ![Routed layout](doc/layout.png)
 
-Final database of run D11b (runs/closure_routing.rst), which run D14 rebuilt unchanged, drawn by `make picture-final`: registers coloured by unit (MAC array blue, canceller orange, solver red), other logic cells grey, fill, decap and diode cells left out, the SRAMs as grey blocks and the notch hatched at the northeast. Wires are not drawn.
+Final database of run E17 (runs/closure_eco.rst), the ECO stage's result on the routed run D14, drawn by `make picture-final` at commit e13c5af: registers coloured by unit (MAC array blue, canceller orange, solver red), other logic cells grey, fill, decap and diode cells left out, the SRAMs as grey blocks and the notch hatched at the northeast. Wires are not drawn.
 
 The block is not signed off. The RTL, the testbench, the model, every stage of the flow from synthesis to GDS and the hand-off views are in. `make signoff` rebuilt the base revision from synthesis on a new build machine (run D14, equal to D11b at every stage) in about 5 hours with its sign-off run, and the whole `signoff` run on it (W6) ends in `SIGNOFF OPEN` on slack and electrical alone. Setup at the slow corner (-1.324 ns on 64 endpoints) and 124 slew pins are open. Hold, the clocks check and the solver loop's reserve (+2.616 ns) pass. The ECO stage is in the chain. Its useful skew on single registers took setup to -0.388 ns on 18 endpoints in its own run (E15) and in sign-off (W7), but left 40 register clock pins over the 0.15 ns clock slew limit at tt, so its check now rejects that result and the final database is the routed one (runs/closure_eco.rst). The damped-feedback ECO revision exists as patches of the RTL, model and testbench that pass its bench, mutants and coverage; its layout stage (`make eco-layout`, runs DF2 and DF3) reaches its GDS, adds 277 cells and passes sign-off's frozen, equiv, rtl and clocks checks, and `make eco-views` writes its views (DF3), but it misses the loop by 0.144 ns and fails sign-off's slack, electrical and antenna checks (runs/eco_layout.rst). Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
 
