@@ -6,13 +6,16 @@ places three copies of it, one per carrier. It comes in two revisions with the s
 and port budgets: the base revision, and the damped-feedback ECO revision described at the end
 of this guide.
 
-Neither revision is signed off. The last whole sign-off run of the base revision, W6 on the
-routed run D14, ended in ``SIGNOFF OPEN``, with setup at ss_100C_1v60 at -1.324 ns and 124 slew
-pins open (``runs/closure_eco.rst``). The sign-off run of the ECO revision, DF3, ended in
-``SIGNOFF FAIL`` on antenna, slack (-1.346 ns) and electrical (``runs/eco_layout.rst``). The
-open items are listed in ``signoff/pending`` and the README. Figures that this guide gives
-without a run are targets of the specification. What is seen at the ports and registers is
-specified in :doc:`interface`.
+Neither revision is signed off. The base revision's final database is that of run E17, the ECO
+stage with useful skew on the routed run D14, accepted by its check (``runs/closure_eco.rst``).
+The stage's own extraction gives the current estimate: setup -0.364 ns (TNS -1.037 ns) at
+ss_100C_1v60, hold +0.208 ns at ss and +0.035 ns at ff_n40C_1v95, 97 slew pins over 0.75 ns at
+ss, no antenna net and no register clock pin over 0.217 ns of slew at ss. The last finished
+sign-off run on the base revision, W6 on D14, ended in ``SIGNOFF OPEN`` with setup at -1.324 ns
+and 124 slew pins open. The sign-off run of the ECO revision, on the layout of run DF4, ended in
+``SIGNOFF FAIL`` on slack (-3.010 ns) and electrical (``runs/eco_layout.rst``). The open items
+are listed in ``signoff/pending`` and the README. Figures given without a run are targets of the
+specification, and what is seen at the ports and registers is specified in :doc:`interface`.
 
 Instances on the chip
 ---------------------
@@ -29,12 +32,12 @@ Outline and pins
 
 The outline is a rectangle of 3,395.72 um by 2,545.92 um (``die_area_um2`` 8,645,230 um2 in W6)
 with a notch of 1,127.92 um by 1,014.56 um at the northeast corner, from (2,267.80, 1,531.36) to
-the corner. These are the figures of the ECO revision's abstract (DF3), whose sign-off found no
-change of outline or pins against D14. The block has no cell, wire or pin in the notch, and its
-abstract obstructs only the L, on every layer up to met5, so your signals must be routed round the
-block or through the notch.
+the corner. These are the figures of the abstract that run V2 wrote from E17's final database,
+which equals DF4's line for line, and DF4's sign-off found no change of outline or pins against
+D14. The block has no cell, wire or pin in the notch, and its abstract obstructs only the L, on
+every layer up to met5, so your signals must be routed round the block or through the notch.
 
-The sides below hold for the block placed in R0, as read from DF3's abstract. The abstract gives
+The sides below hold for the block placed in R0, as read from V2's abstract. The abstract gives
 each pin's position.
 
 ======================================================  ===============================  =============
@@ -68,41 +71,38 @@ between them, so you must deliver the divided clock itself to ``cfg_clk`` (not a
 In shift mode both ports run at 25 MHz in phase, so the divider must be bypassed while
 ``test_mode`` is 1.
 
-The block contains its own clock tree. The mean register arrivals are these (estimates). No
-arrival at tt_025C_1v80 or ff_n40C_1v95 has been recorded for D14 itself. The ECO revision keeps
-D14's tree and adds three sinks to it.
+The block contains its own clock tree. The mean register arrivals are these (estimates), for the
+base revision from the timing report of E17's final stage, which gives none at tt_025C_1v80, and
+for the ECO revision from DF4's sign-off.
 
 =============  ===================  ============  ============  ============
 Clock          Revision (run)       ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =============  ===================  ============  ============  ============
-``core_clk``   base (D14)           3.213 ns      n/a           n/a
-``cfg_clk``    base (D14)           3.138 ns      n/a           n/a
-``core_clk``   ECO (DF3)            3.217 ns      1.786 ns      1.178 ns
-``cfg_clk``    ECO (DF3)            3.138 ns      1.701 ns      1.126 ns
+``core_clk``   base (E17)           3.219 ns      n/a           1.179 ns
+``cfg_clk``    base (E17)           3.137 ns      n/a           1.126 ns
+``core_clk``   ECO (DF4)            3.216 ns      1.785 ns      1.177 ns
+``cfg_clk``    ECO (DF4)            3.137 ns      1.700 ns      1.126 ns
 =============  ===================  ============  ============  ============
 
-The base figures come from the final stage of run D11b (``runs/closure_routing.rst``), which D14
-rebuilt with the same figures at every stage. There the ``core_clk`` registers spread from
-2.869 ns to 3.609 ns at ss. In DF3 the registers behind the ports lie within 0.350 ns of the mean
-at ss for ``core_clk`` and 0.008 ns for ``cfg_clk``.
+E17's skew step clocks 110 registers earlier and 125 later, and its ``core_clk`` registers
+spread from 2.766 ns to 4.208 ns at ss, against 2.869 ns to 3.609 ns in D14. The ECO revision
+keeps D14's tree and adds three sinks to it. In DF4 the registers behind the ports lie within
+0.347 ns of the mean at ss for ``core_clk`` and 0.008 ns for ``cfg_clk``.
 
-The slack of the paths between the two clocks, with both clocks arriving together at the block's
-pins, has been recorded only in run V1, on the layout of run D9 (``runs/views_first.rst``,
-estimates). The tree has been built again since then, so these figures are not those of D14 or
-DF3:
+The view check of run V2 read the slack of the paths between the two clocks, with both arriving
+together at the block's pins (estimates, with the same hold slack in shift mode):
 
 ===========================  ===========  ==========  ==========  ==========
 Paths, function mode         Setup at ss  Hold at ss  Hold at tt  Hold at ff
 ===========================  ===========  ==========  ==========  ==========
-``core_clk`` to ``cfg_clk``  9.071 ns     0.596 ns    0.376 ns    0.219 ns
-``cfg_clk`` to ``core_clk``  8.606 ns     1.083 ns    0.390 ns    0.185 ns
+``core_clk`` to ``cfg_clk``  8.759 ns     0.706 ns    0.349 ns    0.182 ns
+``cfg_clk`` to ``core_clk``  8.751 ns     1.142 ns    0.488 ns    0.288 ns
 ===========================  ===========  ==========  ==========  ==========
 
-A skew between the two pins moves these figures one for one, so in V1 ``cfg_clk`` could reach
-its pin at most 0.185 ns before and at most 0.219 ns after ``core_clk`` (ff_n40C_1v95 binds).
-Until these figures are measured on the current layout, deliver both clocks with the least skew
-that your tree can give. In DF3 the view check read 0.291 ns of slack from ``cfg_clk`` to
-``core_clk`` in shift mode at ff_n40C_1v95.
+A skew between the two pins moves these figures one for one, so in V2 ``cfg_clk`` can reach its
+pin at most 0.288 ns before and 0.182 ns after ``core_clk`` (ff_n40C_1v95 binds), and in DF4's
+views 0.290 ns before and 0.179 ns after. Because these margins are estimates, deliver both
+clocks with the least skew that your tree can give.
 
 Resets
 ------
@@ -149,33 +149,33 @@ and ``core_rst_n`` to ``core_clk``. The resets are also held to one period from 
 synchronizer, with no hold check.
 
 The external delays count from the clock arrival at one register of the block whose arrival lies
-nearest the mean at all three corners (``-reference_pin`` in the SDC). In the ECO revision's views
-of DF3 these are ``u_solver.row_sum_im_q[55]_reg/CLK`` for ``core_clk`` and
-``u_csr.events[1]_reg/CLK`` for ``cfg_clk``. ``make views`` picks the base revision's own pair
-from its database. Your registers that talk to the ports must therefore be clocked with about the
-block's insertion delay given above. A register of yours that is clocked earlier uses up hold
-margin at the port, and one clocked later uses up setup margin.
+nearest the mean at all three corners (``-reference_pin`` in the SDC), picked from each
+revision's own database. In V2 these are ``u_canc.digits_q[44]_reg/CLK`` for ``core_clk`` and
+``u_axil.rresp[0]_reg/CLK`` for ``cfg_clk``, in DF4 ``u_solver.row_sum_im_q[32]_reg/CLK`` and
+``u_csr.events[1]_reg/CLK``. Your registers that talk to the ports must therefore be clocked
+with about the block's insertion delay given above. A register of yours that is clocked earlier
+uses up hold margin at the port, and one clocked later uses up setup margin.
 
 The block is timed with a sky130_fd_sc_hd__buf_2 driving each input and a load of 10 fF on each
 output. A weaker driver or a larger load on your side changes the port timing, which the Liberty
-views give as tables. The figures for two ports, at a load of 10 fF and with the block's clock
-port as reference, are estimates. The V1 row is the base revision of D9, since no views of D14
-have been recorded, and the DF3 row is the ECO revision.
+views give as tables. For two ports, the table below reads the views of V2 and DF4 with the
+block's clock port as reference (estimates, in ns): the clock to output interpolated linearly to
+10 fF between the table points at 5.51 fF and 18.30 fF, and the scalar setup and hold.
 
 =================================  =====  ===============  ===============  ===============
 Port and arc, rise / fall          Run    ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 =================================  =====  ===============  ===============  ===============
-``sym_tvalid`` clock to output     V1     6.315 / 6.336    3.520 / 3.498    2.312 / 2.297
-``sym_tvalid`` clock to output     DF3    4.614 / 4.709    2.505 / 2.512    1.634 / 1.635
-``prm_tvalid`` setup               V1     1.195 / 0.937    0.305 / 0.132    0.040 / 0.021
-``prm_tvalid`` setup               DF3    3.412 / 2.732    1.613 / 1.173    0.945 / 0.735
-``prm_tvalid`` hold                V1     3.739 / 3.773    2.134 / 2.166    1.476 / 1.454
-``prm_tvalid`` hold                DF3    1.884 / 1.872    1.118 / 1.084    0.769 / 0.727
+``sym_tvalid`` clock to output     V2     4.616 / 4.695    2.504 / 2.503    1.636 / 1.633
+``sym_tvalid`` clock to output     DF4    4.612 / 4.707    2.503 / 2.511    1.634 / 1.635
+``prm_tvalid`` setup               V2     2.805 / 2.700    1.274 / 1.155    0.736 / 0.725
+``prm_tvalid`` setup               DF4    2.853 / 2.731    1.300 / 1.173    0.740 / 0.734
+``prm_tvalid`` hold                V2     1.924 / 1.905    1.134 / 1.104    0.779 / 0.736
+``prm_tvalid`` hold                DF4    1.886 / 1.871    1.121 / 1.085    0.771 / 0.728
 =================================  =====  ===============  ===============  ===============
 
-The figures are in ns. Each Liberty view is written in a session that has only its own corner
-loaded, so the fast view carries the fast clock to output. Time hold at the top with the
-ff_n40C_1v95 view and setup with the ss_100C_1v60 view.
+Each Liberty view is written in a session that has only its own corner loaded, so the fast view
+carries the fast clock to output. Time hold at the top with the ff_n40C_1v95 view and setup with
+the ss_100C_1v60 view.
 
 The parameter stream leaves the least time outside the block, because its source sits in the
 notch beside the ``prm`` pins. Each copy must therefore be placed with the source of its
@@ -193,18 +193,19 @@ The power is that of the testbench's sustained workload at tt_025C_1v80. The sta
 block's own, fed over the whole length of its met5 pins.
 
 ======================================  =========================  ==========================
-Figure                                  Base revision              ECO revision (DF3)
+Figure                                  Base revision              ECO revision (DF4)
 ======================================  =========================  ==========================
-power of one copy                       163.953 mW (W6)            164.06 mW
+power of one copy                       163.953 mW (W6)            164.10 mW
 of which in the SRAM macros             108.2 mW (W3)              108.20 mW
-three copies                            491.9 mW (W6)              492.2 mW
+three copies                            491.9 mW (W6)              492.3 mW
 static drop on ``VPWR``                 0.10% (W5)                 0.101% (1.82 mV)
 static drop on ``VGND``                 0.19% (W5)                 0.190% (3.43 mV)
 share of the 2.5% limit (``VGND``)      7.6%                       7.6%
 ======================================  =========================  ==========================
 
-Every figure in the table is an estimate. W5 ran on the layout of D11b, which D14 rebuilt
-unchanged. W3 ran on D9, and no later run has recorded the base revision's SRAM power.
+Every figure in the table is an estimate. W6 ran on D14 before E17's ECO stage, W5 on the
+layout of D11b, which D14 rebuilt unchanged, and W3 on D9. No finished sign-off run has yet
+measured E17's power or drop, nor any run since W3 the base revision's SRAM power.
 
 The specification allows 2.5% of the supply as static IR drop on each rail, and the drop in your
 grid up to the block's pins adds to the block's own. The block takes about 7.6% of the limit, so
@@ -219,11 +220,10 @@ Scan
 The block contains 16 scan chains, each on one clock. ``scan_in[i]`` feeds chain i and
 ``scan_out[i]`` ends it. To shift, set ``scan_en`` and ``test_mode`` to 1, hold both resets
 inactive and run both clocks at 25 MHz in phase. ``scan_en`` is also the test enable of the five
-clock gates. In D14 chains 0 to 14 hold 459 or 460 flops on ``core_clk`` and chain 15 holds the
-41 flops of ``cfg_clk``. The ECO revision adds one flop to chains 8 and 11 and one to chain 15.
-Both counts come from DF3's chain file (``build/eco/flow/reports/scan_chains.json``), the base
-revision's without the three flops of the ECO. ``make scan-shift`` passed on D14's final
-database among W6's own checks, and ``make eco-scan-shift`` passed all 16 chains of DF3.
+clock gates. In the base revision chains 0 to 14 hold 459 or 460 flops on ``core_clk`` and
+chain 15 the 41 flops of ``cfg_clk`` (``build/flow/reports/scan_chains.json``), and DF4 adds one
+flop to chains 8, 11 and 15. ``make scan-shift`` passed on D14's final database among W6's own
+checks and has not yet run on E17's. The scan shift check passed on DF4.
 
 In the RTL ``scan_out`` is tied low, because the chains are stitched in the layout. Use the
 netlist view of the revision for a scan simulation.
@@ -257,17 +257,19 @@ obstructions. Do not use it.
 ============  ==================================  =========================  =============================
 Revision      Make target                         Folder                     Last written
 ============  ==================================  =========================  =============================
-base          ``make views``                      ``build/flow/views/``      V1, from D9; not yet from D14
-ECO           ``make eco-layout eco-views``       ``build/eco/flow/views/``  DF3, on D14's final database
+base          ``make views``                      ``build/flow/views/``      V2, on E17's final database
+ECO           ``make eco-layout eco-views``       ``build/eco/flow/views/``  DF4, on D14's final database
 ============  ==================================  =========================  =============================
 
 The SDC files are plain SDC. Every value is written out, and they source no file and use no Tcl
 variable or procedure. They name the block's ports, the two reference registers and the SRAM
 library cells of the derates. Both targets end with ``make view-check``, which reads each SDC
 alone in OpenSTA with the kit's cell views, the netlist and each corner's SPEF, and stops on any
-warning other than the black boxes of fill and tap cells. In DF3 it gave setup -1.346 ns and hold
-0.179 ns in function mode at ss_100C_1v60, and setup 4.996 ns and hold 0.027 ns at ff_n40C_1v95.
-Sign-off gave the same setup slack and fast-corner hold slack, and 0.177 ns of hold at ss.
+warning other than the black boxes of fill and tap cells. Run V2 is ``make views`` at commit
+1109a4a. Its check gave setup -0.364 ns and hold 0.207 ns in function mode at ss_100C_1v60,
+4.995 ns and 0.038 ns at ff_n40C_1v95, and 17.951 ns of setup in shift mode at ss. DF4's check
+gave -3.010 ns and 0.180 ns at ss and 4.998 ns and 0.026 ns at ff in function mode, and DF4's
+sign-off the same setup at ss with 0.178 ns and 0.027 ns of hold.
 
 ECO revision
 ------------
@@ -289,21 +291,23 @@ base revision.
 
 The ECO is a script on the base revision's final database. To take it, build the base revision
 to its final database in ``build/flow`` and run ``make eco-layout eco-views``, which writes the
-views of the table above into ``build/eco/flow/views/``. Nothing changes at the pins. DF3's
-sign-off found no change of ports, pins, pin order, outline or clock tree against D14, beyond the
-three new clock sinks, and added 277 cells (at most 300 are allowed), with none resized or moved.
-The port budgets, drivers and loads are those of the base revision. Its Liberty, SPEF, netlist
-and GDS are its own, so replace the whole set of views when you change revision.
+views of the table above into ``build/eco/flow/views/``. DF4 ran on D14's final database, and
+the ECO revision has not yet been rebuilt on E17's (``make signoff`` does so, but that run has
+not finished). Nothing changes at the pins. DF4's sign-off found no change of ports, pins, pin
+order, outline or clock tree against D14 beyond the three new clock sinks, and counted 299
+changed cells against the limit of 300: 291 added and 4 resized (295 by the ECO's own count),
+and 4 moved. The port budgets, drivers and loads are those of the base revision. Its Liberty,
+SPEF, netlist and GDS are its own, so replace the whole set of views when you change revision.
 
 The three new sinks are scan flops, each placed on an existing clock leaf of its unit:
 ``u_csr.damp_reg`` on ``cfg_clk``, and ``u_loader.hdr_damp_reg`` and ``u_canc.damp_pass_q_reg``
 on ``core_clk``.
 
-DF3 is not signed off. Its sign-off failed on one antenna net (``eco_damp_keep_net_11``), on
-setup at ss_100C_1v60 (-1.346 ns, 104 of 14,314 endpoints, -39.86 ns in all) and on 159 slew pins.
-The solver loop with the damping in it misses its cycle by 0.144 ns at ss_100C_1v60
-(``make eco-loop-reserve``), so the damped feedback does not yet close at 75 MHz at the slow
-corner.
+DF4 is not signed off. Its sign-off failed on setup at ss_100C_1v60 (-3.010 ns, 117 of 14,314
+endpoints, -65.83 ns in all) and on 162 slew pins at ss, and passed antenna, drc (the SRAMs as
+black boxes, density not checked), lvs and every other check that applies. On DF4's database the
+loop multiplier has +0.145 ns at ss_100C_1v60, but the band update and the previous-symbol
+operand miss by 0.743 ns, so the damped feedback does not yet close at 75 MHz at the slow corner.
 
 Estimates
 ---------
