@@ -60,6 +60,7 @@ DF3   2026-12-24  c226017  ECO sign-off        -1.346  -39.86   +0.027  n/a     
 E16   2026-12-24  c80a022  ECO on D14          -17.95  -645.1   +0.029  n/a       0    560,440  closure_eco.rst
 DF4   2026-12-24  922173d  ECO layout          -3.010  -65.83   +0.027  n/a       0    n/a      eco_layout.rst
 E17   2026-12-25  e13c5af  ECO on D14          -0.364  -1.037   +0.035  n/a       0    560,440  closure_eco.rst
+W8    2026-12-25  e13c5af  whole sign-off      -0.364  -1.037   +0.035  n/a       0    560,440  closure_eco.rst
 P11c  2026-12-23  26bbc20  detailed placement  -0.764  n/a      n/a     n/a       n/a  560,440  closure_routing.rst
 C11c  2026-12-23  26bbc20  clock tree          -0.674  -6.63    +0.051  n/a       n/a  560,440  closure_routing.rst
 G11c  2026-12-23  26bbc20  global route        -0.652  -20.48   +0.049  0         n/a  560,440  closure_routing.rst

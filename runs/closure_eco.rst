@@ -418,3 +418,37 @@ router violations              0                 0                 0
 The figures are the stage's own extracted STA and rest on the SRAMs' typical-only views, so
 they are estimates. The extracted setup came out 0.22 ns below the repair's estimate, where
 E15's came out 0.39 ns below it.
+
+Sign-off of E17: run W8
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` (commit e13c5af) took E17 through the final stage, the
+own checks and the whole sign-off run. Every own check passed; the loop reserve is +2.882 ns
+from and into the decision registers (band update +3.104 ns, window +9.740 ns, previous-symbol
+operand +3.962 ns). Sign-off confirmed the stage's figures, and the clocks check now passes
+(worst register clock pin 121 ps at tt against 150)::
+
+   OPEN  electrical   17 of 19 items passed
+           fail slew/func/ss_100C_1v60: 97 pins over; worst wire36038/A 1.044 ns (at most 0.75), place20194/A 1.023 ns (at most 0.75)
+   OPEN  slack        41 of 42 items passed
+           fail setup/func/ss_100C_1v60: -0.36359 ns (at least 0), u_canc.digits_q[1]_reg/Q to u_canc.lower_re_q[21]_reg/D; 11 of 14307 endpoints miss, by 1.037 ns in all
+   PASS  clocks       16 of 16 items passed
+   SIGNOFF OPEN corvo_jd (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The run took 45 minutes, 2,629 s of it in drc. Power is 164.3 mW at tt on the workload, and the
+static drop 0.101% on VPWR (1.83 mV) and 0.188% on VGND (3.38 mV), all estimates. Of the 97
+slew pins, 71 are antenna diodes. ``make views`` then wrote the base revision's views from E17's
+final database (run V2), and the view check read func setup -0.364 ns and hold +0.207 ns at ss
+and +0.038 ns at ff.
+
+=============================  ================  ================
+Figure                         W6 (D14)          W8 (E17)
+=============================  ================  ================
+setup WNS / TNS at ss (ns)     -1.324 / -14.71   -0.364 / -1.037
+failing endpoints              64                11
+hold WNS at ff (ns)            +0.031            +0.035
+slew pins over 0.75 ns at ss   124               97
+worst register clock pin, tt   n/a (passes)      121 ps
+loop reserve (ns)              +2.616            +2.882
+power at tt (mW)               164.0             164.3
+=============================  ================  ================
