@@ -10,9 +10,9 @@ Neither revision is signed off. The base revision's final database is that of ru
 stage with useful skew on the routed run D14, accepted by its check (``runs/closure_eco.rst``).
 The stage's own extraction gives the current estimate: setup -0.364 ns (TNS -1.037 ns) at
 ss_100C_1v60, hold +0.208 ns at ss and +0.035 ns at ff_n40C_1v95, 97 slew pins over 0.75 ns at
-ss, no antenna net and no register clock pin over 0.217 ns of slew at ss. The last finished
-sign-off run on the base revision, W6 on D14, ended in ``SIGNOFF OPEN`` with setup at -1.324 ns
-and 124 slew pins open. The sign-off run of the ECO revision, on the layout of run DF4, ended in
+ss, no antenna net and no register clock pin over 0.217 ns of slew at ss. The whole sign-off
+run on it, W8, ended in ``SIGNOFF OPEN`` with the same setup figure (11 endpoints) and 97 slew
+pins open, and passed every other check. The sign-off run of the ECO revision, on the layout of run DF4, ended in
 ``SIGNOFF FAIL`` on slack (-3.010 ns) and electrical (``runs/eco_layout.rst``). The open items
 are listed in ``signoff/pending`` and the README. Figures given without a run are targets of the
 specification, and what is seen at the ports and registers is specified in :doc:`interface`.
@@ -30,7 +30,7 @@ either one without a change to your floorplan.
 Outline and pins
 ----------------
 
-The outline is a rectangle of 3,395.72 um by 2,545.92 um (``die_area_um2`` 8,645,230 um2 in W6)
+The outline is a rectangle of 3,395.72 um by 2,545.92 um (``die_area_um2`` 8,645,230 um2 in W8)
 with a notch of 1,127.92 um by 1,014.56 um at the northeast corner, from (2,267.80, 1,531.36) to
 the corner. These are the figures of the abstract that run V2 wrote from E17's final database,
 which equals DF4's line for line, and DF4's sign-off found no change of outline or pins against
@@ -195,17 +195,16 @@ block's own, fed over the whole length of its met5 pins.
 ======================================  =========================  ==========================
 Figure                                  Base revision              ECO revision (DF4)
 ======================================  =========================  ==========================
-power of one copy                       163.953 mW (W6)            164.10 mW
-of which in the SRAM macros             108.2 mW (W3)              108.20 mW
-three copies                            491.9 mW (W6)              492.3 mW
-static drop on ``VPWR``                 0.10% (W5)                 0.101% (1.82 mV)
-static drop on ``VGND``                 0.19% (W5)                 0.190% (3.43 mV)
+power of one copy                       164.27 mW (W8)             164.10 mW
+of which in the SRAM macros             108.20 mW (W8)             108.20 mW
+three copies                            492.8 mW (W8)              492.3 mW
+static drop on ``VPWR``                 0.101% (1.83 mV, W8)       0.101% (1.82 mV)
+static drop on ``VGND``                 0.188% (3.38 mV, W8)       0.190% (3.43 mV)
 share of the 2.5% limit (``VGND``)      7.6%                       7.6%
 ======================================  =========================  ==========================
 
-Every figure in the table is an estimate. W6 ran on D14 before E17's ECO stage, W5 on the
-layout of D11b, which D14 rebuilt unchanged, and W3 on D9. No finished sign-off run has yet
-measured E17's power or drop, nor any run since W3 the base revision's SRAM power.
+Every figure in the table is an estimate. W8 is the whole sign-off run on E17's final
+database, and DF4's ran on D14's.
 
 The specification allows 2.5% of the supply as static IR drop on each rail, and the drop in your
 grid up to the block's pins adds to the block's own. The block takes about 7.6% of the limit, so
@@ -222,8 +221,8 @@ The block contains 16 scan chains, each on one clock. ``scan_in[i]`` feeds chain
 inactive and run both clocks at 25 MHz in phase. ``scan_en`` is also the test enable of the five
 clock gates. In the base revision chains 0 to 14 hold 459 or 460 flops on ``core_clk`` and
 chain 15 the 41 flops of ``cfg_clk`` (``build/flow/reports/scan_chains.json``), and DF4 adds one
-flop to chains 8, 11 and 15. ``make scan-shift`` passed on D14's final database among W6's own
-checks and has not yet run on E17's. The scan shift check passed on DF4.
+flop to chains 8, 11 and 15. ``make scan-shift`` passed on E17's final database among W8's own
+checks. The scan shift check passed on DF4.
 
 In the RTL ``scan_out`` is tied low, because the chains are stitched in the layout. Use the
 netlist view of the revision for a scan simulation.
