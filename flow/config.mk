@@ -113,6 +113,17 @@ ECO_SKEW_DELAY_NS = 0.22
 # limit of 0.15 ns scaled by the ss to tt ratio of 1.45 seen in run W7.
 ECO_CLOCK_PIN_SLEW_NS = 0.217
 
+# Second ECO round on the first round's extraction
+# Sizing on extracted wire took run E17's -0.364 ns to -0.001 ns with 5
+# cells, so the margin covers the pins that move. The limit bounds the
+# cells that the round adds, resizes or moves.
+ECO_ROUND2_SETUP_MARGIN_NS = 0.1
+ECO_ROUND2_CELL_LIMIT = 300
+# A clock net whose worst load is over this slew at ss gets a repeater.
+ECO_ROUND2_CLOCK_SLEW_NS = 0.7
+ECO_ROUND2_CLOCK_REPEATER = sky130_fd_sc_hd__clkbuf_16
+ECO_ROUND2_HOLD_MARGIN_NS = 0.02
+
 # Final views
 EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 KLAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt

@@ -2,23 +2,24 @@
 
 set build $::env(BUILD_DIR)
 set reports $build/reports
-set stage_input $build/8_eco_routed.odb
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "8_eco"}]
+set stage_input $build/${stage}_routed.odb
 source flow/load_corners.tcl
 source flow/reports.tcl
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $build/8_eco_routed_$corner.spef
+    read_spef -corner $corner $build/${stage}_routed_$corner.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 report_parasitic_annotation
 
 # figures after the ECO
-report_corners 8_eco_after
+report_corners ${stage}_after
 set_case_analysis 0 [get_ports scan_en]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_eco_after_electrical.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_after_electrical.txt
 unset_case_analysis [get_ports scan_en]
-source $reports/8_eco_before_figures.tcl
-source $reports/8_eco_route_figures.tcl
+source $reports/${stage}_before_figures.tcl
+source $reports/${stage}_route_figures.tcl
 set after [dict merge [timing_figures] [dict filter $routed key "antenna nets"]]
 
 # compare with the routed database
@@ -72,7 +73,7 @@ if {[dict get $routed "router violations"] > 0} {
     lappend worse "router violations"
 }
 # write the verdict for the make rule
-set verdict [open $reports/8_eco_verdict.txt w]
+set verdict [open $reports/${stage}_verdict.txt w]
 if {[llength $worse]} {
     puts $verdict rejected
     puts "eco: rejected, the ECO left the block worse than it was routed: [join $worse {, }]"

@@ -2,7 +2,8 @@
 
 set build $::env(BUILD_DIR)
 set reports $build/reports
-set stage_input $build/8_eco_1_route.odb
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "8_eco"}]
+set stage_input $build/${stage}_1_route.odb
 source flow/load_corners.tcl
 set block [ord::get_db_block]
 
@@ -10,7 +11,7 @@ set block [ord::get_db_block]
 # A violation against a macro or a supply names one signal net. Nets that
 # cannot be found stop the stage, so that no violation is passed over.
 set nets {}
-set file [open $reports/8_eco_drc.rpt]
+set file [open $reports/${stage}_drc.rpt]
 set violations 0
 while {[gets $file line] >= 0} {
     if {[string match "violation type:*" [string trim $line]]} {
@@ -29,7 +30,7 @@ while {[gets $file line] >= 0} {
             set net [$block findNet [string map {\\ {}} $name]]
         }
         if {$net eq "NULL"} {
-            error "eco clean: net $name of $reports/8_eco_drc.rpt not in the database"
+            error "eco clean: net $name of $reports/${stage}_drc.rpt not in the database"
         }
         if {![$net isSpecial]} {
             dict set nets [$net getName] $net
@@ -39,7 +40,7 @@ while {[gets $file line] >= 0} {
 close $file
 puts "eco clean: $violations router violations on [dict size $nets] signal nets"
 
-set route_options [list -output_drc $reports/8_eco_drc.rpt -drc_report_iter_step 10 \
+set route_options [list -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 10 \
     -droute_end_iter $::env(DETAIL_ROUTE_PASSES) -verbose 1]
 
 # route those nets again, globally with the stock rounds against overflow
@@ -57,7 +58,7 @@ if {[dict size $nets] > 0} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -allow_congestion -verbose -congestion_report_file $reports/8_eco_clean_congestion.rpt
+    global_route -allow_congestion -verbose -congestion_report_file $reports/${stage}_clean_congestion.rpt
     detailed_route {*}$route_options
     set violations [drt::detailed_route_num_drvs]
 }
@@ -82,12 +83,12 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas] > 0} {in
 }
 
 # figures after the second route
-source $reports/8_eco_route_figures.tcl
+source $reports/${stage}_route_figures.tcl
 dict set routed "router violations" $violations
-dict set routed "antenna nets" [check_antennas -report_file $reports/8_eco_antennas.txt]
-set file [open $reports/8_eco_route_figures.tcl w]
+dict set routed "antenna nets" [check_antennas -report_file $reports/${stage}_antennas.txt]
+set file [open $reports/${stage}_route_figures.tcl w]
 puts $file [list set routed $routed]
 close $file
-write_db $build/8_eco_routed.odb
+write_db $build/${stage}_routed.odb
 puts "eco clean: [dict get $routed {antenna nets}] antenna nets after routing"
 puts "eco clean: $violations router violations after routing"

@@ -2,7 +2,8 @@
 
 set build $::env(BUILD_DIR)
 set reports $build/reports
-set stage_input $build/8_eco_routed.odb
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "8_eco"}]
+set stage_input $build/${stage}_routed.odb
 source flow/load_corners.tcl
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -24,15 +25,15 @@ proc read_boxes {path} {
     return [lsort -unique $boxes]
 }
 
-source $reports/8_eco_route_figures.tcl
-set route_options [list -output_drc $reports/8_eco_drc.rpt -drc_report_iter_step 10 \
+source $reports/${stage}_route_figures.tcl
+set route_options [list -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 10 \
     -droute_end_iter $::env(DETAIL_ROUTE_PASSES) -verbose 1]
 set violations [dict get $routed "router violations"]
 set reach 5.0
 for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
-    set boxes [read_boxes $reports/8_eco_drc.rpt]
+    set boxes [read_boxes $reports/${stage}_drc.rpt]
     if {[llength $boxes] == 0} {
-        error "eco clear: $violations router violations but no box in $reports/8_eco_drc.rpt"
+        error "eco clear: $violations router violations but no box in $reports/${stage}_drc.rpt"
     }
 
     # unroute the nets of the cells around each box
@@ -66,7 +67,7 @@ for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
     foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    global_route -allow_congestion -verbose -congestion_report_file $reports/8_eco_clear_congestion.rpt
+    global_route -allow_congestion -verbose -congestion_report_file $reports/${stage}_clear_congestion.rpt
     detailed_route {*}$route_options
     set violations [drt::detailed_route_num_drvs]
     set reach [expr {$reach * 2}]
@@ -74,10 +75,10 @@ for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
 
 # figures after the last route
 dict set routed "router violations" $violations
-dict set routed "antenna nets" [check_antennas -report_file $reports/8_eco_antennas.txt]
-set file [open $reports/8_eco_route_figures.tcl w]
+dict set routed "antenna nets" [check_antennas -report_file $reports/${stage}_antennas.txt]
+set file [open $reports/${stage}_route_figures.tcl w]
 puts $file [list set routed $routed]
 close $file
-write_db $build/8_eco_routed.odb
+write_db $build/${stage}_routed.odb
 puts "eco clear: [dict get $routed {antenna nets}] antenna nets after routing"
 puts "eco clear: $violations router violations after routing"
