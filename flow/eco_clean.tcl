@@ -58,7 +58,16 @@ if {[dict size $nets] > 0} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+
+    # take the fill out for the global route, as the antenna rounds do
+    foreach inst [$block getInsts] {
+        if {[string match FILLER_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
     global_route -allow_congestion -verbose -congestion_report_file $reports/${stage}_clean_congestion.rpt
+    filler_placement $::env(FILL_CELLS)
+    global_connect
     detailed_route {*}$route_options
     set violations [drt::detailed_route_num_drvs]
 }

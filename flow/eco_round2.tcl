@@ -150,6 +150,29 @@ foreach net [$block getNets] {
 }
 report_changes $cells "after repeating clock nets"
 
+# close the gaps in the antenna diodes' numbers
+# The antenna repair names a new diode by the count of those in the block,
+# so a gap left by the diodes taken off makes it reuse a name, and it then
+# stopped in dbInst::getBBox (run E20). The highest numbers move into the gaps.
+set numbers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+        dict set numbers $number $inst
+    }
+}
+set count [dict size $numbers]
+set next 1
+foreach number [lsort -integer [dict keys $numbers]] {
+    if {$number > $count} {
+        while {[dict exists $numbers $next]} {
+            incr next
+        }
+        [dict get $numbers $number] rename ANTENNA_$next
+        dict set numbers $next [dict get $numbers $number]
+        incr next
+    }
+}
+
 # hold the clock tree and the SRAM pin drivers
 # Clock gates are not held, since a held load stops the buffering of a net
 # (RSZ-3006), and latches and gates keep their size by the dont-use list.

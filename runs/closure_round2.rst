@@ -87,3 +87,58 @@ the two clock nets, 12 sit on ``net38264``, whose 11 antenna diodes hold its new
 old one (0.98 ns at ``place20194/A``), and 2 on ``_074063_``'s net, which the larger
 ``_074064_`` now loads (0.81 ns). E19 is not the committed script's result, so it was not taken
 further.
+
+Run E20: the round with clock repeaters
+---------------------------------------
+
+E20 is the committed round (commit 30db780 and the two repairs below), run from 8_eco.odb with
+the flow's scripts in a folder of its own and the result copied into the build. It repeated
+the two clock nets over 0.7 ns before its repair::
+
+   eco round 2: clknet_core4_0 at 0.788 ns repeated, 9 loads, 1 antenna diodes taken off
+   eco round 2: clkbuf_sram_u_gram2_u_macro_clk1_feed_net at 0.779 ns repeated, 1 loads, 47 antenna diodes taken off
+
+The repeaters left hold as it was on the estimate (+0.035 ns at ff), so the hold repair added
+nothing, and the rest of the repair repeated E19's (59 cells changed, +0.024 ns).
+
+Its first clean step stopped with a segmentation fault in ``dbInst::getBBox`` under
+``grt::RepairAntennas::setDiodeLoc``, on the first diode of its antenna round. The block then
+held 3,222 diodes numbered up to ANTENNA_3270, and the repair names a new diode by the count of
+those in the block, so it took a name in use. The round now moves the highest numbers into the
+gaps that the diodes taken off leave, and the same renaming was applied to E20's routed
+database by a script before the clean step was run again. The clean step also takes the fill
+out for its global route and puts it back before its detailed route, as its antenna rounds do.
+
+The check accepted E20::
+
+   eco: ss_100C_1v60 setup WNS            -0.364     -0.089
+   eco: ss_100C_1v60 setup TNS            -1.037     -0.175
+   eco: ss_100C_1v60 hold WNS              0.208      0.206
+   eco: ff_n40C_1v95 hold WNS              0.035      0.034
+   eco: slew violations                       97         14
+   eco: capacitance violations                 0          0
+   eco: antenna nets                           0          0
+   eco: 59 cells changed, 0 router violations
+   eco: 0 register clock pins over 0.217 ns at ss_100C_1v60, worst u_solver.g_band[1].g_solve.g_part[1].coefficient_q[3]_reg/CLK 0.192 ns
+   eco: accepted, no figure worse than before the ECO
+
+The 14 slew pins left are ``net38264`` (``place20194/A`` and 11 antenna diodes, 0.98 ns), whose
+diodes hold its new route to the old one, and ``_074063_``'s net (0.83 ns), which the resized
+``_074064_`` loads. The two failing endpoints end at ``u_canc.lower_re_q[21]_reg`` and its
+neighbour, through ``_096685_``, as in E19.
+
+=============================  ================  ================  ================
+Figure                         E17               E18 (rejected)    E20 (accepted)
+=============================  ================  ================  ================
+setup WNS / TNS at ss (ns)     -0.364 / -1.037   -5.769 / -106.4   -0.089 / -0.175
+hold WNS at ss / ff (ns)       +0.208 / +0.035   +0.206 / +0.034   +0.206 / +0.034
+slew / capacitance violations  97 / 0            110 / 2           14 / 0
+changed nets detoured > 20 um  61 (378 um)       27 (770 um)       1 (96 um)
+cells changed in the round     n/a               57                59
+router violations              0                 0                 0
+=============================  ================  ================  ================
+
+What is left for the round: the antenna diodes of a net that it routes again for slew should
+come off as the clock nets' do, and the sizing should take the wire that its own route gives
+the nets it changes (``_096685_``'s net came out at 30 fF). A further round on E20's
+extraction with those two changes has not been run.
