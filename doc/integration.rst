@@ -6,14 +6,15 @@ places three copies of it, one per carrier. It comes in two revisions with the s
 and port budgets: the base revision, and the damped-feedback ECO revision described at the end
 of this guide.
 
-Neither revision is signed off. The base revision's final database is that of run E17, the ECO
-stage with useful skew on the routed run D14, accepted by its check (``runs/closure_eco.rst``).
-The stage's own extraction gives the current estimate: setup -0.364 ns (TNS -1.037 ns) at
-ss_100C_1v60, hold +0.208 ns at ss and +0.035 ns at ff_n40C_1v95, 97 slew pins over 0.75 ns at
-ss, no antenna net and no register clock pin over 0.217 ns of slew at ss. The whole sign-off
-run on it, W8, ended in ``SIGNOFF OPEN`` with the same setup figure (11 endpoints) and 97 slew
-pins open, and passed every other check. The sign-off run of the ECO revision, on the layout of run DF4, ended in
-``SIGNOFF FAIL`` on slack (-3.010 ns) and electrical (``runs/eco_layout.rst``). The open items
+Neither revision is signed off. The base revision's final database is that of run E20, a
+second ECO round on the result of the first (run E17), accepted by its check
+(``runs/closure_round2.rst``). The round's own extraction gives the current estimate: setup
+-0.089 ns (TNS -0.175 ns) at ss_100C_1v60, hold +0.206 ns at ss and +0.034 ns at ff_n40C_1v95,
+14 slew pins over 0.75 ns at ss, no antenna net and no register clock pin over 0.217 ns of slew
+at ss. The whole sign-off run on it, W9, ended in ``SIGNOFF OPEN`` with the same setup figure
+(2 endpoints) and 14 slew pins open, and passed every other check. The sign-off run of the ECO
+revision, on the layout of run DF4, ended in ``SIGNOFF FAIL`` on slack (-3.010 ns) and
+electrical (``runs/eco_layout.rst``). The open items
 are listed in ``signoff/pending`` and the README. Figures given without a run are targets of the
 specification, and what is seen at the ports and registers is specified in :doc:`interface`.
 
@@ -195,19 +196,19 @@ block's own, fed over the whole length of its met5 pins.
 ======================================  =========================  ==========================
 Figure                                  Base revision              ECO revision (DF4)
 ======================================  =========================  ==========================
-power of one copy                       164.27 mW (W8)             164.10 mW
+power of one copy                       164.3 mW (W9)              164.10 mW
 of which in the SRAM macros             108.20 mW (W8)             108.20 mW
-three copies                            492.8 mW (W8)              492.3 mW
-static drop on ``VPWR``                 0.101% (1.83 mV, W8)       0.101% (1.82 mV)
-static drop on ``VGND``                 0.188% (3.38 mV, W8)       0.190% (3.43 mV)
-share of the 2.5% limit (``VGND``)      7.6%                       7.6%
+three copies                            492.9 mW (W9)              492.3 mW
+static drop on ``VPWR``                 0.084% (1.51 mV, W9)       0.101% (1.82 mV)
+static drop on ``VGND``                 0.167% (3.01 mV, W9)       0.190% (3.43 mV)
+share of the 2.5% limit (``VGND``)      6.7%                       7.6%
 ======================================  =========================  ==========================
 
-Every figure in the table is an estimate. W8 is the whole sign-off run on E17's final
-database, and DF4's ran on D14's.
+Every figure in the table is an estimate. W9 is the whole sign-off run on E20's final
+database, W8 the one on E17's, and DF4's ran on D14's.
 
 The specification allows 2.5% of the supply as static IR drop on each rail, and the drop in your
-grid up to the block's pins adds to the block's own. The block takes about 7.6% of the limit, so
+grid up to the block's pins adds to the block's own. The base revision takes about 6.7% of the limit and the ECO revision 7.6%, so
 your grid may drop at most 2.31% of the supply (41.6 mV at 1.80 V) between the chip's supply and
 the block's met5 pins. If your grid feeds the met5 straps only at the block's west and east
 edges, the block's own drop rises to about 9 mV (0.5%) by the hand estimate in
@@ -256,7 +257,7 @@ obstructions. Do not use it.
 ============  ==================================  =========================  =============================
 Revision      Make target                         Folder                     Last written
 ============  ==================================  =========================  =============================
-base          ``make views``                      ``build/flow/views/``      V2, on E17's final database
+base          ``make views``                      ``build/flow/views/``      V3, on E20's final database
 ECO           ``make eco-layout eco-views``       ``build/eco/flow/views/``  DF4, on D14's final database
 ============  ==================================  =========================  =============================
 
@@ -264,9 +265,10 @@ The SDC files are plain SDC. Every value is written out, and they source no file
 variable or procedure. They name the block's ports, the two reference registers and the SRAM
 library cells of the derates. Both targets end with ``make view-check``, which reads each SDC
 alone in OpenSTA with the kit's cell views, the netlist and each corner's SPEF, and stops on any
-warning other than the black boxes of fill and tap cells. Run V2 is ``make views`` at commit
-1109a4a. Its check gave setup -0.364 ns and hold 0.207 ns in function mode at ss_100C_1v60,
-4.995 ns and 0.038 ns at ff_n40C_1v95, and 17.951 ns of setup in shift mode at ss. DF4's check
+warning other than the black boxes of fill and tap cells. Run V3 is ``make views`` on E20's final database at commit dfcbcbd. Its check gave setup
+-0.089 ns and hold 0.208 ns in function mode at ss_100C_1v60, 4.998 ns and 0.036 ns at
+ff_n40C_1v95, and 17.863 ns of setup in shift mode at ss. The port tables of this guide were read
+from V2, the same target on E17's database, and have not been read again from V3. DF4's check
 gave -3.010 ns and 0.180 ns at ss and 4.998 ns and 0.026 ns at ff in function mode, and DF4's
 sign-off the same setup at ss with 0.178 ns and 0.027 ns of hold.
 
@@ -291,8 +293,7 @@ base revision.
 The ECO is a script on the base revision's final database. To take it, build the base revision
 to its final database in ``build/flow`` and run ``make eco-layout eco-views``, which writes the
 views of the table above into ``build/eco/flow/views/``. DF4 ran on D14's final database, and
-the ECO revision has not yet been rebuilt on E17's (``make signoff`` does so, but that run has
-not finished). Nothing changes at the pins. DF4's sign-off found no change of ports, pins, pin
+the ECO revision has not yet been rebuilt on E17's or E20's. Nothing changes at the pins. DF4's sign-off found no change of ports, pins, pin
 order, outline or clock tree against D14 beyond the three new clock sinks, and counted 299
 changed cells against the limit of 300: 291 added and 4 resized (295 by the ECO's own count),
 and 4 moved. The port budgets, drivers and loads are those of the base revision. Its Liberty,

@@ -61,6 +61,12 @@ E16   2026-12-24  c80a022  ECO on D14          -17.95  -645.1   +0.029  n/a     
 DF4   2026-12-24  922173d  ECO layout          -3.010  -65.83   +0.027  n/a       0    n/a      eco_layout.rst
 E17   2026-12-25  e13c5af  ECO on D14          -0.364  -1.037   +0.035  n/a       0    560,440  closure_eco.rst
 W8    2026-12-25  e13c5af  whole sign-off      -0.364  -1.037   +0.035  n/a       0    560,440  closure_eco.rst
+E18   2026-12-25  n/a      ECO round 2 on E17  -5.769  -106.40  +0.034  n/a       0    560,440  closure_round2.rst
+E19   2026-12-25  n/a      ECO round 2 on E17  -0.079  -0.079   +0.034  n/a       0    560,440  closure_round2.rst
+E20   2026-12-25  dfcbcbd  ECO round 2 on E17  -0.089  -0.175   +0.034  n/a       0    560,440  closure_round2.rst
+W9    2026-12-25  dfcbcbd  whole sign-off      -0.089  -0.175   +0.035  n/a       0    560,440  closure_round2.rst
+V3    2026-12-25  dfcbcbd  hand-off views      -0.089  n/a      +0.036  n/a       n/a  560,440  closure_round2.rst
+DF7   2026-12-25  915c7d2  ECO detailed route  n/a     n/a      n/a     n/a       269  n/a      eco_layout.rst
 P11c  2026-12-23  26bbc20  detailed placement  -0.764  n/a      n/a     n/a       n/a  560,440  closure_routing.rst
 C11c  2026-12-23  26bbc20  clock tree          -0.674  -6.63    +0.051  n/a       n/a  560,440  closure_routing.rst
 G11c  2026-12-23  26bbc20  global route        -0.652  -20.48   +0.049  0         n/a  560,440  closure_routing.rst

@@ -142,3 +142,38 @@ What is left for the round: the antenna diodes of a net that it routes again for
 come off as the clock nets' do, and the sizing should take the wire that its own route gives
 the nets it changes (``_096685_``'s net came out at 30 fF). A further round on E20's
 extraction with those two changes has not been run.
+
+Sign-off of E20: run W9
+-----------------------
+
+``make signoff-base SIGNOFF_FLAGS=--record NUM_THREADS=8`` (commit dfcbcbd) took E20's
+8_eco2.odb through the final stage, the own checks and the whole sign-off run. Every own check
+passed. The loop reserve is +2.919 ns from and into the decision registers (band update
++3.103 ns, window +9.737 ns, previous-symbol operand +3.877 ns). Sign-off confirmed the round's
+figures::
+
+   OPEN  electrical   17 of 19 items passed
+           fail slew/func/ss_100C_1v60: 14 pins over; worst ANTENNA_1357/DIODE 0.9759 ns (at most 0.75), ANTENNA_1355/DIODE 0.9759 ns (at most 0.75)
+   OPEN  slack        41 of 42 items passed
+           fail setup/func/ss_100C_1v60: -0.08896 ns (at least 0), u_canc.digits_q[21]_reg/Q to u_canc.upper_re_q[17]_reg/D; 2 of 14307 endpoints miss, by 0.175 ns in all
+   PASS  drc          3 of 3 items passed, 2096 s
+   SIGNOFF OPEN corvo_jd (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Hold is +0.035 ns at ff and +0.206 ns at ss, the worst register clock pin 121.5 ps at tt, power
+164.3 mW at tt on the workload, and the static drop 0.084% on VPWR (1.51 mV) and 0.167% on
+VGND (3.01 mV), all estimates. ``make views`` then wrote the base revision's views from E20's
+final database (run V3), whose view check read func setup -0.089 ns and hold +0.208 ns at ss
+and +0.036 ns at ff.
+
+=============================  ================  ================
+Figure                         W8 (E17)          W9 (E20)
+=============================  ================  ================
+setup WNS / TNS at ss (ns)     -0.364 / -1.037   -0.089 / -0.175
+failing endpoints              11                2
+hold WNS at ff (ns)            +0.035            +0.035
+slew pins over 0.75 ns at ss   97                14
+worst register clock pin, tt   121 ps            121.5 ps
+loop reserve (ns)              +2.882            +2.919
+power at tt (mW)               164.3             164.3
+static drop VPWR / VGND        0.101% / 0.188%   0.084% / 0.167%
+=============================  ================  ================

@@ -378,3 +378,30 @@ lvs, frozen, equiv, rtl, bench, coverage, mutants, gatesim, clocks, routing, ir,
 
 The run wrote the ECO revision's figures to runs/signoff.csv for the first time. Slack and
 electrical stand in signoff/pending with these figures.
+
+Loop sizing, flop placement and detours: runs DF6 and DF7
+---------------------------------------------------------
+
+DF6 and DF7 tried a set of changes to eco/damp_eco.py and eco/damp_netlist.py on a copy of
+E17's final database (``make eco-layout ECO_DIR=build/df7 ECO_BASE=build/e17base``, 6 threads).
+The changes were kept out of the main line, since neither run reached a routed result:
+
+* The loop sizing took only the decision registers' D pins, which read -0.039 ns after
+  legalization in DF4 while the band update missed by 0.743 ns once routed. It now takes 795
+  endpoints: the decision registers, the canceller's ``operand_lower_q``, ``operand_upper_q``
+  and ``window_q`` D pins, and the worst 500 endpoints that the decision registers reach.
+* ``u_canc.damp_pass_q_reg`` stood 6,401 um from its logic in DF4. It now joins the canceller's
+  control registers beside ``second_q`` (181 um), which took its slack at placement from
+  +0.845 to +1.548 ns and dropped the ``second_q`` buffer.
+* 61 changed nets had guides over 20 um outside their pins' box after the global route (worst
+  ``u_canc.damped_lower[5]``, 617 um). Each such net was given guides over its pins' box on met1
+  to met4 in place of its own, which left none outside.
+
+The stage's estimate after legalization came to -0.570 ns (TNS -9.68 ns), against DF4's
+-1.089 ns, with +0.043 ns into the decision registers and -0.331 ns at the worst of the 795 loop
+endpoints, and 292 cells changed. DF6 stopped twice at the end of its global route
+(``dbTech::findLayer``) before those fixes, and the detailed route of both runs then converged
+slowly on the forced guides: 186 violations at pass 11 in DF6 (DF4 had none), and 99 after 20
+passes in DF7, whose antenna rounds were still routing with 273 violations when the session's
+time for runs ended. Nothing of either run was extracted or signed off, and the ECO revision
+has not been rebuilt on E20, the base revision's present final database.

@@ -4,9 +4,9 @@ Corvo-JD is the joint detector of one carrier in a TD-SCDMA uplink base-station 
 
 ![Routed layout](doc/layout.png)
 
-Final database of run E17 (runs/closure_eco.rst), the ECO stage's result on the routed run D14, drawn by `make picture-final` at commit e13c5af: registers coloured by unit (MAC array blue, canceller orange, solver red), other logic cells grey, fill, decap and diode cells left out, the SRAMs as grey blocks and the notch hatched at the northeast. Wires are not drawn.
+Final database of run E20 (runs/closure_round2.rst), the second ECO round on run E17, drawn by `make picture-final` at commit dfcbcbd: registers coloured by unit (MAC array blue, canceller orange, solver red), other logic cells grey, fill, decap and diode cells left out, the SRAMs as grey blocks and the notch hatched at the northeast. Wires are not drawn.
 
-The block is not signed off. The RTL, the testbench, the model, every stage of the flow from synthesis to GDS, both revisions and the base revision's hand-off views are in. The base revision's final database is now the ECO stage's result on the routed run D14 (run E17, commit e13c5af): useful skew on single registers, with each changed clock net's load counted, then slew, setup and hold repair, and a new global and detailed route of the whole block. On its own extraction E17 has setup -0.364 ns on the canceller's multiply-accumulate paths at ss (-1.324 ns before), hold met, 97 slew pins over the limit (124 before), no antenna net and no register clock pin over the clock slew limit; the own checks pass, with the solver loop's reserve at +2.882 ns (runs/closure_eco.rst). The whole `signoff` run on it (W8) ends in `SIGNOFF OPEN` on slack (-0.364 ns, 11 endpoints) and electrical (97 pins) alone, and passes the clocks check. The damped-feedback ECO revision exists as patches of the RTL, model and testbench that pass its bench, mutants and coverage, and its layout stage (`make eco-layout`) builds it on the base's final database. Its last run, DF4 on D14's final database, passes sign-off's antenna, drc, lvs, frozen, equiv and goals checks (295 cells against 300) and fails slack (-3.010 ns) and electrical (162 pins), and its loop misses by 0.743 ns on the band update (runs/eco_layout.rst). It has not yet been rebuilt on E17's final database. Release 1.0 is not marked, since neither revision is signed off and no single `make signoff` has yet run both revisions from a clean checkout. Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
+The block is not signed off. The RTL, the testbench, the model, every stage of the flow from synthesis to GDS, both revisions and the base revision's hand-off views are in. The base revision's final database is now the second ECO round's result (run E20, commit dfcbcbd) on the first round's run E17. The round repairs on E17's own extraction, repeats the two long clock nets over the slew limit, sizes the setup paths, and routes only the changed nets, without the global router's rounds against overflow, which had detoured them by up to 770 um (run E18). On its own extraction E20 has setup -0.089 ns on two canceller endpoints at ss (-0.364 ns on E17), hold met, 14 slew pins over the limit (97 on E17), no antenna net and no register clock pin over the clock slew limit. The own checks pass, with the solver loop's reserve at +2.919 ns (runs/closure_round2.rst). The whole `signoff` run on it (W9) ends in `SIGNOFF OPEN` on slack (-0.089 ns, 2 endpoints) and electrical (14 pins) alone. The damped-feedback ECO revision exists as patches of the RTL, model and testbench that pass its bench, mutants and coverage, and its layout stage (`make eco-layout`) builds it on the base's final database. Its last finished run, DF4 on D14's final database, passes sign-off's antenna, drc, lvs, frozen, equiv and goals checks (295 cells against 300) and fails slack (-3.010 ns) and electrical (162 pins), and its loop misses by 0.743 ns on the band update (runs/eco_layout.rst). Trial changes of runs DF6 and DF7 (branch eco-damp-trial) improved its estimate but did not route to a clean result, and it has not been rebuilt on E20's final database. Release 1.0 is not marked, since neither revision is signed off and no single `make signoff` has yet run both revisions from a clean checkout. Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
 
 ## RTL freeze
 
@@ -16,9 +16,9 @@ The RTL was frozen at commit 840336d. Any later change to the RTL needs a reason
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| core_clk setup | 75 MHz (13.333 ns) at ss_100C_1v60 with 5% OCV, no negative slack | sign-off WNS -0.364 ns, TNS -1.037 ns, 11 of 14,307 endpoints (W8 on E17), not met; -1.324 ns on the routed D14 before the ECO stage (W6); worst paths on the canceller's multiply-accumulate (`u_canc.digits_q`, `u_canc.g_row[0].operand_lower_q` to `u_canc.lower_re_q`), about 12.6 ns of logic | runs/closure_eco.rst, W8 | e13c5af |
-| Solver loop reserve | 2.5 ns of setup slack on every path through the decision registers and the four damping points | +2.882 ns from and into the registers, band update +3.104, window +9.740, previous-symbol operand +3.962 (`make loop-reserve` on E17's final database), met | runs/closure_eco.rst, W8 | e13c5af |
-| Hold | no negative slack at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | met in W8 in both modes: +0.035 ns at ff, +0.208 ns at ss | runs/closure_eco.rst, W8 | e13c5af |
+| core_clk setup | 75 MHz (13.333 ns) at ss_100C_1v60 with 5% OCV, no negative slack | sign-off WNS -0.089 ns, TNS -0.175 ns, 2 of 14,307 endpoints (W9 on E20), not met; -0.364 ns on E17 (W8) and -1.324 ns on the routed D14 (W6); worst paths on the canceller's multiply-accumulate (`u_canc.digits_q` to `u_canc.upper_re_q` and `u_canc.lower_re_q`), about 12.6 ns of logic | runs/closure_round2.rst, W9 | dfcbcbd |
+| Solver loop reserve | 2.5 ns of setup slack on every path through the decision registers and the four damping points | +2.919 ns from and into the registers, band update +3.103, window +9.737, previous-symbol operand +3.877 (`make loop-reserve` on E20's final database), met | runs/closure_round2.rst, W9 | dfcbcbd |
+| Hold | no negative slack at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | met in W9 in both modes: +0.035 ns at ff, +0.206 ns at ss | runs/closure_round2.rst, W9 | dfcbcbd |
 | cfg_clk | 37.5 MHz, core_clk divided by two, timed with core_clk | register arrival at ss 3.137 ns mean against core_clk's 3.219 ns (E17); port registers within 0.335 ns of core_clk's mean at ss; worst register clock pin slew 121 ps at tt; sign-off's clocks check passes (W8) | runs/closure_eco.rst, W8 | e13c5af |
 | Shift mode | 25 MHz on both clocks, full scan | 16 chains (15 of 459 or 460 flops on core_clk, 41 on cfg_clk) shifted in a gate simulation by `make scan-shift` on E17's final database; shift-mode setup and hold pass in W8 | runs/closure_eco.rst, W8 | e13c5af |
 | Clock uncertainty | setup 0.4 ns, hold 50 ps | in both SDC files; the early sign-off's sdc check passes | make ci | 840336d |
@@ -27,18 +27,18 @@ The RTL was frozen at commit 840336d. Any later change to the RTL needs a reason
 | Outline | an L, notch at the northeast of about a third of the width and two fifths of the height; die_area_um2 at most 8,650,000 | die 3,395.72 x 2,545.92 um (8,645,200 um2), notch blocked on every layer and cut from the rows; sign-off's goals check passes (W8) | runs/closure_eco.rst, W8 | e13c5af |
 | Pins | ant west, prm on the notch's inner edges, sym south, cfg east below the notch | placed by flow/pin_place.py, held by the floorplan check | make ci | 840336d |
 | Layers | signals on met1 to met4, grid on met4 and met5 | routed on met1 to met4, grid on met1, met4 and met5 (W8's routing check passes) | runs/closure_eco.rst, W8 | e13c5af |
-| Static IR drop | 2.5% per rail, each SRAM at 8 mW | 0.101% on VPWR (1.83 mV) and 0.188% on VGND (3.38 mV) in W8; sign-off's ir check passes, estimate | runs/closure_eco.rst, W8 | e13c5af |
-| Power | no limit stated; 8 mW for each SRAM | 164.3 mW on the bench's workload at tt_025C_1v80, an estimate (W8) | runs/closure_eco.rst, W8 | e13c5af |
+| Static IR drop | 2.5% per rail, each SRAM at 8 mW | 0.084% on VPWR (1.51 mV) and 0.167% on VGND (3.01 mV) in W9; sign-off's ir check passes, estimate | runs/closure_round2.rst, W9 | dfcbcbd |
+| Power | no limit stated; 8 mW for each SRAM | 164.3 mW on the bench's workload at tt_025C_1v80, an estimate (W9) | runs/closure_round2.rst, W9 | dfcbcbd |
 | SRAM read data | registered on arrival | in the wrappers, each read-data register placed beside its dout pin (worst dout load 6.95 fF placed, P11); `make sram-reads` passes on E17 (W8's own checks) | runs/closure_eco.rst, W8 | e13c5af |
 | SRAM pin drivers (design review R8) | a strong driver within 10 um of each address and mask pin | buf_12 about 18 um from each pin, the halo between (missed and kept), worst placed slew 0.0758 ns (P10) | runs/closure.rst, P10 | 2d72a02 |
 | Slot cycles | at most 22,000 + 96,000 / LANES (38,000 at 6 lanes) | 35,780 (bench_slot_cycles) | signoff --only bench | 840336d |
 | Cells | about 75,000 after synthesis (ceiling 76,000) | 74,987 after synthesis of the current netlist; 768 clock buffers after the tree (C11), 1.0% of that count | runs/closure_eco.rst | a8c25a2 |
 | LANES | 8 planned, one of 6, 7, 8, 10 and 12 | 6, nearest the planned size | runs/trial_synthesis.rst | 99ef58d |
 | Bench, mutants, coverage | bench passes; 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | PASS in W8, 29 of 30 and 20 of 20 mutants caught; the survivor is proved equivalent by `make prove-mutant` (doc/verification.rst) | runs/closure_eco.rst, W8 | e13c5af |
-| DRC | no violation | the kit's deck finds no violation in the GDS (W8, density not checked); router 0 violations (E17) | runs/closure_eco.rst, W8 | e13c5af |
-| LVS | clean | sign-off's lvs passes, the SRAMs as black boxes (W8) | runs/closure_eco.rst, W8 | e13c5af |
-| Antenna | no violation | W8's antenna check passes; the ECO stage repairs until its own check is clean (E17) | runs/closure_eco.rst, W8 | e13c5af |
-| Electrical | 0.75 ns slew, the macros' pin capacitance | 97 pins over the slew limit at ss (worst wire36038/A, 1.044 ns), 71 of them antenna diode pins added after the last slew repair; capacitance passes, SRAM dout loads included (W8), not met | runs/closure_eco.rst, W8 | e13c5af |
+| DRC | no violation | the kit's deck finds no violation in the GDS (W9, density not checked); router 0 violations (E20) | runs/closure_round2.rst, W9 | dfcbcbd |
+| LVS | clean | sign-off's lvs passes, the SRAMs as black boxes (W9) | runs/closure_round2.rst, W9 | dfcbcbd |
+| Antenna | no violation | W9's antenna check passes; both ECO rounds repair until their own check is clean (E20) | runs/closure_round2.rst, W9 | dfcbcbd |
+| Electrical | 0.75 ns slew, the macros' pin capacitance | 14 pins over the slew limit at ss (worst ANTENNA_1357/DIODE, 0.976 ns): `net38264`, whose antenna diodes hold its new route to the old one, and `_074063_`'s net; capacitance passes, SRAM dout loads included (W9), not met; 97 on E17 (W8) | runs/closure_round2.rst, W9 | dfcbcbd |
 
 The damped-feedback ECO revision against its own targets (run DF4, on D14's final database; its sign-off outputs in build/signoff/eco):
 
