@@ -402,6 +402,6 @@ The stage's estimate after legalization came to -0.570 ns (TNS -9.68 ns), agains
 endpoints, and 292 cells changed. DF6 stopped twice at the end of its global route
 (``dbTech::findLayer``) before those fixes, and the detailed route of both runs then converged
 slowly on the forced guides: 186 violations at pass 11 in DF6 (DF4 had none), and 99 after 20
-passes in DF7, whose antenna rounds were still routing with 273 violations when the session's
-time for runs ended. Nothing of either run was extracted or signed off, and the ECO revision
+passes in DF7, whose two antenna rounds left 269, and DF7 was stopped during the extra route
+that follows them. Nothing of either run was extracted or signed off, and the ECO revision
 has not been rebuilt on E20, the base revision's present final database.
