@@ -28,7 +28,7 @@ export CORE_MARGIN_UM DFE_CHANNEL_UM MACRO_HALO_UM MACRO_CHANNEL_UM PLACE_SITE T
 export ROW_MIN_WIDTH_UM PIN_DEPTH_UM SCAN_CHAINS
 export RAIL_WIDTH_UM STRAP4_WIDTH_UM STRAP4_PITCH_UM STRAP5_WIDTH_UM STRAP5_PITCH_UM
 export PLACE_DENSITY LOOP_RESERVE_NS GP_TIMING_DRIVEN GP_REWEIGHT_OVERFLOW LOOP_REGISTER_PATTERN ROUTING_LAYERS CLOCK_ROUTING_LAYERS SUPPLY_TOP_LAYER NUM_THREADS
-export ROUTE_ADJUSTMENTS ROUTE_CONGESTION_ROUNDS ROUTE_SETUP_MARGIN_NS ROUTE_SETUP_PASSES DETAIL_ROUTE_PASSES ANTENNA_ROUNDS DIODE_CELL FILL_CELLS EXTRACTION_RULES ECO_CELL_LIMIT ECO_SKEW_SLACK_NS ECO_SKEW_REACH_UM ECO_SKEW_SLEW_NS ECO_SKEW_DELAY_CELL ECO_SKEW_DELAY_NS ECO_SKEW_NET_MOVES ECO_CLOCK_PIN_SLEW_NS ECO_ROUND2_SETUP_MARGIN_NS ECO_ROUND2_CELL_LIMIT ECO_ROUND2_CLOCK_SLEW_NS ECO_ROUND2_CLOCK_REPEATER ECO_ROUND2_HOLD_MARGIN_NS
+export ROUTE_ADJUSTMENTS ROUTE_CONGESTION_ROUNDS ROUTE_SETUP_MARGIN_NS ROUTE_SETUP_PASSES DETAIL_ROUTE_PASSES ANTENNA_ROUNDS DIODE_CELL FILL_CELLS EXTRACTION_RULES ECO_CELL_LIMIT ECO_SKEW_SLACK_NS ECO_SKEW_REACH_UM ECO_SKEW_SLEW_NS ECO_SKEW_DELAY_CELL ECO_SKEW_DELAY_NS ECO_SKEW_NET_MOVES ECO_CLOCK_PIN_SLEW_NS
 export VIEW_CORNERS VIEW_MODES
 export CTS_SETUP_MARGIN_NS
 export KIT_LIB_DIR CORNERS CTS_BUFFER CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_MATCH_NS HOLD_MARGIN_NS CTS_SRAM_BUFFER CTS_SRAM_FEED_UM CTS_LEAF_SINKS CTS_LEAF_SPAN_UM CTS_FANOUT
@@ -54,7 +54,7 @@ define extract
 endef
 
 .PHONY: all synth floorplan pdn place place-gp flow-ci check-floorplan check-floorplan-bad picture picture-final clean
-.PHONY: cts route eco eco2 final views signoff FORCE
+.PHONY: cts route eco eco2 eco3 final views signoff FORCE
 
 all: place
 
@@ -226,34 +226,58 @@ $(B)/8_eco.odb: $(B)/stamps/eco.hash
 
 eco: $(B)/8_eco.odb
 
-# second ECO round
-# flow/eco_round2.tcl repairs slew and sizes setup paths on the extracted
-# parasitics of 8_eco.odb, and routes the changed nets among the kept wires.
-# It is cleaned, extracted and judged as the first round, and becomes
-# 8_eco2.odb only if no figure is worse.
-ECO2 := ECO_STAGE=8_eco2
+# further ECO rounds
+# flow/eco_round.tcl repairs slew and sizes setup paths on the extracted
+# parasitics of the last round's database, and routes the changed nets among
+# the kept wires. Each round is cleaned, extracted and judged as the first,
+# and its database is taken only if no figure is worse.
+ROUND_SCRIPTS := flow/eco_round.tcl flow/eco_clean.tcl flow/eco_clear.tcl flow/eco_check.tcl flow/extract.tcl flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES)
+ROUND_SETTINGS := $(CORNERS) $(LOOP_RESERVE_NS) $(LOOP_REGISTER_PATTERN) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES) $(ANTENNA_ROUNDS) $(ECO_CLOCK_PIN_SLEW_NS)
+ECO2 := ECO_STAGE=8_eco2 ECO_INPUT=8_eco ECO_ROUND=2 ECO_ROUND_SETUP_MARGIN_NS=$(ECO_ROUND2_SETUP_MARGIN_NS) \
+	ECO_ROUND_CELL_LIMIT=$(ECO_ROUND2_CELL_LIMIT) ECO_ROUND_CLOCK_SLEW_NS=$(ECO_ROUND2_CLOCK_SLEW_NS) \
+	ECO_ROUND_CLOCK_REPEATER=$(ECO_ROUND2_CLOCK_REPEATER) ECO_ROUND_HOLD_MARGIN_NS=$(ECO_ROUND2_HOLD_MARGIN_NS) \
+	ECO_ROUND_SIGNAL_SLEW_NS= ECO_ROUND_SIGNAL_DRIVERS= ECO_ROUND_SIGNAL_REPEATER= ECO_ROUND_SLEW_AFTER_SETUP=0
+ECO3 := ECO_STAGE=8_eco3 ECO_INPUT=8_eco2 ECO_ROUND=3 ECO_ROUND_SETUP_MARGIN_NS=$(ECO_ROUND3_SETUP_MARGIN_NS) \
+	ECO_ROUND_CELL_LIMIT=$(ECO_ROUND3_CELL_LIMIT) ECO_ROUND_CLOCK_SLEW_NS=$(ECO_ROUND3_CLOCK_SLEW_NS) \
+	ECO_ROUND_CLOCK_REPEATER=$(ECO_ROUND3_CLOCK_REPEATER) ECO_ROUND_HOLD_MARGIN_NS=$(ECO_ROUND3_HOLD_MARGIN_NS) \
+	ECO_ROUND_SIGNAL_SLEW_NS=$(ECO_ROUND3_SIGNAL_SLEW_NS) ECO_ROUND_SIGNAL_DRIVERS="$(ECO_ROUND3_SIGNAL_DRIVERS)" \
+	ECO_ROUND_SIGNAL_REPEATER=$(ECO_ROUND3_SIGNAL_REPEATER) ECO_ROUND_SLEW_AFTER_SETUP=$(ECO_ROUND3_SLEW_AFTER_SETUP)
+
+# $(call eco_round,stage,input,settings): the recipe of one round
+define eco_round
+$(call extract,$(2),$(1)_extract)
+$(3) $(OPENROAD) -threads $(NUM_THREADS) -exit flow/eco_round.tcl 2>&1 | tee $(B)/logs/$(1).log
+$(3) $(OPENROAD) -threads $(NUM_THREADS) -exit flow/eco_clean.tcl 2>&1 | tee $(B)/logs/$(1)_clean.log
+$(3) $(OPENROAD) -threads $(NUM_THREADS) -exit flow/eco_clear.tcl 2>&1 | tee $(B)/logs/$(1)_clear.log
+$(call extract,$(1)_routed,$(1)_extract_routed)
+rm -f $(B)/reports/$(1)_verdict.txt
+$(3) $(OPENROAD) -threads $(NUM_THREADS) -exit flow/eco_check.tcl 2>&1 | tee $(B)/logs/$(1)_check.log
+@case "$$(cat $(B)/reports/$(1)_verdict.txt)" in \
+	accepted) mv $(B)/$(1)_routed.odb $@ ;; \
+	rejected) echo "$(1): the final stage takes $(2).odb"; cp $(B)/$(2).odb $@ ;; \
+	*) echo "$(1): no verdict from flow/eco_check.tcl"; exit 1 ;; \
+esac
+endef
+
 $(B)/stamps/eco2.hash: $(B)/8_eco.odb FORCE
-	$(call stamp,$(B)/8_eco.odb flow/eco_round2.tcl flow/eco_clean.tcl flow/eco_clear.tcl flow/eco_check.tcl flow/extract.tcl flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES),$(CORNERS) $(LOOP_RESERVE_NS) $(LOOP_REGISTER_PATTERN) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES) $(ANTENNA_ROUNDS) $(ECO_ROUND2_SETUP_MARGIN_NS) $(ECO_ROUND2_CELL_LIMIT) $(ECO_ROUND2_CLOCK_SLEW_NS) $(ECO_ROUND2_CLOCK_REPEATER) $(ECO_ROUND2_HOLD_MARGIN_NS) $(ECO_CLOCK_PIN_SLEW_NS))
+	$(call stamp,$(B)/8_eco.odb $(ROUND_SCRIPTS),$(ROUND_SETTINGS) $(ECO2))
 
 $(B)/8_eco2.odb: $(B)/stamps/eco2.hash
-	$(call extract,8_eco,8_eco2_extract)
-	$(ECO2) $(OPENROAD) -threads $(NUM_THREADS) -exit flow/eco_round2.tcl 2>&1 | tee $(B)/logs/8_eco2.log
-	$(ECO2) $(OPENROAD) -threads $(NUM_THREADS) -exit flow/eco_clean.tcl 2>&1 | tee $(B)/logs/8_eco2_clean.log
-	$(ECO2) $(OPENROAD) -threads $(NUM_THREADS) -exit flow/eco_clear.tcl 2>&1 | tee $(B)/logs/8_eco2_clear.log
-	$(call extract,8_eco2_routed,8_eco2_extract_routed)
-	rm -f $(B)/reports/8_eco2_verdict.txt
-	$(ECO2) $(OPENROAD) -threads $(NUM_THREADS) -exit flow/eco_check.tcl 2>&1 | tee $(B)/logs/8_eco2_check.log
-	@case "$$(cat $(B)/reports/8_eco2_verdict.txt)" in \
-		accepted) mv $(B)/8_eco2_routed.odb $@ ;; \
-		rejected) echo "eco round 2: the final stage takes the first round's database"; cp $(B)/8_eco.odb $@ ;; \
-		*) echo "eco round 2: no verdict from flow/eco_check.tcl"; exit 1 ;; \
-	esac
+	$(call eco_round,8_eco2,8_eco,$(ECO2))
 
 eco2: $(B)/8_eco2.odb
 
+$(B)/stamps/eco3.hash: $(B)/8_eco2.odb FORCE
+	$(call stamp,$(B)/8_eco2.odb $(ROUND_SCRIPTS),$(ROUND_SETTINGS) $(ECO3))
+
+$(B)/8_eco3.odb: $(B)/stamps/eco3.hash
+	$(call eco_round,8_eco3,8_eco2,$(ECO3))
+
+eco3: $(B)/8_eco3.odb
+
 # final database, netlists, parasitics and GDS
-$(B)/stamps/final.hash: $(B)/8_eco2.odb FORCE
-	$(call stamp,$(B)/8_eco2.odb flow/final.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(VIEW_EXTRACTION_RULES) $(KLAYOUT_TECH) $(CELL_GDS) $(SRAM_GDS),$(CORNERS) $(VIEW_CORNERS))
+$(B)/stamps/final.hash: $(B)/8_eco3.odb FORCE
+	$(call stamp,$(B)/8_eco3.odb flow/final.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(VIEW_EXTRACTION_RULES) $(KLAYOUT_TECH) $(CELL_GDS) $(SRAM_GDS),$(CORNERS) $(VIEW_CORNERS))
 
 $(B)/9_final.gds: $(B)/stamps/final.hash
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/final.tcl 2>&1 | tee $(B)/logs/9_final.log

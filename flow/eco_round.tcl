@@ -1,9 +1,11 @@
-# Second ECO round on the extracted result of the first
+# Further ECO round on the extracted result of the one before
 
 set build $::env(BUILD_DIR)
 set reports $build/reports
 set stage $::env(ECO_STAGE)
-set stage_input $build/8_eco.odb
+set input $::env(ECO_INPUT)
+set round $::env(ECO_ROUND)
+set stage_input $build/$input.odb
 source flow/load_corners.tcl
 source flow/reports.tcl
 set block [ord::get_db_block]
@@ -18,9 +20,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# read the first round's extracted parasitics
+# read the last round's extracted parasitics
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $build/8_eco_$corner.spef
+    read_spef -corner $corner $build/${input}_$corner.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -36,7 +38,7 @@ unset_case_analysis [get_ports scan_en]
 set before [timing_figures]
 dict set before "antenna nets" [check_antennas -report_file $reports/${stage}_before_antennas.txt]
 dict for {name value} $before {
-    puts "eco round 2: before, $name $value"
+    puts "eco round $round: before, $name $value"
 }
 set file [open $reports/${stage}_before_figures.tcl w]
 puts $file [list set before $before]
@@ -78,9 +80,9 @@ proc changed_cells {cells} {
 }
 proc report_changes {cells when} {
     set count [llength [changed_cells $cells]]
-    puts "eco round 2: $when, $count cells added, resized or moved"
-    if {$count > $::env(ECO_ROUND2_CELL_LIMIT)} {
-        error "eco round 2: $count cells changed $when, more than the limit of $::env(ECO_ROUND2_CELL_LIMIT)"
+    puts "eco round $::round: $when, $count cells added, resized or moved"
+    if {$count > $::env(ECO_ROUND_CELL_LIMIT)} {
+        error "eco round $::round: $count cells changed $when, more than the limit of $::env(ECO_ROUND_CELL_LIMIT)"
     }
     return $count
 }
@@ -89,7 +91,7 @@ proc report_changes {cells when} {
 # Nets that keep their pins keep their extracted parasitics.
 est::set_parasitics_src placement
 
-# repeat long clock nets over the slew limit
+# repeat long nets over the slew limit
 # Two nets that the tree's stage built carry 0.41 to 0.42 pF of wire from a
 # clkbuf_16 and leave 58 pins over the limit: the branch clknet_core4_0, and
 # the feed of u_gram2's read port, which is never selected, with 47 antenna
@@ -97,20 +99,43 @@ est::set_parasitics_src placement
 # and its loads' centre, driving every load. Its antenna diodes are taken
 # off first, since they would pull the new driver's net back along the old
 # route, and the antenna rounds add what the new routes need.
+# A signal net is repeated in the same way only where its driver is one of
+# the largest buffers, which the slew repair cannot size up and whose net it
+# judges from placement. In run E20 the buf_16 wire38350 drove net38332 over
+# 910 um to place20194 and its diodes at 0.98 ns.
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set diode [[ord::get_db] findMaster $::env(DIODE_CELL)]
+set signal_drivers [expr {$::env(ECO_ROUND_SIGNAL_SLEW_NS) eq "" ? {} : $::env(ECO_ROUND_SIGNAL_DRIVERS)}]
 set repeated {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    if {[$net isSpecial]} {
         continue
     }
     set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    if {$clock} {
+        set limit $::env(ECO_ROUND_CLOCK_SLEW_NS)
+        set repeater $::env(ECO_ROUND_CLOCK_REPEATER)
+    } elseif {[lsearch -exact $signal_drivers [[[$driver getInst] getMaster] getName]] >= 0} {
+        set limit $::env(ECO_ROUND_SIGNAL_SLEW_NS)
+        set repeater $::env(ECO_ROUND_SIGNAL_REPEATER)
+    } else {
+        continue
+    }
     set loads {}
     set diodes {}
     set worst 0.0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            set driver $iterm
+            continue
         } elseif {[[$iterm getInst] getMaster] eq $diode} {
             lappend diodes [$iterm getInst]
         } else {
@@ -122,7 +147,7 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {$driver eq "NULL" || $worst <= $::env(ECO_ROUND2_CLOCK_SLEW_NS)} {
+    if {$worst <= $limit || [llength $loads] == 0} {
         continue
     }
     foreach inst $diodes {
@@ -137,18 +162,20 @@ foreach net [$block getNets] {
         set y1 [expr {$y1 + $y / double([llength $loads])}]
     }
     set name [$net getName]
-    insert_buffer -buffer_cell $::env(ECO_ROUND2_CLOCK_REPEATER) -load_pins $loads \
+    insert_buffer -buffer_cell $repeater -load_pins $loads \
         -location [list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]] \
         -buffer_name ${name}_repeater -net_name ${name}_repeated
-    foreach new [$block getNets] {
-        if {[string match ${name}_repeated* [$new getName]]} {
-            $new setSigType CLOCK
+    if {$clock} {
+        foreach new [$block getNets] {
+            if {[string match ${name}_repeated* [$new getName]]} {
+                $new setSigType CLOCK
+            }
         }
     }
     lappend repeated $name
-    puts [format "eco round 2: %s at %.3f ns repeated, %d loads, %d antenna diodes taken off" $name $worst [llength $loads] [llength $diodes]]
+    puts [format "eco round $round: %s at %.3f ns repeated, %d loads, %d antenna diodes taken off" $name $worst [llength $loads] [llength $diodes]]
 }
-report_changes $cells "after repeating clock nets"
+report_changes $cells "after repeating long nets"
 
 # close the gaps in the antenna diodes' numbers
 # The antenna repair names a new diode by the count of those in the block,
@@ -214,7 +241,7 @@ foreach object $kept {
     $object setDoNotTouch 1
 }
 set_dont_use [get_lib_cells {sky130_fd_sc_hd__dl[rx]* sky130_fd_sc_hd__*dlclkp*}]
-puts "eco round 2: [llength $kept] clock nets, clock buffers, SRAM pin drivers and their nets held"
+puts "eco round $round: [llength $kept] clock nets, clock buffers, SRAM pin drivers and their nets held"
 
 # take out the fill
 foreach inst [$block getInsts] {
@@ -240,18 +267,26 @@ set loop_data_pins [get_pins $::env(LOOP_REGISTER_PATTERN)/D]
 set loop_budget [expr {[get_property [get_clocks core_clk] period] - $::env(LOOP_RESERVE_NS) - 0.4}]
 set_max_delay $loop_budget -from $loop_registers -to [all_registers -data_pins]
 set_max_delay $loop_budget -to $loop_data_pins
-repair_timing -setup -setup_margin $::env(ECO_ROUND2_SETUP_MARGIN_NS) -sequence sizeup,swap \
+repair_timing -setup -setup_margin $::env(ECO_ROUND_SETUP_MARGIN_NS) -sequence sizeup,swap \
     -skip_buffer_removal -skip_last_gasp -max_utilization 100 -max_iterations 200
 unset_path_exceptions -setup -from $loop_registers -to [all_registers -data_pins]
 unset_path_exceptions -setup -to $loop_data_pins
 unset_case_analysis [get_ports scan_en]
 report_changes $cells "after sizing for setup"
 
+# repair slew again after the sizing
+# A load that the sizing enlarges can take its driver over the limit. In run
+# E20 the nor2b_1 _074063_ drove the xnor2_4 that round 2 had sized at 0.83 ns.
+if {$::env(ECO_ROUND_SLEW_AFTER_SETUP)} {
+    repair_design -max_utilization 100 -slew_margin 10 -cap_margin 10
+    report_changes $cells "after the second slew repair"
+}
+
 # repair hold at both corners
 # The repeaters move the arrival of clknet_core4_0's branch buffers. The
 # margin is below the first round's, whose fast-corner hold was +0.035 ns,
 # so that only the paths that the repeaters move get buffers.
-repair_timing -hold -hold_margin $::env(ECO_ROUND2_HOLD_MARGIN_NS) -max_utilization 100
+repair_timing -hold -hold_margin $::env(ECO_ROUND_HOLD_MARGIN_NS) -max_utilization 100
 report_changes $cells "after the hold repair"
 report_corners ${stage}_repair
 foreach object $kept {
@@ -304,7 +339,7 @@ dict for {name flag} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco round 2: [dict size $touched] nets to route again"
+puts "eco round $round: [dict size $touched] nets to route again"
 
 # unroute signal nets still over the slew limit
 # Most of them were taken far from their box by the first round's route,
@@ -327,7 +362,7 @@ while {[gets $file line] >= 0} {
         set pin [get_pins -quiet [regsub -all {([][])} $name {\\\1}]]
     }
     if {$pin eq ""} {
-        error "eco round 2: pin $name of the slew report not found"
+        error "eco round $round: pin $name of the slew report not found"
     }
     set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]
@@ -339,7 +374,7 @@ while {[gets $file line] >= 0} {
     incr slow_nets
 }
 close $file
-puts "eco round 2: $slow_nets signal nets over the slew limit to route again"
+puts "eco round $round: $slow_nets signal nets over the slew limit to route again"
 
 # route them globally without rounds against overflow
 # The rounds rip up the changed nets where the routed block leaves the grid
@@ -381,7 +416,7 @@ dict for {name flag} $touched {
         set worst_net $name
     }
 }
-puts [format "eco round 2: %d rerouted nets have guides over 20 um outside their pins' box, worst %.1f um (%s)" \
+puts [format "eco round $round: %d rerouted nets have guides over 20 um outside their pins' box, worst %.1f um (%s)" \
     $outside_nets [expr {$worst / 1000.0}] $worst_net]
 
 # fill the rows and route in detail among the kept wires
@@ -397,4 +432,4 @@ set violations [drt::detailed_route_num_drvs]
 set file [open $reports/${stage}_route_figures.tcl w]
 puts $file [list set routed [dict create "router violations" $violations "changed cells" [llength [changed_cells $cells]]]]
 close $file
-puts "eco round 2: $violations router violations after routing"
+puts "eco round $round: $violations router violations after routing"
