@@ -125,18 +125,23 @@ ECO_ROUND2_CLOCK_REPEATER = sky130_fd_sc_hd__clkbuf_16
 ECO_ROUND2_HOLD_MARGIN_NS = 0.02
 
 # Third ECO round on the second round's extraction
-# Round 2 left setup 0.089 ns short on a net whose new route came out 30 fF
-# over its estimate, and 14 slew pins on two nets (run E20). A signal net
-# driven by one of these buffers gets a repeater above this slew at ss.
-ECO_ROUND3_SETUP_MARGIN_NS = 0.1
+# Round 2 left setup 0.089 ns short on 2 endpoints and 14 slew pins on two
+# nets (run E20). The round moves clocks for useful skew and sizes only what
+# still fails, since sizing to a margin changed 114 nets whose routes cost
+# more than the margin in a trial (E21). A signal net driven by one of these
+# buffers gets a repeater over the slew limit at ss, and the nets that the
+# detailed route leaves are routed again in their own guides.
+ECO_ROUND3_SETUP_MARGIN_NS = 0
 ECO_ROUND3_CELL_LIMIT = 300
 ECO_ROUND3_CLOCK_SLEW_NS = 0.7
 ECO_ROUND3_CLOCK_REPEATER = sky130_fd_sc_hd__clkbuf_16
 ECO_ROUND3_HOLD_MARGIN_NS = 0.02
-ECO_ROUND3_SIGNAL_SLEW_NS = 0.7
+ECO_ROUND3_SIGNAL_SLEW_NS = 0.75
 ECO_ROUND3_SIGNAL_DRIVERS = sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
 ECO_ROUND3_SIGNAL_REPEATER = sky130_fd_sc_hd__buf_16
 ECO_ROUND3_SLEW_AFTER_SETUP = 1
+ECO_ROUND3_SKEW = 1
+ECO_ROUND3_CLEAN_GUIDES = keep
 
 # Final views
 EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre

@@ -47,7 +47,20 @@ set route_options [list -output_drc $reports/${stage}_drc.rpt -drc_report_iter_s
 # Their guides crossed an SRAM's blocked layers after the few rounds of the
 # ECO stage (clknet_canc_2 over u_gram1 in run E13). The global router routes
 # only the nets without wires, on the grid that the other nets' wires leave.
-if {[dict size $nets] > 0} {
+# A later round keeps their guides instead and routes them in detail only:
+# in a trial of round 3 the stock rounds gave 6 two- and three-pin nets
+# 13,931 um of wire, up to 2.76 ns of slew.
+set keep_guides [expr {[info exists ::env(ECO_CLEAN_GUIDES)] && $::env(ECO_CLEAN_GUIDES) eq "keep"}]
+if {[dict size $nets] > 0 && $keep_guides} {
+    dict for {name net} $nets {
+        puts "eco clean: routing $name again in its guides"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route {*}$route_options
+    set violations [drt::detailed_route_num_drvs]
+} elseif {[dict size $nets] > 0} {
     set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
     foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
         set_global_routing_layer_adjustment $layer $adjustment

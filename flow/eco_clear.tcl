@@ -63,11 +63,15 @@ for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
     puts "eco clear: round $round, [llength $boxes] violation boxes, [dict size $nets] nets to route again: [join [dict keys $nets] { }]"
 
     # route them again
-    set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
-    foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
-        set_global_routing_layer_adjustment $layer $adjustment
+    # A round that keeps the guides of the nets it routes again, as the clean
+    # step does, routes them in detail only.
+    if {![info exists ::env(ECO_CLEAN_GUIDES)] || $::env(ECO_CLEAN_GUIDES) ne "keep"} {
+        set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+        foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+        global_route -allow_congestion -verbose -congestion_report_file $reports/${stage}_clear_congestion.rpt
     }
-    global_route -allow_congestion -verbose -congestion_report_file $reports/${stage}_clear_congestion.rpt
     detailed_route {*}$route_options
     set violations [drt::detailed_route_num_drvs]
     set reach [expr {$reach * 2}]

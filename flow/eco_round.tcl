@@ -4,7 +4,7 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 set stage $::env(ECO_STAGE)
 set input $::env(ECO_INPUT)
-set round $::env(ECO_ROUND)
+set round_number $::env(ECO_ROUND)
 set stage_input $build/$input.odb
 source flow/load_corners.tcl
 source flow/reports.tcl
@@ -38,7 +38,7 @@ unset_case_analysis [get_ports scan_en]
 set before [timing_figures]
 dict set before "antenna nets" [check_antennas -report_file $reports/${stage}_before_antennas.txt]
 dict for {name value} $before {
-    puts "eco round $round: before, $name $value"
+    puts "eco round $round_number: before, $name $value"
 }
 set file [open $reports/${stage}_before_figures.tcl w]
 puts $file [list set before $before]
@@ -80,9 +80,9 @@ proc changed_cells {cells} {
 }
 proc report_changes {cells when} {
     set count [llength [changed_cells $cells]]
-    puts "eco round $::round: $when, $count cells added, resized or moved"
+    puts "eco round $::round_number: $when, $count cells added, resized or moved"
     if {$count > $::env(ECO_ROUND_CELL_LIMIT)} {
-        error "eco round $::round: $count cells changed $when, more than the limit of $::env(ECO_ROUND_CELL_LIMIT)"
+        error "eco round $::round_number: $count cells changed $when, more than the limit of $::env(ECO_ROUND_CELL_LIMIT)"
     }
     return $count
 }
@@ -173,7 +173,7 @@ foreach net [$block getNets] {
         }
     }
     lappend repeated $name
-    puts [format "eco round $round: %s at %.3f ns repeated, %d loads, %d antenna diodes taken off" $name $worst [llength $loads] [llength $diodes]]
+    puts [format "eco round $round_number: %s at %.3f ns repeated, %d loads, %d antenna diodes taken off" $name $worst [llength $loads] [llength $diodes]]
 }
 report_changes $cells "after repeating long nets"
 
@@ -198,6 +198,27 @@ foreach number [lsort -integer [dict keys $numbers]] {
         dict set numbers $next [dict get $numbers $number]
         incr next
     }
+}
+
+# move single registers' clocks for useful skew
+# The first round's step (flow/eco_skew.tcl) runs here on extracted wire, for
+# the few endpoints that sizing and its new routes left short (0.089 ns after
+# round 2, whose sizing to +0.014 ns on the estimate came out at -0.110 ns
+# once its 114 nets were routed again in a trial of round 3). A delay cell on
+# a register's clock pin changes one short stub only. The loop keeps its
+# reserve, as in the sizing below.
+if {$::env(ECO_ROUND_SKEW)} {
+    set_case_analysis 0 [get_ports scan_en]
+    set loop_registers [get_cells $::env(LOOP_REGISTER_PATTERN)]
+    set loop_data_pins [get_pins $::env(LOOP_REGISTER_PATTERN)/D]
+    set loop_budget [expr {[get_property [get_clocks core_clk] period] - $::env(LOOP_RESERVE_NS) - 0.4}]
+    set_max_delay $loop_budget -from $loop_registers -to [all_registers -data_pins]
+    set_max_delay $loop_budget -to $loop_data_pins
+    source flow/eco_skew.tcl
+    unset_path_exceptions -setup -from $loop_registers -to [all_registers -data_pins]
+    unset_path_exceptions -setup -to $loop_data_pins
+    unset_case_analysis [get_ports scan_en]
+    report_changes $cells "after the clock moves"
 }
 
 # hold the clock tree and the SRAM pin drivers
@@ -241,7 +262,7 @@ foreach object $kept {
     $object setDoNotTouch 1
 }
 set_dont_use [get_lib_cells {sky130_fd_sc_hd__dl[rx]* sky130_fd_sc_hd__*dlclkp*}]
-puts "eco round $round: [llength $kept] clock nets, clock buffers, SRAM pin drivers and their nets held"
+puts "eco round $round_number: [llength $kept] clock nets, clock buffers, SRAM pin drivers and their nets held"
 
 # take out the fill
 foreach inst [$block getInsts] {
@@ -339,7 +360,7 @@ dict for {name flag} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco round $round: [dict size $touched] nets to route again"
+puts "eco round $round_number: [dict size $touched] nets to route again"
 
 # unroute signal nets still over the slew limit
 # Most of them were taken far from their box by the first round's route,
@@ -362,7 +383,7 @@ while {[gets $file line] >= 0} {
         set pin [get_pins -quiet [regsub -all {([][])} $name {\\\1}]]
     }
     if {$pin eq ""} {
-        error "eco round $round: pin $name of the slew report not found"
+        error "eco round $round_number: pin $name of the slew report not found"
     }
     set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]
@@ -374,7 +395,7 @@ while {[gets $file line] >= 0} {
     incr slow_nets
 }
 close $file
-puts "eco round $round: $slow_nets signal nets over the slew limit to route again"
+puts "eco round $round_number: $slow_nets signal nets over the slew limit to route again"
 
 # route them globally without rounds against overflow
 # The rounds rip up the changed nets where the routed block leaves the grid
@@ -416,7 +437,7 @@ dict for {name flag} $touched {
         set worst_net $name
     }
 }
-puts [format "eco round $round: %d rerouted nets have guides over 20 um outside their pins' box, worst %.1f um (%s)" \
+puts [format "eco round $round_number: %d rerouted nets have guides over 20 um outside their pins' box, worst %.1f um (%s)" \
     $outside_nets [expr {$worst / 1000.0}] $worst_net]
 
 # fill the rows and route in detail among the kept wires
@@ -432,4 +453,4 @@ set violations [drt::detailed_route_num_drvs]
 set file [open $reports/${stage}_route_figures.tcl w]
 puts $file [list set routed [dict create "router violations" $violations "changed cells" [llength [changed_cells $cells]]]]
 close $file
-puts "eco round $round: $violations router violations after routing"
+puts "eco round $round_number: $violations router violations after routing"

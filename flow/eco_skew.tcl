@@ -25,6 +25,8 @@
 # misses the wire's resistance.
 
 set skew_corner [lindex $::env(CORNERS) 0]
+# a later round names its cells apart from the first round's
+set skew_prefix [expr {[info exists ::env(ECO_SKEW_PREFIX)] ? $::env(ECO_SKEW_PREFIX) : "eco_skew"}]
 set skew_units [[ord::get_db_tech] getDbUnitsPerMicron]
 
 proc skew_pin_location {iterm} {
@@ -260,7 +262,7 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
         skew_record_wire [[$inst findITerm CLK] getNet]
         set leaf_net [[$inst findITerm CLK] getNet]
         insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell $::env(ECO_SKEW_DELAY_CELL) \
-            -buffer_name eco_skew_delay_${round}_$moves -net_name eco_skew_clock_${round}_$moves \
+            -buffer_name ${skew_prefix}_delay_${round}_$moves -net_name ${skew_prefix}_clock_${round}_$moves \
             -location [list [expr {$x / $skew_units}] [expr {$y / $skew_units}]]
         [[$inst findITerm CLK] getNet] setSigType CLOCK
         skew_load_wire $leaf_net 0
