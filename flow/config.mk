@@ -141,6 +141,11 @@ ECO_ROUND3_SIGNAL_DRIVERS = sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
 ECO_ROUND3_SIGNAL_REPEATER = sky130_fd_sc_hd__buf_16
 ECO_ROUND3_SLEW_AFTER_SETUP = 1
 ECO_ROUND3_SKEW = 1
+# A register clocked later keeps this slack at its output. The round acts on
+# extracted wire and the delayed register's paths keep their routes, so this
+# is half the first round's margin. At 0.3 ns the delay that
+# u_canc.lower_re_q[21]_reg needs was refused (0.444 ns at its Q on E20).
+ECO_ROUND3_SKEW_SLACK_NS = 0.15
 ECO_ROUND3_CLEAN_GUIDES = keep
 
 # Final views
