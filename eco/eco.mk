@@ -114,7 +114,7 @@ eco-views: $(ECO_VIEWS)/.done
 # own checks of the ECO layout: scan shift through its chains and the loop's slack
 # The ECO's damping uses the loop's reserve, so its loop check asks for a slack
 # of zero or more.
-ECO_CHECKS_DIR := build/eco/checks
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
 .PHONY: eco-scan-shift eco-loop-reserve
 
 eco-scan-shift:

@@ -67,6 +67,8 @@ E20   2026-12-25  dfcbcbd  ECO round 2 on E17  -0.089  -0.175   +0.034  n/a     
 W9    2026-12-25  dfcbcbd  whole sign-off      -0.089  -0.175   +0.035  n/a       0    560,440  closure_round2.rst
 V3    2026-12-25  dfcbcbd  hand-off views      -0.089  n/a      +0.036  n/a       n/a  560,440  closure_round2.rst
 DF7   2026-12-25  915c7d2  ECO detailed route  n/a     n/a      n/a     n/a       269  n/a      eco_layout.rst
+DF8   2026-12-25  0202bac  ECO detailed route  -7.292  -587.35  +0.033  n/a       56   n/a      eco_layout.rst
+DF9   2026-12-25  f6109f7  ECO global route    -0.809  -16.39   n/a     n/a       n/a  n/a      eco_layout.rst
 P11c  2026-12-23  26bbc20  detailed placement  -0.764  n/a      n/a     n/a       n/a  560,440  closure_routing.rst
 C11c  2026-12-23  26bbc20  clock tree          -0.674  -6.63    +0.051  n/a       n/a  560,440  closure_routing.rst
 G11c  2026-12-23  26bbc20  global route        -0.652  -20.48   +0.049  0         n/a  560,440  closure_routing.rst
@@ -119,3 +121,8 @@ for that, so the final database is D14's routed one again, signed off as W6.
 
 DF3 is the damped-feedback ECO on D14's final database, with its views; its WNS, TNS and hold
 are sign-off's (build/signoff/eco) and its DRC column the router's violations.
+
+DF8 and DF9 ran on branches eco-df8 and eco-df9, which are not merged, on a copy of E20's final
+database. DF8's figures come from its own ss and ff extraction of a database with 56 router
+violations, and DF9's from the stage's estimate after legalization, since it was stopped after
+its global route.

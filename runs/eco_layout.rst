@@ -405,3 +405,46 @@ slowly on the forced guides: 186 violations at pass 11 in DF6 (DF4 had none), an
 passes in DF7, whose two antenna rounds left 269, and DF7 was stopped during the extra route
 that follows them. Nothing of either run was extracted or signed off, and the ECO revision
 has not been rebuilt on E20, the base revision's present final database.
+
+Detours through the canceller's channel junction: runs DF8 and DF9
+------------------------------------------------------------------
+
+DF8 and DF9 ran the ECO stage on a copy of E20's final database (``ECO_BASE=build/e20base``,
+6 threads), with the incremental global route of the changed nets ended without rounds against
+overflow (``-congestion_iterations 0``), as in the base's second ECO round. DF8 (branch
+eco-df8, commit 0202bac) also took the trial changes of DF6 and DF7 without their pin-box
+guides. DF9 (branch eco-df9, commit f6109f7) kept main's placement and sizing (DF4's) and adds
+a step that routes again the nets that the antenna rounds leave with violations. Neither
+branch is merged.
+
+DF8 ran to the end of its detailed route and stopped at 56 router violations, all on one net
+(``net38375``, between the repair buffers wire38393 and wire38392) whose met2 guide, made by the
+first antenna round's route, crossed u_mf0's obstructions. Its ss and ff extraction, read by the
+final timing script and the loop reserve report, gave::
+
+   eco_damp: 65 changed nets with guides over 20 um outside their pins' box: u_canc.operand_lower\[5\] 618 um, ...
+   eco_damp: 56 router violations after routing
+   eco_damp: 292 cells added, resized or moved, limit 300
+   9_final: ss_100C_1v60 setup WNS -7.292 ns, TNS -587.352 ns
+
+The band update fell to -6.650 ns, through the base cell ``_086009_`` (o21ai_4) driving
+0.556 pF. ``u_canc.operand_lower[5]`` has its pins within 150 x 90 um and 2,598 um of wire, in a
+loop round u_mf0. DF9 was stopped after its global route, since 41 changed nets left their box
+(7 by over 100 um, worst ``net38357`` at 605 um), which the stage's lines show before its
+detailed route::
+
+   eco_damp: after legalization, 292 added, 4 resized, 0 moved, 90 rewired, 0 removed cells
+   9_eco_legal: ss_100C_1v60 setup WNS -0.809 ns, TNS -16.394 ns
+   eco_damp: 41 changed nets with guides over 20 um outside their pins' box: net38357 605 um, net38345 587 um, ...
+
+The detoured nets are the same connections in DF4, DF8 and DF9. Bits 5 and 15 of
+``u_canc.operand_lower`` are driven from the junction of the u_sd/u_mf0 and u_mf0/u_gram1
+channels (``_086009_`` at (1426, 568) um and ``_085864_`` at (1409, 571) um), and so are the
+trees after them. The damped part sits about 270 um west, so each bit goes out and back, and the
+damped signs and the enable go to the far buffers in the same junction. In the base, 123 met3
+and 129 met1 wires cross x = 1350 um in the 100 um channel, against about 147 tracks on each.
+A plain global route of DF9's 428 unwired nets with the stock 50 rounds gave the same 7 nets
+over 100 um, with 16 overflow left in gcells of zero capacity at (1380 to 1463, 517 to 552) um.
+The rounds against overflow are therefore not the cause. The damped parts' connections into that
+junction must move out of it, or the base's nets through it must. Neither has been tried, and
+DF4's figures stay the ECO revision's last signed-off ones.
