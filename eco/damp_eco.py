@@ -504,15 +504,13 @@ diodes_added = 0
 for round_index in range(1, 5):
     if not violating:
         break
-    pins = []
-    for name in violating:
-        pins += [iterm.getInst().getBBox() for iterm in block.findNet(name).getITerms()]
+    # take out the fill
+    # With the fill taken out only within 25 um of the nets' pins, the second
+    # round found no site for three diodes (DPL-0036, run DF10), so every
+    # fill cell goes, as in the base's antenna rounds.
     for inst in list(block.getInsts()):
         if is_fill(inst):
-            box = inst.getBBox()
-            if any(box.xMax() > pin.xMin() - margin and box.xMin() < pin.xMax() + margin
-                   and box.yMax() > pin.yMin() - margin and box.yMin() < pin.yMax() + margin for pin in pins):
-                odb.dbInst_destroy(inst)
+            odb.dbInst_destroy(inst)
     diodes_before = diode_count()
     tcl("repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 10 -allow_congestion")
     added = diode_count() - diodes_before
