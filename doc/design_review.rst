@@ -108,8 +108,9 @@ row names a run's figure only where that figure decides the row.
        window loaded from ``u_sd`` and the previous-symbol operand, and fails below 2.5 ns;
        ``make loop-reserve-bad`` must fail on the SPEF with the decision registers' nets at 50
        times their capacitance. It gives +1.966 ns on D9, +2.422 ns on D10
-       (``runs/closure.rst``) and +2.616 ns on D11b (``runs/closure_routing.rst``), so the
-       reserve is met on the current routed run
+       (``runs/closure.rst``), +2.616 ns on D11b (``runs/closure_routing.rst``) and +2.919 ns
+       on the final database of run E22 in W10's own checks (``runs/closure_round3.rst``), so
+       the reserve is met on the signed-off base
    * - R8
      - The macros' typical Liberty limits ``addr0`` and ``wmask0`` to a 40 ps transition. At ss
        a buf_12 gives 43 to 47 ps, and the address nets run up to 2 mm.
@@ -193,8 +194,9 @@ row names a run's figure only where that figure decides the row.
          the model with the Lprev term damped
        * the previous-symbol figure of ``make loop-reserve``, from the decision registers
          through ``operand_lower`` to each row's ``operand_lower_q``: +6.036 ns on D9,
-         +4.150 ns on D10 (``runs/closure.rst``) and +4.151 ns on D11b
-         (``runs/closure_routing.rst``)
+         +4.150 ns on D10 (``runs/closure.rst``), +4.151 ns on D11b
+         (``runs/closure_routing.rst``) and +3.937 ns on E22 in W10's own checks
+         (``runs/closure_round3.rst``)
    * - S5
      - After a rejected parameter block, the next slot could run its matched filter on the
        antenna samples that were sent for the rejected slot.

@@ -6,17 +6,15 @@ places three copies of it, one per carrier. It comes in two revisions with the s
 and port budgets: the base revision, and the damped-feedback ECO revision described at the end
 of this guide.
 
-Neither revision is signed off. The base revision's final database is that of run E20, a
-second ECO round on the result of the first (run E17), accepted by its check
-(``runs/closure_round2.rst``). The round's own extraction gives the current estimate: setup
--0.089 ns (TNS -0.175 ns) at ss_100C_1v60, hold +0.206 ns at ss and +0.034 ns at ff_n40C_1v95,
-14 slew pins over 0.75 ns at ss, no antenna net and no register clock pin over 0.217 ns of slew
-at ss. The whole sign-off run on it, W9, ended in ``SIGNOFF OPEN`` with the same setup figure
-(2 endpoints) and 14 slew pins open, and passed every other check. The sign-off run of the ECO
-revision, on the layout of run DF4, ended in ``SIGNOFF FAIL`` on slack (-3.010 ns) and
-electrical (``runs/eco_layout.rst``). The open items
-are listed in ``signoff/pending`` and the README. Figures given without a run are targets of the
-specification, and what is seen at the ports and registers is specified in :doc:`interface`.
+The base revision is signed off. Its final database is that of run E22, the third of the ECO
+rounds on the routed block (``runs/closure_round3.rst``), and the whole sign-off run on it, W10,
+ended in ``SIGNOFF PASS``: setup +0.027 ns at ss_100C_1v60, hold +0.035 ns at ff_n40C_1v95 and
++0.206 ns at ss, no pin over the slew or capacitance limits, no antenna net, and the kit's DRC and
+LVS clean with the SRAMs as black boxes. The ECO revision is not signed off. The sign-off run of
+its layout of run DF4 ended in ``SIGNOFF FAIL`` on slack (-3.010 ns) and electrical
+(``runs/eco_layout.rst``). Its open items are listed in ``signoff/pending`` and the README.
+Figures given without a run are targets of the specification, and what is seen at the ports and
+registers is specified in :doc:`interface`.
 
 Instances on the chip
 ---------------------
@@ -196,15 +194,15 @@ block's own, fed over the whole length of its met5 pins.
 ======================================  =========================  ==========================
 Figure                                  Base revision              ECO revision (DF4)
 ======================================  =========================  ==========================
-power of one copy                       164.3 mW (W9)              164.10 mW
+power of one copy                       164.3 mW (W10)             164.10 mW
 of which in the SRAM macros             108.20 mW (W8)             108.20 mW
-three copies                            492.9 mW (W9)              492.3 mW
-static drop on ``VPWR``                 0.084% (1.51 mV, W9)       0.101% (1.82 mV)
-static drop on ``VGND``                 0.167% (3.01 mV, W9)       0.190% (3.43 mV)
+three copies                            492.9 mW (W10)             492.3 mW
+static drop on ``VPWR``                 0.084% (1.51 mV, W10)      0.101% (1.82 mV)
+static drop on ``VGND``                 0.167% (3.00 mV, W10)      0.190% (3.43 mV)
 share of the 2.5% limit (``VGND``)      6.7%                       7.6%
 ======================================  =========================  ==========================
 
-Every figure in the table is an estimate. W9 is the whole sign-off run on E20's final
+Every figure in the table is an estimate. W10 is the whole sign-off run on E22's final
 database, W8 the one on E17's, and DF4's ran on D14's.
 
 The specification allows 2.5% of the supply as static IR drop on each rail, and the drop in your
@@ -222,7 +220,7 @@ The block contains 16 scan chains, each on one clock. ``scan_in[i]`` feeds chain
 inactive and run both clocks at 25 MHz in phase. ``scan_en`` is also the test enable of the five
 clock gates. In the base revision chains 0 to 14 hold 459 or 460 flops on ``core_clk`` and
 chain 15 the 41 flops of ``cfg_clk`` (``build/flow/reports/scan_chains.json``), and DF4 adds one
-flop to chains 8, 11 and 15. ``make scan-shift`` passed on E17's final database among W8's own
+flop to chains 8, 11 and 15. ``make scan-shift`` passed on E22's final database among W10's own
 checks. The scan shift check passed on DF4.
 
 In the RTL ``scan_out`` is tied low, because the chains are stitched in the layout. Use the
@@ -257,7 +255,7 @@ obstructions. Do not use it.
 ============  ==================================  =========================  =============================
 Revision      Make target                         Folder                     Last written
 ============  ==================================  =========================  =============================
-base          ``make views``                      ``build/flow/views/``      V3, on E20's final database
+base          ``make views``                      ``build/flow/views/``      V4, on E22's final database
 ECO           ``make eco-layout eco-views``       ``build/eco/flow/views/``  DF4, on D14's final database
 ============  ==================================  =========================  =============================
 
@@ -265,10 +263,10 @@ The SDC files are plain SDC. Every value is written out, and they source no file
 variable or procedure. They name the block's ports, the two reference registers and the SRAM
 library cells of the derates. Both targets end with ``make view-check``, which reads each SDC
 alone in OpenSTA with the kit's cell views, the netlist and each corner's SPEF, and stops on any
-warning other than the black boxes of fill and tap cells. Run V3 is ``make views`` on E20's final database at commit dfcbcbd. Its check gave setup
--0.089 ns and hold 0.208 ns in function mode at ss_100C_1v60, 4.998 ns and 0.036 ns at
+warning other than the black boxes of fill and tap cells. Run V4 is ``make views`` on E22's final database at commit e6efe40. Its check gave setup
+0.027 ns and hold 0.208 ns in function mode at ss_100C_1v60, 4.999 ns and 0.036 ns at
 ff_n40C_1v95, and 17.863 ns of setup in shift mode at ss. The port tables of this guide were read
-from V2, the same target on E17's database, and have not been read again from V3. DF4's check
+from V2, the same target on E17's database, and have not been read again from V4. DF4's check
 gave -3.010 ns and 0.180 ns at ss and 4.998 ns and 0.026 ns at ff in function mode, and DF4's
 sign-off the same setup at ss with 0.178 ns and 0.027 ns of hold.
 
@@ -293,7 +291,7 @@ base revision.
 The ECO is a script on the base revision's final database. To take it, build the base revision
 to its final database in ``build/flow`` and run ``make eco-layout eco-views``, which writes the
 views of the table above into ``build/eco/flow/views/``. DF4 ran on D14's final database, and
-the ECO revision has not yet been rebuilt on E17's or E20's. Nothing changes at the pins. DF4's sign-off found no change of ports, pins, pin
+the ECO revision has not yet been rebuilt on a later one. Nothing changes at the pins. DF4's sign-off found no change of ports, pins, pin
 order, outline or clock tree against D14 beyond the three new clock sinks, and counted 299
 changed cells against the limit of 300: 291 added and 4 resized (295 by the ECO's own count),
 and 4 moved. The port budgets, drivers and loads are those of the base revision. Its Liberty,

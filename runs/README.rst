@@ -66,6 +66,10 @@ E19   2026-12-25  n/a      ECO round 2 on E17  -0.079  -0.079   +0.034  n/a     
 E20   2026-12-25  dfcbcbd  ECO round 2 on E17  -0.089  -0.175   +0.034  n/a       0    560,440  closure_round2.rst
 W9    2026-12-25  dfcbcbd  whole sign-off      -0.089  -0.175   +0.035  n/a       0    560,440  closure_round2.rst
 V3    2026-12-25  dfcbcbd  hand-off views      -0.089  n/a      +0.036  n/a       n/a  560,440  closure_round2.rst
+E21   2026-12-25  8d56bbc  ECO round 3 on E20  -0.110  -0.272   +0.034  n/a       0    560,440  closure_round3.rst
+E22   2026-12-25  76e4967  ECO round 3 on E20  +0.027  0        +0.034  n/a       0    560,440  closure_round3.rst
+W10   2026-12-25  76e4967  whole sign-off      +0.027  0        +0.035  n/a       0    560,440  closure_round3.rst
+V4    2026-12-25  e6efe40  hand-off views      +0.027  n/a      +0.036  n/a       n/a  560,440  closure_round3.rst
 DF7   2026-12-25  915c7d2  ECO detailed route  n/a     n/a      n/a     n/a       269  n/a      eco_layout.rst
 DF8   2026-12-25  0202bac  ECO detailed route  -7.292  -587.35  +0.033  n/a       56   n/a      eco_layout.rst
 DF9   2026-12-25  f6109f7  ECO global route    -0.809  -16.39   n/a     n/a       n/a  n/a      eco_layout.rst
@@ -126,3 +130,8 @@ DF8 and DF9 ran on branches eco-df8 and eco-df9, which are not merged, on a copy
 database. DF8's figures come from its own ss and ff extraction of a database with 56 router
 violations, and DF9's from the stage's estimate after legalization, since it was stopped after
 its global route.
+
+E21 and E22 are the third ECO round on E20; their figures are extracted, and E21's check
+rejected it. W10 is the whole ``signoff run`` on E22, the first to end in ``SIGNOFF PASS``. V4
+writes the base's hand-off views from E22's final database; its slack is that of the written SDC
+read alone.

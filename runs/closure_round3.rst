@@ -104,3 +104,50 @@ Rounds 1 and 2 keep their behaviour: the new steps run only under round 3's sett
 defaults of flow/eco_skew.tcl, flow/eco_clean.tcl and flow/eco_clear.tcl are the former code.
 Their stamps were therefore brought up to date without running those rounds again, so E22
 starts from E20's database as it was built.
+
+Sign-off of E22: run W10
+------------------------
+
+``make signoff-base SIGNOFF_FLAGS=--record NUM_THREADS=8`` (commit 76e4967, with the base's rows
+taken out of signoff/pending) took E22's 8_eco3.odb through the final stage, the own checks and
+the whole sign-off run. A first start with the rows still listed was stopped once slack and
+electrical reported that nothing failed under them. Every own check passed. The loop reserve is
++2.919 ns from and into the decision registers (band update +3.103 ns, window +9.740 ns,
+previous-symbol operand +3.937 ns)::
+
+   PASS  electrical   19 of 19 items passed, 429 s
+   PASS  slack        42 of 42 items passed, 449 s
+   PASS  clocks       16 of 16 items passed, 622 s
+   PASS  power        4 of 4 items passed, 623 s
+   PASS  ir           2 of 2 items passed, 806 s
+   PASS  lvs          11 of 11 items passed, 1399 s
+   PASS  drc          3 of 3 items passed, 2614 s
+   SIGNOFF PASS corvo_jd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst setup path is ``u_canc.digits_q[22]_reg`` to ``u_canc.upper_re_q[19]_reg`` at
++0.027 ns, hold +0.035 ns at ff (``prm_tdata[31]`` to ``u_loader.write_data[31]_reg``), the
+worst register clock pin 123.4 ps at tt, the power 164.3 mW at tt on the workload, and the
+static drop 0.084% on VPWR (1.51 mV) and 0.167% on VGND (3.00 mV), all estimates. The lvs and
+drc checks treat the SRAMs as black boxes, and drc does not check density.
+
+=============================  ================  ================
+Figure                         W9 (E20)          W10 (E22)
+=============================  ================  ================
+setup WNS / TNS at ss (ns)     -0.089 / -0.175   +0.027 / 0
+failing endpoints              2                 0
+hold WNS at ff (ns)            +0.035            +0.035
+slew pins over 0.75 ns at ss   14                0
+worst register clock pin, tt   121.5 ps          123.4 ps
+loop reserve (ns)              +2.919            +2.919
+power at tt (mW)               164.3             164.3
+static drop VPWR / VGND        0.084% / 0.167%   0.084% / 0.167%
+verdict                        SIGNOFF OPEN      SIGNOFF PASS
+=============================  ================  ================
+
+W10 ran on the database that the chain built step by step (D14, then the rounds E17, E20 and
+E22), with the stamps of rounds 1 and 2 brought up to date as described above. A whole
+``make signoff`` from a clean checkout has not been run on this commit.
+
+``make views`` then wrote the base revision's views from E22's final database (run V4, commit
+e6efe40). Its view check read func setup +0.027 ns and hold +0.208 ns at ss_100C_1v60, +4.999 ns
+and +0.036 ns at ff_n40C_1v95, and 17.863 ns of setup in shift mode at ss.

@@ -4,9 +4,9 @@ Corvo-JD is the joint detector of one carrier in a TD-SCDMA uplink base-station 
 
 ![Routed layout](doc/layout.png)
 
-Final database of run E20 (runs/closure_round2.rst), the second ECO round on run E17, drawn by `make picture-final` at commit dfcbcbd: registers coloured by unit (MAC array blue, canceller orange, solver red), other logic cells grey, fill, decap and diode cells left out, the SRAMs as grey blocks and the notch hatched at the northeast. Wires are not drawn.
+Final database of run E22 (runs/closure_round3.rst), the third ECO round, drawn by `make picture-final` at commit 76e4967: registers coloured by unit (MAC array blue, canceller orange, solver red), other logic cells grey, fill, decap and diode cells left out, the SRAMs as grey blocks and the notch hatched at the northeast. Wires are not drawn.
 
-The block is not signed off. The RTL, the testbench, the model, every stage of the flow from synthesis to GDS, both revisions and the base revision's hand-off views are in. The base revision's final database is now the second ECO round's result (run E20, commit dfcbcbd) on the first round's run E17. The round repairs on E17's own extraction, repeats the two long clock nets over the slew limit, sizes the setup paths, and routes only the changed nets, without the global router's rounds against overflow, which had detoured them by up to 770 um (run E18). On its own extraction E20 has setup -0.089 ns on two canceller endpoints at ss (-0.364 ns on E17), hold met, 14 slew pins over the limit (97 on E17), no antenna net and no register clock pin over the clock slew limit. The own checks pass, with the solver loop's reserve at +2.919 ns (runs/closure_round2.rst). The whole `signoff` run on it (W9) ends in `SIGNOFF OPEN` on slack (-0.089 ns, 2 endpoints) and electrical (14 pins) alone. The damped-feedback ECO revision exists as patches of the RTL, model and testbench that pass its bench, mutants and coverage, and its layout stage (`make eco-layout`) builds it on the base's final database. Its last finished run, DF4 on D14's final database, passes sign-off's antenna, drc, lvs, frozen, equiv and goals checks (295 cells against 300) and fails slack (-3.010 ns) and electrical (162 pins), and its loop misses by 0.743 ns on the band update (runs/eco_layout.rst). Trial changes of runs DF6 and DF7 (branch eco-damp-trial) improved its estimate but did not route to a clean result, and it has not been rebuilt on E20's final database. Release 1.0 is not marked, since neither revision is signed off and no single `make signoff` has yet run both revisions from a clean checkout. Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
+The base revision is signed off: the whole `signoff` run W10 on its final database ends in `SIGNOFF PASS` (commit 76e4967, runs/closure_round3.rst), with setup +0.027 ns at ss, hold met at every corner, no pin over the slew or capacitance limits, no antenna net, and the kit's DRC and LVS clean with the SRAMs as black boxes. The final database comes from three ECO rounds on the routed block, each on the last one's extraction: the first (run E17) repairs with useful skew on single registers, the second (E20) repeats two long clock nets and sizes setup paths, and the third (E22) delays the capture clocks of the last two failing canceller registers and repeats one long signal net. The own checks pass, with the solver loop's reserve at +2.919 ns. W10 ran on the database that the chain built step by step, and a whole `make signoff` from a clean checkout has not yet been run on this commit. The damped-feedback ECO revision is not signed off. It exists as patches of the RTL, model and testbench that pass its bench, mutants and coverage, and its layout stage (`make eco-layout`) builds it on the base's final database. Its last signed-off run, DF4 on D14's final database, passes antenna, drc, lvs, frozen, equiv and goals (295 cells against 300) and fails slack (-3.010 ns) and electrical (162 pins). Runs DF8 and DF9 trace its misses to a few damped connections that must cross the canceller's channel junction beside u_mf0, which the base has filled (runs/eco_layout.rst). Release 1.0 is not marked, since the ECO revision is not signed off and no single `make signoff` has run both revisions from a clean checkout. Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
 
 ## RTL freeze
 
@@ -16,29 +16,29 @@ The RTL was frozen at commit 840336d. Any later change to the RTL needs a reason
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| core_clk setup | 75 MHz (13.333 ns) at ss_100C_1v60 with 5% OCV, no negative slack | sign-off WNS -0.089 ns, TNS -0.175 ns, 2 of 14,307 endpoints (W9 on E20), not met; -0.364 ns on E17 (W8) and -1.324 ns on the routed D14 (W6); worst paths on the canceller's multiply-accumulate (`u_canc.digits_q` to `u_canc.upper_re_q` and `u_canc.lower_re_q`), about 12.6 ns of logic | runs/closure_round2.rst, W9 | dfcbcbd |
-| Solver loop reserve | 2.5 ns of setup slack on every path through the decision registers and the four damping points | +2.919 ns from and into the registers, band update +3.103, window +9.737, previous-symbol operand +3.877 (`make loop-reserve` on E20's final database), met | runs/closure_round2.rst, W9 | dfcbcbd |
-| Hold | no negative slack at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | met in W9 in both modes: +0.035 ns at ff, +0.206 ns at ss | runs/closure_round2.rst, W9 | dfcbcbd |
-| cfg_clk | 37.5 MHz, core_clk divided by two, timed with core_clk | register arrival at ss 3.137 ns mean against core_clk's 3.219 ns (E17); port registers within 0.335 ns of core_clk's mean at ss; worst register clock pin slew 121 ps at tt; sign-off's clocks check passes (W8) | runs/closure_eco.rst, W8 | e13c5af |
-| Shift mode | 25 MHz on both clocks, full scan | 16 chains (15 of 459 or 460 flops on core_clk, 41 on cfg_clk) shifted in a gate simulation by `make scan-shift` on E17's final database; shift-mode setup and hold pass in W8 | runs/closure_eco.rst, W8 | e13c5af |
+| core_clk setup | 75 MHz (13.333 ns) at ss_100C_1v60 with 5% OCV, no negative slack | sign-off WNS +0.027 ns, 0 of 14,307 endpoints failing (W10 on E22), met; -0.089 ns on E20 (W9), -0.364 ns on E17 (W8) and -1.324 ns on the routed D14 (W6); worst path on the canceller's multiply-accumulate (`u_canc.digits_q[22]` to `u_canc.upper_re_q[19]`), about 12.6 ns of logic | runs/closure_round3.rst, W10 | 76e4967 |
+| Solver loop reserve | 2.5 ns of setup slack on every path through the decision registers and the four damping points | +2.919 ns from and into the registers, band update +3.103, window +9.740, previous-symbol operand +3.937 (`make loop-reserve` on E22's final database, W10's own checks), met | runs/closure_round3.rst, W10 | 76e4967 |
+| Hold | no negative slack at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | met in W10 in both modes: +0.035 ns at ff, +0.206 ns at ss | runs/closure_round3.rst, W10 | 76e4967 |
+| cfg_clk | 37.5 MHz, core_clk divided by two, timed with core_clk | cfg_clk register mean 0.049 ns before core_clk's at ss and 0.156 ns at ff (`make clock-report` in W10's own checks); worst register clock pin slew 123.4 ps at tt; sign-off's clocks check passes (W10) | runs/closure_round3.rst, W10 | 76e4967 |
+| Shift mode | 25 MHz on both clocks, full scan | 16 chains (15 of 459 or 460 flops on core_clk, 41 on cfg_clk) shifted in a gate simulation by `make scan-shift` on E22's final database; shift-mode setup and hold pass in W10 | runs/closure_round3.rst, W10 | 76e4967 |
 | Clock uncertainty | setup 0.4 ns, hold 50 ps | in both SDC files; the early sign-off's sdc check passes | make ci | 840336d |
 | Port budgets | ant 6.0 ns, prm 4.7 ns, sym 5.3 ns, cfg 13.3 ns, buf_2 driver, 10 fF | in the SDC, counted from the mean register arrival after the tree; sign-off's sdc, constrained and clocks checks pass (W3) | runs/signoff_whole.rst, W3 | 97f056b |
-| Utilization | 45% over the L (cells with taps, plus macros) | 45.9% on the final database (E17, `make check-utilization` in W8's own checks) | runs/closure_eco.rst, W8 | e13c5af |
-| Outline | an L, notch at the northeast of about a third of the width and two fifths of the height; die_area_um2 at most 8,650,000 | die 3,395.72 x 2,545.92 um (8,645,200 um2), notch blocked on every layer and cut from the rows; sign-off's goals check passes (W8) | runs/closure_eco.rst, W8 | e13c5af |
+| Utilization | 45% over the L (cells with taps, plus macros) | 45.9% on the final database (E22, `make check-utilization` in W10's own checks) | runs/closure_round3.rst, W10 | 76e4967 |
+| Outline | an L, notch at the northeast of about a third of the width and two fifths of the height; die_area_um2 at most 8,650,000 | die 3,395.72 x 2,545.92 um (8,645,200 um2), notch blocked on every layer and cut from the rows; sign-off's goals check passes (W10) | runs/closure_round3.rst, W10 | 76e4967 |
 | Pins | ant west, prm on the notch's inner edges, sym south, cfg east below the notch | placed by flow/pin_place.py, held by the floorplan check | make ci | 840336d |
-| Layers | signals on met1 to met4, grid on met4 and met5 | routed on met1 to met4, grid on met1, met4 and met5 (W8's routing check passes) | runs/closure_eco.rst, W8 | e13c5af |
-| Static IR drop | 2.5% per rail, each SRAM at 8 mW | 0.084% on VPWR (1.51 mV) and 0.167% on VGND (3.01 mV) in W9; sign-off's ir check passes, estimate | runs/closure_round2.rst, W9 | dfcbcbd |
-| Power | no limit stated; 8 mW for each SRAM | 164.3 mW on the bench's workload at tt_025C_1v80, an estimate (W9) | runs/closure_round2.rst, W9 | dfcbcbd |
-| SRAM read data | registered on arrival | in the wrappers, each read-data register placed beside its dout pin (worst dout load 6.95 fF placed, P11); `make sram-reads` passes on E17 (W8's own checks) | runs/closure_eco.rst, W8 | e13c5af |
+| Layers | signals on met1 to met4, grid on met4 and met5 | routed on met1 to met4, grid on met1, met4 and met5 (W10's routing check passes) | runs/closure_round3.rst, W10 | 76e4967 |
+| Static IR drop | 2.5% per rail, each SRAM at 8 mW | 0.084% on VPWR (1.51 mV) and 0.167% on VGND (3.00 mV) in W10; sign-off's ir check passes, estimate | runs/closure_round3.rst, W10 | 76e4967 |
+| Power | no limit stated; 8 mW for each SRAM | 164.3 mW on the bench's workload at tt_025C_1v80, an estimate (W10) | runs/closure_round3.rst, W10 | 76e4967 |
+| SRAM read data | registered on arrival | in the wrappers, each read-data register placed beside its dout pin (worst dout load 6.95 fF placed, P11); `make sram-reads` passes on E22 (W10's own checks) | runs/closure_round3.rst, W10 | 76e4967 |
 | SRAM pin drivers (design review R8) | a strong driver within 10 um of each address and mask pin | buf_12 about 18 um from each pin, the halo between (missed and kept), worst placed slew 0.0758 ns (P10) | runs/closure.rst, P10 | 2d72a02 |
 | Slot cycles | at most 22,000 + 96,000 / LANES (38,000 at 6 lanes) | 35,780 (bench_slot_cycles) | signoff --only bench | 840336d |
 | Cells | about 75,000 after synthesis (ceiling 76,000) | 74,987 after synthesis of the current netlist; 768 clock buffers after the tree (C11), 1.0% of that count | runs/closure_eco.rst | a8c25a2 |
 | LANES | 8 planned, one of 6, 7, 8, 10 and 12 | 6, nearest the planned size | runs/trial_synthesis.rst | 99ef58d |
-| Bench, mutants, coverage | bench passes; 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | PASS in W8, 29 of 30 and 20 of 20 mutants caught; the survivor is proved equivalent by `make prove-mutant` (doc/verification.rst) | runs/closure_eco.rst, W8 | e13c5af |
-| DRC | no violation | the kit's deck finds no violation in the GDS (W9, density not checked); router 0 violations (E20) | runs/closure_round2.rst, W9 | dfcbcbd |
-| LVS | clean | sign-off's lvs passes, the SRAMs as black boxes (W9) | runs/closure_round2.rst, W9 | dfcbcbd |
-| Antenna | no violation | W9's antenna check passes; both ECO rounds repair until their own check is clean (E20) | runs/closure_round2.rst, W9 | dfcbcbd |
-| Electrical | 0.75 ns slew, the macros' pin capacitance | 14 pins over the slew limit at ss (worst ANTENNA_1357/DIODE, 0.976 ns): `net38264`, whose antenna diodes hold its new route to the old one, and `_074063_`'s net; capacitance passes, SRAM dout loads included (W9), not met; 97 on E17 (W8) | runs/closure_round2.rst, W9 | dfcbcbd |
+| Bench, mutants, coverage | bench passes; 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | PASS in W10, 29 of 30 and 20 of 20 mutants caught; the survivor is proved equivalent by `make prove-mutant` (doc/verification.rst) | runs/closure_round3.rst, W10 | 76e4967 |
+| DRC | no violation | the kit's deck finds no violation in the GDS (W10, density not checked, the SRAMs as black boxes); router 0 violations (E22) | runs/closure_round3.rst, W10 | 76e4967 |
+| LVS | clean | sign-off's lvs passes, the SRAMs as black boxes (W10) | runs/closure_round3.rst, W10 | 76e4967 |
+| Antenna | no violation | W10's antenna check passes; every ECO round repairs until its own check is clean (E22) | runs/closure_round3.rst, W10 | 76e4967 |
+| Electrical | 0.75 ns slew, the macros' pin capacitance | no pin over the slew or capacitance limits, SRAM dout loads included (W10), met; 14 slew pins on E20 (W9) and 97 on E17 (W8) | runs/closure_round3.rst, W10 | 76e4967 |
 
 The damped-feedback ECO revision against its own targets (run DF4, on D14's final database; its sign-off outputs in build/signoff/eco):
 
@@ -70,9 +70,9 @@ Run the full build and sign-off with:
 make signoff
 ```
 
-It rebuilds the base revision from a clean checkout to GDS (`make signoff-base`: about 5 and a half hours on 8 threads, 2 hours 20 minutes to the routed database in run D14, about 2 hours in the ECO stage in runs E15 and E16, and 57 minutes for the final stage, the own checks and `signoff run` in W6), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. It then builds the damped-feedback ECO revision on the base's final database (`make signoff-eco`: `make eco-layout eco-views`, about an hour in run DF3), runs the same own checks on it with the loop held to zero slack (`make eco-own-checks`) and `signoff run signoff/corvo_jd_eco.toml` whole. A failure in the base revision does not stop the ECO revision; `make signoff` fails if either does. `make signoff SIGNOFF_FLAGS=--record` also writes both runs' figures to runs/signoff.csv. `make views` writes the base's hand-off views into build/flow/views.
+It rebuilds the base revision from a clean checkout to GDS (`make signoff-base`: about 7 and a half hours on 8 threads, 2 hours 20 minutes to the routed database in run D14, about 2 hours in the first ECO round in runs E15 and E16, about an hour and a half and an hour in the second and third rounds in runs E20 and E22, and 70 minutes for the final stage, the own checks and `signoff run` in W10), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. It then builds the damped-feedback ECO revision on the base's final database (`make signoff-eco`: `make eco-layout eco-views`, about an hour in run DF3), runs the same own checks on it with the loop held to zero slack (`make eco-own-checks`) and `signoff run signoff/corvo_jd_eco.toml` whole. A failure in the base revision does not stop the ECO revision; `make signoff` fails if either does. `make signoff SIGNOFF_FLAGS=--record` also writes both runs' figures to runs/signoff.csv. `make views` writes the base's hand-off views into build/flow/views.
 
-`make eco` is in the chain to the final database. It repairs the routed database on its own extraction at ss_100C_1v60 and ff_n40C_1v95: it clocks single registers earlier or later for useful skew (flow/eco_skew.tcl), repairs slew, setup and hold within a cell limit, routes every net globally and then in detail again, routes again on their own the nets that the route leaves with violations (flow/eco_clean.tcl, flow/eco_clear.tcl), and repairs antennas. Its result is extracted and compared with the routed database's, and the final stage takes it only if no figure is worse and no register clock pin is over the slew limit; otherwise the final stage takes the routed database (runs/closure_eco.rst). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout, extraction and GDS are written by `make eco-layout` from the base's final database (runs/eco_layout.rst).
+`make eco` is in the chain to the final database. It repairs the routed database on its own extraction at ss_100C_1v60 and ff_n40C_1v95: it clocks single registers earlier or later for useful skew (flow/eco_skew.tcl), repairs slew, setup and hold within a cell limit, routes every net globally and then in detail again, routes again on their own the nets that the route leaves with violations (flow/eco_clean.tcl, flow/eco_clear.tcl), and repairs antennas. Its result is extracted and compared with the routed database's, and is taken only if no figure is worse and no register clock pin is over the slew limit; otherwise the routed database goes on (runs/closure_eco.rst). `make eco2` and `make eco3` are two further rounds on the last round's own extraction (flow/eco_round.tcl), judged the same way, and the final stage reads 8_eco3.odb (runs/closure_round2.rst, runs/closure_round3.rst). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout, extraction and GDS are written by `make eco-layout` from the base's final database (runs/eco_layout.rst).
 
 You need these tools:
 
