@@ -73,6 +73,8 @@ V4    2026-12-25  e6efe40  hand-off views      +0.027  n/a      +0.036  n/a     
 DF7   2026-12-25  915c7d2  ECO detailed route  n/a     n/a      n/a     n/a       269  n/a      eco_layout.rst
 DF8   2026-12-25  0202bac  ECO detailed route  -7.292  -587.35  +0.033  n/a       56   n/a      eco_layout.rst
 DF9   2026-12-25  f6109f7  ECO global route    -0.809  -16.39   n/a     n/a       n/a  n/a      eco_layout.rst
+DF10  2026-12-25  76e4967  ECO antenna round   n/a     n/a      n/a     n/a       n/a  n/a      eco_layout.rst
+DF11  2026-12-25  7e197b6  ECO layout          -3.129  -135.28  +0.032  n/a       0    n/a      eco_layout.rst
 P11c  2026-12-23  26bbc20  detailed placement  -0.764  n/a      n/a     n/a       n/a  560,440  closure_routing.rst
 C11c  2026-12-23  26bbc20  clock tree          -0.674  -6.63    +0.051  n/a       n/a  560,440  closure_routing.rst
 G11c  2026-12-23  26bbc20  global route        -0.652  -20.48   +0.049  0         n/a  560,440  closure_routing.rst
@@ -135,3 +137,6 @@ E21 and E22 are the third ECO round on E20; their figures are extracted, and E21
 rejected it. W10 is the whole ``signoff run`` on E22, the first to end in ``SIGNOFF PASS``. V4
 writes the base's hand-off views from E22's final database; its slack is that of the written SDC
 read alone.
+
+DF10 and DF11 are the ECO revision on E22's final database by ``make signoff-eco``; DF10 stopped in
+its second antenna round, and DF11's figures are the stage's own extraction.

@@ -448,3 +448,55 @@ over 100 um, with 16 overflow left in gcells of zero capacity at (1380 to 1463, 
 The rounds against overflow are therefore not the cause. The damped parts' connections into that
 junction must move out of it, or the base's nets through it must. Neither has been tried, and
 DF4's figures stay the ECO revision's last signed-off ones.
+
+The ECO on the signed-off base: runs DF10 and DF11
+--------------------------------------------------
+
+DF10 is ``make signoff-eco SIGNOFF_FLAGS=--record NUM_THREADS=6`` at commit 76e4967
+(the stage as DF4 ran it) on E22's final database, which W10 signed off. It stopped in its
+second antenna round with DPL-0036: three diodes found no site, because the stage took the fill
+out only within 25 um of the violating nets' pins. Commit 7e197b6 takes out every fill cell
+before each antenna round, as the base's rounds do, and DF11 is the same target at that commit::
+
+   eco_damp: after legalization, 292 added, 4 resized, 0 moved, 90 rewired, 0 removed cells
+   eco_damp: loop sizing after legalization: worst loop slack -0.124 to 0.198 ns, 16 base cells free
+   eco_damp: antenna round 1: 119 diodes added for 20 nets
+   eco_damp: antenna round 2: 9 diodes added for 2 nets
+   eco_damp: 0 antenna nets after routing, 128 diodes added
+   eco_damp: 0 router violations after routing
+   eco_damp: 296 cells added, resized or moved, limit 300
+   9_final: ss_100C_1v60 setup WNS -3.129 ns, TNS -135.283 ns
+   9_final: ff_n40C_1v95 hold WNS 0.032 ns, TNS 0.000 ns
+
+The stage's final timing on its own extraction finds 39 slew pins over 0.75 ns at ss (worst
+``wire38366/A`` 2.60 ns, ``eco_damp_far_219/A`` 2.38 ns). The worst path is DF4's again, from
+``u_canc.column_tag_q[15]_reg`` through the damped lower operand to
+``u_canc.g_row[7].operand_lower_q[5]_reg``: the repair buffer ``wire38367`` (buf_4) drives
+0.481 pF and ``wire38366`` then takes 1.83 ns. These are the detoured crossings of the junction
+that DF8 and DF9 found. DF11's views were written by ``make eco-views``.
+
+A global route of the junction's base nets with the changed nets: probe DF12
+----------------------------------------------------------------------------
+
+DF12 is a probe at global route only, on DF9's database after its incremental global route
+(scripts in a build folder, not committed). It destroyed the wires of the 2,308 base signal nets
+whose guides cross x 1,250 to 1,550 um and y 450 to 650 um, and routed them globally with the
+428 changed nets. Setup was estimated with E20's extraction on every net not routed and the
+global route's estimate on the rest, at ss only:
+
+=================================  ==========  =========  ================  =================  ==================
+Global route                       overflow    WNS (ns)   changed nets      base nets          guide length,
+                                                          > 20 / > 100 um   > 20 / > 100 um    changed / base
+=================================  ==========  =========  ================  =================  ==================
+changed nets alone, 50 rounds      30          -1.050     37 / 7            96 / 11            65.6 / 188.5 mm
+with the base nets, 50 rounds      3           -0.773     23 / 1            135 / 58           49.5 / 315.0 mm
+with the base nets, no rounds      2,197       n/a        1 / 0             13 / 0             46.6 / 170.4 mm
+=================================  ==========  =========  ================  =================  ==================
+
+The changed nets then route near their box, but the junction has too little room for every net
+to run straight, so the rounds detour base nets instead (up to 953 um outside their box), and a
+detoured base net's driver lost up to 1.49 ns. ``-critical_nets_percentage 10`` changed nothing.
+The worst path stays the band update through the damped lower operand at -0.773 ns, since the
+damped part sits about 270 um west of the drivers of bits 5 and 15 with a buffer chain after it.
+Routing the base nets again is therefore not the fix; the damped lower operand's parts must move
+to their drivers' side of the junction, or the crossing bits must be taken before it.

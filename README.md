@@ -40,7 +40,7 @@ The RTL was frozen at commit 840336d. Any later change to the RTL needs a reason
 | Antenna | no violation | W10's antenna check passes; every ECO round repairs until its own check is clean (E22) | runs/closure_round3.rst, W10 | 76e4967 |
 | Electrical | 0.75 ns slew, the macros' pin capacitance | no pin over the slew or capacitance limits, SRAM dout loads included (W10), met; 14 slew pins on E20 (W9) and 97 on E17 (W8) | runs/closure_round3.rst, W10 | 76e4967 |
 
-The damped-feedback ECO revision against its own targets (run DF4, on D14's final database; its sign-off outputs in build/signoff/eco):
+The damped-feedback ECO revision against its own targets (run DF4, on D14's final database, its last finished sign-off). DF11, the same stage on E22's signed-off final database (commit 7e197b6), gives -3.129 ns and 39 slew pins at ss on its own extraction, with 0 router violations, 0 antenna nets and 296 cells changed by the stage's count (runs/eco_layout.rst); its sign-off run has not finished.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -62,7 +62,7 @@ Run the checks that CI runs on every landing with:
 make ci
 ```
 
-It runs the model's tests, regenerates the test cases and compares them with the committed ones, runs `signoff run signoff/corvo_jd.toml --only lock,design,bench,mutants,coverage`, proves that the surviving mutant changes no output (`make prove-mutant`, and `make prove-mutant-bad` on an observable mutation, which must fail, about 1 minute together), takes the flow through global placement by wire length and legalization with the floorplan and scan check (and its run on a bad settings copy, which must fail), runs the ECO revision's model tests, lock, design and bench (`make ci-eco`), and runs `signoff run --early` on the legalized database. It took 12.5 minutes on a clean checkout of 717a371.
+It runs the model's tests, regenerates the test cases and compares them with the committed ones, runs `signoff run signoff/corvo_jd.toml --only lock,design,bench,mutants,coverage`, proves that the surviving mutant changes no output (`make prove-mutant`, and `make prove-mutant-bad` on an observable mutation, which must fail, about 1 minute together), takes the flow through global placement by wire length and legalization with the floorplan and scan check (and its run on a bad settings copy, which must fail), runs the ECO revision's model tests, lock, design and bench (`make ci-eco`), and runs `signoff run --early` on the legalized database. It took 16 minutes with 4 threads on a clean checkout of f8bc0d6, beside other runs on the same machine.
 
 Run the full build and sign-off with:
 
