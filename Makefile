@@ -342,7 +342,12 @@ view-check:
 views: $(VIEWS)/.done
 
 # the whole sign-off run and the project's own checks
-own-checks: $(B)/9_final.gds
+# The ECO revision's own checks run with LOOP_RESERVE_NS=0, which the base's
+# stamps read, so they leave the base's final database out of their
+# prerequisites. Run DF11's checks otherwise started to rebuild the base from
+# its global placement.
+OWN_BASE_BUILD ?= 1
+own-checks: $(if $(filter 1,$(OWN_BASE_BUILD)),$(B)/9_final.gds)
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=

@@ -256,7 +256,7 @@ obstructions. Do not use it.
 Revision      Make target                         Folder                     Last written
 ============  ==================================  =========================  =============================
 base          ``make views``                      ``build/flow/views/``      V4, on E22's final database
-ECO           ``make eco-layout eco-views``       ``build/eco/flow/views/``  DF4, on D14's final database
+ECO           ``make eco-layout eco-views``       ``build/eco/flow/views/``  DF11, on E22's final database
 ============  ==================================  =========================  =============================
 
 The SDC files are plain SDC. Every value is written out, and they source no file and use no Tcl
@@ -290,8 +290,9 @@ base revision.
 
 The ECO is a script on the base revision's final database. To take it, build the base revision
 to its final database in ``build/flow`` and run ``make eco-layout eco-views``, which writes the
-views of the table above into ``build/eco/flow/views/``. DF4 ran on D14's final database, and
-the ECO revision has not yet been rebuilt on a later one. Nothing changes at the pins. DF4's sign-off found no change of ports, pins, pin
+views of the table above into ``build/eco/flow/views/``. DF11 rebuilt it on E22's final database
+(setup -3.129 ns at ss on its own extraction, not signed off), and the sign-off figures below are
+those of DF4 on D14's final database. Nothing changes at the pins. DF4's sign-off found no change of ports, pins, pin
 order, outline or clock tree against D14 beyond the three new clock sinks, and counted 299
 changed cells against the limit of 300: 291 added and 4 resized (295 by the ECO's own count),
 and 4 moved. The port budgets, drivers and loads are those of the base revision. Its Liberty,

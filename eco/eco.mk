@@ -127,7 +127,7 @@ eco-loop-reserve:
 .PHONY: eco-own-checks signoff-eco
 eco-own-checks: $(ECO_FLOW)/9_final.gds
 	$(MAKE) --no-print-directory own-checks OWN_DB=$(ECO_FLOW)/9_final.odb OWN_CHAINS=$(ECO_FLOW)/reports/scan_chains.json \
-		CHECKS_DIR=$(ECO_CHECKS_DIR) LOOP_RESERVE_NS=0
+		CHECKS_DIR=$(ECO_CHECKS_DIR) LOOP_RESERVE_NS=0 OWN_BASE_BUILD=0
 
 # The ECO revision's sign-off run goes ahead when an own check fails, so that
 # both revisions are judged in one make signoff, and the failure is reported
