@@ -475,6 +475,30 @@ The stage's final timing on its own extraction finds 39 slew pins over 0.75 ns a
 0.481 pF and ``wire38366`` then takes 1.83 ns. These are the detoured crossings of the junction
 that DF8 and DF9 found. DF11's views were written by ``make eco-views``.
 
+``make eco-own-checks`` (commit ac95614) passed scan shift through all 16 chains, the four-state
+reset check, the clock report (cfg_clk's mean 0.048 ns before core_clk's at ss), utilization
+(46.0% over the L) and the SRAM read registers, and failed the loop reserve: the loop multiplier
+keeps +0.409 ns, but the band update and the previous-symbol operand reach -1.402 ns, from
+``u_solver.decision_copy_q[53]_reg`` to ``u_canc.g_row[7].operand_lower_q[5]_reg``. A whole
+sign-off run of DF11 did not fit in the session. ``signoff run signoff/corvo_jd_eco.toml --only
+frozen,goals,slack,electrical,antenna,clocks`` (build/signoff/eco_df11) gave::
+
+   PASS  antenna      1 of 1 items passed, 120 s
+   PASS  frozen       6 of 6 items passed, 148 s
+           fail slew/func/ss_100C_1v60: 37 pins over; worst wire38366/A 2.598 ns (at most 0.75), eco_damp_far_219/A 2.385 ns (at most 0.75)
+           fail capacitance/func/ss_100C_1v60: 2 pins over; worst wire38367/X 481.3 fF (at most 353.4), eco_damp_upper_im_203/Y 51.79 fF (at most 44.87)
+           fail setup/func/ss_100C_1v60: -3.1292 ns (at least 0), u_canc.column_tag_q[15]_reg/Q to u_canc.g_row[7].operand_lower_q[5]_reg/D; 116 of 14314 endpoints miss, by 135.3 ns in all
+   PASS  clocks       16 of 16 items passed, 426 s
+   figures: period_ns=13.333 setup_slack_ns=-3.1292 hold_slack_ns=0.032047 eco_cells_changed=300
+
+Sign-off counts 300 changed cells, at the limit. Its goals check erred, since the partial run
+measured no slot cycles or die area.
+
+The own checks' first start (inside ``make signoff-eco``) began to rebuild the base from its
+global placement: ``eco-own-checks`` runs ``own-checks`` with ``LOOP_RESERVE_NS=0``, and the
+base's stamps read that value. The run was stopped before it wrote a database, the stamp was
+restored, and commit ac95614 leaves the base's final database out of that call's prerequisites.
+
 A global route of the junction's base nets with the changed nets: probe DF12
 ----------------------------------------------------------------------------
 

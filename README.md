@@ -40,7 +40,7 @@ The RTL was frozen at commit 840336d. Any later change to the RTL needs a reason
 | Antenna | no violation | W10's antenna check passes; every ECO round repairs until its own check is clean (E22) | runs/closure_round3.rst, W10 | 76e4967 |
 | Electrical | 0.75 ns slew, the macros' pin capacitance | no pin over the slew or capacitance limits, SRAM dout loads included (W10), met; 14 slew pins on E20 (W9) and 97 on E17 (W8) | runs/closure_round3.rst, W10 | 76e4967 |
 
-The damped-feedback ECO revision against its own targets (run DF4, on D14's final database, its last finished sign-off). DF11, the same stage on E22's signed-off final database (commit 7e197b6), gives -3.129 ns and 39 slew pins at ss on its own extraction, with 0 router violations, 0 antenna nets and 296 cells changed by the stage's count (runs/eco_layout.rst); its sign-off run has not finished.
+The damped-feedback ECO revision against its own targets (run DF4, on D14's final database, its last finished sign-off). DF11, the same stage on E22's signed-off final database (commit 7e197b6), routes with 0 violations; `signoff run --only frozen,goals,slack,electrical,antenna,clocks` on it gives setup -3.129 ns, 37 slew and 2 capacitance pins at ss, frozen, antenna and clocks passing and 300 changed cells, and `make eco-own-checks` passes every check but the loop, which misses by 1.402 ns on the band update (runs/eco_layout.rst). The whole sign-off run has not been run on DF11.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
