@@ -6,7 +6,7 @@ Corvo-JD is the joint detector of one carrier in a TD-SCDMA uplink base-station 
 
 Final database of run E22 (runs/closure_round3.rst), the third ECO round, drawn by `make picture-final` at commit 76e4967: registers coloured by unit (MAC array blue, canceller orange, solver red), other logic cells grey, fill, decap and diode cells left out, the SRAMs as grey blocks and the notch hatched at the northeast. Wires are not drawn.
 
-The base revision is signed off: the whole `signoff` run W10 on its final database ends in `SIGNOFF PASS` (commit 76e4967, runs/closure_round3.rst), with setup +0.027 ns at ss, hold met at every corner, no pin over the slew or capacitance limits, no antenna net, and the kit's DRC and LVS clean with the SRAMs as black boxes. The final database comes from three ECO rounds on the routed block, each on the last one's extraction: the first (run E17) repairs with useful skew on single registers, the second (E20) repeats two long clock nets and sizes setup paths, and the third (E22) delays the capture clocks of the last two failing canceller registers and repeats one long signal net. The own checks pass, with the solver loop's reserve at +2.919 ns. W10 ran on the database that the chain built step by step, and a whole `make signoff` from a clean checkout has not yet been run on this commit. The damped-feedback ECO revision is not signed off. It exists as patches of the RTL, model and testbench that pass its bench, mutants and coverage, and its layout stage (`make eco-layout`) builds it on the base's final database. Its last signed-off run, DF4 on D14's final database, passes antenna, drc, lvs, frozen, equiv and goals (295 cells against 300) and fails slack (-3.010 ns) and electrical (162 pins). Runs DF8 and DF9 trace its misses to a few damped connections that must cross the canceller's channel junction beside u_mf0, which the base has filled (runs/eco_layout.rst). Release 1.0 is not marked, since the ECO revision is not signed off and no single `make signoff` has run both revisions from a clean checkout. Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
+The base revision is signed off: the whole `signoff` run W10 on its final database ends in `SIGNOFF PASS` (commit 76e4967, runs/closure_round3.rst), with setup +0.027 ns at ss, hold met at every corner, no pin over the slew or capacitance limits, no antenna net, and the kit's DRC and LVS clean with the SRAMs as black boxes. The final database comes from three ECO rounds on the routed block, each on the last one's extraction: the first (run E17) repairs with useful skew on single registers, the second (E20) repeats two long clock nets and sizes setup paths, and the third (E22) delays the capture clocks of the last two failing canceller registers and repeats one long signal net. The own checks pass, with the solver loop's reserve at +2.919 ns. W10 ran on the database that the chain built step by step, and a whole `make signoff` from a clean checkout has not yet been run on this commit. The damped-feedback ECO revision is not signed off. It exists as patches of the RTL, model and testbench that pass its bench, mutants and coverage, and its layout stage (`make eco-layout`) builds it on the base's final database. Its last whole sign-off run, DF4 on D14's final database, passes antenna, drc, lvs, frozen, equiv and goals (295 cells against 300) and fails slack (-3.010 ns) and electrical (162 pins). DF11 rebuilt it on E22's final database with the same misses (-3.129 ns, 37 slew pins, in a partial sign-off run). Runs DF8, DF9 and DF12 trace them to a few damped connections that must cross the canceller's channel junction beside u_mf0, which the base has filled, so that routing the base's nets there again only moves the detours onto them (runs/eco_layout.rst). Release 1.0 is not marked, since the ECO revision is not signed off and no single `make signoff` has run both revisions from a clean checkout. Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
 
 ## RTL freeze
 
