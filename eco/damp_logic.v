@@ -76,17 +76,40 @@ module eco_operand_enable (
 
 endmodule
 
-// Canceller: the damped sign alone, for the sign extension of the lower operand
+// Canceller: bits 4:0 of the lower operand's damped part, and the kill of its sign
 // Three quarters of a value keeps its sign, except that a damped -1 is 0. The
-// extension bits lie some 700 um from the damped parts, and this takes two
-// levels where the damped part takes eight.
-module eco_damped_sign (
+// sign bit's source lies north of the junction of the u_sd/u_mf0 and
+// u_mf0/u_gram1 channels, where the base left no routing room, and its tree
+// starts there. So the damped sign is formed there from the undamped sign and
+// this kill, which is the one signal that crosses the junction, and the part
+// takes bit 5 from a copy of the sign's driver on its own side.
+module eco_damp_low (
   input  wire       enable,
   input  wire [5:0] value,
-  output wire       sign
+  output wire [4:0] damped,
+  output wire       kill
 );
 
-  assign sign = value[5] & ~(enable & (&value[4:0]));
+  wire [5:0] quarter;
+  wire       borrow;
+  wire [5:0] full;
+
+  assign quarter = enable ? {{2{value[5]}}, value[5:2]} : 6'd0;
+  assign borrow = enable & ~value[5] & (value[1] | value[0]);
+  assign full = value - quarter - {5'd0, borrow};
+  assign damped = full[4:0];
+  assign kill = enable & (&value[4:0]);
+
+endmodule
+
+// Canceller: the damped sign of the lower operand, beside the sign's own driver
+module eco_damped_keep (
+  input  wire sign,
+  input  wire kill,
+  output wire damped_sign
+);
+
+  assign damped_sign = sign & ~kill;
 
 endmodule
 

@@ -83,6 +83,29 @@ def sinks(net):
     return found
 
 
+def buffer_tree(net):
+    """A net and every net behind the buffers on it; all carry the same value."""
+    nets = [net]
+    for iterm in loads(net):
+        if is_buffer(iterm.getInst()):
+            nets.extend(buffer_tree(buffer_output(iterm.getInst()).getNet()))
+    return nets
+
+
+def nearest_tap(net, point):
+    """The net of a signal's buffer tree with a pin nearest a point."""
+    best = None
+    for candidate in buffer_tree(root(net)):
+        for iterm in candidate.getITerms():
+            if DIODE.match(iterm.getInst().getMaster().getName()):
+                continue
+            x, y = centre(iterm.getInst())
+            distance = abs(x - point[0]) + abs(y - point[1])
+            if best is None or distance < best[0]:
+                best = (distance, candidate)
+    return best[1]
+
+
 def port_net(block, name):
     """A port's net behind its input buffer."""
     net = block.findBTerm(name).getNet()
@@ -199,6 +222,22 @@ class Change:
         for iterm in moved:
             self.move_load(iterm, net)
         return inst
+
+    def copy_cell(self, group, original, point):
+        """A copy of a cell whose inputs tap, on each input's buffer tree, the net nearest a point."""
+        self.count += 1
+        inst = odb.dbInst_create(self.block, original.getMaster(), f"{PREFIX}_{group}_{self.count}")
+        for iterm in original.getITerms():
+            if iterm.isInputSignal() and iterm.getNet() is not None:
+                inst.findITerm(iterm.getMTerm().getName()).connect(nearest_tap(iterm.getNet(), point))
+        outputs = [iterm for iterm in original.getITerms() if iterm.isOutputSignal()]
+        if len(outputs) != 1:
+            raise EcoError(f"{original.getName()} has {len(outputs)} outputs")
+        net = create_net(self.block, f"{PREFIX}_{group}_copy_{self.count}")
+        self.new_nets.append(net)
+        inst.findITerm(outputs[0].getMTerm().getName()).connect(net)
+        self.added.append(inst)
+        return net
 
     def move_load(self, iterm, net):
         old = iterm.getNet()
@@ -390,35 +429,69 @@ def apply(database, block, logic_dir):
 
     # four damped parts: lower real bits 5:0, lower imaginary bits 15:10, upper real and imaginary
     # The lower operand's sign bits 9:6 and 19:16 follow the damped sign.
+    # The drivers of the lower operand's bits 5 and 15 lie north of the
+    # junction of the u_sd/u_mf0 and u_mf0/u_gram1 channels, whose gcells the
+    # base filled, while their last inputs, bits 4:0 and 14:10 and the damped
+    # parts lie south of it. Runs DF8 to DF11 sent each sign south to the part
+    # and the damped sign back, and the router took those crossings 2 mm round
+    # u_mf0. Here a copy of each sign's driver, on taps of its inputs south of
+    # the junction, feeds the part, whose bits 4:0 stay south, and the damped
+    # sign is formed beside the sign's own driver from the undamped sign and the
+    # part's kill, which crosses the junction alone, through a strong buffer.
     sign = {}
     for name, kind, low in (("lower_re", "lower", 0), ("lower_im", "lower", 10), ("upper_re", "upper", 0), ("upper_im", "upper", 6)):
         part_connections = {"enable": damp_operand}
-        for bit in range(6):
+        if kind == "upper":
+            for bit in range(6):
+                part_connections[f"value[{bit}]"] = operand[(kind, low + bit)]
+                part_connections[f"damped[{bit}]"] = damped_operand[(kind, low + bit)]
+            change.instantiate("eco_damp", name, part_connections)
+            change.group_inputs[name] = [operand[(kind, low + bit)] for bit in range(6)]
+            continue
+        sign_source = operand[(kind, low + 5)]
+        sign_driver = driver(sign_source).getInst()
+        points = [centre(driver(operand[(kind, low + bit)]).getInst()) for bit in range(5)]
+        point = (sorted(x for x, _ in points)[2], sorted(y for _, y in points)[2])
+        part_connections["value[5]"] = change.copy_cell(name, sign_driver, point)
+        for bit in range(5):
             part_connections[f"value[{bit}]"] = operand[(kind, low + bit)]
             part_connections[f"damped[{bit}]"] = damped_operand[(kind, low + bit)]
-        change.instantiate("eco_damp", name, part_connections)
-        change.group_inputs[name] = [operand[(kind, low + bit)] for bit in range(6)]
-        if kind == "lower":
-            # the sign extension takes the damped sign from its own two levels
-            # of gates, which join the damped part, and not from its eight
-            sign[name] = create_net(block, f"u_canc.damped_sign_{name}")
-            change.new_nets.append(sign[name])
-            sign_connections = {"enable": damp_operand, "sign": sign[name]}
-            for bit in range(6):
-                sign_connections[f"value[{bit}]"] = operand[(kind, low + bit)]
-            change.instantiate("eco_damped_sign", name, sign_connections)
-    # The sign bits' sources lie some 800 um from the damped parts, so one
-    # buffer each drives the damped signs and the enable there.
+        kill = create_net(block, f"u_canc.damp_kill_{name}")
+        kill_far = create_net(block, f"u_canc.damp_kill_{name}_far")
+        change.new_nets += [kill, kill_far]
+        part_connections["kill"] = kill
+        change.instantiate("eco_damp_low", name, part_connections)
+        change.group_inputs[name] = [operand[(kind, low + bit)] for bit in range(5)]
+        change.count += 1
+        buffer = odb.dbInst_create(block, database.findMaster("sky130_fd_sc_hd__buf_12"), f"{PREFIX}_{name}_{change.count}")
+        buffer.findITerm("A").connect(kill)
+        buffer.findITerm("X").connect(kill_far)
+        change.added.append(buffer)
+        keep = change.instantiate("eco_damped_keep", "damped_sign", {
+            "sign": sign_source,
+            "kill": kill_far,
+            "damped_sign": damped_operand[(kind, low + 5)],
+        })
+        for inst in keep:
+            change.beside[inst.getId()] = sign_driver
+        sign[name] = damped_operand[(kind, low + 5)]
+    # The sign extension bits' sources lie some 670 um north of the sign
+    # drivers, so one buffer each drives the damped signs there. The enable's
+    # buffer sits beside the lower operand's parts, south of the junction, so
+    # that it drives the long wire north whichever way the router takes it.
     far = {}
-    for name, net in (("lower_re", sign["lower_re"]), ("lower_im", sign["lower_im"]), ("enable", damp_operand)):
+    for name, net, master, beside in (
+            ("lower_re", sign["lower_re"], "sky130_fd_sc_hd__buf_8", driver(operand[("lower", 5)]).getInst()),
+            ("lower_im", sign["lower_im"], "sky130_fd_sc_hd__buf_8", driver(operand[("lower", 15)]).getInst()),
+            ("enable", damp_operand, "sky130_fd_sc_hd__buf_12", driver(operand[("lower", 0)]).getInst())):
         far[name] = create_net(block, f"u_canc.{name}_far")
         change.new_nets.append(far[name])
         change.count += 1
-        buffer = odb.dbInst_create(block, database.findMaster("sky130_fd_sc_hd__buf_8"), f"{PREFIX}_far_{change.count}")
+        buffer = odb.dbInst_create(block, database.findMaster(master), f"{PREFIX}_far_{change.count}")
         buffer.findITerm("A").connect(net)
         buffer.findITerm("X").connect(far[name])
         change.added.append(buffer)
-        change.beside[buffer.getId()] = driver(operand[("lower", 5 if name != "lower_im" else 15)]).getInst()
+        change.beside[buffer.getId()] = beside
     sign_connections = {"damp_operand": far["enable"], "lower_re_sign": far["lower_re"], "lower_im_sign": far["lower_im"]}
     for bit in range(4):
         sign_connections[f"operand_re_upper[{bit}]"] = operand[("lower", 6 + bit)]
