@@ -433,6 +433,51 @@ except damp_netlist.EcoError as error:
 legalize("detailed_placement")
 estimate_all("after legalization")
 size_loop("after legalization")
+
+
+# size the new cells alone for setup
+# A new cell counts once against the limit whatever its size, so here every
+# cell of the base is held and the new ones are sized up, with a margin, for
+# the endpoints that they reach. The earlier sizing is capped by the limit,
+# since it may resize cells of the base, and in run DF13 it had no room left:
+# the damped parts kept cells of size 1 on their outputs, with up to 1.2 ns of
+# slew into the trees' first buffers.
+tcl("""
+proc eco_new_only {action} {
+    set sources [get_pins -quiet -of_objects [get_cells eco_damp_*] -filter "direction == output"]
+    set reached [dict create]
+    foreach pin [all_fanout -from $sources -endpoints_only -flat] {
+        dict set reached [get_full_name $pin] 1
+    }
+    set others {}
+    foreach pin [all_registers -data_pins] {
+        if {![dict exists $reached [get_full_name $pin]]} {
+            lappend others $pin
+        }
+    }
+    if {$action eq "set"} {
+        set_false_path -setup -to $others
+        set_false_path -setup -to [all_outputs]
+    } else {
+        sta::unset_path_exceptions -setup -to $others
+        sta::unset_path_exceptions -setup -to [all_outputs]
+    }
+    return [dict size $reached]
+}
+""")
+base_held = []
+for inst in block.getInsts():
+    if (inst.getName() in cells or is_physical(inst)) and not inst.isDoNotTouch():
+        inst.setDoNotTouch(True)
+        base_held.append(inst)
+reached = tcl("eco_new_only set")
+tcl("repair_timing -setup -sequence sizeup -setup_margin $::env(ECO_NEW_CELL_MARGIN_NS) -skip_pin_swap -skip_gate_cloning "
+    "-skip_buffering -skip_buffer_removal -skip_last_gasp -max_utilization 100 -max_iterations 400")
+tcl("eco_new_only unset")
+for inst in base_held:
+    inst.setDoNotTouch(False)
+tcl("report_corners 9_eco_new_sizing")
+say(f"new cells sized for the {reached} endpoints that they reach: {tcl('report_corners_text 9_eco_new_sizing')}")
 legalize("detailed_placement")
 check_placement("after legalization")
 counts, changed = count_changes("after legalization")
@@ -470,6 +515,29 @@ say(f"{len(touched)} nets to route again")
 # detailed route settles what is left, as in the base's ECO stage.
 tcl(f"global_route -end_incremental -congestion_iterations $::env(ROUTE_CONGESTION_ROUNDS) -allow_congestion "
     f"-congestion_report_file {reports}/9_eco_congestion.rpt")
+
+
+# list the rerouted nets that the global route took far outside their pins' box
+def detours():
+    found = []
+    for name in touched:
+        net = block.findNet(name)
+        guides = [guide.getBox() for guide in net.getGuides()] if net is not None else []
+        pins = [iterm.getBBox() for iterm in net.getITerms()] if guides else []
+        if not pins:
+            continue
+        out = max(min(pin.xMin() for pin in pins) - min(box.xMin() for box in guides),
+                  min(pin.yMin() for pin in pins) - min(box.yMin() for box in guides),
+                  max(box.xMax() for box in guides) - max(pin.xMax() for pin in pins),
+                  max(box.yMax() for box in guides) - max(pin.yMax() for pin in pins)) / block.getDbUnitsPerMicron()
+        if out > 100:
+            found.append((out, name))
+    found.sort(reverse=True)
+    say(f"{len(found)} rerouted nets with guides over 100 um outside their pins' box"
+        + (": " + ", ".join(f"{name} {out:.0f} um" for out, name in found[:10]) if found else ""))
+
+
+detours()
 tcl("filler_placement $::env(FILL_CELLS)")
 tcl("global_connect")
 check_placement("after the fill")

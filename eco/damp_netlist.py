@@ -106,6 +106,16 @@ def nearest_tap(net, point):
     return best[1]
 
 
+def span(net):
+    """Half the perimeter of a net's pins, diodes left out."""
+    points = [centre(iterm.getInst()) for iterm in net.getITerms() if not DIODE.match(iterm.getInst().getMaster().getName())]
+    return max(x for x, _ in points) - min(x for x, _ in points) + max(y for _, y in points) - min(y for _, y in points)
+
+
+# a tap net longer than this is not given a new pin (nm)
+LONG_TAP = 250000
+
+
 def port_net(block, name):
     """A port's net behind its input buffer."""
     net = block.findBTerm(name).getNet()
@@ -223,21 +233,50 @@ class Change:
             self.move_load(iterm, net)
         return inst
 
-    def copy_cell(self, group, original, point):
-        """A copy of a cell whose inputs tap, on each input's buffer tree, the net nearest a point."""
+    def copy_cell(self, group, original, point, depth=1):
+        """A copy of a cell whose inputs tap, on each input's buffer tree, the net nearest a point.
+
+        Where that net is long and a logic cell drives it, the copy takes a copy
+        of that driver instead, so that the long net keeps its pins and its
+        route. In run DF13 the copy of operand_lower[5]'s driver took its last
+        input from the 400 um net of the a211o_4 before it, whose route the
+        router then took 2.3 mm round u_sd (1.64 ns of slew).
+        """
         self.count += 1
         inst = odb.dbInst_create(self.block, original.getMaster(), f"{PREFIX}_{group}_{self.count}")
+        self.added.append(inst)
         for iterm in original.getITerms():
-            if iterm.isInputSignal() and iterm.getNet() is not None:
-                inst.findITerm(iterm.getMTerm().getName()).connect(nearest_tap(iterm.getNet(), point))
+            if not iterm.isInputSignal() or iterm.getNet() is None:
+                continue
+            tap = nearest_tap(iterm.getNet(), point)
+            source = driver(tap)
+            if (depth > 0 and span(tap) > LONG_TAP and source is not None and not is_buffer(source.getInst())
+                    and not FLOP.match(source.getInst().getMaster().getName()) and not source.getInst().getMaster().isBlock()):
+                tap = self.copy_cell(group, source.getInst(), point, depth - 1)
+            inst.findITerm(iterm.getMTerm().getName()).connect(tap)
         outputs = [iterm for iterm in original.getITerms() if iterm.isOutputSignal()]
         if len(outputs) != 1:
             raise EcoError(f"{original.getName()} has {len(outputs)} outputs")
-        net = create_net(self.block, f"{PREFIX}_{group}_copy_{self.count}")
+        net = create_net(self.block, f"{PREFIX}_{group}_copy_{inst.getName().rsplit('_', 1)[1]}")
         self.new_nets.append(net)
         inst.findITerm(outputs[0].getMTerm().getName()).connect(net)
-        self.added.append(inst)
+        self.say(f"{inst.getName()} copies {original.getName()} ({original.getMaster().getName()})")
         return net
+
+    def repeater(self, group, source, point, master="sky130_fd_sc_hd__buf_12"):
+        """A buffer at a given point that takes over every load of a net."""
+        self.count += 1
+        inst = odb.dbInst_create(self.block, self.database.findMaster(master), f"{PREFIX}_{group}_{self.count}")
+        net = create_net(self.block, f"{PREFIX}_{group}_net_{self.count}")
+        self.new_nets.append(net)
+        for iterm in loads(source):
+            iterm.disconnect()
+            iterm.connect(net)
+        inst.findITerm("A").connect(source)
+        inst.findITerm("X").connect(net)
+        self.added.append(inst)
+        self.at[inst.getId()] = point
+        return inst
 
     def move_load(self, iterm, net):
         old = iterm.getNet()
@@ -304,6 +343,7 @@ def apply(database, block, logic_dir):
     change.terminals = {}
     change.anchors = {}
     change.beside = {}
+    change.at = {}
     change.group_inputs = {}
 
     # new register outputs
@@ -438,6 +478,15 @@ def apply(database, block, logic_dir):
     # the junction, feeds the part, whose bits 4:0 stay south, and the damped
     # sign is formed beside the sign's own driver from the undamped sign and the
     # part's kill, which crosses the junction alone, through a strong buffer.
+    # The kill and the enable reach north of the junction from the west through
+    # the channel between u_sd and u_gram0, below the junction, as the global
+    # route of run DF13 showed: routed in one piece, each went 2.2 to 2.4 mm round
+    # u_sd or u_mf0 (1.3 to 1.5 ns of slew at its loads), and in a trial with a
+    # repeater in that channel each part routed straight. So each gets a
+    # repeater there, 120 um below the top of u_sd.
+    low_macro = find_inst(block, "u_sd.u_macro").getBBox()
+    right_macro = find_inst(block, "u_gram0.u_macro").getBBox()
+    waypoint = ((low_macro.xMax() + right_macro.xMin()) // 2, low_macro.yMax() - 120000)
     sign = {}
     for name, kind, low in (("lower_re", "lower", 0), ("lower_im", "lower", 10), ("upper_re", "upper", 0), ("upper_im", "upper", 6)):
         part_connections = {"enable": damp_operand}
@@ -474,6 +523,7 @@ def apply(database, block, logic_dir):
         })
         for inst in keep:
             change.beside[inst.getId()] = sign_driver
+        change.repeater("kill_repeat", kill_far, waypoint)
         sign[name] = damped_operand[(kind, low + 5)]
     # The sign extension bits' sources lie some 670 um north of the sign
     # drivers, so one buffer each drives the damped signs there. The enable's
@@ -499,6 +549,7 @@ def apply(database, block, logic_dir):
         sign_connections[f"damped_re_upper[{bit}]"] = damped_operand[("lower", 6 + bit)]
         sign_connections[f"damped_im_upper[{bit}]"] = damped_operand[("lower", 16 + bit)]
     change.instantiate("eco_operand_sign", "sign", sign_connections)
+    change.repeater("enable_repeat", far["enable"], waypoint)
     change.say("canceller row operands moved to the damped operands")
 
     # load enable of the header registers
@@ -615,6 +666,10 @@ def place(change, control=(), flops_placed=False):
             inst.setLocation(*change.beside[inst.getId()].getLocation())
             inst.setPlacementStatus("PLACED")
             continue
+        if inst.getId() in change.at:
+            inst.setLocation(*change.at[inst.getId()])
+            inst.setPlacementStatus("PLACED")
+            continue
         if inst.getId() in flop_ids:
             continue
         groups.setdefault(group_of(inst), []).append(inst)
@@ -688,7 +743,7 @@ def place(change, control=(), flops_placed=False):
     compact = {inst.getId() for inst in change.added if group_of(inst) in change.group_inputs or group_of(inst) == "enable"}
     for _ in range(30):
         for inst in change.added:
-            if inst.getId() in flop_ids or inst.getId() in change.beside or inst.getId() in compact:
+            if inst.getId() in flop_ids or inst.getId() in change.beside or inst.getId() in change.at or inst.getId() in compact:
                 continue
             xs = []
             ys = []
@@ -713,7 +768,7 @@ def place(change, control=(), flops_placed=False):
             if xs:
                 where[inst.getId()] = (sorted(xs)[len(xs) // 2], sorted(ys)[len(ys) // 2])
     for inst in change.added:
-        if inst.getId() not in flop_ids and inst.getId() not in change.beside and inst.getId() not in compact:
+        if inst.getId() not in flop_ids and inst.getId() not in change.beside and inst.getId() not in change.at and inst.getId() not in compact:
             inst.setLocation(int(where[inst.getId()][0]), int(where[inst.getId()][1]))
 
     # the pass gate and the header multiplexer sit beside their flops
