@@ -140,11 +140,13 @@ def count_changes(when):
         present += 1
         master, location, orient, nets = cells[name]
         state = cell_state(inst)
+        # A resized cell that legalization moves counts twice, as sign-off's
+        # frozen check counts it (run DF11: 296 here, 300 there).
         if state[0] != master:
             counts["resized"] += 1
-        elif state[1] != location or state[2] != orient:
+        if state[1] != location or state[2] != orient:
             counts["moved"] += 1
-        elif state[3] != nets:
+        if state[0] == master and state[1:3] == (location, orient) and state[3] != nets:
             counts["rewired"] += 1
     counts["removed"] = len(cells) - present
     say(f"{when}, " + ", ".join(f"{value} {key}" for key, value in counts.items()) + " cells")
@@ -442,42 +444,63 @@ size_loop("after legalization")
 # since it may resize cells of the base, and in run DF13 it had no room left:
 # the damped parts kept cells of size 1 on their outputs, with up to 1.2 ns of
 # slew into the trees' first buffers.
-tcl("""
-proc eco_new_only {action} {
-    set sources [get_pins -quiet -of_objects [get_cells eco_damp_*] -filter "direction == output"]
+# The endpoints that the new cells reach are traced forward through the logic
+# to the registers and macros, and every other endpoint is set false for setup.
+reached = set()
+frontier = [inst for inst in block.getInsts() if inst.getName() not in cells and not is_physical(inst)]
+seen = set()
+while frontier:
+    inst = frontier.pop()
+    if inst.getId() in seen:
+        continue
+    seen.add(inst.getId())
+    for output in inst.getITerms():
+        if not output.isOutputSignal() or output.getNet() is None or output.getNet().getSigType() == "CLOCK":
+            continue
+        for load in output.getNet().getITerms():
+            if not load.isInputSignal():
+                continue
+            if FLOP.match(load.getInst().getMaster().getName()) or load.getInst().getMaster().isBlock():
+                reached.add(load.getInst().getName().replace("\\", ""))
+            else:
+                frontier.append(load.getInst())
+with open(os.path.join(reports, "9_eco_reached.txt"), "w") as handle:
+    handle.write("\n".join(sorted(reached)) + "\n")
+tcl(f"""
+proc eco_new_only {{action}} {{
     set reached [dict create]
-    foreach pin [all_fanout -from $sources -endpoints_only -flat] {
-        dict set reached [get_full_name $pin] 1
-    }
-    set others {}
-    foreach pin [all_registers -data_pins] {
-        if {![dict exists $reached [get_full_name $pin]]} {
+    set handle [open {reports}/9_eco_reached.txt]
+    foreach name [split [read $handle] "\\n"] {{
+        if {{$name ne ""}} {{
+            dict set reached $name 1
+        }}
+    }}
+    close $handle
+    set others {{}}
+    foreach pin [all_registers -data_pins] {{
+        if {{![dict exists $reached [string map [list "\\\\" ""] [get_full_name [$pin instance]]]]}} {{
             lappend others $pin
-        }
-    }
-    if {$action eq "set"} {
+        }}
+    }}
+    if {{$action eq "set"}} {{
         set_false_path -setup -to $others
         set_false_path -setup -to [all_outputs]
-    } else {
+    }} else {{
         sta::unset_path_exceptions -setup -to $others
         sta::unset_path_exceptions -setup -to [all_outputs]
-    }
-    return [dict size $reached]
-}
+    }}
+    return [llength $others]
+}}
 """)
-base_held = []
-for inst in block.getInsts():
-    if (inst.getName() in cells or is_physical(inst)) and not inst.isDoNotTouch():
-        inst.setDoNotTouch(True)
-        base_held.append(inst)
-reached = tcl("eco_new_only set")
+others = tcl("eco_new_only set")
 tcl("repair_timing -setup -sequence sizeup -setup_margin $::env(ECO_NEW_CELL_MARGIN_NS) -skip_pin_swap -skip_gate_cloning "
     "-skip_buffering -skip_buffer_removal -skip_last_gasp -max_utilization 100 -max_iterations 400")
 tcl("eco_new_only unset")
 for inst in base_held:
     inst.setDoNotTouch(False)
 tcl("report_corners 9_eco_new_sizing")
-say(f"new cells sized for the {reached} endpoints that they reach: {tcl('report_corners_text 9_eco_new_sizing')}")
+say(f"new cells sized for the {len(reached)} registers and macros that they reach, {others} other endpoints set false: "
+    f"{tcl('report_corners_text 9_eco_new_sizing')}")
 legalize("detailed_placement")
 check_placement("after legalization")
 counts, changed = count_changes("after legalization")

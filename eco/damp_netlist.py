@@ -114,6 +114,8 @@ def span(net):
 
 # a tap net longer than this is not given a new pin (nm)
 LONG_TAP = 250000
+# registers within this distance of the clip take the damped decision without a buffer (nm)
+KEEP_REACH = 150000
 
 
 def port_net(block, name):
@@ -388,9 +390,22 @@ def apply(database, block, logic_dir):
                 change.move_load(iterm, damped)
                 continue
             terminals = sinks(buffer_output(iterm.getInst()).getNet())
-            change.move_load(iterm, damped)
             if undamped.getId() in {terminal.getId() for terminal in terminals}:
+                # Where the buffer drives copy 4 and only registers near the
+                # clip besides, it stays on the undamped value for copy 4 and
+                # the others take the damped value straight, which saves a
+                # buffer against the limit.
+                others = [load for load in loads(buffer_output(iterm.getInst()).getNet()) if load.getId() != undamped.getId()]
+                origin = centre(driver(source).getInst())
+                if others and all(FLOP.match(load.getInst().getMaster().getName())
+                                  and math.dist(centre(load.getInst()), origin) <= KEEP_REACH for load in others):
+                    for load in others:
+                        change.move_load(load, damped)
+                    continue
+                change.move_load(iterm, damped)
                 change.add_buffer("keep", source, [undamped], driver(source).getInst())
+                continue
+            change.move_load(iterm, damped)
     for part in ("re", "im"):
         part_connections = {"enable": solver_damp}
         for bit in range(6):
