@@ -492,6 +492,11 @@ proc eco_new_only {{action}} {{
     return [llength $others]
 }}
 """)
+base_held = []
+for inst in block.getInsts():
+    if (inst.getName() in cells or is_physical(inst)) and not inst.isDoNotTouch():
+        inst.setDoNotTouch(True)
+        base_held.append(inst)
 others = tcl("eco_new_only set")
 tcl("repair_timing -setup -sequence sizeup -setup_margin $::env(ECO_NEW_CELL_MARGIN_NS) -skip_pin_swap -skip_gate_cloning "
     "-skip_buffering -skip_buffer_removal -skip_last_gasp -max_utilization 100 -max_iterations 400")
