@@ -493,12 +493,12 @@ def apply(database, block, logic_dir):
     # the junction, feeds the part, whose bits 4:0 stay south, and the damped
     # sign is formed beside the sign's own driver from the undamped sign and the
     # part's kill, which crosses the junction alone, through a strong buffer.
-    # The kill and the enable reach north of the junction from the west through
-    # the channel between u_sd and u_gram0, below the junction, as the global
-    # route of run DF13 showed: routed in one piece, each went 2.2 to 2.4 mm round
-    # u_sd or u_mf0 (1.3 to 1.5 ns of slew at its loads), and in a trial with a
-    # repeater in that channel each part routed straight. So each gets a
-    # repeater there, 120 um below the top of u_sd.
+    # The kills reach north of the junction from the west through the channel
+    # between u_sd and u_gram0, below the junction, as the global route of run
+    # DF13 showed: routed in one piece, each went 2.4 mm round u_sd (1.3 ns of
+    # slew at its load), and in a trial with a repeater in that channel each
+    # part routed straight. So each gets a repeater there, 120 um below the
+    # top of u_sd.
     low_macro = find_inst(block, "u_sd.u_macro").getBBox()
     right_macro = find_inst(block, "u_gram0.u_macro").getBBox()
     waypoint = ((low_macro.xMax() + right_macro.xMin()) // 2, low_macro.yMax() - 120000)
@@ -564,7 +564,14 @@ def apply(database, block, logic_dir):
         sign_connections[f"damped_re_upper[{bit}]"] = damped_operand[("lower", 6 + bit)]
         sign_connections[f"damped_im_upper[{bit}]"] = damped_operand[("lower", 16 + bit)]
     change.instantiate("eco_operand_sign", "sign", sign_connections)
-    change.repeater("enable_repeat", far["enable"], waypoint)
+    # The enable's repeater sits west of the gap between u_mf0 and u_mf1. In
+    # run DF15 its second part, from the repeater below the junction, went
+    # 737 um outside its box in the channel between u_mf0 and u_gram1, while
+    # in DF13 the whole net had routed round u_mf0's west side and through
+    # that gap; so each half of that route gets one half of the wire.
+    west = find_inst(block, "u_mf0.u_macro").getBBox()
+    upper = find_inst(block, "u_mf1.u_macro").getBBox()
+    change.repeater("enable_repeat", far["enable"], (west.xMin() - 25000, (west.yMax() + upper.yMin()) // 2))
     change.say("canceller row operands moved to the damped operands")
 
     # load enable of the header registers
