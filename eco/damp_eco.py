@@ -340,18 +340,24 @@ for item in held:
 
 # bring new cells that repair put over a macro or the notch into the nearest row
 rows = [row.getBBox() for row in block.getRows()]
-snapped = 0
-for inst in block.getInsts():
-    if is_physical(inst) or inst.getName() in cells:
-        continue
-    x, y = inst.getLocation()
-    if any(row.xMin() <= x < row.xMax() and row.yMin() <= y < row.yMax() for row in rows):
-        continue
-    nearest = min(rows, key=lambda row: abs(min(max(x, row.xMin()), row.xMax()) - x) + abs(min(max(y, row.yMin()), row.yMax()) - y))
-    width = inst.getMaster().getWidth()
-    inst.setLocation(min(max(x, nearest.xMin()), nearest.xMax() - width), nearest.yMin())
-    snapped += 1
-say(f"{snapped} new cells moved into the nearest row")
+
+
+def snap_new_cells(when):
+    snapped = 0
+    for inst in block.getInsts():
+        if is_physical(inst) or inst.getName() in cells:
+            continue
+        x, y = inst.getLocation()
+        if any(row.xMin() <= x < row.xMax() and row.yMin() <= y < row.yMax() for row in rows):
+            continue
+        nearest = min(rows, key=lambda row: abs(min(max(x, row.xMin()), row.xMax()) - x) + abs(min(max(y, row.yMin()), row.yMax()) - y))
+        width = inst.getMaster().getWidth()
+        inst.setLocation(min(max(x, nearest.xMin()), nearest.xMax() - width), nearest.yMin())
+        snapped += 1
+    say(f"{snapped} new cells moved into the nearest row {when}")
+
+
+snap_new_cells("after repair")
 
 # take out the fill beside the new and resized cells
 # Only the fill within 25 um of such a cell goes, so that the rest of the
@@ -565,6 +571,55 @@ def detours():
         + (": " + ", ".join(f"{name} {out:.0f} um" for out, name in found[:10]) if found else ""))
 
 
+detours()
+
+
+# repair slew and capacitance on the global route
+# The global route takes some changed nets far round the canceller's channels,
+# and which ones differs from run to run (DF13: the kills; DF15: a tap of the
+# copied driver, a far sign and the enable, with up to 2.1 ns of slew). Here
+# the rerouted nets are estimated from their global route, and the slew repair
+# runs once more with every cell of the base held, so that it sizes or
+# buffers the new cells' nets only. Their pins are then legalized and routed
+# again in a second incremental global route.
+tcl("est::set_parasitics_src global_routing")
+failed = 0
+for name in sorted(touched):
+    try:
+        tcl("est::estimate_parasitic_net [get_nets {" + name + "}]")
+    except damp_netlist.EcoError:
+        failed += 1
+say(f"{len(touched) - failed} rerouted nets estimated from the global route, {failed} without an estimate")
+tcl(f"report_check_types -max_slew -max_capacitance -violators > {reports}/9_eco_groute_electrical.txt")
+base_held = []
+for inst in block.getInsts():
+    if (inst.getName() in cells or is_physical(inst)) and not inst.isDoNotTouch():
+        inst.setDoNotTouch(True)
+        base_held.append(inst)
+tcl("repair_design -max_utilization 100 -slew_margin 10 -cap_margin 10")
+for inst in base_held:
+    inst.setDoNotTouch(False)
+counts, changed = count_changes("after the slew repair on the global route")
+if changed > limit:
+    tcl(f"write_db {build}/9_eco_over_limit.odb")
+    raise damp_netlist.EcoError(f"the repair on the global route takes {changed} cells, more than the limit of {limit}")
+tcl("global_route -start_incremental -allow_congestion")
+snap_new_cells("after the repair on the global route")
+for inst in list(block.getInsts()):
+    if is_fill(inst):
+        odb.dbInst_destroy(inst)
+legalize("detailed_placement")
+check_placement("after the repair on the global route")
+counts, changed = count_changes("after the repair on the global route")
+if changed > limit:
+    raise damp_netlist.EcoError(f"the repair on the global route leaves {changed} cells changed, more than the limit of {limit}")
+tcl(f"global_route -end_incremental -congestion_iterations $::env(ROUTE_CONGESTION_ROUNDS) -allow_congestion")
+for inst in block.getInsts():
+    name = inst.getName()
+    if not is_physical(inst) and not (name in cells and cell_state(inst)[:3] == cells[name][:3]):
+        for iterm in inst.getITerms():
+            if iterm.getNet() is not None and not iterm.getNet().isSpecial():
+                touched.add(iterm.getNet().getName())
 detours()
 tcl("filler_placement $::env(FILL_CELLS)")
 tcl("global_connect")
