@@ -574,14 +574,16 @@ def detours():
 detours()
 
 
-# repair slew and capacitance on the global route
+# size up the drivers of new nets over the slew limit on the global route
 # The global route takes some changed nets far round the canceller's channels,
 # and which ones differs from run to run (DF13: the kills; DF15: a tap of the
 # copied driver, a far sign and the enable, with up to 2.1 ns of slew). Here
-# the rerouted nets are estimated from their global route, and the slew repair
-# runs once more with every cell of the base held, so that it sizes or
-# buffers the new cells' nets only. Their pins are then legalized and routed
-# again in a second incremental global route.
+# the rerouted nets are estimated from their global route, and each new cell
+# that drives a pin over the slew or capacitance limit takes the strongest
+# cell of its kind, which costs nothing against the limit. The resizer's own
+# repair stopped on this route (RSZ-0074, run DF17: it builds a tree from the
+# global route for every net, and the base's nets have none here). The moved
+# pins are legalized and routed again in a second incremental global route.
 tcl("est::set_parasitics_src global_routing")
 failed = 0
 for name in sorted(touched):
@@ -590,20 +592,53 @@ for name in sorted(touched):
     except damp_netlist.EcoError:
         failed += 1
 say(f"{len(touched) - failed} rerouted nets estimated from the global route, {failed} without an estimate")
+tcl("set_case_analysis 0 [get_ports scan_en]")
 tcl(f"report_check_types -max_slew -max_capacitance -violators > {reports}/9_eco_groute_electrical.txt")
-base_held = []
-for inst in block.getInsts():
-    if (inst.getName() in cells or is_physical(inst)) and not inst.isDoNotTouch():
-        inst.setDoNotTouch(True)
-        base_held.append(inst)
-tcl("repair_design -max_utilization 100 -slew_margin 10 -cap_margin 10")
-for inst in base_held:
-    inst.setDoNotTouch(False)
+tcl("unset_case_analysis [get_ports scan_en]")
+strongest = {}
+for master in [master for library in database.getLibs() for master in library.getMasters()]:
+    match = re.match(r"(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$", master.getName())
+    if match and not re.match(r"sky130_fd_sc_hd__(probe|lpflow|clk|dly|fill|decap|tap|diode|conb)", master.getName()):
+        if match.group(1) not in strongest or int(match.group(2)) > strongest[match.group(1)][0]:
+            strongest[match.group(1)] = (int(match.group(2)), master)
+over_drivers = {}
+base_drivers = set()
+with open(f"{reports}/9_eco_groute_electrical.txt") as handle:
+    for line in handle:
+        fields = line.split()
+        if len(fields) < 4 or "VIOLATED" not in line or "/" not in fields[0]:
+            continue
+        inst_name, pin = fields[0].rsplit("/", 1)
+        inst = block.findInst(inst_name) or block.findInst(damp_netlist.escaped(inst_name))
+        if inst is None or inst.findITerm(pin) is None:
+            continue
+        iterm = inst.findITerm(pin)
+        source = iterm if iterm.isOutputSignal() else (driver(iterm.getNet()) if iterm.getNet() is not None else None)
+        if source is None:
+            continue
+        owner = source.getInst()
+        if owner.getName() in cells:
+            base_drivers.add(owner.getName())
+        else:
+            over_drivers[owner.getName()] = owner
+tcl("global_route -start_incremental -allow_congestion")
+sized = []
+for name, inst in sorted(over_drivers.items()):
+    match = re.match(r"(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$", inst.getMaster().getName())
+    if not match or match.group(1) not in strongest or strongest[match.group(1)][1].getName() == inst.getMaster().getName():
+        continue
+    if FLOP.match(inst.getMaster().getName()):
+        continue
+    old_master = inst.getMaster().getName()
+    if inst.swapMaster(strongest[match.group(1)][1]):
+        sized.append(f"{name} {old_master.replace('sky130_fd_sc_hd__', '')} to {inst.getMaster().getName().replace('sky130_fd_sc_hd__', '')}")
+say(f"{len(sized)} new drivers over the limits on the global route sized up" + (": " + ", ".join(sized) if sized else ""))
+if base_drivers:
+    say(f"{len(base_drivers)} drivers of the base over the limits on the global route, held: {', '.join(sorted(base_drivers)[:10])}")
 counts, changed = count_changes("after the slew repair on the global route")
 if changed > limit:
     tcl(f"write_db {build}/9_eco_over_limit.odb")
     raise damp_netlist.EcoError(f"the repair on the global route takes {changed} cells, more than the limit of {limit}")
-tcl("global_route -start_incremental -allow_congestion")
 snap_new_cells("after the repair on the global route")
 for inst in list(block.getInsts()):
     if is_fill(inst):
