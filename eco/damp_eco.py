@@ -594,14 +594,32 @@ for name in sorted(touched):
 say(f"{len(touched) - failed} rerouted nets estimated from the global route, {failed} without an estimate")
 tcl("set_case_analysis 0 [get_ports scan_en]")
 tcl(f"report_check_types -max_slew -max_capacitance -violators > {reports}/9_eco_groute_electrical.txt")
-tcl("unset_case_analysis [get_ports scan_en]")
-strongest = {}
-for master in [master for library in database.getLibs() for master in library.getMasters()]:
-    match = re.match(r"(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$", master.getName())
-    if match and not re.match(r"sky130_fd_sc_hd__(probe|lpflow|clk|dly|fill|decap|tap|diode|conb)", master.getName()):
-        if match.group(1) not in strongest or int(match.group(2)) > strongest[match.group(1)][0]:
-            strongest[match.group(1)] = (int(match.group(2)), master)
+# The global route's estimate reads low: in run DF16 the extracted slew at
+# place18501/A was 1.25 ns where the estimate of run DF17 kept it under
+# 0.75 ns. So a new driver is sized up where any of its loads reads over
+# ECO_GROUTE_SLEW_NS here.
+threshold = float(os.environ["ECO_GROUTE_SLEW_NS"])
 over_drivers = {}
+unread = []
+for inst in block.getInsts():
+    if inst.getName() in cells or is_physical(inst) or FLOP.match(inst.getMaster().getName()):
+        continue
+    worst = 0.0
+    for output in inst.getITerms():
+        if not output.isOutputSignal() or output.getNet() is None or output.getNet().getSigType() != "SIGNAL":
+            continue
+        for load in [output] + loads(output.getNet()):
+            try:
+                value = tcl("get_property [get_pins {" + load.getInst().getName() + "/" + load.getMTerm().getName() + "}] slew_max")
+            except damp_netlist.EcoError:
+                unread.append(load.getInst().getName() + "/" + load.getMTerm().getName())
+                continue
+            if value not in ("", "INF"):
+                worst = max(worst, float(value))
+    if worst > threshold:
+        over_drivers[inst.getName()] = inst
+if unread:
+    say(f"{len(unread)} pins without a slew on the global route: {', '.join(unread[:5])}")
 base_drivers = set()
 with open(f"{reports}/9_eco_groute_electrical.txt") as handle:
     for line in handle:
@@ -614,13 +632,15 @@ with open(f"{reports}/9_eco_groute_electrical.txt") as handle:
             continue
         iterm = inst.findITerm(pin)
         source = iterm if iterm.isOutputSignal() else (driver(iterm.getNet()) if iterm.getNet() is not None else None)
-        if source is None:
-            continue
-        owner = source.getInst()
-        if owner.getName() in cells:
-            base_drivers.add(owner.getName())
-        else:
-            over_drivers[owner.getName()] = owner
+        if source is not None and source.getInst().getName() in cells:
+            base_drivers.add(source.getInst().getName())
+tcl("unset_case_analysis [get_ports scan_en]")
+strongest = {}
+for master in [master for library in database.getLibs() for master in library.getMasters()]:
+    match = re.match(r"(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$", master.getName())
+    if match and not re.match(r"sky130_fd_sc_hd__(probe|lpflow|clk|dly|fill|decap|tap|diode|conb)", master.getName()):
+        if match.group(1) not in strongest or int(match.group(2)) > strongest[match.group(1)][0]:
+            strongest[match.group(1)] = (int(match.group(2)), master)
 tcl("global_route -start_incremental -allow_congestion")
 sized = []
 for name, inst in sorted(over_drivers.items()):

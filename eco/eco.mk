@@ -55,15 +55,17 @@ ECO_DAMP_LIMIT := 300
 ECO_LOOP_MARGIN_NS := 0.3
 # the setup margin to which the new cells alone are sized, free of the limit
 ECO_NEW_CELL_MARGIN_NS := 0.3
+# a new driver is sized up where the global route's estimate puts a load's slew over this
+ECO_GROUTE_SLEW_NS := 0.5
 ECO_LOOP_BASE_CELLS := 16
 ECO_DAMP_SCRIPTS := eco/damp_eco.py eco/damp_netlist.py flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py
 ECO_DAMP_ENV = BUILD_DIR=$(ECO_FLOW) ECO_BASE_DIR=$(ECO_BASE) ECO_DAMP_LIMIT=$(ECO_DAMP_LIMIT) \
-	ECO_LOOP_MARGIN_NS=$(ECO_LOOP_MARGIN_NS) ECO_LOOP_BASE_CELLS=$(ECO_LOOP_BASE_CELLS) ECO_NEW_CELL_MARGIN_NS=$(ECO_NEW_CELL_MARGIN_NS)
+	ECO_LOOP_MARGIN_NS=$(ECO_LOOP_MARGIN_NS) ECO_LOOP_BASE_CELLS=$(ECO_LOOP_BASE_CELLS) ECO_NEW_CELL_MARGIN_NS=$(ECO_NEW_CELL_MARGIN_NS) ECO_GROUTE_SLEW_NS=$(ECO_GROUTE_SLEW_NS)
 
 .PHONY: eco-logic eco-layout eco-views eco-trial
 
 $(ECO_FLOW)/stamps/layout.hash: FORCE
-	$(call stamp,$(ECO_BASE)/9_final.odb $(foreach c,$(CORNERS),$(ECO_BASE)/9_final_$(c).spef) $(ECO_BASE)/reports/scan_chains.json eco/damp_logic.v eco/damp_synth.tcl $(ECO_DAMP_SCRIPTS) $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(ECO_DAMP_LIMIT) $(ECO_LOOP_MARGIN_NS) $(ECO_LOOP_BASE_CELLS) $(ECO_NEW_CELL_MARGIN_NS) $(CORNERS) $(VIEW_CORNERS) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES) $(ROUTE_CONGESTION_ROUNDS))
+	$(call stamp,$(ECO_BASE)/9_final.odb $(foreach c,$(CORNERS),$(ECO_BASE)/9_final_$(c).spef) $(ECO_BASE)/reports/scan_chains.json eco/damp_logic.v eco/damp_synth.tcl $(ECO_DAMP_SCRIPTS) $(FUNC_SDC) constraints/corvo_jd_common.sdc,$(ECO_DAMP_LIMIT) $(ECO_LOOP_MARGIN_NS) $(ECO_LOOP_BASE_CELLS) $(ECO_NEW_CELL_MARGIN_NS) $(ECO_GROUTE_SLEW_NS) $(CORNERS) $(VIEW_CORNERS) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES) $(ROUTE_CONGESTION_ROUNDS))
 
 $(ECO_FLOW)/9_final.gds: $(ECO_FLOW)/stamps/layout.hash $(ECO_LOGIC_DIR)/.done
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
