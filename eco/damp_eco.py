@@ -608,7 +608,7 @@ for inst in block.getInsts():
     for output in inst.getITerms():
         if not output.isOutputSignal() or output.getNet() is None or output.getNet().getSigType() != "SIGNAL":
             continue
-        for load in [output] + loads(output.getNet()):
+        for load in [output] + damp_netlist.loads(output.getNet()):
             try:
                 value = tcl("get_property [get_pins {" + load.getInst().getName() + "/" + load.getMTerm().getName() + "}] slew_max")
             except damp_netlist.EcoError:
@@ -653,8 +653,39 @@ for name, inst in sorted(over_drivers.items()):
     if inst.swapMaster(strongest[match.group(1)][1]):
         sized.append(f"{name} {old_master.replace('sky130_fd_sc_hd__', '')} to {inst.getMaster().getName().replace('sky130_fd_sc_hd__', '')}")
 say(f"{len(sized)} new drivers over the limits on the global route sized up" + (": " + ", ".join(sized) if sized else ""))
-if base_drivers:
-    say(f"{len(base_drivers)} drivers of the base over the limits on the global route, held: {', '.join(sorted(base_drivers)[:10])}")
+# A driver of the base over the limits whose net the change gave new loads
+# (run DF17: _132265_ at 0.91 ns, whose upper operand bit feeds four cells of
+# a damped part) keeps its old loads, and a buffer amid the new ones drives
+# those. Clock nets are left as they are.
+split = []
+for name in sorted(base_drivers):
+    inst = block.findInst(name) or block.findInst(damp_netlist.escaped(name))
+    for output in inst.getITerms() if inst is not None else []:
+        if not output.isOutputSignal() or output.getNet() is None or output.getNet().getSigType() != "SIGNAL":
+            continue
+        net = output.getNet()
+        new_loads = [load for load in damp_netlist.loads(net) if load.getInst().getName() not in cells]
+        if not new_loads:
+            continue
+        index = len(split) + 1
+        while block.findInst(f"eco_damp_split_{index}") is not None:
+            index += 1
+        buffer = odb.dbInst_create(block, database.findMaster("sky130_fd_sc_hd__buf_4"), f"eco_damp_split_{index}")
+        branch = odb.dbNet_create(block, f"eco_damp_split_net_{index}")
+        buffer.findITerm("A").connect(net)
+        buffer.findITerm("X").connect(branch)
+        for load in new_loads:
+            load.disconnect()
+            load.connect(branch)
+        points = sorted(damp_netlist.centre(load.getInst()) for load in new_loads)
+        buffer.setLocation(int(sorted(x for x, _ in points)[len(points) // 2]), int(sorted(y for _, y in points)[len(points) // 2]))
+        buffer.setPlacementStatus("PLACED")
+        split.append(f"{name} ({len(new_loads)} new loads)")
+say(f"{len(split)} drivers of the base over the limits on the global route split off their new loads"
+    + (": " + ", ".join(split) if split else ""))
+others_held = sorted(base_drivers - {entry.split(" ")[0] for entry in split})
+if others_held:
+    say(f"{len(others_held)} drivers of the base over the limits on the global route left as they are: {', '.join(others_held[:10])}")
 counts, changed = count_changes("after the slew repair on the global route")
 if changed > limit:
     tcl(f"write_db {build}/9_eco_over_limit.odb")

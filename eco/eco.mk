@@ -54,7 +54,7 @@ ECO_DAMP_LIMIT := 300
 # the loop's setup margin for the ECO's own sizing, and the base cells that it may resize
 ECO_LOOP_MARGIN_NS := 0.3
 # the setup margin to which the new cells alone are sized, free of the limit
-ECO_NEW_CELL_MARGIN_NS := 0.3
+ECO_NEW_CELL_MARGIN_NS := 0.6
 # a new driver is sized up where the global route's estimate puts a load's slew over this
 ECO_GROUTE_SLEW_NS := 0.5
 ECO_LOOP_BASE_CELLS := 16
