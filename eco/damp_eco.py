@@ -594,10 +594,12 @@ for name in sorted(touched):
 say(f"{len(touched) - failed} rerouted nets estimated from the global route, {failed} without an estimate")
 tcl("set_case_analysis 0 [get_ports scan_en]")
 tcl(f"report_check_types -max_slew -max_capacitance -violators > {reports}/9_eco_groute_electrical.txt")
-# The global route's estimate reads low: in run DF16 the extracted slew at
-# place18501/A was 1.25 ns where the estimate of run DF17 kept it under
-# 0.75 ns. So a new driver is sized up where any of its loads reads over
-# ECO_GROUTE_SLEW_NS here.
+# A new driver is sized up where any of its loads reads over
+# ECO_GROUTE_SLEW_NS here. The estimate reads low (run DF16's extracted
+# 1.25 ns at place18501/A read under 0.75 ns in DF17), but at 0.5 ns run DF18
+# sized 49 drivers, whose larger inputs then slowed the cells before them
+# (setup -0.299 ns, 47 slew pins), so the limit itself is taken (DF19:
+# -0.056 ns, 4 slew pins).
 threshold = float(os.environ["ECO_GROUTE_SLEW_NS"])
 over_drivers = {}
 unread = []

@@ -54,9 +54,9 @@ ECO_DAMP_LIMIT := 300
 # the loop's setup margin for the ECO's own sizing, and the base cells that it may resize
 ECO_LOOP_MARGIN_NS := 0.3
 # the setup margin to which the new cells alone are sized, free of the limit
-ECO_NEW_CELL_MARGIN_NS := 0.6
+ECO_NEW_CELL_MARGIN_NS := 0.3
 # a new driver is sized up where the global route's estimate puts a load's slew over this
-ECO_GROUTE_SLEW_NS := 0.5
+ECO_GROUTE_SLEW_NS := 0.75
 ECO_LOOP_BASE_CELLS := 16
 ECO_DAMP_SCRIPTS := eco/damp_eco.py eco/damp_netlist.py flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py
 ECO_DAMP_ENV = BUILD_DIR=$(ECO_FLOW) ECO_BASE_DIR=$(ECO_BASE) ECO_DAMP_LIMIT=$(ECO_DAMP_LIMIT) \
