@@ -11,8 +11,10 @@ rounds on the routed block (``runs/closure_round3.rst``), and the whole sign-off
 ended in ``SIGNOFF PASS``: setup +0.027 ns at ss_100C_1v60, hold +0.035 ns at ff_n40C_1v95 and
 +0.206 ns at ss, no pin over the slew or capacitance limits, no antenna net, and the kit's DRC and
 LVS clean with the SRAMs as black boxes. The ECO revision is not signed off. The sign-off run of
-its layout of run DF4 ended in ``SIGNOFF FAIL`` on slack (-3.010 ns) and electrical
-(``runs/eco_layout.rst``). Its open items are listed in ``signoff/pending`` and the README.
+its layout of run DF18 ended in ``SIGNOFF OPEN`` with slack (-0.299 ns) and electrical (47 slew
+pins) open and the other 28 checks passing; the layout stage alone at the present settings (run
+DF19) gives -0.056 ns and 4 slew pins (``runs/eco_layout.rst``). Its open items are listed in
+``signoff/pending`` and the README.
 Figures given without a run are targets of the specification, and what is seen at the ports and
 registers is specified in :doc:`interface`.
 
@@ -72,20 +74,20 @@ In shift mode both ports run at 25 MHz in phase, so the divider must be bypassed
 
 The block contains its own clock tree. The mean register arrivals are these (estimates), for the
 base revision from the timing report of E17's final stage, which gives none at tt_025C_1v80, and
-for the ECO revision from DF4's sign-off.
+for the ECO revision from DF18's sign-off.
 
 =============  ===================  ============  ============  ============
 Clock          Revision (run)       ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =============  ===================  ============  ============  ============
 ``core_clk``   base (E17)           3.219 ns      n/a           1.179 ns
 ``cfg_clk``    base (E17)           3.137 ns      n/a           1.126 ns
-``core_clk``   ECO (DF4)            3.216 ns      1.785 ns      1.177 ns
-``cfg_clk``    ECO (DF4)            3.137 ns      1.700 ns      1.126 ns
+``core_clk``   ECO (DF18)           3.224 ns      1.790 ns      1.180 ns
+``cfg_clk``    ECO (DF18)           3.137 ns      1.700 ns      1.126 ns
 =============  ===================  ============  ============  ============
 
 E17's skew step clocks 110 registers earlier and 125 later, and its ``core_clk`` registers
 spread from 2.766 ns to 4.208 ns at ss, against 2.869 ns to 3.609 ns in D14. The ECO revision
-keeps D14's tree and adds three sinks to it. In DF4 the registers behind the ports lie within
+keeps the base's tree (E22's since run DF13) and adds three sinks to it. In DF4, on D14, the registers behind the ports lie within
 0.347 ns of the mean at ss for ``core_clk`` and 0.008 ns for ``cfg_clk``.
 
 The view check of run V2 read the slack of the paths between the two clocks, with both arriving

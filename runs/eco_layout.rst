@@ -524,3 +524,174 @@ The worst path stays the band update through the damped lower operand at -0.773 
 damped part sits about 270 um west of the drivers of bits 5 and 15 with a buffer chain after it.
 Routing the base nets again is therefore not the fix; the damped lower operand's parts must move
 to their drivers' side of the junction, or the crossing bits must be taken before it.
+
+The damped sign beside its driver: runs DF13 to DF17
+----------------------------------------------------
+
+The drivers of ``u_canc.operand_lower`` bits 5 and 15 (``_086009_`` and ``_085864_``, o21ai_4)
+sit just north of the junction, and each has two of its three inputs from south of it: the
+column-tag path through ``_085995_`` (a211o_4 at (1026, 491) um) and ``_085810_``, and the
+previous-symbol decision from the north, whose buffer tree already has branches south of the
+junction (``place26600`` and ``place26570``). Commit 5f2314b rebuilds the lower operand's damping
+round that:
+
+- ``eco/damp_netlist.py`` copies each sign's driver. The copy takes each input from the net of
+  that input's buffer tree with a pin nearest the part (all such nets carry the same value), so
+  that it sits south of the junction beside the drivers of bits 4:0.
+- ``eco_damp_low`` (eco/damp_logic.v) damps bits 4:0 from the copy's output and gives the kill,
+  ``enable & (&value[4:0])``. Three quarters of a value keeps its sign, except that a damped -1
+  is 0, so the damped sign is ``sign & ~kill``.
+- ``eco_damped_keep`` (one nor2b) forms the damped sign beside the sign's own driver, north of the
+  junction, from the undamped sign and the kill. It drives the sign's tree and, through the far
+  buffer, the sign-extension multiplexers 670 um north. The kill, through a buf_12, is the only
+  signal that crosses the junction. ``eco_damped_sign`` is gone.
+- The canceller's parts are mapped for area and then sized for delay by ABC (``topo; upsize;
+  dnsize``). By ABC's own estimate into 10 fF at ss, ``eco_damp`` went from 2.66 ns to 2.22 ns at
+  the same 28 cells, and ``eco_damp_low`` maps to 27 cells and 1.97 ns.
+
+A Python check of all 128 inputs (enable and six-bit value) against the RTL's ``dfe_damp``
+formula found no mismatch in the damped sign, and sign-off's equiv check passed on the netlist.
+
+Run DF13 is ``make signoff-eco SIGNOFF_FLAGS=--record NUM_THREADS=8`` at commit 5f2314b, on E22's
+final database, as W10 signed it off. The layout stage took 38 minutes::
+
+   eco_damp: after legalization, 282 added, 4 resized, 0 moved, 90 rewired, 0 removed cells
+   eco_damp: 0 antenna nets after routing, 127 diodes added
+   eco_damp: 0 router violations after routing
+   eco_damp: 286 cells added, resized or moved, limit 300
+   9_final: ss_100C_1v60 setup WNS -0.354 ns, TNS -2.461 ns
+   9_final: ff_n40C_1v95 hold WNS 0.032 ns, TNS 0.000 ns
+
+``make eco-own-checks`` passed every check, the loop reserve too: loop multiplier +0.410 ns,
+band update and previous-symbol operand +0.695 ns, window from u_sd +9.737 ns (DF11: -1.402 ns).
+The whole sign-off run (build/signoff/eco, recorded in runs/signoff.csv) ends in::
+
+   SIGNOFF OPEN corvo_jd_eco (not signed off): 28 passed; open: slack, electrical
+
+with drc (2317 s), lvs, equiv, rtl, frozen, goals (290 cells changed: 282 added, 4 resized,
+4 moved), antenna, routing, ir (0.168%), power (164.4 mW), bench (35,780 slot cycles), mutants
+and coverage passing. Slack misses by 0.354 ns at ss in 14 endpoints (TNS -2.461 ns), all on the
+sign-extension bits through the kill and on bits 12, 13 and 3 of the lower operand; 34 pins at
+ss are over the slew limit and one over the capacitance limit. The worst are the nets that the
+router took round u_sd: ``_024805_``, the a211o_4's net, which the copy of bit 5's driver had
+joined (2,280 um of wire for 419 um of pins, 1.91 ns at ``place20176/A``), and the two kills
+(2,368 and 2,410 um for 370 um, 1.29 ns). The upper parts' outputs drive the trees' first
+buffers at up to 1.22 ns, and the sign-extension multiplexers' selects see 1.48 ns through the
+enable, which went 2.2 mm round u_mf0.
+
+A look at those routes: each kill left the channel west, ran along the die's south edge below
+u_sd on met1, and came up the channel between u_sd and u_gram0 into the junction from the south.
+DRT's wires leave free tracks in the channel (at x = 1,100 um, 77 of 297 met1 and 87 of 148 met3
+tracks are used), and the global route gave the same detours with met1's adjustment at 0 and
+with ``grt::set_infinite_cap``, so the detours are not the channel's capacity. A trial on
+DF13's global route with a repeater in the channel between u_sd and u_gram0, 120 um below the top
+of u_sd, routed both parts of the kill straight (guides within 1,145 to 1,476 um in x).
+
+Runs DF14 to DF16 ran the layout stage alone (``eco/damp_eco.py`` with eco.mk's settings, 6
+threads) in build folders of their own, with the extraction and ``flow/final_timing.tcl`` run
+after it by hand as eco.mk does; none of them was signed off. Each adds to the one before:
+
+- DF14 (commit 746211c) stopped in a new step: ``all_fanout`` is no OpenSTA command.
+- DF15 (commit 8458ae8): the copy of a driver whose tap net is longer than 250 um takes a copy of
+  that net's logic driver as well, so ``_024805_`` keeps its pins and route (an a211o_4 more);
+  each kill gets a buf_12 repeater at the waypoint in the channel between u_sd and u_gram0; so
+  does the enable; copy 4 of a decision bit keeps its shared buffer where the buffer's other loads
+  lie within 150 um of the clip, which saves five buffers; the new cells alone are sized for setup
+  with every cell of the base held and a margin of 0.3 ns, free of the limit; and the stage counts
+  a resized cell that legalization moves twice, as sign-off does. 295 cells; the kills routed
+  straight, but the global route took other nets round instead, a tap net of the copied driver
+  (``net26600``, 2.08 ns of slew), a far sign and the enable: setup -1.135 ns at ss.
+- DF16 (commit e1e84f7): the enable's repeater moved west of the gap between u_mf0 and u_mf1, on
+  the route that the enable took in DF13, so that each half carries half of the wire. 295 cells,
+  0 router violations, 0 antenna nets; setup -0.075 ns (TNS -0.085 ns, two endpoints, bit 12 of
+  the lower operand through the imaginary part), hold +0.032 ns at ff. 23 pins over the slew
+  limit at ss, all on new cells' nets but ``_132265_`` (an upper operand's driver of the base),
+  the worst ``eco_damp_upper_re_169/Y`` at 1.25 ns into the tree's clkbuf_16.
+
+The global route does not take the same nets round from one run to the next (the kills in DF13,
+the tap, a far sign and the enable in DF15, the imaginary kill's first half in DF16), so the
+remaining slews are mended on the global route itself. The resizer's ``repair_design`` on the
+global route's estimate stopped at once (RSZ-0074: it builds a tree from the global route for
+every net, and the base's routed nets have none in this session; run DF17's first start). The
+stage now estimates the rerouted nets from their global route, sizes up each new driver whose
+loads read over ``ECO_GROUTE_SLEW_NS`` (0.5 ns, since the estimate reads low: DF16's 1.25 ns at
+``place18501/A`` read under 0.75 ns there), and legalizes and routes the moved pins again in a
+second incremental global route. A trial on DF13's global route had shown that a second
+incremental window keeps every other net's guides.
+
+Run DF17 is ``make signoff-eco SIGNOFF_FLAGS=--record NUM_THREADS=8`` at commit 76adcf0, which
+sizes up every new driver of a pin that the global route's estimate puts over the slew or
+capacitance limit, to the strongest cell of its kind (five: ``eco_damp_lower_re_110`` nor2_1 to
+nor2_8, ``eco_damp_solver_im_61`` a21oi_1 to a21oi_4, ``eco_damp_solver_im_75`` xnor2_1 to
+xnor2_4, ``eco_damp_upper_re_171`` a21boi_0 to a21boi_4, ``eco_damp_upper_re_175`` xor2_1 to
+xor2_4). 295 cells, 0 router violations, 0 antenna nets; setup -0.154 ns (TNS -0.242 ns) and hold
++0.032 ns at ff on its own extraction, and 7 pins over the slew limit at ss on two drivers:
+``eco_damp_upper_re_169`` (1.27 ns at ``place18501/A``, which the estimate had kept under the
+limit) and ``_132265_``, a driver of the base whose upper operand bit feeds four cells of a
+damped part (0.91 ns). DF17 was stopped in its view check, before its own checks and sign-off,
+to make room for DF18.
+
+Run DF18 is the same target at commit bc7fe95: a new driver is sized up where any of its loads
+reads over 0.5 ns on the global route, the new loads of a driver of the base over the limits get
+a buf_4 of their own (``_132265_``), and the new cells are sized to a 0.6 ns margin before the
+route. It sized 49 drivers up, took 296 cells and routed with 0 violations and 0 antenna nets,
+but came out worse: setup -0.299 ns (TNS -1.731 ns, 13 endpoints, among them the solver's loop
+at -0.021 ns into ``u_solver.decision_copy_q[46]``), and 47 pins over the slew limit, now at the
+inputs of cells that the strongest sizes load (``eco_damp_read_241/Y`` 1.02 ns,
+``eco_damp_upper_im_186/Y`` 0.95 ns). The strongest cell of a kind is too big a step for cells
+inside the damped parts.
+
+DF18's own checks passed every check but the loop reserve (loop multiplier -0.021 ns into
+``u_solver.decision_copy_q[46]``, band update +0.392 ns, previous-symbol operand +1.157 ns,
+window +9.760 ns), and its whole sign-off run (build/signoff/eco, recorded in runs/signoff.csv)
+ends in::
+
+   SIGNOFF OPEN corvo_jd_eco (not signed off): 28 passed; open: slack, electrical
+
+with drc, lvs, equiv, rtl, frozen, goals (296 cells changed: 283 added, 7 resized, 6 moved),
+antenna, routing, ir (0.168%), power (164.4 mW), bench, mutants and coverage passing; setup
+-0.299 ns at ss (13 of 14,314 endpoints, TNS -1.731 ns), hold +0.032 ns, and 47 slew pins at ss.
+
+Run DF19 is the layout stage alone at commit bc7fe95 with ``ECO_GROUTE_SLEW_NS`` at the limit
+itself (0.75 ns) and ``ECO_NEW_CELL_MARGIN_NS`` at 0.3 ns, in a build folder of its own (6
+threads), with the extraction and final timing run after it as eco.mk does; commit 34ca19f makes
+these eco.mk's settings. It sized the same five drivers as DF17 and split ``_132265_``'s four new
+loads onto a buf_4::
+
+   eco_damp: 5 new drivers over the limits on the global route sized up: eco_damp_lower_re_110 nor2_1 to nor2_8, ...
+   eco_damp: 1 drivers of the base over the limits on the global route split off their new loads: _132265_ (4 new loads)
+   eco_damp: 0 antenna nets after routing, 118 diodes added
+   eco_damp: 0 router violations after routing
+   eco_damp: 296 cells added, resized or moved, limit 300
+   9_final: ss_100C_1v60 setup WNS -0.056 ns, TNS -0.056 ns
+   9_final: ff_n40C_1v95 hold WNS 0.032 ns, TNS 0.000 ns
+
+One endpoint misses, ``u_canc.g_row[7].operand_lower_q[12]`` from ``u_canc.column_tag_q[14]``
+through the imaginary lower part, and 4 pins are over the slew limit at ss on two new drivers:
+``eco_damp_upper_re_169/Y`` at 1.30 ns into the tree's clkbuf_16 ``place18501`` (the global
+route's estimate keeps it under the limit in every run) and ``eco_damp_upper_im_198/X`` at
+0.76 ns. ``make loop-reserve`` on DF19's database (LOOP_RESERVE_NS=0) passes: loop multiplier
++0.426 ns, band update +0.729 ns, previous-symbol operand +1.494 ns, window +9.739 ns. DF19 has
+not been signed off, nor its views written; its other own checks were not run.
+
+==========  =========  ===========  ==========  ===========  ====================================
+Run         Commit     Cells        Setup (ns)  Slew pins    Sign-off
+==========  =========  ===========  ==========  ===========  ====================================
+DF11        7e197b6    300          -3.129      37           partial (slack, electrical open)
+DF13        5f2314b    290          -0.354      34           whole: OPEN (slack, electrical)
+DF15        8458ae8    295 (stage)  -1.135      n/a          none (layout alone)
+DF16        e1e84f7    295 (stage)  -0.075      23           none (layout alone)
+DF17        76adcf0    295 (stage)  -0.154      7            none (stopped in the view check)
+DF18        bc7fe95    296          -0.299      47           whole: OPEN (slack, electrical)
+DF19        bc7fe95*   296 (stage)  -0.056      4            none (layout alone, loop check)
+==========  =========  ===========  ==========  ===========  ====================================
+
+\* with eco.mk's settings of commit 34ca19f. Setup is the worst slack at ss_100C_1v60 in
+functional mode on each run's own extraction (sign-off's figure where it ran); slew pins are
+those over 0.75 ns at ss. Every timing figure rests on the SRAMs' typical-only views, so it is
+an estimate.
+
+What is left: the last endpoint (56 ps) and the two drivers' slews. Both sit on new cells, which
+cost nothing against the limit when resized, so one sizing round on the routed database's own
+extraction, with every cell of the base held and the moved pins routed again, is the next step;
+the global route's estimate did not see ``eco_damp_upper_re_169``'s load in any run.

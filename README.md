@@ -6,7 +6,7 @@ Corvo-JD is the joint detector of one carrier in a TD-SCDMA uplink base-station 
 
 Final database of run E22 (runs/closure_round3.rst), the third ECO round, drawn by `make picture-final` at commit 76e4967: registers coloured by unit (MAC array blue, canceller orange, solver red), other logic cells grey, fill, decap and diode cells left out, the SRAMs as grey blocks and the notch hatched at the northeast. Wires are not drawn.
 
-The base revision is signed off: the whole `signoff` run W10 on its final database ends in `SIGNOFF PASS` (commit 76e4967, runs/closure_round3.rst), with setup +0.027 ns at ss, hold met at every corner, no pin over the slew or capacitance limits, no antenna net, and the kit's DRC and LVS clean with the SRAMs as black boxes. The final database comes from three ECO rounds on the routed block, each on the last one's extraction: the first (run E17) repairs with useful skew on single registers, the second (E20) repeats two long clock nets and sizes setup paths, and the third (E22) delays the capture clocks of the last two failing canceller registers and repeats one long signal net. The own checks pass, with the solver loop's reserve at +2.919 ns. W10 ran on the database that the chain built step by step, and a whole `make signoff` from a clean checkout has not yet been run on this commit. The damped-feedback ECO revision is not signed off. It exists as patches of the RTL, model and testbench that pass its bench, mutants and coverage, and its layout stage (`make eco-layout`) builds it on the base's final database. Its last whole sign-off run, DF4 on D14's final database, passes antenna, drc, lvs, frozen, equiv and goals (295 cells against 300) and fails slack (-3.010 ns) and electrical (162 pins). DF11 rebuilt it on E22's final database with the same misses (-3.129 ns, 37 slew pins, in a partial sign-off run). Runs DF8, DF9 and DF12 trace them to a few damped connections that must cross the canceller's channel junction beside u_mf0, which the base has filled, so that routing the base's nets there again only moves the detours onto them (runs/eco_layout.rst). Release 1.0 is not marked, since the ECO revision is not signed off and no single `make signoff` has run both revisions from a clean checkout. Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
+The base revision is signed off: the whole `signoff` run W10 on its final database ends in `SIGNOFF PASS` (commit 76e4967, runs/closure_round3.rst), with setup +0.027 ns at ss, hold met at every corner, no pin over the slew or capacitance limits, no antenna net, and the kit's DRC and LVS clean with the SRAMs as black boxes. The final database comes from three ECO rounds on the routed block, each on the last one's extraction: the first (run E17) repairs with useful skew on single registers, the second (E20) repeats two long clock nets and sizes setup paths, and the third (E22) delays the capture clocks of the last two failing canceller registers and repeats one long signal net. The own checks pass, with the solver loop's reserve at +2.919 ns. W10 ran on the database that the chain built step by step, and a whole `make signoff` from a clean checkout has not yet been run on this commit. The damped-feedback ECO revision is not signed off. It exists as patches of the RTL, model and testbench that pass its bench, mutants and coverage, and its layout stage (`make eco-layout`) builds it on the base's final database within the 300-cell limit. Its last whole sign-off run, DF18 (commit bc7fe95), passes 28 checks, among them drc, lvs, equiv, rtl, frozen and goals (296 cells), and leaves slack (-0.299 ns at ss) and electrical (47 slew pins) open. The stage now forms the lower operand's damped sign beside its driver, north of the canceller's channel junction, so that the damped parts' 2 mm detours round u_mf0 and u_sd (DF11: -3.129 ns) are gone. At eco.mk's present settings (commit 34ca19f) the layout stage alone, run DF19, gives -0.056 ns in one endpoint and 4 slew pins on two new cells, with the loop's reserve at +0.426 ns; DF19 has not been signed off (runs/eco_layout.rst). Release 1.0 is not marked, since the ECO revision is not signed off and no single `make signoff` has run both revisions from a clean checkout. Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
 
 ## RTL freeze
 
@@ -40,19 +40,21 @@ The RTL was frozen at commit 840336d. Any later change to the RTL needs a reason
 | Antenna | no violation | W10's antenna check passes; every ECO round repairs until its own check is clean (E22) | runs/closure_round3.rst, W10 | 76e4967 |
 | Electrical | 0.75 ns slew, the macros' pin capacitance | no pin over the slew or capacitance limits, SRAM dout loads included (W10), met; 14 slew pins on E20 (W9) and 97 on E17 (W8) | runs/closure_round3.rst, W10 | 76e4967 |
 
-The damped-feedback ECO revision against its own targets (run DF4, on D14's final database, its last finished sign-off). DF11, the same stage on E22's signed-off final database (commit 7e197b6), routes with 0 violations; `signoff run --only frozen,goals,slack,electrical,antenna,clocks` on it gives setup -3.129 ns, 37 slew and 2 capacitance pins at ss, frozen, antenna and clocks passing and 300 changed cells, and `make eco-own-checks` passes every check but the loop, which misses by 1.402 ns on the band update (runs/eco_layout.rst). The whole sign-off run has not been run on DF11.
+The damped-feedback ECO revision against its own targets: run DF18, `make signoff-eco SIGNOFF_FLAGS=--record` at commit bc7fe95 on E22's signed-off final database, its last whole sign-off (`SIGNOFF OPEN`, 28 passed, slack and electrical open), and run DF19, the layout stage alone at eco.mk's present settings (commit 34ca19f), the best so far, which has not been signed off (runs/eco_layout.rst).
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| Function | damping of the four feedback points by three quarters, rounded toward zero, under a header-copied control bit | the ECO bench passes every base test and the workload with the bit set and clear, cycle for cycle against the model; mutants and coverage pass (DF4's sign-off) | runs/eco_layout.rst, DF4 | 922173d |
-| Cells changed | at most 300 added, resized or moved | 291 added and 4 resized by the stage's count, 299 changed by sign-off's, which also counts 4 moved cells (goals check passes) | runs/eco_layout.rst, DF4 | 922173d |
-| Frozen base | ports, pins, outline and clock tree kept, new sinks listed | frozen check passes, with the three new flops under except | runs/eco_layout.rst, DF4 | 922173d |
-| Loop | setup slack at or above zero through the four damping points | loop multiplier +0.145 ns; band update and previous-symbol operand -0.743 ns (a detoured repair net), window +9.778 ns; not met | runs/eco_layout.rst, DF4 | 922173d |
-| core_clk setup | no negative slack at ss_100C_1v60 | -3.010 ns, TNS -65.83 ns, 117 endpoints; not met | runs/eco_layout.rst, DF4 | 922173d |
-| Electrical | 0.75 ns slew | 162 pins over at ss (worst eco_damp_far_219/A 2.281 ns); not met | runs/eco_layout.rst, DF4 | 922173d |
-| Antenna, DRC, LVS | clean | antenna, drc and lvs pass | runs/eco_layout.rst, DF4 | 922173d |
-| Scan | every chain shifts, 10% balance kept | 16 chains shift on the ECO netlist (own checks on DF4) | runs/eco_layout.rst, DF4 | 922173d |
-| Views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC for each mode | written by `make eco-views`; the view check passes at every corner in both modes | runs/eco_layout.rst, DF4 | 922173d |
+| Function | damping of the four feedback points by three quarters, rounded toward zero, under a header-copied control bit | the ECO bench passes every base test and the workload with the bit set and clear, cycle for cycle against the model (35,780 slot cycles); mutants, coverage, equiv and rtl pass (DF18's sign-off) | runs/eco_layout.rst, DF18 | bc7fe95 |
+| Cells changed | at most 300 added, resized or moved | 296 by sign-off's count, 283 added, 7 resized and 6 moved (goals check passes, DF18); 296 by the stage's count in DF19, which now counts as sign-off does | runs/eco_layout.rst, DF18, DF19 | bc7fe95 |
+| Frozen base | ports, pins, outline and clock tree kept, new sinks listed | frozen check passes, with the three new flops under except (DF18) | runs/eco_layout.rst, DF18 | bc7fe95 |
+| Loop | setup slack at or above zero through the four damping points | DF18: loop multiplier -0.021 ns, not met; DF19: loop multiplier +0.426 ns, band update +0.729 ns, previous-symbol operand +1.494 ns, window +9.739 ns (`make loop-reserve` on DF19's database), met there | runs/eco_layout.rst, DF18, DF19 | bc7fe95, 34ca19f |
+| core_clk setup | no negative slack at ss_100C_1v60 | DF18's sign-off -0.299 ns, TNS -1.731 ns, 13 endpoints; DF19 -0.056 ns in one endpoint on its own extraction; not met | runs/eco_layout.rst, DF18, DF19 | bc7fe95, 34ca19f |
+| Hold | no negative slack | +0.032 ns at ff (DF18's sign-off), met | runs/eco_layout.rst, DF18 | bc7fe95 |
+| Electrical | 0.75 ns slew | DF18's sign-off: 47 pins over at ss (worst eco_damp_read_241/Y 1.017 ns); DF19: 4 pins on two new drivers (eco_damp_upper_re_169/Y 1.30 ns); not met | runs/eco_layout.rst, DF18, DF19 | bc7fe95, 34ca19f |
+| Antenna, DRC, LVS | clean | antenna, drc and lvs pass (DF18) | runs/eco_layout.rst, DF18 | bc7fe95 |
+| IR drop, power | 2.5% per rail | 0.168% (ir passes), 164.4 mW at tt, estimates (DF18) | runs/eco_layout.rst, DF18 | bc7fe95 |
+| Scan | every chain shifts, 10% balance kept | 16 chains shift on the ECO netlist, 459 to 461 flops on core_clk (DF18's own checks) | runs/eco_layout.rst, DF18 | bc7fe95 |
+| Views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC for each mode | written by `make eco-views` in DF18, one corner a session; the view check passes at every corner in both modes | runs/eco_layout.rst, DF18 | bc7fe95 |
 
 ## How to run
 
@@ -70,7 +72,7 @@ Run the full build and sign-off with:
 make signoff
 ```
 
-It rebuilds the base revision from a clean checkout to GDS (`make signoff-base`: about 7 and a half hours on 8 threads, 2 hours 20 minutes to the routed database in run D14, about 2 hours in the first ECO round in runs E15 and E16, about an hour and a half and an hour in the second and third rounds in runs E20 and E22, and 70 minutes for the final stage, the own checks and `signoff run` in W10), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. It then builds the damped-feedback ECO revision on the base's final database (`make signoff-eco`: `make eco-layout eco-views`, about an hour in run DF3), runs the same own checks on it with the loop held to zero slack (`make eco-own-checks`) and `signoff run signoff/corvo_jd_eco.toml` whole. A failure in the base revision does not stop the ECO revision; `make signoff` fails if either does. `make signoff SIGNOFF_FLAGS=--record` also writes both runs' figures to runs/signoff.csv. `make views` writes the base's hand-off views into build/flow/views.
+It rebuilds the base revision from a clean checkout to GDS (`make signoff-base`: about 7 and a half hours on 8 threads, 2 hours 20 minutes to the routed database in run D14, about 2 hours in the first ECO round in runs E15 and E16, about an hour and a half and an hour in the second and third rounds in runs E20 and E22, and 70 minutes for the final stage, the own checks and `signoff run` in W10), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. It then builds the damped-feedback ECO revision on the base's final database (`make signoff-eco`: `make eco-layout eco-views`, the own checks and `signoff run`, 81 minutes on 8 threads in run DF18, half of it the layout), runs the same own checks on it with the loop held to zero slack (`make eco-own-checks`) and `signoff run signoff/corvo_jd_eco.toml` whole. A failure in the base revision does not stop the ECO revision; `make signoff` fails if either does. `make signoff SIGNOFF_FLAGS=--record` also writes both runs' figures to runs/signoff.csv. `make views` writes the base's hand-off views into build/flow/views.
 
 `make eco` is in the chain to the final database. It repairs the routed database on its own extraction at ss_100C_1v60 and ff_n40C_1v95: it clocks single registers earlier or later for useful skew (flow/eco_skew.tcl), repairs slew, setup and hold within a cell limit, routes every net globally and then in detail again, routes again on their own the nets that the route leaves with violations (flow/eco_clean.tcl, flow/eco_clear.tcl), and repairs antennas. Its result is extracted and compared with the routed database's, and is taken only if no figure is worse and no register clock pin is over the slew limit; otherwise the routed database goes on (runs/closure_eco.rst). `make eco2` and `make eco3` are two further rounds on the last round's own extraction (flow/eco_round.tcl), judged the same way, and the final stage reads 8_eco3.odb (runs/closure_round2.rst, runs/closure_round3.rst). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout, extraction and GDS are written by `make eco-layout` from the base's final database (runs/eco_layout.rst).
 
