@@ -64,7 +64,7 @@ Run the checks that CI runs on every landing with:
 make ci
 ```
 
-It runs the model's tests, regenerates the test cases and compares them with the committed ones, runs `signoff run signoff/corvo_jd.toml --only lock,design,bench,mutants,coverage`, proves that the surviving mutant changes no output (`make prove-mutant`, and `make prove-mutant-bad` on an observable mutation, which must fail, about 1 minute together), takes the flow through global placement by wire length and legalization with the floorplan and scan check (and its run on a bad settings copy, which must fail), runs the ECO revision's model tests, lock, design and bench (`make ci-eco`), and runs `signoff run --early` on the legalized database. It took 16 minutes with 4 threads on a clean checkout of f8bc0d6, beside other runs on the same machine.
+It runs the model's tests, regenerates the test cases and compares them with the committed ones, runs `signoff run signoff/corvo_jd.toml --only lock,design,bench,mutants,coverage`, proves that the surviving mutant changes no output (`make prove-mutant`, and `make prove-mutant-bad` on an observable mutation, which must fail, about 1 minute together), takes the flow through global placement by wire length and legalization with the floorplan and scan check (and its run on a bad settings copy, which must fail), runs the ECO revision's model tests, lock, design and bench (`make ci-eco`), and runs `signoff run --early` on the legalized database. It took 10 minutes with 8 threads on a clean checkout of ba18448 (.ci/run, empty HOME).
 
 Run the full build and sign-off with:
 
