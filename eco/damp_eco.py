@@ -10,7 +10,9 @@ from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import damp_netlist  # noqa: E402
+import damp_stage  # noqa: E402
 from damp_netlist import driver  # noqa: E402
+from damp_stage import is_fill, is_physical  # noqa: E402
 
 build = os.environ["BUILD_DIR"]
 base = os.environ["ECO_BASE_DIR"]
@@ -21,32 +23,11 @@ reports = os.path.join(build, "reports")
 os.makedirs(reports, exist_ok=True)
 tech = Tech()
 design = Design(tech)
-
-
-def tcl(command):
-    """Run a Tcl command and stop on its error, which evalTclString only prints."""
-    status = design.evalTclString(f"catch {{{command}}} ::eco_result")
-    result = design.evalTclString("set ::eco_result")
-    if status != "0":
-        raise damp_netlist.EcoError(f"{command.strip().splitlines()[0]}: {result}")
-    return result
-
-
-def say(text):
-    print(f"eco_damp: {text}", flush=True)
-
-
-def check_placement(when):
-    """Run the placement check, and note a failure for the end of the stage."""
-    try:
-        tcl("check_placement -verbose")
-        say(f"placement check passed {when}")
-    except damp_netlist.EcoError as error:
-        say(f"placement check failed {when}: {error}")
-        placement_failures.append(when)
-
-
-placement_failures = []
+stage = damp_stage.Stage(design, "eco_damp")
+tcl = stage.tcl
+say = stage.say
+check_placement = stage.check_placement
+placement_failures = stage.placement_failures
 
 
 # views, the base layout and its parasitics
@@ -55,18 +36,8 @@ tcl("source flow/load_corners.tcl")
 tcl("source flow/reports.tcl")
 block = design.getBlock()
 database = block.getDataBase()
-
-# escape brackets in flat instance names for the SPEF reader
-# The SRAM pin drivers carry bare brackets. They are renamed for this session
-# and get their names back before the database is written.
-bare = {}
-for inst in block.getInsts():
-    name = inst.getName()
-    if re.search(r"(^|[^\\])[][]", name):
-        new_name = re.sub(r"\\?([][])", r"\\\1", name)
-        inst.rename(new_name)
-        bare[new_name] = name
-say(f"{len(bare)} instance names escaped for this session")
+stage.block = block
+stage.escape_names()
 for corner in os.environ["CORNERS"].split() if os.environ.get("ECO_NO_SPEF", "0") != "1" else []:
     tcl(f"read_spef -corner {corner} {base}/9_final_{corner}.spef")
 tcl("report_parasitic_annotation")
@@ -80,21 +51,7 @@ if os.environ.get("ECO_NO_SPEF", "0") == "1":
     tcl("estimate_parasitics -placement")
 
 # figures before the change
-tcl("""
-proc report_corners_text {stage} {
-    set_case_analysis 0 [get_ports scan_en]
-    set lines {}
-    foreach corner $::env(CORNERS) {
-        set scene [sta::find_scene $corner]
-        foreach side {max min} check {setup hold} {
-            lappend lines [format "%s %s WNS %.3f ns, TNS %.3f ns" $corner $check \
-                [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-        }
-    }
-    unset_case_analysis [get_ports scan_en]
-    return [join $lines "; "]
-}
-""")
+stage.define_corners_text()
 tcl("report_corners 9_eco_before")
 tcl(f"report_check_types -max_slew -max_capacitance -max_fanout -violators > {reports}/9_eco_before_electrical.txt")
 before = tcl("report_corners_text 9_eco_before")
@@ -106,51 +63,12 @@ def cell_state(inst):
     return inst.getMaster().getName(), tuple(inst.getLocation()), inst.getOrient(), nets
 
 
-def is_fill(inst):
-    return inst.getName().startswith("FILLER_")
-
-
-# Antenna diodes, fill and taps are left out of the count, as sign-off's frozen
-# check leaves them out.
-PHYSICAL = re.compile(r"sky130_fd_sc_hd__(diode|fill|decap|tapvpwrvgnd)_\d+$")
-
-
-def is_physical(inst):
-    return is_fill(inst) or PHYSICAL.match(inst.getMaster().getName()) is not None
-
-
-def diode_count():
-    return sum(1 for inst in block.getInsts() if inst.getMaster().getName() == os.environ["DIODE_CELL"])
-
-
 cells = {inst.getName(): cell_state(inst) for inst in block.getInsts() if not is_physical(inst)}
 connections = {net.getName(): sorted(iterm.getId() for iterm in net.getITerms()) for net in block.getNets() if not net.isSpecial()}
 
 
 def count_changes(when):
-    counts = {"added": 0, "resized": 0, "moved": 0, "rewired": 0, "removed": 0}
-    present = 0
-    for inst in block.getInsts():
-        if is_physical(inst):
-            continue
-        name = inst.getName()
-        if name not in cells:
-            counts["added"] += 1
-            continue
-        present += 1
-        master, location, orient, nets = cells[name]
-        state = cell_state(inst)
-        # A resized cell that legalization moves counts twice, as sign-off's
-        # frozen check counts it (run DF11: 296 here, 300 there).
-        if state[0] != master:
-            counts["resized"] += 1
-        if state[1] != location or state[2] != orient:
-            counts["moved"] += 1
-        if state[0] == master and state[1:3] == (location, orient) and state[3] != nets:
-            counts["rewired"] += 1
-    counts["removed"] = len(cells) - present
-    say(f"{when}, " + ", ".join(f"{value} {key}" for key, value in counts.items()) + " cells")
-    return counts, counts["added"] + counts["resized"] + counts["moved"]
+    return stage.count_changes(cells, when)
 
 
 # set up the incremental global route on the routed block
@@ -362,68 +280,19 @@ snap_new_cells("after repair")
 # take out the fill beside the new and resized cells
 # Only the fill within 25 um of such a cell goes, so that the rest of the
 # rows keep their fill cells and names.
-margin = 25000
-boxes = []
-for inst in block.getInsts():
-    if is_physical(inst) or (inst.getName() in cells and cell_state(inst)[0] == cells[inst.getName()][0]):
-        continue
-    x, y = inst.getLocation()
-    boxes.append((x - margin, y - margin, x + margin, y + margin))
-tile = 2 * margin
-tiles = {}
-for box in boxes:
-    for tile_x in range(box[0] // tile, box[2] // tile + 1):
-        for tile_y in range(box[1] // tile, box[3] // tile + 1):
-            tiles.setdefault((tile_x, tile_y), []).append(box)
-fill_removed = 0
-for inst in list(block.getInsts()):
-    if not is_fill(inst):
-        continue
-    box = inst.getBBox()
-    near = tiles.get((box.xMin() // tile, box.yMin() // tile), [])
-    if any(box.xMax() > x0 and box.xMin() < x1 and box.yMax() > y0 and box.yMin() < y1 for x0, y0, x1, y1 in near):
-        odb.dbInst_destroy(inst)
-        fill_removed += 1
-say(f"{fill_removed} fill cells taken out beside {len(boxes)} new and resized cells")
+changed_cells = [inst for inst in block.getInsts()
+                 if not is_physical(inst) and not (inst.getName() in cells and cell_state(inst)[0] == cells[inst.getName()][0])]
+fill_removed = stage.remove_fill_near(changed_cells)
+say(f"{fill_removed} fill cells taken out beside {len(changed_cells)} new and resized cells")
 
 # legalize only new and resized cells
-# pad the tie cells that nothing abuts yet
-# The route stage's antenna diodes abut some tie cells without padding, and
-# the placer's own check would fail on such a locked pair (DPL-0033).
-site = block.getRows()[0].getSite().getWidth()
-row_cells = {}
-for inst in block.getInsts():
-    box = inst.getBBox()
-    row_cells.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst.getId()))
-padded = []
-for inst in block.getInsts():
-    if inst.getMaster().getName() != "sky130_fd_sc_hd__conb_1":
-        continue
-    box = inst.getBBox()
-    if not any(other != inst.getId() and high > box.xMin() - site and low < box.xMax() + site
-               for low, high, other in row_cells[box.yMin()]):
-        padded.append(inst.getName())
-say(f"{len(padded)} tie cells padded")
+stage.pad_ties()
 
 
 def legalize(command, movable=None):
     """Run a placer command with every cell locked but the new and resized ones, or those named."""
-    locked = []
-    for inst in block.getInsts():
-        name = inst.getName()
-        if inst.getPlacementStatus() != "PLACED":
-            continue
-        if (name in cells and cell_state(inst)[:3] == cells[name][:3]) or is_physical(inst) or (
-                movable is not None and not movable(inst)):
-            inst.setPlacementStatus("LOCKED")
-            locked.append(inst)
-    if padded:
-        tcl("set_placement_padding -instances [get_cells {" + " ".join("{" + name + "}" for name in padded) + "}] -left 1 -right 1")
-    tcl(command)
-    for inst in locked:
-        inst.setPlacementStatus("PLACED")
-    if padded:
-        tcl("set_placement_padding -instances [get_cells {" + " ".join("{" + name + "}" for name in padded) + "}] -left 0 -right 0")
+    stage.legalize(command, lambda inst: not (inst.getName() in cells and cell_state(inst)[:3] == cells[inst.getName()][:3])
+                   and (movable is None or movable(inst)))
 
 
 legalize("detailed_placement")
@@ -452,52 +321,8 @@ size_loop("after legalization")
 # slew into the trees' first buffers.
 # The endpoints that the new cells reach are traced forward through the logic
 # to the registers and macros, and every other endpoint is set false for setup.
-reached = set()
-frontier = [inst for inst in block.getInsts() if inst.getName() not in cells and not is_physical(inst)]
-seen = set()
-while frontier:
-    inst = frontier.pop()
-    if inst.getId() in seen:
-        continue
-    seen.add(inst.getId())
-    for output in inst.getITerms():
-        if not output.isOutputSignal() or output.getNet() is None or output.getNet().getSigType() == "CLOCK":
-            continue
-        for load in output.getNet().getITerms():
-            if not load.isInputSignal():
-                continue
-            if FLOP.match(load.getInst().getMaster().getName()) or load.getInst().getMaster().isBlock():
-                reached.add(load.getInst().getName().replace("\\", ""))
-            else:
-                frontier.append(load.getInst())
-with open(os.path.join(reports, "9_eco_reached.txt"), "w") as handle:
-    handle.write("\n".join(sorted(reached)) + "\n")
-tcl(f"""
-proc eco_new_only {{action}} {{
-    set reached [dict create]
-    set handle [open {reports}/9_eco_reached.txt]
-    foreach name [split [read $handle] "\\n"] {{
-        if {{$name ne ""}} {{
-            dict set reached $name 1
-        }}
-    }}
-    close $handle
-    set others {{}}
-    foreach pin [all_registers -data_pins] {{
-        if {{![dict exists $reached [string map [list "\\\\" ""] [get_full_name [$pin instance]]]]}} {{
-            lappend others $pin
-        }}
-    }}
-    if {{$action eq "set"}} {{
-        set_false_path -setup -to $others
-        set_false_path -setup -to [all_outputs]
-    }} else {{
-        sta::unset_path_exceptions -setup -to $others
-        sta::unset_path_exceptions -setup -to [all_outputs]
-    }}
-    return [llength $others]
-}}
-""")
+new_cells = [inst for inst in block.getInsts() if inst.getName() not in cells and not is_physical(inst)]
+reached = stage.define_new_only(new_cells, os.path.join(reports, "9_eco_reached.txt"))
 base_held = []
 for inst in block.getInsts():
     if (inst.getName() in cells or is_physical(inst)) and not inst.isDoNotTouch():
@@ -715,62 +540,11 @@ check_placement("after the fill")
 if stop_after == "groute":
     tcl(f"write_db {build}/9_eco_groute.odb")
     sys.exit(0)
-route_options = (f"-output_drc {reports}/9_eco_drc.rpt -drc_report_iter_step 10 "
-                 "-droute_end_iter $::env(DETAIL_ROUTE_PASSES) -verbose 1")
-tcl(f"detailed_route {route_options}")
-
-# repair antennas that routing left
-# Diodes do not count against the cell limit. A round that adds no diode, or
-# leaves no fewer nets over the ratio, ends the repair. Only the fill beside
-# the violating nets' pins is taken out, so that the rest keeps its names.
-def antenna_nets(path):
-    count = int(tcl(f"check_antennas -report_file {path}"))
-    names = set()
-    with open(path) as handle:
-        for line in handle:
-            for token in re.findall(r"Net:?\s+(\S+)", line):
-                if block.findNet(token) is not None:
-                    names.add(token)
-    if len(names) != count:
-        say(f"check_antennas counts {count} nets, {len(names)} named in {path}")
-    return count, names
-
-
-# Run DF3 left one net after two rounds (22, 5 and 1 nets), so up to four
-# rounds run.
-antennas, violating = antenna_nets(f"{reports}/9_eco_antennas_0.txt")
-diodes_added = 0
-for round_index in range(1, 5):
-    if not violating:
-        break
-    # take out the fill
-    # With the fill taken out only within 25 um of the nets' pins, the second
-    # round found no site for three diodes (DPL-0036, run DF10), so every
-    # fill cell goes, as in the base's antenna rounds.
-    for inst in list(block.getInsts()):
-        if is_fill(inst):
-            odb.dbInst_destroy(inst)
-    diodes_before = diode_count()
-    tcl("repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 10 -allow_congestion")
-    added = diode_count() - diodes_before
-    diodes_added += added
-    say(f"antenna round {round_index}: {added} diodes added for {len(violating)} nets")
-    tcl("filler_placement $::env(FILL_CELLS)")
-    tcl("global_connect")
-    if added == 0:
-        break
-    check_placement(f"after antenna round {round_index}")
-    tcl(f"detailed_route {route_options}")
-    previous = antennas
-    antennas, violating = antenna_nets(f"{reports}/9_eco_antennas_{round_index}.txt")
-    if antennas >= previous:
-        break
+# route in detail and repair the antennas
+antennas, diodes_added, violations = stage.route_and_repair_antennas(reports, "9_eco")
 
 # figures after routing
 counts, changed = count_changes("after routing")
-violations = int(tcl("drt::detailed_route_num_drvs"))
-say(f"{antennas} antenna nets after routing, {diodes_added} diodes added")
-say(f"{violations} router violations after routing")
 say(f"{changed} cells added, resized or moved, limit {limit}")
 figures = {"counts": counts, "changed": changed, "limit": limit, "router violations": violations,
            "antenna nets": antennas, "diodes added": diodes_added, "added by kind": kinds, "removed buffers": change.removed,
@@ -778,14 +552,10 @@ figures = {"counts": counts, "changed": changed, "limit": limit, "router violati
 with open(os.path.join(reports, "9_eco_figures.json"), "w") as handle:
     json.dump(figures, handle, indent=1)
 
-# give the drivers their names back and write the layout
-for inst in block.getInsts():
-    if inst.getName() in bare:
-        inst.rename(bare[inst.getName()])
-tcl(f"write_db {build}/9_final.odb")
-tcl(f"write_def {build}/9_final.def")
-tcl(f"write_verilog {build}/9_final.v")
-tcl(f"write_verilog -include_pwr_gnd {build}/9_final_power.v")
+# give the drivers their names back and write the routed layout
+# The sizing round on its own extraction (eco/damp_post.py) takes it from here
+# and writes the final database.
+stage.write_layout(f"{build}/9_eco_route", netlists=False)
 tcl("report_design_area")
 if placement_failures:
     raise damp_netlist.EcoError(f"the placement check failed {', '.join(placement_failures)}")
