@@ -58,6 +58,10 @@ ECO_NEW_CELL_MARGIN_NS := 0.3
 # a new driver is sized up where the global route's estimate puts a load's slew over this
 ECO_GROUTE_SLEW_NS := 0.75
 ECO_LOOP_BASE_CELLS := 16
+# The layout stage and its sizing round run on a fixed number of threads,
+# whatever NUM_THREADS is, since the global and detailed routes differ with
+# it: at 6 threads run DF20 repeated DF19's stage line for line.
+ECO_THREADS := 6
 # the sizing round on the routed layout's own extraction: the slew to which a
 # new driver is stepped up, and the setup margin to which the new cells are sized
 ECO_POST_SLEW_NS := 0.7
@@ -72,17 +76,17 @@ ECO_DAMP_ENV = BUILD_DIR=$(ECO_FLOW) ECO_BASE_DIR=$(ECO_BASE) ECO_DAMP_LIMIT=$(E
 .PHONY: eco-logic eco-layout eco-views eco-trial
 
 $(ECO_FLOW)/stamps/layout.hash: FORCE
-	$(call stamp,$(ECO_BASE)/9_final.odb $(foreach c,$(CORNERS),$(ECO_BASE)/9_final_$(c).spef) $(ECO_BASE)/reports/scan_chains.json eco/damp_logic.v eco/damp_synth.tcl $(ECO_DAMP_SCRIPTS) $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES) $(VIEW_EXTRACTION_RULES),$(ECO_DAMP_LIMIT) $(ECO_LOOP_MARGIN_NS) $(ECO_LOOP_BASE_CELLS) $(ECO_NEW_CELL_MARGIN_NS) $(ECO_GROUTE_SLEW_NS) $(ECO_POST_SLEW_NS) $(ECO_POST_MARGIN_NS) $(ECO_POST_REACH_UM) $(CORNERS) $(VIEW_CORNERS) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES) $(ROUTE_CONGESTION_ROUNDS))
+	$(call stamp,$(ECO_BASE)/9_final.odb $(foreach c,$(CORNERS),$(ECO_BASE)/9_final_$(c).spef) $(ECO_BASE)/reports/scan_chains.json eco/damp_logic.v eco/damp_synth.tcl $(ECO_DAMP_SCRIPTS) $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES) $(VIEW_EXTRACTION_RULES),$(ECO_DAMP_LIMIT) $(ECO_LOOP_MARGIN_NS) $(ECO_LOOP_BASE_CELLS) $(ECO_NEW_CELL_MARGIN_NS) $(ECO_GROUTE_SLEW_NS) $(ECO_POST_SLEW_NS) $(ECO_POST_MARGIN_NS) $(ECO_POST_REACH_UM) $(ECO_THREADS) $(CORNERS) $(VIEW_CORNERS) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES) $(ROUTE_CONGESTION_ROUNDS))
 
 $(ECO_FLOW)/9_final.gds: $(ECO_FLOW)/stamps/layout.hash $(ECO_LOGIC_DIR)/.done
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
-	$(ECO_DAMP_ENV) $(OPENROAD) -threads $(NUM_THREADS) -python -exit eco/damp_eco.py 2>&1 | tee $(ECO_FLOW)/logs/9_eco_damp.log
+	$(ECO_DAMP_ENV) NUM_THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS) -python -exit eco/damp_eco.py 2>&1 | tee $(ECO_FLOW)/logs/9_eco_damp.log
 	corners=($(CORNERS)); rules=($(EXTRACTION_RULES)); \
 	for index in $${!corners[@]}; do \
 		BUILD_DIR=$(ECO_FLOW) EXTRACT_STAGE=9_eco_route EXTRACT_CORNER=$${corners[$$index]} EXTRACT_RULES=$${rules[$$index]} \
 			$(OPENROAD) -threads $(NUM_THREADS) -exit flow/extract.tcl 2>&1 | tee $(ECO_FLOW)/logs/9_eco_route_extract_$${corners[$$index]}.log; \
 	done
-	$(ECO_DAMP_ENV) $(OPENROAD) -threads $(NUM_THREADS) -python -exit eco/damp_post.py 2>&1 | tee $(ECO_FLOW)/logs/9_eco_post.log
+	$(ECO_DAMP_ENV) NUM_THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS) -python -exit eco/damp_post.py 2>&1 | tee $(ECO_FLOW)/logs/9_eco_post.log
 	corners=($(VIEW_CORNERS)); rules=($(VIEW_EXTRACTION_RULES)); \
 	for index in $${!corners[@]}; do \
 		BUILD_DIR=$(ECO_FLOW) EXTRACT_STAGE=9_final EXTRACT_CORNER=$${corners[$$index]} EXTRACT_RULES=$${rules[$$index]} \
