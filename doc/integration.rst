@@ -10,11 +10,12 @@ The base revision is signed off. Its final database is that of run E22, the thir
 rounds on the routed block (``runs/closure_round3.rst``), and the whole sign-off run on it, W10,
 ended in ``SIGNOFF PASS``: setup +0.027 ns at ss_100C_1v60, hold +0.035 ns at ff_n40C_1v95 and
 +0.206 ns at ss, no pin over the slew or capacitance limits, no antenna net, and the kit's DRC and
-LVS clean with the SRAMs as black boxes. The ECO revision is not signed off. The sign-off run of
-its layout of run DF18 ended in ``SIGNOFF OPEN`` with slack (-0.299 ns) and electrical (47 slew
-pins) open and the other 28 checks passing; the layout stage alone at the present settings (run
-DF19) gives -0.056 ns and 4 slew pins (``runs/eco_layout.rst``). Its open items are listed in
-``signoff/pending`` and the README.
+LVS clean with the SRAMs as black boxes. The ECO revision is signed off too: the whole sign-off run
+of its layout of run DF20 ended in ``SIGNOFF PASS`` (``runs/eco_layout.rst``), with setup
++0.017 ns at ss_100C_1v60, hold +0.032 ns at ff_n40C_1v95, no pin over the slew or capacitance
+limits, 296 cells changed against the limit of 300, and the frozen check of ports, pins, outline
+and clock tree passing. Neither revision has yet been rebuilt by one ``make signoff`` from a clean
+checkout (README).
 Figures given without a run are targets of the specification, and what is seen at the ports and
 registers is specified in :doc:`interface`.
 
@@ -74,15 +75,16 @@ In shift mode both ports run at 25 MHz in phase, so the divider must be bypassed
 
 The block contains its own clock tree. The mean register arrivals are these (estimates), for the
 base revision from the timing report of E17's final stage, which gives none at tt_025C_1v80, and
-for the ECO revision from DF18's sign-off.
+for the ECO revision from DF20's final timing at ss and ff and from DF18's sign-off at tt (DF20
+keeps DF18's clock tree and sinks).
 
 =============  ===================  ============  ============  ============
 Clock          Revision (run)       ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =============  ===================  ============  ============  ============
 ``core_clk``   base (E17)           3.219 ns      n/a           1.179 ns
 ``cfg_clk``    base (E17)           3.137 ns      n/a           1.126 ns
-``core_clk``   ECO (DF18)           3.224 ns      1.790 ns      1.180 ns
-``cfg_clk``    ECO (DF18)           3.137 ns      1.700 ns      1.126 ns
+``core_clk``   ECO (DF20; DF18)     3.222 ns      1.790 ns      1.180 ns
+``cfg_clk``    ECO (DF20; DF18)     3.137 ns      1.700 ns      1.126 ns
 =============  ===================  ============  ============  ============
 
 E17's skew step clocks 110 registers earlier and 125 later, and its ``core_clk`` registers
@@ -194,22 +196,23 @@ The power is that of the testbench's sustained workload at tt_025C_1v80. The sta
 block's own, fed over the whole length of its met5 pins.
 
 ======================================  =========================  ==========================
-Figure                                  Base revision              ECO revision (DF4)
+Figure                                  Base revision              ECO revision (DF20)
 ======================================  =========================  ==========================
-power of one copy                       164.3 mW (W10)             164.10 mW
-of which in the SRAM macros             108.20 mW (W8)             108.20 mW
-three copies                            492.9 mW (W10)             492.3 mW
-static drop on ``VPWR``                 0.084% (1.51 mV, W10)      0.101% (1.82 mV)
-static drop on ``VGND``                 0.167% (3.00 mV, W10)      0.190% (3.43 mV)
-share of the 2.5% limit (``VGND``)      6.7%                       7.6%
+power of one copy                       164.3 mW (W10)             164.4 mW
+of which in the SRAM macros             108.20 mW (W8)             not read (108.20 mW, DF4)
+three copies                            492.9 mW (W10)             493.3 mW
+static drop on ``VPWR``                 0.084% (1.51 mV, W10)      0.084% (1.51 mV)
+static drop on ``VGND``                 0.167% (3.00 mV, W10)      0.168% (3.02 mV)
+share of the 2.5% limit (``VGND``)      6.7%                       6.7%
 ======================================  =========================  ==========================
 
 Every figure in the table is an estimate. W10 is the whole sign-off run on E22's final
-database, W8 the one on E17's, and DF4's ran on D14's.
+database and W8 the one on E17's; DF20 is the ECO revision's sign-off run on E22's, and DF4's ran
+on D14's.
 
 The specification allows 2.5% of the supply as static IR drop on each rail, and the drop in your
-grid up to the block's pins adds to the block's own. The base revision takes about 6.7% of the limit and the ECO revision 7.6%, so
-your grid may drop at most 2.31% of the supply (41.6 mV at 1.80 V) between the chip's supply and
+grid up to the block's pins adds to the block's own. Each revision takes about 6.7% of the limit, so
+your grid may drop at most 2.33% of the supply (42.0 mV at 1.80 V) between the chip's supply and
 the block's met5 pins. If your grid feeds the met5 straps only at the block's west and east
 edges, the block's own drop rises to about 9 mV (0.5%) by the hand estimate in
 :doc:`floorplan`, section Power grid, and your share falls to about 2.0%.
@@ -221,9 +224,9 @@ The block contains 16 scan chains, each on one clock. ``scan_in[i]`` feeds chain
 ``scan_out[i]`` ends it. To shift, set ``scan_en`` and ``test_mode`` to 1, hold both resets
 inactive and run both clocks at 25 MHz in phase. ``scan_en`` is also the test enable of the five
 clock gates. In the base revision chains 0 to 14 hold 459 or 460 flops on ``core_clk`` and
-chain 15 the 41 flops of ``cfg_clk`` (``build/flow/reports/scan_chains.json``), and DF4 adds one
-flop to chains 8, 11 and 15. ``make scan-shift`` passed on E22's final database among W10's own
-checks. The scan shift check passed on DF4.
+chain 15 the 41 flops of ``cfg_clk`` (``build/flow/reports/scan_chains.json``), and the ECO revision adds one
+flop to chains 8, 11 and 15 (DF20: 461, 461 and 42 flops). ``make scan-shift`` passed on E22's
+final database among W10's own checks, and on DF20's database among its own checks.
 
 In the RTL ``scan_out`` is tied low, because the chains are stitched in the layout. Use the
 netlist view of the revision for a scan simulation.
@@ -258,7 +261,7 @@ obstructions. Do not use it.
 Revision      Make target                         Folder                     Last written
 ============  ==================================  =========================  =============================
 base          ``make views``                      ``build/flow/views/``      V4, on E22's final database
-ECO           ``make eco-layout eco-views``       ``build/eco/flow/views/``  DF11, on E22's final database
+ECO           ``make eco-layout eco-views``       ``build/eco/flow/views/``  DF20, on E22's final database
 ============  ==================================  =========================  =============================
 
 The SDC files are plain SDC. Every value is written out, and they source no file and use no Tcl
@@ -268,9 +271,10 @@ alone in OpenSTA with the kit's cell views, the netlist and each corner's SPEF, 
 warning other than the black boxes of fill and tap cells. Run V4 is ``make views`` on E22's final database at commit e6efe40. Its check gave setup
 0.027 ns and hold 0.208 ns in function mode at ss_100C_1v60, 4.999 ns and 0.036 ns at
 ff_n40C_1v95, and 17.863 ns of setup in shift mode at ss. The port tables of this guide were read
-from V2, the same target on E17's database, and have not been read again from V4. DF4's check
-gave -3.010 ns and 0.180 ns at ss and 4.998 ns and 0.026 ns at ff in function mode, and DF4's
-sign-off the same setup at ss with 0.178 ns and 0.027 ns of hold.
+from V2, the same target on E17's database, and have not been read again from V4. DF20's check, on
+the ECO revision's views, gave setup 0.017 ns and hold 0.199 ns in function mode at ss_100C_1v60,
+3.899 ns and 0.089 ns at tt_025C_1v80, 4.998 ns and 0.034 ns at ff_n40C_1v95, and 17.863 ns of
+setup in shift mode at ss; DF20's sign-off gave setup +0.017 ns at ss and hold +0.032 ns at ff.
 
 ECO revision
 ------------
@@ -292,23 +296,20 @@ base revision.
 
 The ECO is a script on the base revision's final database. To take it, build the base revision
 to its final database in ``build/flow`` and run ``make eco-layout eco-views``, which writes the
-views of the table above into ``build/eco/flow/views/``. DF11 rebuilt it on E22's final database
-(setup -3.129 ns at ss on its own extraction, not signed off), and the sign-off figures below are
-those of DF4 on D14's final database. Nothing changes at the pins. DF4's sign-off found no change of ports, pins, pin
-order, outline or clock tree against D14 beyond the three new clock sinks, and counted 299
-changed cells against the limit of 300: 291 added and 4 resized (295 by the ECO's own count),
-and 4 moved. The port budgets, drivers and loads are those of the base revision. Its Liberty,
+views of the table above into ``build/eco/flow/views/``. DF20 built it on E22's final database
+and its sign-off ended in ``SIGNOFF PASS``. Nothing changes at the pins: DF20's frozen check found
+no change of ports, pins, pin order, outline or clock tree against E22 beyond the three new clock
+sinks, and sign-off counted 296 changed cells against the limit of 300: 283 added, 7 resized and
+6 moved. The port budgets, drivers and loads are those of the base revision. Its Liberty,
 SPEF, netlist and GDS are its own, so replace the whole set of views when you change revision.
 
 The three new sinks are scan flops, each placed on an existing clock leaf of its unit:
 ``u_csr.damp_reg`` on ``cfg_clk``, and ``u_loader.hdr_damp_reg`` and ``u_canc.damp_pass_q_reg``
 on ``core_clk``.
 
-DF4 is not signed off. Its sign-off failed on setup at ss_100C_1v60 (-3.010 ns, 117 of 14,314
-endpoints, -65.83 ns in all) and on 162 slew pins at ss, and passed antenna, drc (the SRAMs as
-black boxes, density not checked), lvs and every other check that applies. On DF4's database the
-loop multiplier has +0.145 ns at ss_100C_1v60, but the band update and the previous-symbol
-operand miss by 0.743 ns, so the damped feedback does not yet close at 75 MHz at the slow corner.
+In DF20 the solver's loop keeps its one cycle with the damping in it: at ss_100C_1v60 the loop
+multiplier has +0.426 ns, the band update +0.729 ns, the previous-symbol operand +1.542 ns and the
+window from ``u_sd`` +9.739 ns (``make eco-loop-reserve``).
 
 Estimates
 ---------

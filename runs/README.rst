@@ -75,6 +75,15 @@ DF8   2026-12-25  0202bac  ECO detailed route  -7.292  -587.35  +0.033  n/a     
 DF9   2026-12-25  f6109f7  ECO global route    -0.809  -16.39   n/a     n/a       n/a  n/a      eco_layout.rst
 DF10  2026-12-25  76e4967  ECO antenna round   n/a     n/a      n/a     n/a       n/a  n/a      eco_layout.rst
 DF11  2026-12-25  7e197b6  ECO layout          -3.129  -135.28  +0.032  n/a       0    n/a      eco_layout.rst
+DF13  2026-12-25  5f2314b  ECO sign-off        -0.354  -2.46    +0.032  n/a       0    n/a      eco_layout.rst
+DF16  2026-12-25  e1e84f7  ECO layout          -0.075  -0.085   n/a     n/a       0    n/a      eco_layout.rst
+DF17  2026-12-25  76adcf0  ECO layout          -0.154  -0.242   n/a     n/a       0    n/a      eco_layout.rst
+DF18  2026-12-25  bc7fe95  ECO sign-off        -0.299  -1.731   +0.032  n/a       0    n/a      eco_layout.rst
+DF19  2026-12-25  bc7fe95  ECO layout          -0.056  -0.056   +0.032  n/a       0    n/a      eco_layout.rst
+P19   2026-12-25  1a9cd70  ECO sizing round    -0.102  -0.138   +0.032  n/a       0    n/a      eco_layout.rst
+P19b  2026-12-25  1a9cd70  ECO sizing round    -0.108  -0.150   +0.032  n/a       0    n/a      eco_layout.rst
+P19c  2026-12-25  cbd08c2  ECO sizing round    +0.017  0        +0.032  n/a       0    n/a      eco_layout.rst
+DF20  2026-12-25  c71a5ba  ECO sign-off        +0.017  0        +0.032  n/a       0    n/a      eco_layout.rst
 P11c  2026-12-23  26bbc20  detailed placement  -0.764  n/a      n/a     n/a       n/a  560,440  closure_routing.rst
 C11c  2026-12-23  26bbc20  clock tree          -0.674  -6.63    +0.051  n/a       n/a  560,440  closure_routing.rst
 G11c  2026-12-23  26bbc20  global route        -0.652  -20.48   +0.049  0         n/a  560,440  closure_routing.rst
@@ -140,3 +149,12 @@ read alone.
 
 DF10 and DF11 are the ECO revision on E22's final database by ``make signoff-eco``; DF10 stopped in
 its second antenna round, and DF11's figures are the stage's own extraction.
+
+DF13 to DF19 are the ECO revision with the damped sign formed beside its driver; DF13 and DF18
+are whole ``make signoff-eco`` runs (WNS, TNS and hold sign-off's), the others the layout stage
+alone on its own extraction. P19, P19b and P19c are trials of the sizing round on the extraction
+on DF19's routed layout: P19 and P19b ran uncommitted drafts of eco/damp_post.py on commit
+1a9cd70, and P19c the script as commit cbd08c2 has it. DF20 is ``make
+signoff-eco`` at commit cbd08c2, whose sign-off failed only on the two pending rows that nothing
+failed under any more, and its second sign-off at commit c71a5ba with those rows taken out,
+which ends in ``SIGNOFF PASS``.

@@ -6,7 +6,7 @@ Corvo-JD is the joint detector of one carrier in a TD-SCDMA uplink base-station 
 
 Final database of run E22 (runs/closure_round3.rst), the third ECO round, drawn by `make picture-final` at commit 76e4967: registers coloured by unit (MAC array blue, canceller orange, solver red), other logic cells grey, fill, decap and diode cells left out, the SRAMs as grey blocks and the notch hatched at the northeast. Wires are not drawn.
 
-The base revision is signed off: the whole `signoff` run W10 on its final database ends in `SIGNOFF PASS` (commit 76e4967, runs/closure_round3.rst), with setup +0.027 ns at ss, hold met at every corner, no pin over the slew or capacitance limits, no antenna net, and the kit's DRC and LVS clean with the SRAMs as black boxes. The final database comes from three ECO rounds on the routed block, each on the last one's extraction: the first (run E17) repairs with useful skew on single registers, the second (E20) repeats two long clock nets and sizes setup paths, and the third (E22) delays the capture clocks of the last two failing canceller registers and repeats one long signal net. The own checks pass, with the solver loop's reserve at +2.919 ns. W10 ran on the database that the chain built step by step, and a whole `make signoff` from a clean checkout has not yet been run on this commit. The damped-feedback ECO revision is not signed off. It exists as patches of the RTL, model and testbench that pass its bench, mutants and coverage, and its layout stage (`make eco-layout`) builds it on the base's final database within the 300-cell limit. Its last whole sign-off run, DF18 (commit bc7fe95), passes 28 checks, among them drc, lvs, equiv, rtl, frozen and goals (296 cells), and leaves slack (-0.299 ns at ss) and electrical (47 slew pins) open. The stage now forms the lower operand's damped sign beside its driver, north of the canceller's channel junction, so that the damped parts' 2 mm detours round u_mf0 and u_sd (DF11: -3.129 ns) are gone. At eco.mk's present settings (commit 34ca19f) the layout stage alone, run DF19, gives -0.056 ns in one endpoint and 4 slew pins on two new cells, with the loop's reserve at +0.426 ns; DF19 has not been signed off (runs/eco_layout.rst). Release 1.0 is not marked, since the ECO revision is not signed off and no single `make signoff` has run both revisions from a clean checkout. Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
+The base revision is signed off: the whole `signoff` run W10 on its final database ends in `SIGNOFF PASS` (commit 76e4967, runs/closure_round3.rst), with setup +0.027 ns at ss, hold met at every corner, no pin over the slew or capacitance limits, no antenna net, and the kit's DRC and LVS clean with the SRAMs as black boxes. The final database comes from three ECO rounds on the routed block, each on the last one's extraction: the first (run E17) repairs with useful skew on single registers, the second (E20) repeats two long clock nets and sizes setup paths, and the third (E22) delays the capture clocks of the last two failing canceller registers and repeats one long signal net. The own checks pass, with the solver loop's reserve at +2.919 ns. W10 ran on the database that the chain built step by step, and a whole `make signoff` from a clean checkout has not yet been run on this commit. The damped-feedback ECO revision is signed off too: run DF20, `make signoff-eco SIGNOFF_FLAGS=--record` at commit c71a5ba on the base's final database, ends in `SIGNOFF PASS` (runs/eco_layout.rst), with setup +0.017 ns at ss, hold +0.032 ns at ff, no pin over the slew or capacitance limits, 296 cells changed against the limit of 300, the frozen check of ports, pins, outline and clock tree passing, drc, lvs, equiv and rtl clean, and the own checks passing with the solver loop's reserve at +0.426 ns. The revision's RTL, model and testbench are patches in eco/; its layout stage (`make eco-layout`) changes the netlist on the base's routed database, routes the change, and then sizes the new cells once more on the routed layout's own extraction, with every cell of the base held. Release 1.0 is not marked: no single `make signoff` has run both revisions from a clean checkout, since the base alone takes about 7 and a half hours; W10 and DF20 ran on the databases that the chain built step by step. A `make signoff` on a clean checkout of commit 049f0d1 was started for the release and has not run to its end. Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
 
 ## RTL freeze
 
@@ -40,21 +40,21 @@ The RTL was frozen at commit 840336d. Any later change to the RTL needs a reason
 | Antenna | no violation | W10's antenna check passes; every ECO round repairs until its own check is clean (E22) | runs/closure_round3.rst, W10 | 76e4967 |
 | Electrical | 0.75 ns slew, the macros' pin capacitance | no pin over the slew or capacitance limits, SRAM dout loads included (W10), met; 14 slew pins on E20 (W9) and 97 on E17 (W8) | runs/closure_round3.rst, W10 | 76e4967 |
 
-The damped-feedback ECO revision against its own targets: run DF18, `make signoff-eco SIGNOFF_FLAGS=--record` at commit bc7fe95 on E22's signed-off final database, its last whole sign-off (`SIGNOFF OPEN`, 28 passed, slack and electrical open), and run DF19, the layout stage alone at eco.mk's present settings (commit 34ca19f), the best so far, which has not been signed off (runs/eco_layout.rst).
+The damped-feedback ECO revision against its own targets: run DF20, `make signoff-eco SIGNOFF_FLAGS=--record NUM_THREADS=6` at commit c71a5ba on E22's signed-off final database, whose whole sign-off ends in `SIGNOFF PASS` (runs/eco_layout.rst, runs/signoff.csv). The layout is that of commit cbd08c2; commit c71a5ba only takes the two pending rows out.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| Function | damping of the four feedback points by three quarters, rounded toward zero, under a header-copied control bit | the ECO bench passes every base test and the workload with the bit set and clear, cycle for cycle against the model (35,780 slot cycles); mutants, coverage, equiv and rtl pass (DF18's sign-off) | runs/eco_layout.rst, DF18 | bc7fe95 |
-| Cells changed | at most 300 added, resized or moved | 296 by sign-off's count, 283 added, 7 resized and 6 moved (goals check passes, DF18); 296 by the stage's count in DF19, which now counts as sign-off does | runs/eco_layout.rst, DF18, DF19 | bc7fe95 |
-| Frozen base | ports, pins, outline and clock tree kept, new sinks listed | frozen check passes, with the three new flops under except (DF18) | runs/eco_layout.rst, DF18 | bc7fe95 |
-| Loop | setup slack at or above zero through the four damping points | DF18: loop multiplier -0.021 ns, not met; DF19: loop multiplier +0.426 ns, band update +0.729 ns, previous-symbol operand +1.494 ns, window +9.739 ns (`make loop-reserve` on DF19's database), met there | runs/eco_layout.rst, DF18, DF19 | bc7fe95, 34ca19f |
-| core_clk setup | no negative slack at ss_100C_1v60 | DF18's sign-off -0.299 ns, TNS -1.731 ns, 13 endpoints; DF19 -0.056 ns in one endpoint on its own extraction; not met | runs/eco_layout.rst, DF18, DF19 | bc7fe95, 34ca19f |
-| Hold | no negative slack | +0.032 ns at ff (DF18's sign-off), met | runs/eco_layout.rst, DF18 | bc7fe95 |
-| Electrical | 0.75 ns slew | DF18's sign-off: 47 pins over at ss (worst eco_damp_read_241/Y 1.017 ns); DF19: 4 pins on two new drivers (eco_damp_upper_re_169/Y 1.30 ns); not met | runs/eco_layout.rst, DF18, DF19 | bc7fe95, 34ca19f |
-| Antenna, DRC, LVS | clean | antenna, drc and lvs pass (DF18) | runs/eco_layout.rst, DF18 | bc7fe95 |
-| IR drop, power | 2.5% per rail | 0.168% (ir passes), 164.4 mW at tt, estimates (DF18) | runs/eco_layout.rst, DF18 | bc7fe95 |
-| Scan | every chain shifts, 10% balance kept | 16 chains shift on the ECO netlist, 459 to 461 flops on core_clk (DF18's own checks) | runs/eco_layout.rst, DF18 | bc7fe95 |
-| Views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC for each mode | written by `make eco-views` in DF18, one corner a session; the view check passes at every corner in both modes | runs/eco_layout.rst, DF18 | bc7fe95 |
+| Function | damping of the four feedback points by three quarters, rounded toward zero, under a header-copied control bit | the ECO bench passes every base test and the workload with the bit set and clear, cycle for cycle against the model (35,780 slot cycles); mutants, coverage, equiv and rtl pass | runs/eco_layout.rst, DF20 | c71a5ba |
+| Cells changed | at most 300 added, resized or moved | 296 by sign-off's count, 283 added, 7 resized and 6 moved (goals check passes); the sizing round on the extraction resizes new cells only | runs/eco_layout.rst, DF20 | c71a5ba |
+| Frozen base | ports, pins, outline and clock tree kept, new sinks listed | frozen check passes, with the three new flops under except | runs/eco_layout.rst, DF20 | c71a5ba |
+| Loop | setup slack at or above zero through the four damping points | loop multiplier +0.426 ns, band update +0.729 ns, previous-symbol operand +1.542 ns, window +9.739 ns (`make eco-loop-reserve`), met | runs/eco_layout.rst, DF20 | c71a5ba |
+| core_clk setup | no negative slack at ss_100C_1v60 | +0.017 ns (sign-off +0.0166 ns), met; DF18 -0.299 ns and DF19 -0.056 ns before the sizing round | runs/eco_layout.rst, DF20 | c71a5ba |
+| Hold | no negative slack | +0.032 ns at ff, +0.198 ns at ss, met | runs/eco_layout.rst, DF20 | c71a5ba |
+| Electrical | 0.75 ns slew | no pin over the slew or capacitance limits (sign-off's electrical check, 19 of 19 items), met; DF19 had 4 slew pins on two new drivers before the sizing round | runs/eco_layout.rst, DF20 | c71a5ba |
+| Antenna, DRC, LVS | clean | antenna, drc and lvs pass | runs/eco_layout.rst, DF20 | c71a5ba |
+| IR drop, power | 2.5% per rail | 0.168% (ir passes), 164.4 mW at tt, estimates | runs/eco_layout.rst, DF20 | c71a5ba |
+| Scan | every chain shifts, 10% balance kept | 16 chains shift on the ECO netlist, 459 to 461 flops on core_clk (own checks) | runs/eco_layout.rst, DF20 | c71a5ba |
+| Views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC for each mode | written by `make eco-views`, one corner a session; the view check passes at every corner in both modes | runs/eco_layout.rst, DF20 | c71a5ba |
 
 ## How to run
 
@@ -64,7 +64,7 @@ Run the checks that CI runs on every landing with:
 make ci
 ```
 
-It runs the model's tests, regenerates the test cases and compares them with the committed ones, runs `signoff run signoff/corvo_jd.toml --only lock,design,bench,mutants,coverage`, proves that the surviving mutant changes no output (`make prove-mutant`, and `make prove-mutant-bad` on an observable mutation, which must fail, about 1 minute together), takes the flow through global placement by wire length and legalization with the floorplan and scan check (and its run on a bad settings copy, which must fail), runs the ECO revision's model tests, lock, design and bench (`make ci-eco`), and runs `signoff run --early` on the legalized database. It took 10 minutes with 8 threads on a clean checkout of ba18448 (.ci/run, empty HOME).
+It runs the model's tests, regenerates the test cases and compares them with the committed ones, runs `signoff run signoff/corvo_jd.toml --only lock,design,bench,mutants,coverage`, proves that the surviving mutant changes no output (`make prove-mutant`, and `make prove-mutant-bad` on an observable mutation, which must fail, about 1 minute together), takes the flow through global placement by wire length and legalization with the floorplan and scan check (and its run on a bad settings copy, which must fail), runs the ECO revision's model tests, lock, design and bench (`make ci-eco`), and runs `signoff run --early` on the legalized database. It took 10 minutes with 8 threads on a clean checkout of cbd08c2 (.ci/run, empty HOME).
 
 Run the full build and sign-off with:
 
@@ -72,9 +72,9 @@ Run the full build and sign-off with:
 make signoff
 ```
 
-It rebuilds the base revision from a clean checkout to GDS (`make signoff-base`: about 7 and a half hours on 8 threads, 2 hours 20 minutes to the routed database in run D14, about 2 hours in the first ECO round in runs E15 and E16, about an hour and a half and an hour in the second and third rounds in runs E20 and E22, and 70 minutes for the final stage, the own checks and `signoff run` in W10), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. It then builds the damped-feedback ECO revision on the base's final database (`make signoff-eco`: `make eco-layout eco-views`, the own checks and `signoff run`, 81 minutes on 8 threads in run DF18, half of it the layout), runs the same own checks on it with the loop held to zero slack (`make eco-own-checks`) and `signoff run signoff/corvo_jd_eco.toml` whole. A failure in the base revision does not stop the ECO revision; `make signoff` fails if either does. `make signoff SIGNOFF_FLAGS=--record` also writes both runs' figures to runs/signoff.csv. `make views` writes the base's hand-off views into build/flow/views.
+It rebuilds the base revision from a clean checkout to GDS (`make signoff-base`: about 7 and a half hours on 8 threads, 2 hours 20 minutes to the routed database in run D14, about 2 hours in the first ECO round in runs E15 and E16, about an hour and a half and an hour in the second and third rounds in runs E20 and E22, and 70 minutes for the final stage, the own checks and `signoff run` in W10), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. It then builds the damped-feedback ECO revision on the base's final database (`make signoff-eco`: `make eco-layout eco-views`, the own checks and `signoff run`, 96 minutes on 6 threads in run DF20: 37 for the layout stage, 10 for the extraction and the sizing round on it, 3 for the final extraction and GDS, 12 for the views and own checks, and 34 for `signoff run`), runs the same own checks on it with the loop held to zero slack (`make eco-own-checks`) and `signoff run signoff/corvo_jd_eco.toml` whole. A failure in the base revision does not stop the ECO revision; `make signoff` fails if either does. `make signoff SIGNOFF_FLAGS=--record` also writes both runs' figures to runs/signoff.csv. `make views` writes the base's hand-off views into build/flow/views.
 
-`make eco` is in the chain to the final database. It repairs the routed database on its own extraction at ss_100C_1v60 and ff_n40C_1v95: it clocks single registers earlier or later for useful skew (flow/eco_skew.tcl), repairs slew, setup and hold within a cell limit, routes every net globally and then in detail again, routes again on their own the nets that the route leaves with violations (flow/eco_clean.tcl, flow/eco_clear.tcl), and repairs antennas. Its result is extracted and compared with the routed database's, and is taken only if no figure is worse and no register clock pin is over the slew limit; otherwise the routed database goes on (runs/closure_eco.rst). `make eco2` and `make eco3` are two further rounds on the last round's own extraction (flow/eco_round.tcl), judged the same way, and the final stage reads 8_eco3.odb (runs/closure_round2.rst, runs/closure_round3.rst). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout, extraction and GDS are written by `make eco-layout` from the base's final database (runs/eco_layout.rst).
+`make eco` is in the chain to the final database. It repairs the routed database on its own extraction at ss_100C_1v60 and ff_n40C_1v95: it clocks single registers earlier or later for useful skew (flow/eco_skew.tcl), repairs slew, setup and hold within a cell limit, routes every net globally and then in detail again, routes again on their own the nets that the route leaves with violations (flow/eco_clean.tcl, flow/eco_clear.tcl), and repairs antennas. Its result is extracted and compared with the routed database's, and is taken only if no figure is worse and no register clock pin is over the slew limit; otherwise the routed database goes on (runs/closure_eco.rst). `make eco2` and `make eco3` are two further rounds on the last round's own extraction (flow/eco_round.tcl), judged the same way, and the final stage reads 8_eco3.odb (runs/closure_round2.rst, runs/closure_round3.rst). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout, extraction and GDS are written by `make eco-layout` from the base's final database: eco/damp_eco.py changes and routes the netlist, and eco/damp_post.py sizes the new cells once more on the routed layout's own extraction (runs/eco_layout.rst).
 
 You need these tools:
 
