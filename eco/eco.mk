@@ -98,6 +98,15 @@ $(ECO_FLOW)/9_final.gds: $(ECO_FLOW)/stamps/layout.hash $(ECO_LOGIC_DIR)/.done
 
 eco-layout: $(ECO_FLOW)/9_final.gds
 
+# picture of the ECO layout, the cells that it adds to the base in green, for doc/layout_eco.png
+.PHONY: picture-eco
+picture-eco: $(ECO_FLOW)/reports/9_final.png
+
+$(ECO_FLOW)/reports/9_final.png: $(ECO_FLOW)/9_final.gds flow/picture.py
+	$(OPENROAD) -python -exit flow/picture.py dump $(ECO_FLOW)/9_final.odb $(ECO_FLOW)/reports/9_final.json $(ECO_BASE)/9_final.odb \
+		> $(ECO_FLOW)/logs/9_picture.log 2>&1
+	$(KLAYOUT_PYTHON) flow/picture.py draw $(ECO_FLOW)/reports/9_final.json $@
+
 # the netlist change and legalization alone, on a placed database of the base
 ECO_TRIAL_DB ?= $(B)/5_place_dp.odb
 ECO_TRIAL_IDEAL ?= 1

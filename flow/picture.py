@@ -20,13 +20,24 @@ UNITS = {
     "u_core_rst": 0x000000,
     "u_cfg_rst": 0x000000,
     "other": 0x909090,
+    # cells that a revision adds to its base, where the base database is given
+    "added": 0x00b000,
 }
 
 
-def dump(database_path, json_path):
-    """Write the boxes of a placed database, in um, for the drawing step."""
+def dump(database_path, json_path, base_path=None):
+    """Write the boxes of a placed database, in um, for the drawing step.
+
+    With a base database, the logic cells whose names the base does not have
+    are drawn as added cells."""
     import odb
 
+    base_names = None
+    if base_path is not None:
+        base_database = odb.dbDatabase.create()
+        odb.read_db(base_database, base_path)
+        base_names = {inst.getName() for inst in base_database.getChip().getBlock().getInsts()}
+        odb.dbDatabase.destroy(base_database)
     database = odb.dbDatabase.create()
     odb.read_db(database, database_path)
     block = database.getChip().getBlock()
@@ -45,6 +56,8 @@ def dump(database_path, json_path):
         elif master.getType() != "CORE_WELLTAP" and inst.isPlaced():
             match = re.match(r"^(u_[a-z_]+?)(?:\d*)\.", inst.getName())
             unit = match.group(1) if match and match.group(1) in UNITS else "other"
+            if base_names is not None and inst.getName() not in base_names:
+                unit = "added"
             shapes["cells"].setdefault(unit, []).append(box_of(inst.getBBox()))
     for blockage in block.getBlockages():
         shapes["blockages"].append(box_of(blockage.getBBox()) + [blockage.isSoft()])
@@ -89,8 +102,9 @@ def draw(json_path, picture_path):
     for unit, colour in UNITS.items():
         if unit in shapes["cells"]:
             index = layer(unit, colour, 0)
+            # added cells are few and small, so they are drawn larger
             for box in shapes["cells"][unit]:
-                add(index, box, grow=1.0)
+                add(index, box, grow=6.0 if unit == "added" else 1.0)
     pins = layer("pins", 0x000000, 0)
     for box in shapes["pins"]:
         add(pins, box, grow=3.0)
@@ -115,6 +129,6 @@ def draw(json_path, picture_path):
 
 if __name__ == "__main__":
     if sys.argv[1] == "dump":
-        dump(sys.argv[2], sys.argv[3])
+        dump(sys.argv[2], sys.argv[3], sys.argv[4] if len(sys.argv) > 4 else None)
     else:
         draw(sys.argv[2], sys.argv[3])

@@ -56,6 +56,10 @@ The damped-feedback ECO revision against its own targets: run DF20, `make signof
 | Scan | every chain shifts, 10% balance kept | 16 chains shift on the ECO netlist, 459 to 461 flops on core_clk (own checks) | runs/eco_layout.rst, DF20 | c71a5ba |
 | Views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC for each mode | written by `make eco-views`, one corner a session; the view check passes at every corner in both modes | runs/eco_layout.rst, DF20 | c71a5ba |
 
+![ECO layout](doc/layout_eco.png)
+
+Final database of the ECO revision, run DF20, drawn by `make picture-eco` (flow/picture.py, given the base's database as well): the logic cells that the ECO adds to E22's final database (283 by sign-off's count) in green, each drawn 6 um larger than it is so that it shows, the rest as in the picture above. Most sit in the solver (red) and beside the canceller's operand trees; those at the east edge carry the control bit from `u_csr` to the core.
+
 ## How to run
 
 Run the checks that CI runs on every landing with:
