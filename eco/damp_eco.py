@@ -31,19 +31,10 @@ placement_failures = stage.placement_failures
 
 
 # views, the base layout and its parasitics
-tcl(f"set stage_input {base_database}")
-tcl("source flow/load_corners.tcl")
-tcl("source flow/reports.tcl")
-block = design.getBlock()
+block = stage.load(base_database,
+                   None if os.environ.get("ECO_NO_SPEF", "0") == "1" else lambda corner: f"{base}/9_final_{corner}.spef",
+                   ideal_clocks=os.environ.get("ECO_IDEAL_CLOCKS", "0") == "1")
 database = block.getDataBase()
-stage.block = block
-stage.escape_names()
-for corner in os.environ["CORNERS"].split() if os.environ.get("ECO_NO_SPEF", "0") != "1" else []:
-    tcl(f"read_spef -corner {corner} {base}/9_final_{corner}.spef")
-tcl("report_parasitic_annotation")
-if os.environ.get("ECO_IDEAL_CLOCKS", "0") != "1":
-    tcl("set ::clock_tree_built 1")
-tcl("read_sdc $::env(FUNC_SDC)")
 # estimate every net from placement in a trial, which reads no SPEF
 # Without it the trial's nets have no wire load, and its slack is too
 # good by the loop's whole miss.
@@ -72,10 +63,7 @@ def count_changes(when):
 
 
 # set up the incremental global route on the routed block
-tcl("set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)")
-adjustments = os.environ["ROUTE_ADJUSTMENTS"].split()
-for layer, adjustment in zip(adjustments[0::2], adjustments[1::2]):
-    tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+stage.routing_layers()
 if stop_after != "legalize":
     tcl("global_route -start_incremental -allow_congestion")
     say("incremental global route started")
@@ -137,7 +125,7 @@ for inst in block.getInsts():
         inst.setDoNotTouch(True)
         held.append(inst)
 say(f"{len(changed_nets)} new or rewired nets and {len(free_cells)} cells on them left free for repair")
-tcl("set_dont_use [get_lib_cells {sky130_fd_sc_hd__df* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dl[rx]* sky130_fd_sc_hd__*dlclkp*}]")
+stage.keep_registers()
 tcl("est::set_parasitics_src placement")
 estimate_all("after the change")
 tcl("report_corners 9_eco_change")

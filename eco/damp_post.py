@@ -53,20 +53,9 @@ tcl = stage.tcl
 say = stage.say
 
 # views, the routed layout and its own extraction
-tcl(f"set stage_input {routed}.odb")
-tcl("source flow/load_corners.tcl")
-tcl("source flow/reports.tcl")
-block = design.getBlock()
+block = stage.load(f"{routed}.odb", lambda corner: f"{routed}_{corner}.spef")
 database = block.getDataBase()
-stage.block = block
-stage.escape_names()
-for corner in os.environ["CORNERS"].split():
-    tcl(f"read_spef -corner {corner} {routed}_{corner}.spef")
-tcl("report_parasitic_annotation")
-tcl("set ::clock_tree_built 1")
-tcl("read_sdc $::env(FUNC_SDC)")
-tcl("set_dont_use [get_lib_cells {sky130_fd_sc_hd__df* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* "
-    "sky130_fd_sc_hd__dl[rx]* sky130_fd_sc_hd__*dlclkp*}]")
+stage.keep_registers()
 stage.define_corners_text()
 
 # the base's cells, against which the change is counted
@@ -82,10 +71,7 @@ say(f"before the round: {before}")
 tcl(f"report_check_types -max_slew -max_capacitance -violators > {reports}/9_post_before_electrical.txt")
 
 # set up the incremental global route on the routed block
-tcl("set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)")
-adjustments = os.environ["ROUTE_ADJUSTMENTS"].split()
-for layer, adjustment in zip(adjustments[0::2], adjustments[1::2]):
-    tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+stage.routing_layers()
 tcl("global_route -start_incremental -allow_congestion")
 
 # the sizes of each family that the flow may use

@@ -73,6 +73,35 @@ class Stage:
                 self.bare[new_name] = name
         self.say(f"{len(self.bare)} instance names escaped for this session")
 
+    def load(self, layout, spef=None, ideal_clocks=False):
+        """Read the views, a layout, its extraction at each corner (spef gives
+        a corner's file, or is None for no extraction) and the functional SDC,
+        with the tree taken as built unless ideal_clocks. Returns the block."""
+        self.tcl(f"set stage_input {layout}")
+        self.tcl("source flow/load_corners.tcl")
+        self.tcl("source flow/reports.tcl")
+        self.block = self.design.getBlock()
+        self.escape_names()
+        for corner in os.environ["CORNERS"].split() if spef is not None else []:
+            self.tcl(f"read_spef -corner {corner} {spef(corner)}")
+        self.tcl("report_parasitic_annotation")
+        if not ideal_clocks:
+            self.tcl("set ::clock_tree_built 1")
+        self.tcl("read_sdc $::env(FUNC_SDC)")
+        return self.block
+
+    def keep_registers(self):
+        """Bar every register, latch and clock gate from repair's choice of cells."""
+        self.tcl("set_dont_use [get_lib_cells {sky130_fd_sc_hd__df* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__edf* "
+                 "sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dl[rx]* sky130_fd_sc_hd__*dlclkp*}]")
+
+    def routing_layers(self):
+        """The flow's routing layers and global-route adjustments, for an incremental route."""
+        self.tcl("set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)")
+        adjustments = os.environ["ROUTE_ADJUSTMENTS"].split()
+        for layer, adjustment in zip(adjustments[0::2], adjustments[1::2]):
+            self.tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+
     def check_placement(self, when):
         """Run the placement check, and note a failure for the end of the stage."""
         try:
