@@ -84,6 +84,7 @@ P19   2026-12-25  1a9cd70  ECO sizing round    -0.102  -0.138   +0.032  n/a     
 P19b  2026-12-25  1a9cd70  ECO sizing round    -0.108  -0.150   +0.032  n/a       0    n/a      eco_layout.rst
 P19c  2026-12-25  cbd08c2  ECO sizing round    +0.017  0        +0.032  n/a       0    n/a      eco_layout.rst
 DF20  2026-12-25  c71a5ba  ECO sign-off        +0.017  0        +0.032  n/a       0    n/a      eco_layout.rst
+DF21  2026-12-26  d66fc6e  ECO layout          +0.017  0        +0.032  n/a       0    n/a      eco_layout.rst
 P11c  2026-12-23  26bbc20  detailed placement  -0.764  n/a      n/a     n/a       n/a  560,440  closure_routing.rst
 C11c  2026-12-23  26bbc20  clock tree          -0.674  -6.63    +0.051  n/a       n/a  560,440  closure_routing.rst
 G11c  2026-12-23  26bbc20  global route        -0.652  -20.48   +0.049  0         n/a  560,440  closure_routing.rst
@@ -158,3 +159,7 @@ on DF19's routed layout: P19 and P19b ran uncommitted drafts of eco/damp_post.py
 signoff-eco`` at commit cbd08c2, whose sign-off failed only on the two pending rows that nothing
 failed under any more, and its second sign-off at commit c71a5ba with those rows taken out,
 which ends in ``SIGNOFF PASS``.
+
+DF21 is ``make eco-layout`` with the shared set-up of commit d66fc6e in eco/damp_stage.py, run on
+the working tree before that commit; its databases are DF20's byte for byte, so its figures are
+DF20's.
