@@ -356,12 +356,12 @@ signoff-base: $(B)/9_final.gds own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full
 
 # both revisions, the ECO revision on the base's final database
+# The two halves run side by side once the base's GDS is written: the base's
+# own checks and sign-off run while the ECO revision's layout is built on it.
+# -k lets one half go on when the other fails; make signoff fails if either does.
 .PHONY: signoff signoff-base
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j2 signoff-base signoff-eco
 
 clean:
 	rm -rf $(B)

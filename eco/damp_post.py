@@ -357,12 +357,142 @@ if base_over:
 tcl("report_corners 9_post_placed")
 say(f"after placing the resized cells, their nets estimated: {tcl('report_corners_text 9_post_placed')}")
 
+
+# 3b. base paths that the change leaves short, sized within the limit
+# On the base that a clean checkout rebuilds (run R1, setup +0.005 ns), the
+# change took a canceller path that no new cell reaches to -0.009 ns (R1E):
+# its launch clock came 8 ps later and its wires some 6 ps slower. The cells
+# that the limit leaves go to base cells of the worst setup path, each taking
+# its next size in place, where fill or free sites beside it give the room,
+# so that it counts once, as resized. Registers, clock cells and cells on
+# clock nets stay as they are, and a size that takes hold at any corner below
+# ECO_POST_BASE_HOLD_NS, or below its value before, is put back.
+base_margin = float(os.environ["ECO_POST_BASE_MARGIN_NS"])
+base_hold = float(os.environ["ECO_POST_BASE_HOLD_NS"])
+base_tries = int(os.environ["ECO_POST_BASE_TRIES"])
+corner_names = os.environ["CORNERS"].split()
+setup_corner = corner_names[0]
+base_sized = {}
+
+
+def room_at(inst, master, x0):
+    """True where master fits with its origin at x0 in the cell's row, over fill and free sites alone."""
+    width = master.getWidth()
+    box = inst.getBBox()
+    rows = [row for row in rows_at.get(box.yMin(), [])
+            if row.getBBox().xMin() <= x0 and x0 + width <= row.getBBox().xMax()]
+    if not rows or box.yMax() - box.yMin() != row_height:
+        return False
+    return all(owner == inst.getId() or high <= x0 or low >= x0 + width for low, high, owner in taken.get(box.yMin(), []))
+
+
+def places(inst, master):
+    """Where the larger master may go: in place (counted once), or else shifted
+    west by its growth so that its east edge stays (counted twice, resized and moved)."""
+    x0 = inst.getLocation()[0]
+    growth = master.getWidth() - inst.getMaster().getWidth()
+    return [(x, cost) for x, cost in ((x0, 1), (x0 - growth, 2)) if room_at(inst, master, x)][:1]
+
+
+def slack(corner, side):
+    """Worst slack of a corner; scan shift is held off for the whole step."""
+    return float(tcl(f"sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene {corner}] {side}]"))
+
+
+def worst_path_cells(path):
+    """Cells on the worst setup path at the slow corner, from a written report, slowest stage first.
+
+    The report holds the worst path of each path group; the one with the
+    least slack is read."""
+    tcl(f"report_checks -path_delay max -group_path_count 1 -scenes {setup_corner} -format full -digits 3 > {path}")
+    paths = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("Startpoint:"):
+                paths.append({"stages": {}, "slack": None})
+            match = re.search(r"^\s*(?:\d+\s+)?(?:[-\d.]+\s+)*?([-\d.]+)\s+[-\d.]+\s+[v^]\s+(\S+)/(\w+) \((sky130_fd_sc_hd__\w+)\)\s*$", line)
+            if match and paths:
+                stages = paths[-1]["stages"]
+                stages[match.group(2)] = max(stages.get(match.group(2), 0.0), float(match.group(1)))
+            match = re.search(r"^\s*([-\d.]+)\s+slack \((MET|VIOLATED)\)", line)
+            if match and paths:
+                paths[-1]["slack"] = float(match.group(1))
+    paths = [entry for entry in paths if entry["stages"] and entry["slack"] is not None]
+    if not paths:
+        raise damp_netlist.EcoError(f"no path with cells and a slack read in {path}")
+    stages = min(paths, key=lambda entry: entry["slack"])["stages"]
+    return sorted(stages, key=lambda name: -stages[name])
+
+
+# Each trial size is timed with scan shift held off throughout, since setting
+# and taking off the case analysis times the whole block again.
+tcl("set_case_analysis 0 [get_ports scan_en]")
+spare = limit - stage.count_changes(cells, "before sizing base cells")[1]
+floors = {corner: min(base_hold, slack(corner, "min")) for corner in corner_names}
+worst = slack(setup_corner, "max")
+say(f"base sizing: worst setup {worst:.3f} ns at {setup_corner}, margin {base_margin} ns, {spare} cells left under the limit")
+attempt = 0
+while worst < base_margin and spare > 0:
+    attempt += 1
+    candidates = []
+    for name in worst_path_cells(os.path.join(reports, f"9_post_base_path_{attempt}.txt")):
+        inst = damp_netlist.find_inst(block, name)
+        if inst.getName() not in cells or inst.getName() in base_sized or FLOP.match(inst.getMaster().getName()) \
+                or is_physical(inst) or inst.getMaster().getName() != cells[inst.getName()][0] \
+                or any(iterm.getNet() is not None and iterm.getNet().getSigType() == "CLOCK" for iterm in inst.getITerms()):
+            continue
+        larger = next_size(inst)
+        if larger is not None:
+            candidates += [(inst, larger, x, cost) for x, cost in places(inst, larger) if cost <= spare]
+    # the slowest stages first, at most ECO_POST_BASE_TRIES of them
+    candidates = candidates[:base_tries]
+    trials = []
+    for inst, larger, x, cost in candidates:
+        old, location = inst.getMaster(), inst.getLocation()
+        inst.swapMaster(larger)
+        inst.setLocation(x, location[1])
+        trials.append((slack(setup_corner, "max"), inst, larger, x, cost))
+        inst.swapMaster(old)
+        inst.setLocation(*location)
+    say(f"base sizing {attempt}: " + ", ".join(
+        f"{inst.getName()} {larger.getName().replace('sky130_fd_sc_hd__', '')} {trial:+.3f}" + (" shifted" if cost > 1 else "")
+        for trial, inst, larger, x, cost in trials))
+    chosen = None
+    for trial, inst, larger, x, cost in sorted(trials, key=lambda entry: (-entry[0], entry[4])):
+        if trial <= worst + 0.0005:
+            break
+        old, location = inst.getMaster(), inst.getLocation()
+        inst.swapMaster(larger)
+        inst.setLocation(x, location[1])
+        if all(slack(corner, "min") >= floors[corner] for corner in corner_names):
+            chosen = (inst, larger, trial, cost)
+            break
+        inst.swapMaster(old)
+        inst.setLocation(*location)
+    if chosen is None:
+        say(f"base sizing: no base cell of the worst path gains ({len(candidates)} tried)")
+        break
+    inst, larger, worst, cost = chosen
+    spare -= cost
+    base_sized[inst.getName()] = (cells[inst.getName()][0], larger.getName())
+    for row_y in taken:
+        taken[row_y] = [entry for entry in taken[row_y] if entry[2] != inst.getId()]
+    box = inst.getBBox()
+    taken.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst.getId()))
+    say(f"base sizing {attempt}: {inst.getName()} {cells[inst.getName()][0].replace('sky130_fd_sc_hd__', '')} to "
+        f"{larger.getName().replace('sky130_fd_sc_hd__', '')}" + (" shifted west" if cost > 1 else " in place")
+        + f", worst setup {worst:.3f} ns, {spare} cells left under the limit")
+tcl("unset_case_analysis [get_ports scan_en]")
+tcl("report_corners 9_post_base")
+say(f"after sizing {len(base_sized)} base cells: {tcl('report_corners_text 9_post_base')}")
+
 # 4. legalize the resized cells alone and route their nets again
 resized = [inst for inst in new_cells if inst.getMaster().getName() != first_master[inst.getName()]]
-resized_names = {inst.getName() for inst in resized}
 say(f"{len(resized)} new cells resized in this round: "
     + ", ".join(f"{inst.getName()} {first_master[inst.getName()].replace('sky130_fd_sc_hd__', '')} to "
                 f"{inst.getMaster().getName().replace('sky130_fd_sc_hd__', '')}" for inst in resized))
+resized += [block.findInst(name) for name in sorted(base_sized)]
+resized_names = {inst.getName() for inst in resized}
 antennas = diodes_added = violations = 0
 if resized:
     fill_removed = stage.remove_fill_near(resized, reach + 10000)
@@ -400,6 +530,7 @@ say(f"{changed} cells added, resized or moved, limit {limit}")
 figures = {"counts": counts, "changed": changed, "limit": limit, "router violations": violations,
            "antenna nets": antennas, "diodes added": diodes_added, "before": before, "after sizing": sized,
            "sized for slew": stepped, "resized": {inst.getName(): inst.getMaster().getName() for inst in resized},
+           "base cells sized": base_sized,
            "placement check failures": stage.placement_failures}
 with open(os.path.join(reports, "9_post_figures.json"), "w") as handle:
     json.dump(figures, handle, indent=1)

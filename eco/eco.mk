@@ -68,15 +68,21 @@ ECO_POST_SLEW_NS := 0.7
 ECO_POST_MARGIN_NS := 0.1
 # how far from its place a resized new cell may go to find room for its size
 ECO_POST_REACH_UM := 20
+# base cells of the worst setup path sized in place with the cells that the
+# limit leaves, up to this setup margin, and with hold kept at this or above
+ECO_POST_BASE_MARGIN_NS := 0.02
+ECO_POST_BASE_HOLD_NS := 0.025
+ECO_POST_BASE_TRIES := 8
 ECO_DAMP_SCRIPTS := eco/damp_eco.py eco/damp_post.py eco/damp_stage.py eco/damp_netlist.py flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py
 ECO_DAMP_ENV = BUILD_DIR=$(ECO_FLOW) ECO_BASE_DIR=$(ECO_BASE) ECO_DAMP_LIMIT=$(ECO_DAMP_LIMIT) \
 	ECO_LOOP_MARGIN_NS=$(ECO_LOOP_MARGIN_NS) ECO_LOOP_BASE_CELLS=$(ECO_LOOP_BASE_CELLS) ECO_NEW_CELL_MARGIN_NS=$(ECO_NEW_CELL_MARGIN_NS) ECO_GROUTE_SLEW_NS=$(ECO_GROUTE_SLEW_NS) \
-	ECO_POST_SLEW_NS=$(ECO_POST_SLEW_NS) ECO_POST_MARGIN_NS=$(ECO_POST_MARGIN_NS) ECO_POST_REACH_UM=$(ECO_POST_REACH_UM)
+	ECO_POST_SLEW_NS=$(ECO_POST_SLEW_NS) ECO_POST_MARGIN_NS=$(ECO_POST_MARGIN_NS) ECO_POST_REACH_UM=$(ECO_POST_REACH_UM) \
+	ECO_POST_BASE_MARGIN_NS=$(ECO_POST_BASE_MARGIN_NS) ECO_POST_BASE_HOLD_NS=$(ECO_POST_BASE_HOLD_NS) ECO_POST_BASE_TRIES=$(ECO_POST_BASE_TRIES)
 
 .PHONY: eco-logic eco-layout eco-views eco-trial
 
-$(ECO_FLOW)/stamps/layout.hash: FORCE
-	$(call stamp,$(ECO_BASE)/9_final.odb $(foreach c,$(CORNERS),$(ECO_BASE)/9_final_$(c).spef) $(ECO_BASE)/reports/scan_chains.json eco/damp_logic.v eco/damp_synth.tcl $(ECO_DAMP_SCRIPTS) $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES) $(VIEW_EXTRACTION_RULES),$(ECO_DAMP_LIMIT) $(ECO_LOOP_MARGIN_NS) $(ECO_LOOP_BASE_CELLS) $(ECO_NEW_CELL_MARGIN_NS) $(ECO_GROUTE_SLEW_NS) $(ECO_POST_SLEW_NS) $(ECO_POST_MARGIN_NS) $(ECO_POST_REACH_UM) $(ECO_THREADS) $(CORNERS) $(VIEW_CORNERS) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES) $(ROUTE_CONGESTION_ROUNDS))
+$(ECO_FLOW)/stamps/layout.hash: $(ECO_BASE)/9_final.gds FORCE
+	$(call stamp,$(ECO_BASE)/9_final.odb $(foreach c,$(CORNERS),$(ECO_BASE)/9_final_$(c).spef) $(ECO_BASE)/reports/scan_chains.json eco/damp_logic.v eco/damp_synth.tcl $(ECO_DAMP_SCRIPTS) $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES) $(VIEW_EXTRACTION_RULES),$(ECO_DAMP_LIMIT) $(ECO_LOOP_MARGIN_NS) $(ECO_LOOP_BASE_CELLS) $(ECO_NEW_CELL_MARGIN_NS) $(ECO_GROUTE_SLEW_NS) $(ECO_POST_SLEW_NS) $(ECO_POST_MARGIN_NS) $(ECO_POST_REACH_UM) $(ECO_POST_BASE_MARGIN_NS) $(ECO_POST_BASE_HOLD_NS) $(ECO_POST_BASE_TRIES) $(ECO_THREADS) $(CORNERS) $(VIEW_CORNERS) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES) $(ROUTE_CONGESTION_ROUNDS))
 
 $(ECO_FLOW)/9_final.gds: $(ECO_FLOW)/stamps/layout.hash $(ECO_LOGIC_DIR)/.done
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
@@ -119,7 +125,7 @@ eco-trial: $(ECO_LOGIC_DIR)/.done
 # hand-off views of the ECO revision, one corner a session, as for the base revision
 ECO_VIEWS := $(ECO_FLOW)/views
 
-$(ECO_FLOW)/stamps/views.hash: FORCE
+$(ECO_FLOW)/stamps/views.hash: $(ECO_FLOW)/9_final.gds FORCE
 	$(call stamp,$(ECO_FLOW)/9_final.gds flow/views.tcl flow/view_sdc.tcl flow/view_check.tcl flow/abstract.tcl flow/abstract.py $(MODE_SDCS) constraints/corvo_jd_common.sdc,$(VIEW_CORNERS) $(VIEW_MODES))
 
 $(ECO_VIEWS)/.done: $(ECO_FLOW)/stamps/views.hash $(ECO_FLOW)/9_final.gds
