@@ -14,8 +14,17 @@ LVS clean with the SRAMs as black boxes. The ECO revision is signed off too: the
 of its layout of run DF20 ended in ``SIGNOFF PASS`` (``runs/eco_layout.rst``), with setup
 +0.017 ns at ss_100C_1v60, hold +0.032 ns at ff_n40C_1v95, no pin over the slew or capacitance
 limits, 296 cells changed against the limit of 300, and the frozen check of ports, pins, outline
-and clock tree passing. Neither revision has yet been rebuilt by one ``make signoff`` from a clean
-checkout (README).
+and clock tree passing. The figures in this guide come from those databases, which the chain
+built step by step.
+
+A ``make signoff`` on a clean checkout of commit 049f0d1 (run R1, ``runs/release.rst``) rebuilt
+the base revision and signed it off, also with sign-off's release bars: setup +0.005 ns at
+ss_100C_1v60, hold +0.035 ns at ff_n40C_1v95, power 164.3 mW and static drop 0.167% on VGND.
+Its second repair round differs from E22's chain, so R1's database is the one that make
+rebuilds, and ``make views`` on it gave the same clock-crossing margins as E22's views (0.182 ns
+and 0.288 ns of hold between the clocks at ff). The ECO revision has not yet been signed off on
+R1's base, and release 1.0 is not marked (README). Until it is, take the views of a revision
+from the run that signed it off and named here.
 Figures given without a run are targets of the specification, and what is seen at the ports and
 registers is specified in :doc:`interface`.
 

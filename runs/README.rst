@@ -85,6 +85,9 @@ P19b  2026-12-25  1a9cd70  ECO sizing round    -0.108  -0.150   +0.032  n/a     
 P19c  2026-12-25  cbd08c2  ECO sizing round    +0.017  0        +0.032  n/a       0    n/a      eco_layout.rst
 DF20  2026-12-25  c71a5ba  ECO sign-off        +0.017  0        +0.032  n/a       0    n/a      eco_layout.rst
 DF21  2026-12-26  d66fc6e  ECO layout          +0.017  0        +0.032  n/a       0    n/a      eco_layout.rst
+R1    2026-12-26  049f0d1  whole sign-off      +0.005  0        +0.035  n/a       0    n/a      release.rst
+R1E   2026-12-26  049f0d1  ECO layout          -0.007  -0.007   +0.032  n/a       0    n/a      release.rst
+P21   2026-12-26  0d9e729  ECO sizing round    +0.043  0        +0.032  n/a       0    n/a      release.rst
 P11c  2026-12-23  26bbc20  detailed placement  -0.764  n/a      n/a     n/a       n/a  560,440  closure_routing.rst
 C11c  2026-12-23  26bbc20  clock tree          -0.674  -6.63    +0.051  n/a       n/a  560,440  closure_routing.rst
 G11c  2026-12-23  26bbc20  global route        -0.652  -20.48   +0.049  0         n/a  560,440  closure_routing.rst
@@ -163,3 +166,10 @@ which ends in ``SIGNOFF PASS``.
 DF21 is ``make eco-layout`` with the shared set-up of commit d66fc6e in eco/damp_stage.py, run on
 the working tree before that commit; its databases are DF20's byte for byte, so its figures are
 DF20's.
+
+R1 is ``make signoff`` on a clean checkout of 049f0d1, in three sittings in one folder; its
+base revision's sign-off ends in ``SIGNOFF PASS``, as does a second run of it with
+``--release``. R1E is the same run's ECO revision on R1's base: its layout stage ran, and its
+figures are that stage's own final extraction, since its views, own checks and sign-off did not
+run (runs/release.rst). P21 is the sizing round of commit 0d9e729 on R1E's routed layout,
+with the figures of its own final extraction.

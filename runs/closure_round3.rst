@@ -105,6 +105,11 @@ defaults of flow/eco_skew.tcl, flow/eco_clean.tcl and flow/eco_clear.tcl are the
 Their stamps were therefore brought up to date without running those rounds again, so E22
 starts from E20's database as it was built.
 
+This did not hold for round 2. Run R1 (runs/release.rst), ``make signoff`` on a clean checkout
+of 049f0d1, repeated round 1's figures but not round 2's: its round 2 changed 107 cells and left
+-0.113 ns, where E20 changed 59 and left -0.089 ns. W10's database therefore cannot be rebuilt
+from the committed files; R1's final database is the one that make rebuilds.
+
 Sign-off of E22: run W10
 ------------------------
 

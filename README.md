@@ -6,7 +6,7 @@ Corvo-JD is the joint detector of one carrier in a TD-SCDMA uplink base-station 
 
 Final database of run E22 (runs/closure_round3.rst), the third ECO round, drawn by `make picture-final` at commit 76e4967: registers coloured by unit (MAC array blue, canceller orange, solver red), other logic cells grey, fill, decap and diode cells left out, the SRAMs as grey blocks and the notch hatched at the northeast. Wires are not drawn.
 
-The base revision is signed off: the whole `signoff` run W10 on its final database ends in `SIGNOFF PASS` (commit 76e4967, runs/closure_round3.rst), with setup +0.027 ns at ss, hold met at every corner, no pin over the slew or capacitance limits, no antenna net, and the kit's DRC and LVS clean with the SRAMs as black boxes. The final database comes from three ECO rounds on the routed block, each on the last one's extraction: the first (run E17) repairs with useful skew on single registers, the second (E20) repeats two long clock nets and sizes setup paths, and the third (E22) delays the capture clocks of the last two failing canceller registers and repeats one long signal net. The own checks pass, with the solver loop's reserve at +2.919 ns. W10 ran on the database that the chain built step by step, and a whole `make signoff` from a clean checkout has not yet been run on this commit. The damped-feedback ECO revision is signed off too: run DF20, `make signoff-eco SIGNOFF_FLAGS=--record` at commit c71a5ba on the base's final database, ends in `SIGNOFF PASS` (runs/eco_layout.rst), with setup +0.017 ns at ss, hold +0.032 ns at ff, no pin over the slew or capacitance limits, 296 cells changed against the limit of 300, the frozen check of ports, pins, outline and clock tree passing, drc, lvs, equiv and rtl clean, and the own checks passing with the solver loop's reserve at +0.426 ns. The revision's RTL, model and testbench are patches in eco/; its layout stage (`make eco-layout`) changes the netlist on the base's routed database, routes the change, and then sizes the new cells once more on the routed layout's own extraction, with every cell of the base held. Release 1.0 is not marked: no single `make signoff` has run both revisions from a clean checkout, since the base alone takes about 7 and a half hours; W10 and DF20 ran on the databases that the chain built step by step. A `make signoff` on a clean checkout of commit 049f0d1 was started for the release and has not run to its end. Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
+The base revision is signed off: the whole `signoff` run W10 on its final database ends in `SIGNOFF PASS` (commit 76e4967, runs/closure_round3.rst), with setup +0.027 ns at ss, hold met at every corner, no pin over the slew or capacitance limits, no antenna net, and the kit's DRC and LVS clean with the SRAMs as black boxes. The final database comes from three ECO rounds on the routed block, each on the last one's extraction: the first (run E17) repairs with useful skew on single registers, the second (E20) repeats two long clock nets and sizes setup paths, and the third (E22) delays the capture clocks of the last two failing canceller registers and repeats one long signal net. The own checks pass, with the solver loop's reserve at +2.919 ns. W10 ran on the database that the chain built step by step, and a whole `make signoff` from a clean checkout has not yet been run on this commit. The damped-feedback ECO revision is signed off too: run DF20, `make signoff-eco SIGNOFF_FLAGS=--record` at commit c71a5ba on the base's final database, ends in `SIGNOFF PASS` (runs/eco_layout.rst), with setup +0.017 ns at ss, hold +0.032 ns at ff, no pin over the slew or capacitance limits, 296 cells changed against the limit of 300, the frozen check of ports, pins, outline and clock tree passing, drc, lvs, equiv and rtl clean, and the own checks passing with the solver loop's reserve at +0.426 ns. The revision's RTL, model and testbench are patches in eco/; its layout stage (`make eco-layout`) changes the netlist on the base's routed database, routes the change, and then sizes the new cells once more on the routed layout's own extraction, with every cell of the base held. Release 1.0 is not marked. A `make signoff` on a clean checkout of commit 049f0d1 (runs R1 and R1E, runs/release.rst) rebuilt the base revision and signed it off: `SIGNOFF PASS`, 28 passed, and 29 passed in a second run with `--release`, with setup +0.005 ns at ss, hold +0.035 ns at ff, the own checks passing and the loop's reserve at +2.922 ns. Its second ECO round changed other cells than E20's did, so W10's database cannot be rebuilt from the committed files, and R1's can. The ECO half of that run stopped before its views and sign-off, on a stamp that lacked a prerequisite, and its layout on R1's base reads setup -0.007 ns on a canceller path of the base that no new cell reaches. Commit 0d9e729 mends the prerequisite and lets the ECO's sizing round size base cells of the worst path with the cells that the limit leaves (trial P21 on R1E's routed layout: one buffer of the base resized in place, 297 cells, setup +0.043 ns and hold +0.032 ns on its own extraction), and the ECO revision on R1's base is being rebuilt in the release checkout; it has not been signed off. Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
 
 ## RTL freeze
 
@@ -16,9 +16,9 @@ The RTL was frozen at commit 840336d. Any later change to the RTL needs a reason
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| core_clk setup | 75 MHz (13.333 ns) at ss_100C_1v60 with 5% OCV, no negative slack | sign-off WNS +0.027 ns, 0 of 14,307 endpoints failing (W10 on E22), met; -0.089 ns on E20 (W9), -0.364 ns on E17 (W8) and -1.324 ns on the routed D14 (W6); worst path on the canceller's multiply-accumulate (`u_canc.digits_q[22]` to `u_canc.upper_re_q[19]`), about 12.6 ns of logic | runs/closure_round3.rst, W10 | 76e4967 |
-| Solver loop reserve | 2.5 ns of setup slack on every path through the decision registers and the four damping points | +2.919 ns from and into the registers, band update +3.103, window +9.740, previous-symbol operand +3.937 (`make loop-reserve` on E22's final database, W10's own checks), met | runs/closure_round3.rst, W10 | 76e4967 |
-| Hold | no negative slack at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | met in W10 in both modes: +0.035 ns at ff, +0.206 ns at ss | runs/closure_round3.rst, W10 | 76e4967 |
+| core_clk setup | 75 MHz (13.333 ns) at ss_100C_1v60 with 5% OCV, no negative slack | sign-off WNS +0.027 ns, 0 of 14,307 endpoints failing (W10 on E22), met; +0.005 ns in R1, the clean-checkout rebuild at 049f0d1 (runs/release.rst), met; -0.089 ns on E20 (W9), -0.364 ns on E17 (W8) and -1.324 ns on the routed D14 (W6); worst path on the canceller's multiply-accumulate (`u_canc.digits_q[22]` to `u_canc.upper_re_q[19]`), about 12.6 ns of logic | runs/closure_round3.rst, W10 | 76e4967 |
+| Solver loop reserve | 2.5 ns of setup slack on every path through the decision registers and the four damping points | +2.919 ns from and into the registers, band update +3.103, window +9.740, previous-symbol operand +3.937 (`make loop-reserve` on E22's final database, W10's own checks), met; R1: +2.922, +3.103, +9.865, +3.991 | runs/closure_round3.rst, W10 | 76e4967 |
+| Hold | no negative slack at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | met in W10 in both modes: +0.035 ns at ff, +0.206 ns at ss; R1: +0.035 ns at ff, +0.205 ns at ss | runs/closure_round3.rst, W10 | 76e4967 |
 | cfg_clk | 37.5 MHz, core_clk divided by two, timed with core_clk | cfg_clk register mean 0.049 ns before core_clk's at ss and 0.156 ns at ff (`make clock-report` in W10's own checks); worst register clock pin slew 123.4 ps at tt; sign-off's clocks check passes (W10) | runs/closure_round3.rst, W10 | 76e4967 |
 | Shift mode | 25 MHz on both clocks, full scan | 16 chains (15 of 459 or 460 flops on core_clk, 41 on cfg_clk) shifted in a gate simulation by `make scan-shift` on E22's final database; shift-mode setup and hold pass in W10 | runs/closure_round3.rst, W10 | 76e4967 |
 | Clock uncertainty | setup 0.4 ns, hold 50 ps | in both SDC files; the early sign-off's sdc check passes | make ci | 840336d |
@@ -76,7 +76,7 @@ Run the full build and sign-off with:
 make signoff
 ```
 
-It rebuilds the base revision from a clean checkout to GDS (`make signoff-base`: about 7 and a half hours on 8 threads, 2 hours 20 minutes to the routed database in run D14, about 2 hours in the first ECO round in runs E15 and E16, about an hour and a half and an hour in the second and third rounds in runs E20 and E22, and 70 minutes for the final stage, the own checks and `signoff run` in W10), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. It then builds the damped-feedback ECO revision on the base's final database (`make signoff-eco`: `make eco-layout eco-views`, the own checks and `signoff run`, 96 minutes on 6 threads in run DF20: 37 for the layout stage, 10 for the extraction and the sizing round on it, 3 for the final extraction and GDS, 12 for the views and own checks, and 34 for `signoff run`), runs the same own checks on it with the loop held to zero slack (`make eco-own-checks`) and `signoff run signoff/corvo_jd_eco.toml` whole. A failure in the base revision does not stop the ECO revision; `make signoff` fails if either does. `make signoff SIGNOFF_FLAGS=--record` also writes both runs' figures to runs/signoff.csv. `make views` writes the base's hand-off views into build/flow/views.
+It rebuilds the base revision from a clean checkout to GDS (`make signoff-base`: about 5 hours on 8 threads in run R1, 2 hours 6 minutes to the routed database, 71, 59 and 38 minutes in the three ECO rounds, 2 minutes for the final stage and GDS, and 43 minutes for the own checks and `signoff run`), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. Once the base's GDS is written, the two halves run side by side (`make -k -j2 signoff-base signoff-eco`): the ECO revision is built on the base's final database while the base is checked and signed off (`make signoff-eco`: `make eco-layout eco-views`, the own checks and `signoff run`, 96 minutes on 6 threads in run DF20: 37 for the layout stage, 10 for the extraction and the sizing round on it, 3 for the final extraction and GDS, 12 for the views and own checks, and 34 for `signoff run`), runs the same own checks on it with the loop held to zero slack (`make eco-own-checks`) and `signoff run signoff/corvo_jd_eco.toml` whole. A failure in one revision does not stop the other; `make signoff` fails if either fails. `make signoff SIGNOFF_FLAGS=--record` also writes both runs' figures to runs/signoff.csv. `make views` writes the base's hand-off views into build/flow/views.
 
 `make eco` is in the chain to the final database. It repairs the routed database on its own extraction at ss_100C_1v60 and ff_n40C_1v95: it clocks single registers earlier or later for useful skew (flow/eco_skew.tcl), repairs slew, setup and hold within a cell limit, routes every net globally and then in detail again, routes again on their own the nets that the route leaves with violations (flow/eco_clean.tcl, flow/eco_clear.tcl), and repairs antennas. Its result is extracted and compared with the routed database's, and is taken only if no figure is worse and no register clock pin is over the slew limit; otherwise the routed database goes on (runs/closure_eco.rst). `make eco2` and `make eco3` are two further rounds on the last round's own extraction (flow/eco_round.tcl), judged the same way, and the final stage reads 8_eco3.odb (runs/closure_round2.rst, runs/closure_round3.rst). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout, extraction and GDS are written by `make eco-layout` from the base's final database: eco/damp_eco.py changes and routes the netlist, and eco/damp_post.py sizes the new cells once more on the routed layout's own extraction (runs/eco_layout.rst).
 
