@@ -88,6 +88,8 @@ DF21  2026-12-26  d66fc6e  ECO layout          +0.017  0        +0.032  n/a     
 R1    2026-12-26  049f0d1  whole sign-off      +0.005  0        +0.035  n/a       0    n/a      release.rst
 R1E   2026-12-26  049f0d1  ECO layout          -0.007  -0.007   +0.032  n/a       0    n/a      release.rst
 P21   2026-12-26  0d9e729  ECO sizing round    +0.043  0        +0.032  n/a       0    n/a      release.rst
+R2    2026-12-26  0d9e729  whole sign-off      +0.005  0        +0.035  n/a       0    n/a      release.rst
+R2E   2026-12-26  0d9e729  ECO layout          +0.043  0        +0.032  n/a       0    n/a      release.rst
 P11c  2026-12-23  26bbc20  detailed placement  -0.764  n/a      n/a     n/a       n/a  560,440  closure_routing.rst
 C11c  2026-12-23  26bbc20  clock tree          -0.674  -6.63    +0.051  n/a       n/a  560,440  closure_routing.rst
 G11c  2026-12-23  26bbc20  global route        -0.652  -20.48   +0.049  0         n/a  560,440  closure_routing.rst
@@ -172,4 +174,6 @@ base revision's sign-off ends in ``SIGNOFF PASS``, as does a second run of it wi
 ``--release``. R1E is the same run's ECO revision on R1's base: its layout stage ran, and its
 figures are that stage's own final extraction, since its views, own checks and sign-off did not
 run (runs/release.rst). P21 is the sizing round of commit 0d9e729 on R1E's routed layout,
-with the figures of its own final extraction.
+with the figures of its own final extraction. R2 is ``make signoff`` at 0d9e729 in R1's
+checkout: the base's sign-off again, and the ECO layout R2E, whose figures are its own final
+extraction; the run was stopped in the ECO views.

@@ -174,6 +174,13 @@ Release 1.0 is not marked. The base revision is signed off from a clean checkout
 was brought to commit 0d9e729 and ``make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8`` started
 there at 04:51: only the ECO layout's stamp changed, so the base is not rebuilt, and its own
 checks and sign-off run beside the ECO revision's layout. The layout, views, own checks and
-sign-off of the ECO revision take about two and a half hours, longer than this working session
-has left, so that run is expected to end unfinished and to be started again in the same
-checkout.
+sign-off of the ECO revision take about two and a half hours, longer than the working session
+had left. In that run (R2, commit 0d9e729) the base's own checks passed again and its sign-off
+ended in ``SIGNOFF PASS corvo_jd: 28 passed`` with R1's figures (setup +0.005464 ns), and the
+ECO layout stage (R2E) wrote its GDS at 06:02. Its sizing round repeated P21's lines, base sizing
+included (``place32732`` buf_4 to buf_6, 297 cells, 0 router violations), and its final
+extraction reads setup +0.043 ns at ss, hold +0.197 ns at ss and +0.032 ns at ff. The end of the
+session stopped R2 in the ECO revision's views: the ECO views, own checks and sign-off have not
+run. Next: ``make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8`` again in the same checkout; the
+ECO layout keeps its stamp, so the views, own checks and both sign-off runs remain (about an
+hour).

@@ -6,7 +6,7 @@ Corvo-JD is the joint detector of one carrier in a TD-SCDMA uplink base-station 
 
 Final database of run E22 (runs/closure_round3.rst), the third ECO round, drawn by `make picture-final` at commit 76e4967: registers coloured by unit (MAC array blue, canceller orange, solver red), other logic cells grey, fill, decap and diode cells left out, the SRAMs as grey blocks and the notch hatched at the northeast. Wires are not drawn.
 
-The base revision is signed off: the whole `signoff` run W10 on its final database ends in `SIGNOFF PASS` (commit 76e4967, runs/closure_round3.rst), with setup +0.027 ns at ss, hold met at every corner, no pin over the slew or capacitance limits, no antenna net, and the kit's DRC and LVS clean with the SRAMs as black boxes. The final database comes from three ECO rounds on the routed block, each on the last one's extraction: the first (run E17) repairs with useful skew on single registers, the second (E20) repeats two long clock nets and sizes setup paths, and the third (E22) delays the capture clocks of the last two failing canceller registers and repeats one long signal net. The own checks pass, with the solver loop's reserve at +2.919 ns. W10 ran on the database that the chain built step by step, and a whole `make signoff` from a clean checkout has not yet been run on this commit. The damped-feedback ECO revision is signed off too: run DF20, `make signoff-eco SIGNOFF_FLAGS=--record` at commit c71a5ba on the base's final database, ends in `SIGNOFF PASS` (runs/eco_layout.rst), with setup +0.017 ns at ss, hold +0.032 ns at ff, no pin over the slew or capacitance limits, 296 cells changed against the limit of 300, the frozen check of ports, pins, outline and clock tree passing, drc, lvs, equiv and rtl clean, and the own checks passing with the solver loop's reserve at +0.426 ns. The revision's RTL, model and testbench are patches in eco/; its layout stage (`make eco-layout`) changes the netlist on the base's routed database, routes the change, and then sizes the new cells once more on the routed layout's own extraction, with every cell of the base held. Release 1.0 is not marked. A `make signoff` on a clean checkout of commit 049f0d1 (runs R1 and R1E, runs/release.rst) rebuilt the base revision and signed it off: `SIGNOFF PASS`, 28 passed, and 29 passed in a second run with `--release`, with setup +0.005 ns at ss, hold +0.035 ns at ff, the own checks passing and the loop's reserve at +2.922 ns. Its second ECO round changed other cells than E20's did, so W10's database cannot be rebuilt from the committed files, and R1's can. The ECO half of that run stopped before its views and sign-off, on a stamp that lacked a prerequisite, and its layout on R1's base reads setup -0.007 ns on a canceller path of the base that no new cell reaches. Commit 0d9e729 mends the prerequisite and lets the ECO's sizing round size base cells of the worst path with the cells that the limit leaves (trial P21 on R1E's routed layout: one buffer of the base resized in place, 297 cells, setup +0.043 ns and hold +0.032 ns on its own extraction), and the ECO revision on R1's base is being rebuilt in the release checkout; it has not been signed off. Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
+The base revision is signed off: the whole `signoff` run W10 on its final database ends in `SIGNOFF PASS` (commit 76e4967, runs/closure_round3.rst), with setup +0.027 ns at ss, hold met at every corner, no pin over the slew or capacitance limits, no antenna net, and the kit's DRC and LVS clean with the SRAMs as black boxes. The final database comes from three ECO rounds on the routed block, each on the last one's extraction: the first (run E17) repairs with useful skew on single registers, the second (E20) repeats two long clock nets and sizes setup paths, and the third (E22) delays the capture clocks of the last two failing canceller registers and repeats one long signal net. The own checks pass, with the solver loop's reserve at +2.919 ns. W10 ran on the database that the chain built step by step, and a whole `make signoff` from a clean checkout has not yet been run on this commit. The damped-feedback ECO revision is signed off too: run DF20, `make signoff-eco SIGNOFF_FLAGS=--record` at commit c71a5ba on the base's final database, ends in `SIGNOFF PASS` (runs/eco_layout.rst), with setup +0.017 ns at ss, hold +0.032 ns at ff, no pin over the slew or capacitance limits, 296 cells changed against the limit of 300, the frozen check of ports, pins, outline and clock tree passing, drc, lvs, equiv and rtl clean, and the own checks passing with the solver loop's reserve at +0.426 ns. The revision's RTL, model and testbench are patches in eco/; its layout stage (`make eco-layout`) changes the netlist on the base's routed database, routes the change, and then sizes the new cells once more on the routed layout's own extraction, with every cell of the base held. Release 1.0 is not marked. A `make signoff` on a clean checkout of commit 049f0d1 (runs R1 and R1E, runs/release.rst) rebuilt the base revision and signed it off: `SIGNOFF PASS`, 28 passed, and 29 passed in a second run with `--release`, with setup +0.005 ns at ss, hold +0.035 ns at ff, the own checks passing and the loop's reserve at +2.922 ns. Its second ECO round changed other cells than E20's did, so W10's database cannot be rebuilt from the committed files, and R1's can. The ECO half of that run stopped before its views and sign-off, on a stamp that lacked a prerequisite, and its layout on R1's base reads setup -0.007 ns on a canceller path of the base that no new cell reaches. Commit 0d9e729 mends the prerequisite and lets the ECO's sizing round size base cells of the worst path with the cells that the limit leaves (trial P21 on R1E's routed layout: one buffer of the base resized in place, 297 cells, setup +0.043 ns and hold +0.032 ns on its own extraction), and `make signoff` at that commit in the release checkout (R2) signed the base off again and built the ECO layout on R1's base with the same figures as P21 (setup +0.043 ns); the session ended before the ECO revision's views, own checks and sign-off, so it has not been signed off on R1's base. Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
 
 ## RTL freeze
 
@@ -68,7 +68,7 @@ Run the checks that CI runs on every landing with:
 make ci
 ```
 
-It runs the model's tests, regenerates the test cases and compares them with the committed ones, runs `signoff run signoff/corvo_jd.toml --only lock,design,bench,mutants,coverage`, proves that the surviving mutant changes no output (`make prove-mutant`, and `make prove-mutant-bad` on an observable mutation, which must fail, about 1 minute together), takes the flow through global placement by wire length and legalization with the floorplan and scan check (and its run on a bad settings copy, which must fail), runs the ECO revision's model tests, lock, design and bench (`make ci-eco`), and runs `signoff run --early` on the legalized database. It took 10 minutes with 8 threads on a clean checkout of cbd08c2 (.ci/run, empty HOME).
+It runs the model's tests, regenerates the test cases and compares them with the committed ones, runs `signoff run signoff/corvo_jd.toml --only lock,design,bench,mutants,coverage`, proves that the surviving mutant changes no output (`make prove-mutant`, and `make prove-mutant-bad` on an observable mutation, which must fail, about 1 minute together), takes the flow through global placement by wire length and legalization with the floorplan and scan check (and its run on a bad settings copy, which must fail), runs the ECO revision's model tests, lock, design and bench (`make ci-eco`), and runs `signoff run --early` on the legalized database. It took 10 minutes with 8 threads on a clean checkout of cbd08c2, and 12.5 minutes with 4 threads on b976445 (.ci/run, empty HOME).
 
 Run the full build and sign-off with:
 
