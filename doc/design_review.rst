@@ -68,7 +68,9 @@ row names a run's figure only where that figure decides the row.
          (run W6, ``runs/closure_eco.rst``): +2.616 ns into the decision registers, and the
          band update, window and previous-symbol figures above it
        * ``make eco-loop-reserve`` on the ECO revision, which asks for 0 ns or more
-         (``runs/eco_layout.rst``)
+         (``runs/eco_layout.rst``): +0.415 ns through the loop multiplier, +0.772 ns band
+         update, +1.529 ns previous-symbol operand in the release run R3E
+         (``runs/release.rst``)
    * - R5
      - A command toggle and its copy in the core are both 1. A core reset alone clears the copy,
        so after release the two differ and the sequencer runs a command that was never written.
@@ -109,8 +111,9 @@ row names a run's figure only where that figure decides the row.
        ``make loop-reserve-bad`` must fail on the SPEF with the decision registers' nets at 50
        times their capacitance. It gives +1.966 ns on D9, +2.422 ns on D10
        (``runs/closure.rst``), +2.616 ns on D11b (``runs/closure_routing.rst``) and +2.919 ns
-       on the final database of run E22 in W10's own checks (``runs/closure_round3.rst``), so
-       the reserve is met on the signed-off base
+       on the final database of run E22 in W10's own checks (``runs/closure_round3.rst``), and
+       +2.922 ns on R1's final database in the release run's own checks (``runs/release.rst``),
+       so the reserve is met on the signed-off base
    * - R8
      - The macros' typical Liberty limits ``addr0`` and ``wmask0`` to a 40 ps transition. At ss
        a buf_12 gives 43 to 47 ps, and the address nets run up to 2 mm.
@@ -195,8 +198,9 @@ row names a run's figure only where that figure decides the row.
        * the previous-symbol figure of ``make loop-reserve``, from the decision registers
          through ``operand_lower`` to each row's ``operand_lower_q``: +6.036 ns on D9,
          +4.150 ns on D10 (``runs/closure.rst``), +4.151 ns on D11b
-         (``runs/closure_routing.rst``) and +3.937 ns on E22 in W10's own checks
-         (``runs/closure_round3.rst``)
+         (``runs/closure_routing.rst``), +3.937 ns on E22 in W10's own checks
+         (``runs/closure_round3.rst``) and +3.991 ns on R1 in the release run
+         (``runs/release.rst``)
    * - S5
      - After a rejected parameter block, the next slot could run its matched filter on the
        antenna samples that were sent for the rejected slot.

@@ -6,25 +6,21 @@ places three copies of it, one per carrier. It comes in two revisions with the s
 and port budgets: the base revision, and the damped-feedback ECO revision described at the end
 of this guide.
 
-The base revision is signed off. Its final database is that of run E22, the third of the ECO
-rounds on the routed block (``runs/closure_round3.rst``), and the whole sign-off run on it, W10,
-ended in ``SIGNOFF PASS``: setup +0.027 ns at ss_100C_1v60, hold +0.035 ns at ff_n40C_1v95 and
-+0.206 ns at ss, no pin over the slew or capacitance limits, no antenna net, and the kit's DRC and
-LVS clean with the SRAMs as black boxes. The ECO revision is signed off too: the whole sign-off run
-of its layout of run DF20 ended in ``SIGNOFF PASS`` (``runs/eco_layout.rst``), with setup
-+0.017 ns at ss_100C_1v60, hold +0.032 ns at ff_n40C_1v95, no pin over the slew or capacitance
-limits, 296 cells changed against the limit of 300, and the frozen check of ports, pins, outline
-and clock tree passing. The figures in this guide come from those databases, which the chain
-built step by step.
+Release 1.0 (README) signs both revisions off from one ``make signoff`` on a clean checkout, run
+over five sittings in one folder and finished as run R3 at commit f1b4ac6
+(``runs/release.rst``). The base revision's final database is that of
+R1, the clean rebuild at commit 049f0d1 in the same checkout, and its whole sign-off ended in
+``SIGNOFF PASS``: setup +0.005 ns at ss_100C_1v60, hold +0.035 ns at ff_n40C_1v95 and +0.205 ns
+at ss, no pin over the slew or capacitance limits, no antenna net, and the kit's DRC and LVS
+clean with the SRAMs as black boxes. The ECO revision's final database is R2E's, built on R1's by
+the ECO script, and its whole sign-off (R3E) ended in ``SIGNOFF PASS`` too: setup +0.043 ns at
+ss_100C_1v60, hold +0.032 ns at ff_n40C_1v95, no pin over the slew or capacitance limits, 297
+cells changed against the limit of 300, and the frozen check of ports, pins, outline and clock
+tree passing. Take the views of that run: the base's from ``make views`` on R1's database, the
+ECO revision's from R3E. Figures in this guide name the run that gave them; those of runs before
+R1 (V2, E17) come from earlier databases of the same floorplan and are kept where they
+were not read again.
 
-A ``make signoff`` on a clean checkout of commit 049f0d1 (run R1, ``runs/release.rst``) rebuilt
-the base revision and signed it off, also with sign-off's release bars: setup +0.005 ns at
-ss_100C_1v60, hold +0.035 ns at ff_n40C_1v95, power 164.3 mW and static drop 0.167% on VGND.
-Its second repair round differs from E22's chain, so R1's database is the one that make
-rebuilds, and ``make views`` on it gave the same clock-crossing margins as E22's views (0.182 ns
-and 0.288 ns of hold between the clocks at ff). The ECO revision has not yet been signed off on
-R1's base, and release 1.0 is not marked (README). Until it is, take the views of a revision
-from the run that signed it off and named here.
 Figures given without a run are targets of the specification, and what is seen at the ports and
 registers is specified in :doc:`interface`.
 
@@ -41,14 +37,15 @@ either one without a change to your floorplan.
 Outline and pins
 ----------------
 
-The outline is a rectangle of 3,395.72 um by 2,545.92 um (``die_area_um2`` 8,645,230 um2 in W8)
+The outline is a rectangle of 3,395.72 um by 2,545.92 um (``die_area_um2`` 8.6452e+06 um2 in R3)
 with a notch of 1,127.92 um by 1,014.56 um at the northeast corner, from (2,267.80, 1,531.36) to
-the corner. These are the figures of the abstract that run V2 wrote from E17's final database,
-which equals DF4's line for line, and DF4's sign-off found no change of outline or pins against
-D14. The block has no cell, wire or pin in the notch, and its abstract obstructs only the L, on
+the corner. The notch's figures are those of the abstract that run V2 wrote from E17's final
+database; the abstracts of the release, R1's and R3E's, give the same size and are equal byte
+for byte, and R3E's frozen check found no change of outline, pins or pin order against R1. The block has no cell, wire or pin in the notch, and its abstract obstructs only the L, on
 every layer up to met5, so your signals must be routed round the block or through the notch.
 
-The sides below hold for the block placed in R0, as read from V2's abstract. The abstract gives
+The sides below hold for the block placed in R0, as read from V2's abstract; the floorplan
+check of every run holds the pins to these sides. The abstract gives
 each pin's position.
 
 ======================================================  ===============================  =============
@@ -82,38 +79,42 @@ between them, so you must deliver the divided clock itself to ``cfg_clk`` (not a
 In shift mode both ports run at 25 MHz in phase, so the divider must be bypassed while
 ``test_mode`` is 1.
 
-The block contains its own clock tree. The mean register arrivals are these (estimates), for the
-base revision from the timing report of E17's final stage, which gives none at tt_025C_1v80, and
-for the ECO revision from DF20's final timing at ss and ff and from DF18's sign-off at tt (DF20
-keeps DF18's clock tree and sinks).
+The block contains its own clock tree. The mean arrivals at the registers behind the ports are
+these (estimates), from sign-off's clocks check of the release run, R3 on R1's database for the
+base and R3E for the ECO revision. ``make clock-report`` reads the mean over all registers, with
+parasitics estimated from placement: 3.268 ns at ss and 1.334 ns at ff for ``core_clk`` in both
+revisions, and 3.219 ns and 1.178 ns (base) or 3.220 ns and 1.178 ns (ECO) for ``cfg_clk``.
 
 =============  ===================  ============  ============  ============
 Clock          Revision (run)       ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =============  ===================  ============  ============  ============
-``core_clk``   base (E17)           3.219 ns      n/a           1.179 ns
-``cfg_clk``    base (E17)           3.137 ns      n/a           1.126 ns
-``core_clk``   ECO (DF20; DF18)     3.222 ns      1.790 ns      1.180 ns
-``cfg_clk``    ECO (DF20; DF18)     3.137 ns      1.700 ns      1.126 ns
+``core_clk``   base (R3)            3.221 ns      1.789 ns      1.180 ns
+``cfg_clk``    base (R3)            3.137 ns      1.700 ns      1.126 ns
+``core_clk``   ECO (R3E)            3.223 ns      1.790 ns      1.181 ns
+``cfg_clk``    ECO (R3E)            3.137 ns      1.700 ns      1.126 ns
 =============  ===================  ============  ============  ============
 
-E17's skew step clocks 110 registers earlier and 125 later, and its ``core_clk`` registers
-spread from 2.766 ns to 4.208 ns at ss, against 2.869 ns to 3.609 ns in D14. The ECO revision
-keeps the base's tree (E22's since run DF13) and adds three sinks to it. In DF4, on D14, the registers behind the ports lie within
-0.347 ns of the mean at ss for ``core_clk`` and 0.008 ns for ``cfg_clk``.
+The repair rounds clock single registers earlier or later for useful skew, so the ``core_clk``
+registers spread from 2.807 ns to 4.244 ns at ss in R1 (``make clock-report``). The registers
+behind the ports lie within 0.354 ns of their mean at ss for ``core_clk`` and 0.008 ns for
+``cfg_clk`` in R3 (0.346 ns and 0.008 ns in R3E). The ECO revision keeps the base's tree and
+adds three sinks to it.
 
-The view check of run V2 read the slack of the paths between the two clocks, with both arriving
-together at the block's pins (estimates, with the same hold slack in shift mode):
+The view check of the release views read the slack of the paths between the two clocks, with
+both arriving together at the block's pins (estimates, with the same hold slack in shift mode):
 
-===========================  ===========  ==========  ==========  ==========
-Paths, function mode         Setup at ss  Hold at ss  Hold at tt  Hold at ff
-===========================  ===========  ==========  ==========  ==========
-``core_clk`` to ``cfg_clk``  8.759 ns     0.706 ns    0.349 ns    0.182 ns
-``cfg_clk`` to ``core_clk``  8.751 ns     1.142 ns    0.488 ns    0.288 ns
-===========================  ===========  ==========  ==========  ==========
+===========================  ========  ===========  ==========  ==========  ==========
+Paths, function mode         Run       Setup at ss  Hold at ss  Hold at tt  Hold at ff
+===========================  ========  ===========  ==========  ==========  ==========
+``core_clk`` to ``cfg_clk``  R1, base  8.759 ns     0.705 ns    0.349 ns    0.182 ns
+``cfg_clk`` to ``core_clk``  R1, base  8.750 ns     1.143 ns    0.488 ns    0.288 ns
+``core_clk`` to ``cfg_clk``  R3E, ECO  8.754 ns     0.707 ns    0.350 ns    0.183 ns
+``cfg_clk`` to ``core_clk``  R3E, ECO  8.690 ns     1.142 ns    0.488 ns    0.288 ns
+===========================  ========  ===========  ==========  ==========  ==========
 
-A skew between the two pins moves these figures one for one, so in V2 ``cfg_clk`` can reach its
-pin at most 0.288 ns before and 0.182 ns after ``core_clk`` (ff_n40C_1v95 binds), and in DF4's
-views 0.290 ns before and 0.179 ns after. Because these margins are estimates, deliver both
+A skew between the two pins moves these figures one for one, so ``cfg_clk`` can reach its pin at
+most 0.288 ns before and 0.182 ns after ``core_clk`` in the base revision and 0.183 ns after in
+the ECO revision (ff_n40C_1v95 binds). Because these margins are estimates, deliver both
 clocks with the least skew that your tree can give.
 
 Resets
@@ -162,27 +163,29 @@ synchronizer, with no hold check.
 
 The external delays count from the clock arrival at one register of the block whose arrival lies
 nearest the mean at all three corners (``-reference_pin`` in the SDC), picked from each
-revision's own database. In V2 these are ``u_canc.digits_q[44]_reg/CLK`` for ``core_clk`` and
-``u_axil.rresp[0]_reg/CLK`` for ``cfg_clk``, in DF4 ``u_solver.row_sum_im_q[32]_reg/CLK`` and
+revision's own database. In the base revision's views (R1) these are
+``u_canc.g_row[3].operand_upper_q[1]_reg/CLK`` for ``core_clk`` and ``u_axil.rresp[0]_reg/CLK``
+for ``cfg_clk``, in the ECO revision's (R3E) ``u_solver.row_carry_im_q[76]_reg/CLK`` and
 ``u_csr.events[1]_reg/CLK``. Your registers that talk to the ports must therefore be clocked
 with about the block's insertion delay given above. A register of yours that is clocked earlier
 uses up hold margin at the port, and one clocked later uses up setup margin.
 
 The block is timed with a sky130_fd_sc_hd__buf_2 driving each input and a load of 10 fF on each
 output. A weaker driver or a larger load on your side changes the port timing, which the Liberty
-views give as tables. For two ports, the table below reads the views of V2 and DF4 with the
+views give as tables. For two ports, the table below reads the release views, R1's for the base
+and R3E's for the ECO revision, with the
 block's clock port as reference (estimates, in ns): the clock to output interpolated linearly to
 10 fF between the table points at 5.51 fF and 18.30 fF, and the scalar setup and hold.
 
 =================================  =====  ===============  ===============  ===============
 Port and arc, rise / fall          Run    ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 =================================  =====  ===============  ===============  ===============
-``sym_tvalid`` clock to output     V2     4.616 / 4.695    2.504 / 2.503    1.636 / 1.633
-``sym_tvalid`` clock to output     DF4    4.612 / 4.707    2.503 / 2.511    1.634 / 1.635
-``prm_tvalid`` setup               V2     2.805 / 2.700    1.274 / 1.155    0.736 / 0.725
-``prm_tvalid`` setup               DF4    2.853 / 2.731    1.300 / 1.173    0.740 / 0.734
-``prm_tvalid`` hold                V2     1.924 / 1.905    1.134 / 1.104    0.779 / 0.736
-``prm_tvalid`` hold                DF4    1.886 / 1.871    1.121 / 1.085    0.771 / 0.728
+``sym_tvalid`` clock to output     R1     4.604 / 4.683    2.497 / 2.495    1.631 / 1.628
+``sym_tvalid`` clock to output     R3E    4.616 / 4.695    2.503 / 2.501    1.634 / 1.631
+``prm_tvalid`` setup               R1     2.806 / 2.701    1.275 / 1.156    0.736 / 0.725
+``prm_tvalid`` setup               R3E    2.805 / 2.700    1.274 / 1.155    0.725 / 0.725
+``prm_tvalid`` hold                R1     1.924 / 1.904    1.135 / 1.104    0.779 / 0.736
+``prm_tvalid`` hold                R3E    1.928 / 1.906    1.141 / 1.106    0.782 / 0.737
 =================================  =====  ===============  ===============  ===============
 
 Each Liberty view is written in a session that has only its own corner loaded, so the fast view
@@ -205,19 +208,18 @@ The power is that of the testbench's sustained workload at tt_025C_1v80. The sta
 block's own, fed over the whole length of its met5 pins.
 
 ======================================  =========================  ==========================
-Figure                                  Base revision              ECO revision (DF20)
+Figure                                  Base revision (R3)         ECO revision (R3E)
 ======================================  =========================  ==========================
-power of one copy                       164.3 mW (W10)             164.4 mW
-of which in the SRAM macros             108.20 mW (W8)             not read (108.20 mW, DF4)
-three copies                            492.9 mW (W10)             493.3 mW
-static drop on ``VPWR``                 0.084% (1.51 mV, W10)      0.084% (1.51 mV)
-static drop on ``VGND``                 0.167% (3.00 mV, W10)      0.168% (3.02 mV)
+power of one copy                       164.3 mW                   164.4 mW
+of which in the SRAM macros             108.20 mW                  108.20 mW
+three copies                            492.9 mW                   493.2 mW
+static drop on ``VPWR``                 0.084% (1.51 mV)           0.084% (1.51 mV)
+static drop on ``VGND``                 0.167% (3.01 mV)           0.168% (3.02 mV)
 share of the 2.5% limit (``VGND``)      6.7%                       6.7%
 ======================================  =========================  ==========================
 
-Every figure in the table is an estimate. W10 is the whole sign-off run on E22's final
-database and W8 the one on E17's; DF20 is the ECO revision's sign-off run on E22's, and DF4's ran
-on D14's.
+Every figure in the table is an estimate. R3 and R3E are the whole sign-off runs of the release
+(``runs/release.rst``), on R1's final database and on the ECO revision's built on it.
 
 The specification allows 2.5% of the supply as static IR drop on each rail, and the drop in your
 grid up to the block's pins adds to the block's own. Each revision takes about 6.7% of the limit, so
@@ -234,8 +236,8 @@ The block contains 16 scan chains, each on one clock. ``scan_in[i]`` feeds chain
 inactive and run both clocks at 25 MHz in phase. ``scan_en`` is also the test enable of the five
 clock gates. In the base revision chains 0 to 14 hold 459 or 460 flops on ``core_clk`` and
 chain 15 the 41 flops of ``cfg_clk`` (``build/flow/reports/scan_chains.json``), and the ECO revision adds one
-flop to chains 8, 11 and 15 (DF20: 461, 461 and 42 flops). ``make scan-shift`` passed on E22's
-final database among W10's own checks, and on DF20's database among its own checks.
+flop to chains 8, 11 and 15 (R3E: 461, 461 and 42 flops). ``make scan-shift`` passed on both
+revisions' databases among the own checks of the release run (R3 and R3E).
 
 In the RTL ``scan_out`` is tied low, because the chains are stitched in the layout. Use the
 netlist view of the revision for a scan simulation.
@@ -269,21 +271,22 @@ obstructions. Do not use it.
 ============  ==================================  =========================  =============================
 Revision      Make target                         Folder                     Last written
 ============  ==================================  =========================  =============================
-base          ``make views``                      ``build/flow/views/``      V4, on E22's final database
-ECO           ``make eco-layout eco-views``       ``build/eco/flow/views/``  DF20, on E22's final database
+base          ``make views``                      ``build/flow/views/``      R1, on R1's final database
+ECO           ``make eco-layout eco-views``       ``build/eco/flow/views/``  R3E, on R2E's final database
 ============  ==================================  =========================  =============================
 
 The SDC files are plain SDC. Every value is written out, and they source no file and use no Tcl
 variable or procedure. They name the block's ports, the two reference registers and the SRAM
 library cells of the derates. Both targets end with ``make view-check``, which reads each SDC
 alone in OpenSTA with the kit's cell views, the netlist and each corner's SPEF, and stops on any
-warning other than the black boxes of fill and tap cells. Run V4 is ``make views`` on E22's final database at commit e6efe40. Its check gave setup
-0.027 ns and hold 0.208 ns in function mode at ss_100C_1v60, 4.999 ns and 0.036 ns at
-ff_n40C_1v95, and 17.863 ns of setup in shift mode at ss. The port tables of this guide were read
-from V2, the same target on E17's database, and have not been read again from V4. DF20's check, on
-the ECO revision's views, gave setup 0.017 ns and hold 0.199 ns in function mode at ss_100C_1v60,
-3.899 ns and 0.089 ns at tt_025C_1v80, 4.998 ns and 0.034 ns at ff_n40C_1v95, and 17.863 ns of
-setup in shift mode at ss; DF20's sign-off gave setup +0.017 ns at ss and hold +0.032 ns at ff.
+warning other than the black boxes of fill and tap cells. In the release run, ``make views`` on
+R1's final database (commit 049f0d1) checked setup 0.005 ns and hold 0.208 ns in function mode at
+ss_100C_1v60, 3.903 ns and 0.092 ns at tt_025C_1v80, 4.999 ns and 0.036 ns at ff_n40C_1v95, and
+17.857 ns of setup in shift mode at ss. The ECO views of R3E (commit f1b4ac6) checked setup
+0.043 ns and hold 0.195 ns in function mode at ss_100C_1v60, 3.902 ns and 0.088 ns at
+tt_025C_1v80, 5.000 ns and 0.032 ns at ff_n40C_1v95, and 17.857 ns of setup in shift mode at
+ss. The sign-off runs R3 and R3E gave setup +0.005 ns and +0.043 ns at ss and hold +0.035 ns and
++0.032 ns at ff.
 
 ECO revision
 ------------
@@ -305,20 +308,22 @@ base revision.
 
 The ECO is a script on the base revision's final database. To take it, build the base revision
 to its final database in ``build/flow`` and run ``make eco-layout eco-views``, which writes the
-views of the table above into ``build/eco/flow/views/``. DF20 built it on E22's final database
-and its sign-off ended in ``SIGNOFF PASS``. Nothing changes at the pins: DF20's frozen check found
-no change of ports, pins, pin order, outline or clock tree against E22 beyond the three new clock
-sinks, and sign-off counted 296 changed cells against the limit of 300: 283 added, 7 resized and
-6 moved. The port budgets, drivers and loads are those of the base revision. Its Liberty,
+views of the table above into ``build/eco/flow/views/`` (``make signoff`` does both halves).
+The release built it on R1's final database (R2E) and its sign-off, R3E, ended in
+``SIGNOFF PASS``. Nothing changes at the pins: R3E's frozen check found no change of ports, pins,
+pin order, outline or clock tree against R1 beyond the three new clock sinks, and sign-off
+counted 297 changed cells against the limit of 300: 283 added, 8 resized and 6 moved. One of the
+resized cells is a buffer of the base (``place32732``, buf_4 to buf_6 in place), which the
+sizing round took to meet setup on a canceller path of the base that the change had slowed. The port budgets, drivers and loads are those of the base revision. Its Liberty,
 SPEF, netlist and GDS are its own, so replace the whole set of views when you change revision.
 
 The three new sinks are scan flops, each placed on an existing clock leaf of its unit:
 ``u_csr.damp_reg`` on ``cfg_clk``, and ``u_loader.hdr_damp_reg`` and ``u_canc.damp_pass_q_reg``
 on ``core_clk``.
 
-In DF20 the solver's loop keeps its one cycle with the damping in it: at ss_100C_1v60 the loop
-multiplier has +0.426 ns, the band update +0.729 ns, the previous-symbol operand +1.542 ns and the
-window from ``u_sd`` +9.739 ns (``make eco-loop-reserve``).
+In R3E the solver's loop keeps its one cycle with the damping in it: at ss_100C_1v60 the loop
+multiplier has +0.415 ns, the band update +0.772 ns, the previous-symbol operand +1.529 ns and the
+window from ``u_sd`` +9.857 ns (``make eco-loop-reserve``).
 
 Estimates
 ---------

@@ -90,6 +90,8 @@ R1E   2026-12-26  049f0d1  ECO layout          -0.007  -0.007   +0.032  n/a     
 P21   2026-12-26  0d9e729  ECO sizing round    +0.043  0        +0.032  n/a       0    n/a      release.rst
 R2    2026-12-26  0d9e729  whole sign-off      +0.005  0        +0.035  n/a       0    n/a      release.rst
 R2E   2026-12-26  0d9e729  ECO layout          +0.043  0        +0.032  n/a       0    n/a      release.rst
+R3    2026-12-26  f1b4ac6  whole sign-off      +0.005  0        +0.035  n/a       0    n/a      release.rst
+R3E   2026-12-26  f1b4ac6  ECO sign-off        +0.043  0        +0.032  n/a       0    n/a      release.rst
 P11c  2026-12-23  26bbc20  detailed placement  -0.764  n/a      n/a     n/a       n/a  560,440  closure_routing.rst
 C11c  2026-12-23  26bbc20  clock tree          -0.674  -6.63    +0.051  n/a       n/a  560,440  closure_routing.rst
 G11c  2026-12-23  26bbc20  global route        -0.652  -20.48   +0.049  0         n/a  560,440  closure_routing.rst
@@ -176,4 +178,8 @@ figures are that stage's own final extraction, since its views, own checks and s
 run (runs/release.rst). P21 is the sizing round of commit 0d9e729 on R1E's routed layout,
 with the figures of its own final extraction. R2 is ``make signoff`` at 0d9e729 in R1's
 checkout: the base's sign-off again, and the ECO layout R2E, whose figures are its own final
-extraction; the run was stopped in the ECO views.
+extraction; the run was stopped in the ECO views. R3 is ``make signoff`` at f1b4ac6 in the same
+checkout, which ran no stage up to either GDS again: the base's own checks and sign-off of R1's
+database (``SIGNOFF PASS``, R1's figures), and R3E, the ECO revision's views, own checks and
+sign-off of R2E's database (``SIGNOFF PASS``). R1 to R3 together are the release run of release
+1.0.
