@@ -149,10 +149,11 @@ row names a run's figure only where that figure decides the row.
        to 114,000 cells.
      - none
      - No change. The figure is a ceiling, because synthesis settings alone move the count by
-       half. The planned size is held by the choice of LANES and reported against 38,000 in the
-       README.
-     - ``runs/trial_synthesis.rst`` and the cell count in the README (72,724 cells after
-       synthesis, above the plan; see the record)
+       half. The planned size is missed, because the canceller and the solver alone take about
+       39,000 cells, and LANES = 6 comes nearest. The README reports the cell count against
+       38,000.
+     - ``runs/trial_synthesis.rst`` and the cell count in the README (74,978 cells after
+       synthesis in run R3, about 1.97 times 38,000, missed)
    * - S1
      - A group's matrix is not Hermitian, because each user is matched-filtered in its own
        combined stream, so one triangular factor cannot represent it. With a flat channel of

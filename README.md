@@ -51,7 +51,7 @@ The base revision against the requirements: release 1.0, run R3, `make signoff S
 | SRAM read data | registered on arrival | in the wrappers, each read-data register placed beside its dout pin (worst dout load 6.95 fF placed, P11); `make sram-reads` passes | runs/release.rst, R3 (R1) | f1b4ac6 |
 | SRAM pin drivers (design review R8) | a strong driver within 10 um of each address and mask pin | buf_12 about 18 um from each pin, the halo between (missed and kept), worst placed slew 0.0758 ns (P10); worst routed address pin slew 0.074 ns at ss (R3) | runs/closure.rst, P10 | 2d72a02 |
 | Slot cycles | at most 22,000 + 96,000 / LANES (38,000 at 6 lanes) | 35,780 (bench_slot_cycles) | runs/release.rst, R3 | f1b4ac6 |
-| Cells | about 75,000 after synthesis (ceiling 76,000) | 74,978 after synthesis (sign-off's synth_cells); 768 clock buffers after the tree (C11), 1.0% of that count | runs/release.rst, R3 | f1b4ac6 |
+| Cells | about 38,000 | 74,978 after synthesis (sign-off's synth_cells), about 1.97 times the requirement, missed. The canceller and the solver alone take about 39,000 cells, so every allowed LANES value lies above 38,000 (runs/trial_synthesis.rst). 768 clock buffers after the tree (C11), 1.0% of the count | runs/release.rst, R3 | f1b4ac6 |
 | LANES | 8 planned, one of 6, 7, 8, 10 and 12 | 6, nearest the planned size | runs/trial_synthesis.rst | 99ef58d |
 | Bench, mutants, coverage | bench passes; 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | PASS, 29 of 30 and 20 of 20 mutants caught, 99.5% of lines and 99.1% of branches; the survivor is proved equivalent by `make prove-mutant` (doc/verification.rst) | runs/release.rst, R3 | f1b4ac6 |
 | DRC | no violation | the kit's deck finds no violation in the GDS (density not checked, the SRAMs as black boxes); router 0 violations | runs/release.rst, R3 (R1) | f1b4ac6 |
