@@ -353,7 +353,7 @@ each input pin a gate area, so the nets into the macros are checked too.
 
 Before detailed routing the empty sites are filled with decap cells and fill cells, so that the
 router keeps its wires clear of them. Nets that still break the antenna rules after detailed
-routing get diodes in place of fill and are routed again, for at most two rounds.
+routing get diodes in place of fill and are routed again, for at most four rounds.
 
 ``make final`` writes the routed database, DEF and netlists, extracts each corner with the kit's
 rules (maximum RC at the slow corner, minimum RC at the fast one) and reports timing on those

@@ -137,8 +137,8 @@ A beat whose ``ant_tuser`` differs from the expected slot identifier, field or g
 and dropped, increments ``DISCARD_COUNT`` and raises the ANT_DISCARD event. After a dropped beat
 ``ant_tready`` stays high. Sweeps of a rejected slot, of a slot cut by a core reset, or sent out
 of order are therefore dropped until the expected sweep arrives. A sweep that never arrives stops
-the slot, which a core reset ends. After a core reset the next slot must use a slot identifier
-other than that of the slot that was cut.
+the slot, which a core reset ends. After a core reset or a rejected block, the next block must
+use a slot identifier other than that of the slot that was cut or rejected.
 
 A matching beat is used whatever its ``ant_tlast``. If ``ant_tlast`` is low on the 367th matching
 beat of a sweep, or high on another matching beat, the ANT_ERROR event is raised, and processing
@@ -190,14 +190,15 @@ Addresses are byte addresses. Bits [1:0] of an address are ignored. Reserved bit
      - CMD
      - WO
      - 0
-     - [0] CLEAR_COUNTS: writing 1 clears the four counters; reads 0
+     - [0] CLEAR_COUNTS: writing 1 clears SLOT_COUNT, DISCARD_COUNT, PRM_ERROR_COUNT and
+       SLOT_CYCLES; reads 0
    * - 0x010
      - STATUS
      - RO
      - 0
      - [0] BUSY, a slot is in progress; [1] CORE_RESET, the core is in reset; [5:4] slot
-       identifier of the last accepted header, also of a block rejected later; cleared by a
-       core reset
+       identifier of the last header that started a load (a header rejected at once changes
+       neither BUSY nor this field), also of a block rejected later; cleared by a core reset
    * - 0x014
      - EVENTS
      - RW1C
@@ -231,8 +232,9 @@ Addresses are byte addresses. Bits [1:0] of an address are ignored. Reserved bit
        field 2's last beat, both counted; saturates
 
 ``cfg_irq`` is high while any bit of EVENTS & IRQ_ENABLE is set. BUSY rises in the cycle after
-the header is accepted and falls after the last beat of field 2. An event is set in EVENTS within
-four ``cfg_clk`` cycles of its cause.
+the header is accepted, and STATUS[5:4] takes the header's slot identifier one cycle later. BUSY
+falls in the second cycle after the transfer of field 2's last beat, or in the cycle after a block
+is rejected. An event is set in EVENTS within four ``cfg_clk`` cycles of its cause.
 
 In the ECO revision DAMP selects the damped feedback of :doc:`specification`, section Damped
 feedback (ECO). The core copies DAMP when it accepts a slot's header and uses the copy for the
@@ -247,7 +249,8 @@ AXI4-Lite behaviour
 
 No AXI4-Lite output depends on an input in the same cycle, because the 13.3 ns budgets on both
 sides leave no time for such a path. A write is accepted in the cycle after ``cfg_awvalid`` and
-``cfg_wvalid`` are first seen high together with no write response pending, and
+``cfg_wvalid`` are first seen high together with no write response pending (a response taken
+in that cycle still counts as pending), and
 ``cfg_awready`` and ``cfg_wready`` are then high together for that one cycle. The response
 follows in the next cycle and is held until ``cfg_bready``. A read is accepted
 when ``cfg_arvalid`` is high and no read data is pending; the data follow in the next cycle and
@@ -265,7 +268,7 @@ only if the strobe of its byte is set.
      - OKAY, no effect
    * - write to CMD while the core is in reset (see below)
      - SLVERR (0b10), no effect
-   * - read or write of an address above 0x028
+   * - read or write of an address above 0x02B
      - DECERR (0b11), reads return 0, writes have no effect
 
 Requests that meet on one register:
@@ -274,7 +277,9 @@ Requests that meet on one register:
   before the write. A read and a write offered in the same cycle are accepted one cycle apart,
   the read first.
 * An event raised in the same ``cfg_clk`` cycle as a write of 1 to its EVENTS bit stays set.
-* CLEAR_COUNTS in the same cycle as a counter increment leaves the counter at 0.
+* CLEAR_COUNTS clears the counters at the ``core_clk`` rising edge after the ``cfg_clk`` edge at
+  which the write is accepted, and an increment at that edge is lost. A read returns a counter as
+  it stands before the edge at which the read is accepted.
 * Commands are served in the order of their writes, one per write.
 
 Resets
@@ -291,10 +296,11 @@ of ``core_clk``. Both clocks run during a reset.
      - After release
    * - ``core_rst_n``
      - ``ant_tready`` and ``prm_tready`` fall and ``sym_tvalid`` falls at once; the slot in
-       progress is lost, and counters, BUSY and the core's side of every event and command are
-       cleared; STATUS.CORE_RESET reads 1 and writes to CMD get SLVERR from the third
-       ``cfg_clk`` rising edge after assertion; a CMD write accepted before that edge gets OKAY,
-       and the reset clears the counters whether or not the core took the command
+       progress is lost, and SLOT_COUNT, DISCARD_COUNT, PRM_ERROR_COUNT, SLOT_CYCLES, BUSY and
+       the core's side of every event and command are cleared; STATUS.CORE_RESET reads 1 and
+       writes to CMD get SLVERR from the third ``cfg_clk`` rising edge after assertion; a CMD
+       write accepted before that edge gets OKAY, and the reset clears the counters whether or
+       not the core took the command
      - ``prm_tready`` is low at the first three ``core_clk`` rising edges, so a header offered from
        the first cycle after release is transferred at the fourth; CORE_RESET reads 0
        and CMD writes are served from the third ``cfg_clk`` rising edge
@@ -302,7 +308,8 @@ of ``core_clk``. Both clocks run during a reset.
      - every AXI4-Lite ready and valid output falls at once and ``cfg_irq`` falls; CTRL,
        IRQ_ENABLE and EVENTS are cleared; a command written but not yet taken by the core is
        dropped; slot processing goes on with the DAMP value that its header copied
-     - the slave accepts a request from the third ``cfg_clk`` rising edge
+     - the slave accepts a read from the third ``cfg_clk`` rising edge, and a write offered then
+       is accepted at the fourth
    * - both
      - both of the above
      - both of the above

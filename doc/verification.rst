@@ -52,8 +52,9 @@ Every run checks the following at the ports:
   random in the gate-level runs),
 * after a core reset, the stream outputs low at the first three ``core_clk`` edges and a prm beat
   offered from the first cycle after release taken at the fourth edge,
-* after a cfg reset, the AXI4-Lite outputs low at the first two ``cfg_clk`` edges and a read and a
-  write offered from the first cycle after release accepted at the third edge.
+* after a cfg reset, the AXI4-Lite outputs low at the first two ``cfg_clk`` edges, a read offered
+  from the first cycle after release accepted at the third edge, and a write offered then
+  accepted at the fourth.
 
 The STATUS and CMD checks around a core reset count ``cfg_clk`` rising edges from the assertion
 and from the release of ``core_rst_n``. A CMD write accepted at the third edge after assertion or
