@@ -103,8 +103,9 @@ The runs below are listed in the bench section of the sign-off configuration. Ea
      - as above, G from 1 to 3
    * - ``+test=malformed``
      - Rejected blocks (bad SYNC, reserved bits, short and long blocks) and dropped sweeps before
-       a good slot. Counters, EVENTS and the good slot's beats and cycles.
-     - parameter block rules, PRM_ERROR, ANT_DISCARD
+       a good slot, then four blocks cut after their joint channels, each followed at once by a
+       good one-group slot. Counters, EVENTS and the good slots' beats and cycles.
+     - parameter block rules, effective channels of a rejected block, PRM_ERROR, ANT_DISCARD
    * - ``+test=tuser``
      - A sweep out of order, stale beats of other slots and a misplaced ``ant_tlast`` around one
        good slot.

@@ -1,6 +1,6 @@
 --- a/model/corvo_jd_model.py
 +++ b/model/corvo_jd_model.py
-@@ -545,7 +545,7 @@
+@@ -549,7 +549,7 @@
  class Core:
      def __init__(self, lanes, damp):
          self.chip = chip_cycles(lanes)
@@ -9,7 +9,7 @@
          self.result = Result()
  
          # loader
-@@ -610,7 +610,7 @@
+@@ -623,7 +623,7 @@
              self.block_start = cycle
              self.block = [data]
              self.block_length = block_words(header.groups)
@@ -17,8 +17,8 @@
 +            self.damp_copy = bool(self.damp(cycle))
              self.loader_state = "load"
              if last:
-                 self.reject_block(last)
-@@ -754,6 +754,7 @@
+                 self.reject_block(cycle, last)
+@@ -770,6 +770,7 @@
              result.events |= SLOT_DONE
  
  
@@ -90,7 +90,7 @@
  # schedule
  
  def four_group_slot(lanes):
-@@ -332,6 +387,9 @@
+@@ -358,6 +413,9 @@
          test_asymmetric_pair,
          test_scalar_feedforward,
          test_damped_feedback,
@@ -99,4 +99,4 @@
 +        test_damp_mid_slot,
          test_schedule,
          test_stream_rules,
-     ]
+         test_rejected_run,

@@ -55,6 +55,10 @@ def joint_channel_end(groups):
     return 148 * groups
 
 
+def effective_cycles(groups):
+    return EFFECTIVE_CYCLES_PER_GROUP * groups + EFFECTIVE_DRAIN
+
+
 def pass_cycles(cancelled):
     return PASS_BASE + PASS_PER_GROUP * cancelled
 
@@ -558,6 +562,10 @@ class Core:
         self.joint_end = None
         self.waiting_slot = None
 
+        # effective channels: start of the loading block's run, end of the last run
+        self.effective_start = None
+        self.effective_end = 0
+
         # units
         self.sweep = None
         self.dfe = None
@@ -591,10 +599,15 @@ class Core:
 
     # parameter stream
 
-    def reject_block(self, last):
+    def reject_block(self, cycle, last):
         result = self.result
         result.prm_error_count = min(result.prm_error_count + 1, COUNTER_MAX)
         result.events |= PRM_ERROR
+
+        # a run that has started goes on to its end with the rejected block's group count
+        if self.loader_state == "load" and self.effective_start is not None and self.effective_start <= cycle:
+            self.effective_end = self.effective_start + effective_cycles(self.block_header.groups)
+        self.effective_start = None
         self.loader_state = "header" if last else "drop"
 
     def prm_word(self, cycle, data, last):
@@ -604,7 +617,7 @@ class Core:
         if self.loader_state == "header":
             header, good = decode_header(data)
             if not good:
-                self.reject_block(last)
+                self.reject_block(cycle, last)
                 return
             self.block_header = header
             self.block_start = cycle
@@ -613,7 +626,7 @@ class Core:
             self.damp_copy = self.damp
             self.loader_state = "load"
             if last:
-                self.reject_block(last)
+                self.reject_block(cycle, last)
             return
 
         # drop the rest of a rejected block
@@ -627,12 +640,13 @@ class Core:
         self.block.append(data)
         if index == joint_channel_end(self.block_header.groups):
             self.joint_end = cycle + 1
+            self.effective_start = max(self.joint_end, self.effective_end)
         if index < self.block_length - 1:
             if last:
-                self.reject_block(last)
+                self.reject_block(cycle, last)
             return
         if not last:
-            self.reject_block(last)
+            self.reject_block(cycle, last)
             return
         self.start_slot(cycle)
 
@@ -646,7 +660,9 @@ class Core:
             joint_end=self.joint_end,
         )
         slot.load_end = cycle + 1
-        slot.effective_end = self.joint_end + EFFECTIVE_CYCLES_PER_GROUP * groups + EFFECTIVE_DRAIN
+        slot.effective_end = self.effective_start + effective_cycles(groups)
+        self.effective_start = None
+        self.effective_end = slot.effective_end
         slot.heff = effective_channels(parameters)
         slot.outputs = [np.zeros((groups, SYMBOLS, ROWS), dtype=complex) for _ in range(2)]
         self.result.slots.append(slot)

@@ -323,6 +323,32 @@ def test_stream_rules():
     assert second_slot.header_cycle == first_slot.field_dfe_end[1]
 
 
+def test_rejected_run():
+    def cut(slot_id, groups, last_index):
+        words = model.encode_block(zero_slot(slot_id, groups))[:last_index + 1]
+        return [(word, index == last_index) for index, word in enumerate(words)]
+
+    def follower(prm_before, slot_id):
+        prm, ant = slot_stimulus([(zero_slot(slot_id, 1), zero_samples())])
+        result = model.simulate(model.Stimulus(prm_before + prm, ant))
+        assert result.prm_error_count == 1 and result.slot_count == 1
+        return result.completed[0]
+
+    # the follower's joint channels end after the rejected run: its own schedule
+    slot = follower(cut(1, 2, 450), 2)
+    assert slot.header_cycle == 451 and slot.effective_end == 752
+    assert slot.field_mf_end[0] - model.SWEEP_GAP - (model.SWEEP_BEATS - 1) * model.chip_cycles(8) \
+        - model.SWEEP_FIRST_BEAT == 984
+
+    # they end first: its effective channels start when the rejected run ends
+    slot = follower(cut(3, 4, 600), 0)
+    assert slot.effective_end == 593 + 4 * 144 + 8 + 1 * 144 + 8
+
+    # a block cut on its last joint-channel word starts no run
+    slot = follower(cut(1, 2, 296), 2)
+    assert slot.effective_end == 297 + 148 + 1 + 1 * 144 + 8
+
+
 def main():
     tests = [
         test_arithmetic,
@@ -334,6 +360,7 @@ def main():
         test_damped_feedback,
         test_schedule,
         test_stream_rules,
+        test_rejected_run,
     ]
     for test in tests:
         print(f"{test.__name__} ...", flush=True)

@@ -148,6 +148,7 @@ module mac_array #(
   logic         window_last;
 
   logic         effch_active;
+  logic [1:0]   effch_groups;
   logic [9:0]   effch_count;
   logic [9:0]   effch_last;
   logic [9:0]   channel_index;
@@ -345,7 +346,7 @@ module mac_array #(
 
   assign channel_index = effch_count - 10'd8;
   assign effch_initial_read = effch_active && effch_count < 10'd8;
-  assign effch_channel_read = effch_active && effch_count >= 10'd8 && channel_index[9:7] <= {1'b0, groups};
+  assign effch_channel_read = effch_active && effch_count >= 10'd8 && channel_index[9:7] <= {1'b0, effch_groups};
   assign effch_done = effch_active && effch_count == effch_last;
 
   // Weights of the next user are read at every fourth joint-channel read in the second half of
@@ -353,12 +354,24 @@ module mac_array #(
   assign effch_weight_read = effch_channel_read && channel_index[5] && channel_index[1:0] == 2'd0;
 
   always_comb begin
-    case (groups)
+    case (effch_groups)
       2'd0: effch_last = 10'd150;
       2'd1: effch_last = 10'd294;
       2'd2: effch_last = 10'd438;
       default: effch_last = 10'd582;
     endcase
+  end
+
+  // A run takes its length and read range from the group count at its start. The loader takes
+  // the next block's header while a rejected block's run goes on, and the last read of a run so
+  // fixed lies 15 cycles or more before its end, so that the product pipeline is empty when the
+  // clock gate closes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      effch_groups <= 2'd0;
+    end else if (effch_start) begin
+      effch_groups <= groups;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -558,12 +558,25 @@ def malformed_case(root, lanes, damp):
     prm += long_words + random_words(rng, 12)
     prm += prm_stream(good.parameters)
 
+    # blocks cut after their joint channels, each followed at once by a good block
+    def cut_block(slot_id, groups, last_index):
+        words = prm_stream(extremes_slot(rng, slot_id, groups).parameters)[:last_index + 1]
+        return [(word, False) for word, _ in words[:-1]] + [(words[-1][0], True)]
+
+    followers = [realistic_slot(rng, slot_id, 1) for slot_id in (2, 0, 2, 1)]
+    at_once = model.encode_header(model.Header(0, 1, 0, 0, 0, 0))
+    prm += cut_block(1, 2, 450) + prm_stream(followers[0].parameters)
+    prm += cut_block(3, 4, 600) + prm_stream(followers[1].parameters)
+    prm += cut_block(1, 2, 445) + prm_stream(followers[2].parameters)
+    prm += cut_block(3, 2, 445) + [(at_once, True)] + prm_stream(followers[3].parameters)
+
     # sweeps of the rejected slots ahead of the good slot's
     ant = sweep_beats(long.samples[0], model.antenna_user(1, 0, 0))
     ant += sweep_beats(short.samples[0], model.antenna_user(2, 0, 0))
     ant += sweep_beats(long.samples[0], model.antenna_user(3, 0, 0))
     ant += sweep_beats(long.samples[1], model.antenna_user(3, 1, 0))
     ant += slot_sweeps(good)
+    ant += sum((slot_sweeps(plan) for plan in followers), [])
     stimulus = model.Stimulus(prm=prm, ant=ant)
     description = """
 Malformed parameter blocks: a header with a bad SYNC followed by 20 words up to tlast, a
@@ -571,8 +584,16 @@ one-word block whose header has nonzero reserved bits and tlast, a short block o
 (tlast on word 199), a long block of slot 3 (no tlast on word 532, tlast 12 words later), then
 a good two-group block of slot 0. The antenna stream holds four sweeps of slots 1, 2 and 3
 ahead of slot 0's sweeps, and they are dropped.
+
+Four blocks then end with tlast after their joint channels, so that their effective channels
+run on, and each is followed at once by a good one-group block:
+- slot 1, two groups, tlast on word 450; slot 2's joint channels end after that run;
+- slot 3, four groups, tlast on word 600; slot 0's joint channels end first, so its effective
+  channels start when the rejected block's run ends;
+- slot 1, two groups, tlast on word 445, before slot 2;
+- slot 3, two groups, tlast on word 445, and a good one-group header with tlast, before slot 1.
 """
-    return run_case(root, "malformed", description, stimulus, lanes, damp, [good])
+    return run_case(root, "malformed", description, stimulus, lanes, damp, [good] + followers)
 
 
 def tuser_case(root, lanes, damp):

@@ -1,0 +1,101 @@
+Effective channels of a rejected block (runs T28 and N1)
+========================================================
+
+:doc:`../doc/specification`, section Parameter block, lets the effective channels that a
+rejected block has started run to their end without memory access, and starts the next block's
+effective channels when they end if that block's joint channels are complete first. Section
+Schedule gives such a run the length 144G + 8 cycles, where G is the group count of the block
+that started it. Release 1.0 broke both rules whenever the next header arrived during the
+rejected block's run. This record covers the mend, the tests that show it, and the new layout of
+both revisions.
+
+Cause
+-----
+
+The effective-channel engine in ``rtl/mac_array.sv`` took the end of its run (``effch_last``)
+and its read range (``effch_channel_read``) from the ``groups`` input, which is the loader's
+``hdr_groups``. That register holds the group count of the latest header that the loader took,
+also of a header rejected at once (a good header with ``prm_tlast``). A header that arrived
+during a rejected block's masked run therefore changed the length of that run:
+
+* If the count was already past the new end, the ten-bit counter ran on and wrapped, so that the
+  run ended about 1,024 cycles late and held the next block back.
+* A new end that lay ahead gave an early or a late end. An early end let the next block's
+  effective channels start before the rejected run's end.
+* If the header came just before the new end, the reads stopped one to three cycles before
+  ``effch_done``. The MAC array's clock gate then closed on a result still in the product
+  pipeline, which was written to ``u_wef`` at address 64 when the next run opened the gate, and
+  every tap of the next block landed one address higher.
+
+The reference model had no hold either: it started each block's effective channels from that
+block's own joint channels.
+
+Other header readers were read for the same fault. The packer and the canceller copy ``groups``
+at their start, the despreader and the matched filter read the shifts, the group count and the
+slot identifier only while a complete block holds the loader off (from its header to the end of
+field 2's decision feedback), and STATUS takes the slot identifier only from a header that starts
+a load. The rejected run also reads ``shift_eff``, but only for writes that are masked. The
+loader's, despreader's and decision feedback's clock enables cover their last writes in every
+run, as every case's beat-by-beat check shows.
+
+Mend
+----
+
+* ``rtl/mac_array.sv``: ``effch_groups`` (two flops, reset to 0) copies ``groups`` at
+  ``effch_start``, and the run's end and read range come from it. The last read of a run then
+  lies 15 + 16 (G - 1) cycles before its end, and a result leaves the pipeline seven cycles after
+  its read, so the pipeline is empty when the gate closes.
+* ``model/corvo_jd_model.py``: a rejected block whose run had started (its joint channels
+  complete before the word that rejects it) records the end of that run, and the next block's
+  effective channels start at the later of its own joint channels' end and that end.
+  ``eco/model.patch`` is regenerated against the new model, with the same changes.
+* ``model/test_model.py``: ``test_rejected_run`` checks both schedules and a block cut on its
+  last joint-channel word, which starts no run.
+* ``tests/gen_cases.py``: the malformed case ends with four blocks cut after their joint
+  channels, each followed at once by a good one-group block (slot identifiers chosen as the
+  interface requires after a rejected block).
+
+=====  ======================================================  ==================================
+Part   Rejected block, then                                     Checks
+=====  ======================================================  ==================================
+1      G = 2, ``prm_tlast`` on word 450; slot 2, G = 1          schedule; the follower's joint
+                                                                channels end after the run
+2      G = 4, ``prm_tlast`` on word 600; slot 0, G = 1          the follower's run starts when the
+                                                                rejected run ends (195 cycles
+                                                                later than its own)
+3      G = 2, ``prm_tlast`` on word 445; slot 2, G = 1          the follower's decisions
+4      G = 2, ``prm_tlast`` on word 445, a good header with     the follower's decisions
+       ``prm_tlast``; slot 1, G = 1
+=====  ======================================================  ==================================
+
+Run T28: the tests against both RTL versions
+--------------------------------------------
+
+The bench of commit 3b07727 (the release RTL) and that of the mended RTL were each run on the new
+malformed case (``signoff run signoff/corvo_jd.toml --only bench``), at LANES = 6 and, in a copy
+with the parameter changed and the cases generated for it, at LANES = 12. Each part was also run
+alone, with the old and the new bench binaries, on a copy of the case that holds only that part
+after the good slot of the case.
+
+==============================  ==================================  ===========================
+Run                             Release RTL (3b07727)               Mended RTL
+==============================  ==================================  ===========================
+bench, LANES = 6                FAIL (malformed), 15 of 16 pass     PASS, 16 of 16
+bench, LANES = 12               FAIL (malformed)                    PASS, 16 of 16
+part 1 alone                    FAIL, beat 176 641 cycles late      PASS
+part 2 alone                    FAIL, beat 176 195 cycles early     PASS
+part 3 alone                    FAIL, beat 176 data wrong           PASS
+part 4 alone                    FAIL, beat 176 data wrong           PASS
+==============================  ==================================  ===========================
+
+The first error of the release RTL at LANES = 6::
+
+   ERROR (case malformed, core cycle 24141): case malformed sym beat 176 transferred in cycle 24113, expected cycle 23472
+
+and of parts 2 and 3 alone::
+
+   ERROR (case malformed, core cycle 23650): case malformed sym beat 176 transferred in cycle 23622, expected cycle 23817
+   ERROR (case malformed, core cycle 23495): case malformed sym beat 176: expected 110f1010f0f01010 tlast 0, got 11090618edf30c1b tlast 0 (cycle 23467)
+
+Beat 176 is the first beat of the first follower. The other cases are unchanged, and the model's
+and the bench's slot cycles stay 35,780.
