@@ -137,10 +137,13 @@ set_max_delay $loop_budget -to $loop_data_pins
 source flow/eco_skew.tcl
 report_checks -path_delay max -scenes [lindex $::env(CORNERS) 0] -digits 3 -format end -group_path_count 10 -endpoint_path_count 1
 
-# keep the SRAM pin drivers and the clock tree
-# The drivers and their pin nets are held, so that no repair buffer comes
-# between a driver and its pin, and every clock net is held.
+# keep the SRAM pin nets and the clock tree
+# The drivers' pin nets are held, so that no repair buffer comes between a
+# driver and its pin, and every clock net is held. The drivers themselves are
+# not, since a held load stops the buffering of its input net (RSZ-3006 on the
+# 709 um net into u_sd.g_addr_buf[3].u_buf in run N1).
 set kept {}
+set drivers 0
 foreach inst [$block getInsts] {
     set output [$inst findITerm X]
     if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__buf_12" || $output eq "NULL" || [$output getNet] eq "NULL"} {
@@ -148,12 +151,12 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [[$output getNet] getITerms] {
         if {[[[$iterm getInst] getMaster] isBlock] && [regexp {^(addr|wmask)0} [[$iterm getMTerm] getName]]} {
-            lappend kept $inst [$output getNet]
+            lappend kept [$output getNet]
+            incr drivers
             break
         }
     }
 }
-set drivers [expr {[llength $kept] / 2}]
 set clock_nets 0
 set clock_cells {}
 foreach net [$block getNets] {
@@ -186,7 +189,7 @@ foreach inst [dict keys $clock_cells] {
 foreach object $kept {
     $object setDoNotTouch 1
 }
-puts "eco: $drivers SRAM pin drivers, $clock_nets clock nets and [expr {[dict size $clock_cells] - $gates}] clock buffers held, $gates clock gates kept by size"
+puts "eco: $drivers SRAM pin nets, $clock_nets clock nets and [expr {[dict size $clock_cells] - $gates}] clock buffers held, $gates clock gates kept by size"
 
 # keep the latches' and clock gates' sizes
 # Registers may be resized, since every net is routed again below. The gates

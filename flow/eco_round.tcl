@@ -221,9 +221,10 @@ if {$::env(ECO_ROUND_SKEW)} {
     report_changes $cells "after the clock moves"
 }
 
-# hold the clock tree and the SRAM pin drivers
-# Clock gates are not held, since a held load stops the buffering of a net
-# (RSZ-3006), and latches and gates keep their size by the dont-use list.
+# hold the clock tree and the SRAM pin nets
+# Clock gates and the SRAM pin drivers are not held, since a held load stops
+# the buffering of a net (RSZ-3006), and latches and gates keep their size by
+# the dont-use list.
 set kept {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -253,7 +254,7 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [[$output getNet] getITerms] {
         if {[[[$iterm getInst] getMaster] isBlock] && [regexp {^(addr|wmask)0} [[$iterm getMTerm] getName]]} {
-            lappend kept $inst [$output getNet]
+            lappend kept [$output getNet]
             break
         }
     }
@@ -262,7 +263,7 @@ foreach object $kept {
     $object setDoNotTouch 1
 }
 set_dont_use [get_lib_cells {sky130_fd_sc_hd__dl[rx]* sky130_fd_sc_hd__*dlclkp*}]
-puts "eco round $round_number: [llength $kept] clock nets, clock buffers, SRAM pin drivers and their nets held"
+puts "eco round $round_number: [llength $kept] clock nets, clock buffers and SRAM pin nets held"
 
 # take out the fill
 foreach inst [$block getInsts] {

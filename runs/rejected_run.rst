@@ -99,3 +99,34 @@ and of parts 2 and 3 alone::
 
 Beat 176 is the first beat of the first follower. The other cases are unchanged, and the model's
 and the bench's slot cycles stay 35,780.
+
+Run N1: the base revision laid out again
+----------------------------------------
+
+N1 is ``make final NUM_THREADS=12`` from an empty build folder at commit 2ce0645, with the stages
+of the release run unchanged. Against R1 (runs/release.rst):
+
+===========================  ======================  ======================
+setup WNS / TNS at ss (ns)   R1                      N1
+===========================  ======================  ======================
+synthesis (cells)            74,978                  74,987
+global route                 -1.416 / -78.975        -1.012 / -72.065
+routed, extracted            -1.324 / -14.714        -0.882 / -15.561
+===========================  ======================  ======================
+
+Global route left an overflow of 142 (R1 120), and detailed routing 4 violations after its
+four antenna rounds, with no antenna net left. Hold at ff read +0.050 ns on the routed block.
+
+The first ECO round stopped in its slew repair::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_sd.g_addr_buf\[3\].u_buf/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net18901
+   Error: eco.tcl, 200 RSZ-3006
+
+``net18901`` runs 709 um from ``place18901`` (clkbuf_8) to the address driver
+``u_sd.g_addr_buf[3].u_buf``, and the input of ``u_sd.g_addr_buf[4].u_buf`` read a slew of
+1.00 ns on the routed block. Both rounds held the SRAM pin drivers as well as their pin nets, and
+a held load stops the buffering of its net, as the clock gates' enables did in run D11b. In
+R1's layout no driver's input net needed a buffer. flow/eco.tcl and flow/eco_round.tcl now hold
+only the drivers' pin nets, so that repair can buffer their inputs and no buffer comes between a
+driver and its pin.

@@ -27,7 +27,7 @@ signoff/pending is empty.
 
 ## RTL freeze
 
-The RTL was frozen at commit 840336d. Any later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded in runs/. One such change has been made, at commit 8b00538: each canceller row has its own `init_upper_q` select register, because the single register started the worst paths of run W3 (runs/closure.rst).
+The RTL was frozen at commit 840336d. Any later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded in runs/. Two such changes have been made. At commit 8b00538 each canceller row got its own `init_upper_q` select register, because the single register started the worst paths of run W3 (runs/closure.rst). At commit 2ce0645 the MAC array's effective-channel run keeps the group count of the block that started it, because a header that arrived during a rejected block's run changed the run's length, and the next slot started off its schedule or lost its decisions (runs/rejected_run.rst).
 
 ## Targets and results
 
