@@ -23,7 +23,7 @@ What stays open:
 - The kit's DRC deck does not check density, and DRC and LVS treat the SRAMs as black boxes.
 - In the ECO's base sizing step, a trial that shifts a cell reads its slack on the cell's old parasitics.
 
-signoff/pending is empty.
+signoff/pending holds one row of the project's own, which no sign-off run reads: the locked `cells = 76000` is twice the requirements' about 38,000 cells (row Cells below).
 
 ## RTL freeze
 
