@@ -92,6 +92,10 @@ R2    2026-12-26  0d9e729  whole sign-off      +0.005  0        +0.035  n/a     
 R2E   2026-12-26  0d9e729  ECO layout          +0.043  0        +0.032  n/a       0    n/a      release.rst
 R3    2026-12-26  f1b4ac6  whole sign-off      +0.005  0        +0.035  n/a       0    n/a      release.rst
 R3E   2026-12-26  f1b4ac6  ECO sign-off        +0.043  0        +0.032  n/a       0    n/a      release.rst
+T28   2026-12-27  2ce0645  bench, two RTLs     n/a     n/a      n/a     n/a       n/a  n/a      rejected_run.rst
+N1    2026-12-27  2ce0645  global route        -1.012  -72.07   +0.048  142       n/a  n/a      rejected_run.rst
+N1    2026-12-27  2ce0645  detailed route      -0.882  -15.56   +0.050  142       4    n/a      rejected_run.rst
+N1    2026-12-27  2ce0645  ECO round 1 (stop)  -0.882  -15.56   +0.050  n/a       4    n/a      rejected_run.rst
 P11c  2026-12-23  26bbc20  detailed placement  -0.764  n/a      n/a     n/a       n/a  560,440  closure_routing.rst
 C11c  2026-12-23  26bbc20  clock tree          -0.674  -6.63    +0.051  n/a       n/a  560,440  closure_routing.rst
 G11c  2026-12-23  26bbc20  global route        -0.652  -20.48   +0.049  0         n/a  560,440  closure_routing.rst
@@ -183,3 +187,8 @@ checkout, which ran no stage up to either GDS again: the base's own checks and s
 database (``SIGNOFF PASS``, R1's figures), and R3E, the ECO revision's views, own checks and
 sign-off of R2E's database (``SIGNOFF PASS``). R1 to R3 together are the release run of release
 1.0.
+
+T28 runs the bench of the release RTL and of the mended one on the new malformed case, at
+LANES 6 and 12. N1 lays the base revision out again from the mended RTL (``make final`` at 12
+threads); its rows give the stages reached, with the routed block's own extraction for the
+detailed route, and its first ECO round stopped with RSZ-3006 before any change.
