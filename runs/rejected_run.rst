@@ -100,6 +100,12 @@ and of parts 2 and 3 alone::
 Beat 176 is the first beat of the first follower. The other cases are unchanged, and the model's
 and the bench's slot cycles stay 35,780.
 
+On the mended RTL, ``signoff run signoff/corvo_jd.toml --only mutants,coverage`` caught 29 of 30
+mutants (the survivor is number 9, which ``make prove-mutant`` proves equivalent) and 20 of 20
+control mutants, and covered 99.837% of lines (1,225 of 1,227) and 99.463% of branches (556 of
+559). ``make ci-eco`` passed lock, design and bench of the ECO revision, whose cases are
+unchanged, and ``.ci/run`` passed on a clean clone of commit 2ce0645 in 13 minutes at 3 threads.
+
 Run N1: the base revision laid out again
 ----------------------------------------
 

@@ -8,6 +8,8 @@ Final database of the base revision of release 1.0 (run R1, runs/release.rst), d
 
 ## Release 1.0
 
+Release 1.0 predates the RTL change of commit 2ce0645 (section RTL freeze), so its layouts and sign-offs below are of the RTL before that change. Both revisions are being laid out again from the mended RTL (run N1, runs/rejected_run.rst), and until that run is signed off, every layout, timing, power and sign-off figure in this README is release 1.0's.
+
 Release 1.0 is commit f1b4ac6. Both revisions are signed off from it: `make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8` on a clean clone, with an empty HOME, rebuilt the base revision and the damped-feedback ECO revision to GDS, ran the project's own checks and the whole `signoff` run of each, and both runs ended in `SIGNOFF PASS` (runs/release.rst, runs R1 to R3):
 
 - base revision: `SIGNOFF PASS corvo_jd: 28 passed` (and 29 passed with `--release` in R1), setup +0.005 ns at ss_100C_1v60, hold +0.035 ns at ff_n40C_1v95, the own checks passing with the solver loop's reserve at +2.922 ns;
@@ -17,6 +19,7 @@ The session limit split that run over five sittings in one folder and three comm
 
 What stays open:
 
+- The layout of the mended RTL: run N1 rebuilt the base revision to its routed database and its first repair round (runs/rejected_run.rst). Its later rounds, final stage, views, own checks and sign-off, and the ECO revision's layout and sign-off on it, have not run.
 - No single uninterrupted `make signoff` has run from a clean checkout; it would take about 6 hours 45 minutes on 8 threads.
 - The earlier sign-offs W10 (base, on E22's database) and DF20 (ECO, on E22's) are on a base that make does not rebuild. The clean rebuild's second repair round renames 48 antenna diodes after it records the block's cells, so it counts them as changed, legalizes them and routes their nets again, where E20 renamed them outside the round (runs/release.rst, section "The base rebuild against the chain"). The release's figures are R1's and R3's.
 - The strong SRAM pin drivers sit about 18 um from their pins, not within 10 um (design review R8, missed and kept).
@@ -53,7 +56,7 @@ The base revision against the requirements: release 1.0, run R3, `make signoff S
 | Slot cycles | at most 22,000 + 96,000 / LANES (38,000 at 6 lanes) | 35,780 (bench_slot_cycles) | runs/release.rst, R3 | f1b4ac6 |
 | Cells | about 38,000 | 74,978 after synthesis (sign-off's synth_cells), about 1.97 times the requirement, missed. The canceller and the solver alone take about 39,000 cells, so every allowed LANES value lies above 38,000 (runs/trial_synthesis.rst). 768 clock buffers after the tree (C11), 1.0% of the count | runs/release.rst, R3 | f1b4ac6 |
 | LANES | 8 planned, one of 6, 7, 8, 10 and 12 | 6, nearest the planned size | runs/trial_synthesis.rst | 99ef58d |
-| Bench, mutants, coverage | bench passes; 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | PASS, 29 of 30 and 20 of 20 mutants caught, 99.5% of lines and 99.1% of branches; the survivor is proved equivalent by `make prove-mutant` (doc/verification.rst) | runs/release.rst, R3 | f1b4ac6 |
+| Bench, mutants, coverage | bench passes; 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | PASS, 29 of 30 and 20 of 20 mutants caught, 99.5% of lines and 99.1% of branches in R3. On the mended RTL, with the new malformed case, PASS, 29 of 30 and 20 of 20, 99.8% of lines and 99.5% of branches (T28). The survivor is proved equivalent by `make prove-mutant` (doc/verification.rst) | runs/release.rst, R3; runs/rejected_run.rst, T28 | f1b4ac6; 2ce0645 |
 | DRC | no violation | the kit's deck finds no violation in the GDS (density not checked, the SRAMs as black boxes); router 0 violations | runs/release.rst, R3 (R1) | f1b4ac6 |
 | LVS | clean | sign-off's lvs passes, the SRAMs as black boxes | runs/release.rst, R3 (R1) | f1b4ac6 |
 | Antenna | no violation | sign-off's antenna check passes; every ECO round repairs until its own check is clean | runs/release.rst, R3 (R1) | f1b4ac6 |
