@@ -96,6 +96,7 @@ T28   2026-12-27  2ce0645  bench, two RTLs     n/a     n/a      n/a     n/a     
 N1    2026-12-27  2ce0645  global route        -1.012  -72.07   +0.048  142       n/a  n/a      rejected_run.rst
 N1    2026-12-27  2ce0645  detailed route      -0.882  -15.56   +0.050  142       4    n/a      rejected_run.rst
 N1    2026-12-27  2ce0645  ECO round 1 (stop)  -0.882  -15.56   +0.050  n/a       4    n/a      rejected_run.rst
+N1    2026-12-27  42fb1c5  ECO round 1         -2.759  -75.92   +0.001  n/a       0    n/a      rejected_run.rst
 P11c  2026-12-23  26bbc20  detailed placement  -0.764  n/a      n/a     n/a       n/a  560,440  closure_routing.rst
 C11c  2026-12-23  26bbc20  clock tree          -0.674  -6.63    +0.051  n/a       n/a  560,440  closure_routing.rst
 G11c  2026-12-23  26bbc20  global route        -0.652  -20.48   +0.049  0         n/a  560,440  closure_routing.rst
@@ -191,4 +192,5 @@ sign-off of R2E's database (``SIGNOFF PASS``). R1 to R3 together are the release
 T28 runs the bench of the release RTL and of the mended one on the new malformed case, at
 LANES 6 and 12. N1 lays the base revision out again from the mended RTL (``make final`` at 12
 threads); its rows give the stages reached, with the routed block's own extraction for the
-detailed route, and its first ECO round stopped with RSZ-3006 before any change.
+detailed route, its first ECO round stopped with RSZ-3006 before any change, and the round's
+rerun at 42fb1c5 was rejected on its own extraction (the figures of the rejected layout).

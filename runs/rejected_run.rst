@@ -136,3 +136,27 @@ a held load stops the buffering of its net, as the clock gates' enables did in r
 R1's layout no driver's input net needed a buffer. flow/eco.tcl and flow/eco_round.tcl now hold
 only the drivers' pin nets, so that repair can buffer their inputs and no buffer comes between a
 driver and its pin.
+
+With that change the first round ran to its end and was rejected, so ``8_eco.odb`` is the routed
+database. Its repair read -0.101 ns on the routed block's parasitics (428 cells added, 126
+resized). Routed again from the global route's guides, with 29 router violations cleaned and
+three antenna rounds (85, 9 and 1 nets), it read::
+
+   eco: figure                            before      after
+   eco: ss_100C_1v60 setup WNS            -0.882     -2.759
+   eco: ss_100C_1v60 setup TNS           -15.561    -75.919
+   eco: ff_n40C_1v95 hold WNS              0.050      0.001
+   eco: slew violations                      123        145
+   eco: 554 cells changed, 0 router violations
+   eco: rejected, the ECO left the block worse than it was routed: ss_100C_1v60 setup WNS, ss_100C_1v60 setup TNS, slew violations, capacitance violations
+
+The worst path, from ``u_canc.g_row[0].operand_lower_q[17]_reg`` to ``u_canc.lower_im_q[21]_reg``,
+loses 2.75 ns in two repeaters: ``wire34871`` (buf_4) drives 0.457 pF with a slew of 1.92 ns on
+``net34852``, whose two pins lie 229 um apart, and ``place32317`` (buf_6) drives 0.437 pF. The
+route of those nets went far outside their pins' box. The round's log gives 63 rerouted nets
+with guides over 20 um outside their box (worst 273 um), and in R1 the same round read
+-0.364 ns. Why this round's route detours is not yet traced.
+
+The second round then started on the routed database. The end of the working session stopped
+N1 there, and its later rounds, the final stage, the views, the own checks, both sign-offs and
+the ECO revision's layout on the new base have not run.
