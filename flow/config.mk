@@ -116,13 +116,20 @@ ECO_CLOCK_PIN_SLEW_NS = 0.217
 # Second ECO round on the first round's extraction
 # Sizing on extracted wire took run E17's -0.364 ns to -0.001 ns with 5
 # cells, so the margin covers the pins that move. The limit bounds the
-# cells that the round adds, resizes or moves.
+# cells that the round adds, resizes or moves. Where the first round is
+# rejected, this round starts from the routed database and takes the first
+# round's share: in run N1 its slew repair changed 195 cells and its sizing
+# 122 more, over a limit of 300, so the limit is the first round's.
 ECO_ROUND2_SETUP_MARGIN_NS = 0.1
-ECO_ROUND2_CELL_LIMIT = 300
+ECO_ROUND2_CELL_LIMIT = 750
 # A clock net whose worst load is over this slew at ss gets a repeater.
 ECO_ROUND2_CLOCK_SLEW_NS = 0.7
 ECO_ROUND2_CLOCK_REPEATER = sky130_fd_sc_hd__clkbuf_16
 ECO_ROUND2_HOLD_MARGIN_NS = 0.02
+
+# Rounds 2 and 3 take out a rebuffer cell that is the only load of a net
+# whose pins lie within this span (flow/eco_round.tcl).
+ECO_ROUND_UNCHAIN_UM = 50
 
 # Third ECO round on the second round's extraction
 # Round 2 left setup 0.089 ns short on 2 endpoints and 14 slew pins on two
