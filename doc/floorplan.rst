@@ -115,7 +115,10 @@ cfg pins. The loader is placed at the inside corner, under the parameter pins.
 Each pair of facing SRAMs has a 100 um channel between its port 0 sides, more than the 60 um
 minimum, and every macro has a 10 um hard placement blockage as its halo. The channels inside
 the pairs carry soft placement blockages, because cells that fill them crowd the channel mouths
-where global routing overflows. Every macro lies on the manufacturing grid and on the site and
+where global routing overflows. So do the channel between ``u_sd`` and ``u_mf0`` and the channel
+east of both, between them and the west Gram bank: in run N1 the canceller filled them, and the
+global route's overflow and the repair rounds' router violations gathered at the southeast corner
+of ``u_mf0``, where the two meet (runs/rejected_run.rst). Every macro lies on the manufacturing grid and on the site and
 row grid.
 
 The global router divides the die into cells of 6.9 um from the origin. An SRAM blocks met1 to

@@ -205,6 +205,17 @@ def channel_between(lower, upper):
 for lower, upper in (("u_gram0", "u_gram1"), ("u_gram2", "u_gram3"), ("u_mf0", "u_mf1"), ("u_jch", "u_wef")):
     channel_between(lower, upper)
 
+# keep it out of the channels round u_sd's port side as well
+# In run N1 the canceller filled the channel between u_sd and u_mf0 and the
+# one east of them, and the repair rounds' routes stuck at the corner where
+# the two meet (598 of 1,069 router violations in 100 um by 100 um at the
+# southeast corner of u_mf0).
+channel_between("u_sd", "u_mf0")
+west_edge = max(macros[name].getBBox().xMax() for name in ("u_sd", "u_mf0"))
+east_edge = min(macros[name].getBBox().xMin() for name in ("u_gram0", "u_gram1"))
+soft_blockage(west_edge / units, macros["u_sd"].getBBox().yMin() / units, east_edge / units,
+              min(macros[name].getBBox().yMax() for name in ("u_mf0", "u_gram1")) / units)
+
 # keep cells out of the halo round each SRAM
 for name, inst in macros.items():
     box = inst.getBBox()

@@ -157,6 +157,53 @@ route of those nets went far outside their pins' box. The round's log gives 63 r
 with guides over 20 um outside their box (worst 273 um), and in R1 the same round read
 -0.364 ns. Why this round's route detours is not yet traced.
 
-The second round then started on the routed database. The end of the working session stopped
-N1 there, and its later rounds, the final stage, the views, the own checks, both sign-offs and
-the ECO revision's layout on the new base have not run.
+The second round then started on the routed database and was stopped by the end of the working
+session.
+
+N1's second round and the channel corner
+----------------------------------------
+
+Run again on the routed database, the second round stopped after its sizing::
+
+   eco round 2: after the slew repair, 195 cells added, resized or moved
+   eco round 2: after sizing for setup, 317 cells added, resized or moved
+   Error: eco_round.tcl, 297 eco round 2: 317 cells changed after sizing for setup, more than the limit of 300
+
+Its limit of 300 was set for a round that follows an accepted first round. With the first round
+rejected, the second takes that round's share, so its limit is now the first round's, 750
+(flow/config.mk).
+
+The routed block also misses the solver loop's reserve. ``make loop-reserve`` on its database
+read +1.770 ns into ``u_solver.decision_copy_q[55]_reg`` against 2.5 ns, and the worst path runs
+through four ``rebuffer`` cells in a row (``rebuffer38091`` to ``rebuffer38078``), each the only
+load of a short net, which add about 0.9 ns and isolate nothing. Rounds 2 and 3 now take out every
+``rebuffer`` cell whose input net has no other load and a pin box under 50 um
+(``ECO_ROUND_UNCHAIN_UM``) before their slew repair, which took out 19 on N1's routed block.
+
+With both changes, the round's repair read -0.640 ns on its estimate (335 cells changed) and
+routed 869 nets again among the kept wires. The detailed route did not settle: 2,774 violations
+after the first pass, 1,069 after ten, and single passes of 13 to over 25 minutes on two
+threads. 598 of the 1,069 lay in one square of 100 um at the southeast corner of ``u_mf0``
+(x 1,300 to 1,400 um, y 500 to 600 um), 304 of them shorts to ``u_mf0``'s obstruction and 221 to
+the supply straps. The round was stopped there.
+
+A trial (N1a) ran the same round on the first round's rejected, routed result, whose repair had
+already been routed clean: 22 rebuffer cells out, 252 cells changed, -0.080 ns on the estimate,
+598 nets routed again. Its detailed route went the same way (1,153 violations after eleven
+passes).
+
+The global route of the block shows the cause. Its overflow lies at the same corner, and that of
+the rounds' changed nets along ``u_mf0``'s east edge:
+
+==========================  =====================================
+congestion report           overflowed cells by 100 um square
+==========================  =====================================
+N1 global route             (1300, 400) 46, (1300, 500) 32
+N1a round 2                 (1300, 500) 178, (1300, 600) 148,
+                            (1300, 400) 100, (1300, 700) 66
+==========================  =====================================
+
+The placement put the canceller into the channel between ``u_sd`` and ``u_mf0`` and into the
+channel east of them, whose mouths meet at that corner. Neither channel had a soft placement
+blockage, since neither lies inside a facing pair. flow/macro_place.py now puts one over each
+(doc/floorplan.rst, section Zones and macros), and the base is laid out again from its floorplan as run N2.
