@@ -6,102 +6,107 @@ record of its own next to this file, failed runs included. Timing figures are in
 ss_100C_1v60 and hold at ff_n40C_1v95. Overflow is the global router's, DRC is the count of
 violations, and area is the standard-cell area in um2.
 
-====  ==========  =======  ==================  ======  =======  ======  ========  ===  =======  ====================
-Run   Date        Commit   Stage reached       WNS     TNS      Hold    Overflow  DRC  Area     Record
-====  ==========  =======  ==================  ======  =======  ======  ========  ===  =======  ====================
-T1    2026-12-22  47fe79e  trial synthesis     n/a     n/a      n/a     n/a       n/a  n/a      trial_synthesis.rst
-P1    2026-12-22  47fe79e  detailed placement  -3.783  n/a      n/a     n/a       n/a  559,121  placement_first.rst
-P2    2026-12-22  abe5c95  detailed placement  -0.565  -17.78   n/a     0         n/a  543,465  placement_first.rst
-P3    2026-12-22  abe5c95  detailed placement  -0.649  -80.77   n/a     n/a       n/a  543,465  placement_first.rst
-P4    2026-12-22  abe5c95  detailed placement  -11.49  -324.2   n/a     n/a       n/a  543,465  placement_first.rst
-P5    2026-12-23  bcce460  detailed placement  -0.242  -2.95    n/a     n/a       n/a  n/a      placement_first.rst
-L1    2026-12-23  86d78bb  synthesis           +1.346  n/a      n/a     n/a       n/a  558,262  loop_restructure.rst
-L2    2026-12-23  86d78bb  detailed placement  -0.335  -14.85   n/a     n/a       n/a  558,262  loop_restructure.rst
-F1    2026-12-23  86d78bb  detailed route      -1.554  n/a      -0.009  142       66   543,465  route_first.rst
-W1    2026-12-23  86d78bb  whole sign-off      -0.878  -98.1    +0.009  142       29   543,465  route_first.rst
-P6    2026-12-23  840336d  detailed placement  -0.300  -9.74    n/a     n/a       n/a  558,594  route_first.rst
-C6    2026-12-23  840336d  clock tree          -0.688  -41.53   -0.039  n/a       n/a  558,594  route_first.rst
-G6    2026-12-23  840336d  global route        -1.892  -346.55  -0.026  0         n/a  558,594  route_first.rst
-D6    2026-12-23  840336d  detailed route      -1.255  -125.01  -0.025  0         0    558,594  route_first.rst
-W2    2026-12-23  840336d  whole sign-off      -1.251  -125.0   -0.026  0         4    558,594  signoff_whole.rst
-P7    2026-12-23  df257f6  detailed placement  -0.300  -9.74    n/a     n/a       n/a  558,594  signoff_whole.rst
-P8    2026-12-23  df257f6  detailed placement  -0.363  -8.91    n/a     n/a       n/a  n/a      signoff_whole.rst
-P9    2026-12-23  cf8b07f  detailed placement  -0.233  -5.43    n/a     n/a       n/a  558,493  signoff_whole.rst
-C9    2026-12-23  f739cb4  clock tree          -0.804  -47.10   +0.049  n/a       n/a  558,493  signoff_whole.rst
-G9    2026-12-23  f739cb4  global route        -1.935  -376.25  +0.039  0         n/a  558,493  signoff_whole.rst
-D9    2026-12-23  f739cb4  detailed route      -1.954  -136.32  +0.020  0         0    558,493  signoff_whole.rst
-W3    2026-12-23  97f056b  whole sign-off      -1.954  -136.3   +0.020  0         0    558,493  signoff_whole.rst
-V1    2026-12-23  8c9fd75  hand-off views      -1.954  n/a      +0.020  n/a       n/a  558,493  views_first.rst
-E9    2026-12-23  742b134  ECO on D9           -4.981  -291.41  +0.045  5         0    558,493  eco_stage.rst
-C9f   2026-12-23  4e27b0e  clock tree          -0.353  -1.47    +0.052  n/a       n/a  558,493  closure.rst
-P10   2026-12-23  2d72a02  detailed placement  -0.795  -69.32   n/a     n/a       n/a  560,440  closure.rst
-C10   2026-12-23  2d72a02  clock tree          -1.320  -163.60  +0.051  n/a       n/a  560,440  closure.rst
-G10   2026-12-23  2d72a02  global route        -3.477  -169.65  +0.043  22        n/a  560,440  closure.rst
-D10   2026-12-23  2d72a02  detailed route      -3.591  -91.46   -0.036  22        0    560,440  closure.rst
-W4    2026-12-23  2d72a02  whole sign-off      -3.591  -91.45   -0.036  22        0    560,440  closure.rst
-P11   2026-12-23  8b00538  detailed placement  -0.795  -69.32   n/a     n/a       n/a  560,440  closure_routing.rst
-P11b  2026-12-23  558f936  detailed placement  -1.933  n/a      n/a     n/a       n/a  560,440  closure_routing.rst
-C11   2026-12-23  558f936  clock tree          -0.887  -75.40   +0.052  n/a       n/a  560,440  closure_routing.rst
-G11   2026-12-23  558f936  global route        -12.94  -638.0   -0.278  75        n/a  560,440  closure_routing.rst
-G11b  2026-12-23  e1650ec  global route        -1.416  -78.98   +0.037  120       n/a  560,440  closure_routing.rst
-D11b  2026-12-24  e1650ec  detailed route      -1.324  -14.71   +0.030  120       0    560,440  closure_routing.rst
-E11b  2026-12-24  6549a52  ECO on D11b         n/a     n/a      n/a     n/a       284  560,440  closure_routing.rst
-DF1   2026-12-24  4a82713  ECO detailed route  -1.350  -34.16   n/a     n/a       0    n/a      eco_layout.rst
-DF2   2026-12-24  d244b8b  ECO sign-off        -1.346  -39.86   +0.027  n/a       0    n/a      eco_layout.rst
-W5    2026-12-24  b86babe  whole sign-off      -1.324  -14.71   +0.030  120       0    560,440  closure_routing.rst
-E12   2026-12-24  9c4521d  ECO on D11b         n/a     n/a      n/a     n/a       334  560,440  closure_eco.rst
-E13   2026-12-24  d67c0db  ECO on D11b         n/a     n/a      n/a     n/a       0    560,440  closure_eco.rst
-D14   2026-12-24  717a371  detailed route      -1.324  -14.71   +0.030  120       0    560,440  closure_eco.rst
-E14   2026-12-24  a8c25a2  ECO on D14          -3.141  -310.4   -3.067  n/a       0    560,440  closure_eco.rst
-W6    2026-12-24  a8c25a2  whole sign-off      -1.324  -14.71   +0.030  120       0    560,440  closure_eco.rst
-E15   2026-12-24  74a4afa  ECO on D14          -0.388  -2.585   +0.045  n/a       0    560,440  closure_eco.rst
-W7    2026-12-24  74a4afa  whole sign-off      -0.388  -2.585   +0.045  n/a       0    560,440  closure_eco.rst
-DF3   2026-12-24  c226017  ECO sign-off        -1.346  -39.86   +0.027  n/a       0    n/a      eco_layout.rst
-E16   2026-12-24  c80a022  ECO on D14          -17.95  -645.1   +0.029  n/a       0    560,440  closure_eco.rst
-DF4   2026-12-24  922173d  ECO layout          -3.010  -65.83   +0.027  n/a       0    n/a      eco_layout.rst
-E17   2026-12-25  e13c5af  ECO on D14          -0.364  -1.037   +0.035  n/a       0    560,440  closure_eco.rst
-W8    2026-12-25  e13c5af  whole sign-off      -0.364  -1.037   +0.035  n/a       0    560,440  closure_eco.rst
-E18   2026-12-25  n/a      ECO round 2 on E17  -5.769  -106.40  +0.034  n/a       0    560,440  closure_round2.rst
-E19   2026-12-25  n/a      ECO round 2 on E17  -0.079  -0.079   +0.034  n/a       0    560,440  closure_round2.rst
-E20   2026-12-25  dfcbcbd  ECO round 2 on E17  -0.089  -0.175   +0.034  n/a       0    560,440  closure_round2.rst
-W9    2026-12-25  dfcbcbd  whole sign-off      -0.089  -0.175   +0.035  n/a       0    560,440  closure_round2.rst
-V3    2026-12-25  dfcbcbd  hand-off views      -0.089  n/a      +0.036  n/a       n/a  560,440  closure_round2.rst
-E21   2026-12-25  8d56bbc  ECO round 3 on E20  -0.110  -0.272   +0.034  n/a       0    560,440  closure_round3.rst
-E22   2026-12-25  76e4967  ECO round 3 on E20  +0.027  0        +0.034  n/a       0    560,440  closure_round3.rst
-W10   2026-12-25  76e4967  whole sign-off      +0.027  0        +0.035  n/a       0    560,440  closure_round3.rst
-V4    2026-12-25  e6efe40  hand-off views      +0.027  n/a      +0.036  n/a       n/a  560,440  closure_round3.rst
-DF7   2026-12-25  915c7d2  ECO detailed route  n/a     n/a      n/a     n/a       269  n/a      eco_layout.rst
-DF8   2026-12-25  0202bac  ECO detailed route  -7.292  -587.35  +0.033  n/a       56   n/a      eco_layout.rst
-DF9   2026-12-25  f6109f7  ECO global route    -0.809  -16.39   n/a     n/a       n/a  n/a      eco_layout.rst
-DF10  2026-12-25  76e4967  ECO antenna round   n/a     n/a      n/a     n/a       n/a  n/a      eco_layout.rst
-DF11  2026-12-25  7e197b6  ECO layout          -3.129  -135.28  +0.032  n/a       0    n/a      eco_layout.rst
-DF13  2026-12-25  5f2314b  ECO sign-off        -0.354  -2.46    +0.032  n/a       0    n/a      eco_layout.rst
-DF16  2026-12-25  e1e84f7  ECO layout          -0.075  -0.085   n/a     n/a       0    n/a      eco_layout.rst
-DF17  2026-12-25  76adcf0  ECO layout          -0.154  -0.242   n/a     n/a       0    n/a      eco_layout.rst
-DF18  2026-12-25  bc7fe95  ECO sign-off        -0.299  -1.731   +0.032  n/a       0    n/a      eco_layout.rst
-DF19  2026-12-25  bc7fe95  ECO layout          -0.056  -0.056   +0.032  n/a       0    n/a      eco_layout.rst
-P19   2026-12-25  1a9cd70  ECO sizing round    -0.102  -0.138   +0.032  n/a       0    n/a      eco_layout.rst
-P19b  2026-12-25  1a9cd70  ECO sizing round    -0.108  -0.150   +0.032  n/a       0    n/a      eco_layout.rst
-P19c  2026-12-25  cbd08c2  ECO sizing round    +0.017  0        +0.032  n/a       0    n/a      eco_layout.rst
-DF20  2026-12-25  c71a5ba  ECO sign-off        +0.017  0        +0.032  n/a       0    n/a      eco_layout.rst
-DF21  2026-12-26  d66fc6e  ECO layout          +0.017  0        +0.032  n/a       0    n/a      eco_layout.rst
-R1    2026-12-26  049f0d1  whole sign-off      +0.005  0        +0.035  n/a       0    n/a      release.rst
-R1E   2026-12-26  049f0d1  ECO layout          -0.007  -0.007   +0.032  n/a       0    n/a      release.rst
-P21   2026-12-26  0d9e729  ECO sizing round    +0.043  0        +0.032  n/a       0    n/a      release.rst
-R2    2026-12-26  0d9e729  whole sign-off      +0.005  0        +0.035  n/a       0    n/a      release.rst
-R2E   2026-12-26  0d9e729  ECO layout          +0.043  0        +0.032  n/a       0    n/a      release.rst
-R3    2026-12-26  f1b4ac6  whole sign-off      +0.005  0        +0.035  n/a       0    n/a      release.rst
-R3E   2026-12-26  f1b4ac6  ECO sign-off        +0.043  0        +0.032  n/a       0    n/a      release.rst
-T28   2026-12-27  2ce0645  bench, two RTLs     n/a     n/a      n/a     n/a       n/a  n/a      rejected_run.rst
-N1    2026-12-27  2ce0645  global route        -1.012  -72.07   +0.048  142       n/a  n/a      rejected_run.rst
-N1    2026-12-27  2ce0645  detailed route      -0.882  -15.56   +0.050  142       4    n/a      rejected_run.rst
-N1    2026-12-27  2ce0645  ECO round 1 (stop)  -0.882  -15.56   +0.050  n/a       4    n/a      rejected_run.rst
-N1    2026-12-27  42fb1c5  ECO round 1         -2.759  -75.92   +0.001  n/a       0    n/a      rejected_run.rst
-P11c  2026-12-23  26bbc20  detailed placement  -0.764  n/a      n/a     n/a       n/a  560,440  closure_routing.rst
-C11c  2026-12-23  26bbc20  clock tree          -0.674  -6.63    +0.051  n/a       n/a  560,440  closure_routing.rst
-G11c  2026-12-23  26bbc20  global route        -0.652  -20.48   +0.049  0         n/a  560,440  closure_routing.rst
-D11c  2026-12-24  26bbc20  detailed route      n/a     n/a      n/a     0         9    560,440  closure_routing.rst
-====  ==========  =======  ==================  ======  =======  ======  ========  ===  =======  ====================
+====  ==========  =======  ==================  ======  =======  ======  ========  ====  =======  ====================
+Run   Date        Commit   Stage reached       WNS     TNS      Hold    Overflow  DRC   Area     Record
+====  ==========  =======  ==================  ======  =======  ======  ========  ====  =======  ====================
+T1    2026-12-22  47fe79e  trial synthesis     n/a     n/a      n/a     n/a       n/a   n/a      trial_synthesis.rst
+P1    2026-12-22  47fe79e  detailed placement  -3.783  n/a      n/a     n/a       n/a   559,121  placement_first.rst
+P2    2026-12-22  abe5c95  detailed placement  -0.565  -17.78   n/a     0         n/a   543,465  placement_first.rst
+P3    2026-12-22  abe5c95  detailed placement  -0.649  -80.77   n/a     n/a       n/a   543,465  placement_first.rst
+P4    2026-12-22  abe5c95  detailed placement  -11.49  -324.2   n/a     n/a       n/a   543,465  placement_first.rst
+P5    2026-12-23  bcce460  detailed placement  -0.242  -2.95    n/a     n/a       n/a   n/a      placement_first.rst
+L1    2026-12-23  86d78bb  synthesis           +1.346  n/a      n/a     n/a       n/a   558,262  loop_restructure.rst
+L2    2026-12-23  86d78bb  detailed placement  -0.335  -14.85   n/a     n/a       n/a   558,262  loop_restructure.rst
+F1    2026-12-23  86d78bb  detailed route      -1.554  n/a      -0.009  142       66    543,465  route_first.rst
+W1    2026-12-23  86d78bb  whole sign-off      -0.878  -98.1    +0.009  142       29    543,465  route_first.rst
+P6    2026-12-23  840336d  detailed placement  -0.300  -9.74    n/a     n/a       n/a   558,594  route_first.rst
+C6    2026-12-23  840336d  clock tree          -0.688  -41.53   -0.039  n/a       n/a   558,594  route_first.rst
+G6    2026-12-23  840336d  global route        -1.892  -346.55  -0.026  0         n/a   558,594  route_first.rst
+D6    2026-12-23  840336d  detailed route      -1.255  -125.01  -0.025  0         0     558,594  route_first.rst
+W2    2026-12-23  840336d  whole sign-off      -1.251  -125.0   -0.026  0         4     558,594  signoff_whole.rst
+P7    2026-12-23  df257f6  detailed placement  -0.300  -9.74    n/a     n/a       n/a   558,594  signoff_whole.rst
+P8    2026-12-23  df257f6  detailed placement  -0.363  -8.91    n/a     n/a       n/a   n/a      signoff_whole.rst
+P9    2026-12-23  cf8b07f  detailed placement  -0.233  -5.43    n/a     n/a       n/a   558,493  signoff_whole.rst
+C9    2026-12-23  f739cb4  clock tree          -0.804  -47.10   +0.049  n/a       n/a   558,493  signoff_whole.rst
+G9    2026-12-23  f739cb4  global route        -1.935  -376.25  +0.039  0         n/a   558,493  signoff_whole.rst
+D9    2026-12-23  f739cb4  detailed route      -1.954  -136.32  +0.020  0         0     558,493  signoff_whole.rst
+W3    2026-12-23  97f056b  whole sign-off      -1.954  -136.3   +0.020  0         0     558,493  signoff_whole.rst
+V1    2026-12-23  8c9fd75  hand-off views      -1.954  n/a      +0.020  n/a       n/a   558,493  views_first.rst
+E9    2026-12-23  742b134  ECO on D9           -4.981  -291.41  +0.045  5         0     558,493  eco_stage.rst
+C9f   2026-12-23  4e27b0e  clock tree          -0.353  -1.47    +0.052  n/a       n/a   558,493  closure.rst
+P10   2026-12-23  2d72a02  detailed placement  -0.795  -69.32   n/a     n/a       n/a   560,440  closure.rst
+C10   2026-12-23  2d72a02  clock tree          -1.320  -163.60  +0.051  n/a       n/a   560,440  closure.rst
+G10   2026-12-23  2d72a02  global route        -3.477  -169.65  +0.043  22        n/a   560,440  closure.rst
+D10   2026-12-23  2d72a02  detailed route      -3.591  -91.46   -0.036  22        0     560,440  closure.rst
+W4    2026-12-23  2d72a02  whole sign-off      -3.591  -91.45   -0.036  22        0     560,440  closure.rst
+P11   2026-12-23  8b00538  detailed placement  -0.795  -69.32   n/a     n/a       n/a   560,440  closure_routing.rst
+P11b  2026-12-23  558f936  detailed placement  -1.933  n/a      n/a     n/a       n/a   560,440  closure_routing.rst
+C11   2026-12-23  558f936  clock tree          -0.887  -75.40   +0.052  n/a       n/a   560,440  closure_routing.rst
+G11   2026-12-23  558f936  global route        -12.94  -638.0   -0.278  75        n/a   560,440  closure_routing.rst
+G11b  2026-12-23  e1650ec  global route        -1.416  -78.98   +0.037  120       n/a   560,440  closure_routing.rst
+D11b  2026-12-24  e1650ec  detailed route      -1.324  -14.71   +0.030  120       0     560,440  closure_routing.rst
+E11b  2026-12-24  6549a52  ECO on D11b         n/a     n/a      n/a     n/a       284   560,440  closure_routing.rst
+DF1   2026-12-24  4a82713  ECO detailed route  -1.350  -34.16   n/a     n/a       0     n/a      eco_layout.rst
+DF2   2026-12-24  d244b8b  ECO sign-off        -1.346  -39.86   +0.027  n/a       0     n/a      eco_layout.rst
+W5    2026-12-24  b86babe  whole sign-off      -1.324  -14.71   +0.030  120       0     560,440  closure_routing.rst
+E12   2026-12-24  9c4521d  ECO on D11b         n/a     n/a      n/a     n/a       334   560,440  closure_eco.rst
+E13   2026-12-24  d67c0db  ECO on D11b         n/a     n/a      n/a     n/a       0     560,440  closure_eco.rst
+D14   2026-12-24  717a371  detailed route      -1.324  -14.71   +0.030  120       0     560,440  closure_eco.rst
+E14   2026-12-24  a8c25a2  ECO on D14          -3.141  -310.4   -3.067  n/a       0     560,440  closure_eco.rst
+W6    2026-12-24  a8c25a2  whole sign-off      -1.324  -14.71   +0.030  120       0     560,440  closure_eco.rst
+E15   2026-12-24  74a4afa  ECO on D14          -0.388  -2.585   +0.045  n/a       0     560,440  closure_eco.rst
+W7    2026-12-24  74a4afa  whole sign-off      -0.388  -2.585   +0.045  n/a       0     560,440  closure_eco.rst
+DF3   2026-12-24  c226017  ECO sign-off        -1.346  -39.86   +0.027  n/a       0     n/a      eco_layout.rst
+E16   2026-12-24  c80a022  ECO on D14          -17.95  -645.1   +0.029  n/a       0     560,440  closure_eco.rst
+DF4   2026-12-24  922173d  ECO layout          -3.010  -65.83   +0.027  n/a       0     n/a      eco_layout.rst
+E17   2026-12-25  e13c5af  ECO on D14          -0.364  -1.037   +0.035  n/a       0     560,440  closure_eco.rst
+W8    2026-12-25  e13c5af  whole sign-off      -0.364  -1.037   +0.035  n/a       0     560,440  closure_eco.rst
+E18   2026-12-25  n/a      ECO round 2 on E17  -5.769  -106.40  +0.034  n/a       0     560,440  closure_round2.rst
+E19   2026-12-25  n/a      ECO round 2 on E17  -0.079  -0.079   +0.034  n/a       0     560,440  closure_round2.rst
+E20   2026-12-25  dfcbcbd  ECO round 2 on E17  -0.089  -0.175   +0.034  n/a       0     560,440  closure_round2.rst
+W9    2026-12-25  dfcbcbd  whole sign-off      -0.089  -0.175   +0.035  n/a       0     560,440  closure_round2.rst
+V3    2026-12-25  dfcbcbd  hand-off views      -0.089  n/a      +0.036  n/a       n/a   560,440  closure_round2.rst
+E21   2026-12-25  8d56bbc  ECO round 3 on E20  -0.110  -0.272   +0.034  n/a       0     560,440  closure_round3.rst
+E22   2026-12-25  76e4967  ECO round 3 on E20  +0.027  0        +0.034  n/a       0     560,440  closure_round3.rst
+W10   2026-12-25  76e4967  whole sign-off      +0.027  0        +0.035  n/a       0     560,440  closure_round3.rst
+V4    2026-12-25  e6efe40  hand-off views      +0.027  n/a      +0.036  n/a       n/a   560,440  closure_round3.rst
+DF7   2026-12-25  915c7d2  ECO detailed route  n/a     n/a      n/a     n/a       269   n/a      eco_layout.rst
+DF8   2026-12-25  0202bac  ECO detailed route  -7.292  -587.35  +0.033  n/a       56    n/a      eco_layout.rst
+DF9   2026-12-25  f6109f7  ECO global route    -0.809  -16.39   n/a     n/a       n/a   n/a      eco_layout.rst
+DF10  2026-12-25  76e4967  ECO antenna round   n/a     n/a      n/a     n/a       n/a   n/a      eco_layout.rst
+DF11  2026-12-25  7e197b6  ECO layout          -3.129  -135.28  +0.032  n/a       0     n/a      eco_layout.rst
+DF13  2026-12-25  5f2314b  ECO sign-off        -0.354  -2.46    +0.032  n/a       0     n/a      eco_layout.rst
+DF16  2026-12-25  e1e84f7  ECO layout          -0.075  -0.085   n/a     n/a       0     n/a      eco_layout.rst
+DF17  2026-12-25  76adcf0  ECO layout          -0.154  -0.242   n/a     n/a       0     n/a      eco_layout.rst
+DF18  2026-12-25  bc7fe95  ECO sign-off        -0.299  -1.731   +0.032  n/a       0     n/a      eco_layout.rst
+DF19  2026-12-25  bc7fe95  ECO layout          -0.056  -0.056   +0.032  n/a       0     n/a      eco_layout.rst
+P19   2026-12-25  1a9cd70  ECO sizing round    -0.102  -0.138   +0.032  n/a       0     n/a      eco_layout.rst
+P19b  2026-12-25  1a9cd70  ECO sizing round    -0.108  -0.150   +0.032  n/a       0     n/a      eco_layout.rst
+P19c  2026-12-25  cbd08c2  ECO sizing round    +0.017  0        +0.032  n/a       0     n/a      eco_layout.rst
+DF20  2026-12-25  c71a5ba  ECO sign-off        +0.017  0        +0.032  n/a       0     n/a      eco_layout.rst
+DF21  2026-12-26  d66fc6e  ECO layout          +0.017  0        +0.032  n/a       0     n/a      eco_layout.rst
+R1    2026-12-26  049f0d1  whole sign-off      +0.005  0        +0.035  n/a       0     n/a      release.rst
+R1E   2026-12-26  049f0d1  ECO layout          -0.007  -0.007   +0.032  n/a       0     n/a      release.rst
+P21   2026-12-26  0d9e729  ECO sizing round    +0.043  0        +0.032  n/a       0     n/a      release.rst
+R2    2026-12-26  0d9e729  whole sign-off      +0.005  0        +0.035  n/a       0     n/a      release.rst
+R2E   2026-12-26  0d9e729  ECO layout          +0.043  0        +0.032  n/a       0     n/a      release.rst
+R3    2026-12-26  f1b4ac6  whole sign-off      +0.005  0        +0.035  n/a       0     n/a      release.rst
+R3E   2026-12-26  f1b4ac6  ECO sign-off        +0.043  0        +0.032  n/a       0     n/a      release.rst
+T28   2026-12-27  2ce0645  bench, two RTLs     n/a     n/a      n/a     n/a       n/a   n/a      rejected_run.rst
+N1    2026-12-27  2ce0645  global route        -1.012  -72.07   +0.048  142       n/a   n/a      rejected_run.rst
+N1    2026-12-27  2ce0645  detailed route      -0.882  -15.56   +0.050  142       4     n/a      rejected_run.rst
+N1    2026-12-27  2ce0645  ECO round 1 (stop)  -0.882  -15.56   +0.050  n/a       4     n/a      rejected_run.rst
+N1    2026-12-27  42fb1c5  ECO round 1         -2.759  -75.92   +0.001  n/a       0     n/a      rejected_run.rst
+N1    2026-12-27  42fb1c5  ECO round 2, limit  n/a     n/a      n/a     n/a       n/a   n/a      rejected_run.rst
+N1    2026-12-27  34f84a6  ECO round 2 (stop)  n/a     n/a      n/a     1818      1069  n/a      rejected_run.rst
+N1a   2026-12-27  34f84a6  ECO round 2 (stop)  n/a     n/a      n/a     1531      1094  n/a      rejected_run.rst
+N2    2026-12-27  69c025a  detailed placement  -0.707  -22.77   n/a     n/a       n/a   n/a      rejected_run.rst
+N2    2026-12-27  69c025a  global route        -0.614  -19.63   +0.052  62        n/a   n/a      rejected_run.rst
+P11c  2026-12-23  26bbc20  detailed placement  -0.764  n/a      n/a     n/a       n/a   560,440  closure_routing.rst
+C11c  2026-12-23  26bbc20  clock tree          -0.674  -6.63    +0.051  n/a       n/a   560,440  closure_routing.rst
+G11c  2026-12-23  26bbc20  global route        -0.652  -20.48   +0.049  0         n/a   560,440  closure_routing.rst
+D11c  2026-12-24  26bbc20  detailed route      n/a     n/a      n/a     0         9     560,440  closure_routing.rst
+====  ==========  =======  ==================  ======  =======  ======  ========  ====  =======  ====================
 
 Area is the synthesized standard-cell area. P5 is the CI run (``make ci``) on a clean checkout.
 L1 and L2 ran on commit 86d78bb with the RTL of commit 77793b9 in place. F1 is the first pass
