@@ -89,6 +89,8 @@ DIODE_CELL = sky130_fd_sc_hd__diode_2
 # The checks of run D9 found 141, 13 and 2 nets, and the two rounds then
 # allowed left the last 2 for sign-off.
 ANTENNA_ROUNDS = 4
+# buffer beside a macro pin that the rounds leave over the antenna ratio
+ANTENNA_BUFFER_CELL = sky130_fd_sc_hd__buf_4
 FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 
 # ECO on the routed block

@@ -28,18 +28,28 @@ write_db $build/8_1_route.odb
 # check is clean. The 10% margin also takes the nearest of the rest, 376 on
 # met3 of net22391.
 set block [ord::get_db_block]
-set rounds $::env(ANTENNA_ROUNDS)
-for {set round 1} {$round <= $rounds && [check_antennas] > 0} {incr round} {
-    foreach inst [$block getInsts] {
-        if {[string match FILLER_* [$inst getName]]} {
-            odb::dbInst_destroy $inst
+proc antenna_rounds {} {
+    global block route_options
+    set rounds $::env(ANTENNA_ROUNDS)
+    for {set round 1} {$round <= $rounds && [check_antennas] > 0} {incr round} {
+        foreach inst [$block getInsts] {
+            if {[string match FILLER_* [$inst getName]]} {
+                odb::dbInst_destroy $inst
+            }
         }
+        repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 10
+        check_placement -verbose
+        filler_placement $::env(FILL_CELLS)
+        global_connect
+        detailed_route {*}$route_options
     }
-    repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 10
-    check_placement -verbose
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    detailed_route {*}$route_options
+}
+antenna_rounds
+
+# buffer the macro pins that the rounds leave and repair again
+if {[check_antennas] > 0} {
+    source flow/antenna_buffers.tcl
+    antenna_rounds
 }
 set violations [check_antennas -report_file $reports/8_antennas.txt]
 

@@ -8,7 +8,7 @@ Final database of the base revision of release 1.0 (run R1, runs/release.rst), d
 
 ## Release 1.0
 
-Release 1.0 predates the RTL change of commit 2ce0645 (section RTL freeze), so its layouts and sign-offs below are of the RTL before that change. Both revisions are being laid out again from the mended RTL (run N1, runs/rejected_run.rst), and until that run is signed off, every layout, timing, power and sign-off figure in this README is release 1.0's.
+Release 1.0 predates the RTL change of commit 2ce0645 (section RTL freeze), so its layouts and sign-offs below are of the RTL before that change. Both revisions are being laid out again from the mended RTL (runs N1 and N2, runs/rejected_run.rst), and until that layout is signed off, every layout, timing, power and sign-off figure in this README is release 1.0's.
 
 Release 1.0 is commit f1b4ac6. Both revisions are signed off from it: `make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8` on a clean clone, with an empty HOME, rebuilt the base revision and the damped-feedback ECO revision to GDS, ran the project's own checks and the whole `signoff` run of each, and both runs ended in `SIGNOFF PASS` (runs/release.rst, runs R1 to R3):
 
@@ -19,7 +19,7 @@ The session limit split that run over five sittings in one folder and three comm
 
 What stays open:
 
-- The layout of the mended RTL: run N1 rebuilt the base revision to its routed database (setup -0.882 ns on its own extraction), and its first repair round was rejected at -2.759 ns after routing (runs/rejected_run.rst). Its later rounds, final stage, views, own checks and sign-off, and the ECO revision's layout and sign-off on it, have not run.
+- The layout of the mended RTL. Run N1 reached its routed database (setup -0.882 ns on its own extraction), but its first repair round was rejected at -2.759 ns after routing and its second round's detailed route did not settle at the southeast corner of `u_mf0`, where the canceller filled two SRAM channels. The floorplan now keeps global placement out of those channels, and run N2 lays the base out again from the floorplan (global route: setup -0.614 ns, overflow 62). Its repair rounds, final stage, views, own checks and sign-off, and the ECO revision's layout and sign-off on it, have not run (runs/rejected_run.rst).
 - No single uninterrupted `make signoff` has run from a clean checkout; it would take about 6 hours 45 minutes on 8 threads.
 - The earlier sign-offs W10 (base, on E22's database) and DF20 (ECO, on E22's) are on a base that make does not rebuild. The clean rebuild's second repair round renames 48 antenna diodes after it records the block's cells, so it counts them as changed, legalizes them and routes their nets again, where E20 renamed them outside the round (runs/release.rst, section "The base rebuild against the chain"). The release's figures are R1's and R3's.
 - The strong SRAM pin drivers sit about 18 um from their pins, not within 10 um (design review R8, missed and kept).
