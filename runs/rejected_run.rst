@@ -207,3 +207,41 @@ The placement put the canceller into the channel between ``u_sd`` and ``u_mf0`` 
 channel east of them, whose mouths meet at that corner. Neither channel had a soft placement
 blockage, since neither lies inside a facing pair. flow/macro_place.py now puts one over each
 (doc/floorplan.rst, section Zones and macros), and the base is laid out again from its floorplan as run N2.
+
+Run N2: the base laid out again from the floorplan
+--------------------------------------------------
+
+N2 is ``make final`` at commit 69c025a in a build folder of its own, from synthesis (74,987 cells,
+as in N1) with 8 threads up to the tree and 12 from global route. Against N1:
+
+=============================  ==================  ==================
+stage                          N1                  N2
+=============================  ==================  ==================
+placement, setup WNS / TNS     -1.117 / -80.9      -0.707 / -22.77
+placement, loop slack          1.799               2.577
+tree, loop slack               2.400               2.562
+global route, setup WNS / TNS  -1.012 / -72.07     -0.614 / -19.63
+global route, overflow         142                 62
+global route, hold at ff       +0.048              +0.052
+=============================  ==================  ==================
+
+The congestion report of N2's global route lists two overflowed cells, both near (800, 400), where
+N1's listed 78 within 200 um of the corner of ``u_mf0``. The first detailed route converged to no
+violation in ten passes (N1 left 3 after 21). Its antenna rounds found 131, 5, 1 and 1 nets, and the
+stage stopped on the last::
+
+   Net: net35866
+     Pin:   u_sd.u_macro/csb0 (sky130_sram_2kbyte_1rw1r_32x512_8)
+       Layer: met3
+         Partial area ratio: 14567.07
+         Required ratio: 11319.92 (Side area) (VIOLATED)
+   Error: detail_route.tcl, 52 detail route: 1 nets over the antenna ratio after 4 rounds
+
+``net35866`` runs 540 um from the buf_12 ``wire35885`` at (837, 436) to ``csb0`` on ``u_sd``'s
+east edge, and the rounds had put 44 diodes beside the pin, 11 in each of the last two, without
+bringing it under the ratio. The stage now puts a buffer (``ANTENNA_BUFFER_CELL``, buf_4) outside
+the halo beside each macro pin that the rounds leave over the ratio, routes the two nets again and
+runs the rounds once more (flow/antenna_buffers.tcl). Run on the database that the stage had
+kept, that left no antenna net: the buffer moved 11.8 um in legalization, and the detailed route
+of its two nets ended with no violation after two passes. The stage was then run again from the
+global route at commit 0105c6e, with 11 threads.
