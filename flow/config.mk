@@ -96,6 +96,9 @@ FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd_
 # ECO on the routed block
 # The repair may add, resize, move or remove at most this many cells.
 ECO_CELL_LIMIT = 750
+# Every round takes out a rebuffer cell that is the only load of a net whose
+# pins lie within this span (flow/eco_unchain.tcl).
+ECO_UNCHAIN_UM = 50
 # A register is clocked earlier or later only if it keeps this much setup
 # slack at its other pin, which covers the stub that the extraction has not
 # seen. It joins the input net of its leaf buffer only within the reach and
@@ -129,9 +132,6 @@ ECO_ROUND2_CLOCK_SLEW_NS = 0.7
 ECO_ROUND2_CLOCK_REPEATER = sky130_fd_sc_hd__clkbuf_16
 ECO_ROUND2_HOLD_MARGIN_NS = 0.02
 
-# Rounds 2 and 3 take out a rebuffer cell that is the only load of a net
-# whose pins lie within this span (flow/eco_round.tcl).
-ECO_ROUND_UNCHAIN_UM = 50
 
 # Third ECO round on the second round's extraction
 # Round 2 left setup 0.089 ns short on 2 endpoints and 14 slew pins on two

@@ -116,6 +116,9 @@ proc count_changes {cells when} {
 # at the default source, a new net is timed with no wire at all.
 est::set_parasitics_src placement
 
+# take out repair buffers that only add delay
+source flow/eco_unchain.tcl
+
 # hold the loop's paths to its reserve
 # The decision registers keep the loop's reserve for the ECO, as after the
 # tree, so paths from and into them are held to the period less the reserve

@@ -92,58 +92,7 @@ proc report_changes {cells when} {
 est::set_parasitics_src placement
 
 # take out repair buffers that only add delay
-# The setup repair of the earlier stages left chains of its rebuffer cells,
-# each the only load of a short net: in run N1 the routed block's worst loop
-# path ran through four of them in a row (rebuffer38091 to rebuffer38078,
-# 0.9 ns) into u_solver.decision_copy_q[55]_reg, 1.770 ns of slack against
-# the reserve of 2.5 ns. A rebuffer cell whose input net has no other load
-# and under ECO_ROUND_UNCHAIN_UM of pin box isolates nothing, so it is taken
-# out and its driver drives its loads; the slew repair and the sizing below
-# then size what the merged net needs. The names are checked one by one,
-# since remove_buffers with an empty or unmatched list takes out every buffer.
-set unchained {}
-if {$::env(ECO_ROUND_UNCHAIN_UM) ne ""} {
-    set reach [expr {$::env(ECO_ROUND_UNCHAIN_UM) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-    foreach inst [$block getInsts] {
-        if {![string match rebuffer* [$inst getName]] || [$inst isDoNotTouch]} {
-            continue
-        }
-        set input [$inst findITerm A]
-        set output [$inst findITerm X]
-        if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
-            continue
-        }
-        set net [$input getNet]
-        if {[$net getSigType] eq "CLOCK" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0
-            || [llength [[$output getNet] getBTerms]] > 0} {
-            continue
-        }
-        set xs {}
-        set ys {}
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] found x y
-            lappend xs $x
-            lappend ys $y
-        }
-        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$span < $reach} {
-            lappend unchained [$inst getName]
-        }
-    }
-    set buffers {}
-    foreach name $unchained {
-        set cell [get_cells -quiet [regsub -all {([][])} $name {\\\1}]]
-        if {[llength $cell] != 1} {
-            error "eco round $round_number: rebuffer cell $name not found"
-        }
-        lappend buffers $cell
-    }
-    if {[llength $buffers] > 0} {
-        remove_buffers {*}$buffers
-    }
-    set left [llength [lmap name $unchained {expr {[$block findInst $name] eq "NULL" ? [continue] : $name}}]]
-    puts "eco round $round_number: [llength $unchained] rebuffer cells on a single-load net taken out, $left of them left in"
-}
+source flow/eco_unchain.tcl
 
 # repeat long nets over the slew limit
 # Two nets that the tree's stage built carry 0.41 to 0.42 pF of wire from a
