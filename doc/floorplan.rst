@@ -356,7 +356,10 @@ each input pin a gate area, so the nets into the macros are checked too.
 
 Before detailed routing the empty sites are filled with decap cells and fill cells, so that the
 router keeps its wires clear of them. Nets that still break the antenna rules after detailed
-routing get diodes in place of fill and are routed again, for at most four rounds.
+routing get diodes in place of fill and are routed again, for at most four rounds. An SRAM input
+whose net is still over the ratio after them gets a buffer outside the halo beside its pin, and
+the rounds run once more, because diodes did not bring a net with a long met3 run into an SRAM
+pin under the ratio in run N2 (runs/rejected_run.rst).
 
 ``make final`` writes the routed database, DEF and netlists, extracts each corner with the kit's
 rules (maximum RC at the slow corner, minimum RC at the fast one) and reports timing on those

@@ -100,7 +100,7 @@ make signoff
 
 It rebuilds the base revision from a clean checkout to GDS (`make signoff-base`: about 5 hours on 8 threads in run R1, 2 hours 6 minutes to the routed database, 71, 59 and 38 minutes in the three ECO rounds, 2 minutes for the final stage and GDS, and 43 minutes for the own checks and `signoff run`), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. Once the base's GDS is written, the two halves run side by side (`make -k -j2 signoff-base signoff-eco`): the ECO revision is built on the base's final database while the base is checked and signed off (`make signoff-eco`: `make eco-layout eco-views`, the own checks and `signoff run`, about 2 hours in the release run: 71 minutes for the layout stage, its sizing round and GDS in R2E (pinned to 6 threads), 6 minutes for the views and 43 for the own checks and `signoff run` in R3E, at 8 threads), runs the same own checks on it with the loop held to zero slack (`make eco-own-checks`) and `signoff run signoff/corvo_jd_eco.toml` whole. A failure in one revision does not stop the other; `make signoff` fails if either fails. `make signoff SIGNOFF_FLAGS=--record` also writes both runs' figures to runs/signoff.csv. `make views` writes the base's hand-off views into build/flow/views.
 
-`make eco` is in the chain to the final database. It repairs the routed database on its own extraction at ss_100C_1v60 and ff_n40C_1v95: it clocks single registers earlier or later for useful skew (flow/eco_skew.tcl), repairs slew, setup and hold within a cell limit, routes every net globally and then in detail again, routes again on their own the nets that the route leaves with violations (flow/eco_clean.tcl, flow/eco_clear.tcl), and repairs antennas. Its result is extracted and compared with the routed database's, and is taken only if no figure is worse and no register clock pin is over the slew limit; otherwise the routed database goes on (runs/closure_eco.rst). `make eco2` and `make eco3` are two further rounds on the last round's own extraction (flow/eco_round.tcl), judged the same way, and the final stage reads 8_eco3.odb (runs/closure_round2.rst, runs/closure_round3.rst). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout, extraction and GDS are written by `make eco-layout` from the base's final database: eco/damp_eco.py changes and routes the netlist, and eco/damp_post.py sizes the new cells once more on the routed layout's own extraction and, with the cells that the limit leaves, base cells of the worst setup path (runs/eco_layout.rst, runs/release.rst).
+`make eco` is in the chain to the final database. It repairs the routed database on its own extraction at ss_100C_1v60 and ff_n40C_1v95: it takes out rebuffer cells that are the only load of a short net (flow/eco_unchain.tcl), clocks single registers earlier or later for useful skew (flow/eco_skew.tcl), repairs slew, setup and hold within a cell limit, routes every net globally and then in detail again, routes again on their own the nets that the route leaves with violations (flow/eco_clean.tcl, flow/eco_clear.tcl), and repairs antennas. Its result is extracted and compared with the routed database's, and is taken only if no figure is worse and no register clock pin is over the slew limit; otherwise the routed database goes on (runs/closure_eco.rst). `make eco2` and `make eco3` are two further rounds on the last round's own extraction (flow/eco_round.tcl), judged the same way, and the final stage reads 8_eco3.odb (runs/closure_round2.rst, runs/closure_round3.rst). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout, extraction and GDS are written by `make eco-layout` from the base's final database: eco/damp_eco.py changes and routes the netlist, and eco/damp_post.py sizes the new cells once more on the routed layout's own extraction and, with the cells that the limit leaves, base cells of the worst setup path (runs/eco_layout.rst, runs/release.rst).
 
 You need these tools:
 
