@@ -245,3 +245,24 @@ runs the rounds once more (flow/antenna_buffers.tcl). Run on the database that t
 kept, that left no antenna net: the buffer moved 11.8 um in legalization, and the detailed route
 of its two nets ended with no violation after two passes. The stage was then run again from the
 global route at commit 0105c6e, with 11 threads.
+
+The stage ran as before through its four antenna rounds (131, 5, 1 and 1 nets), then::
+
+   antenna buffers: u_sd.u_macro/csb0 on net35866 gets antenna_buffer_139222 at (1392.92, 381.67)
+   antenna buffers: 1 macro pins buffered
+   [INFO ANT-0002] Found 0 net violations.
+
+and wrote the routed database with no router violation. Extracted, it read at the start of the
+first repair round::
+
+   eco: before the repair, ss_100C_1v60 setup WNS -0.083
+   eco: before the repair, ss_100C_1v60 setup TNS -0.146
+   eco: before the repair, ff_n40C_1v95 hold WNS 0.035
+   eco: before the repair, slew violations 58
+   eco: before the repair, antenna nets 0
+
+against N1's -0.882 ns, -15.561 ns, +0.050 ns and 123 slew violations. That round stopped at once
+(``can't read "::env(ECO_UNCHAIN_UM)"``), because the make that ran it had read the Makefile
+before commit 4478766 exported the setting. N2's stages were then moved into the default build
+folder. Its repair rounds, final stage, views, own checks and sign-off, and the ECO revision's
+layout and sign-off on it, have not run.

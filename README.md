@@ -19,7 +19,7 @@ The session limit split that run over five sittings in one folder and three comm
 
 What stays open:
 
-- The layout of the mended RTL. Run N1 reached its routed database (setup -0.882 ns on its own extraction), but its first repair round was rejected at -2.759 ns after routing and its second round's detailed route did not settle at the southeast corner of `u_mf0`, where the canceller filled two SRAM channels. The floorplan now keeps global placement out of those channels, and run N2 lays the base out again from the floorplan (global route: setup -0.614 ns, overflow 62). Its repair rounds, final stage, views, own checks and sign-off, and the ECO revision's layout and sign-off on it, have not run (runs/rejected_run.rst).
+- The layout of the mended RTL. Run N1 reached its routed database (setup -0.882 ns on its own extraction), but its first repair round was rejected at -2.759 ns after routing and its second round's detailed route did not settle at the southeast corner of `u_mf0`, where the canceller filled two SRAM channels. The floorplan now keeps global placement out of those channels, and run N2 laid the base out again from the floorplan to its routed database (setup -0.083 ns and hold +0.035 ns on its own extraction, no router violation, no antenna net). Its repair rounds, final stage, views, own checks and sign-off, and the ECO revision's layout and sign-off on it, have not run (runs/rejected_run.rst).
 - No single uninterrupted `make signoff` has run from a clean checkout; it would take about 6 hours 45 minutes on 8 threads.
 - The earlier sign-offs W10 (base, on E22's database) and DF20 (ECO, on E22's) are on a base that make does not rebuild. The clean rebuild's second repair round renames 48 antenna diodes after it records the block's cells, so it counts them as changed, legalizes them and routes their nets again, where E20 renamed them outside the round (runs/release.rst, section "The base rebuild against the chain"). The release's figures are R1's and R3's.
 - The strong SRAM pin drivers sit about 18 um from their pins, not within 10 um (design review R8, missed and kept).
