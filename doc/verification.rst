@@ -112,7 +112,7 @@ The runs below are listed in the bench section of the sign-off configuration. Ea
      - antenna stream rules, ANT_DISCARD, ANT_ERROR
    * - ``+test=registers``
      - Reset values, reserved bits, byte strobes, writes to read-only registers, DECERR above
-       0x028, rejected blocks sent by the testbench itself, EVENTS clear on write and
+       0x02B, rejected blocks sent by the testbench itself, EVENTS clear on write and
        ``cfg_irq``, CLEAR_COUNTS, a read and a write of one register in one cycle, address
        before data and data before address, responses held back by ``cfg_bready`` and
        ``cfg_rready``, and ``test_mode`` with both resets inactive.
@@ -127,7 +127,8 @@ The runs below are listed in the bench section of the sign-off configuration. Ea
    * - ``+test=cfg_reset``
      - ``cfg_rst_n`` alone twice during the partial case, once with a CMD write without strobes
        in flight and once with CLEAR_COUNTS in flight. The slots go on cycle by cycle, no command
-       is created or replayed, and the AXI4-Lite slave accepts at the third edge after release.
+       is created or replayed, and the AXI4-Lite slave accepts a read at the third edge after
+       release and a write at the fourth.
      - R5, cfg reset rules
    * - ``+test=both_reset +seed=3``
      - Both resets at a random point of the partial case, then a fresh slot. Then the core reset
