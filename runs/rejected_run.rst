@@ -264,5 +264,38 @@ first repair round::
 against N1's -0.882 ns, -15.561 ns, +0.050 ns and 123 slew violations. That round stopped at once
 (``can't read "::env(ECO_UNCHAIN_UM)"``), because the make that ran it had read the Makefile
 before commit 4478766 exported the setting. N2's stages were then moved into the default build
-folder. Its repair rounds, final stage, views, own checks and sign-off, and the ECO revision's
-layout and sign-off on it, have not run.
+folder.
+
+The repair rounds and the final stage ran as ``make final NUM_THREADS=12`` at commit 41fc981,
+whose stamps differ from 4478766's in no input, from the routed database. Each round was judged
+on its own extraction against the one before it (ss_100C_1v60 setup, ff_n40C_1v95 hold, in ns):
+
+=======================  =========  =========  =========  =========
+figure                   routed     round 1    round 2    round 3
+=======================  =========  =========  =========  =========
+setup WNS / TNS at ss    -0.083 /   +0.099 /   +0.106 /   +0.108 /
+                         -0.146     0.000      0.000      0.000
+hold at ss               +0.238     +0.221     +0.224     +0.224
+hold at ff               +0.035     +0.041     +0.046     +0.046
+slew violations          58         51         0          0
+antenna nets             0          0          0          0
+cells changed            n/a        183        89         31
+verdict                  n/a        accepted   accepted   accepted
+time (min)               n/a        69         30         31
+=======================  =========  =========  =========  =========
+
+Round 1 took 29 single-load rebuffer cells out (flow/eco_unchain.tcl), clocked 10 registers
+earlier and 55 later in six skew passes (setup -0.150 ns after the first, -0.013 ns after the
+third, +0.002 ns after the fifth), left the resizer no setup violation, and added 8 cells for
+hold. It routed 347 nets again globally and every net again in detail, which ended with no
+violation and one net over the antenna ratio; the antenna rounds of flow/eco_clean.tcl cleared
+it. Rounds 2 and
+3 repeated the clock net ``clknet_solver_0`` (0.707 ns and 0.704 ns of slew before) and
+repaired the 51 slew violations. No register clock pin was over the round's limit of 0.217 ns
+at ss after any round (worst 0.194 ns after round 3).
+
+The final stage read round 3's database unchanged: setup +0.108 ns at ss (from
+``u_canc.digits_q[36]_reg`` to ``u_canc.upper_im_q[43]_reg``), hold +0.224 ns at ss and
++0.046 ns at ff. ``make loop-reserve`` on round 1's database read +2.894 ns from and into the
+decision registers, band update +3.138 ns, window +7.505 ns and previous-symbol operand
++6.117 ns.
