@@ -54,7 +54,7 @@ define extract
 endef
 
 .PHONY: all synth floorplan pdn place place-gp flow-ci check-floorplan check-floorplan-bad picture picture-final clean
-.PHONY: cts route eco eco2 eco3 final views signoff FORCE
+.PHONY: cts route eco eco2 eco3 ports final views signoff FORCE
 
 all: place
 
@@ -246,10 +246,10 @@ ECO3 := ECO_STAGE=8_eco3 ECO_INPUT=8_eco2 ECO_ROUND=3 ECO_ROUND_SETUP_MARGIN_NS=
 	ECO_ROUND_SKEW=$(ECO_ROUND3_SKEW) ECO_SKEW_PREFIX=eco3_skew ECO_SKEW_SLACK_NS=$(ECO_ROUND3_SKEW_SLACK_NS) \
 	ECO_CLEAN_GUIDES=$(ECO_ROUND3_CLEAN_GUIDES)
 
-# $(call eco_round,stage,input,settings): the recipe of one round
+# $(call eco_round,stage,input,settings[,script]): the recipe of one round
 define eco_round
 $(call extract,$(2),$(1)_extract)
-$(3) $(OPENROAD) -threads $(NUM_THREADS) -exit flow/eco_round.tcl 2>&1 | tee $(B)/logs/$(1).log
+$(3) $(OPENROAD) -threads $(NUM_THREADS) -exit $(if $(4),$(4),flow/eco_round.tcl) 2>&1 | tee $(B)/logs/$(1).log
 $(3) $(OPENROAD) -threads $(NUM_THREADS) -exit flow/eco_clean.tcl 2>&1 | tee $(B)/logs/$(1)_clean.log
 $(3) $(OPENROAD) -threads $(NUM_THREADS) -exit flow/eco_clear.tcl 2>&1 | tee $(B)/logs/$(1)_clear.log
 $(call extract,$(1)_routed,$(1)_extract_routed)
@@ -278,9 +278,20 @@ $(B)/8_eco3.odb: $(B)/stamps/eco3.hash
 
 eco3: $(B)/8_eco3.odb
 
+# port registers back to their clock's mean arrival, judged as a round
+PORTS := ECO_STAGE=8_ports ECO_INPUT=8_eco3 ECO_PORTS_SKEW_NS=$(ECO_PORTS_SKEW_NS) ECO_PORTS_REACH_UM=$(ECO_PORTS_REACH_UM) \
+	ECO_PORTS_HOLD_MARGIN_NS=$(ECO_PORTS_HOLD_MARGIN_NS) ECO_CLEAN_GUIDES=keep
+$(B)/stamps/ports.hash: $(B)/8_eco3.odb FORCE
+	$(call stamp,$(B)/8_eco3.odb flow/eco_ports.tcl $(ROUND_SCRIPTS),$(ROUND_SETTINGS) $(PORTS))
+
+$(B)/8_ports.odb: $(B)/stamps/ports.hash
+	$(call eco_round,8_ports,8_eco3,$(PORTS),flow/eco_ports.tcl)
+
+ports: $(B)/8_ports.odb
+
 # final database, netlists, parasitics and GDS
-$(B)/stamps/final.hash: $(B)/8_eco3.odb FORCE
-	$(call stamp,$(B)/8_eco3.odb flow/final.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(VIEW_EXTRACTION_RULES) $(KLAYOUT_TECH) $(CELL_GDS) $(SRAM_GDS),$(CORNERS) $(VIEW_CORNERS))
+$(B)/stamps/final.hash: $(B)/8_ports.odb FORCE
+	$(call stamp,$(B)/8_ports.odb flow/final.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl $(FUNC_SDC) constraints/corvo_jd_common.sdc $(VIEW_EXTRACTION_RULES) $(KLAYOUT_TECH) $(CELL_GDS) $(SRAM_GDS),$(CORNERS) $(VIEW_CORNERS))
 
 $(B)/9_final.gds: $(B)/stamps/final.hash
 	$(OPENROAD) -threads $(NUM_THREADS) -exit flow/final.tcl 2>&1 | tee $(B)/logs/9_final.log

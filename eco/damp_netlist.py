@@ -575,15 +575,37 @@ def apply(database, block, logic_dir):
     change.say("canceller row operands moved to the damped operands")
 
     # load enable of the header registers
-    selects = set()
+    # Synthesis can merge a bit's select into gates of its own (N2's
+    # hdr_groups[1] takes an o21ai_0 and a nand2 that both read it), so such a
+    # bit must read the multiplexers' select within two gates of its D pin.
+    selects = {}
+    merged = []
     for name in ("u_loader.hdr_groups[0]_reg", "u_loader.hdr_slot_id[0]_reg", "u_loader.hdr_groups[1]_reg"):
         source = driver(root(pin_net(find_inst(block, name), "D")))
-        if source is None or not source.getInst().getMaster().getName().startswith("sky130_fd_sc_hd__mux2"):
-            raise EcoError(f"{name} is not loaded through a multiplexer")
-        selects.add(root(pin_net(source.getInst(), "S")).getId())
-        header_accepted = root(pin_net(source.getInst(), "S"))
+        if source is None:
+            raise EcoError(f"{name} has no driver at its D pin")
+        if source.getInst().getMaster().getName().startswith("sky130_fd_sc_hd__mux2"):
+            select = root(pin_net(source.getInst(), "S"))
+            selects[select.getId()] = select
+        else:
+            merged.append((name, source.getInst()))
     if len(selects) != 1:
-        raise EcoError(f"the header registers have {len(selects)} load enables")
+        raise EcoError(f"the header registers have {len(selects)} load enables through a multiplexer")
+    header_accepted = next(iter(selects.values()))
+    for name, gate in merged:
+        reached = set()
+        for iterm in gate.getITerms():
+            if not iterm.isInputSignal() or iterm.getNet() is None:
+                continue
+            net = root(iterm.getNet())
+            reached.add(net.getId())
+            source = driver(net)
+            if source is not None:
+                reached.update(root(inner.getNet()).getId() for inner in source.getInst().getITerms()
+                               if inner.isInputSignal() and inner.getNet() is not None)
+        if header_accepted.getId() not in reached:
+            raise EcoError(f"{name} is loaded neither through a multiplexer nor from the header load enable")
+        change.say(f"{name} reads the header load enable through {gate.getMaster().getName()} {gate.getName()}")
 
     # canceller: damp_pass_q
     # second_q lies with the canceller's control, far from the damped parts,

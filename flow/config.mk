@@ -157,6 +157,18 @@ ECO_ROUND3_SKEW = 1
 ECO_ROUND3_SKEW_SLACK_NS = 0.15
 ECO_ROUND3_CLEAN_GUIDES = keep
 
+# Port registers after the rounds
+# Sign-off's clocks check holds each register on a port path within 0.5 ns of
+# its clock's mean arrival at every corner. In run N2 rounds 2 and 3 repeated
+# the trunk of the solver's first branch, where the first flops of scan
+# chains 10 and 11 sit, which put them 0.773 ns late at ss. A register over
+# ECO_PORTS_SKEW_NS joins the clock net of its own branch whose nearest pin
+# within the reach arrives nearest the mean, keeping the skew step's slew and
+# slack bounds, and hold is repaired to the rounds' margin.
+ECO_PORTS_SKEW_NS = 0.45
+ECO_PORTS_REACH_UM = 60
+ECO_PORTS_HOLD_MARGIN_NS = 0.02
+
 # Final views
 EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 KLAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt

@@ -2,7 +2,7 @@
 
 set build $::env(BUILD_DIR)
 set_thread_count $::env(NUM_THREADS)
-read_db $build/8_eco3.odb
+read_db $build/8_ports.odb
 
 # write the layout before any extraction, which drops the router's patches
 write_db $build/9_final.odb
