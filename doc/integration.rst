@@ -2,24 +2,38 @@ Corvo-JD integration
 ====================
 
 Corvo-JD is hardened once, as a block with an L-shaped outline, and the uplink baseband chip
-places three copies of it, one per carrier. It comes in two revisions with the same outline, pins
-and port budgets: the base revision, and the damped-feedback ECO revision described at the end
-of this guide.
+places three copies of it, one per carrier. It comes in two revisions with the same outline, ports
+and port budgets: the base revision, and the damped-feedback ECO revision described at the end of
+this guide.
 
-Release 1.0 (README) signs both revisions off from one ``make signoff`` on a clean checkout, run
-over five sittings in one folder and finished as run R3 at commit f1b4ac6
-(``runs/release.rst``). The base revision's final database is that of
-R1, the clean rebuild at commit 049f0d1 in the same checkout, and its whole sign-off ended in
-``SIGNOFF PASS``: setup +0.005 ns at ss_100C_1v60, hold +0.035 ns at ff_n40C_1v95 and +0.205 ns
-at ss, no pin over the slew or capacitance limits, no antenna net, and the kit's DRC and LVS
-clean with the SRAMs as black boxes. The ECO revision's final database is R2E's, built on R1's by
-the ECO script, and its whole sign-off (R3E) ended in ``SIGNOFF PASS`` too: setup +0.043 ns at
-ss_100C_1v60, hold +0.032 ns at ff_n40C_1v95, no pin over the slew or capacitance limits, 297
-cells changed against the limit of 300, and the frozen check of ports, pins, outline and clock
-tree passing. Take the views of that run: the base's from ``make views`` on R1's database, the
-ECO revision's from R3E. Figures in this guide name the run that gave them; those of runs before
-R1 (V2, E17) come from earlier databases of the same floorplan and are kept where they
-were not read again.
+The base revision's final database is that of run N2. Its three repair rounds ran at commit 41fc981,
+and its port-register stage (``make ports``) and final stage at commit 8b450aa. Its whole sign-off,
+run N4 (``make signoff-base SIGNOFF_FLAGS=--record NUM_THREADS=8`` at commit 8b450aa on that
+database), ended in ``SIGNOFF PASS`` with 29 checks passed and five not applicable to the block.
+N2's stages ran in one build folder over several makes, and the ECO revision is not rebuilt on it,
+so the design is not signed off until one ``make signoff`` from a clean checkout passes for both
+revisions (README, section Status). N4 read setup +0.108 ns at ss_100C_1v60, hold
++0.024 ns at ff_n40C_1v95 and +0.224 ns at ss, no pin over the slew, capacitance or fanout limits,
+and no antenna net. The kit's DRC and LVS were clean with the SRAMs as black boxes, and the DRC did
+not check density. The base revision's own checks (scan shift, four-state reset, clock report,
+floorplan and utilization, SRAM read registers and loop reserve) passed in the same run. The timing,
+power and IR figures rest in part on the SRAMs' typical views, so they are estimates (section
+Estimates).
+
+The ECO revision has not been rebuilt on N2's database. A trial of its layout stage there (run N5,
+on N2's database from before the port-register stage) stopped after legalization with 303 cells
+changed against the limit of 300. The ECO revision's figures in this guide are therefore those of
+release 1.0 (README): R2E's final database, built by the ECO script on R1's, the base of release
+1.0, and its whole sign-off R3E at commit f1b4ac6, which ended in ``SIGNOFF PASS`` with setup
++0.043 ns at ss_100C_1v60, hold +0.032 ns at ff_n40C_1v95, no pin over the slew or capacitance
+limits, 297 cells changed against the limit of 300, and the frozen check of ports, pins, outline
+and clock tree passing against R1 (``runs/release.rst``). Release 1.0's RTL predates the mend of
+commit 2ce0645 to the effective channels of a rejected parameter block
+(``runs/rejected_run.rst``, section Cause), so the ECO views of release 1.0 carry that fault.
+Take the base revision (N2 and N4) until the ECO revision is rebuilt on it.
+
+The base's views are those of ``make views`` at commit 8b450aa on N2's database (N4), and the ECO
+revision's those of R3E. Figures in this guide name the run that gave them.
 
 Figures given without a run are targets of the specification, and what is seen at the ports and
 registers is specified in :doc:`interface`.
@@ -31,22 +45,26 @@ The three copies are identical and use the same views. Each copy needs its own c
 connections, streams and register bus. The source of its parameter stream must sit beside its
 notch, in which the channel-estimation processor's memories are placed. No port connects one copy
 to another, so the copies can take their clocks from one source, as long as the limits below hold
-at the pins of each copy. Because the two revisions have the same abstract, each copy can take
-either one without a change to your floorplan.
+at the pins of each copy. In release 1.0 the two revisions had the same abstract, so each copy could
+take either one without a change to your floorplan. The base revision of N4 and the ECO revision
+of release 1.0 have the same outline, notch and pin sides, but their pin positions have not been
+compared (section Outline and pins).
 
 Outline and pins
 ----------------
 
-The outline is a rectangle of 3,395.72 um by 2,545.92 um (``die_area_um2`` 8.6452e+06 um2 in R3)
-with a notch of 1,127.92 um by 1,014.56 um at the northeast corner, from (2,267.80, 1,531.36) to
-the corner. The notch's figures are those of the abstract that run V2 wrote from E17's final
-database; the abstracts of the release, R1's and R3E's, give the same size and are equal byte
-for byte, and R3E's frozen check found no change of outline, pins or pin order against R1. The block has no cell, wire or pin in the notch, and its abstract obstructs only the L, on
-every layer up to met5, so your signals must be routed round the block or through the notch.
+The outline is a rectangle of 3,395.72 um by 2,545.92 um (``die_area_um2`` 8.6452e+06 um2 in N4)
+with a notch of 1,127.92 um by 1,014.56 um at the northeast corner, from (2,267.80, 1,531.36) to the
+corner. The notch's figures are those of the abstract that ``make views`` wrote from N2's final
+database (N4). No ECO abstract has been written on N2's base, and N4's abstract has not been
+compared with those of release 1.0, which were written by the same pin script. In release 1.0 the
+abstracts of both revisions, R1's and R3E's, gave the same size and were equal byte for byte, and
+R3E's frozen check found no change of outline, pins or pin order against R1. The block has no cell,
+wire or pin in the notch, and its abstract obstructs only the L, on every layer up to met5, so your
+signals must be routed round the block or through the notch.
 
-The sides below hold for the block placed in R0, as read from V2's abstract; the floorplan
-check of every run holds the pins to these sides. The abstract gives
-each pin's position.
+The sides below hold for the block placed in R0, as read from N4's abstract. The floorplan check of
+every run holds the pins to these sides. The abstract gives each pin's position.
 
 ======================================================  ===============================  =============
 Ports                                                   Side                             Layer
@@ -79,43 +97,49 @@ between them, so you must deliver the divided clock itself to ``cfg_clk`` (not a
 In shift mode both ports run at 25 MHz in phase, so the divider must be bypassed while
 ``test_mode`` is 1.
 
-The block contains its own clock tree. The mean arrivals at the registers behind the ports are
-these (estimates), from sign-off's clocks check of the release run, R3 on R1's database for the
-base and R3E for the ECO revision. ``make clock-report`` reads the mean over all registers, with
-parasitics estimated from placement: 3.268 ns at ss and 1.334 ns at ff for ``core_clk`` in both
-revisions, and 3.219 ns and 1.178 ns (base) or 3.220 ns and 1.178 ns (ECO) for ``cfg_clk``.
+The block contains its own clock tree. The mean arrivals at its registers are these (estimates),
+from sign-off's clocks check, N4 on N2's database for the base and R3E for the ECO revision.
+``make clock-report`` reads the mean over all registers, with parasitics estimated from
+placement: 3.224 ns at ss and 1.316 ns at ff for ``core_clk`` and 3.216 ns and 1.177 ns for
+``cfg_clk`` in the base revision (N4), and 3.268 ns and 1.334 ns for ``core_clk`` and 3.220 ns
+and 1.178 ns for ``cfg_clk`` in the ECO revision (R3E).
 
-=============  ===================  ============  ============  ============
-Clock          Revision (run)       ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
-=============  ===================  ============  ============  ============
-``core_clk``   base (R3)            3.221 ns      1.789 ns      1.180 ns
-``cfg_clk``    base (R3)            3.137 ns      1.700 ns      1.126 ns
-``core_clk``   ECO (R3E)            3.223 ns      1.790 ns      1.181 ns
-``cfg_clk``    ECO (R3E)            3.137 ns      1.700 ns      1.126 ns
-=============  ===================  ============  ============  ============
+=============  ========================  ============  ============  ============
+Clock          Revision (run)            ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+=============  ========================  ============  ============  ============
+``core_clk``   base (N4)                 3.117 ns      1.724 ns      1.138 ns
+``cfg_clk``    base (N4)                 3.144 ns      1.703 ns      1.128 ns
+``core_clk``   ECO (R3E, release 1.0)    3.223 ns      1.790 ns      1.181 ns
+``cfg_clk``    ECO (R3E, release 1.0)    3.137 ns      1.700 ns      1.126 ns
+=============  ========================  ============  ============  ============
 
 The repair rounds clock single registers earlier or later for useful skew, so the ``core_clk``
-registers spread from 2.807 ns to 4.244 ns at ss in R1 (``make clock-report``). The registers
-behind the ports lie within 0.354 ns of their mean at ss for ``core_clk`` and 0.008 ns for
-``cfg_clk`` in R3 (0.346 ns and 0.008 ns in R3E). The ECO revision keeps the base's tree and
-adds three sinks to it.
+registers spread from 2.909 ns to 3.951 ns at ss in N4 (``make clock-report``). After the rounds,
+the port-register stage moved the first flops of scan chains 10 and 11, which ``scan_in[10]`` and
+``scan_in[11]`` make port registers, onto an earlier clock net of their own branch. In N4 the
+``core_clk`` registers behind the ports lie within 0.394 ns of the mean at ss, 0.208 ns at tt and
+0.127 ns at ff (``u_pack.sym_tdata[62]_reg``, early), and the ``cfg_clk`` ones within 0.018 ns at
+ss. In R3E the figures at ss were 0.346 ns and 0.008 ns. Sign-off's clocks check allows 0.5 ns for
+``core_clk`` and 0.8 ns for ``cfg_clk`` in function mode, and none of the 394 ``core_clk`` and 33
+``cfg_clk`` port registers of N4 lies beyond it. The ECO revision keeps the tree of its base (R1's
+in release 1.0) and adds three sinks to it.
 
-The view check of the release views read the slack of the paths between the two clocks, with
+The view check of each revision's views read the slack of the paths between the two clocks, with
 both arriving together at the block's pins (estimates, with the same hold slack in shift mode):
 
-===========================  ========  ===========  ==========  ==========  ==========
-Paths, function mode         Run       Setup at ss  Hold at ss  Hold at tt  Hold at ff
-===========================  ========  ===========  ==========  ==========  ==========
-``core_clk`` to ``cfg_clk``  R1, base  8.759 ns     0.705 ns    0.349 ns    0.182 ns
-``cfg_clk`` to ``core_clk``  R1, base  8.750 ns     1.143 ns    0.488 ns    0.288 ns
-``core_clk`` to ``cfg_clk``  R3E, ECO  8.754 ns     0.707 ns    0.350 ns    0.183 ns
-``cfg_clk`` to ``core_clk``  R3E, ECO  8.690 ns     1.142 ns    0.488 ns    0.288 ns
-===========================  ========  ===========  ==========  ==========  ==========
+===========================  ========================  ===========  ==========  ==========  ==========
+Paths, function mode         Revision (run)            Setup at ss  Hold at ss  Hold at tt  Hold at ff
+===========================  ========================  ===========  ==========  ==========  ==========
+``core_clk`` to ``cfg_clk``  base (N4)                 9.280 ns     0.463 ns    0.224 ns    0.106 ns
+``cfg_clk`` to ``core_clk``  base (N4)                 8.743 ns     1.196 ns    0.525 ns    0.309 ns
+``core_clk`` to ``cfg_clk``  ECO (R3E, release 1.0)    8.754 ns     0.707 ns    0.350 ns    0.183 ns
+``cfg_clk`` to ``core_clk``  ECO (R3E, release 1.0)    8.690 ns     1.142 ns    0.488 ns    0.288 ns
+===========================  ========================  ===========  ==========  ==========  ==========
 
 A skew between the two pins moves these figures one for one, so ``cfg_clk`` can reach its pin at
-most 0.288 ns before and 0.182 ns after ``core_clk`` in the base revision and 0.183 ns after in
-the ECO revision (ff_n40C_1v95 binds). Because these margins are estimates, deliver both
-clocks with the least skew that your tree can give.
+most 0.309 ns before and 0.106 ns after ``core_clk`` in the base revision (N4), and 0.288 ns before
+and 0.183 ns after in the ECO revision (R3E). ff_n40C_1v95 binds. Because these margins are
+estimates, deliver both clocks with the least skew that your tree can give.
 
 Resets
 ------
@@ -162,31 +186,31 @@ and ``core_rst_n`` to ``core_clk``. The resets are also held to one period from 
 synchronizer, with no hold check.
 
 The external delays count from the clock arrival at one register of the block whose arrival lies
-nearest the mean at all three corners (``-reference_pin`` in the SDC), picked from each
-revision's own database. In the base revision's views (R1) these are
-``u_canc.g_row[3].operand_upper_q[1]_reg/CLK`` for ``core_clk`` and ``u_axil.rresp[0]_reg/CLK``
-for ``cfg_clk``, in the ECO revision's (R3E) ``u_solver.row_carry_im_q[76]_reg/CLK`` and
-``u_csr.events[1]_reg/CLK``. Your registers that talk to the ports must therefore be clocked
-with about the block's insertion delay given above. A register of yours that is clocked earlier
-uses up hold margin at the port, and one clocked later uses up setup margin.
+nearest the mean at all three corners (``-reference_pin`` in the SDC), picked from each revision's
+own database. In the base revision's views (N4) these are ``u_canc.lower_re_q[118]_reg/CLK`` for
+``core_clk`` and ``u_cfg_rst.local_chain[0]_reg/CLK`` for ``cfg_clk``, in the ECO revision's (R3E,
+release 1.0) ``u_solver.row_carry_im_q[76]_reg/CLK`` and ``u_csr.events[1]_reg/CLK``. Your registers
+that talk to the ports must therefore be clocked with about the block's insertion delay given above.
+A register of yours that is clocked earlier uses up hold margin at the port, and one clocked later
+uses up setup margin.
 
 The block is timed with a sky130_fd_sc_hd__buf_2 driving each input and a load of 10 fF on each
 output. A weaker driver or a larger load on your side changes the port timing, which the Liberty
-views give as tables. For two ports, the table below reads the release views, R1's for the base
-and R3E's for the ECO revision, with the
-block's clock port as reference (estimates, in ns): the clock to output interpolated linearly to
-10 fF between the table points at 5.51 fF and 18.30 fF, and the scalar setup and hold.
+views give as tables. For two ports, the table below reads the views of N4 for the base and those of
+R3E for the ECO revision, with the block's clock port as reference (estimates, in ns): the clock to
+output interpolated linearly to 10 fF between the table points at 5.51 fF and 18.30 fF, and the
+scalar setup and hold.
 
-=================================  =====  ===============  ===============  ===============
-Port and arc, rise / fall          Run    ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
-=================================  =====  ===============  ===============  ===============
-``sym_tvalid`` clock to output     R1     4.604 / 4.683    2.497 / 2.495    1.631 / 1.628
-``sym_tvalid`` clock to output     R3E    4.616 / 4.695    2.503 / 2.501    1.634 / 1.631
-``prm_tvalid`` setup               R1     2.806 / 2.701    1.275 / 1.156    0.736 / 0.725
-``prm_tvalid`` setup               R3E    2.805 / 2.700    1.274 / 1.155    0.725 / 0.725
-``prm_tvalid`` hold                R1     1.924 / 1.904    1.135 / 1.104    0.779 / 0.736
-``prm_tvalid`` hold                R3E    1.928 / 1.906    1.141 / 1.106    0.782 / 0.737
-=================================  =====  ===============  ===============  ===============
+=================================  ==================  ===============  ===============  ===============
+Port and arc, rise / fall          Run                 ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
+=================================  ==================  ===============  ===============  ===============
+``sym_tvalid`` clock to output     N4                  3.999 / 4.010    2.174 / 2.143    1.426 / 1.408
+``sym_tvalid`` clock to output     R3E, release 1.0    4.616 / 4.695    2.503 / 2.501    1.634 / 1.631
+``prm_tvalid`` setup               N4                  3.389 / 3.107    1.816 / 1.595    1.148 / 0.960
+``prm_tvalid`` setup               R3E, release 1.0    2.805 / 2.700    1.274 / 1.155    0.725 / 0.725
+``prm_tvalid`` hold                N4                  1.802 / 1.848    1.019 / 1.054    0.736 / 0.715
+``prm_tvalid`` hold                R3E, release 1.0    1.928 / 1.906    1.141 / 1.106    0.782 / 0.737
+=================================  ==================  ===============  ===============  ===============
 
 Each Liberty view is written in a session that has only its own corner loaded, so the fast view
 carries the fast clock to output. Time hold at the top with the ff_n40C_1v95 view and setup with
@@ -207,26 +231,27 @@ grid to the block's met5 straps, which are the power pins of the abstract.
 The power is that of the testbench's sustained workload at tt_025C_1v80. The static drop is the
 block's own, fed over the whole length of its met5 pins.
 
-======================================  =========================  ==========================
-Figure                                  Base revision (R3)         ECO revision (R3E)
-======================================  =========================  ==========================
-power of one copy                       164.3 mW                   164.4 mW
-of which in the SRAM macros             108.20 mW                  108.20 mW
-three copies                            492.9 mW                   493.2 mW
-static drop on ``VPWR``                 0.084% (1.51 mV)           0.084% (1.51 mV)
-static drop on ``VGND``                 0.167% (3.01 mV)           0.168% (3.02 mV)
-share of the 2.5% limit (``VGND``)      6.7%                       6.7%
-======================================  =========================  ==========================
+======================================  ==================  ===================================
+Figure                                  Base revision (N4)  ECO revision (R3E, release 1.0)
+======================================  ==================  ===================================
+power of one copy                       163.9 mW            164.4 mW
+of which in the SRAM macros             108.20 mW           108.20 mW
+three copies                            491.8 mW            493.2 mW
+static drop on ``VPWR``                 0.116% (2.08 mV)    0.084% (1.51 mV)
+static drop on ``VGND``                 0.130% (2.33 mV)    0.168% (3.02 mV)
+share of the 2.5% limit (``VGND``)      5.2%                6.7%
+======================================  ==================  ===================================
 
-Every figure in the table is an estimate. R3 and R3E are the whole sign-off runs of the release
-(``runs/release.rst``), on R1's final database and on the ECO revision's built on it.
+Every figure in the table is an estimate. N4 is the whole sign-off run of N2's final database,
+and R3E that of release 1.0's ECO revision, built on R1's (``runs/release.rst``).
 
 The specification allows 2.5% of the supply as static IR drop on each rail, and the drop in your
-grid up to the block's pins adds to the block's own. Each revision takes about 6.7% of the limit, so
-your grid may drop at most 2.33% of the supply (42.0 mV at 1.80 V) between the chip's supply and
-the block's met5 pins. If your grid feeds the met5 straps only at the block's west and east
-edges, the block's own drop rises to about 9 mV (0.5%) by the hand estimate in
-:doc:`floorplan`, section Power grid, and your share falls to about 2.0%.
+grid up to the block's pins adds to the block's own. The base revision takes 5.2% of the limit (N4)
+and the ECO revision 6.7% (R3E), so your grid may drop at most 2.37% of the supply (42.7 mV at 1.80
+V) with the base revision and 2.33% (42.0 mV) with the ECO revision, between the chip's supply and
+the block's met5 pins. If your grid feeds the met5 straps only at the block's west and east edges,
+the block's own drop rises to about 9 mV (0.5%) by the hand estimate in :doc:`floorplan`, section
+Power grid, and your share falls to about 2.0%.
 
 Scan
 ----
@@ -234,10 +259,11 @@ Scan
 The block contains 16 scan chains, each on one clock. ``scan_in[i]`` feeds chain i and
 ``scan_out[i]`` ends it. To shift, set ``scan_en`` and ``test_mode`` to 1, hold both resets
 inactive and run both clocks at 25 MHz in phase. ``scan_en`` is also the test enable of the five
-clock gates. In the base revision chains 0 to 14 hold 459 or 460 flops on ``core_clk`` and
-chain 15 the 41 flops of ``cfg_clk`` (``build/flow/reports/scan_chains.json``), and the ECO revision adds one
-flop to chains 8, 11 and 15 (R3E: 461, 461 and 42 flops). ``make scan-shift`` passed on both
-revisions' databases among the own checks of the release run (R3 and R3E).
+clock gates. In the base revision chains 0 to 14 hold 460 flops each on ``core_clk`` and
+chain 15 the 41 flops of ``cfg_clk`` (N2, ``build/flow/reports/scan_chains.json``). The ECO
+revision of release 1.0 adds one flop to chains 8, 11 and 15 of R1's chains (R3E: 461, 461 and
+42 flops). ``make scan-shift`` passed on N2's database among the own checks of N4, shifting
+through every chain and every flop, and on the ECO revision's among those of R3E.
 
 In the RTL ``scan_out`` is tied low, because the chains are stitched in the layout. Use the
 netlist view of the revision for a scan simulation.
@@ -271,22 +297,25 @@ obstructions. Do not use it.
 ============  ==================================  =========================  =============================
 Revision      Make target                         Folder                     Last written
 ============  ==================================  =========================  =============================
-base          ``make views``                      ``build/flow/views/``      R1, on R1's final database
+base          ``make views``                      ``build/flow/views/``      N4, on N2's final database
 ECO           ``make eco-layout eco-views``       ``build/eco/flow/views/``  R3E, on R2E's final database
+                                                                             (release 1.0)
 ============  ==================================  =========================  =============================
 
 The SDC files are plain SDC. Every value is written out, and they source no file and use no Tcl
 variable or procedure. They name the block's ports, the two reference registers and the SRAM
 library cells of the derates. Both targets end with ``make view-check``, which reads each SDC
 alone in OpenSTA with the kit's cell views, the netlist and each corner's SPEF, and stops on any
-warning other than the black boxes of fill and tap cells. In the release run, ``make views`` on
-R1's final database (commit 049f0d1) checked setup 0.005 ns and hold 0.208 ns in function mode at
-ss_100C_1v60, 3.903 ns and 0.092 ns at tt_025C_1v80, 4.999 ns and 0.036 ns at ff_n40C_1v95, and
-17.857 ns of setup in shift mode at ss. The ECO views of R3E (commit f1b4ac6) checked setup
+warning other than the black boxes of fill and tap cells. In N4, ``make views`` on
+N2's final database (commit 8b450aa) checked setup 0.108 ns and hold 0.224 ns in function mode at
+ss_100C_1v60, 3.695 ns and 0.092 ns at tt_025C_1v80, 4.949 ns and 0.024 ns at ff_n40C_1v95, and
+17.415 ns of setup in shift mode at ss. The ECO views of R3E (commit f1b4ac6) checked setup
 0.043 ns and hold 0.195 ns in function mode at ss_100C_1v60, 3.902 ns and 0.088 ns at
 tt_025C_1v80, 5.000 ns and 0.032 ns at ff_n40C_1v95, and 17.857 ns of setup in shift mode at
-ss. The sign-off runs R3 and R3E gave setup +0.005 ns and +0.043 ns at ss and hold +0.035 ns and
-+0.032 ns at ff.
+ss. The sign-off runs N4 and R3E gave setup +0.108 ns and +0.043 ns at ss and hold +0.024 ns and
++0.032 ns at ff. The base revision's worst hold path at ff runs from
+``u_solver.g_band[1].term_q[101]_reg`` to the scan input of ``term_q[4]_reg``, since the
+port-register stage clocks the first of the two registers earlier.
 
 ECO revision
 ------------
@@ -306,16 +335,27 @@ Register bit               Base revision              ECO revision
 With ``DAMP`` at 0, its reset value, the specification gives the ECO revision the decisions of the
 base revision.
 
-The ECO is a script on the base revision's final database. To take it, build the base revision
-to its final database in ``build/flow`` and run ``make eco-layout eco-views``, which writes the
-views of the table above into ``build/eco/flow/views/`` (``make signoff`` does both halves).
-The release built it on R1's final database (R2E) and its sign-off, R3E, ended in
-``SIGNOFF PASS``. Nothing changes at the pins: R3E's frozen check found no change of ports, pins,
-pin order, outline or clock tree against R1 beyond the three new clock sinks, and sign-off
-counted 297 changed cells against the limit of 300: 283 added, 8 resized and 6 moved. One of the
-resized cells is a buffer of the base (``place32732``, buf_4 to buf_6 in place), which the
-sizing round took to meet setup on a canceller path of the base that the change had slowed. The port budgets, drivers and loads are those of the base revision. Its Liberty,
-SPEF, netlist and GDS are its own, so replace the whole set of views when you change revision.
+The ECO is a script on the base revision's final database. To take it, build the base revision to
+its final database in ``build/flow`` and run ``make eco-layout eco-views``, which writes the views
+of the table above into ``build/eco/flow/views/`` (``make signoff`` does both halves). Release 1.0
+built it on R1's final database (R2E) and its sign-off, R3E, ended in ``SIGNOFF PASS``. The ECO
+revision has not been rebuilt on N2's database. A trial of the ECO layout stage there (run N5)
+added 291 cells, resized 6 and moved 6, and stopped after legalization because the 303 changed
+cells exceed the limit of 300. The figures below are therefore release 1.0's.
+
+Release 1.0's RTL predates the mend of commit 2ce0645 (``runs/rejected_run.rst``, section
+Cause), so the ECO views of release 1.0 carry that fault. When a parameter header arrives while
+the effective channels of a rejected block are still being formed, that run can end early or
+about 1,024 cycles late, and every effective-channel tap of the next block can land one address
+too high in ``u_wef``. Take the base revision (N2 and N4) until the ECO revision is rebuilt on it.
+
+In release 1.0 nothing changed at the pins: R3E's frozen check found no change of ports, pins, pin
+order, outline or clock tree against R1 beyond the three new clock sinks, and sign-off counted 297
+changed cells against the limit of 300: 283 added, 8 resized and 6 moved. One of the resized cells
+is a buffer of the base (``place32732``, buf_4 to buf_6 in place), which the sizing round took to
+meet setup on a canceller path of the base that the change had slowed. The port budgets, drivers
+and loads are those of the base revision. Its Liberty, SPEF, netlist and GDS are its own, so
+replace the whole set of views when you change revision.
 
 The three new sinks are scan flops, each placed on an existing clock leaf of its unit:
 ``u_csr.damp_reg`` on ``cfg_clk``, and ``u_loader.hdr_damp_reg`` and ``u_canc.damp_pass_q_reg``

@@ -117,6 +117,7 @@ class Stage:
     def count_changes(self, cells, when):
         """Count added, resized and moved cells against the base's cells (master, location, orientation)."""
         counts = {"added": 0, "resized": 0, "moved": 0, "rewired": 0, "removed": 0}
+        base_changes = []
         present = 0
         for inst in self.block.getInsts():
             if is_physical(inst):
@@ -131,8 +132,10 @@ class Stage:
             # frozen check counts it (run DF11: 296 here, 300 there).
             if inst.getMaster().getName() != master:
                 counts["resized"] += 1
+                base_changes.append(f"{name} {master.split('__')[-1]} to {inst.getMaster().getName().split('__')[-1]}")
             if tuple(inst.getLocation()) != location or inst.getOrient() != orient:
                 counts["moved"] += 1
+                base_changes.append(f"{name} moved")
             # a cell kept in place whose pins are on other nets, where the
             # base's nets are known (net ids of the same database)
             if len(cells[name]) > 3 and inst.getMaster().getName() == master and \
@@ -143,6 +146,8 @@ class Stage:
         if not any(len(state) > 3 for state in cells.values()):
             del counts["rewired"]
         self.say(f"{when}, " + ", ".join(f"{value} {key}" for key, value in counts.items()) + " cells")
+        if base_changes:
+            self.say(f"{when}, base cells: " + ", ".join(base_changes))
         return counts, counts["added"] + counts["resized"] + counts["moved"]
 
     def pad_ties(self):

@@ -1,5 +1,5 @@
-Effective channels of a rejected block (runs T28 and N1)
-========================================================
+Effective channels of a rejected block (runs T28 and N1 to N5)
+==============================================================
 
 :doc:`../doc/specification`, section Parameter block, lets the effective channels that a
 rejected block has started run to their end without memory access, and starts the next block's
@@ -299,3 +299,134 @@ The final stage read round 3's database unchanged: setup +0.108 ns at ss (from
 +0.046 ns at ff. ``make loop-reserve`` on round 1's database read +2.894 ns from and into the
 decision registers, band update +3.138 ns, window +7.505 ns and previous-symbol operand
 +6.117 ns.
+
+Run N3: the first sign-off of N2
+--------------------------------
+
+N3 is ``make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8`` at commit 41fc981 on N2's final
+database, with ``make views NUM_THREADS=4`` beside it. The base's own checks passed (16 chains
+shift, 15 of 460 flops on ``core_clk`` and 41 on ``cfg_clk``; loop reserve +2.908 ns), and the
+whole sign-off ended in::
+
+   FAIL  clocks       15 of 16 items passed, 504 s
+   SIGNOFF FAIL corvo_jd (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+on one item::
+
+   port_skew/func/ss_100C_1v60/core_clk: 0.7727 ns (at most 0.5), u_solver.g_band[1].term_q[9]_reg/CLK at 3.89, mean 3.117; 2 of 394 port registers over
+
+The two registers over are ``u_solver.g_band[1].term_q[9]_reg`` and ``term_q[101]_reg``, the
+first flops of scan chains 10 and 11, which ``scan_in[10]`` and ``scan_in[11]`` make port
+registers. Both hang on ``clknet_solver_0_1_5``, below the trunk ``clknet_solver_0``, which rounds
+2 and 3 each repeated with a clkbuf_16 (0.707 ns and 0.704 ns of slew before). After the solver's clock gate the
+branch reaches them through five clkbuf_16, two of them the rounds' repeaters, where the
+solver's other branch takes a clkbuf_4 and three clkbuf_16. At tt they read 0.423 ns and at ff 0.275 ns from the mean, within the bar. The
+other port registers lay within 0.394 ns of the mean (``u_pack.sym_tdata`` early). The rounds'
+check judges slack, slew and antenna figures, and none of them moves with a port register's
+clock arrival.
+
+The ECO half stopped in its netlist change, before it wrote a database::
+
+   damp_netlist.EcoError: u_loader.hdr_groups[1]_reg is not loaded through a multiplexer
+
+In N2's synthesis (the mended RTL) the select of that header bit is merged into an o21ai_0 and a
+nand2 that both read the header load enable, while ``hdr_groups[0]`` and ``hdr_slot_id[0]`` keep
+their mux2. eco/damp_netlist.py now takes the enable from the multiplexers and requires a bit
+without one to read it within two gates of its D pin (commit 8b450aa).
+
+The port-register stage
+-----------------------
+
+flow/eco_ports.tcl runs after round 3 as a stage of its own (``make ports``, 8_ports.odb), judged
+by the rounds' check. It takes the registers on port paths as the clocks check names them (the
+registers behind the data inputs and those that start the paths to the outputs, 427 on N2), the
+mean arrival of each clock over its flip-flops, and moves each register more than
+``ECO_PORTS_SKEW_NS`` (0.45 ns on the flow's derated arrivals, against the bar of 0.5 ns) from
+its mean onto the clock net of its own gated branch whose nearest pin within 60 um arrives nearest
+the mean, with the skew step's bounds on clock pin slew (0.2 ns) and D slack (0.3 ns). A register
+that finds no such net stops the stage. Hold is then repaired with the tree held, and the changed
+nets are routed again among the kept wires. With a bound of 0.3 ns, a dry run on round 3's
+database wanted to move 95 registers and found no net for 81 of them, so the bound sits just
+inside the bar. On N2 (commit 8b450aa)::
+
+   eco ports: 427 registers on port paths, 347 behind the inputs
+   eco ports: core_clk mean arrival 3.273 ns over 6900 registers
+   eco ports: u_solver.g_band\[1\].term_q\[9\]_reg moved from clknet_solver_0_1_5 to clknet_solver_0_3, arrival 4.084 to 3.527 ns, stub 36 um, D slack 5.509 to 5.017 ns, clock slew 0.159 ns
+   eco ports: u_solver.g_band\[1\].term_q\[101\]_reg moved from clknet_solver_0_1_5 to clknet_solver_0_3, arrival 4.079 to 3.532 ns, stub 13 um, D slack 5.187 to 4.705 ns, clock slew 0.164 ns
+   eco ports: 0 cells added, resized or moved by the hold repair
+   eco: accepted, no figure worse than before the ECO
+
+The detailed route of the two clock nets ended with no violation and no antenna net. The final
+stage read setup +0.108 ns at ss, hold +0.224 ns at ss and +0.024 ns at ff; the hold figure
+fell from +0.046 ns because ``term_q[101]_reg`` now launches 0.55 ns earlier into
+``term_q[4]_reg``, and stays above the hold repair's margin of 0.02 ns.
+
+Run N4: the base's sign-off on N2
+---------------------------------
+
+N4 is ``make signoff-base SIGNOFF_FLAGS=--record NUM_THREADS=8`` at commit 8b450aa on N2's final
+database, with ``make views NUM_THREADS=4`` at the same commit. The own checks passed (scan shift
+of all 16 chains, 40 items; four-state reset check; clock report; utilization 46.0% over the L;
+SRAM read registers; loop reserve +2.908 ns from and into the decision registers, band update
++3.116 ns, window +7.504 ns, previous-symbol operand +6.115 ns), and the whole sign-off ended
+in::
+
+   PASS  clocks       16 of 16 items passed, 559 s
+   PASS  drc          3 of 3 items passed, 2067 s
+   SIGNOFF PASS corvo_jd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=============================  ==================  ==================
+figure                         N3                  N4
+=============================  ==================  ==================
+setup WNS at ss                +0.108 ns           +0.108 ns
+hold at ff / ss                +0.046 / +0.224 ns  +0.024 / +0.224 ns
+port registers from the mean   0.773 ns            0.394 ns
+power, estimate                163.9 mW            163.9 mW
+static IR drop, VGND           0.130%              0.130%
+clocks check                   15 of 16            16 of 16
+verdict                        FAIL                PASS
+=============================  ==================  ==================
+
+The view check read setup 0.108 ns and hold 0.224 ns in function mode at ss, 3.695 ns and
+0.092 ns at tt, 4.949 ns and 0.024 ns at ff, and 17.415 ns of setup in shift mode at ss.
+``make clock-report`` put the port registers within 0.224 ns of their mean at ss in both N3 and
+N4, since it estimates parasitics from placement, so it missed what sign-off's extraction read in
+N3. N4 recorded its figures in runs/signoff.csv. The run is of a build folder whose stages ran
+over several makes (N2), not of a clean checkout, and the ECO revision is not in it.
+
+Run N5: the ECO layout stage on N2
+----------------------------------
+
+N5 is ``make eco-layout NUM_THREADS=6`` at commit 8b450aa with ``ECO_BASE`` set to a copy of N2's
+final database before the port-register stage and ``ECO_DIR`` in a folder of its own (the two
+moved clock pins lie far from the ECO's cells). The netlist change now passed the header enable
+(``u_loader.hdr_groups[1]_reg reads the header load enable through sky130_fd_sc_hd__o21ai_0
+_132616_``), and the stage stopped at the limit after legalization::
+
+   eco_damp: after the netlist change, 252 added, 0 resized, 0 moved, 107 rewired, 0 removed cells
+   eco_damp: after the slew repair, 291 added, 4 resized, 0 moved, 110 rewired, 0 removed cells
+   eco_damp: loop sizing after legalization: worst loop slack -0.150 to 0.339 ns, 16 base cells free
+   eco_damp: after legalization, 291 added, 6 resized, 6 moved, 110 rewired, 0 removed cells
+   damp_netlist.EcoError: legalization leaves 303 cells changed, more than the limit of 300
+
+Against release 1.0's R2E (283 added, 8 resized, 6 moved), the slew repair inserted 39 buffers
+in 35 nets. The operand enable sits beside the canceller's tag and phase registers, which N2
+placed at about (592, 1049) um, some 900 um west of the canceller's damped parts, where the
+stage's placement expects about 400 um (eco/damp_netlist.py), and its output net read 18.1 ns of slew on the estimate before repair.
+A second run of the stage to legalization, with eco/damp_stage.py naming the base cells that it
+counts, gave::
+
+   eco_damp: after legalization, base cells: _090474_ a22oi_1 to a22oi_2, _090474_ moved, _090475_ xnor2_1 to xnor2_2, _090475_ moved, place27216 buf_2 to buf_4, place27216 moved, input35088 buf_2 to buf_4, input35088 moved, input35089 buf_2 to buf_4, input35089 moved, input35084 buf_2 to buf_4, input35084 moved
+
+Every resized base cell is also moved, so each counts twice. The slew repair sized up the input
+buffers of ``cfg_awaddr[10:8]``, which the decode of the new register bit loads at the east edge,
+and ``place27216`` beside the canceller's damped parts; the loop sizing sized two gates of the
+solver's band 1. Two trials that did not land show what does not serve:
+
+* keeping a resized base cell in place where it overlaps nothing there kept none, since each
+  had grown into its neighbour;
+* leaving only the new cells free for the slew repair stopped it at once with RSZ-3006, since a
+  held load stops the buffering of its net.
+
+The ECO revision is therefore not rebuilt on N2, and no ECO figure of N2 exists. What the stage
+needs is fewer buffers on the enable's long net, or base cells that grow without a move.

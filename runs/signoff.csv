@@ -1,20 +1,20 @@
 name,figure,value
 corvo_jd,bench_lanes,6
 corvo_jd,bench_slot_cycles,35780
-corvo_jd,cell_area_um2,876772
+corvo_jd,cell_area_um2,879166
 corvo_jd,core_area_um2,8.5803e+06
 corvo_jd,die_area_um2,8.64523e+06
 corvo_jd,excepted_endpoints,20
 corvo_jd,exceptions,10
-corvo_jd,hold_slack_ns,0.035136
+corvo_jd,hold_slack_ns,0.023656
 corvo_jd,max_delays_ns,79.999
 corvo_jd,period_ns,13.333
-corvo_jd,power_mw,164.297
-corvo_jd,setup_slack_ns,0.005464
+corvo_jd,power_mw,163.943
+corvo_jd,setup_slack_ns,0.107867
 corvo_jd,slot_cycles_over_line,-2220
 corvo_jd,synth_cells,74978
-corvo_jd,timed_endpoints,29267
-corvo_jd,wire_length_um,4.1028e+06
+corvo_jd,timed_endpoints,29277
+corvo_jd,wire_length_um,4.04967e+06
 corvo_jd_eco,bench_lanes,6
 corvo_jd_eco,bench_slot_cycles,35780
 corvo_jd_eco,cell_area_um2,880273

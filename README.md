@@ -4,29 +4,34 @@ Corvo-JD is the joint detector of one carrier in a TD-SCDMA uplink base-station 
 
 ![Routed layout](doc/layout.png)
 
-Final database of the base revision of release 1.0 (run R1, runs/release.rst), drawn by the commands of `make picture-final` (flow/picture.py) in the release checkout at commit f1b4ac6: registers coloured by unit (MAC array blue, canceller orange, solver red), other logic cells grey, fill, decap and diode cells left out, the SRAMs as grey blocks and the notch hatched at the northeast. Wires are not drawn.
+Final database of the base revision of the mended RTL (run N2, runs/rejected_run.rst), drawn by the commands of `make picture-final` (flow/picture.py) at commit 8b450aa: registers coloured by unit (MAC array blue, canceller orange, solver red), other logic cells grey, fill, decap and diode cells left out, the SRAMs as grey blocks, hard blockages (the notch at the northeast and the macro halos) hatched red and soft placement blockages hatched blue. Wires are not drawn.
 
-## Release 1.0
+## Status
 
-Release 1.0 predates the RTL change of commit 2ce0645 (section RTL freeze), so its layouts and sign-offs below are of the RTL before that change. Both revisions are being laid out again from the mended RTL (runs N1 and N2, runs/rejected_run.rst), and until that layout is signed off, every layout, timing, power and sign-off figure in this README is release 1.0's.
+The design is not signed off. The RTL was mended at commit 2ce0645 (section RTL freeze), and of the two revisions only the base revision has been laid out again from it:
 
-Release 1.0 is commit f1b4ac6. Both revisions are signed off from it: `make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8` on a clean clone, with an empty HOME, rebuilt the base revision and the damped-feedback ECO revision to GDS, ran the project's own checks and the whole `signoff` run of each, and both runs ended in `SIGNOFF PASS` (runs/release.rst, runs R1 to R3):
+- Base revision: run N2 laid it out (`make final`, the three repair rounds at commit 41fc981, the port-register stage and the final stage at commit 8b450aa), and run N4, `make signoff-base SIGNOFF_FLAGS=--record NUM_THREADS=8` at commit 8b450aa on N2's database, ended in `SIGNOFF PASS corvo_jd: 29 passed`, with the own checks passing (the solver loop's reserve at +2.908 ns). Setup is +0.108 ns at ss_100C_1v60 and hold +0.024 ns at ff_n40C_1v95. `make views` wrote its hand-off views at the same commit. N2's stages ran in one build folder over several makes (runs/rejected_run.rst), so this is not the clean-checkout `make signoff` that signs the design off.
+- Damped-feedback ECO revision: not rebuilt on N2. Its layout stage (eco/damp_eco.py) stops after legalization with 303 cells added, resized or moved against the limit of 300 (run N5): its slew repair buffers the operand enable's long net with 39 buffers, and each of six resized base cells also moves, so it counts twice. No ECO layout, view or sign-off of the mended RTL exists.
 
-- base revision: `SIGNOFF PASS corvo_jd: 28 passed` (and 29 passed with `--release` in R1), setup +0.005 ns at ss_100C_1v60, hold +0.035 ns at ff_n40C_1v95, the own checks passing with the solver loop's reserve at +2.922 ns;
-- ECO revision, built on that base's final database by a script that changes 297 cells against the limit of 300: `SIGNOFF PASS corvo_jd_eco: 29 passed` (and 30 passed with `--release`, its figures compared with the record), setup +0.043 ns, hold +0.032 ns, the frozen check of ports, pins, outline and clock tree passing, and the own checks passing with the loop's slack at +0.415 ns.
+Until the ECO revision is rebuilt, its last signed-off layout is release 1.0's (below), whose RTL predates the mend and keeps the fault that it removes: a header that arrives during a rejected block's effective-channel run changes that run's length, and the next slot starts off its schedule or loses its decisions. Take the base revision's views of N2 and N4.
 
-The session limit split that run over five sittings in one folder and three commits: 049f0d1 built the base's stages (R1), 0d9e729 the ECO layout (R2), and f1b4ac6, which changes only records after 0d9e729, ran the ECO views, both revisions' own checks and both sign-off runs (R3). Each stage's stamp hashes its inputs, and no later sitting ran a stage again. `make views` wrote the base's views in R1, and `make signoff` wrote the ECO revision's in R3. The tag v1.0 marks commit f1b4ac6. That commit's own README predates the run; the run's records, this section and the tables below came in the commits after it, which change no file that a stage reads. Every timing, power and IR figure rests on the SRAMs' typical-only views, so it is an estimate.
+signoff/pending holds two rows of the project's own, which no sign-off run reads: the locked `cells = 76000` is twice the requirements' about 38,000 cells (row Cells below), and the ECO layout stage's 303 cells against its limit of 300.
 
 What stays open:
 
-- The layout of the mended RTL. Run N1 reached its routed database (setup -0.882 ns on its own extraction), but its first repair round was rejected at -2.759 ns after routing and its second round's detailed route did not settle at the southeast corner of `u_mf0`, where the canceller filled two SRAM channels. The floorplan now keeps global placement out of those channels, and run N2 laid the base out again from the floorplan to its routed database (setup -0.083 ns and hold +0.035 ns on its own extraction, no router violation, no antenna net). Its repair rounds, final stage, views, own checks and sign-off, and the ECO revision's layout and sign-off on it, have not run (runs/rejected_run.rst).
-- No single uninterrupted `make signoff` has run from a clean checkout; it would take about 6 hours 45 minutes on 8 threads.
-- The earlier sign-offs W10 (base, on E22's database) and DF20 (ECO, on E22's) are on a base that make does not rebuild. The clean rebuild's second repair round renames 48 antenna diodes after it records the block's cells, so it counts them as changed, legalizes them and routes their nets again, where E20 renamed them outside the round (runs/release.rst, section "The base rebuild against the chain"). The release's figures are R1's and R3's.
+- The ECO revision's layout, views, own checks and sign-off on N2's base (run N5, runs/rejected_run.rst).
+- One uninterrupted `make signoff` from a clean checkout, which signs the design off. On N2 the three repair rounds took 69, 30 and 31 minutes on 12 threads, the port-register stage and the final stage 15 minutes on 9, and N4's own checks and sign-off 47 minutes on 8.
+- `make clock-report` among the own checks reads port registers with parasitics estimated from placement, and put N2's within 0.224 ns of the mean where sign-off's extraction read 0.773 ns (run N3), so it does not stand in for sign-off's clocks check.
+- The port-register stage (flow/eco_ports.tcl) repeats the rounds' legalization and routing steps in a script of its own.
 - The strong SRAM pin drivers sit about 18 um from their pins, not within 10 um (design review R8, missed and kept).
 - The kit's DRC deck does not check density, and DRC and LVS treat the SRAMs as black boxes.
 - In the ECO's base sizing step, a trial that shifts a cell reads its slack on the cell's old parasitics.
 
-signoff/pending holds one row of the project's own, which no sign-off run reads: the locked `cells = 76000` is twice the requirements' about 38,000 cells (row Cells below).
+Every timing, power and IR figure rests on the SRAMs' typical-only views, so it is an estimate.
+
+## Release 1.0
+
+Release 1.0 is commit f1b4ac6 (tag v1.0), of the RTL before the mend. `make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8` on a clean clone, with an empty HOME, rebuilt both revisions to GDS over five sittings in one folder and ended in `SIGNOFF PASS` for each (runs/release.rst, runs R1 to R3): `SIGNOFF PASS corvo_jd: 28 passed` for the base, setup +0.005 ns, hold +0.035 ns, loop reserve +2.922 ns; `SIGNOFF PASS corvo_jd_eco: 29 passed` for the ECO revision, built on that base by eco/damp_eco.py at commit 0d9e729 with 297 cells changed, setup +0.043 ns, hold +0.032 ns, loop slack +0.415 ns. The ECO revision's table below is release 1.0's.
 
 ## RTL freeze
 
@@ -34,35 +39,35 @@ The RTL was frozen at commit 840336d. Any later change to the RTL needs a reason
 
 ## Targets and results
 
-The base revision against the requirements: release 1.0, run R3, `make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8` at commit f1b4ac6 in the release checkout, whose whole sign-off of R1's final database ends in `SIGNOFF PASS corvo_jd: 28 passed` with R1's figures to the last digit (runs/release.rst, runs/signoff.csv). R1 is the clean rebuild of the base at commit 049f0d1 in the same checkout; its own checks and `make views` ran there. The earlier chain's figures (W10 on E22) are given where they help to follow the closure.
+The base revision against the requirements: run N4, `make signoff-base SIGNOFF_FLAGS=--record NUM_THREADS=8` at commit 8b450aa on N2's final database, which ends in `SIGNOFF PASS corvo_jd: 29 passed` (runs/rejected_run.rst, runs/signoff.csv). N2's repair rounds ran at commit 41fc981 and its port-register and final stages at 8b450aa.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| core_clk setup | 75 MHz (13.333 ns) at ss_100C_1v60 with 5% OCV, no negative slack | sign-off WNS +0.005 ns (+0.005464), met; worst path on the canceller's multiply-accumulate (`u_canc.digits_q[1]` to `u_canc.next_re_q[21]`); the rebuild's rounds: -1.324 ns routed, -0.364, -0.113 and +0.005 ns after the three ECO rounds; W10 on E22 read +0.027 ns | runs/release.rst, R3 (R1) | f1b4ac6 (049f0d1) |
-| Solver loop reserve | 2.5 ns of setup slack on every path through the decision registers and the four damping points | +2.922 ns from and into the registers, band update +3.103, window +9.865, previous-symbol operand +3.991 (`make loop-reserve` in the own checks), met | runs/release.rst, R3 (R1) | f1b4ac6 |
-| Hold | no negative slack at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | +0.035 ns at ff, +0.205 ns at ss, in both modes, met | runs/release.rst, R3 (R1) | f1b4ac6 |
-| cfg_clk | 37.5 MHz, core_clk divided by two, timed with core_clk | cfg_clk register mean 0.049 ns before core_clk's at ss and 0.156 ns at ff (`make clock-report`); worst register clock pin slew 121.2 ps at tt; sign-off's clocks check passes | runs/release.rst, R3 (R1) | f1b4ac6 |
-| Shift mode | 25 MHz on both clocks, full scan | 16 chains (15 of 459 or 460 flops on core_clk, 41 on cfg_clk) shifted in a gate simulation by `make scan-shift`; shift-mode setup +17.857 ns and hold pass | runs/release.rst, R3 (R1) | f1b4ac6 |
+| core_clk setup | 75 MHz (13.333 ns) at ss_100C_1v60 with 5% OCV, no negative slack | sign-off WNS +0.108 ns (+0.107867), met; worst path on the canceller's multiply-accumulate (`u_canc.digits_q[36]` to `u_canc.upper_im_q[43]`); N2's rounds: -0.083 ns routed, +0.099, +0.106 and +0.108 ns after the three repair rounds on their own extraction | runs/rejected_run.rst, N4 (N2) | 8b450aa |
+| Solver loop reserve | 2.5 ns of setup slack on every path through the decision registers and the four damping points | +2.908 ns from and into the registers, band update +3.116, window +7.504, previous-symbol operand +6.115 (`make loop-reserve` in the own checks), met | runs/rejected_run.rst, N4 (N2) | 8b450aa |
+| Hold | no negative slack at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | +0.024 ns at ff (`u_solver.g_band[1].term_q[101]` to `term_q[4]`), +0.224 ns at ss in function mode and +0.291 ns in shift mode, met | runs/rejected_run.rst, N4 (N2) | 8b450aa |
+| cfg_clk | 37.5 MHz, core_clk divided by two, timed with core_clk | cfg_clk register mean 0.008 ns before core_clk's at ss and 0.139 ns at ff (`make clock-report`); worst register clock pin slew 122.1 ps at tt; sign-off's clocks check passes, port registers at most 0.394 ns from their mean at ss against 0.5 ns | runs/rejected_run.rst, N4 (N2) | 8b450aa |
+| Shift mode | 25 MHz on both clocks, full scan | 16 chains (15 of 460 flops on core_clk, 41 on cfg_clk) shifted in a gate simulation by `make scan-shift`; shift-mode setup +17.415 ns and hold +0.024 ns | runs/rejected_run.rst, N4 (N2) | 8b450aa |
 | Clock uncertainty | setup 0.4 ns, hold 50 ps | in both SDC files; the early sign-off's sdc check passes | make ci | 840336d |
-| Port budgets | ant 6.0 ns, prm 4.7 ns, sym 5.3 ns, cfg 13.3 ns, buf_2 driver, 10 fF | in the SDC, counted from the mean register arrival after the tree; sign-off's sdc, constrained and clocks checks pass | runs/release.rst, R3 (R1) | f1b4ac6 |
-| Utilization | 45% over the L (cells with taps, plus macros) | 45.9% on the final database (`make check-utilization`) | runs/release.rst, R3 (R1) | f1b4ac6 |
-| Outline | an L, notch at the northeast of about a third of the width and two fifths of the height; die_area_um2 at most 8,650,000 | die 3,395.72 x 2,545.92 um (8,645,200 um2), notch blocked on every layer and cut from the rows; sign-off's goals check passes | runs/release.rst, R3 (R1) | f1b4ac6 |
+| Port budgets | ant 6.0 ns, prm 4.7 ns, sym 5.3 ns, cfg 13.3 ns, buf_2 driver, 10 fF | in the SDC, counted from the mean register arrival after the tree; sign-off's sdc, constrained and clocks checks pass | runs/rejected_run.rst, N4 (N2) | 8b450aa |
+| Utilization | 45% over the L (cells with taps, plus macros) | 46.0% on the final database (`make check-utilization`) | runs/rejected_run.rst, N4 (N2) | 8b450aa |
+| Outline | an L, notch at the northeast of about a third of the width and two fifths of the height; die_area_um2 at most 8,650,000 | die 3,395.72 x 2,545.92 um (8,645,231 um2), notch blocked on every layer and cut from the rows; sign-off's goals check passes | runs/rejected_run.rst, N4 (N2) | 8b450aa |
 | Pins | ant west, prm on the notch's inner edges, sym south, cfg east below the notch | placed by flow/pin_place.py, held by the floorplan check | make ci | 840336d |
-| Layers | signals on met1 to met4, grid on met4 and met5 | routed on met1 to met4, grid on met1, met4 and met5 (routing check passes) | runs/release.rst, R3 (R1) | f1b4ac6 |
-| Static IR drop | 2.5% per rail, each SRAM at 8 mW | 0.084% on VPWR (1.51 mV) and 0.167% on VGND (3.01 mV); sign-off's ir check passes, estimate | runs/release.rst, R3 (R1) | f1b4ac6 |
-| Power | no limit stated; 8 mW for each SRAM | 164.3 mW on the bench's workload at tt_025C_1v80, 108.2 mW of it in the SRAMs, an estimate | runs/release.rst, R3 (R1) | f1b4ac6 |
-| SRAM read data | registered on arrival | in the wrappers, each read-data register placed beside its dout pin (worst dout load 6.95 fF placed, P11); `make sram-reads` passes | runs/release.rst, R3 (R1) | f1b4ac6 |
-| SRAM pin drivers (design review R8) | a strong driver within 10 um of each address and mask pin | buf_12 about 18 um from each pin, the halo between (missed and kept), worst placed slew 0.0758 ns (P10); worst routed address pin slew 0.074 ns at ss (R3) | runs/closure.rst, P10 | 2d72a02 |
-| Slot cycles | at most 22,000 + 96,000 / LANES (38,000 at 6 lanes) | 35,780 (bench_slot_cycles) | runs/release.rst, R3 | f1b4ac6 |
-| Cells | about 38,000 | 74,978 after synthesis (sign-off's synth_cells), about 1.97 times the requirement, missed. The canceller and the solver alone take about 39,000 cells, so every allowed LANES value lies above 38,000 (runs/trial_synthesis.rst). 768 clock buffers after the tree (C11), 1.0% of the count | runs/release.rst, R3 | f1b4ac6 |
+| Layers | signals on met1 to met4, grid on met4 and met5 | routed on met1 to met4, grid on met1, met4 and met5 (routing check passes) | runs/rejected_run.rst, N4 (N2) | 8b450aa |
+| Static IR drop | 2.5% per rail, each SRAM at 8 mW | 0.116% on VPWR (2.08 mV) and 0.130% on VGND (2.33 mV); sign-off's ir check passes, estimate | runs/rejected_run.rst, N4 (N2) | 8b450aa |
+| Power | no limit stated; 8 mW for each SRAM | 163.9 mW on the bench's workload at tt_025C_1v80, 108.2 mW of it in the SRAMs, an estimate | runs/rejected_run.rst, N4 (N2) | 8b450aa |
+| SRAM read data | registered on arrival | in the wrappers, each read-data register placed beside its dout pin; `make sram-reads` passes | runs/rejected_run.rst, N4 (N2) | 8b450aa |
+| SRAM pin drivers (design review R8) | a strong driver within 10 um of each address and mask pin | buf_12 about 18 um from each pin, the halo between (missed and kept), worst placed slew 0.0758 ns (P10) | runs/closure.rst, P10 | 2d72a02 |
+| Slot cycles | at most 22,000 + 96,000 / LANES (38,000 at 6 lanes) | 35,780 (bench_slot_cycles) | runs/rejected_run.rst, N4 (N2) | 8b450aa |
+| Cells | about 38,000 | 74,978 after synthesis (sign-off's synth_cells), about 1.97 times the requirement, missed. The canceller and the solver alone take about 39,000 cells, so every allowed LANES value lies above 38,000 (runs/trial_synthesis.rst) | runs/rejected_run.rst, N4 (N2) | 8b450aa |
 | LANES | 8 planned, one of 6, 7, 8, 10 and 12 | 6, nearest the planned size | runs/trial_synthesis.rst | 99ef58d |
-| Bench, mutants, coverage | bench passes; 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | PASS, 29 of 30 and 20 of 20 mutants caught, 99.5% of lines and 99.1% of branches in R3. On the mended RTL, with the new malformed case, PASS, 29 of 30 and 20 of 20, 99.8% of lines and 99.5% of branches (T28). The survivor is proved equivalent by `make prove-mutant` (doc/verification.rst) | runs/release.rst, R3; runs/rejected_run.rst, T28 | f1b4ac6; 2ce0645 |
-| DRC | no violation | the kit's deck finds no violation in the GDS (density not checked, the SRAMs as black boxes); router 0 violations | runs/release.rst, R3 (R1) | f1b4ac6 |
-| LVS | clean | sign-off's lvs passes, the SRAMs as black boxes | runs/release.rst, R3 (R1) | f1b4ac6 |
-| Antenna | no violation | sign-off's antenna check passes; every ECO round repairs until its own check is clean | runs/release.rst, R3 (R1) | f1b4ac6 |
-| Electrical | 0.75 ns slew, the macros' pin capacitance | no pin over the slew or capacitance limits, SRAM dout loads included, met | runs/release.rst, R3 (R1) | f1b4ac6 |
+| Bench, mutants, coverage | bench passes; 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | PASS with the new malformed case, 29 of 30 and 20 of 20 mutants caught, 99.8% of lines and 99.5% of branches. The survivor is proved equivalent by `make prove-mutant` (doc/verification.rst) | runs/rejected_run.rst, N4 (N2) | 8b450aa |
+| DRC | no violation | the kit's deck finds no violation in the GDS (density not checked, the SRAMs as black boxes); router 0 violations | runs/rejected_run.rst, N4 (N2) | 8b450aa |
+| LVS | clean | sign-off's lvs passes, the SRAMs as black boxes | runs/rejected_run.rst, N4 (N2) | 8b450aa |
+| Antenna | no violation | sign-off's antenna check passes; every repair round and the port-register stage repair until their own check is clean | runs/rejected_run.rst, N4 (N2) | 8b450aa |
+| Electrical | 0.75 ns slew, the macros' pin capacitance | no pin over the slew or capacitance limits, SRAM dout loads included (electrical check, 19 of 19 items), met | runs/rejected_run.rst, N4 (N2) | 8b450aa |
 
-The damped-feedback ECO revision against its own targets: release 1.0, run R3E, the ECO half of R3 on R1's final database: the layout of R2 (commit 0d9e729), the views, own checks and whole sign-off of R3 (commit f1b4ac6), which ends in `SIGNOFF PASS corvo_jd_eco: 29 passed` (runs/release.rst, runs/signoff.csv). DF20 signed the same script's earlier layout off on E22's database (runs/eco_layout.rst).
+The damped-feedback ECO revision against its own targets, from release 1.0 and so of the RTL before the mend (section Status): run R3E, the ECO half of R3 on R1's final database: the layout of R2 (commit 0d9e729), the views, own checks and whole sign-off of R3 (commit f1b4ac6), which ends in `SIGNOFF PASS corvo_jd_eco: 29 passed` (runs/release.rst, runs/signoff.csv). DF20 signed the same script's earlier layout off on E22's database (runs/eco_layout.rst).
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -100,7 +105,7 @@ make signoff
 
 It rebuilds the base revision from a clean checkout to GDS (`make signoff-base`: about 5 hours on 8 threads in run R1, 2 hours 6 minutes to the routed database, 71, 59 and 38 minutes in the three ECO rounds, 2 minutes for the final stage and GDS, and 43 minutes for the own checks and `signoff run`), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. Once the base's GDS is written, the two halves run side by side (`make -k -j2 signoff-base signoff-eco`): the ECO revision is built on the base's final database while the base is checked and signed off (`make signoff-eco`: `make eco-layout eco-views`, the own checks and `signoff run`, about 2 hours in the release run: 71 minutes for the layout stage, its sizing round and GDS in R2E (pinned to 6 threads), 6 minutes for the views and 43 for the own checks and `signoff run` in R3E, at 8 threads), runs the same own checks on it with the loop held to zero slack (`make eco-own-checks`) and `signoff run signoff/corvo_jd_eco.toml` whole. A failure in one revision does not stop the other; `make signoff` fails if either fails. `make signoff SIGNOFF_FLAGS=--record` also writes both runs' figures to runs/signoff.csv. `make views` writes the base's hand-off views into build/flow/views.
 
-`make eco` is in the chain to the final database. It repairs the routed database on its own extraction at ss_100C_1v60 and ff_n40C_1v95: it takes out rebuffer cells that are the only load of a short net (flow/eco_unchain.tcl), clocks single registers earlier or later for useful skew (flow/eco_skew.tcl), repairs slew, setup and hold within a cell limit, routes every net globally and then in detail again, routes again on their own the nets that the route leaves with violations (flow/eco_clean.tcl, flow/eco_clear.tcl), and repairs antennas. Its result is extracted and compared with the routed database's, and is taken only if no figure is worse and no register clock pin is over the slew limit; otherwise the routed database goes on (runs/closure_eco.rst). `make eco2` and `make eco3` are two further rounds on the last round's own extraction (flow/eco_round.tcl), judged the same way, and the final stage reads 8_eco3.odb (runs/closure_round2.rst, runs/closure_round3.rst). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout, extraction and GDS are written by `make eco-layout` from the base's final database: eco/damp_eco.py changes and routes the netlist, and eco/damp_post.py sizes the new cells once more on the routed layout's own extraction and, with the cells that the limit leaves, base cells of the worst setup path (runs/eco_layout.rst, runs/release.rst).
+`make eco` is in the chain to the final database. It repairs the routed database on its own extraction at ss_100C_1v60 and ff_n40C_1v95: it takes out rebuffer cells that are the only load of a short net (flow/eco_unchain.tcl), clocks single registers earlier or later for useful skew (flow/eco_skew.tcl), repairs slew, setup and hold within a cell limit, routes every net globally and then in detail again, routes again on their own the nets that the route leaves with violations (flow/eco_clean.tcl, flow/eco_clear.tcl), and repairs antennas. Its result is extracted and compared with the routed database's, and is taken only if no figure is worse and no register clock pin is over the slew limit; otherwise the routed database goes on (runs/closure_eco.rst). `make eco2` and `make eco3` are two further rounds on the last round's own extraction (flow/eco_round.tcl), judged the same way, (runs/closure_round2.rst, runs/closure_round3.rst). `make ports` then moves each register on a port path that lies more than `ECO_PORTS_SKEW_NS` from its clock's mean arrival onto a clock net of its own branch nearer the mean, repairs hold and routes the changed nets again (flow/eco_ports.tcl), judged the same way, and the final stage reads its 8_ports.odb (runs/rejected_run.rst, section The port-register stage). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout, extraction and GDS are written by `make eco-layout` from the base's final database: eco/damp_eco.py changes and routes the netlist, and eco/damp_post.py sizes the new cells once more on the routed layout's own extraction and, with the cells that the limit leaves, base cells of the worst setup path (runs/eco_layout.rst, runs/release.rst).
 
 You need these tools:
 
