@@ -95,10 +95,15 @@ for net in block.getNets():
         continue
     if net.getName() not in connections or connections[net.getName()] != sorted(iterm.getId() for iterm in net.getITerms()):
         changed_nets.add(net.getId())
+# A base driver that repair resizes grows past its neighbours, so
+# legalization moves it and the limit counts it twice (N2's base: the input
+# buffers of cfg_awaddr[10:8], buf_2 to buf_4, 303 cells against 300). The
+# base drivers of changed nets stay held, and their new loads take a buffer.
 free_cells = set()
 for net in block.getNets():
     if net.getId() in changed_nets and net.getSigType() != "CLOCK":
-        free_cells.update(iterm.getInst().getId() for iterm in net.getITerms())
+        free_cells.update(iterm.getInst().getId() for iterm in net.getITerms()
+                          if not (iterm.isOutputSignal() and iterm.getInst().getName() in cells))
 
 
 # estimate every net from placement
