@@ -421,12 +421,22 @@ counts, gave::
 Every resized base cell is also moved, so each counts twice. The slew repair sized up the input
 buffers of ``cfg_awaddr[10:8]``, which the decode of the new register bit loads at the east edge,
 and ``place27216`` beside the canceller's damped parts; the loop sizing sized two gates of the
-solver's band 1. Two trials that did not land show what does not serve:
+solver's band 1. Three more runs of the stage to legalization, each on the same copy of N2's database:
 
 * keeping a resized base cell in place where it overlaps nothing there kept none, since each
-  had grown into its neighbour;
+  had grown into its neighbour (not committed);
 * leaving only the new cells free for the slew repair stopped it at once with RSZ-3006, since a
-  held load stops the buffering of its net.
+  held load stops the buffering of its net (not committed);
+* holding the base drivers of the changed nets, with their loads free, let the repair buffer
+  those nets instead (commit 2a867d3)::
 
-The ECO revision is therefore not rebuilt on N2, and no ECO figure of N2 exists. What the stage
-needs is fewer buffers on the enable's long net, or base cells that grow without a move.
+     eco_damp: after the hold repair, 295 added, 0 resized, 0 moved, 112 rewired, 0 removed cells
+     eco_damp: loop sizing after legalization: worst loop slack -0.150 to 0.339 ns, 16 base cells free
+     eco_damp: after legalization, 295 added, 2 resized, 2 moved, 112 rewired, 0 removed cells
+     eco_damp: after legalization, base cells: _090474_ a22oi_1 to a22oi_2, _090474_ moved, _090475_ xnor2_1 to xnor2_2, _090475_ moved
+
+That leaves 299 cells changed at legalization, one under the limit, before the routed layout's
+sizing round, whose base-cell step takes only what the limit leaves. The setup estimate after
+legalization was -0.392 ns, as before. The ECO layout stage on N2's final database (run N6,
+``make eco-layout NUM_THREADS=6`` at commit 2a867d3) was started from that commit; its route,
+sizing round, views, own checks and sign-off have not completed, and no ECO figure of N2 exists.

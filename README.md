@@ -11,11 +11,11 @@ Final database of the base revision of the mended RTL (run N2, runs/rejected_run
 The design is not signed off. The RTL was mended at commit 2ce0645 (section RTL freeze), and of the two revisions only the base revision has been laid out again from it:
 
 - Base revision: run N2 laid it out (`make final`, the three repair rounds at commit 41fc981, the port-register stage and the final stage at commit 8b450aa), and run N4, `make signoff-base SIGNOFF_FLAGS=--record NUM_THREADS=8` at commit 8b450aa on N2's database, ended in `SIGNOFF PASS corvo_jd: 29 passed`, with the own checks passing (the solver loop's reserve at +2.908 ns). Setup is +0.108 ns at ss_100C_1v60 and hold +0.024 ns at ff_n40C_1v95. `make views` wrote its hand-off views at the same commit. N2's stages ran in one build folder over several makes (runs/rejected_run.rst), so this is not the clean-checkout `make signoff` that signs the design off.
-- Damped-feedback ECO revision: not rebuilt on N2. Its layout stage (eco/damp_eco.py) stops after legalization with 303 cells added, resized or moved against the limit of 300 (run N5): its slew repair buffers the operand enable's long net with 39 buffers, and each of six resized base cells also moves, so it counts twice. No ECO layout, view or sign-off of the mended RTL exists.
+- Damped-feedback ECO revision: not rebuilt on N2. Its layout stage (eco/damp_eco.py) stopped after legalization with 303 cells added, resized or moved against the limit of 300 (run N5), because each of six base cells that it resized also moved and so counted twice. Since commit 2a867d3 the slew repair buffers the new loads of a base driver instead of resizing it, and a run of the stage to legalization on N2 counted 299 cells. The whole layout stage on N2 (run N6) has not completed, so no ECO layout, view or sign-off of the mended RTL exists.
 
 Until the ECO revision is rebuilt, its last signed-off layout is release 1.0's (below), whose RTL predates the mend and keeps the fault that it removes: a header that arrives during a rejected block's effective-channel run changes that run's length, and the next slot starts off its schedule or loses its decisions. Take the base revision's views of N2 and N4.
 
-signoff/pending holds two rows of the project's own, which no sign-off run reads: the locked `cells = 76000` is twice the requirements' about 38,000 cells (row Cells below), and the ECO layout stage's 303 cells against its limit of 300.
+signoff/pending holds two rows of the project's own, which no sign-off run reads: the locked `cells = 76000` is twice the requirements' about 38,000 cells (row Cells below), and the ECO revision, not yet rebuilt on N2's base.
 
 What stays open:
 
