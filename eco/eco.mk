@@ -52,12 +52,15 @@ ECO_FLOW := $(ECO_DIR)/flow
 ECO_BASE := $(B)
 ECO_DAMP_LIMIT := 300
 # the loop's setup margin for the ECO's own sizing, and the base cells that it may resize
+# Each base cell that the loop sizing resizes also moves and counts twice. On
+# N2's base two such gates took the stage to 301 cells against 300 (run N6);
+# with none the loop reached +0.285 ns on the estimate after legalization.
 ECO_LOOP_MARGIN_NS := 0.3
 # the setup margin to which the new cells alone are sized, free of the limit
 ECO_NEW_CELL_MARGIN_NS := 0.3
 # a new driver is sized up where the global route's estimate puts a load's slew over this
 ECO_GROUTE_SLEW_NS := 0.75
-ECO_LOOP_BASE_CELLS := 16
+ECO_LOOP_BASE_CELLS := 0
 # The layout stage and its sizing round run on a fixed number of threads,
 # whatever NUM_THREADS is, since the global and detailed routes differ with
 # it: at 6 threads run DF20 repeated DF19's stage line for line.

@@ -437,6 +437,15 @@ solver's band 1. Three more runs of the stage to legalization, each on the same 
 
 That leaves 299 cells changed at legalization, one under the limit, before the routed layout's
 sizing round, whose base-cell step takes only what the limit leaves. The setup estimate after
-legalization was -0.392 ns, as before. The ECO layout stage on N2's final database (run N6,
-``make eco-layout NUM_THREADS=6`` at commit 2a867d3) was started from that commit; its route,
-sizing round, views, own checks and sign-off have not completed, and no ECO figure of N2 exists.
+legalization was -0.392 ns, as before. Run N6 is ``make eco-layout NUM_THREADS=6`` at commit 2a867d3 on N2's final database, after the
+port-register stage. It passed legalization with the same 299 cells and stopped in the repair on
+the global route::
+
+   eco_damp: 4 new drivers over the limits on the global route sized up: eco_damp_lower_im_136 a21boi_0 to a21boi_4, eco_damp_lower_im_152 nor2_1 to nor2_8, eco_damp_upper_re_175 a21boi_0 to a21boi_4, eco_damp_upper_re_183 xor2_1 to xor2_4
+   eco_damp: 2 drivers of the base over the limits on the global route split off their new loads: _086021_ (5 new loads), _132263_ (4 new loads)
+   eco_damp: after the slew repair on the global route, 297 added, 2 resized, 2 moved, 112 rewired, 0 removed cells
+   damp_netlist.EcoError: the repair on the global route takes 301 cells, more than the limit of 300
+
+The two base gates that the loop sizing resizes after legalization (``_090474_`` and
+``_090475_`` in the solver's band 1) count four cells between them, since both move. No ECO
+layout, view, own check or sign-off of N2 exists.
