@@ -22,8 +22,8 @@ Estimates).
 
 The ECO revision has not been rebuilt on N2's database. A trial of its layout stage there (run N5,
 on N2's database from before the port-register stage) stopped after legalization with 303 cells
-changed against the limit of 300, and after a change to its slew repair it reached legalization
-with 299. The whole stage has not yet run on N2. The ECO revision's figures in this guide are therefore those of
+changed against the limit of 300, and after changes to its repair and loop sizing it reached the
+global route with 297. The whole stage has not yet run on N2. The ECO revision's figures in this guide are therefore those of
 release 1.0 (README): R2E's final database, built by the ECO script on R1's, the base of release
 1.0, and its whole sign-off R3E at commit f1b4ac6, which ended in ``SIGNOFF PASS`` with setup
 +0.043 ns at ss_100C_1v60, hold +0.032 ns at ff_n40C_1v95, no pin over the slew or capacitance
@@ -342,8 +342,9 @@ of the table above into ``build/eco/flow/views/`` (``make signoff`` does both ha
 built it on R1's final database (R2E) and its sign-off, R3E, ended in ``SIGNOFF PASS``. The ECO
 revision has not been rebuilt on N2's database. A trial of the ECO layout stage there (run N5)
 added 291 cells, resized 6 and moved 6, and stopped after legalization because the 303 changed
-cells exceed the limit of 300. Since commit 2a867d3 the base drivers of changed nets are held in
-the slew repair, and the stage reached legalization with 299 cells, but it has not run whole. The
+cells exceed the limit of 300. Since commits 2a867d3 and fb5499e the base drivers of changed nets
+are held in the slew repair and the loop sizing resizes no base cell, and the stage reached the
+global route with 297 cells, but it has not run whole. The
 figures below are therefore release 1.0's.
 
 Release 1.0's RTL predates the mend of commit 2ce0645 (``runs/rejected_run.rst``, section

@@ -447,5 +447,13 @@ the global route::
    damp_netlist.EcoError: the repair on the global route takes 301 cells, more than the limit of 300
 
 The two base gates that the loop sizing resizes after legalization (``_090474_`` and
-``_090475_`` in the solver's band 1) count four cells between them, since both move. No ECO
-layout, view, own check or sign-off of N2 exists.
+``_090475_`` in the solver's band 1) count four cells between them, since both move. A run of
+the stage to the global route on the same database with ``ECO_LOOP_BASE_CELLS=0`` resized none::
+
+   eco_damp: loop sizing after legalization: worst loop slack -0.150 to 0.285 ns, 12 base cells free
+   eco_damp: after the repair on the global route, 297 added, 0 resized, 0 moved, 112 rewired, 0 removed cells
+
+The 12 cells left free are the base's drivers of the damped parts' inputs, which the sizing did
+not change. eco/eco.mk takes that setting (commit fb5499e), and run N7 is ``make eco-layout
+NUM_THREADS=6`` at that commit on N2's final database. No ECO layout, view, own check or
+sign-off of N2 exists yet.

@@ -11,7 +11,7 @@ Final database of the base revision of the mended RTL (run N2, runs/rejected_run
 The design is not signed off. The RTL was mended at commit 2ce0645 (section RTL freeze), and of the two revisions only the base revision has been laid out again from it:
 
 - Base revision: run N2 laid it out (`make final`, the three repair rounds at commit 41fc981, the port-register stage and the final stage at commit 8b450aa), and run N4, `make signoff-base SIGNOFF_FLAGS=--record NUM_THREADS=8` at commit 8b450aa on N2's database, ended in `SIGNOFF PASS corvo_jd: 29 passed`, with the own checks passing (the solver loop's reserve at +2.908 ns). Setup is +0.108 ns at ss_100C_1v60 and hold +0.024 ns at ff_n40C_1v95. `make views` wrote its hand-off views at the same commit. N2's stages ran in one build folder over several makes (runs/rejected_run.rst), so this is not the clean-checkout `make signoff` that signs the design off.
-- Damped-feedback ECO revision: not rebuilt on N2. Its layout stage (eco/damp_eco.py) stopped after legalization with 303 cells added, resized or moved against the limit of 300 (run N5), because each of six base cells that it resized also moved and so counted twice. Since commit 2a867d3 the slew repair buffers the new loads of a base driver instead of resizing it, and a run of the stage to legalization on N2 counted 299 cells. The whole layout stage on N2 (run N6) has not completed, so no ECO layout, view or sign-off of the mended RTL exists.
+- Damped-feedback ECO revision: not rebuilt on N2. Its layout stage (eco/damp_eco.py) stopped after legalization with 303 cells added, resized or moved against the limit of 300 (run N5), because each of six base cells that it resized also moved and so counted twice. Since commit 2a867d3 the slew repair buffers the new loads of a base driver instead of resizing it, and since fb5499e the loop sizing resizes no base cell; a run of the stage to the global route on N2 then counted 297 cells, with the loop at +0.285 ns on the estimate. The whole layout stage on N2 has not completed (runs N6 and N7), so no ECO layout, view or sign-off of the mended RTL exists.
 
 Until the ECO revision is rebuilt, its last signed-off layout is release 1.0's (below), whose RTL predates the mend and keeps the fault that it removes: a header that arrives during a rejected block's effective-channel run changes that run's length, and the next slot starts off its schedule or loses its decisions. Take the base revision's views of N2 and N4.
 
@@ -19,7 +19,7 @@ signoff/pending holds two rows of the project's own, which no sign-off run reads
 
 What stays open:
 
-- The ECO revision's layout, views, own checks and sign-off on N2's base (run N5, runs/rejected_run.rst).
+- The ECO revision's layout, views, own checks and sign-off on N2's base (runs N5 to N7, runs/rejected_run.rst).
 - One uninterrupted `make signoff` from a clean checkout, which signs the design off. On N2 the three repair rounds took 69, 30 and 31 minutes on 12 threads, the port-register stage and the final stage 15 minutes on 9, and N4's own checks and sign-off 47 minutes on 8.
 - `make clock-report` among the own checks reads port registers with parasitics estimated from placement, and put N2's within 0.224 ns of the mean where sign-off's extraction read 0.773 ns (run N3), so it does not stand in for sign-off's clocks check.
 - The port-register stage (flow/eco_ports.tcl) repeats the rounds' legalization and routing steps in a script of its own.
