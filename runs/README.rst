@@ -112,6 +112,7 @@ N2    2026-12-27  8b450aa  port registers      +0.108  0.000    +0.024  n/a     
 N4    2026-12-27  8b450aa  whole sign-off      +0.108  0.000    +0.024  n/a       0     879,166  rejected_run.rst
 N5    2026-12-27  8b450aa  ECO layout, limit   n/a     n/a      n/a     n/a       n/a   n/a      rejected_run.rst
 N6    2026-12-27  2a867d3  ECO layout, limit   n/a     n/a      n/a     n/a       n/a   n/a      rejected_run.rst
+N7    2026-12-27  fb5499e  ECO layout (stop)   n/a     n/a      n/a     n/a       0     n/a      rejected_run.rst
 P11c  2026-12-23  26bbc20  detailed placement  -0.764  n/a      n/a     n/a       n/a   560,440  closure_routing.rst
 C11c  2026-12-23  26bbc20  clock tree          -0.674  -6.63    +0.051  n/a       n/a   560,440  closure_routing.rst
 G11c  2026-12-23  26bbc20  global route        -0.652  -20.48   +0.049  0         n/a   560,440  closure_routing.rst

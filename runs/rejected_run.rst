@@ -455,5 +455,9 @@ the stage to the global route on the same database with ``ECO_LOOP_BASE_CELLS=0`
 
 The 12 cells left free are the base's drivers of the damped parts' inputs, which the sizing did
 not change. eco/eco.mk takes that setting (commit fb5499e), and run N7 is ``make eco-layout
-NUM_THREADS=6`` at that commit on N2's final database. No ECO layout, view, own check or
-sign-off of N2 exists yet.
+NUM_THREADS=6`` at that commit on N2's final database. It passed the global route with the same
+297 cells (``after the repair on the global route, 297 added, 0 resized, 0 moved``), its detailed
+route ended with no violation, and its first antenna round added 53 diodes for 14 nets. The stop
+of the session ended it in the detailed route after that round, so its count after routing, the
+sizing round on its extraction, its views, own checks and sign-off have not run, and no ECO
+layout, view, own check or sign-off of N2 exists yet.
