@@ -23,6 +23,7 @@ nothing against the limit, since a new cell counts once whatever its size:
 
 A swapped master keeps its net's extracted parasitics in this session, so
 the figures here are read on the routed wires, with the new pins' loads.
+make runs ECO_POST_ROUNDS rounds, each on the extraction of the one before.
 """
 
 import json
@@ -326,9 +327,14 @@ def place_resized(insts):
 
 
 def estimate_nets(insts):
-    """Estimate the nets of moved or resized cells from their placement, in place of their old extraction."""
-    names = {iterm.getNet().getName() for inst in insts for iterm in inst.getITerms()
-             if iterm.getNet() is not None and not iterm.getNet().isSpecial()}
+    """Estimate the nets of moved cells from their placement, in place of their old extraction.
+
+    A cell that ends in its own place, resized or not, keeps its nets'
+    extraction. In run N8E the placement's estimate of such nets put a
+    canceller path 0.16 ns earlier than the routed layout's extraction did,
+    and the round ended 0.107 ns short where it had read +0.060 ns."""
+    names = {iterm.getNet().getName() for inst in insts if tuple(inst.getLocation()) != home[inst.getName()]
+             for iterm in inst.getITerms() if iterm.getNet() is not None and not iterm.getNet().isSpecial()}
     for name in sorted(names):
         tcl("est::estimate_parasitic_net [get_nets {" + name + "}]")
     return len(names)

@@ -70,13 +70,15 @@ ECO_THREADS := 6
 ECO_POST_SLEW_NS := 0.7
 ECO_POST_MARGIN_NS := 0.1
 # how far from its place a resized new cell may go to find room for its size
-ECO_POST_REACH_UM := 20
+# Within 20 um three new drivers of run N8E found no room for their next size
+# and stayed over the slew limit, one of them at 1.06 ns.
+ECO_POST_REACH_UM := 40
 # base cells of the worst setup path sized in place with the cells that the
 # limit leaves, up to this setup margin, and with hold kept at this or above
 ECO_POST_BASE_MARGIN_NS := 0.02
 ECO_POST_BASE_HOLD_NS := 0.025
 ECO_POST_BASE_TRIES := 8
-ECO_DAMP_SCRIPTS := eco/damp_eco.py eco/damp_post.py eco/damp_stage.py eco/damp_netlist.py flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py
+ECO_LAYOUT_SCRIPTS := eco/damp_eco.py eco/damp_stage.py eco/damp_netlist.py flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl flow/extract.tcl
 ECO_DAMP_ENV = BUILD_DIR=$(ECO_FLOW) ECO_BASE_DIR=$(ECO_BASE) ECO_DAMP_LIMIT=$(ECO_DAMP_LIMIT) \
 	ECO_LOOP_MARGIN_NS=$(ECO_LOOP_MARGIN_NS) ECO_LOOP_BASE_CELLS=$(ECO_LOOP_BASE_CELLS) ECO_NEW_CELL_MARGIN_NS=$(ECO_NEW_CELL_MARGIN_NS) ECO_GROUTE_SLEW_NS=$(ECO_GROUTE_SLEW_NS) \
 	ECO_POST_SLEW_NS=$(ECO_POST_SLEW_NS) ECO_POST_MARGIN_NS=$(ECO_POST_MARGIN_NS) ECO_POST_REACH_UM=$(ECO_POST_REACH_UM) \
@@ -85,9 +87,9 @@ ECO_DAMP_ENV = BUILD_DIR=$(ECO_FLOW) ECO_BASE_DIR=$(ECO_BASE) ECO_DAMP_LIMIT=$(E
 .PHONY: eco-logic eco-layout eco-views eco-trial
 
 $(ECO_FLOW)/stamps/layout.hash: $(ECO_BASE)/9_final.gds FORCE
-	$(call stamp,$(ECO_BASE)/9_final.odb $(foreach c,$(CORNERS),$(ECO_BASE)/9_final_$(c).spef) $(ECO_BASE)/reports/scan_chains.json eco/damp_logic.v eco/damp_synth.tcl $(ECO_DAMP_SCRIPTS) $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES) $(VIEW_EXTRACTION_RULES),$(ECO_DAMP_LIMIT) $(ECO_LOOP_MARGIN_NS) $(ECO_LOOP_BASE_CELLS) $(ECO_NEW_CELL_MARGIN_NS) $(ECO_GROUTE_SLEW_NS) $(ECO_POST_SLEW_NS) $(ECO_POST_MARGIN_NS) $(ECO_POST_REACH_UM) $(ECO_POST_BASE_MARGIN_NS) $(ECO_POST_BASE_HOLD_NS) $(ECO_POST_BASE_TRIES) $(ECO_THREADS) $(CORNERS) $(VIEW_CORNERS) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES) $(ROUTE_CONGESTION_ROUNDS))
+	$(call stamp,$(ECO_BASE)/9_final.odb $(foreach c,$(CORNERS),$(ECO_BASE)/9_final_$(c).spef) $(ECO_BASE)/reports/scan_chains.json eco/damp_logic.v eco/damp_synth.tcl $(ECO_LAYOUT_SCRIPTS) $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES),$(ECO_DAMP_LIMIT) $(ECO_LOOP_MARGIN_NS) $(ECO_LOOP_BASE_CELLS) $(ECO_NEW_CELL_MARGIN_NS) $(ECO_GROUTE_SLEW_NS) $(ECO_THREADS) $(CORNERS) $(VIEW_CORNERS) $(HOLD_MARGIN_NS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES) $(ROUTE_CONGESTION_ROUNDS))
 
-$(ECO_FLOW)/9_final.gds: $(ECO_FLOW)/stamps/layout.hash $(ECO_LOGIC_DIR)/.done
+$(ECO_FLOW)/9_eco_route.odb: $(ECO_FLOW)/stamps/layout.hash $(ECO_LOGIC_DIR)/.done
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
 	$(ECO_DAMP_ENV) NUM_THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS) -python -exit eco/damp_eco.py 2>&1 | tee $(ECO_FLOW)/logs/9_eco_damp.log
 	corners=($(CORNERS)); rules=($(EXTRACTION_RULES)); \
@@ -95,7 +97,40 @@ $(ECO_FLOW)/9_final.gds: $(ECO_FLOW)/stamps/layout.hash $(ECO_LOGIC_DIR)/.done
 		BUILD_DIR=$(ECO_FLOW) EXTRACT_STAGE=9_eco_route EXTRACT_CORNER=$${corners[$$index]} EXTRACT_RULES=$${rules[$$index]} \
 			$(OPENROAD) -threads $(NUM_THREADS) -exit flow/extract.tcl 2>&1 | tee $(ECO_FLOW)/logs/9_eco_route_extract_$${corners[$$index]}.log; \
 	done
-	$(ECO_DAMP_ENV) NUM_THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS) -python -exit eco/damp_post.py 2>&1 | tee $(ECO_FLOW)/logs/9_eco_post.log
+
+# sizing rounds on the routed layout's own extraction
+# Each round reads the one before it, extracted again, and writes into a
+# folder of its own. In run N8E one round ended 0.107 ns short on the
+# canceller's operand paths, and a second one on its extraction found sizes
+# that the first had not reached.
+ECO_POST_ROUNDS := 2
+ECO_POST_SCRIPTS := eco/damp_post.py eco/damp_stage.py eco/damp_netlist.py flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl flow/extract.tcl
+
+define post_round
+$(ECO_FLOW)/round$(1)/stamps/round.hash: $(2).odb FORCE
+	$$(call stamp,$(2).odb $(foreach c,$(CORNERS),$(2)_$(c).spef) $(ECO_BASE)/9_final.odb $(ECO_POST_SCRIPTS) $(FUNC_SDC) constraints/corvo_jd_common.sdc $(EXTRACTION_RULES),$(ECO_DAMP_LIMIT) $(ECO_POST_SLEW_NS) $(ECO_POST_MARGIN_NS) $(ECO_POST_REACH_UM) $(ECO_POST_BASE_MARGIN_NS) $(ECO_POST_BASE_HOLD_NS) $(ECO_POST_BASE_TRIES) $(ECO_THREADS) $(CORNERS) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(DIODE_CELL) $(ROUTING_LAYERS) $(CLOCK_ROUTING_LAYERS) $(DETAIL_ROUTE_PASSES) $(ROUTE_CONGESTION_ROUNDS))
+
+$(ECO_FLOW)/round$(1)/9_final.odb: $(ECO_FLOW)/round$(1)/stamps/round.hash
+	@mkdir -p $(ECO_FLOW)/round$(1)/reports
+	$(ECO_DAMP_ENV) BUILD_DIR=$(ECO_FLOW)/round$(1) ECO_POST_INPUT=$(2) NUM_THREADS=$(ECO_THREADS) \
+		$(OPENROAD) -threads $(ECO_THREADS) -python -exit eco/damp_post.py 2>&1 | tee $(ECO_FLOW)/logs/9_eco_post_$(1).log
+	corners=($(CORNERS)); rules=($(EXTRACTION_RULES)); \
+	for index in $$$${!corners[@]}; do \
+		BUILD_DIR=$(ECO_FLOW)/round$(1) EXTRACT_STAGE=9_final EXTRACT_CORNER=$$$${corners[$$$$index]} EXTRACT_RULES=$$$${rules[$$$$index]} \
+			$(OPENROAD) -threads $(NUM_THREADS) -exit flow/extract.tcl 2>&1 | tee $(ECO_FLOW)/logs/9_post_$(1)_extract_$$$${corners[$$$$index]}.log; \
+	done
+endef
+$(eval $(call post_round,1,$(ECO_FLOW)/9_eco_route))
+$(foreach round,$(wordlist 2,$(ECO_POST_ROUNDS),1 2 3 4 5 6),$(eval $(call post_round,$(round),$(ECO_FLOW)/round$(shell expr $(round) - 1)/9_final)))
+ECO_LAST_ROUND := $(ECO_FLOW)/round$(ECO_POST_ROUNDS)
+
+# the last round's layout, extracted at every corner of the views
+$(ECO_FLOW)/stamps/final.hash: $(ECO_LAST_ROUND)/9_final.odb FORCE
+	$(call stamp,$(ECO_LAST_ROUND)/9_final.odb flow/extract.tcl flow/final_timing.tcl flow/load_corners.tcl flow/wire_rc.tcl flow/reports.tcl flow/gds.py $(VIEW_EXTRACTION_RULES),$(VIEW_CORNERS))
+
+$(ECO_FLOW)/9_final.gds: $(ECO_FLOW)/stamps/final.hash
+	for suffix in .odb .def .v _power.v; do cp $(ECO_LAST_ROUND)/9_final$$suffix $(ECO_FLOW)/9_final$$suffix; done
+	cp $(ECO_LAST_ROUND)/reports/9_post_* $(ECO_FLOW)/reports/
 	corners=($(VIEW_CORNERS)); rules=($(VIEW_EXTRACTION_RULES)); \
 	for index in $${!corners[@]}; do \
 		BUILD_DIR=$(ECO_FLOW) EXTRACT_STAGE=9_final EXTRACT_CORNER=$${corners[$$index]} EXTRACT_RULES=$${rules[$$index]} \
