@@ -182,6 +182,10 @@ for inst in block.getInsts():
         inst.setDoNotTouch(True)
         held.append(inst)
 others = tcl("eco_new_only set")
+# Keep each cell in its own family, whose sizes the placement below steps
+# down through where a size finds no room. A trial second round on N8E's
+# layout stopped there on a buffer that the sizing had made a clkbuf.
+tcl("set_dont_use [get_lib_cells {sky130_fd_sc_hd__clk* sky130_fd_sc_hd__dly* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}]")
 tcl("repair_timing -setup -sequence sizeup -setup_margin $::env(ECO_POST_MARGIN_NS) -skip_pin_swap -skip_gate_cloning "
     "-skip_buffering -skip_buffer_removal -skip_last_gasp -max_utilization 100 -max_iterations 400")
 tcl("eco_new_only unset")
