@@ -367,6 +367,76 @@ if base_over:
 tcl("report_corners 9_post_placed")
 say(f"after placing the resized cells, their nets estimated: {tcl('report_corners_text 9_post_placed')}")
 
+# 3a. base drivers that the new loads take over the slew target
+# Every base cell is held here, but the new cells that the round sizes up
+# load base drivers too. On N8E's layout after two such rounds, _086038_
+# (o22ai_4, its family's largest) read 0.752 ns into five new cells. The new
+# loads of such a driver step down a size, the one with the most setup slack
+# at its output first, where it keeps ECO_POST_MARGIN_NS of slack and its own
+# pins stay under the target, until the driver is under the target.
+post_margin = float(os.environ["ECO_POST_MARGIN_NS"])
+new_names = {inst.getName() for inst in new_cells}
+
+
+def pin_slew(iterm):
+    value = tcl("get_property [get_pins {" + pin_name(iterm) + "}] slew_max")
+    if value in ("", "INF"):
+        unread.add(pin_name(iterm))
+        return 0.0
+    return float(value)
+
+
+def output_slack(inst):
+    values = [tcl("get_property [get_pins {" + pin_name(iterm) + "}] slack_max")
+              for iterm in inst.getITerms() if iterm.isOutputSignal()]
+    values = [float(value) for value in values if value not in ("", "INF")]
+    return min(values) if values else float("inf")
+
+
+def previous_size(inst):
+    match = re.match(r"(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$", inst.getMaster().getName())
+    if not match or match.group(1) not in families:
+        return None
+    smaller = [master for size, master in families[match.group(1)] if size < int(match.group(2))]
+    return smaller[-1] if smaller else None
+
+
+base_driven = {}
+for inst in logic:
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if not iterm.isInputSignal() or net is None or net.getSigType() != "SIGNAL":
+            continue
+        source = driver(net)
+        if source is not None and source.getInst().getName() in cells:
+            base_driven[net.getName()] = (source, net)
+stepped_down = {}
+drivers_over = []
+for name in sorted(base_driven):
+    source, net = base_driven[name]
+    while max(pin_slew(pin) for pin in [source] + damp_netlist.loads(net)) > slew_target:
+        candidates = sorted(((output_slack(iterm.getInst()), iterm.getInst()) for iterm in damp_netlist.loads(net)
+                             if iterm.getInst().getName() in new_names and previous_size(iterm.getInst()) is not None),
+                            key=lambda entry: -entry[0])
+        chosen = None
+        for value, inst in candidates:
+            if value < post_margin:
+                break
+            old = inst.getMaster()
+            inst.swapMaster(previous_size(inst))
+            if output_slack(inst) >= post_margin and worst_slew(inst) <= slew_target:
+                chosen = inst
+                break
+            inst.swapMaster(old)
+        if chosen is None:
+            drivers_over.append(source.getInst().getName())
+            break
+        stepped_down[chosen.getName()] = chosen.getMaster().getName()
+say(f"{len(stepped_down)} new loads of base drivers over {slew_target} ns stepped down: "
+    + ", ".join(f"{name} to {master.replace('sky130_fd_sc_hd__', '')}" for name, master in sorted(stepped_down.items())))
+if drivers_over:
+    say(f"{len(drivers_over)} base drivers still over {slew_target} ns: {', '.join(drivers_over)}")
+
 
 # 3b. base paths that the change leaves short, sized within the limit
 # On the base that a clean checkout rebuilds (run R1, setup +0.005 ns), the

@@ -461,3 +461,71 @@ route ended with no violation, and its first antenna round added 53 diodes for 1
 of the session ended it in the detailed route after that round, so its count after routing, the
 sizing round on its extraction, its views, own checks and sign-off have not run, and no ECO
 layout, view, own check or sign-off of N2 exists yet.
+
+Run N8: both halves on N2, the ECO revision short of setup
+-----------------------------------------------------------
+
+N8 is ``make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8`` at commit d1067bb on N2's final
+database. The base half ran its own checks and sign-off again and ended as N4 did, with the same
+figures::
+
+   SIGNOFF PASS corvo_jd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The ECO half built the ECO revision on N2 for the first time (N8E). Its layout stage repeated N7
+line for line up to the routed layout (297 cells added, 0 router violations, 53 diodes for 14
+nets). The sizing round on that layout's extraction then read::
+
+   9_post_before: ss_100C_1v60 setup WNS -0.386 ns, TNS -1.478 ns
+   9_post_sizing: ss_100C_1v60 setup WNS -0.103 ns, TNS -0.266 ns
+   9_post_placed: ss_100C_1v60 setup WNS -0.077 ns, TNS -0.164 ns
+   eco_post: after the round's legalization, base cells: place17613 buf_2 to buf_4, place16640 buf_4 to buf_6
+   9_post_base: ss_100C_1v60 setup WNS 0.060 ns, TNS 0.000 ns
+   eco_post: 299 cells added, resized or moved, limit 300
+   9_final: ss_100C_1v60 setup WNS -0.107 ns, TNS -0.351 ns
+
+The ECO revision's own checks passed, the loop at +0.357 ns (loop multiplier, from
+``u_solver.decision_q[3]_reg``), and its sign-off ended::
+
+   fail slew/func/ss_100C_1v60: 8 pins over; worst eco_damp_upper_im_212/B 1.057 ns (at most 0.75), eco_damp_upper_im_211/X 1.057 ns (at most 0.75)
+   fail setup/func/ss_100C_1v60: -0.10657 ns (at least 0), u_canc.column_tag_q[14]_reg/Q to u_canc.g_row[7].operand_lower_q[14]_reg/D; 7 of 14318 endpoints miss, by 0.3506 ns in all
+   SIGNOFF FAIL corvo_jd_eco (not signed off): 28 passed; failed: slack, electrical; not applicable: rebuilt, levels, faults, record
+
+The seven endpoints are operand registers of the canceller's rows 4, 6 and 7, on paths from the
+column tags through the damped parts. Two causes were found by reading the round's reports
+against the routed layout's:
+
+* The round estimates the nets of every cell that it resizes from placement, also where the cell
+  keeps its place. On the worst path that estimate put the arrival 0.164 ns earlier than the
+  extraction after routing (``eco_damp_lower_im_133`` and its input from ``_086038_``), so the
+  base-cell step stopped at +0.060 ns with a cell of the limit unused.
+* ``eco_damp_upper_im_211`` (xor2_1) found no room for xor2_2 within ``ECO_POST_REACH_UM`` = 20
+  um. It was the one new driver that the round left over its slew target of 0.7 ns, and its
+  output and load are the worst of the 8 pins that sign-off found over 0.75 ns.
+
+A second round of the same script on N8E's final layout, with its extraction, sized the new cells
+to +0.033 ns on the extraction but, after placement and the same estimate, ended at -0.095 ns
+after routing: the cells that it had stepped up found no room and went back to their size, while
+their nets kept the optimistic estimate. Trials of one round on N8E's routed layout with the
+estimate kept to the cells that move (not committed until 27c3a16):
+
+===============================  ===================  ===================
+Figure at ss_100C_1v60           reach 20 um          reach 40 um
+===============================  ===================  ===================
+after sizing, on the extraction  -0.103 ns            -0.103 ns
+after placement, estimated       -0.235 ns            -0.161 ns
+base cells resized               3                    1
+after the base step, estimated   -0.003 ns            +0.049 ns
+after routing, extracted         -0.082 ns            -0.040 ns
+cells changed                    300                  298
+new drivers left over 0.7 ns     3                    0
+===============================  ===================  ===================
+
+The estimate now errs by 0.08 to 0.09 ns where it erred by 0.16 ns, and at 40 um every new
+driver found room. Commit 27c3a16 takes both and runs the sizing as ECO_POST_ROUNDS = 2 rounds,
+each a stage with its own stamp on the extraction of the one before (eco/eco.mk). The layout
+stage's stamp now lists only the layout's own scripts and settings. Its content changed only by
+the removal of damp_post.py, the final stage's scripts and the sizing settings, so N8's routed
+layout (9_eco_route.odb and its extraction) was kept for the next run, its date set after the
+new stamp. A trial second round on the 40 um layout stopped when the setup sizing took a buffer
+to a clkbuf, whose family the placement step has no sizes for. Commit 60c7d6f holds clock, delay,
+probe and low-power cells off that sizing.
