@@ -113,6 +113,12 @@ N4    2026-12-27  8b450aa  whole sign-off      +0.108  0.000    +0.024  n/a     
 N5    2026-12-27  8b450aa  ECO layout, limit   n/a     n/a      n/a     n/a       n/a   n/a      rejected_run.rst
 N6    2026-12-27  2a867d3  ECO layout, limit   n/a     n/a      n/a     n/a       n/a   n/a      rejected_run.rst
 N7    2026-12-27  fb5499e  ECO layout (stop)   n/a     n/a      n/a     n/a       0     n/a      rejected_run.rst
+N8    2026-12-27  d1067bb  whole sign-off      +0.108  0.000    +0.024  n/a       0     879,166  rejected_run.rst
+N8E   2026-12-27  d1067bb  ECO sizing, final   -0.107  -0.351   +0.023  n/a       0     n/a      rejected_run.rst
+N8E   2026-12-27  d1067bb  ECO sign-off        -0.107  -0.351   +0.023  n/a       0     882,738  rejected_run.rst
+N9E   2026-12-27  a767e17  ECO sizing round 1  -0.084  -0.208   +0.024  n/a       0     n/a      rejected_run.rst
+N9E   2026-12-27  a767e17  ECO sizing round 2  +0.094  0.000    +0.024  n/a       0     n/a      rejected_run.rst
+N9E   2026-12-27  a767e17  ECO sign-off        +0.094  0.000    +0.024  n/a       0     882,752  rejected_run.rst
 P11c  2026-12-23  26bbc20  detailed placement  -0.764  n/a      n/a     n/a       n/a   560,440  closure_routing.rst
 C11c  2026-12-23  26bbc20  clock tree          -0.674  -6.63    +0.051  n/a       n/a   560,440  closure_routing.rst
 G11c  2026-12-23  26bbc20  global route        -0.652  -20.48   +0.049  0         n/a   560,440  closure_routing.rst
@@ -210,3 +216,8 @@ LANES 6 and 12. N1 lays the base revision out again from the mended RTL (``make 
 threads); its rows give the stages reached, with the routed block's own extraction for the
 detailed route, its first ECO round stopped with RSZ-3006 before any change, and the round's
 rerun at 42fb1c5 was rejected on its own extraction (the figures of the rejected layout).
+N2 to N4 are the base revision of the mended RTL, and N5 to N7 trials of the ECO layout stage on
+it. N8 is ``make signoff`` at d1067bb over N2: its base half repeated N4, and its ECO half, N8E,
+built the ECO revision and failed sign-off on setup and slew. N9E is ``make signoff-eco`` at
+a767e17 with two sizing rounds on N8E's routed layout. The area of the sign-off rows from N3 on
+is sign-off's standard-cell area of the final layout.

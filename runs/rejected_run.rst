@@ -529,3 +529,61 @@ layout (9_eco_route.odb and its extraction) was kept for the next run, its date 
 new stamp. A trial second round on the 40 um layout stopped when the setup sizing took a buffer
 to a clkbuf, whose family the placement step has no sizes for. Commit 60c7d6f holds clock, delay,
 probe and low-power cells off that sizing.
+
+Run N9: the ECO revision's sizing rounds again
+----------------------------------------------
+
+N9 is ``make signoff-eco SIGNOFF_FLAGS=--record NUM_THREADS=8`` at commit a767e17. The layout
+stage was not run again: its stamp changed only by the removal of the sizing round's scripts and
+settings, and eco/damp_eco.py, eco/damp_stage.py and eco/damp_netlist.py are those of N8, so N8's
+routed layout stood. The two sizing rounds then read, at ss_100C_1v60:
+
+==========================================  ==============  ==============
+Step                                        Round 1         Round 2
+==========================================  ==============  ==============
+routed layout, extracted                    -0.386 ns       -0.084 ns
+new cells sized, on the extraction          -0.103 ns       -0.084 ns
+resized cells placed, their nets estimated  -0.161 ns       -0.084 ns
+base cells resized                          1               1 (moved)
+after the base step, estimated              +0.096 ns       +0.079 ns
+cells changed after the round               298             300
+==========================================  ==============  ==============
+
+Round 1 resized ``place17613`` (buf_2 to buf_4) in place, and round 2 ``place34083`` (buf_4 to
+buf_6, shifted west by its growth, so it counts twice). The new step for base drivers over the
+slew target stepped down ``eco_damp_lower_im_137`` (to xor2_1) and ``eco_damp_lower_re_104`` (to
+o2111ai_2) in round 1 and ``eco_damp_lower_im_157`` (to nand4_2) in round 2. ``_091279_`` stayed
+over the round's target of 0.7 ns and under the limit of 0.75 ns. Both rounds routed with no
+router violation and no antenna net left. Round 1's estimate again erred, by 0.180 ns: the worst
+routed path ran through ``_086038_``, whose net the placement estimated once a new load of it had
+moved. Round 2 moved no cell on the worst paths, and its estimate of +0.079 ns came out at
++0.094 ns in the final extraction::
+
+   9_final: ss_100C_1v60 setup WNS 0.094 ns, TNS 0.000 ns
+   9_final: ss_100C_1v60 hold WNS 0.225 ns, TNS 0.000 ns
+   9_final: ff_n40C_1v95 hold WNS 0.024 ns, TNS 0.000 ns
+   view-check: func at ss_100C_1v60, 2 clocks, setup 0.094 ns, hold 0.225 ns
+
+The rounds took 25 and 13 minutes on 6 threads, with a minute of extraction between them, and
+the final extraction, timing and GDS 4 minutes.
+
+The ECO revision's own checks passed with the loop held to zero: loop multiplier +0.357 ns (from
+``u_solver.decision_q[3]_reg``), band update +2.298 ns, window from ``u_sd`` +7.463 ns and
+previous-symbol operand +2.987 ns, the 16 chains shifted (460 or 461 flops on ``core_clk``, 42
+on ``cfg_clk``), and utilization over the L is 46.0%. Its sign-off (N9E) ended::
+
+   setup/func/ss_100C_1v60 | 0.093737 ns (at least 0), u_canc.column_tag_q[15]_reg/Q to u_canc.g_row[7].operand_upper_q[11]_reg/D
+   hold/func/ff_n40C_1v95 | 0.023524 ns (at least 0), u_solver.g_band[1].term_q[101]_reg/Q to u_solver.g_band[1].term_q[4]_reg/SCD
+   goals eco_cells_changed | 300 (at most 300)
+   figures: ... cells_added=297 cells_removed=0 cells_resized=2 cells_moved=1 nets_rerouted=887 ... power_mw=164.07
+   SIGNOFF PASS corvo_jd_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+No pin is over the slew or capacitance limits (electrical, 19 of 19 items), the frozen check
+finds no change of ports, pins, pin order, outline or clock tree beyond the three listed sinks,
+port registers lie at most 0.396 ns from their clock's mean, DRC (2,149 s) finds no violation and
+LVS passes with the SRAMs as black boxes, and the static drop is 0.115% on VPWR and 0.132% on
+VGND (estimates). The views took 5 minutes, and the own checks and sign-off 42 minutes at 8
+threads. With N4 (repeated in N8) for the base, both revisions of the mended RTL now end in
+``SIGNOFF PASS``, but over stages that ran in one build folder over several makes, so the
+clean-checkout ``make signoff`` that signs the design off is still open. The change takes the
+whole limit of 300 cells.

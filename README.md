@@ -8,30 +8,31 @@ Final database of the base revision of the mended RTL (run N2, runs/rejected_run
 
 ## Status
 
-The design is not signed off. The RTL was mended at commit 2ce0645 (section RTL freeze), and of the two revisions only the base revision has been laid out again from it:
+The design is not signed off by the requirements' measure, which is one uninterrupted `make signoff` from a clean checkout. Both revisions of the mended RTL (commit 2ce0645, section RTL freeze) now end in `SIGNOFF PASS`, over stages that ran in one build folder over several makes:
 
-- Base revision: run N2 laid it out (`make final`, the three repair rounds at commit 41fc981, the port-register stage and the final stage at commit 8b450aa), and run N4, `make signoff-base SIGNOFF_FLAGS=--record NUM_THREADS=8` at commit 8b450aa on N2's database, ended in `SIGNOFF PASS corvo_jd: 29 passed`, with the own checks passing (the solver loop's reserve at +2.908 ns). Setup is +0.108 ns at ss_100C_1v60 and hold +0.024 ns at ff_n40C_1v95. `make views` wrote its hand-off views at the same commit. N2's stages ran in one build folder over several makes (runs/rejected_run.rst), so this is not the clean-checkout `make signoff` that signs the design off.
-- Damped-feedback ECO revision: not rebuilt on N2. Its layout stage (eco/damp_eco.py) stopped after legalization with 303 cells added, resized or moved against the limit of 300 (run N5), because each of six base cells that it resized also moved and so counted twice. Since commit 2a867d3 the slew repair buffers the new loads of a base driver instead of resizing it, and since fb5499e the loop sizing resizes no base cell; a run of the stage to the global route on N2 then counted 297 cells, with the loop at +0.285 ns on the estimate. The whole layout stage on N2 has not completed (runs N6 and N7), so no ECO layout, view or sign-off of the mended RTL exists.
+- Base revision: run N2 laid it out (`make final`, the three repair rounds at commit 41fc981, the port-register stage and the final stage at commit 8b450aa), and run N4, `make signoff-base SIGNOFF_FLAGS=--record NUM_THREADS=8` at commit 8b450aa on N2's database, ended in `SIGNOFF PASS corvo_jd: 29 passed`, with the own checks passing (the solver loop's reserve at +2.908 ns). Setup is +0.108 ns at ss_100C_1v60 and hold +0.024 ns at ff_n40C_1v95. Run N8's base half (`make signoff` at d1067bb) repeated N4 with the same figures. `make views` wrote its hand-off views at commit 8b450aa.
+- Damped-feedback ECO revision: run N8 built it on N2's final database (N8E, commit d1067bb). Its layout stage (eco/damp_eco.py) changed 297 cells and routed clean, but its one sizing round ended 0.107 ns short of setup with 8 pins over the slew limit, and its sign-off failed. The sizing now runs in two rounds, each on the extraction of the one before (commits 27c3a16, 60c7d6f and a767e17). Run N9E, `make signoff-eco SIGNOFF_FLAGS=--record NUM_THREADS=8` at commit a767e17 on N8E's routed layout, ended in `SIGNOFF PASS corvo_jd_eco: 30 passed`, with setup +0.094 ns at ss_100C_1v60, hold +0.024 ns at ff_n40C_1v95, 300 cells changed against the limit of 300 and the loop at +0.357 ns. Its own checks passed, and `make eco-views` wrote its views in the same run (runs/rejected_run.rst, runs N8 and N9).
 
-Until the ECO revision is rebuilt, its last signed-off layout is release 1.0's (below), whose RTL predates the mend and keeps the fault that it removes: a header that arrives during a rejected block's effective-channel run changes that run's length, and the next slot starts off its schedule or loses its decisions. Take the base revision's views of N2 and N4.
-
-signoff/pending holds two rows of the project's own, which no sign-off run reads: the locked `cells = 76000` is twice the requirements' about 38,000 cells (row Cells below), and the ECO revision, not yet rebuilt on N2's base.
+signoff/pending holds one row of the project's own, which no sign-off run reads: the locked `cells = 76000` is twice the requirements' about 38,000 cells (row Cells below).
 
 What stays open:
 
-- The ECO revision's layout, views, own checks and sign-off on N2's base (runs N5 to N7, runs/rejected_run.rst).
-- One uninterrupted `make signoff` from a clean checkout, which signs the design off. On N2 the three repair rounds took 69, 30 and 31 minutes on 12 threads, the port-register stage and the final stage 15 minutes on 9, and N4's own checks and sign-off 47 minutes on 8.
+- One uninterrupted `make signoff` from a clean checkout, which signs the design off. On N2 the three repair rounds took 69, 30 and 31 minutes on 12 threads, the port-register stage and the final stage 15 minutes on 9, and N4's own checks and sign-off 47 minutes on 8. On N2's base the ECO layout stage took about 45 minutes and its two sizing rounds 39 on 6 threads, and the ECO views, own checks and sign-off 47 minutes on 8.
+- N9E kept N8E's routed ECO layout: the layout stage's stamp changed only by the removal of the sizing round's scripts and settings, and its date was set after the new stamp by hand, so make did not run that stage again in N9.
+- The ECO takes the whole limit of 300 cells (297 added, 2 resized, 1 moved), so a later change to it has no cell to spare.
+- The sizing round estimates the nets of moved cells from placement. In N9E's first round that estimate read +0.096 ns where the routed layout gave -0.084 ns; the second round, which moved no cell on the worst paths, read its own result within 0.015 ns.
+- In the ECO's base sizing step, a trial that shifts a cell reads its slack on the cell's old parasitics.
+- eco/damp_eco.py's last incremental global route names no congestion report, so the router writes one into the working folder under a name made from a pointer (ignored by .gitignore). Once the name came out as unprintable bytes, and that file was committed by accident in f57e468 and removed in 27c3a16.
 - `make clock-report` among the own checks reads port registers with parasitics estimated from placement, and put N2's within 0.224 ns of the mean where sign-off's extraction read 0.773 ns (run N3), so it does not stand in for sign-off's clocks check.
 - The port-register stage (flow/eco_ports.tcl) repeats the rounds' legalization and routing steps in a script of its own.
 - The strong SRAM pin drivers sit about 18 um from their pins, not within 10 um (design review R8, missed and kept).
 - The kit's DRC deck does not check density, and DRC and LVS treat the SRAMs as black boxes.
-- In the ECO's base sizing step, a trial that shifts a cell reads its slack on the cell's old parasitics.
 
 Every timing, power and IR figure rests on the SRAMs' typical-only views, so it is an estimate.
 
 ## Release 1.0
 
-Release 1.0 is commit f1b4ac6 (tag v1.0), of the RTL before the mend. `make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8` on a clean clone, with an empty HOME, rebuilt both revisions to GDS over five sittings in one folder and ended in `SIGNOFF PASS` for each (runs/release.rst, runs R1 to R3): `SIGNOFF PASS corvo_jd: 28 passed` for the base, setup +0.005 ns, hold +0.035 ns, loop reserve +2.922 ns; `SIGNOFF PASS corvo_jd_eco: 29 passed` for the ECO revision, built on that base by eco/damp_eco.py at commit 0d9e729 with 297 cells changed, setup +0.043 ns, hold +0.032 ns, loop slack +0.415 ns. The ECO revision's table below is release 1.0's.
+Release 1.0 is commit f1b4ac6 (tag v1.0), of the RTL before the mend. `make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8` on a clean clone, with an empty HOME, rebuilt both revisions to GDS over five sittings in one folder and ended in `SIGNOFF PASS` for each (runs/release.rst, runs R1 to R3): `SIGNOFF PASS corvo_jd: 28 passed` for the base, setup +0.005 ns, hold +0.035 ns, loop reserve +2.922 ns; `SIGNOFF PASS corvo_jd_eco: 29 passed` for the ECO revision, built on that base by eco/damp_eco.py at commit 0d9e729 with 297 cells changed, setup +0.043 ns, hold +0.032 ns, loop slack +0.415 ns. The tables below are of the mended RTL, and release 1.0's figures stand in runs/release.rst.
 
 ## RTL freeze
 
@@ -39,7 +40,7 @@ The RTL was frozen at commit 840336d. Any later change to the RTL needs a reason
 
 ## Targets and results
 
-The base revision against the requirements: run N4, `make signoff-base SIGNOFF_FLAGS=--record NUM_THREADS=8` at commit 8b450aa on N2's final database, which ends in `SIGNOFF PASS corvo_jd: 29 passed` (runs/rejected_run.rst, runs/signoff.csv). N2's repair rounds ran at commit 41fc981 and its port-register and final stages at 8b450aa.
+The base revision against the requirements: run N4, `make signoff-base SIGNOFF_FLAGS=--record NUM_THREADS=8` at commit 8b450aa on N2's final database, which ends in `SIGNOFF PASS corvo_jd: 29 passed` (runs/rejected_run.rst, runs/signoff.csv). N2's repair rounds ran at commit 41fc981 and its port-register and final stages at 8b450aa. Run N8's base half, at commit d1067bb, gave the same result and figures.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -67,25 +68,26 @@ The base revision against the requirements: run N4, `make signoff-base SIGNOFF_F
 | Antenna | no violation | sign-off's antenna check passes; every repair round and the port-register stage repair until their own check is clean | runs/rejected_run.rst, N4 (N2) | 8b450aa |
 | Electrical | 0.75 ns slew, the macros' pin capacitance | no pin over the slew or capacitance limits, SRAM dout loads included (electrical check, 19 of 19 items), met | runs/rejected_run.rst, N4 (N2) | 8b450aa |
 
-The damped-feedback ECO revision against its own targets, from release 1.0 and so of the RTL before the mend (section Status): run R3E, the ECO half of R3 on R1's final database: the layout of R2 (commit 0d9e729), the views, own checks and whole sign-off of R3 (commit f1b4ac6), which ends in `SIGNOFF PASS corvo_jd_eco: 29 passed` (runs/release.rst, runs/signoff.csv). DF20 signed the same script's earlier layout off on E22's database (runs/eco_layout.rst).
+The damped-feedback ECO revision against its own targets: run N9E, `make signoff-eco SIGNOFF_FLAGS=--record NUM_THREADS=8` at commit a767e17 on N8E's routed ECO layout (commit d1067bb) over N2's final database, which ends in `SIGNOFF PASS corvo_jd_eco: 30 passed` (runs/rejected_run.rst, runs/signoff.csv).
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| Function | damping of the four feedback points by three quarters, rounded toward zero, under a header-copied control bit | the ECO bench passes every base test and the workload with the bit set and clear, cycle for cycle against the model (35,780 slot cycles); mutants, coverage, equiv, rtl and gatesim pass | runs/release.rst, R3E | f1b4ac6 |
-| Cells changed | at most 300 added, resized or moved | 297 by sign-off's count: 283 added, 8 resized and 6 moved (goals check passes); the sizing round sizes the new cells and one buffer of the base (`place32732`, buf_4 to buf_6, in place) | runs/release.rst, R3E (R2E) | f1b4ac6 (0d9e729) |
-| Frozen base | ports, pins, outline and clock tree kept, new sinks listed | frozen check passes: 0 changes, with the three new flops under except | runs/release.rst, R3E | f1b4ac6 |
-| Loop | setup slack at or above zero through the four damping points | loop multiplier +0.415 ns, band update +0.772 ns, previous-symbol operand +1.529 ns, window +9.857 ns (`make eco-loop-reserve`), met | runs/release.rst, R3E | f1b4ac6 |
-| core_clk setup | no negative slack at ss_100C_1v60 | +0.043 ns, met; R1E, the layout before the base sizing step, read -0.007 ns on its own extraction | runs/release.rst, R3E | f1b4ac6 |
-| Hold | no negative slack | +0.032 ns at ff, +0.197 ns at ss, met | runs/release.rst, R3E | f1b4ac6 |
-| Electrical | 0.75 ns slew | no pin over the slew or capacitance limits (sign-off's electrical check, 19 of 19 items), met | runs/release.rst, R3E | f1b4ac6 |
-| Antenna, DRC, LVS | clean | antenna, drc and lvs pass (density not checked, SRAMs as black boxes) | runs/release.rst, R3E | f1b4ac6 |
-| IR drop, power | 2.5% per rail | 0.168% on VGND (3.02 mV), 0.084% on VPWR (ir passes), 164.4 mW at tt, estimates | runs/release.rst, R3E | f1b4ac6 |
-| Scan | every chain shifts, 10% balance kept | 16 chains shift on the ECO netlist, 459 to 461 flops on core_clk, 42 on cfg_clk (own checks) | runs/release.rst, R3E | f1b4ac6 |
-| Views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC for each mode | written by `make eco-views` inside `make signoff`, one corner a session; the view check passes at every corner in both modes (setup 0.043 ns, hold 0.195 ns at ss; hold 0.032 ns at ff) | runs/release.rst, R3E | f1b4ac6 |
+| Function | damping of the four feedback points by three quarters, rounded toward zero, under a header-copied control bit | the ECO bench passes every base test and the workload with the bit set and clear, cycle for cycle against the model (35,780 slot cycles); mutants (96.7%, 100% of the control mutants), coverage (99.8% of lines, 99.5% of branches), equiv, rtl and gatesim pass | runs/rejected_run.rst, N9E | a767e17 |
+| Cells changed | at most 300 added, resized or moved | 300 by sign-off's count: 297 added, 2 resized and 1 moved (goals check passes); the sizing rounds resized two buffers of the base, `place17613` (buf_2 to buf_4, in place) and `place34083` (buf_4 to buf_6, shifted west by its growth) | runs/rejected_run.rst, N9E (N8E) | a767e17 (d1067bb) |
+| Frozen base | ports, pins, outline and clock tree kept, new sinks listed | frozen check passes: 0 changes, with the three new flops under except; 887 nets routed again | runs/rejected_run.rst, N9E | a767e17 |
+| Loop | setup slack at or above zero through the four damping points | loop multiplier +0.357 ns, band update +2.298 ns, previous-symbol operand +2.987 ns, window +7.463 ns (`make eco-loop-reserve`), met | runs/rejected_run.rst, N9E | a767e17 |
+| core_clk setup | no negative slack at ss_100C_1v60 | +0.094 ns (+0.093737, `u_canc.column_tag_q[15]` to `u_canc.g_row[7].operand_upper_q[11]`), met; N8E, with one sizing round, read -0.107 ns | runs/rejected_run.rst, N9E | a767e17 |
+| Hold | no negative slack | +0.024 ns at ff, +0.225 ns at ss in function mode and +0.290 ns in shift mode, met | runs/rejected_run.rst, N9E | a767e17 |
+| Electrical | 0.75 ns slew | no pin over the slew or capacitance limits (sign-off's electrical check, 19 of 19 items), met; N8E had 8 pins over | runs/rejected_run.rst, N9E | a767e17 |
+| Clocks | port registers within 0.5 ns of their clock's mean | at most 0.396 ns at ss (clocks check, 16 of 16 items) | runs/rejected_run.rst, N9E | a767e17 |
+| Antenna, DRC, LVS | clean | antenna, drc and lvs pass (density not checked, SRAMs as black boxes) | runs/rejected_run.rst, N9E | a767e17 |
+| IR drop, power | 2.5% per rail | 0.132% on VGND (2.38 mV), 0.115% on VPWR (2.08 mV) (ir passes), 164.1 mW at tt, estimates | runs/rejected_run.rst, N9E | a767e17 |
+| Scan | every chain shifts, 10% balance kept | 16 chains shift on the ECO netlist, 460 or 461 flops on core_clk, 42 on cfg_clk (own checks) | runs/rejected_run.rst, N9E | a767e17 |
+| Views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC for each mode | written by `make eco-views` inside `make signoff-eco`, one corner a session; the view check passes at every corner in both modes (setup 0.094 ns, hold 0.225 ns at ss; hold 0.024 ns at ff; shift setup 17.412 ns) | runs/rejected_run.rst, N9E | a767e17 |
 
 ![ECO layout](doc/layout_eco.png)
 
-Final database of the ECO revision of release 1.0 (R3E), drawn by the commands of `make picture-eco` in the release checkout at commit f1b4ac6 (flow/picture.py, given the base's database as well): the logic cells that the ECO adds to R1's final database (283 by sign-off's count) in green, each drawn 6 um larger than it is so that it shows, the rest as in the picture above. Most sit in the solver (red) and beside the canceller's operand trees; those at the east edge carry the control bit from `u_csr` to the core.
+Final database of the ECO revision on N2's base (N9E), drawn by the commands of `make picture-eco` at commit a767e17 (flow/picture.py, given the base's database as well): the logic cells that the ECO adds to N2's final database (297 by sign-off's count) in green, each drawn 6 um larger than it is so that it shows, the rest as in the picture above. The largest group sits at the canceller's southwest corner beside its operand registers, others in the solver (red) and in the channel south of the canceller; those at the east edge carry the control bit from `u_csr` to the core.
 
 ## How to run
 
@@ -103,9 +105,9 @@ Run the full build and sign-off with:
 make signoff
 ```
 
-It rebuilds the base revision from a clean checkout to GDS (`make signoff-base`: about 5 hours on 8 threads in run R1, 2 hours 6 minutes to the routed database, 71, 59 and 38 minutes in the three ECO rounds, 2 minutes for the final stage and GDS, and 43 minutes for the own checks and `signoff run`), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. Once the base's GDS is written, the two halves run side by side (`make -k -j2 signoff-base signoff-eco`): the ECO revision is built on the base's final database while the base is checked and signed off (`make signoff-eco`: `make eco-layout eco-views`, the own checks and `signoff run`, about 2 hours in the release run: 71 minutes for the layout stage, its sizing round and GDS in R2E (pinned to 6 threads), 6 minutes for the views and 43 for the own checks and `signoff run` in R3E, at 8 threads), runs the same own checks on it with the loop held to zero slack (`make eco-own-checks`) and `signoff run signoff/corvo_jd_eco.toml` whole. A failure in one revision does not stop the other; `make signoff` fails if either fails. `make signoff SIGNOFF_FLAGS=--record` also writes both runs' figures to runs/signoff.csv. `make views` writes the base's hand-off views into build/flow/views.
+It rebuilds the base revision from a clean checkout to GDS (`make signoff-base`: about 5 hours on 8 threads in run R1, 2 hours 6 minutes to the routed database, 71, 59 and 38 minutes in the three ECO rounds, 2 minutes for the final stage and GDS, and 43 minutes for the own checks and `signoff run`), runs the project's own checks (`make own-checks`: scan shift, four-state reset check, clock arrivals, utilization over the L, SRAM read registers, the solver loop's reserve) and then `signoff run signoff/corvo_jd.toml` whole. Once the base's GDS is written, the two halves run side by side (`make -k -j2 signoff-base signoff-eco`): the ECO revision is built on the base's final database while the base is checked and signed off (`make signoff-eco`: `make eco-layout eco-views`, the own checks and `signoff run`, about 2 hours 15 minutes on N2's base: about 45 minutes for the layout stage in N8E and 39 for its two sizing rounds in N9E, pinned to 6 threads, then 4 for the final extraction and GDS, 5 for the views and 42 for the own checks and `signoff run` in N9E, at 8 threads), runs the same own checks on it with the loop held to zero slack (`make eco-own-checks`) and `signoff run signoff/corvo_jd_eco.toml` whole. A failure in one revision does not stop the other; `make signoff` fails if either fails. `make signoff SIGNOFF_FLAGS=--record` also writes both runs' figures to runs/signoff.csv. `make views` writes the base's hand-off views into build/flow/views.
 
-`make eco` is in the chain to the final database. It repairs the routed database on its own extraction at ss_100C_1v60 and ff_n40C_1v95: it takes out rebuffer cells that are the only load of a short net (flow/eco_unchain.tcl), clocks single registers earlier or later for useful skew (flow/eco_skew.tcl), repairs slew, setup and hold within a cell limit, routes every net globally and then in detail again, routes again on their own the nets that the route leaves with violations (flow/eco_clean.tcl, flow/eco_clear.tcl), and repairs antennas. Its result is extracted and compared with the routed database's, and is taken only if no figure is worse and no register clock pin is over the slew limit; otherwise the routed database goes on (runs/closure_eco.rst). `make eco2` and `make eco3` are two further rounds on the last round's own extraction (flow/eco_round.tcl), judged the same way, (runs/closure_round2.rst, runs/closure_round3.rst). `make ports` then moves each register on a port path that lies more than `ECO_PORTS_SKEW_NS` from its clock's mean arrival onto a clock net of its own branch nearer the mean, repairs hold and routes the changed nets again (flow/eco_ports.tcl), judged the same way, and the final stage reads its 8_ports.odb (runs/rejected_run.rst, section The port-register stage). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout, extraction and GDS are written by `make eco-layout` from the base's final database: eco/damp_eco.py changes and routes the netlist, and eco/damp_post.py sizes the new cells once more on the routed layout's own extraction and, with the cells that the limit leaves, base cells of the worst setup path (runs/eco_layout.rst, runs/release.rst).
+`make eco` is in the chain to the final database. It repairs the routed database on its own extraction at ss_100C_1v60 and ff_n40C_1v95: it takes out rebuffer cells that are the only load of a short net (flow/eco_unchain.tcl), clocks single registers earlier or later for useful skew (flow/eco_skew.tcl), repairs slew, setup and hold within a cell limit, routes every net globally and then in detail again, routes again on their own the nets that the route leaves with violations (flow/eco_clean.tcl, flow/eco_clear.tcl), and repairs antennas. Its result is extracted and compared with the routed database's, and is taken only if no figure is worse and no register clock pin is over the slew limit; otherwise the routed database goes on (runs/closure_eco.rst). `make eco2` and `make eco3` are two further rounds on the last round's own extraction (flow/eco_round.tcl), judged the same way, (runs/closure_round2.rst, runs/closure_round3.rst). `make ports` then moves each register on a port path that lies more than `ECO_PORTS_SKEW_NS` from its clock's mean arrival onto a clock net of its own branch nearer the mean, repairs hold and routes the changed nets again (flow/eco_ports.tcl), judged the same way, and the final stage reads its 8_ports.odb (runs/rejected_run.rst, section The port-register stage). The ECO revision's RTL, model and testbench are patches in eco/ (`make eco-sources`, checked by `make ci-eco`); its layout, extraction and GDS are written by `make eco-layout` from the base's final database: eco/damp_eco.py changes and routes the netlist (9_eco_route.odb), and eco/damp_post.py then sizes the new cells in `ECO_POST_ROUNDS` = 2 rounds, each a stage of its own on the extraction of the one before (build/eco/flow/round1, round2): it steps up new drivers over the slew target, sizes the new cells for setup, places each resized cell within 40 um, steps down new loads that take a base driver over the slew target, and sizes base cells of the worst setup path with the cells that the limit leaves (runs/eco_layout.rst, runs/release.rst, runs/rejected_run.rst, runs N8 and N9).
 
 You need these tools:
 
