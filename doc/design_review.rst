@@ -70,7 +70,8 @@ row names a run's figure only where that figure decides the row.
        * ``make eco-loop-reserve`` on the ECO revision, which asks for 0 ns or more
          (``runs/eco_layout.rst``): +0.415 ns through the loop multiplier, +0.772 ns band
          update, +1.529 ns previous-symbol operand in the release run R3E
-         (``runs/release.rst``)
+         (``runs/release.rst``), and on the mended RTL +0.357 ns, +2.298 ns and +2.987 ns in
+         run N9E (``runs/rejected_run.rst``)
    * - R5
      - A command toggle and its copy in the core are both 1. A core reset alone clears the copy,
        so after release the two differ and the sequencer runs a command that was never written.

@@ -10,8 +10,9 @@ The base revision's final database is that of run N2. Its three repair rounds ra
 and its port-register stage (``make ports``) and final stage at commit 8b450aa. Its whole sign-off,
 run N4 (``make signoff-base SIGNOFF_FLAGS=--record NUM_THREADS=8`` at commit 8b450aa on that
 database), ended in ``SIGNOFF PASS`` with 29 checks passed and five not applicable to the block.
-N2's stages ran in one build folder over several makes, and the ECO revision is not rebuilt on it,
-so the design is not signed off until one ``make signoff`` from a clean checkout passes for both
+Run N8's base half (``make signoff`` at commit d1067bb) repeated N4 with the same figures. N2's
+stages ran in one build folder over several makes, and so did the ECO revision's on it, so the
+design is not signed off until one ``make signoff`` from a clean checkout passes for both
 revisions (README, section Status). N4 read setup +0.108 ns at ss_100C_1v60, hold
 +0.024 ns at ff_n40C_1v95 and +0.224 ns at ss, no pin over the slew, capacitance or fanout limits,
 and no antenna net. The kit's DRC and LVS were clean with the SRAMs as black boxes, and the DRC did
@@ -20,21 +21,21 @@ floorplan and utilization, SRAM read registers and loop reserve) passed in the s
 power and IR figures rest in part on the SRAMs' typical views, so they are estimates (section
 Estimates).
 
-The ECO revision has not been rebuilt on N2's database. A trial of its layout stage there (run N5,
-on N2's database from before the port-register stage) stopped after legalization with 303 cells
-changed against the limit of 300, and after changes to its repair and loop sizing it reached the
-global route with 297. The whole stage has not yet run on N2. The ECO revision's figures in this guide are therefore those of
-release 1.0 (README): R2E's final database, built by the ECO script on R1's, the base of release
-1.0, and its whole sign-off R3E at commit f1b4ac6, which ended in ``SIGNOFF PASS`` with setup
-+0.043 ns at ss_100C_1v60, hold +0.032 ns at ff_n40C_1v95, no pin over the slew or capacitance
-limits, 297 cells changed against the limit of 300, and the frozen check of ports, pins, outline
-and clock tree passing against R1 (``runs/release.rst``). Release 1.0's RTL predates the mend of
-commit 2ce0645 to the effective channels of a rejected parameter block
-(``runs/rejected_run.rst``, section Cause), so the ECO views of release 1.0 carry that fault.
-Take the base revision (N2 and N4) until the ECO revision is rebuilt on it.
+The ECO revision is built by its script on N2's final database. Run N8 (``make signoff
+SIGNOFF_FLAGS=--record NUM_THREADS=8`` at commit d1067bb) wrote its routed layout, and run N9
+(``make signoff-eco SIGNOFF_FLAGS=--record NUM_THREADS=8`` at commit a767e17) kept that layout and
+ran the sizing, now in two rounds, and the final stage, views, own checks and whole sign-off after
+it. The ECO revision of that run is called N9E in this guide. Its sign-off ended in ``SIGNOFF
+PASS`` with 30 checks passed and four not applicable. N9E read setup +0.094 ns at ss_100C_1v60,
+hold +0.024 ns at ff_n40C_1v95 and +0.225 ns at ss, no pin over the slew, capacitance or fanout
+limits, and no antenna net. It counted 300 cells changed against the limit of 300, and its frozen
+check of ports, pins, pin order, outline and clock tree passed against N2. DRC and LVS passed as
+for the base. The ECO revision's own checks passed with the solver loop held to zero slack
+(``runs/rejected_run.rst``, sections Run N8 and Run N9).
 
 The base's views are those of ``make views`` at commit 8b450aa on N2's database (N4), and the ECO
-revision's those of R3E. Figures in this guide name the run that gave them.
+revision's those of ``make eco-views`` at commit a767e17 on N9E's final database (N9). Figures in
+this guide name the run that gave them.
 
 Figures given without a run are targets of the specification, and what is seen at the ports and
 registers is specified in :doc:`interface`.
@@ -46,10 +47,8 @@ The three copies are identical and use the same views. Each copy needs its own c
 connections, streams and register bus. The source of its parameter stream must sit beside its
 notch, in which the channel-estimation processor's memories are placed. No port connects one copy
 to another, so the copies can take their clocks from one source, as long as the limits below hold
-at the pins of each copy. In release 1.0 the two revisions had the same abstract, so each copy could
-take either one without a change to your floorplan. The base revision of N4 and the ECO revision
-of release 1.0 have the same outline, notch and pin sides, but their pin positions have not been
-compared (section Outline and pins).
+at the pins of each copy. The two revisions have the same abstract (N4 and N9E), so each copy can
+take either one without a change to your floorplan.
 
 Outline and pins
 ----------------
@@ -57,15 +56,16 @@ Outline and pins
 The outline is a rectangle of 3,395.72 um by 2,545.92 um (``die_area_um2`` 8.6452e+06 um2 in N4)
 with a notch of 1,127.92 um by 1,014.56 um at the northeast corner, from (2,267.80, 1,531.36) to the
 corner. The notch's figures are those of the abstract that ``make views`` wrote from N2's final
-database (N4). No ECO abstract has been written on N2's base, and N4's abstract has not been
-compared with those of release 1.0, which were written by the same pin script. In release 1.0 the
-abstracts of both revisions, R1's and R3E's, gave the same size and were equal byte for byte, and
-R3E's frozen check found no change of outline, pins or pin order against R1. The block has no cell,
+database (N4). The ECO revision's abstract (N9E, ``build/eco/flow/views/corvo_jd.lef``) is equal
+byte for byte to the base's (N4, ``build/flow/views/corvo_jd.lef``), and N9E's frozen check found
+no change of ports, pins, pin order or outline against N2. N4's abstract has not been compared
+with those of release 1.0, which were written by the same pin script. The block has no cell,
 wire or pin in the notch, and its abstract obstructs only the L, on every layer up to met5, so your
 signals must be routed round the block or through the notch.
 
-The sides below hold for the block placed in R0, as read from N4's abstract. The floorplan check of
-every run holds the pins to these sides. The abstract gives each pin's position.
+The sides below hold for the block placed in R0, as read from N4's abstract, which N9E's equals.
+The floorplan check of every run holds the pins to these sides. The abstract gives each pin's
+position.
 
 ======================================================  ===============================  =============
 Ports                                                   Side                             Layer
@@ -99,19 +99,18 @@ In shift mode both ports run at 25 MHz in phase, so the divider must be bypassed
 ``test_mode`` is 1.
 
 The block contains its own clock tree. The mean arrivals at its registers are these (estimates),
-from sign-off's clocks check, N4 on N2's database for the base and R3E for the ECO revision.
+from sign-off's clocks check, N4 on N2's database for the base and N9E for the ECO revision.
 ``make clock-report`` reads the mean over all registers, with parasitics estimated from
 placement: 3.224 ns at ss and 1.316 ns at ff for ``core_clk`` and 3.216 ns and 1.177 ns for
-``cfg_clk`` in the base revision (N4), and 3.268 ns and 1.334 ns for ``core_clk`` and 3.220 ns
-and 1.178 ns for ``cfg_clk`` in the ECO revision (R3E).
+``cfg_clk`` in the base revision (N4), and the same four figures in the ECO revision (N9E).
 
 =============  ========================  ============  ============  ============
 Clock          Revision (run)            ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =============  ========================  ============  ============  ============
 ``core_clk``   base (N4)                 3.117 ns      1.724 ns      1.138 ns
 ``cfg_clk``    base (N4)                 3.144 ns      1.703 ns      1.128 ns
-``core_clk``   ECO (R3E, release 1.0)    3.223 ns      1.790 ns      1.181 ns
-``cfg_clk``    ECO (R3E, release 1.0)    3.137 ns      1.700 ns      1.126 ns
+``core_clk``   ECO (N9E)                 3.121 ns      1.725 ns      1.139 ns
+``cfg_clk``    ECO (N9E)                 3.143 ns      1.703 ns      1.128 ns
 =============  ========================  ============  ============  ============
 
 The repair rounds clock single registers earlier or later for useful skew, so the ``core_clk``
@@ -120,10 +119,11 @@ the port-register stage moved the first flops of scan chains 10 and 11, which ``
 ``scan_in[11]`` make port registers, onto an earlier clock net of their own branch. In N4 the
 ``core_clk`` registers behind the ports lie within 0.394 ns of the mean at ss, 0.208 ns at tt and
 0.127 ns at ff (``u_pack.sym_tdata[62]_reg``, early), and the ``cfg_clk`` ones within 0.018 ns at
-ss. In R3E the figures at ss were 0.346 ns and 0.008 ns. Sign-off's clocks check allows 0.5 ns for
-``core_clk`` and 0.8 ns for ``cfg_clk`` in function mode, and none of the 394 ``core_clk`` and 33
-``cfg_clk`` port registers of N4 lies beyond it. The ECO revision keeps the tree of its base (R1's
-in release 1.0) and adds three sinks to it.
+ss. In N9E the ``core_clk`` figures are 0.396 ns at ss, 0.209 ns at tt and 0.128 ns at ff (the
+same register), and the ``cfg_clk`` one is 0.020 ns at ss. Sign-off's clocks check allows 0.5 ns
+for ``core_clk`` and 0.8 ns for ``cfg_clk`` in function mode, and none of the port registers lies
+beyond it (394 on ``core_clk`` and 33 on ``cfg_clk`` in N4, 395 and 34 in N9E). The ECO revision
+keeps the tree of its base (N2's) and adds three sinks to it.
 
 The view check of each revision's views read the slack of the paths between the two clocks, with
 both arriving together at the block's pins (estimates, with the same hold slack in shift mode):
@@ -133,14 +133,14 @@ Paths, function mode         Revision (run)            Setup at ss  Hold at ss  
 ===========================  ========================  ===========  ==========  ==========  ==========
 ``core_clk`` to ``cfg_clk``  base (N4)                 9.280 ns     0.463 ns    0.224 ns    0.106 ns
 ``cfg_clk`` to ``core_clk``  base (N4)                 8.743 ns     1.196 ns    0.525 ns    0.309 ns
-``core_clk`` to ``cfg_clk``  ECO (R3E, release 1.0)    8.754 ns     0.707 ns    0.350 ns    0.183 ns
-``cfg_clk`` to ``core_clk``  ECO (R3E, release 1.0)    8.690 ns     1.142 ns    0.488 ns    0.288 ns
+``core_clk`` to ``cfg_clk``  ECO (N9E)                 9.274 ns     0.471 ns    0.228 ns    0.106 ns
+``cfg_clk`` to ``core_clk``  ECO (N9E)                 8.667 ns     1.193 ns    0.524 ns    0.309 ns
 ===========================  ========================  ===========  ==========  ==========  ==========
 
 A skew between the two pins moves these figures one for one, so ``cfg_clk`` can reach its pin at
-most 0.309 ns before and 0.106 ns after ``core_clk`` in the base revision (N4), and 0.288 ns before
-and 0.183 ns after in the ECO revision (R3E). ff_n40C_1v95 binds. Because these margins are
-estimates, deliver both clocks with the least skew that your tree can give.
+most 0.309 ns before and 0.106 ns after ``core_clk`` in either revision (N4 and N9E). ff_n40C_1v95
+binds. Because these margins are estimates, deliver both clocks with the least skew that your tree
+can give.
 
 Resets
 ------
@@ -189,8 +189,9 @@ synchronizer, with no hold check.
 The external delays count from the clock arrival at one register of the block whose arrival lies
 nearest the mean at all three corners (``-reference_pin`` in the SDC), picked from each revision's
 own database. In the base revision's views (N4) these are ``u_canc.lower_re_q[118]_reg/CLK`` for
-``core_clk`` and ``u_cfg_rst.local_chain[0]_reg/CLK`` for ``cfg_clk``, in the ECO revision's (R3E,
-release 1.0) ``u_solver.row_carry_im_q[76]_reg/CLK`` and ``u_csr.events[1]_reg/CLK``. Your registers
+``core_clk`` and ``u_cfg_rst.local_chain[0]_reg/CLK`` for ``cfg_clk``, in the ECO revision's
+(N9E) the same ``u_canc.lower_re_q[118]_reg/CLK`` and ``u_cfg_rst.registered_chain[1]_reg/CLK``.
+Your registers
 that talk to the ports must therefore be clocked with about the block's insertion delay given above.
 A register of yours that is clocked earlier uses up hold margin at the port, and one clocked later
 uses up setup margin.
@@ -198,7 +199,7 @@ uses up setup margin.
 The block is timed with a sky130_fd_sc_hd__buf_2 driving each input and a load of 10 fF on each
 output. A weaker driver or a larger load on your side changes the port timing, which the Liberty
 views give as tables. For two ports, the table below reads the views of N4 for the base and those of
-R3E for the ECO revision, with the block's clock port as reference (estimates, in ns): the clock to
+N9E for the ECO revision, with the block's clock port as reference (estimates, in ns): the clock to
 output interpolated linearly to 10 fF between the table points at 5.51 fF and 18.30 fF, and the
 scalar setup and hold.
 
@@ -206,11 +207,11 @@ scalar setup and hold.
 Port and arc, rise / fall          Run                 ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 =================================  ==================  ===============  ===============  ===============
 ``sym_tvalid`` clock to output     N4                  3.999 / 4.010    2.174 / 2.143    1.426 / 1.408
-``sym_tvalid`` clock to output     R3E, release 1.0    4.616 / 4.695    2.503 / 2.501    1.634 / 1.631
+``sym_tvalid`` clock to output     N9E                 4.000 / 4.011    2.174 / 2.144    1.426 / 1.408
 ``prm_tvalid`` setup               N4                  3.389 / 3.107    1.816 / 1.595    1.148 / 0.960
-``prm_tvalid`` setup               R3E, release 1.0    2.805 / 2.700    1.274 / 1.155    0.725 / 0.725
+``prm_tvalid`` setup               N9E                 3.384 / 3.109    1.814 / 1.594    1.147 / 0.959
 ``prm_tvalid`` hold                N4                  1.802 / 1.848    1.019 / 1.054    0.736 / 0.715
-``prm_tvalid`` hold                R3E, release 1.0    1.928 / 1.906    1.141 / 1.106    0.782 / 0.737
+``prm_tvalid`` hold                N9E                 1.817 / 1.864    1.028 / 1.063    0.741 / 0.720
 =================================  ==================  ===============  ===============  ===============
 
 Each Liberty view is written in a session that has only its own corner loaded, so the fast view
@@ -232,27 +233,27 @@ grid to the block's met5 straps, which are the power pins of the abstract.
 The power is that of the testbench's sustained workload at tt_025C_1v80. The static drop is the
 block's own, fed over the whole length of its met5 pins.
 
-======================================  ==================  ===================================
-Figure                                  Base revision (N4)  ECO revision (R3E, release 1.0)
-======================================  ==================  ===================================
-power of one copy                       163.9 mW            164.4 mW
+======================================  ==================  ==================
+Figure                                  Base revision (N4)  ECO revision (N9E)
+======================================  ==================  ==================
+power of one copy                       163.9 mW            164.1 mW
 of which in the SRAM macros             108.20 mW           108.20 mW
-three copies                            491.8 mW            493.2 mW
-static drop on ``VPWR``                 0.116% (2.08 mV)    0.084% (1.51 mV)
-static drop on ``VGND``                 0.130% (2.33 mV)    0.168% (3.02 mV)
-share of the 2.5% limit (``VGND``)      5.2%                6.7%
-======================================  ==================  ===================================
+three copies                            491.8 mW            492.2 mW
+static drop on ``VPWR``                 0.116% (2.08 mV)    0.115% (2.08 mV)
+static drop on ``VGND``                 0.130% (2.33 mV)    0.132% (2.38 mV)
+share of the 2.5% limit (``VGND``)      5.2%                5.3%
+======================================  ==================  ==================
 
 Every figure in the table is an estimate. N4 is the whole sign-off run of N2's final database,
-and R3E that of release 1.0's ECO revision, built on R1's (``runs/release.rst``).
+and N9E that of the ECO revision built on it (``runs/rejected_run.rst``, section Run N9).
 
 The specification allows 2.5% of the supply as static IR drop on each rail, and the drop in your
 grid up to the block's pins adds to the block's own. The base revision takes 5.2% of the limit (N4)
-and the ECO revision 6.7% (R3E), so your grid may drop at most 2.37% of the supply (42.7 mV at 1.80
-V) with the base revision and 2.33% (42.0 mV) with the ECO revision, between the chip's supply and
-the block's met5 pins. If your grid feeds the met5 straps only at the block's west and east edges,
-the block's own drop rises to about 9 mV (0.5%) by the hand estimate in :doc:`floorplan`, section
-Power grid, and your share falls to about 2.0%.
+and the ECO revision 5.3% (N9E), so your grid may drop at most 2.37% of the supply with either
+revision (42.7 mV at 1.80 V with the base revision and 42.6 mV with the ECO revision), between the
+chip's supply and the block's met5 pins. If your grid feeds the met5 straps only at the block's
+west and east edges, the block's own drop rises to about 9 mV (0.5%) by the hand estimate in
+:doc:`floorplan`, section Power grid, and your share falls to about 2.0%.
 
 Scan
 ----
@@ -262,9 +263,10 @@ The block contains 16 scan chains, each on one clock. ``scan_in[i]`` feeds chain
 inactive and run both clocks at 25 MHz in phase. ``scan_en`` is also the test enable of the five
 clock gates. In the base revision chains 0 to 14 hold 460 flops each on ``core_clk`` and
 chain 15 the 41 flops of ``cfg_clk`` (N2, ``build/flow/reports/scan_chains.json``). The ECO
-revision of release 1.0 adds one flop to chains 8, 11 and 15 of R1's chains (R3E: 461, 461 and
-42 flops). ``make scan-shift`` passed on N2's database among the own checks of N4, shifting
-through every chain and every flop, and on the ECO revision's among those of R3E.
+revision adds one flop each to chains 7, 12 and 15 of N2's chains, which then hold 461, 461 and 42
+flops (N9E, ``build/eco/flow/reports/scan_chains.json``). ``make scan-shift`` passed on N2's
+database among the own checks of N4, shifting through every chain and every flop, and on N9E's
+database among the own checks of N9.
 
 In the RTL ``scan_out`` is tied low, because the chains are stitched in the layout. Use the
 netlist view of the revision for a scan simulation.
@@ -299,8 +301,8 @@ obstructions. Do not use it.
 Revision      Make target                         Folder                     Last written
 ============  ==================================  =========================  =============================
 base          ``make views``                      ``build/flow/views/``      N4, on N2's final database
-ECO           ``make eco-layout eco-views``       ``build/eco/flow/views/``  R3E, on R2E's final database
-                                                                             (release 1.0)
+ECO           ``make eco-layout eco-views``       ``build/eco/flow/views/``  N9, on N9E's final database,
+                                                                             built on N2's
 ============  ==================================  =========================  =============================
 
 The SDC files are plain SDC. Every value is written out, and they source no file and use no Tcl
@@ -310,11 +312,11 @@ alone in OpenSTA with the kit's cell views, the netlist and each corner's SPEF, 
 warning other than the black boxes of fill and tap cells. In N4, ``make views`` on
 N2's final database (commit 8b450aa) checked setup 0.108 ns and hold 0.224 ns in function mode at
 ss_100C_1v60, 3.695 ns and 0.092 ns at tt_025C_1v80, 4.949 ns and 0.024 ns at ff_n40C_1v95, and
-17.415 ns of setup in shift mode at ss. The ECO views of R3E (commit f1b4ac6) checked setup
-0.043 ns and hold 0.195 ns in function mode at ss_100C_1v60, 3.902 ns and 0.088 ns at
-tt_025C_1v80, 5.000 ns and 0.032 ns at ff_n40C_1v95, and 17.857 ns of setup in shift mode at
-ss. The sign-off runs N4 and R3E gave setup +0.108 ns and +0.043 ns at ss and hold +0.024 ns and
-+0.032 ns at ff. The base revision's worst hold path at ff runs from
+17.415 ns of setup in shift mode at ss. In N9, ``make eco-views`` on N9E's final database
+(commit a767e17) checked setup 0.094 ns and hold 0.225 ns in function mode at ss_100C_1v60,
+3.694 ns and 0.092 ns at tt_025C_1v80, 4.948 ns and 0.024 ns at ff_n40C_1v95, and 17.412 ns of
+setup in shift mode at ss. The sign-off runs N4 and N9E gave setup +0.108 ns and +0.094 ns at ss
+and hold +0.024 ns at ff in both. The worst hold path at ff of either revision runs from
 ``u_solver.g_band[1].term_q[101]_reg`` to the scan input of ``term_q[4]_reg``, since the
 port-register stage clocks the first of the two registers earlier.
 
@@ -338,36 +340,42 @@ base revision.
 
 The ECO is a script on the base revision's final database. To take it, build the base revision to
 its final database in ``build/flow`` and run ``make eco-layout eco-views``, which writes the views
-of the table above into ``build/eco/flow/views/`` (``make signoff`` does both halves). Release 1.0
-built it on R1's final database (R2E) and its sign-off, R3E, ended in ``SIGNOFF PASS``. The ECO
-revision has not been rebuilt on N2's database. A trial of the ECO layout stage there (run N5)
-added 291 cells, resized 6 and moved 6, and stopped after legalization because the 303 changed
-cells exceed the limit of 300. Since commits 2a867d3 and fb5499e the base drivers of changed nets
-are held in the slew repair and the loop sizing resizes no base cell, and the stage reached the
-global route with 297 cells, but it has not run whole. The
-figures below are therefore release 1.0's.
+of the table above into ``build/eco/flow/views/`` (``make signoff`` does both halves). The
+script changes and routes the netlist, and then sizes the new cells in two rounds, each on the
+extraction of the one before. On N2's final database, run N8 wrote the routed layout, but its one
+sizing round left setup at -0.107 ns and 8 pins over the slew limit, and its sign-off failed. N9
+kept N8's routed layout, ran the two rounds of commit a767e17 and everything after them, and its
+sign-off (N9E) ended in ``SIGNOFF PASS`` (``runs/rejected_run.rst``, sections Run N8 and Run
+N9). The ECO views of release 1.0 predate the mend of commit 2ce0645 (``runs/rejected_run.rst``,
+section Cause), and N9E's replace them.
 
-Release 1.0's RTL predates the mend of commit 2ce0645 (``runs/rejected_run.rst``, section
-Cause), so the ECO views of release 1.0 carry that fault. When a parameter header arrives while
-the effective channels of a rejected block are still being formed, that run can end early or
-about 1,024 cycles late, and every effective-channel tap of the next block can land one address
-too high in ``u_wef``. Take the base revision (N2 and N4) until the ECO revision is rebuilt on it.
+Nothing changes at the pins. N9E's frozen check found no change of ports, pins, pin order, outline
+or clock tree against N2 beyond the three new clock sinks, and sign-off counted 300 changed cells
+against the limit of 300: 297 added, 2 resized and 1 moved, with 887 nets routed again. The two
+resized cells are buffers of the base on the canceller's path from ``u_canc.column_tag_q[14]_reg``
+through the damped parts into ``u_canc.g_row[6].operand_lower_q[13]_reg``, which the change had
+slowed. The first sizing round took ``place17613`` from buf_2 to buf_4 in place, and the second
+took ``place34083`` from buf_4 to buf_6 and shifted it west by its growth, so it also counts as
+moved. The rounds resized or moved no other base cell (``build/eco/flow/logs/9_eco_post_1.log`` and
+``9_eco_post_2.log``). The port budgets, drivers and loads are those of the base revision. Its
+Liberty, SPEF, netlist and GDS are its own, so replace the whole set of views when you change
+revision.
 
-In release 1.0 nothing changed at the pins: R3E's frozen check found no change of ports, pins, pin
-order, outline or clock tree against R1 beyond the three new clock sinks, and sign-off counted 297
-changed cells against the limit of 300: 283 added, 8 resized and 6 moved. One of the resized cells
-is a buffer of the base (``place32732``, buf_4 to buf_6 in place), which the sizing round took to
-meet setup on a canceller path of the base that the change had slowed. The port budgets, drivers
-and loads are those of the base revision. Its Liberty, SPEF, netlist and GDS are its own, so
-replace the whole set of views when you change revision.
+The three new sinks are scan flops, each placed on an existing clock leaf of its unit and
+stitched into a chain of its clock (N9E):
 
-The three new sinks are scan flops, each placed on an existing clock leaf of its unit:
-``u_csr.damp_reg`` on ``cfg_clk``, and ``u_loader.hdr_damp_reg`` and ``u_canc.damp_pass_q_reg``
-on ``core_clk``.
+===========================  ============  =======================  =====
+Register                     Clock         Clock net                Chain
+===========================  ============  =======================  =====
+``u_csr.damp_reg``           ``cfg_clk``   ``clknet_cfg_clk_0``     15
+``u_loader.hdr_damp_reg``    ``core_clk``  ``clknet_loader_2_0``    12
+``u_canc.damp_pass_q_reg``   ``core_clk``  ``clknet_canc_2_2_2``    7
+===========================  ============  =======================  =====
 
-In R3E the solver's loop keeps its one cycle with the damping in it: at ss_100C_1v60 the loop
-multiplier has +0.415 ns, the band update +0.772 ns, the previous-symbol operand +1.529 ns and the
-window from ``u_sd`` +9.857 ns (``make eco-loop-reserve``).
+In N9E the solver's loop keeps its one cycle with the damping in it: at ss_100C_1v60 the loop
+multiplier has +0.357 ns (from ``u_solver.decision_q[3]_reg``), the band update +2.298 ns, the
+previous-symbol operand +2.987 ns and the window from ``u_sd`` +7.463 ns (``make
+eco-loop-reserve``).
 
 Estimates
 ---------
