@@ -11,7 +11,7 @@ Final database of the base revision of the mended RTL (run N2, runs/rejected_run
 The design is not signed off by the requirements' measure, which is one uninterrupted `make signoff` from a clean checkout. Both revisions of the mended RTL (commit 2ce0645, section RTL freeze) now end in `SIGNOFF PASS`, over stages that ran in one build folder over several makes:
 
 - Base revision: run N2 laid it out (`make final`, the three repair rounds at commit 41fc981, the port-register stage and the final stage at commit 8b450aa), and run N4, `make signoff-base SIGNOFF_FLAGS=--record NUM_THREADS=8` at commit 8b450aa on N2's database, ended in `SIGNOFF PASS corvo_jd: 29 passed`, with the own checks passing (the solver loop's reserve at +2.908 ns). Setup is +0.108 ns at ss_100C_1v60 and hold +0.024 ns at ff_n40C_1v95. Run N8's base half (`make signoff` at d1067bb) repeated N4 with the same figures. `make views` wrote its hand-off views at commit 8b450aa.
-- Damped-feedback ECO revision: run N8 built it on N2's final database (N8E, commit d1067bb). Its layout stage (eco/damp_eco.py) changed 297 cells and routed clean, but its one sizing round ended 0.107 ns short of setup with 8 pins over the slew limit, and its sign-off failed. The sizing now runs in two rounds, each on the extraction of the one before (commits 27c3a16, 60c7d6f and a767e17). Run N9E, `make signoff-eco SIGNOFF_FLAGS=--record NUM_THREADS=8` at commit a767e17 on N8E's routed layout, ended in `SIGNOFF PASS corvo_jd_eco: 30 passed`, with setup +0.094 ns at ss_100C_1v60, hold +0.024 ns at ff_n40C_1v95, 300 cells changed against the limit of 300 and the loop at +0.357 ns. Its own checks passed, and `make eco-views` wrote its views in the same run (runs/rejected_run.rst, runs N8 and N9).
+- Damped-feedback ECO revision: run N8 built it on N2's final database (N8E, commit d1067bb). Its layout stage (eco/damp_eco.py) changed 297 cells and routed clean, but its one sizing round ended 0.107 ns short of setup with 8 pins over the slew limit, and its sign-off failed. The sizing now runs in two rounds, each on the extraction of the one before (commits 27c3a16, 60c7d6f and a767e17). Run N9, `make signoff-eco SIGNOFF_FLAGS=--record NUM_THREADS=8` at commit a767e17 on N8E's routed layout, ended (as N9E) in `SIGNOFF PASS corvo_jd_eco: 30 passed`, with setup +0.094 ns at ss_100C_1v60, hold +0.024 ns at ff_n40C_1v95, 300 cells changed against the limit of 300 and the loop at +0.357 ns. Its own checks passed, and `make eco-views` wrote its views in the same run (runs/rejected_run.rst, runs N8 and N9).
 
 signoff/pending holds one row of the project's own, which no sign-off run reads: the locked `cells = 76000` is twice the requirements' about 38,000 cells (row Cells below).
 
