@@ -23,6 +23,7 @@ What stays open:
 - The sizing round estimates the nets of moved cells from placement. In N9E's first round that estimate read +0.096 ns where the routed layout gave -0.084 ns; the second round, which moved no cell on the worst paths, read its own result within 0.015 ns.
 - In the ECO's base sizing step, a trial that shifts a cell reads its slack on the cell's old parasitics.
 - eco/damp_eco.py's last incremental global route names no congestion report, so the router writes one into the working folder under a name made from a pointer (ignored by .gitignore). Once the name came out as unprintable bytes, and that file was committed by accident in f57e468 and removed in 27c3a16.
+- eco/eco.mk's stamp of the ECO's final stage, build/eco/flow/stamps/final.hash, has the name that the Makefile gives the base's final stamp in a sub-make with `BUILD_DIR=build/eco/flow`, so there the two rules meet, as they already do for 9_final.gds. Only synthesis and `make view-check` run in such a sub-make, and neither asks for either target.
 - `make clock-report` among the own checks reads port registers with parasitics estimated from placement, and put N2's within 0.224 ns of the mean where sign-off's extraction read 0.773 ns (run N3), so it does not stand in for sign-off's clocks check.
 - The port-register stage (flow/eco_ports.tcl) repeats the rounds' legalization and routing steps in a script of its own.
 - The strong SRAM pin drivers sit about 18 um from their pins, not within 10 um (design review R8, missed and kept).
