@@ -385,9 +385,9 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/corvo_jd.toml
 LANES := $(shell sed -n 's/.*parameter int LANES = \([0-9]*\).*/\1/p' rtl/corvo_jd.sv)
 
-.PHONY: ci ci-model ci-cases ci-signoff ci-early prove-mutant prove-mutant-bad
+.PHONY: ci ci-model ci-cases ci-signoff ci-early prove-mutant prove-mutant-bad late-bench late-bench-bad
 
-ci: ci-model ci-cases ci-signoff ci-eco prove-mutant prove-mutant-bad flow-ci check-floorplan-bad ci-early
+ci: ci-model ci-cases ci-signoff ci-eco prove-mutant prove-mutant-bad late-bench-bad flow-ci check-floorplan-bad ci-early
 
 # CI places by wire length, in every target that reaches placement
 ci flow-ci check-floorplan-bad ci-early: GP_TIMING_DRIVEN = 0
@@ -396,12 +396,13 @@ ci-model:
 	$(PYTHON) model/test_model.py
 
 # Regenerate the committed cases, those of the ECO revision too, and require them unchanged
+# (tests/cases/late_sink holds a bench and its fault, which are not generated)
 ci-cases: eco-model
 	rm -rf build/cases_check
 	mkdir -p build
 	$(PYTHON) tests/gen_cases.py --lanes $(LANES) --out build/cases_check > build/cases_check.log
 	$(PYTHON) tests/gen_eco_cases.py --lanes $(LANES) --out build/cases_check >> build/cases_check.log
-	diff -r tests/cases build/cases_check
+	diff -r -x late_sink tests/cases build/cases_check
 	@echo "cases: committed files equal the generators' output at LANES = $(LANES)"
 
 ci-signoff:
@@ -427,5 +428,49 @@ prove-mutant-bad:
 	cd tests/formal && $(SBY) -f --prefix $(FORMAL_DIR)/phase_mutant phase_mutant.sby observable
 	@grep -q 'failed assertion phase_mutant_check\.' $(FORMAL_DIR)/phase_mutant_observable/logfile.txt
 	@echo "prove-mutant-bad: the proof failed on the observable mutation, as it must"
+
+# The late sink bench (tests/cases/late_sink, doc/verification.rst), which the sign-off's
+# mutants and coverage checks run as an extra bench, built here on its own with the kit's
+# SRAM and cell models
+LATE_DIR := build/late
+LATE_KIT := $(PDK_ROOT)/sky130A/libs.ref
+LATE_MODELS := $(LATE_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+  $(LATE_KIT)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+  $(LATE_KIT)/sky130_fd_sc_hd/verilog/primitives.v $(LATE_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+LATE_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# $(call late_build,folder of the RTL,build folder)
+define late_build
+	rm -rf $(2)/obj
+	mkdir -p $(2)
+	verilator --binary --timing -j $(NUM_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --top-module corvo_jd_late_tb \
+	  tests/cases/late_sink/corvo_jd_late_tb.sv $(patsubst rtl/%,$(1)/%,$(LATE_RTL)) $(LATE_MODELS) \
+	  --Mdir $(2)/obj -o bench > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+endef
+
+late-bench:
+	$(call late_build,rtl,$(LATE_DIR)/good)
+	for c in workload partial; do \
+	  timeout 300 $(LATE_DIR)/good/obj/bench +case=$$c +period_ns=13.333 > $(LATE_DIR)/good/$$c.log 2>&1; \
+	  grep -v '^- ' $(LATE_DIR)/good/$$c.log | grep -v '^$$' | tail -n 1 | grep -qx 'BENCH PASS' \
+	    || { tail -20 $(LATE_DIR)/good/$$c.log; echo "late-bench: FAIL, case $$c"; exit 1; }; \
+	done
+	@echo "late-bench: PASS, cases workload and partial"
+
+# Plant the deliberate fault of tests/cases/late_sink/fault.patch (the canceller's window read
+# inverted) in a copy of the RTL. The workload run must end in BENCH FAIL on a sym beat's data,
+# and not in a build error, a crash or a time-out.
+late-bench-bad:
+	rm -rf $(LATE_DIR)/bad
+	mkdir -p $(LATE_DIR)/bad
+	cp -r rtl $(LATE_DIR)/bad/rtl
+	patch -p1 -s -d $(LATE_DIR)/bad < tests/cases/late_sink/fault.patch
+	$(call late_build,$(LATE_DIR)/bad/rtl,$(LATE_DIR)/bad)
+	timeout 300 $(LATE_DIR)/bad/obj/bench +case=workload +period_ns=13.333 > $(LATE_DIR)/bad/workload.log 2>&1
+	@grep -q '^BENCH FAIL' $(LATE_DIR)/bad/workload.log && grep -q 'ERROR .*sym beat [0-9]*: expected' $(LATE_DIR)/bad/workload.log \
+	  || { tail -20 $(LATE_DIR)/bad/workload.log; echo "late-bench-bad: FAIL, the fault was not caught"; exit 1; }
+	@grep -m 1 'ERROR' $(LATE_DIR)/bad/workload.log
+	@echo "late-bench-bad: the late sink bench failed on the planted fault, as it must"
 
 include eco/eco.mk

@@ -32,8 +32,13 @@ edges fall exactly on every second ``core_clk`` rising edge. ``scan_en``, ``test
 
 The prm and ant sources offer a beat whenever the case has one left and hold it until it is
 taken. The sym sink holds ``sym_tready`` high. The stall runs add random gaps to both sources and
-random back-pressure to the sink, including one long hold-off in most fields, so that the next
-field's decision feedback waits for the packer.
+random back-pressure to the sink, including, in about half of the fields, one long hold-off of
+300 to 1,499 cycles from the field's tenth beat. At LANES = 6 the matched filter sets the pace,
+and the next field's decision feedback starts about 2,900 cycles after the packer in the workload
+case and about 2,100 in the one-group slot of the partial case, after every such hold-off. No run
+of this bench therefore makes a first solve wait for the packer, nor has the packer read ``u_sd``
+while the canceller runs: a display added to a copy of the canceller, not committed, counted no
+waiting cycle in any of the twelve runs. The late sink bench below covers that case.
 
 Every run checks the following at the ports:
 
@@ -139,6 +144,82 @@ The runs below are listed in the bench section of the sign-off configuration. Ea
 
 The slot identifiers of a fresh slot after a reset are changed by the testbench, in the header and
 in ``ant_tuser`` alike, so that they differ from the slot that was cut. This changes no decision.
+
+Late sink bench
+---------------
+
+``tests/cases/late_sink/corvo_jd_late_tb.sv`` is a second bench of ``corvo_jd``, listed as
+``[[extra_bench]]`` in ``signoff/corvo_jd.toml``, so that the sign-off's bench, mutants and
+coverage checks run it beside the main bench. The main bench file is locked and already has the
+twelve runs that a bench may have. It was written from :doc:`specification`, section Schedule
+(Decision feedback and Output), and :doc:`interface`, and reads nothing inside the block.
+
+The decision feedback of field 2 starts at B_2 = max(M_2, D_1), while the packer may still send
+field 1, and its first group pass (pass 1, group 0) cancels nothing and feeds forward from
+B_2 + 16 until its first solve at B_2 + 280, which waits for the cycle P after the transfer of
+field 1's last beat. In that window the packer and the canceller share the port of ``u_sd``.
+
+The bench reads the case ``tests/cases/<case>`` (``+case=workload`` and ``+case=partial``). The prm
+and ant sources offer a beat whenever the case has one left. The sink holds the first field of
+every slot: ``sym_tready`` stays low until cycle B_2 + 16, where the bench takes D_1 from the
+field's first offer (D_1 + 4) and M_2 from the transfer of the last beat of the slot's last
+field-2 sweep (plus 32). From then on it takes the held beats without a gap, and it takes every
+second field as soon as each beat is offered. It checks at the ports:
+
+* each sym beat in data, ``sym_tlast`` and order,
+* ``sym_tvalid``, ``sym_tdata`` and ``sym_tlast`` held while a beat waits,
+* the cycle of the first offer of the field after each held field: D_2 + 4, with
+  D_2 = max(B_2 + 280, P) + T(G) - 280 and T(G) the field's decision feedback without a wait,
+* from then on the cycle that the case gives for every beat of that field and for the first offer
+  of the next slot's first field, moved by the difference found at the first of these checks (the
+  first slot after the reset does not wait, so the case's cycles hold for it unmoved),
+* that every slot's first field was held and released, and that at least one held beat was
+  transferred between B_2 + 16 and B_2 + 280.
+
+In the workload case (two slots of four groups) the 132 beats of each held field that fit the
+window are sent in it, and the first solve waits 87 cycles for the rest. In the partial case
+(one, two and three groups) every held beat is sent in the window and no solve waits. The two
+runs take about 1.6 s together.
+
+``make late-bench`` builds the bench on its own with the kit's SRAM and cell models and runs both
+cases. ``make late-bench-bad``, which ``make ci`` runs, plants the first fault of the table below
+(``tests/cases/late_sink/fault.patch``) in a copy of ``rtl/``, and passes only when the workload
+run ends in ``BENCH FAIL`` on a sym beat's data; a build error, a crash or a time-out (300 s)
+fails it. It was seen to fail with the patch left out.
+
+The bench was seen to fail on three copies of the RTL, each built with ``verilator`` like the
+sign-off's bench and run on both cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Change in the RTL copy
+     - Result
+   * - ``rtl/canceller.sv`` line 374, the condition of the next pair's window read inverted
+       (``if (!(more_pairs && ...))``), so that the canceller reads ``u_sd`` in every other
+       cycle of the feedforward segment, in the first pass of group 0 too
+     - both runs fail from the third held beat on (sym beat 2), the packer's reads having met the
+       canceller's on ``u_sd``; the main bench passes all twelve runs on this copy
+   * - the first solve's wait for the packer removed (``hold`` tied to 0)
+     - workload fails from sym beat 140, where the solve overwrote ``u_sd`` under the packer;
+       partial passes, since no solve waits there
+   * - the wait taken from ``packer_idle`` one cycle late
+     - workload fails twice: the field after each held field offered its first beat one cycle
+       after the expected cycle; partial passes
+
+A run of the bench with the release moved to B_2 + 300 failed on the check that a held beat was
+sent in the window (0 beats).
+
+``signoff run signoff/corvo_jd.toml --only lock,design,bench,mutants,coverage`` (``make
+ci-signoff``) on the working tree of this change, 12 threads: bench PASS (the twelve runs of the
+main bench; the sign-off's bench check does not run an extra bench), mutants PASS with 29 of 30
+caught over all modules and 20 of 20 in control logic, the same figures and the same survivor as
+before (the stuck bit of ``phase_q``, see Results below), and coverage PASS with 99.8% of lines
+(1,225 of 1,227) and 99.6% of branches (557 of 559) over both benches, against 99.8% and 99.5% by
+the main bench alone. The fault above lies outside the mutants' draw, which is why
+``make late-bench-bad`` keeps it. The late sink bench does not run in the ECO revision's
+configuration (``signoff/corvo_jd_eco.toml``), whose canceller has the same window read.
 
 Running the testbench
 ---------------------

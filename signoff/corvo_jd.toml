@@ -55,3 +55,13 @@ reason = "registers are word-aligned and every writable field lies in bits 3 to 
 what = "constant_output"
 names = ["cfg_rdata[16]", "cfg_rdata[18]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[23]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[31]"]
 reason = "these bits read 0 in every register of the map, the ID value 0x434A0001 included (doc/interface.rst, Registers)"
+
+# A second bench of corvo_jd: the sym sink holds each slot's first field until the second
+# field's decision feedback has started and takes it while that field's first group pass cancels
+# and feeds forward, so the packer reads u_sd then and the first solve waits for it
+# (doc/verification.rst, Late sink bench). The locked main bench has twelve runs.
+[[extra_bench]]
+top = "corvo_jd_late_tb"
+files = ["tests/cases/late_sink/corvo_jd_late_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=workload", "+case=partial"]

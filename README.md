@@ -28,6 +28,7 @@ What stays open:
 - The port-register stage (flow/eco_ports.tcl) repeats the rounds' legalization and routing steps in a script of its own.
 - The strong SRAM pin drivers sit about 18 um from their pins, not within 10 um (design review R8, missed and kept).
 - The kit's DRC deck does not check density, and DRC and LVS treat the SRAMs as black boxes.
+- The late sink bench (tests/cases/late_sink), which alone has the packer read `u_sd` while the next field's decision feedback runs and makes a first solve wait for it, is an extra bench: the sign-off counts it in mutants and coverage but not at a release, and the ECO revision's configuration does not run it. The locked main bench has no such run (doc/verification.rst, Late sink bench).
 
 Every timing, power and IR figure rests on the SRAMs' typical-only views, so it is an estimate.
 
@@ -98,7 +99,7 @@ Run the checks that CI runs on every landing with:
 make ci
 ```
 
-It runs the model's tests, regenerates the test cases and compares them with the committed ones, runs `signoff run signoff/corvo_jd.toml --only lock,design,bench,mutants,coverage`, proves that the surviving mutant changes no output (`make prove-mutant`, and `make prove-mutant-bad` on an observable mutation, which must fail, about 1 minute together), takes the flow through global placement by wire length and legalization with the floorplan and scan check (and its run on a bad settings copy, which must fail), runs the ECO revision's model tests, lock, design and bench (`make ci-eco`), and runs `signoff run --early` on the legalized database. It took 10 minutes with 8 threads on a clean checkout of cbd08c2, and 12.5 minutes with 4 threads on b976445 (.ci/run, empty HOME).
+It runs the model's tests, regenerates the test cases and compares them with the committed ones, runs `signoff run signoff/corvo_jd.toml --only lock,design,bench,mutants,coverage`, proves that the surviving mutant changes no output (`make prove-mutant`, and `make prove-mutant-bad` on an observable mutation, which must fail, about 1 minute together), runs the late sink bench on a copy of the RTL with a planted fault in the canceller, which it must catch (`make late-bench-bad`, about 45 s), takes the flow through global placement by wire length and legalization with the floorplan and scan check (and its run on a bad settings copy, which must fail), runs the ECO revision's model tests, lock, design and bench (`make ci-eco`), and runs `signoff run --early` on the legalized database. It took 10 minutes with 8 threads on a clean checkout of cbd08c2, and 12.5 minutes with 4 threads on b976445 (.ci/run, empty HOME).
 
 Run the full build and sign-off with:
 
@@ -128,7 +129,7 @@ The flow reads the sky130A kit from `$PDK_ROOT` and the sky130hd platform files 
 | rtl/ | SystemVerilog of the block, one module per file |
 | tb/ | top-level testbench |
 | model/ | cycle-exact Python reference model and its tests |
-| tests/cases/ | stimulus and expected outputs written by the model |
+| tests/cases/ | stimulus and expected outputs written by the model, and the late sink bench with its planted fault (late_sink/) |
 | constraints/ | SDC for each mode |
 | flow/ | OpenROAD and Yosys scripts for each stage |
 | scripts/ | the project's own checks |
