@@ -212,7 +212,8 @@ A run of the bench with the release moved to B_2 + 300 failed on the check that 
 sent in the window (0 beats).
 
 ``signoff run signoff/corvo_jd.toml --only lock,design,bench,mutants,coverage`` (``make
-ci-signoff``) on the working tree of this change, 12 threads: bench PASS (the twelve runs of the
+ci-signoff``, within ``.ci/run`` on a clean clone of commit c2d1c79, 3 threads, about 16 minutes
+for all of ``make ci``): bench PASS (the twelve runs of the
 main bench; the sign-off's bench check does not run an extra bench), mutants PASS with 29 of 30
 caught over all modules and 20 of 20 in control logic, the same figures and the same survivor as
 before (the stuck bit of ``phase_q``, see Results below), and coverage PASS with 99.8% of lines
