@@ -149,10 +149,11 @@ Late sink bench
 ---------------
 
 ``tests/cases/late_sink/corvo_jd_late_tb.sv`` is a second bench of ``corvo_jd``, listed as
-``[[extra_bench]]`` in ``signoff/corvo_jd.toml``, so that the sign-off's bench, mutants and
-coverage checks run it beside the main bench. The main bench file is locked and already has the
-twelve runs that a bench may have. It was written from :doc:`specification`, section Schedule
-(Decision feedback and Output), and :doc:`interface`, and reads nothing inside the block.
+``[[extra_bench]]`` in ``signoff/corvo_jd.toml``, so that the sign-off's mutants and coverage
+checks run it beside the main bench; the sign-off's bench check runs the main bench alone. The
+main bench file is locked and already has the twelve runs that a bench may have. It was written
+from :doc:`specification`, section Schedule (Decision feedback and Output), and :doc:`interface`,
+and reads nothing inside the block.
 
 The decision feedback of field 2 starts at B_2 = max(M_2, D_1), while the packer may still send
 field 1, and its first group pass (pass 1, group 0) cancels nothing and feeds forward from
@@ -213,9 +214,8 @@ sent in the window (0 beats).
 
 ``signoff run signoff/corvo_jd.toml --only lock,design,bench,mutants,coverage`` (``make
 ci-signoff``, within ``.ci/run`` on a clean clone of commit c2d1c79, 3 threads, about 16 minutes
-for all of ``make ci``): bench PASS (the twelve runs of the
-main bench; the sign-off's bench check does not run an extra bench), mutants PASS with 29 of 30
-caught over all modules and 20 of 20 in control logic, the same figures and the same survivor as
+for all of ``make ci``): bench PASS (the twelve runs of the main bench), mutants PASS with 29 of
+30 caught over all modules and 20 of 20 in control logic, the same figures and the same survivor as
 before (the stuck bit of ``phase_q``, see Results below), and coverage PASS with 99.8% of lines
 (1,225 of 1,227) and 99.6% of branches (557 of 559) over both benches, against 99.8% and 99.5% by
 the main bench alone. The fault above lies outside the mutants' draw, which is why
